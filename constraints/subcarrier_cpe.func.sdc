@@ -1,0 +1,73 @@
+# CLOCK
+create_clock -name clk -period 888.888 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The delay-line macro has only a typical view, so its own delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# MODE
+# Scan muxes and the clock gates' test enables are held off.
+set_case_analysis 0 [get_ports scan_en]
+
+# The library's scan input checks apply only with SE at 1, but OpenSTA also keeps their
+# unconditional copy. With scan_en at 0 we disable it, as the top does, so no scan path is
+# timed in this mode on either side of the partition boundary.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Symbols in, west edge
+set symbol_inputs [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core -max 470 $symbol_inputs
+set_input_delay {*}$core -min 0 $symbol_inputs
+set_output_delay {*}$core -max 430 [get_ports in_ready]
+set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+# Symbols out, east edge
+set symbol_outputs [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core -max 480 $symbol_outputs
+set_output_delay {*}$core -min 0 $symbol_outputs
+set_input_delay {*}$core -max 480 [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+
+# Reset, frequency load and raised-power samples, east edge
+# rst_n and bist_mode come from registers next to the partition, because they reach
+# in_ready on the far edge in the same cycle.
+set near_inputs [get_ports {rst_n bist_mode freq_word[*] freq_load freq_restart}]
+set_input_delay {*}$core -max 110 $near_inputs
+set_input_delay {*}$core -min 0 $near_inputs
+set near_outputs [get_ports {freq_busy rp_valid rp_data[*] rp_epoch}]
+set_output_delay {*}$core -max 60 $near_outputs
+set_output_delay {*}$core -min 0 $near_outputs
+
+# Configuration, status and memory test, east edge
+set column_inputs [get_ports {quad_x[*] quad_y[*] cfg_min_valid[*] cfg_rp_shift[*] bist_write bist_read bist_address[*] bist_data}]
+set_input_delay {*}$core -max 260 $column_inputs
+set_input_delay {*}$core -min 0 $column_inputs
+set column_outputs [get_ports {sts_phase_x[*] sts_phase_y[*] bist_fail[*]}]
+set_output_delay {*}$core -max 220 $column_outputs
+set_output_delay {*}$core -min 0 $column_outputs
+
+# Scan, east edge
+# scan_out leaves the last register of a chain for the next partition or the top's
+# scan_out pins, so it keeps the budget of the symbol outputs. scan_in reaches only
+# scan inputs, which are not timed in this mode, and takes the same figure.
+set_input_delay {*}$core -max 480 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 480 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,277 @@
+Bagual-CPE constraints
+======================
+
+Timing constraints
+------------------
+
+Each level has one SDC file for each mode, in ``constraints/``. Times are in ps and
+loads in fF, the units of the ASAP7 Liberty files. The files are arranged by clock and
+then by interface, and every exception carries its reason in a comment above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - mode
+     - clocks
+   * - ``subcarrier_cpe.func.sdc``
+     - partition
+     - ``func``
+     - ``clk`` 888.888 ps on port ``clk``
+   * - ``subcarrier_cpe.shift.sdc``
+     - partition
+     - ``shift``
+     - ``scan_clk`` 10000 ps on port ``clk``
+   * - ``bagual_cpe.func.sdc``
+     - top
+     - ``func``
+     - ``clk`` 888.888 ps, ``ring_clk`` 10000 ps
+   * - ``bagual_cpe.shift.sdc``
+     - top
+     - ``shift``
+     - ``scan_clk`` 10000 ps
+
+In shift mode the top's clock muxes give both trees ``scan_clk``, so the partition's
+shift file names the clock on its ``clk`` port.
+
+Common settings
+~~~~~~~~~~~~~~~
+
+* Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+* Cells and nets are derated by 5% early and late. The SRAM macros have only a
+  typical view, so their own delays are derated by 10% (``fakeregfile_128x64`` in the
+  partition, ``fakeram_256x64`` and ``fakeram7_256x32`` at the top). Figures that rest
+  on these macros are estimates.
+* Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 4 fF.
+* Case analysis sets the mode. In ``func``, ``test_mode`` and ``scan_en`` are 0, and in
+  ``shift`` both are 1. The partition has no ``test_mode`` pin.
+* Port delays count from the mean clock arrival at the registers. Each file sources
+  the sign-off tool's ``sdc.tcl`` and takes ``-clock`` and ``-reference_pin`` from
+  ``at_mean_arrival``. Before the clock tree is built this gives the clock alone, so
+  the flow sources the SDC again after clock tree synthesis.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's budgets are the specification's. Minimum delays are 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``sc{s}_in_valid``, ``sc{s}_in_data``, ``sc{s}_out_ready``
+     - ``clk``
+     - 400 ps
+     -
+   * - ``sc{s}_in_ready``, ``sc{s}_out_valid``, ``sc{s}_out_data``
+     - ``clk``
+     -
+     - 355 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 5000 ps
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 5000 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - ``clk``
+     - 400 ps
+     - 355 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - ``scan_clk``
+     - 5000 ps
+     - 5000 ps
+
+In shift mode every other port keeps its functional figure against ``scan_clk``. Those
+ports reach only the deselected side of scan muxes, and the figures keep their hold
+checks as in functional mode. ``scan_clk`` in ``func`` and ``clk`` and ``ring_clk`` in
+``shift`` reach only the deselected inputs of the clock muxes and have no delay.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from the top's. For each port we estimate the part
+of the path that lies in the top and add it to the top's own budget. Where the other
+end is a top register, the top's part is that register's clock-to-output delay and the
+wire (inputs), or the wire and its setup time (outputs). Each budget is the sum plus at
+least 15 ps for pin vias and placement spread, rounded up to 10 ps.
+
+The estimates were timed in OpenSTA at the slow corner with LVT cells and the 5% late
+derate. Wires use the platform's average signal layer, 32 ohm and 0.17 fF per um, with
+a repeater about every 60 um. The paths follow the floorplan: the 5 um west strip
+between the die edge and the partitions, the east column of about 60 um, and top
+registers anywhere in the column, up to about 190 um from a partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - top side of the path
+     - top estimate
+     - partition budget
+   * - ``in_valid``, ``in_data`` (in)
+     - 400 ps at the west pins, port buffer, the AND with ``loaded`` on ``in_valid``
+     - 51 ps
+     - 470 ps
+   * - ``in_ready`` (out)
+     - AND with ``loaded``, port buffer, 355 ps at the west pins
+     - 57 ps
+     - 430 ps
+   * - ``out_valid``, ``out_data`` (out)
+     - 60 um of column with one repeater, port buffer, 355 ps at the east pins
+     - 102 ps
+     - 480 ps
+   * - ``out_ready`` (in)
+     - 400 ps at the east pins, port buffer driving 60 um
+     - 56 ps
+     - 480 ps
+   * - ``rst_n``, ``bist_mode``, ``freq_word``, ``freq_load``, ``freq_restart`` (in)
+     - register within 30 um of the pin, one buffer
+     - 95 ps
+     - 110 ps
+   * - ``freq_busy``, ``rp_valid``, ``rp_data``, ``rp_epoch`` (out)
+     - 30 um to a register, setup
+     - 40 ps
+     - 60 ps
+   * - ``quad_x``, ``quad_y``, ``cfg_min_valid``, ``cfg_rp_shift``, ``bist_write``,
+       ``bist_read``, ``bist_address``, ``bist_data`` (in)
+     - register up to 190 um away, three repeaters
+     - 241 ps
+     - 260 ps
+   * - ``sts_phase_x``, ``sts_phase_y``, ``bist_fail`` (out)
+     - 190 um with three repeaters to a register, setup
+     - 205 ps
+     - 220 ps
+   * - ``scan_out`` in ``func`` (out)
+     - to the next partition, or to the top's ``scan_out`` pins at 355 ps
+     - about 100 ps
+     - 480 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - the top's 5000 ps at its scan pins, buffers and wire
+     - about 100 ps
+     - 5200 ps
+
+Minimum delays are 0. The top's fastest delays are left out of them, which keeps them
+as hold margin for the skew between the top's registers and the partition's clock pin.
+``scan_in`` in ``func`` reaches no timed endpoint and takes the figure of
+``scan_out``. The shift figures also cover a chain that enters a partition through a
+lockup latch, which opens at the falling edge at 5000 ps.
+
+Every symbol input is registered at the pins and every output leaves a register, so
+the partition keeps at least 380 ps of its cycle on those paths. The exceptions are
+``in_ready`` and ``out_valid``, which ``rst_n`` and ``bist_mode`` gate in the same
+cycle. Their inputs enter at the east edge, and ``in_ready`` leaves at the west edge,
+so this path crosses the whole partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - input budget
+     - output budget
+     - left inside the partition
+     - synthesized netlist
+   * - ``rst_n`` or ``bist_mode`` to ``in_ready``
+     - 110 ps
+     - 430 ps
+     - 321 ps
+     - 93 ps
+   * - ``rst_n`` or ``bist_mode`` to ``out_valid``
+     - 110 ps
+     - 480 ps
+     - 271 ps
+     - 106 ps
+
+The 110 ps hold only if the top drives ``rst_n`` and ``bist_mode`` from a register next
+to each partition, like the frequency load. From the shared reset synchronizer or the
+BIST controller at up to 190 um, the top would need about 240 ps, and the 184 um
+crossing would be left with about 190 ps, which is too little after placement.
+
+The partition's sign-off configuration repeats these figures as its port limits.
+
+Exceptions
+~~~~~~~~~~
+
+Every crossing and asynchronous input has ``set_max_delay -ignore_clock_latency`` of
+one core period, the shorter of the two periods, and ``set_false_path -hold`` on the
+same paths. We use no clock groups. The endpoints are named by instance, so a path
+that a design change adds between the clocks is reported rather than hidden.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - modes
+     - constraint
+     - reason
+   * - ``rst_n`` to ``u_core_reset.meta``, ``ring_rst_n`` to ``u_ring_reset.meta``
+     - both
+     - 888.888 ps, no hold
+     - asynchronous pins at their reset synchronizers
+   * - ``ring_clk`` to the first stages of ``u_request_sync``, ``u_bist_sync``,
+       ``u_ring_running_sync`` and the status ``u_acknowledge_sync``
+     - ``func``
+     - 888.888 ps, no hold
+     - two-flop synchronizers in the core domain
+   * - ``clk`` to the first stages of the configuration ``u_acknowledge_sync``,
+       ``u_reload_sync`` and ``u_snapshot_sync``
+     - ``func``
+     - 888.888 ps, no hold
+     - two-flop synchronizers in the ring domain
+   * - ``held_config`` to ``core_config``
+     - ``func``
+     - 888.888 ps, no hold
+     - qualified by the request toggle
+   * - ``held_status`` to ``ring_status``
+     - ``func``
+     - 888.888 ps, no hold
+     - qualified by the status toggle
+   * - ``CLK`` to ``SI`` checks of every ``SDFH`` cell
+     - ``func``
+     - arc disabled
+     - ``scan_en`` is 0, so no scan input is captured
+
+The held configuration set is loaded at the same ring edge as its request toggle, and
+the shadows load at least two core cycles after the toggle reaches the first
+synchronizer stage. A bound of one core period on the data therefore leaves it more
+than a core period of margin. The held status snapshot leaves at the same core edge as
+its toggle, and the ring copy loads at least two ring cycles later.
+
+The library gives the scan input checks of ``SDFH`` cells conditions on ``SE``, but
+OpenSTA also keeps an unconditional copy. In ``func`` we disable that copy at both
+levels. Otherwise the chains that the flow stitches across the ring and core trees, and
+into the partitions, would appear as unbounded crossings. In ``shift`` every register
+is on ``scan_clk`` and every scan path is timed, lockup latches included.
+
+In ``shift`` the configuration and status paths join registers that are both on
+``scan_clk`` and are timed as ordinary paths. They reach only deselected scan mux
+inputs, but we keep their hold checks rather than add a false path inside one clock.
+
+Checks run
+~~~~~~~~~~
+
+Each file was read in OpenSTA on a netlist synthesized from the RTL with the flow's
+synthesis script, for both levels and both modes, before scan insertion and again on a
+copy with every flop swapped to ``SDFHx1`` and stitched into eight chains. The top was
+linked with a timing model of the synthesized partition. ``check_setup -verbose``
+reported no unconstrained endpoint, no missing input or output delay beyond the clock
+pins named above, and no object that matched nothing. Every path between ``ring_clk``
+and ``clk`` lies in one of the bounded groups (104 paths from ring to core and 138
+from core to ring on the stitched top), and no hold path remains between them. With
+the scan input arcs left enabled, 16 scan paths between the clocks were unbounded.
+
+In shift mode OpenSTA passes no clock edge through an ``ICG`` cell whose ``SE`` is held
+at 1 and leaves the gated registers untimed. The sign-off tool times them. For our own
+check we moved the case analysis from ``scan_en`` to the scan flops' ``SE`` pins, and
+the shift files then left no endpoint untimed.
+
+``signoff run --early`` passed the ``sdc``, ``constrained`` and ``exceptions`` checks at
+both levels once the configurations held the port limits above. Slack, clock skew at
+the port registers and the reference pins are judged only by a whole run after
+routing, so none of that was checked here.

@@ -1,0 +1,388 @@
+Bagual-CPE interface
+====================
+
+This document gives what is seen at the ports and registers of both levels, fully
+enough to verify from. Times are for the core clock ``clk`` (888.888 ps) unless a port
+belongs to ``ring_clk`` or ``scan_clk`` (10 ns). The arithmetic behind the data is in
+the specification (*Bagual-CPE specification*).
+
+Top level ``bagual_cpe``
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - clock
+     - timing
+   * - ``sc{s}_in_valid``, s = 0 to 3
+     - 1
+     - in
+     - west
+     - clk
+     - input delay 400 ps
+   * - ``sc{s}_in_data``
+     - 128
+     - in
+     - west
+     - clk
+     - input delay 400 ps
+   * - ``sc{s}_in_ready``
+     - 1
+     - out
+     - west
+     - clk
+     - output delay 355 ps
+   * - ``sc{s}_out_valid``
+     - 1
+     - out
+     - east
+     - clk
+     - output delay 355 ps
+   * - ``sc{s}_out_data``
+     - 128
+     - out
+     - east
+     - clk
+     - output delay 355 ps
+   * - ``sc{s}_out_ready``
+     - 1
+     - in
+     - east
+     - clk
+     - input delay 400 ps
+   * - ``ring_clk``
+     - 1
+     - in
+     - north
+     - 
+     - 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - north
+     - ring_clk
+     - synchronized inside, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 1, 8
+     - in
+     - north
+     - ring_clk
+     - input delay 5 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 1, 8
+     - out
+     - north
+     - ring_clk
+     - output delay 5 ns
+   * - ``clk``
+     - 1
+     - in
+     - south
+     - 
+     - 1.125 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - clk
+     - synchronized inside, active low
+   * - ``test_mode``
+     - 1
+     - in
+     - south
+     - 
+     - static, 1 gives both clock trees ``scan_clk``
+   * - ``scan_clk``
+     - 1
+     - in
+     - south
+     - 
+     - 100 MHz
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - scan_clk
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - south
+     - scan_clk
+     - eight chains
+
+Partition ``subcarrier_cpe``
+----------------------------
+
+Every input is registered at the pins and every output leaves from a register, except
+``in_ready`` and ``out_valid``, which are also gated by ``rst_n`` and ``bist_mode`` in
+the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - meaning
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - 1, 128, 1
+     - in, in, out
+     - west
+     - symbols in, valid/ready
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - 1, 128, 1
+     - out, out, in
+     - east
+     - symbols out, valid/ready
+   * - ``rp_valid``, ``rp_data``, ``rp_epoch``
+     - 1, 16, 1
+     - out
+     - east
+     - raised-power sample, one cycle per sample
+   * - ``freq_word``, ``freq_load``, ``freq_restart``
+     - 24, 1, 1
+     - in
+     - east
+     - frequency load
+   * - ``freq_busy``
+     - 1
+     - out
+     - east
+     - a load is in flight
+   * - ``quad_x``, ``quad_y``
+     - 2, 2
+     - in
+     - east
+     - quadrant correction, quarter turns
+   * - ``cfg_min_valid``, ``cfg_rp_shift``
+     - 6, 4
+     - in
+     - east
+     - block hold threshold, raised-power shift
+   * - ``sts_phase_x``, ``sts_phase_y``
+     - 8, 8
+     - out
+     - east
+     - latest unwrapped block phase, top 8 bits
+   * - ``bist_mode``, ``bist_write``, ``bist_read``
+     - 1, 1, 1
+     - in
+     - east
+     - memory test control
+   * - ``bist_address``, ``bist_data``
+     - 7, 1
+     - in
+     - east
+     - memory test address and data background
+   * - ``bist_fail``
+     - 2
+     - out
+     - east
+     - sticky compare failure, bit 0 X macro, bit 1 Y macro
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - east
+     - core clock, synchronous reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - east
+     - scan
+
+Symbol links
+------------
+
+Both symbol links are valid/ready: a word moves in a cycle in which valid and ready
+are both 1. ``in_ready`` comes from a register and ``out_valid`` is held while
+``out_ready`` is 0. The partition may wait for ``out_ready``, and the receiver may wait
+for ``out_valid`` before it raises ``out_ready``. Throughput is one word a cycle on both
+links.
+
+Raised-power samples
+--------------------
+
+``rp_valid`` comes from an ungated register. It is 1 for exactly one cycle for each
+advance that carries a word, and 0 in every stalled cycle. ``rp_data`` and ``rp_epoch``
+are valid with it.
+
+Memory test port
+----------------
+
+``bist_mode`` gives both delay-line SRAMs to the collar and holds the datapath as in
+reset. In a cycle with ``bist_write`` the collar writes the word with every bit equal
+to ``bist_data`` at ``bist_address`` in both SRAMs. In a cycle with ``bist_read`` it
+reads that address in both and compares every bit with ``bist_data``. A mismatch sets
+the macro's ``bist_fail`` bit. Both bits clear in the first cycle of ``bist_mode``.
+The comparison of a read lands at most 6 cycles after the read at the pins.
+
+Configuration ring
+------------------
+
+The ring is byte wide and runs on ``ring_clk``. A packet is seven consecutive valid
+bytes, counted from the ring reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - operation: 0x01 write, 0x02 read, 0x81 write done, 0x82 read done
+   * - 1
+     - station address
+   * - 2
+     - register address
+   * - 3 to 6
+     - data, least significant byte first
+
+The station's address is 0x2A. A packet of operation 0x01 or 0x02 for that address is
+executed and forwarded with bit 7 of the operation set, and for a read with the
+register's value in bytes 3 to 6. Every other packet is forwarded unchanged. A byte
+leaves ``ring_out_*`` exactly 2 ``ring_clk`` cycles after it arrived, so the station
+decides on a packet when its byte 1 arrives. Bytes 0 and 1 of a packet must therefore
+arrive in consecutive cycles. A packet with a gap between them is forwarded unchanged
+and not executed. Other gaps are allowed and forwarded as gaps. While the synchronized ring reset is active
+nothing is forwarded and ``ring_out_valid`` is 0.
+
+Registers
+---------
+
+Registers are 32 bits. Unused bits read 0 and ignore writes. A read of an unused
+address returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xBA6C0001
+     - identification
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 enable, 1 match_enable, 2 track_enable, 3 continuous
+   * - 0x08
+     - ``FREQ_INIT``
+     - RW
+     - 0
+     - 23:0 starting frequency word
+   * - 0x0C
+     - ``ACQ``
+     - RW
+     - 0x00080503
+     - 3:0 rounds, 11:8 rp_shift, 21:16 min_valid
+   * - 0x10
+     - ``MATCH``
+     - RW
+     - 0x0400041C
+     - 5:0 threshold, 15:8 settle (in units of 16 cycles), 31:16 window (symbols)
+   * - 0x14
+     - ``HEADER_LO``
+     - RW
+     - 0
+     - header symbols 0 to 15, symbol n in bits 2n+1..2n
+   * - 0x18
+     - ``HEADER_HI``
+     - RW
+     - 0
+     - header symbols 16 to 31
+   * - 0x1C
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - 0 start (a write of 1 starts one memory test)
+   * - 0x20
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - 12:0 fail per macro, 30 running, 31 done
+   * - 0x24
+     - ``FREQ``
+     - RO
+     - 0
+     - 23:0 frequency word in force
+   * - 0x28
+     - ``STATE``
+     - RO
+     - 0
+     - 2:0 controller state, 5:4 m, 7:6 k, 8 matched, 23:16 rounds applied, 31:24 peak bin of the last round
+   * - 0x2C
+     - ``QUAD``
+     - RO
+     - 0
+     - quad_x and quad_y of subcarrier s in bits 4s+1..4s and 4s+3..4s+2
+   * - 0x30 to 0x3C
+     - ``PHASE0`` to ``PHASE3``
+     - RO
+     - 0
+     - 7:0 sts_phase_x, 15:8 sts_phase_y of subcarrier s at 0x30+4s
+
+Controller states in ``STATE``: 0 IDLE, 1 ACQUIRE, 2 MATCH, 3 QUAD, 4 TRACK.
+Macro order in ``BIST_STATUS``: bits 0 to 7 are the delay lines of ``u_sc0`` X, ``u_sc0``
+Y, ``u_sc1`` X and so on, bit 8 and 9 the capture buffers A and B, bits 10 and 11 the
+FFT working memories A and B, bit 12 the spectrum accumulator.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration registers live in the ring domain. The core uses shadow copies. After
+every ring write to a configuration register the whole set is copied to the core
+through a synchronized toggle, and the core acknowledges. Status registers are
+snapshots of the core, copied to the ring domain the same way, continuously.
+
+* After a core reset (``rst_n`` or the end of a memory test that is not part of it) the core
+  requests a full reload of its shadows and acknowledges it. ``sc{s}_in_ready`` stays
+  0 until the reload is done.
+* ``ring_rst_n`` resets the ring station and its registers to their reset values.
+  Toggle changes seen while the synchronized ring reset is active are ignored, and the
+  core keeps its shadows until the ring writes again. The core's copy of the toggle
+  is realigned when the ring reset ends.
+* ``rst_n`` resets the core domain, including the shadows, which reload from the ring
+  registers when the reset ends. The ring registers are unchanged.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ring write against a core reload
+     - The reload copies a set that is held stable while it crosses. A write that lands
+       during a copy starts another copy after it, so the core ends with the last
+       value written, and never with a mix of two sets.
+   * - memory test against functional use of a macro
+     - The memory test wins. It holds every partition datapath, the capture, the FFT,
+       the peak search, the matcher and the frequency controller in reset, and the
+       symbols in flight are discarded. Afterwards the controller starts from ``IDLE``
+       and the results stay in ``BIST_STATUS``.
+   * - ``freq_load`` during a stall
+     - The load is kept in ungated registers and taken when the pipeline moves on.
+   * - ``freq_load`` at a block boundary
+     - A load is taken by the first block whose first advance is in a later cycle
+       than the load.
+   * - ``freq_load`` while ``freq_busy`` is 1
+     - Ignored by the partition. The top never sends one.
+   * - FFT loop and matcher both changing F
+     - The frequency controller is the only writer of F. Round results are discarded
+       outside ``ACQUIRE`` and ``TRACK`` and whenever F moved during the round.
+   * - ``BIST_CTRL`` start while a memory test runs
+     - Ignored.
+   * - memory test during an estimation round
+     - The round is abandoned and reports nothing. The next round starts after the
+       controller has left ``IDLE`` again.

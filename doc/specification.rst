@@ -1,0 +1,1147 @@
+Bagual-CPE specification
+========================
+
+Bagual-CPE removes the carrier frequency offset and the carrier phase from the four
+digital subcarriers of one quarter of a 16-subcarrier coherent receiver. Each
+subcarrier carries dual-polarization QPSK at 4.5 GBd. At the 1.125 GHz core clock one
+subcarrier moves eight symbols a cycle, four symbol times of X and Y.
+
+The block is four identical hardened partitions (``subcarrier_cpe``, instances
+``u_sc0`` to ``u_sc3``, one subcarrier each) and a top level (``bagual_cpe``). The top
+holds what the subcarriers share: the frequency estimator, the header matcher, the
+configuration ring station and the memory BIST controller. The ports, registers and
+transfer rules are given in the interface document (*Bagual-CPE interface*). This
+document gives the arithmetic, the sequencing and the physical plan.
+
+Number formats
+--------------
+
+Symbol word
+   A symbol word is 128 bits. Slot k (0 to 7) holds time instant k/2, earliest first,
+   and polarization k%2 (0 is X). Bits 16k+7..16k are I and bits 16k+15..16k+8 are Q,
+   both two's complement.
+
+Frequency word
+   F is 24 bits, two's complement, in units of 2^-24 turn per symbol time. One LSB is
+   4.5 GHz / 2^24 = 268.2 Hz, and the range is ±2.25 GHz. A positive F means that
+   the received constellation turns counterclockwise, and the derotators turn it back.
+
+Angles
+   Phases are 24-bit unsigned values in units of 2^-24 turn and wrap modulo one turn.
+   The CORDIC result is 16 bits in units of 2^-16 turn.
+
+Rounding helpers used below:
+
+* ``rshift_round(v, s)`` is ``(v + 2^(s-1)) >> s`` with an arithmetic shift, and
+  ``v`` itself for ``s = 0``.
+* ``sat(v, n)`` clamps ``v`` to the n-bit two's complement range.
+
+Partition pipeline
+------------------
+
+The partition is a fixed-latency pipeline from the west edge to the east edge. It
+moves as a whole, one step per *advance*. A cycle is an advance unless the output is
+stalled.
+
+Advances and stalls
+~~~~~~~~~~~~~~~~~~~
+
+* The pipeline is stalled in cycle c exactly when ``out_valid`` was 1 and
+  ``out_ready`` was 0 in cycle c-1. An empty output therefore never stops the
+  pipeline, and a receiver may wait for ``out_valid`` before it raises ``out_ready``.
+* The stall is registered at the east edge and acts through the pipeline's clock
+  gates. The output skid buffer holds the one word made in the cycle in which the
+  stall was decided.
+* Advances are numbered from 0, starting with the first cycle after reset, that is the
+  first cycle in which ``rst_n`` is 1 and ``bist_mode`` is 0 after either was active. The word
+  or bubble that enters in advance n belongs to block floor(n/32). Every advance moves one word or one bubble down the
+  pipeline, so block boundaries and the latency in advances do not depend on traffic.
+
+Input stage
+~~~~~~~~~~~
+
+Words accepted at the west edge enter a two-entry input queue. In an advance the head
+of the queue, if there is one, enters the first pipeline stage. With the queue empty
+a bubble enters instead. A word accepted in cycle c can enter in the advance of cycle
+c+1 at the earliest. ``in_ready`` comes from a register and is 1 when the queue will
+hold at most one word in the next cycle.
+
+Raised-power lanes
+~~~~~~~~~~~~~~~~~~
+
+Lane i (0 to ``COV_LANES``-1) owns one slot. Its polarization is p = i%2 and its time
+instant is t = (floor(i/2)·step + p) mod 4 with step = floor(4/ceil(COV_LANES/2)).
+With four lanes, X is taken at instants 0 and 2 (slots 0 and 4) and Y at instants 1
+and 3 (slots 3 and 7).
+
+The input NCO holds the ramp θ (24 bits). The symbols of an advance use the ramp
+before it is incremented, and θ increases by 4F (modulo 2^24) after every advance that
+carries a word. Bubbles leave θ unchanged. After reset θ and F are 0.
+
+For a lane's symbol (I, Q) at time instant t:
+
+1. Ramp angle φ = θ + t·F (modulo 2^24).
+2. Table index a = (φ + 2^13) >> 14, taken modulo 1024.
+3. C = clamp(round(256·cos(2πa/1024)), -255, 255) and
+   S = clamp(round(256·sin(2πa/1024)), -255, 255), with Python's ``round`` (half to
+   even) on the exact value. These are 9-bit signed.
+4. Derotation by -φ: zr = sat(rshift_round(I·C + Q·S, 8), 9) and
+   zi = sat(rshift_round(Q·C - I·S, 8), 9).
+5. Square: x = zr² - zi² and y = 2·zr·zi, then xq = sat(rshift_round(x, 7), 11) and
+   yq = sat(rshift_round(y, 7), 11).
+6. Moments: xq², yq² and xq·yq (22 bits).
+
+Lane 0 (X, instant 0) also forms the raised-power sample z⁴ = (xq² - yq²) + j·2·xq·yq,
+requantized as rp_i = sat(rshift_round(xq² - yq², s), 8) and
+rp_q = sat(rshift_round(2·xq·yq, s), 8) with s = ``cfg_rp_shift``.
+``rp_data`` carries I in bits 7..0 and Q in bits 15..8. One sample leaves per advance
+that carries a word, and none for a bubble.
+
+Covariance accumulators
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each polarization the partition sums xq², yq² and xq·yq over the lanes of that
+polarization and the 32 advances of a block (Sxx, Syy and Sxy, 30-bit signed). It
+also counts the advances of the block that carried a word (0 to 32).
+
+Angle unit and unwrap
+~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each block one shared CORDIC works on X and then on Y.
+
+1. A = Sxx - Syy and B = 2·Sxy (32-bit signed).
+2. Normalize: L is the bit length of max(abs(A), abs(B)). If L > 16 both are shifted right
+   (arithmetically) by L-16, otherwise left by 16-L. With A = B = 0 the block is held
+   (see below).
+3. If A < 0: x0 = -A, y0 = -B and z0 = 2^15 (half a turn), else x0 = A, y0 = B and
+   z0 = 0. x and y are 20-bit signed, z is 16 bits modulo 2^16.
+4. For i = 0 to 13: if y ≥ 0 then x ← x + (y >> i), y ← y - (x >> i),
+   z ← z + T[i], else x ← x - (y >> i), y ← y + (x >> i), z ← z - T[i], where both
+   updates use the values before the step and T[i] = round(2^16·atan(2^-i)/(2π)).
+5. The axis angle is a = z/2 and the block phase is p = a/2 - 1/8 turn. In 24-bit
+   units p = ((sign-extended z) << 6) - 2^21, reduced into [-2^21, 2^21) by adding or
+   subtracting 2^22. p is known modulo a quarter turn.
+6. Unwrap: d = p - u_prev reduced modulo 2^22 into [-2^21, 2^21), and u = u_prev + d
+   modulo 2^24. With no history, u = p.
+
+A block is *held* when it carried fewer words than ``cfg_min_valid`` (at least one,
+so an empty block is always held) or when A = B = 0. A held block keeps the previous
+u and leaves the unwrap history unchanged. The history is cleared by reset and by a
+``freq_restart`` (below). The latest u of each polarization is reported, top 8 bits,
+on ``sts_phase_x`` and ``sts_phase_y``.
+
+Delay line
+~~~~~~~~~~
+
+Two 128x64 two-port SRAMs (``fakeregfile_128x64``), one per polarization, hold the
+raw symbols while their block estimate forms. One SRAM word is the four symbols of one
+polarization from one advance, earliest symbol in the low 16 bits. A side shift
+register of the same length carries each advance's valid bit and NCO switch mark.
+
+Output NCO and derotators
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output NCO repeats the input NCO's ramp for the same symbols: it holds θout and
+Fout, uses θout before the increment, and adds 4·Fout after each advance whose carried
+valid bit is 1. Symbol t of polarization p in block b is rotated back by
+ψ = θout + t·Fout + u_p(b) + quad_p·2^22 (modulo 2^24), where u_p(b) is the unwrapped
+phase of block b. Steps 2 to 4 of the lane arithmetic give the output, with 8-bit
+saturation in place of 9: out = sat(rshift_round(I·C + Q·S, 8), 8) and likewise for Q.
+Bubbles leave the partition as cycles with ``out_valid`` low.
+
+Frequency loads and the switch mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A ``freq_load`` pulse with ``freq_word`` and ``freq_restart`` is caught in ungated
+  registers, so a stalled partition keeps it. ``freq_busy`` rises in the next cycle.
+* The input NCO takes the word at the first block whose first advance occurs in a
+  cycle after the load. That advance is marked, and the mark travels with it through
+  the side register.
+* The output NCO takes the same word when the marked advance reaches it. The symbols
+  of the marked advance already use the new word at both ends. ``freq_busy`` falls in
+  the cycle after the output NCO has switched.
+* With ``freq_restart`` the unwrap history of both polarizations is cleared for the
+  first block under the new word, so its estimate is taken as it is. If that block is
+  held, the history stays clear and the next block that is not held is taken as it is.
+* ``rp_epoch`` toggles with the lane output of the marked advance. The sample of the
+  marked advance, if it carries a word, and every later sample carry the new value.
+* A ``freq_load`` while ``freq_busy`` is 1 is ignored. The top never sends one, so
+  that at most one load is in flight.
+
+Latency
+~~~~~~~
+
+Latency is counted in advances, from the cycle after a word is accepted at the west
+edge up to and including the cycle in which it is delivered at the east edge. A word
+accepted into an empty input queue always takes the same number of advances, given
+with the implementation below. A word that waits behind another in the queue takes
+one advance more. Both must stay within 96.
+
+Reset and memory test
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is synchronous. While it is 0 every clock gate is forced on, so the reset
+reaches every register, and ``in_ready`` and ``out_valid`` are 0 in the same cycle.
+While ``bist_mode`` is 1 the datapath is held as in reset, ``in_ready`` and
+``out_valid`` are 0, and the delay-line SRAMs belong to the BIST collar. Symbols in
+flight are discarded. When ``bist_mode`` falls the partition starts as after a reset.
+
+Top level
+---------
+
+Frequency controller
+~~~~~~~~~~~~~~~~~~~~
+
+One controller owns the frequency word F and is its only writer. It sends a load to
+all four partitions at once, through one register stage near each partition, and
+sends the next load only when every partition's ``freq_busy`` is 0. ``freq_busy`` and
+the raised-power signals come back through one register stage as well, so the
+controller ignores ``freq_busy`` for 8 cycles after each load. A load with
+restart is written *load(F, restart)*. The controller runs these states:
+
+``IDLE``
+   After reset, after a memory test, and while ``CTRL.enable`` is 0. F is not changed.
+   When ``CTRL.enable`` is 1 the controller sends load(``FREQ_INIT``, restart), clears
+   the quadrant corrections and enters ``ACQUIRE``.
+``ACQUIRE``
+   Estimation rounds (below) update F. After ``ACQ.rounds`` rounds that were applied,
+   the controller enters ``MATCH`` if ``CTRL.match_enable`` is 1, else ``TRACK``.
+``MATCH``
+   The base word Fb is the F on entry. For m = 0 to 3 the controller sends
+   load(Fb + m·2^20, restart), waits until every ``freq_busy`` is 0 and then
+   ``MATCH.settle`` further cycles, and lets the header matcher search up to
+   ``MATCH.window`` X symbols of ``u_sc0``'s output for candidate (k, q). On the first
+   hit it sends load(Fb + m·2^20 + k·2^22, restart) and enters ``QUAD``. With no hit
+   for any m it sends load(Fb, restart) and enters ``ACQUIRE``.
+``QUAD``
+   After every ``freq_busy`` is 0 and ``MATCH.settle`` cycles, the matcher searches q
+   alone (k = 0) on all eight polarizations within ``MATCH.window`` symbols each. Each
+   polarization's q is written to its ``quad_x`` or ``quad_y`` when found. The
+   controller then enters ``TRACK``, or ``ACQUIRE`` when ``CTRL.continuous`` is 1.
+``TRACK``
+   Estimation rounds go on updating F while ``CTRL.track_enable`` is 1.
+
+Estimation round results are applied only in ``ACQUIRE`` and ``TRACK``, and only
+when the word recorded at the start of the round still equals F. Any other result is
+discarded, so a late round never undoes a matcher step.
+
+Estimation round
+~~~~~~~~~~~~~~~~
+
+A round starts when every partition's ``rp_epoch`` equals the parity of the loads the
+controller has sent and no ``freq_busy`` is 1. It records F, captures 256 consecutive
+raised-power samples of every subcarrier, runs the four FFTs, sums their power
+spectra, searches the peak, interpolates and computes the new word as the recorded
+word plus (k + δ)·2^12, where k is the signed peak bin and δ the fractional offset.
+The arithmetic of capture, FFT, accumulation, peak search and interpolation is given
+in the estimator section.
+
+Header matcher
+~~~~~~~~~~~~~~
+
+Hard decisions are quadrant indices of delivered output symbols: 0 for I ≥ 0 and
+Q ≥ 0, 1 for I < 0 and Q ≥ 0, 2 for I < 0 and Q < 0, and 3 for I ≥ 0 and Q < 0. The
+frame header is 32 quadrant indices h[0..31] from ``HEADER_LO`` and ``HEADER_HI``.
+Candidate (k, q) turns decision n of a window clockwise by k·n + q quarter turns, so
+it matches where (d[n] - k·n - q) mod 4 = h[n]. A window hits when the number of
+matches reaches ``MATCH.threshold``. Windows start at every delivered symbol of the
+polarization searched. Where several candidates hit in the same window the lowest
+k, then the lowest q, is taken. A hit with (k, q) means that the output turns k·n + q
+quarter turns too far counterclockwise, so F grows by k·2^22 and the quadrant
+correction is q.
+
+Top implementation
+------------------
+
+The top's own logic is the ring station, the configuration and status crossings, the
+memory BIST controller, four frequency distribution stages, the reset synchronizers
+and the two clock muxes. Everything except the ring station and the ring side of the
+crossings runs on the core clock.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock tree starts at a ``clock_mux`` that passes ``scan_clk`` when ``test_mode``
+is 1. The kit has no multiplexer cell, so the mux is an ``AO22x2`` with an inverter on
+the select. The select is static, so no glitch-free switching is needed.
+
+``rst_n`` and ``ring_rst_n`` each pass a two-flop ``reset_synchronizer`` in their own
+domain. The synchronized core reset drives every core register, and the synchronized
+ring reset every register of the ring station. The estimator, the frequency
+controller and the header matcher take ``bist_mode`` on their ``hold`` inputs, which
+act as a reset, so the controller starts from ``IDLE`` after a memory test.
+
+At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
+``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
+of ``u_sc0``.
+
+Ring station
+~~~~~~~~~~~~
+
+The station has two register stages. A byte is taken into the input register at the
+edge that ends the cycle in which it arrives, and moves to the output register at the
+next edge, so it leaves two ring cycles after it arrived. Gaps move through the same
+registers. ``ring_out_valid`` is also gated by the synchronized ring reset, so it is 0
+in every cycle in which that reset is active. Bytes are counted modulo 7 from the end
+of the ring reset.
+
+The operation byte must leave before the address byte has been registered. The
+station therefore claims a packet while byte 0 is in its input register, by comparing
+the byte on ``ring_in_data`` with 0x2A. It claims a packet only when byte 1 follows
+byte 0 without a gap, and a packet with a gap there is forwarded unchanged and not
+executed. Because every station forwards with a fixed latency, a ring master that
+sends bytes 0 and 1 back to back keeps them back to back all round the ring.
+
+* For a read, the register value is taken when byte 2 moves to the output register,
+  and bytes 3 to 6 are replaced by it, least significant byte first. The four data
+  bytes therefore always come from one value.
+* For a write, the register changes at the edge at which byte 6 moves to the output
+  register. A write of 1 to bit 0 of ``BIST_CTRL`` sends one start request.
+
+Status registers read in the ring domain are copies of the last snapshot (below).
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The configuration registers (``CTRL`` to ``HEADER_HI``, 136 bits) are copied to the
+core shadows through a toggle handshake.
+
+1. The ring side starts a copy when its request toggle equals the synchronized
+   acknowledge and a configuration register was written, or a copy is pending, or the
+   core asks for a reload. It loads the held set from the registers and flips the
+   request toggle.
+2. The core synchronizes the request toggle. When it differs from the core's own
+   acknowledge toggle, the core loads its shadows from the held set and sets its
+   acknowledge toggle equal to it.
+3. The ring side sees the acknowledge after its synchronizer and may start the next
+   copy.
+
+The held set never changes while a copy is unacknowledged, so the shadows always hold
+one whole set. A write that lands during a copy sets a pending flag, and the copy
+that follows carries the last value written.
+
+After a core reset the core drives a reload request to the ring side and keeps
+``loaded`` at 0. The first copy the core takes clears the request and sets
+``loaded``. The same happens when a memory test ends, and ``loaded`` is 0 for the
+whole test. ``sc{s}_in_ready`` is the partition's ``in_ready`` gated by ``loaded``,
+and ``sc{s}_in_valid`` is gated by ``loaded`` on its way to the partition, so a
+partition never takes a word that its port has refused.
+
+The synchronized ring reset is sent to the core through its own synchronizer. While
+it shows the ring in reset, and for two more core cycles, the core ignores changes of
+the request and BIST toggles and copies their synchronized values into its own
+toggles. The ring reset clears those toggles one ring cycle after the reset signal
+falls, so the core sees the reset first. At the end of a short ring reset the reset
+and the cleared toggles can reach the core in the same cycle, or a cycle apart, and
+the two extra cycles cover that. A copy cannot start sooner than three ring cycles
+after the ring reset ends, because the ring side's synchronizers restart from 0. Both
+arguments need a ring clock period of at least about four core periods, which the
+100 MHz ring clock meets by a wide margin.
+
+A write to a configuration register reaches the core shadows about two ring cycles
+and two core cycles after byte 6 arrived, 22 ns in simulation.
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+The status (``BIST_STATUS``, ``FREQ``, ``STATE``, ``QUAD`` and ``PHASE0`` to
+``PHASE3``, 135 bits) crosses the other way with the same handshake. The core loads
+a held snapshot and flips its toggle whenever the previous snapshot has been
+acknowledged, and the ring side copies the held snapshot into its status registers
+when the synchronized toggle differs from its acknowledge. A snapshot is taken about
+every three ring cycles, so a status read returns a value at most about 60 ns old,
+and all fields of one register come from the same core cycle. After a core reset the
+first snapshot waits three cycles, until the acknowledge synchronizer shows the ring
+side's toggle. A core reset that lands while the ring copies a snapshot can leave
+that one copy with fields of two snapshots. The next copy replaces it.
+
+Memory test start
+~~~~~~~~~~~~~~~~~
+
+A ``BIST_CTRL`` start flips a ring-side toggle, which the core synchronizes. A change
+of the synchronized toggle outside the ring reset window gives one start pulse. The
+BIST controller takes it only in ``IDLE``, so a start while a test runs is ignored. A
+start that reaches the core while the core is in reset is lost. Results return in
+``BIST_STATUS`` through the status snapshots.
+
+Crossing list
+~~~~~~~~~~~~~
+
+Every crossing uses the ``synchronizer`` wrapper. Each crossing path is constrained
+to one core period with ``set_max_delay -ignore_clock_latency`` and has no hold
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to own domain
+     - reset synchronizer
+   * - configuration request toggle
+     - ring to core
+     - synchronizer
+   * - held configuration set
+     - ring to core
+     - qualified by the request toggle
+   * - synchronized ring reset
+     - ring to core
+     - synchronizer
+   * - BIST start toggle
+     - ring to core
+     - synchronizer
+   * - configuration acknowledge toggle
+     - core to ring
+     - synchronizer
+   * - reload request
+     - core to ring
+     - synchronizer
+   * - status toggle
+     - core to ring
+     - synchronizer
+   * - held status snapshot
+     - core to ring
+     - qualified by the status toggle
+   * - status acknowledge toggle
+     - ring to core
+     - synchronizer
+
+Frequency distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has a distribution stage placed next to its east edge. It registers
+``freq_word``, ``freq_load`` and ``freq_restart`` on the way to the partition, and
+``freq_busy``, ``rp_valid``, ``rp_data`` and ``rp_epoch`` on the way back. A load
+therefore reaches every partition one cycle after the controller sends it, and the
+controller sees the partition's ``freq_busy`` one cycle after the partition drives
+it.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller runs March C- over all 13 macros in one pass, with solid data
+backgrounds. Each operation takes one cycle, and a read and the write after it at the
+same address take two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - addresses
+     - operations
+   * - 0
+     - 0 to 255
+     - write 0
+   * - 1
+     - 0 to 255
+     - read 0, write 1
+   * - 2
+     - 0 to 255
+     - read 1, write 0
+   * - 3
+     - 255 to 0
+     - read 0, write 1
+   * - 4
+     - 255 to 0
+     - read 1, write 0
+   * - 5
+     - 0 to 255
+     - read 0
+
+The top's five macros see every address. The partitions see ``bist_read`` and
+``bist_write`` only for addresses below 128, with ``bist_address[6:0]``. Every
+collar compares the read data one cycle after the read with a registered copy of
+``bist_data`` and sets its sticky fail bit on a mismatch. The collars clear their fail
+bits in the first cycle of ``bist_mode``.
+
+The test takes 2560 operation cycles. The controller then waits 13 cycles, so that the
+last partition comparison (6 cycles after the read at its pins) and the estimator's
+have landed, takes the 13 fail bits into ``BIST_STATUS`` in the documented order, sets
+``done`` and clears ``running``. ``bist_mode`` is 1 for 2573 cycles, 2.29 us at
+1.125 GHz. From the ring write of ``BIST_CTRL`` to the first operation takes about two
+ring cycles and five core cycles.
+
+While ``bist_mode`` is 1 every partition holds its datapath as in reset and forces on
+the clock gates of its delay lines, the estimator is held by ``hold`` with the gates
+in front of its macros forced on, and the controller and matcher are in reset.
+Symbols in flight are discarded, and ``sc{s}_in_ready`` is 0.
+
+Frequency estimator
+-------------------
+
+The estimator (``spectral_estimator``) measures the frequency left over after the
+partitions' derotation. A round captures 256 raised-power samples of every subcarrier,
+transforms each subcarrier's samples with a 256-point FFT, sums the four power spectra,
+finds the strongest bin and refines it by interpolation. The result is a new frequency
+word for the controller.
+
+Scale of a bin
+~~~~~~~~~~~~~~
+
+A residual r (in units of F, 2^-24 turn per symbol time) turns a derotated symbol by
+r·2^-24 turn per symbol time, and its fourth power by 4r·2^-24. A raised-power sample
+is taken once per advance, which is every 4 symbol times, so the samples turn by
+16r·2^-24 turn per sample. Bin k of a 256-point transform is k/256 turn per sample, so
+
+   r = k·2^24 / (16·256) = k·2^12.
+
+Bins k = -128 to 127 cover residuals from -2^19 to 2^19 - 2^12, which is ±140.6 MHz.
+A positive k means that the constellation still turns counterclockwise, so F grows.
+The transform is X(k) = Σ x(n)·exp(-j2πkn/256), and bin k is stored at address
+k mod 256.
+
+Round start and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A round starts in a cycle in which ``round_enable`` and ``freq_settled`` are 1, every
+``rp_epoch`` equals ``expected_epoch``, no capture is running and a capture buffer is
+free. The round records ``freq_current`` of that cycle. For each subcarrier it takes
+the first 256 cycles with ``rp_valid`` = 1, counting from the start cycle itself.
+Subcarriers are counted separately, so a stalled partition only finishes later.
+Samples outside a round, and those of a subcarrier that already has its 256, are
+ignored.
+
+Two ``fakeram_256x64`` buffers work as a ping-pong pair. The writer fills one while the
+transform reads the other, so the next round can be captured while a round is
+processed. Rounds end in the order in which they started. A buffer is free again when
+its round has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - position
+   * - subcarrier s, samples 4w to 4w+3
+     - word 64s + w
+   * - sample 4w+j
+     - bits 16j+15..16j, as on ``rp_data`` (I in the low byte, Q in the high byte)
+
+Each subcarrier has a gather register for the first three samples of a word and one
+holding register for a complete word. The writer serves the subcarriers round robin,
+one per cycle, and writes the holding register of the subcarrier whose turn it is when
+that register is full. A word waits at most four cycles, and the next word of the same
+subcarrier needs four more samples, so nothing is lost when partitions stall
+independently. The capture ends when all 256 words are written.
+
+Transform
+~~~~~~~~~
+
+The FFT is radix-2, decimation in frequency, with results in place and one subcarrier
+at a time. Stage s (0 to 7) pairs entries i and i + 2^(7-s), where bit 7-s of i is 0,
+and uses the twiddle W^e with e = (i mod 2^(7-s))·2^s. After stage 7, entry p holds
+the bin whose 8-bit address is p in reverse bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - reads
+     - writes
+   * - 0
+     - capture buffer
+     - working memory A
+   * - 1, 3, 5, 7
+     - A
+     - working memory B
+   * - 2, 4, 6
+     - B
+     - A
+
+Both working memories are ``fakeram_256x64``. The formats are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+   * - transform input
+     - (I·2^8, Q·2^8) from the 8-bit sample, 17-bit signed parts
+   * - working memory word
+     - real part in bits 16..0 and imaginary part in bits 48..32, each sign-extended
+       to 32 bits
+   * - twiddle
+     - 16-bit signed parts in units of 2^-14, from the table
+       C[m] = round(2^14·cos(2πm/256)), m = 0 to 64 (15-bit unsigned)
+   * - butterfly difference
+     - 18-bit signed parts
+   * - products
+     - 34-bit signed, rounded at bit 15
+
+The twiddle W^e = exp(-j2πe/256) is (C[e], -C[64-e]) for e < 64 and
+(-C[128-e], -C[e-64]) for e ≥ 64. A butterfly on entries a and b gives, part by part,
+
+* a' = rshift_round(a + b, 1)
+* d = a - b
+* b'.re = rshift_round(d.re·W.re - d.im·W.im, 15)
+* b'.im = rshift_round(d.re·W.im + d.im·W.re, 15)
+
+Every stage halves, so the transform gives X(k)·2^8/256. The modulus of an entry
+cannot grow through a stage beyond the twiddle's rounding, which adds at most a factor
+of 1 + 4.4·10^-5 and 0.71 per stage. Starting from at most 128·√2·2^8 = 46341, no
+part exceeds 46363, which fits 17 bits with room to spare. The difference fits 18 bits
+and each product sum 33 bits, so no stage saturates.
+
+The butterfly reads its two operands in two consecutive cycles and writes its two
+results 8 and 11 cycles after the first read. One real multiplier forms d.re·W.re, d.im·W.im,
+d.re·W.im and d.im·W.re in four consecutive cycles, so a butterfly starts every four
+cycles. The multiply is split at bit 8 of the twiddle into an 18x9 and an 18x8
+product, and the two are added in the next stage. A stage waits until the previous
+stage's last write is done, and takes 521 cycles.
+
+Spectrum accumulator
+~~~~~~~~~~~~~~~~~~~~
+
+After each transform one pass reads working memory B and adds the power of every bin
+to the ``fakeram7_256x32`` spectrum memory:
+
+* P(k) = (X.re² + X.im²) >> 1, 32-bit unsigned
+* S(k) = min(S(k) + P(k), 2^32 - 1), where the first transform of a round writes P(k)
+  without reading S(k)
+
+The pass handles one bin every two cycles. It reads the spectrum five cycles after the
+working memory and writes it three cycles later, so reads fall in odd cycles and writes
+in even ones. A pass takes 521 cycles.
+
+A single power stays below 1.075·10^9, just above 2^30, by the bound on the parts.
+Samples of -128 - j128 at every position give exactly 2^30 in bin 0, and four such
+spectra reach 2^32, which saturates at 2^32 - 1 instead of wrapping to 0.
+A full-scale tone on the real axis (I = -128, Q = 0), which is where the fourth power
+of an undisturbed QPSK stream lies, gives 2^31 in bin 0.
+
+Peak search
+~~~~~~~~~~~
+
+One pass reads the spectrum at addresses 0 to 255 in order, one per cycle. Each read
+result is compared with the running maximum, and a strictly larger value replaces it
+together with its address. The first of several equal maxima is therefore kept, and an
+empty spectrum gives address 0. The two neighbours, at addresses peak - 1 and
+peak + 1 modulo 256, are then read. The search takes 262 cycles.
+
+The compare takes the memory's read data directly, with no register between them. At
+SS the macro's clock-to-output is 218 ps in its typical-only view, or 240 ps with the
+10% derate, which leaves about 600 ps for the 32-bit compare and the update of the
+maximum and its address.
+
+Interpolation
+~~~~~~~~~~~~~
+
+We use the two-point estimator on magnitudes, which is unbiased for a rectangular
+window up to terms of order 1/N². Parabolic interpolation on power was rejected
+because its bias reaches about 0.2 bin. With the peak power P0 and the stronger
+neighbour P1 (the right one when its power is strictly larger than the left one's,
+else the left one):
+
+* M0 = floor(sqrt(P0)) and M1 = floor(sqrt(P1)), 16 bits each
+* q = floor(M1·2^13 / (M0 + M1)), 13 bits, or 0 when M0 is 0
+* δ = (q + 1) >> 1, from 0 to 2048 in units of 2^-12 bin, negated for the left
+  neighbour
+
+The square roots and the division are sequential and give one bit per cycle, so
+interpolation and the word update take 54 cycles. Over offsets from -0.5 to 0.5 bin
+in steps of 0.05 bin, clean tones give an error below 0.001 bin in the model. The
+design limit is 0.05 bin.
+
+Frequency update
+~~~~~~~~~~~~~~~~
+
+The new word is
+
+   round_result = (round_word + k·2^12 + δ) mod 2^24
+
+with k the signed peak address (-128 to 127) and round_word the word recorded at the
+start of the round. Because δ is in units of 2^-12 bin, it adds to F without scaling.
+Every input of the estimator is registered once, so all of them are delayed alike and
+the definitions above hold at the ports. ``round_done`` is 1 for one cycle. ``round_word``, ``round_result`` and
+``round_peak_bin`` (k, 8-bit two's complement) are valid with it and hold until the
+next round ends. All four leave from registers, and all are 0 after reset.
+
+Round timing
+~~~~~~~~~~~~
+
+The figures are for samples at full rate. Stalls lengthen only the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - capture, from the start cycle to the last buffer write
+     - 262
+   * - transform, per subcarrier
+     - 4,170
+   * - spectrum pass, per subcarrier
+     - 521
+   * - peak search
+     - 262
+   * - interpolation and update
+     - 54
+   * - round, from the start cycle to ``round_done``
+     - 19,344 (17.2 us)
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enabled while
+   * - capture
+     - capture writer, both capture buffers
+     - a round starts, a capture runs, or a transform runs
+   * - transform
+     - FFT engine, both working memories
+     - a transform or a spectrum pass runs
+   * - spectrum
+     - spectrum accumulator, spectrum memory
+     - a spectrum pass or the peak search runs
+   * - peak
+     - peak search, interpolation
+     - the peak search or the interpolation runs
+
+Every gate is also on while the estimator is in reset and while ``bist_mode`` is 1,
+so the reset reaches every register and the collars see the clock. ``hold`` acts as a
+reset on everything except the collars of the five macros, so a memory test ends
+every round in progress, empties both buffers, and none of those rounds reports.
+Registers that carry only data have no reset: the capture's gather and holding words,
+the butterfly's operands, products and write data, the powers and the operands of the
+square root and the division. Each of them is written in a round before that round
+reads it.
+
+Partition implementation
+------------------------
+
+The RTL of the partition is in ``rtl/subcarrier``. Every register runs on ``clk``,
+either directly or through a ``clock_gate`` wrapper. We number the register stages by
+the advance that fills them: a stage-k register holds the word that entered in advance
+n during advance n+k, and the logic in front of it works on that word in advance
+n+k-1. The entry advance n itself is stage 0. The reference model
+(``model/subcarrier.py``) uses the same numbering.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - registers
+   * - 0
+     - input queue, input NCO, delay line
+     - queue head enters, ramp update, SRAM write of the word
+   * - 1
+     - input NCO, lanes
+     - lane symbol, table index per time instant
+   * - 2
+     - lanes
+     - cosine and sine (9-bit), symbol
+   * - 3
+     - lanes
+     - derotated symbol zr, zi (9-bit)
+   * - 4
+     - lanes
+     - squared point xq, yq (11-bit)
+   * - 5
+     - lanes
+     - moments xq², yq², xq·yq (22-bit)
+   * - 6
+     - accumulators, raised power
+     - block sums, fourth-power terms xq² - yq² and 2·xq·yq
+   * - 7
+     - raised power
+     - ``rp_data``, reported with ``rp_valid`` in advance n+7
+   * - 1 to 71
+     - delay line
+     - side register of valid bits (marks to stage 69)
+   * - 70
+     - output NCO, delay line
+     - table index per slot, SRAM read data (read in advance n+69)
+   * - 71
+     - derotators, delay line
+     - cosine and sine per slot, read register
+   * - 72
+     - output stage
+     - ``out_data`` or the skid buffer
+
+The word is written into the output register in advance n+71 and delivered in advance
+n+72, or in a stall cycle that follows it. Counted as in the Latency section, the
+latency is 73 advances for a word accepted into an empty queue, or in a cycle in which
+the queue head leaves, and 74 advances for a word that waits behind another. The SRAM
+write and read addresses are two 7-bit counters, reset to 0 and 59, so a word written
+in advance n is read in advance n+69 and about 70 of the 128 words are in use.
+
+Block schedule
+~~~~~~~~~~~~~~
+
+A 5-bit counter in the input NCO holds the advance number modulo 32. It marks the block
+boundary for the input NCO and sequences the accumulators and the angle unit. The
+last word of block b is added to the sums in advance 32b+36, so the angle unit works
+on block b in the advances 32b+37 to 32b+68.
+
+.. list-table::
+   :header-rows: 1
+
+   * - advance modulo 32
+     - action
+   * - 0
+     - input NCO takes a caught load and marks the advance
+   * - 5
+     - accumulators start the next block, the angle unit reads A and B of both
+       polarizations, the word count (``cfg_min_valid`` applies here) and the restart
+       flag
+   * - 6, 7
+     - X normalized, then loaded into the CORDIC
+   * - 8 to 21
+     - X iterations 0 to 13
+   * - 20, 21
+     - Y normalized, then loaded into the CORDIC as the last X iteration is saved
+   * - 22 to 31, 0 to 3
+     - Y iterations 0 to 13
+   * - 4
+     - unwrap of both polarizations, u_x and u_y written
+
+The phases of block b are written at the end of advance 32b+68, which is also when
+``sts_phase_x`` and ``sts_phase_y`` change. The output NCO reads them for the words of
+block b in the advances 32b+69 to 32b+100, and the next block's phases are written at
+the end of the last of these.
+
+Event timing
+~~~~~~~~~~~~
+
+The table gives, for the word that entered in advance n, or the block b, the advance in
+which each port-visible event happens. A pin value sampled "in advance m" is the value
+on the pin in the last cycle before the cycle of advance m, because every such input is
+registered at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - advance
+   * - ``cfg_rp_shift`` used for the sample of word n
+     - n+6
+   * - raised-power sample registered
+     - n+6
+   * - ``rp_valid`` 1 with the sample of word n
+     - n+7
+   * - ``rp_epoch`` toggles for a marked word n
+     - n+6
+   * - ``cfg_min_valid`` used for block b
+     - 32b+37
+   * - phases of block b written, ``sts_phase_*`` updated
+     - 32b+68
+   * - output NCO takes the load of a marked word n, ``freq_busy`` 0 in the next cycle
+     - n+69
+   * - ``quad_x`` and ``quad_y`` used for word n
+     - n+69
+   * - derotated word n written into the output register
+     - n+71
+
+The quadrant correction is applied at the output NCO and not carried from the input,
+so a change reaches the next word at the output without a pipeline of its own.
+
+Clock gates and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enabled in an advance or while
+   * - lane (one per lane), accumulator, input NCO, raised-power terms, delay-line
+       pipeline, angle unit, output NCO, derotators
+     - the pipeline registers of the unit
+     - every advance
+   * - angle read
+     - A, B, word count flags
+     - advance number 5 modulo 32
+   * - memory
+     - both ``sram_2p_128x64`` wrappers
+     - every advance, and while the registered ``bist_mode`` is 1
+   * - queue head, queue tail
+     - one entry of the input queue
+     - that entry is loaded
+   * - output, skid
+     - output register, skid buffer
+     - a word is loaded
+   * - raised-power sample
+     - ``rp_data``
+     - an advance that registers a sample
+
+Every gate is forced on while the datapath is in reset, and ``scan_en`` drives its test
+enable. The datapath reset is ``rst_n`` at 0 or ``bist_mode`` at 1, both taken from the
+pins in the same cycle. The frequency-load registers, the control of the input queue
+and of the output stage (``in_ready``, the valid bits, the stall), ``rp_valid``,
+``rp_epoch`` and the pin registers run on ``clk`` without a gate.
+
+Registers that carry only data have no reset: the queue entries, the lane pipelines,
+the block sums, the operands and the x, y and z registers of the angle unit, the table
+indices, the read register, the output and skid words, ``rp_data``, the caught word and
+restart flag, and the pin registers of ``quad_*``, ``cfg_*``, ``bist_address`` and
+``bist_data``, which load every cycle. A valid bit, a word count or a pending flag
+qualifies each of them. The held flags of the angle unit reset to held, so the write
+of advance 4, before the first block is read, leaves both phases at 0.
+
+``in_ready`` resets to 1 and is gated by ``rst_n`` and ``bist_mode``, so a word can be
+accepted in the first cycle after a reset. ``rp_valid`` is computed from the stall of
+the next cycle, so a sample registered before a stall waits for the next advance and
+``rp_valid`` stays 0 in every stalled cycle.
+
+Memory test
+~~~~~~~~~~~
+
+The ``bist_*`` inputs are registered at the pins and drive both collars, and
+``bist_fail`` is registered again at the east edge. A compare failure therefore shows
+on ``bist_fail`` 4 cycles after the read at the pins. The collars get the registered
+``bist_mode``, so a macro returns to the datapath one cycle after ``bist_mode`` falls.
+That cycle is advance 0, in which the input queue is empty and nothing is written.
+
+Timing notes
+~~~~~~~~~~~~
+
+* The input and output ramp accumulators select the new word and add 4F in one cycle.
+  This is the fixed single-cycle path of the partition.
+* Each derotation, the square and each 11-bit moment is one stage, and the rounding
+  constant enters the product sum. Every unit's outputs are registered, and the SRAM
+  read data goes straight into the read register.
+* The angle unit does one CORDIC iteration per advance, with the shift taken from a
+  4-bit iteration count. Two iterations in one advance would chain two 20-bit
+  additions, each behind a variable shift, so X and Y take 28 of the 32 advances of a
+  block instead.
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Yosys with ``synth -flatten`` and ABC on the SS LVT libraries at 888.888 ps gives the
+figures below for ``COV_LANES`` = 4, and one run for 2 lanes. They count the logic
+before scan, clock tree and repair, and they include the two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - area (um²)
+     - flip-flops
+   * - ``synth -flatten``
+     - 47,261
+     - 6,349
+     - 2,338
+   * - ``synth -flatten -booth``
+     - 43,060
+     - 5,821
+     - 2,338
+   * - ``synth -flatten -booth``, ``COV_LANES`` = 2
+     - 33,023
+     - 4,600
+     - 2,014
+
+Most of the area is in the twelve complex multiplies (four lanes and eight
+derotators), about 1,400 to 1,600 cells each, and in the lane squares and moments.
+
+Frequency controller and header matcher implementation
+-------------------------------------------------------
+
+The controller (``frequency_controller``) and the matcher (``header_matcher``, with
+its datapath ``header_correlator``) run on ``clk``. Both take ``hold`` as a
+synchronous reset besides ``rst_n``, and every output leaves from a register. The
+reference model is ``model/matcher.py``.
+
+Controller
+~~~~~~~~~~
+
+F is the register that drives ``freq_word`` and ``FREQ``. It changes only in the cycle
+in which a load is sent. A load is a one-cycle pulse on ``freq_load`` with the new word
+on ``freq_word`` and its flag on ``freq_restart``, and ``expected_epoch`` toggles with
+every load.
+
+After a load in cycle c the controller first looks at ``freq_busy`` in cycle c+9. A
+partition's ``freq_busy`` reaches the controller about four cycles after the load (one
+distribution stage each way and the partition's pin register), so the guard has some
+margin. A load is sent only in a cycle in which the guard has run out and every
+``freq_busy`` is 0, which keeps one load in flight. ``freq_settled`` is the same
+condition registered, and it is 0 in the cycle of a load.
+
+``round_enable`` is 1 in ``ACQUIRE`` while fewer than ``ACQ.rounds`` results have been
+applied, and in ``TRACK`` while ``CTRL.track_enable`` is 1. It follows the state one
+cycle later. A result is applied when ``round_enable`` holds, ``round_word`` equals F
+and no load is in flight. It is then sent as a load without restart in the next cycle.
+Every other result is discarded, including one that arrives while a load is in flight.
+
+``MATCH`` and ``QUAD`` go through four steps for each search: send the load, wait for
+the guard and ``freq_busy``, wait ``MATCH.settle``·16 cycles, and search. Threshold,
+window and header are copied into the search set-up when the search starts, so a ring
+write during a search does not disturb it. Leaving ``ACQUIRE`` for ``MATCH`` takes F as
+the base word Fb, and every later word in ``MATCH`` and ``QUAD`` is built from Fb.
+When the last m misses, the controller sends load(Fb, restart) and returns to
+``ACQUIRE``.
+
+A load with restart clears all eight quadrant corrections. The restart clears the
+partitions' unwrap history, and corrections found against the old history would turn
+the new estimate by a random quadrant. The ``QUAD`` search therefore always runs with
+the corrections at 0, and the q it finds is the correction itself. This matters in
+continuous mode, where ``QUAD`` returns to ``ACQUIRE`` and the next ``MATCH`` restarts
+the partitions again.
+
+``CTRL.enable`` at 0 returns the controller to ``IDLE`` in the next cycle from any
+state, and a search in progress is dropped. F and the corrections keep their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - load sent, ``freq_load`` 1
+     - c
+   * - ``freq_busy`` first looked at
+     - c+9
+   * - ``round_done`` with a result that applies
+     - t, load in t+1
+   * - guard run out and every ``freq_busy`` 0, in ``MATCH`` or ``QUAD``
+     - x
+   * - ``search_request`` to the matcher rises
+     - x+16·settle+2
+   * - ``search_done`` from the matcher
+     - d, next load in d+2
+   * - ``quad_found`` from the matcher
+     - f, ``quad_x`` or ``quad_y`` written in f+1
+   * - ``CTRL.enable`` 0 at the controller
+     - e, ``IDLE`` in e+1
+
+The controller drives these register fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``STATE`` 2:0
+     - state, coded as in the interface
+   * - ``STATE`` 5:4, m
+     - m of the ``MATCH`` step in progress, or of the last one
+   * - ``STATE`` 7:6, k
+     - k of the last hit, 0 from entry into ``MATCH`` until a hit
+   * - ``STATE`` 8, matched
+     - 1 from a hit until the next entry into ``MATCH``
+   * - ``STATE`` 23:16, rounds
+     - results applied since the controller left ``IDLE``, modulo 256
+   * - ``FREQ`` 23:0
+     - F
+   * - ``QUAD``
+     - ``quad_x`` and ``quad_y``
+
+Leaving ``IDLE`` clears m, k, matched and rounds.
+
+Header matcher
+~~~~~~~~~~~~~~
+
+The matcher taps ``sc{s}_out_valid``, ``sc{s}_out_ready`` and ``sc{s}_out_data`` at the
+top's ports and takes the words delivered on them (valid and ready both 1). Only the
+sign bits of I and Q are used. A search in ``MATCH`` reads polarization 0, which is X
+of ``u_sc0``. A search in ``QUAD`` makes one pass for each polarization in the order
+0 to 7, where polarization 2s+p is X (p = 0) or Y (p = 1) of ``u_sc{s}``. A pass
+ends at its first hit or when its budget is used up, and the next pass starts at once.
+
+Symbols of a pass are numbered from 0, starting with the first word delivered in the
+cycle after the pass starts. The first pass starts in the first cycle in which the
+matcher sees ``search_request``. A pass takes the words that hold symbols 0 to
+``MATCH.window``-1 and counts the windows that lie wholly within them, so a window
+budget below 32 symbols never hits. A pass waits for traffic: it ends only when its
+subcarrier has delivered those words.
+
+Each cycle the correlator looks at the four windows that end in the symbols of the
+newest word. Window j (0 to 3) of the word w starts at symbol 4w+j-31 and ends at
+symbol 4w+j of the pass. Instead of 16 sums of 32 bits per window we count classes
+and add them up. With e[n] = (d[n] - h[n]) mod 4 and g[n] = (e[n] - n) mod 4,
+
+* E(v) and O(v) count the even and the odd n with e[n] = v,
+* P(v) and R(v) count the even and the odd n with g[n] = v,
+
+and the candidate counts are
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - count of candidate (k, q)
+   * - 0
+     - E(q) + O(q)
+   * - 1
+     - P(q) + R(q)
+   * - 2
+     - E(q) + O(q+2)
+   * - 3
+     - P(q) + R(q+2)
+
+with q+2 taken modulo 4. The first stage counts each value of e over the eight n of one
+residue of n modulo 4 (64 sums of eight bits per cycle), because g is e turned by n
+and both E and P are sums of the same classes. The first stage also forms E, O, P and
+R. The second stage adds the pair of each candidate and compares it with
+``MATCH.threshold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - c
+     - word delivered at the top's ports
+   * - c+1
+     - tap register (delivered flag, 4 decisions of the searched polarization)
+   * - c+2
+     - history of the last 35 decisions, window valid flags
+   * - c+3
+     - E, O, P and R of the 4 windows
+   * - c+4
+     - 64 threshold flags
+   * - c+5
+     - ``search_done``, ``match_hit``, ``match_k``, ``quad_found``, ``quad_index``, ``quad_value``
+
+A hit therefore appears 5 cycles after the word that completes its window was
+delivered. Among the flags of one cycle the earliest window wins, then the lowest k,
+then the lowest q. Windows enter in symbol order, so the first cycle with a flag holds
+the first window that hits. A hit in window j of word w places the header at symbols
+4w+j-31 to 4w+j of the pass. A pass without a hit ends 5 cycles after the delivery of
+its last word (3 cycles when the budget is below 32 symbols). In ``QUAD`` the next pass
+takes words from the cycle in which the result of the previous one appears.
+
+The history, the class counts and the threshold flags each sit behind a clock gate.
+They are clocked only when a word is taken, when a complete window is in the history,
+and when the counts of such a window are ready. These registers, the tap's decisions
+and the header copy in the controller have no reset. Each is written before a valid
+flag marks it, and the valid flags, counters and results are reset.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+Synthesis alone (Yosys and ABC on the SS LVT libraries at 888.888 ps, before scan,
+placement and clock tree) gives the figures below. The stage delays are register to register,
+from OpenSTA on that netlist without wires, with 5% derate and 27 ps uncertainty, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - area (um²)
+     - flip-flops
+     - longest stage
+   * - ``header_matcher`` with ``header_correlator``
+     - 6,726
+     - 862
+     - 505
+     - class counts, 540 ps
+   * - ``frequency_controller``
+     - 1,368
+     - 160
+     - 198
+     - settle count and load select, 390 ps
+
+The threshold stage takes about 500 ps. Writing the eight-bit counts as a full-adder
+tree and the class flags as comparisons with h[n]+v saved about 14% of the
+correlator's cells against plain sums and a shifted one-hot code.

@@ -1,0 +1,94 @@
+set level $::env(LEVEL)
+set out build/$level
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# LIBRARIES
+# A view of one corner is written in a session that loads only that corner.
+if { [info exists ::env(CORNER)] } {
+  set corners [list $::env(CORNER)]
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [cell_libs $corner $flavors] {
+    read_liberty -corner $corner $file
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner [macro_lib $macro]
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner build/$block/abstract/${block}_$corner.lib
+  }
+}
+
+proc load_netlist { netlist } {
+  read_lef $::tech_lef
+  foreach file [cell_lefs $::flavors] {
+    read_lef $file
+  }
+  foreach macro $::macros {
+    read_lef [macro_lef $macro]
+  }
+  foreach block $::blocks {
+    read_lef build/$block/abstract/$block.lef
+  }
+  read_verilog $netlist
+  link_design $::top_module
+}
+
+proc load_stage { stage } {
+  read_db $::out/$stage.odb
+}
+
+# A constraint that matches nothing is an error here, not a warning.
+proc read_constraints { } {
+  set sdc $::env(SDC_FILE)
+  sta::redirect_string_begin
+  set failed [catch { read_sdc $sdc } result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if { $failed } {
+    error "$sdc: $result"
+  }
+  set misses [regexp -all -line {not found|matched no|no matching} $messages]
+  if { $misses > 0 } {
+    error "$sdc: $misses constraints match nothing"
+  }
+
+  source $::platform_dir/setRC.tcl
+  if { [llength [[ord::get_db_block] getTrackGrids]] > 0 } {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  }
+}
+
+proc require_constrained { } {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  if { [string trim $report] ne "" } {
+    error "check_setup reports unconstrained or unclocked logic"
+  }
+}
+
+# Every instance supply pin must sit on a supply net.
+proc require_supplies { } {
+  global_connect
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { $type in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        incr floating
+        if { $floating <= 10 } {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if { $floating > 0 } {
+    error "$floating supply pins are unconnected"
+  }
+}

@@ -1,0 +1,39 @@
+include = "signoff/bagual_cpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bagual_cpe/synth.v"
+odb = "build/bagual_cpe/final.odb"
+gds = "build/bagual_cpe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bagual_cpe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bagual_cpe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "subcarrier_cpe"
+lef = "build/subcarrier_cpe/views/subcarrier_cpe.lef"
+gds = "build/subcarrier_cpe/final.gds"
+lib = { slow = "build/subcarrier_cpe/views/subcarrier_cpe_slow.lib", fast = "build/subcarrier_cpe/views/subcarrier_cpe_fast.lib", typical = "build/subcarrier_cpe/views/subcarrier_cpe_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"

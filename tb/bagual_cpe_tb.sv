@@ -1,0 +1,1060 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of bagual_cpe, one test per +test=NAME.
+module bagual_cpe_tb;
+  import top_bench_pkg::*;
+
+  // REGISTERS
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h04;
+  localparam logic [7:0] FREQ_INIT = 8'h08;
+  localparam logic [7:0] ACQ = 8'h0C;
+  localparam logic [7:0] MATCH = 8'h10;
+  localparam logic [7:0] HEADER_LO = 8'h14;
+  localparam logic [7:0] HEADER_HI = 8'h18;
+  localparam logic [7:0] BIST_CTRL = 8'h1C;
+  localparam logic [7:0] BIST_STATUS = 8'h20;
+  localparam logic [7:0] FREQ = 8'h24;
+  localparam logic [7:0] STATE = 8'h28;
+  localparam logic [7:0] QUAD = 8'h2C;
+  localparam logic [7:0] PHASE0 = 8'h30;
+  localparam logic [31:0] ID_VALUE = 32'hBA6C0001;
+
+  // CONTROLLER STATES
+  localparam int IDLE = 0;
+  localparam int ACQUIRE = 1;
+  localparam int MATCHING = 2;
+  localparam int QUADRANT = 3;
+  localparam int TRACK = 4;
+
+  localparam int CTRL_ENABLE = 1;
+  localparam int CTRL_MATCH = 2;
+  localparam int CTRL_TRACK = 4;
+  localparam int CTRL_CONTINUOUS = 8;
+  localparam int RESET_SYNC = 3;           // core cycles before rst_n reaches the ports
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  real period_ns = 0.888888;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // DUT
+  logic [3:0]   in_valid;
+  logic [127:0] in_data [4];
+  logic [3:0]   in_ready;
+  logic [3:0]   out_valid;
+  logic [127:0] out_data [4];
+  logic [3:0]   out_ready;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+
+  bagual_cpe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sc0_in_valid(in_valid[0]),
+    .sc0_in_data(in_data[0]),
+    .sc0_in_ready(in_ready[0]),
+    .sc0_out_valid(out_valid[0]),
+    .sc0_out_data(out_data[0]),
+    .sc0_out_ready(out_ready[0]),
+    .sc1_in_valid(in_valid[1]),
+    .sc1_in_data(in_data[1]),
+    .sc1_in_ready(in_ready[1]),
+    .sc1_out_valid(out_valid[1]),
+    .sc1_out_data(out_data[1]),
+    .sc1_out_ready(out_ready[1]),
+    .sc2_in_valid(in_valid[2]),
+    .sc2_in_data(in_data[2]),
+    .sc2_in_ready(in_ready[2]),
+    .sc2_out_valid(out_valid[2]),
+    .sc2_out_data(out_data[2]),
+    .sc2_out_ready(out_ready[2]),
+    .sc3_in_valid(in_valid[3]),
+    .sc3_in_data(in_data[3]),
+    .sc3_in_ready(in_ready[3]),
+    .sc3_out_valid(out_valid[3]),
+    .sc3_out_data(out_data[3]),
+    .sc3_out_ready(out_ready[3]),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar s = 0; s < SUBCARRIERS; s++) begin : g_agent
+    symbol_agent #(.SUBCARRIER(s)) u_agent (
+      .clk(clk),
+      .in_valid(in_valid[s]),
+      .in_data(in_data[s]),
+      .in_ready(in_ready[s]),
+      .out_valid(out_valid[s]),
+      .out_data(out_data[s]),
+      .out_ready(out_ready[s])
+    );
+  end
+
+  ring_agent u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // REGISTER MODEL
+
+  logic [31:0] ring_model [logic [7:0]];
+
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    case (address)
+      CTRL: return 32'h0000000F;
+      FREQ_INIT: return 32'h00FFFFFF;
+      ACQ: return 32'h003F0F0F;
+      MATCH: return 32'hFFFFFF3F;
+      HEADER_LO, HEADER_HI: return 32'hFFFFFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void reset_ring_model();
+    ring_model[CTRL] = 32'h0;
+    ring_model[FREQ_INIT] = 32'h0;
+    ring_model[ACQ] = 32'h00080503;
+    ring_model[MATCH] = 32'h0400041C;
+    ring_model[HEADER_LO] = 32'h0;
+    ring_model[HEADER_HI] = 32'h0;
+  endfunction
+
+  task automatic ring_transfer(logic [7:0] operation, logic [7:0] station, logic [7:0] address, logic [31:0] data,
+                               int gap, output logic [31:0] result);
+    while (u_ring.request)
+      @(negedge ring_clk);
+    u_ring.request_operation = operation;
+    u_ring.request_station = station;
+    u_ring.request_address = address;
+    u_ring.request_data = data;
+    u_ring.request_gap = gap;
+    u_ring.request = 1'b1;
+    while (u_ring.request)
+      @(negedge ring_clk);
+    result = u_ring.response;
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    ring_transfer(8'h01, 8'h2A, address, data, 0, unused);
+    if (register_mask(address) != 0)
+      ring_model[address] = data & register_mask(address);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    ring_transfer(8'h02, 8'h2A, address, $urandom, 0, data);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string label);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      error($sformatf("%s: register %02x reads %08x, expected %08x", label, address, value, expected));
+  endtask
+
+  task automatic expect_configuration(string label);
+    foreach (ring_model[address])
+      expect_register(address, ring_model[address], label);
+  endtask
+
+  task automatic read_state(output int state, output int m, output int k, output bit matched, output int rounds);
+    logic [31:0] value;
+    ring_read(STATE, value);
+    state = int'(value[2:0]);
+    m = int'(value[5:4]);
+    k = int'(value[7:6]);
+    matched = value[8];
+    rounds = int'(value[23:16]);
+  endtask
+
+  task automatic wait_state(int wanted, int limit, string label);
+    int state;
+    int m;
+    int k;
+    int rounds;
+    bit matched;
+    longint start;
+    start = cycle;
+    do begin
+      read_state(state, m, k, matched, rounds);
+      if (state == wanted)
+        return;
+    end while (cycle - start < limit);
+    error($sformatf("%s: state %0d, expected %0d within %0d cycles", label, state, wanted, limit));
+  endtask
+
+  // CASES
+  // One process loads every case, so that the loader is built once.
+  string case_request;
+
+  initial begin
+    case_request = "";
+    forever begin
+      @(negedge clk);
+      if (case_request != "") begin
+        load_case(case_request);
+        case_request = "";
+      end
+    end
+  end
+
+  task automatic use_case(string name);
+    case_request = name;
+    while (case_request != "")
+      @(negedge clk);
+  endtask
+
+  // CORE SIDE
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void traffic(source_mode_t mode, int bubbles, int ready);
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      source_mode[s] = mode;
+      bubble_percent[s] = bubbles;
+      ready_percent[s] = ready;
+    end
+  endfunction
+
+  function automatic void checking(check_mode_t mode);
+    for (int s = 0; s < SUBCARRIERS; s++)
+      check_mode[s] = mode;
+    for (int p = 0; p < POLARIZATIONS; p++)
+      reference_rotation[p] = -1;
+  endfunction
+
+  function automatic void restart_streams();
+    for (int s = 0; s < SUBCARRIERS; s++)
+      restart_request[s] = 1'b1;
+  endfunction
+
+  function automatic void discard_in_flight();
+    for (int s = 0; s < SUBCARRIERS; s++)
+      discard_request[s] = 1'b1;
+  endfunction
+
+  // The ports behind a core reset: no transfer while it is asserted, and none
+  // until the configuration has been reloaded after it.
+  bit     core_reset_check;
+  longint core_reset_fall;
+  longint core_reset_rise;
+
+  always @(negedge clk) begin
+    if (core_reset_check && !rst_n && cycle >= core_reset_fall + RESET_SYNC && (in_ready != 0 || out_valid != 0))
+      error($sformatf("in_ready %b out_valid %b during rst_n", in_ready, out_valid));
+    if (core_reset_check && rst_n && cycle < core_reset_rise + RESET_SYNC && in_ready != 0)
+      error($sformatf("in_ready %b %0d cycles after rst_n, inside its synchronizer", in_ready,
+                      cycle - core_reset_rise));
+  end
+
+  // Discards the words in flight once a memory test has taken the ports.
+  task automatic discard_when_quiet(int limit);
+    longint start;
+    int     quiet;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 16 && cycle - start < limit) begin
+      @(negedge clk);
+      quiet = (in_ready == 0 && out_valid == 0) ? quiet + 1 : 0;
+    end
+    if (quiet < 16)
+      error("the ports never went quiet for the memory test");
+    discard_in_flight();
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_fall = cycle;
+    core_reset_check = 1'b1;
+    core_cycles(length);
+    if (in_ready != 0 || out_valid != 0)
+      error("ports still active at the end of rst_n");
+    discard_in_flight();
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+  endtask
+
+  // Waits for in_ready on every subcarrier after a reset or memory test.
+  task automatic wait_ready(int limit, string label);
+    longint start;
+    start = cycle;
+    while (in_ready != 4'hF && cycle - start < limit)
+      @(negedge clk);
+    if (in_ready != 4'hF)
+      error($sformatf("%s: in_ready %b after %0d cycles", label, in_ready, limit));
+    else
+      $display("%s: in_ready after %0d cycles", label, cycle - start);
+  endtask
+
+  // CONFIGURATION
+
+  function automatic logic [31:0] acq_value(int rounds, int rp_shift, int min_valid);
+    return (32'(min_valid) << 16) | (32'(rp_shift) << 8) | 32'(rounds);
+  endfunction
+
+  function automatic logic [31:0] match_value(int threshold, int settle, int window);
+    return (32'(window) << 16) | (32'(settle) << 8) | 32'(threshold);
+  endfunction
+
+  task automatic stop_controller();
+    ring_write(CTRL, 0);
+    wait_state(IDLE, 20000, "disable");
+  endtask
+
+  task automatic write_case_configuration(int rounds, int settle, logic [31:0] freq_init);
+    ring_write(ACQ, acq_value(rounds, 5, 8));
+    ring_write(MATCH, match_value(28, settle, int'(case_parameter[P_WINDOW])));
+    ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
+    ring_write(HEADER_HI, case_parameter[P_HEADER][63:32]);
+    ring_write(FREQ_INIT, freq_init);
+  endtask
+
+  function automatic int word_distance(logic [31:0] a, logic [31:0] b);
+    int d;
+    d = signed24(longint'(a) - longint'(b));
+    return d < 0 ? -d : d;
+  endfunction
+
+  function automatic bit result_allowed(logic [31:0] word);
+    for (int i = 0; i < int'(case_parameter[P_RESULT_COUNT]); i++)
+      if (word[23:0] == case_parameter[P_RESULT + i][23:0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [7:0] expected_phase(int polarization);
+    return case_parameter[P_PHASE_BYTE + polarization][7:0];
+  endfunction
+
+  task automatic check_phases(bit zero, int slack, string label);
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      logic [31:0] value;
+      ring_read(PHASE0 + 8'(4 * s), value);
+      for (int pol = 0; pol < 2; pol++) begin
+        logic [7:0] got;
+        logic [7:0] want;
+        logic [7:0] difference;
+        got = value[8*pol +: 8];
+        want = zero ? 8'h00 : expected_phase(2 * s + pol);
+        difference = got - want;
+        if (difference > 8'(slack) && difference < 8'(256 - slack))
+          error($sformatf("%s: PHASE of subcarrier %0d polarization %0d is %02x, expected %02x",
+                          label, s, pol, got, want));
+      end
+    end
+  endtask
+
+  // ACQUISITION
+  // DR-3, DR-6 and the late-round case: the rounds settle on the alias of the true
+  // offset and stay there, the matcher steps m and k, then every polarization
+  // finds its quadrant. FREQ must never leave the true offset after the step.
+
+  task automatic acquisition(string name, int rounds, int stall_subcarrier, int stall_length);
+    int          state;
+    int          m;
+    int          k;
+    int          rounds_applied;
+    bit          matched;
+    logic [31:0] freq;
+    logic [31:0] quad;
+    logic [31:0] last_freq;
+    logic [31:0] freq_init;
+    logic [31:0] base;
+    logic [31:0] truth;
+    int          tolerance;
+    int          last_state;
+    bit          left_init;
+    bit          stalled_once;
+    int          acquire_reads;
+    longint      start;
+    longint      quad_seen [POLARIZATIONS];
+    logic [15:0] last_quad;
+    longint      checked_before [POLARIZATIONS];
+
+    stop_controller();
+    use_case(name);
+    checking(CHECK_NONE);
+    clear_runs();
+    restart_streams();
+    traffic(SOURCE_STREAM, 5, 98);
+    freq_init = case_parameter[P_FREQ_INIT][31:0];
+    base = case_parameter[P_BASE][31:0];
+    truth = case_parameter[P_TRUE_WORD][31:0];
+    tolerance = int'(case_parameter[P_TOLERANCE]);
+    write_case_configuration(rounds, 4, freq_init);
+    core_cycles(200);
+    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK);
+    $display("%s: enabled at cycle %0d, true word %06x, alias %06x, m %0d k %0d", name, cycle,
+             truth[23:0], base[23:0], case_parameter[P_M], case_parameter[P_K]);
+
+    start = cycle;
+    last_state = -1;
+    last_freq = '1;
+    left_init = 1'b0;
+    stalled_once = 1'b0;
+    acquire_reads = 0;
+    last_quad = '0;
+    for (int p = 0; p < POLARIZATIONS; p++)
+      quad_seen[p] = cycle;
+    forever begin
+      read_state(state, m, k, matched, rounds_applied);
+      ring_read(FREQ, freq);
+      ring_read(QUAD, quad);
+      if (state != last_state || freq != last_freq)
+        $display("%s: cycle %0d state %0d m %0d k %0d rounds %0d FREQ %06x QUAD %04x", name, cycle, state, m, k,
+                 rounds_applied, freq[23:0], quad[15:0]);
+      last_state = state;
+      last_freq = freq;
+      for (int p = 0; p < POLARIZATIONS; p++)
+        if (quad[2*p +: 2] != last_quad[2*p +: 2])
+          quad_seen[p] = cycle;
+      last_quad = quad[15:0];
+      case (state)
+        IDLE:
+          if (cycle - start > 2000)
+            error($sformatf("%s: controller back in IDLE", name));
+        ACQUIRE: begin
+          acquire_reads++;
+          if (word_distance(freq, base) <= tolerance)
+            left_init = 1'b1;
+          else if (left_init || freq[23:0] != freq_init[23:0])
+            error($sformatf("%s: FREQ %06x in ACQUIRE, expected %06x or the alias %06x", name, freq[23:0],
+                            freq_init[23:0], base[23:0]));
+        end
+        MATCHING: begin
+          bit near;
+          near = 1'b0;
+          for (int j = 0; j < 16; j++)
+            near |= word_distance(freq, base + 32'(j << 20)) <= tolerance;
+          if (!near)
+            error($sformatf("%s: FREQ %06x in MATCH is not the alias plus m steps", name, freq[23:0]));
+          if (stall_subcarrier >= 0 && !stalled_once) begin
+            stall_cycles[stall_subcarrier] = stall_length;
+            stalled_once = 1'b1;
+            $display("%s: subcarrier %0d stalled for %0d cycles during MATCH", name, stall_subcarrier, stall_length);
+          end
+        end
+        default:
+          if (word_distance(freq, truth) > tolerance)
+            error($sformatf("%s: FREQ %06x in state %0d, true word %06x", name, freq[23:0], state, truth[23:0]));
+      endcase
+      if (state == TRACK)
+        break;
+      if (cycle - start > 200000) begin
+        error($sformatf("%s: no acquisition within 200000 cycles (state %0d)", name, state));
+        return;
+      end
+    end
+
+    // DR-6: decisions after the quadrant search
+    core_cycles(400);
+    for (int p = 0; p < POLARIZATIONS; p++)
+      checked_before[p] = checked_decisions[p];
+    checking(CHECK_ZERO);
+    core_cycles(1000);
+    read_state(state, m, k, matched, rounds_applied);
+    ring_read(FREQ, freq);
+    ring_read(QUAD, quad);
+    checking(CHECK_NONE);
+    if (state != TRACK || !matched || m != int'(case_parameter[P_M]) || k != int'(case_parameter[P_K]))
+      error($sformatf("%s: STATE %0d matched %0d m %0d k %0d, expected TRACK, m %0d k %0d", name, state, matched,
+                      m, k, case_parameter[P_M], case_parameter[P_K]));
+    if (word_distance(freq, truth) > tolerance)
+      error($sformatf("%s: FREQ %06x, true word %06x", name, freq[23:0], truth[23:0]));
+    for (int p = 0; p < POLARIZATIONS; p++) begin
+      int q;
+      int expected;
+      q = int'(quad[2*p +: 2]);
+      expected = rotation_before(p, quad_seen[p]);
+      if (q != 0 && q != expected)
+        error($sformatf("%s: QUAD of polarization %0d is %0d, the output was turned by %0d before", name, p, q,
+                        expected));
+      if (checked_decisions[p] - checked_before[p] < 2000)
+        error($sformatf("%s: only %0d decisions of polarization %0d checked", name,
+                        checked_decisions[p] - checked_before[p], p));
+    end
+    $display("%s: acquired at cycle %0d (%0d cycles), FREQ %06x (error %0d), QUAD %04x, %0d ACQUIRE reads", name,
+             cycle, cycle - start, freq[23:0], signed24(longint'(freq[23:0]) - longint'(truth[23:0])), quad[15:0],
+             acquire_reads);
+  endtask
+
+  // TESTS
+
+  task automatic test_power_virus();
+    logic [31:0] value;
+    longint      window_start;
+    longint      window_end;
+    longint      words_start;
+    longint      words_end;
+    int          visits [5];
+    int          last_state;
+    real         rate;
+
+    ring_write(ACQ, acq_value(1, 5, 8));
+    ring_write(MATCH, match_value(28, 1, 4096));
+    ring_write(HEADER_LO, $urandom);
+    ring_write(HEADER_HI, $urandom);
+    traffic(SOURCE_RANDOM, 0, 100);
+    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK | CTRL_CONTINUOUS);
+    core_cycles(1000);
+
+    window_start = cycle;
+    words_start = 0;
+    for (int s = 0; s < SUBCARRIERS; s++)
+      words_start += delivered[s];
+    last_state = -1;
+    foreach (visits[i])
+      visits[i] = 0;
+    while (cycle - window_start < 90000) begin
+      int state;
+      ring_read(STATE, value);
+      state = int'(value[2:0]);
+      if (state < 5 && state != last_state) begin
+        visits[state]++;
+        $display("power_virus: cycle %0d state %0d", cycle, state);
+      end
+      last_state = state;
+      core_cycles(200);
+    end
+    window_end = cycle;
+    words_end = 0;
+    for (int s = 0; s < SUBCARRIERS; s++)
+      words_end += delivered[s];
+    rate = 8.0 * real'(words_end - words_start) / real'(window_end - window_start);
+    $display("power_virus: ACQUIRE entered %0d times, MATCH %0d times over %0d cycles", visits[ACQUIRE],
+             visits[MATCHING], window_end - window_start);
+    if (visits[ACQUIRE] < 2 || visits[MATCHING] < 2)
+      error("power_virus: the rounds and the matcher did not both run repeatedly");
+    if (rate < 31.99)
+      error($sformatf("power_virus: %0.3f symbols per cycle, expected 32", rate));
+    $display("FIGURE symbols_per_cycle %0.2f", rate);
+  endtask
+
+  task automatic test_acquire(string first, int first_rounds, string second, int second_rounds);
+    traffic(SOURCE_STREAM, 5, 98);
+    acquisition(first, first_rounds, -1, 0);
+    acquisition(second, second_rounds, -1, 0);
+  endtask
+
+  // Case 4 of the second review: loads while one partition is stalled. The
+  // controller must hold every later load until the stalled partition has
+  // taken the one in flight.
+  task automatic test_acquire_stall();
+    acquisition("acq_plus_0g8", 1, 2, 3000);
+    acquisition("acq_plus_0g1", 1, 0, 1500);
+  endtask
+
+  // DR-7 with rst_n alone: the core reloads every shadow, in_ready waits for it.
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int          state;
+    int          m;
+    int          k;
+    int          rounds;
+    bit          matched;
+
+    use_case("steady");
+    clear_runs();
+    restart_streams();
+    ring_write(ACQ, acq_value(15, 5, 8));
+    ring_write(MATCH, match_value(20, 2, 512));
+    ring_write(FREQ_INIT, 0);
+    traffic(SOURCE_STREAM, 0, 95);
+    ring_write(CTRL, CTRL_ENABLE);
+    core_cycles(300);
+    checking(CHECK_CONSTANT);
+    core_cycles(1200);
+    check_phases(1'b0, 1, "estimates with min_valid 8");
+
+    // every block held from now on
+    ring_write(ACQ, acq_value(15, 5, 63));
+    core_cycles(600);
+    check_phases(1'b0, 1, "held estimates");
+
+    // transfer offered in the first cycle after rst_n
+    core_reset(24);
+    if (in_valid != 4'hF)
+      error("no transfer offered at the end of rst_n");
+    wait_ready(3000, "core reset");
+    core_cycles(1500);
+    check_phases(1'b1, 0, "after rst_n with min_valid 63");
+    read_state(state, m, k, matched, rounds);
+    if (state != ACQUIRE)
+      error($sformatf("after rst_n the controller is in state %0d, CTRL.enable is 1", state));
+    expect_configuration("ring registers after rst_n");
+
+    ring_write(ACQ, acq_value(15, 5, 8));
+    core_cycles(1500);
+    check_phases(1'b0, 1, "estimates after min_valid 8 again");
+    if (checked_decisions[0] < 1000)
+      error("too few decisions checked");
+  endtask
+
+  // DR-7 with ring_rst_n alone: ring registers return to reset values, the core
+  // keeps its shadows until the ring writes again.
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [7:0]  bytes [7];
+    logic [7:0]  partial [7];
+    int          state;
+    int          m;
+    int          k;
+    int          rounds;
+    bit          matched;
+    longint      ready_low;
+
+    use_case("steady");
+    clear_runs();
+    restart_streams();
+    ring_write(ACQ, acq_value(15, 5, 63));
+    ring_write(FREQ_INIT, 0);
+    traffic(SOURCE_STREAM, 0, 100);
+    ring_write(CTRL, CTRL_ENABLE);
+    core_cycles(300);
+    checking(CHECK_CONSTANT);
+    core_cycles(1200);
+    check_phases(1'b1, 0, "min_valid 63 before ring_rst_n");
+
+    // reset in the middle of a foreign packet, bytes offered while it is held
+    ready_low = 0;
+    partial = '{8'h01, 8'h11, 8'h04, 8'hAA, 8'hBB, 8'hCC, 8'hDD};
+    fork
+      begin
+        u_ring.send_unfinished(partial);
+        u_ring.assert_reset();
+        u_ring.offer_during_reset(6);
+        u_ring.wait_cycles(2);
+        bytes = '{8'h02, 8'h2A, ID, 8'h00, 8'h00, 8'h00, 8'h00};
+        u_ring.release_reset_with(bytes, 2, value);
+      end
+      begin
+        repeat (600) begin
+          @(negedge clk);
+          if (in_ready != 4'hF)
+            ready_low++;
+        end
+      end
+    join
+    reset_ring_model();
+    if (value !== ID_VALUE)
+      error($sformatf("read of ID in the first cycle after ring_rst_n gave %08x", value));
+    if (ready_low != 0)
+      error($sformatf("in_ready fell in %0d cycles around ring_rst_n", ready_low));
+    expect_configuration("ring registers after ring_rst_n");
+    core_cycles(1500);
+    read_state(state, m, k, matched, rounds);
+    if (state != ACQUIRE)
+      error($sformatf("after ring_rst_n the controller is in state %0d, its CTRL shadow has enable", state));
+    check_phases(1'b1, 0, "shadows kept after ring_rst_n");
+
+    // the next write copies the reset values
+    ring_write(MATCH, 32'h0400041C);
+    core_cycles(300);
+    wait_state(IDLE, 3000, "shadows after the first write");
+    core_cycles(1500);
+    check_phases(1'b0, 1, "min_valid 8 after the first write");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [7:0]  unused [11] = '{8'h40, 8'h44, 8'h7C, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0E, 8'h3F};
+    logic [7:0]  writable [6] = '{CTRL, FREQ_INIT, ACQ, MATCH, HEADER_LO, HEADER_HI};
+    logic [7:0]  readonly [9] = '{ID, BIST_STATUS, FREQ, STATE, QUAD, PHASE0, 8'h34, 8'h38, 8'h3C};
+
+    // reset values
+    expect_register(ID, ID_VALUE, "reset");
+    expect_configuration("reset");
+    foreach (readonly[i])
+      if (readonly[i] != ID)
+        expect_register(readonly[i], 32'h0, "reset");
+    expect_register(BIST_CTRL, 32'h0, "reset");
+
+    // every writable register, with gaps inside the packets
+    for (int round = 0; round < 3; round++)
+      foreach (writable[i]) begin
+        logic [31:0] data;
+        logic [31:0] unused_result;
+        data = $urandom;
+        if (writable[i] == CTRL)
+          data[0] = 1'b0;
+        ring_transfer(8'h01, 8'h2A, writable[i], data, 30, unused_result);
+        ring_model[writable[i]] = data & register_mask(writable[i]);
+        ring_transfer(8'h02, 8'h2A, writable[i], $urandom, 30, value);
+        if (value !== ring_model[writable[i]])
+          error($sformatf("register %02x reads %08x after a write of %08x", writable[i], value, data));
+      end
+
+    // writes to read-only and unused addresses change nothing
+    foreach (readonly[i])
+      ring_write(readonly[i], $urandom);
+    foreach (unused[i]) begin
+      ring_write(unused[i], $urandom);
+      expect_register(unused[i], 32'h0, "unused address");
+    end
+    expect_register(ID, ID_VALUE, "after writes to read-only registers");
+    foreach (readonly[i])
+      if (readonly[i] != ID)
+        expect_register(readonly[i], 32'h0, "after writes to read-only registers");
+    expect_configuration("after writes to read-only and unused addresses");
+    ring_read(BIST_STATUS, value);
+    if (value[31:30] != 0)
+      error($sformatf("a write to BIST_STATUS started a memory test (%08x)", value));
+
+    // packets of other stations and done packets pass unchanged
+    for (int i = 0; i < 60; i++) begin
+      logic [7:0]  operation;
+      logic [7:0]  station;
+      logic [31:0] result;
+      operation = 8'($urandom);
+      station = 8'($urandom);
+      case (i % 4)
+        0: operation = 8'h01;
+        1: operation = 8'h02;
+        2: begin operation = 8'h81 + 8'(i & 1); station = 8'h2A; end
+        default: ;
+      endcase
+      if (station == 8'h2A && (operation == 8'h01 || operation == 8'h02))
+        station = 8'h2B;
+      ring_transfer(operation, station, 8'($urandom), $urandom, 40, result);
+    end
+    expect_configuration("after foreign packets");
+
+    // a gap after the operation byte leaves a packet unclaimed
+    foreach (writable[i]) begin
+      logic [31:0] result;
+      ring_transfer(8'h01, 8'h2A, writable[i], $urandom, -1, result);
+      ring_transfer(8'h02, 8'h2A, writable[i], $urandom, -1, result);
+    end
+    expect_configuration("after packets with a gap after byte 0");
+    $display("registers: %0d bytes forwarded", u_ring.forwarded);
+
+    // writes racing the reload after rst_n
+    ring_write(ACQ, acq_value(15, 5, 8));
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [31:0] first;
+      logic [31:0] last;
+      first = 32'h100000 + 32'(delay);
+      last = 32'h200000 + 32'(delay);
+      ring_write(CTRL, 0);
+      ring_write(FREQ_INIT, first);
+      wait_state(IDLE, 3000, "race setup");
+      if (delay % 2 == 1) begin
+        ring_write(CTRL, CTRL_ENABLE);
+        wait_state(ACQUIRE, 3000, "race setup");
+      end
+      core_reset(10);
+      u_ring.wait_cycles(delay);
+      if (delay % 2 == 0) begin
+        ring_write(FREQ_INIT, last);
+        ring_write(CTRL, CTRL_ENABLE);
+        core_cycles(400);
+        ring_read(FREQ, value);
+        if (value[23:0] != last[23:0])
+          error($sformatf("race %0d: FREQ %06x, the last FREQ_INIT written was %06x", delay, value[23:0],
+                          last[23:0]));
+        wait_state(ACQUIRE, 1000, "race enable");
+      end
+      else begin
+        ring_write(CTRL, 0);
+        core_cycles(400);
+        wait_state(IDLE, 1000, "race disable");
+      end
+    end
+    expect_configuration("after the races");
+  endtask
+
+  task automatic run_bist(int limit, output logic [31:0] status, output longint duration);
+    logic [31:0] value;
+    longint      start;
+    bit          running;
+    start = cycle;
+    ring_write(BIST_CTRL, 1);
+    running = 1'b0;
+    do begin
+      ring_read(BIST_STATUS, value);
+      running |= value[30];
+    end while (!(running && value[31] && !value[30]) && cycle - start < limit);
+    status = value;
+    duration = cycle - start;
+    if (!running)
+      error($sformatf("BIST_STATUS never showed the test running (%08x)", value));
+    if (!value[31] || value[30])
+      error($sformatf("memory test not done after %0d cycles (%08x)", limit, value));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      duration;
+    longint      second;
+    longint      start;
+    longint      quiet_start;
+    longint      quiet_length;
+
+    // idle pass, BIST_CTRL is write-only
+    run_bist(40000, status, duration);
+    if (status[12:0] != 0)
+      error($sformatf("memory test failed on good macros: %08x", status));
+    expect_register(BIST_CTRL, 32'h0, "BIST_CTRL");
+    $display("bist: idle run took %0d cycles to be seen done", duration);
+
+    // a second start while running is ignored
+    start = cycle;
+    ring_write(BIST_CTRL, 1);
+    core_cycles(int'(duration / 3));
+    ring_write(BIST_CTRL, 1);
+    do
+      ring_read(BIST_STATUS, value);
+    while (!value[30] && cycle - start < 40000);
+    do
+      ring_read(BIST_STATUS, value);
+    while (!(value[31] && !value[30]) && cycle - start < 40000);
+    second = cycle - start;
+    if (second > duration + duration / 4 || value[12:0] != 0)
+      error($sformatf("memory test with a second start: %0d cycles against %0d, status %08x", second, duration, value));
+
+    // DR-9: every output stalled, the pipelines frozen behind their clock gates
+    use_case("steady");
+    restart_streams();
+    traffic(SOURCE_STREAM, 0, 100);
+    core_cycles(300);
+    for (int s = 0; s < SUBCARRIERS; s++)
+      stall_cycles[s] = 1 << 30;
+    core_cycles(300);
+    fork
+      run_bist(40000, status, duration);
+      discard_when_quiet(20000);
+    join
+    if (status[12:0] != 0)
+      error($sformatf("memory test with out_ready low failed: %08x", status));
+    for (int s = 0; s < SUBCARRIERS; s++)
+      stall_cycles[s] = 0;
+    wait_ready(3000, "after the memory test with out_ready low");
+
+    // BIST in traffic: ports quiet, controller restarts from IDLE, results kept
+    ring_write(FREQ_INIT, 32'h000400);
+    ring_write(CTRL, CTRL_ENABLE);
+    wait_state(ACQUIRE, 3000, "enable before the memory test");
+    ring_write(FREQ_INIT, 32'h000C00);
+    traffic(SOURCE_STREAM, 3, 95);
+    core_cycles(500);
+    expect_register(FREQ, 32'h000400, "FREQ before the memory test");
+    fork
+      ring_write(BIST_CTRL, 1);
+      discard_when_quiet(5000);
+    join
+    quiet_start = cycle - 16;
+    while (in_ready == 0 && out_valid == 0 && cycle - quiet_start < 50000)
+      @(negedge clk);
+    quiet_length = cycle - quiet_start;
+    if (quiet_length < 1024)
+      error($sformatf("ports were quiet for only %0d cycles of the memory test", quiet_length));
+    ring_read(BIST_STATUS, value);
+    if (!value[31] || value[30] || value[12:0] != 0)
+      error($sformatf("memory test in traffic: status %08x", value));
+    ring_read(FREQ, value);
+    if (value[23:0] != 24'h000C00)
+      error($sformatf("after the memory test FREQ is %06x, expected FREQ_INIT 000C00", value[23:0]));
+    wait_state(ACQUIRE, 3000, "after the memory test");
+    core_cycles(2000);
+    ring_write(MATCH, 32'h0400041C);
+    expect_register(BIST_STATUS, 32'h80000000, "results kept");
+    $display("bist: ports quiet for %0d cycles in traffic", quiet_length);
+  endtask
+
+  task automatic test_bist_fault();
+    logic [31:0] status;
+    longint      duration;
+    logic [31:0] expected;
+    if (!$value$plusargs("bist_expect=%h", expected))
+      error("bist_fault needs +bist_expect=MASK");
+    run_bist(40000, status, duration);
+    if (status[12:0] != expected[12:0])
+      error($sformatf("memory test with an injected fault: status %08x, expected fails %04x", status, expected[12:0]));
+    $display("bist_fault: status %08x", status);
+  endtask
+
+  // DR-4: the stalled subcarrier's round is unchanged, and so is another's.
+  task automatic estimate_once(string label);
+    logic [31:0] value;
+    wait_state(TRACK, 60000, label);
+    ring_read(FREQ, value);
+    if (!result_allowed(value))
+      error($sformatf("%s: FREQ %06x is not a result of the round", label, value[23:0]));
+    $display("%s: FREQ %06x", label, value[23:0]);
+  endtask
+
+  task automatic stall_pattern(int subcarrier, int length);
+    longint start;
+    start = cycle;
+    while (cycle - start < length) begin
+      core_cycles(int'($urandom_range(30, 8)));
+      stall_cycles[subcarrier] = int'($urandom_range(5, 1));
+    end
+  endtask
+
+  task automatic test_capture_stall();
+    use_case("tone_bin16");
+    restart_streams();
+    ring_write(ACQ, acq_value(1, 5, 8));
+    ring_write(FREQ_INIT, 0);
+    traffic(SOURCE_ZERO, 0, 100);
+    source_mode[1] = SOURCE_STREAM;
+    core_cycles(200);
+    ring_write(CTRL, CTRL_ENABLE);
+    fork
+      stall_pattern(1, 6000);
+      estimate_once("tone on the stalled subcarrier");
+    join
+
+    // the ramp returns to 0 with the reset
+    traffic(SOURCE_ZERO, 0, 100);
+    source_mode[2] = SOURCE_STREAM;
+    restart_streams();
+    core_reset(16);
+    wait_state(ACQUIRE, 5000, "after rst_n");
+    fork
+      stall_pattern(1, 6000);
+      estimate_once("tone beside the stalled subcarrier");
+    join
+  endtask
+
+  // DR-11: four full-scale spectra at zero offset saturate bin 0, then raised
+  // power just inside full scale a quarter bin away.
+  task automatic test_full_scale();
+    logic [31:0] value;
+    int          state;
+    int          m;
+    int          k;
+    int          rounds;
+    bit          matched;
+    use_case("full_scale");
+    restart_streams();
+    clear_runs();
+    ring_write(ACQ, acq_value(1, 5, 8));
+    ring_write(FREQ_INIT, 0);
+    traffic(SOURCE_STREAM, 0, 100);
+    core_cycles(200);
+    checking(CHECK_CONSTANT);
+    ring_write(CTRL, CTRL_ENABLE);
+    estimate_once("full scale");
+    read_state(state, m, k, matched, rounds);
+    if (rounds < 1)
+      error("full scale: no round applied");
+
+    checking(CHECK_NONE);
+    use_case("full_scale_ramp");
+    restart_streams();
+    ring_write(FREQ_INIT, case_parameter[P_FREQ_INIT][31:0]);
+    core_reset(16);
+    wait_state(ACQUIRE, 5000, "after rst_n");
+    wait_state(TRACK, 60000, "full scale a quarter bin away");
+    ring_read(FREQ, value);
+    if (word_distance(value, 0) > int'(case_parameter[P_TOLERANCE]))
+      error($sformatf("full scale a quarter bin away: FREQ %06x, expected 0 within %0d", value[23:0],
+                      case_parameter[P_TOLERANCE]));
+    $display("full scale a quarter bin away: FREQ %06x", value[23:0]);
+  endtask
+
+  // SEQUENCE
+
+  initial begin
+    string  test;
+    longint limit;
+    if (!$value$plusargs("test=%s", test))
+      test = "power_virus";
+    limit = 1000000;
+    clear_runs();
+    reset_ring_model();
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      source_mode[s] = SOURCE_OFF;
+      check_mode[s] = CHECK_NONE;
+      ready_percent[s] = 100;
+    end
+    fork
+      begin
+        #(real'(limit) * period_ns);
+        $display("BENCH FAIL: watchdog after %0d cycles in test %s", limit, test);
+        $finish;
+      end
+    join_none
+
+    core_cycles(20);
+    u_ring.wait_cycles(3);
+    u_ring.release_reset();
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    core_reset_check = 1'b1;
+    u_ring.wait_cycles(4);
+
+    case (test)
+      "power_virus": test_power_virus();
+      "acquire_odd": test_acquire("acq_plus_1g2", 2, "acq_minus_0g55", 1);
+      "acquire_even": test_acquire("acq_plus_2g2", 3, "acq_minus_1g7", 1);
+      "acquire_stall": test_acquire_stall();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "capture_stall": test_capture_stall();
+      "full_scale": test_full_scale();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+
+    core_cycles(200);
+    if (latency_fixed >= 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    $display("%s: %0d cycles, latency %0d to %0d advances, %0d errors", test, cycle, latency_min, latency_max, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Simulation model of the fakeregfile_128x64 two-port macro.
+module fakeregfile_128x64 (
+    output logic [63:0] rdata_out,
+    input  logic [6:0]  raddr_in,
+    input  logic        ren_in,
+    input  logic        rclk,
+    input  logic [63:0] wdata_in,
+    input  logic [6:0]  waddr_in,
+    input  logic        wen_in,
+    input  logic [63:0] wmask_in,
+    input  logic        wclk
+);
+
+    logic [63:0] memory [128];
+
+    // FAULT INJECTION
+    // +sram_fault=TEXT picks every instance whose path contains TEXT. Bit +sram_fault_bit
+    // (default 0) of every stored word then reads as +sram_fault_value (default 1).
+    string       fault_target;
+    logic        fault_enable;
+    int          fault_bit;
+    int          fault_value;
+    logic [63:0] fault_mask;
+    logic [63:0] fault_data;
+
+    function automatic logic path_contains(string path, string text);
+        for (int start = 0; start + text.len() <= path.len(); start++) begin
+            if (path.substr(start, start + text.len() - 1) == text) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    initial begin
+        fault_enable = 1'b0;
+        fault_bit    = 0;
+        fault_value  = 1;
+        if ($value$plusargs("sram_fault=%s", fault_target)) begin
+            fault_enable = path_contains($sformatf("%m"), fault_target);
+        end
+        void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+        void'($value$plusargs("sram_fault_value=%d", fault_value));
+        fault_mask = fault_enable ? (64'd1 << fault_bit) : 64'd0;
+        fault_data = (fault_value != 0) ? fault_mask : 64'd0;
+        if (fault_enable) begin
+            $display("fakeregfile_128x64 %m: bit %0d stuck at %0d", fault_bit, fault_value);
+        end
+    end
+
+    // WRITE PORT
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // READ PORT
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= (memory[raddr_in] & ~fault_mask) | fault_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,214 @@
+package top_bench_pkg;
+
+  localparam int SUBCARRIERS = 4;
+  localparam int POLARIZATIONS = 8;
+  localparam int HISTORY = 8;
+  localparam int LONG_RUN = 64;            // symbols of one rotation that count as settled
+  localparam int MAX_ERRORS = 20;
+  localparam int CASE_WORDS = 2048;
+
+  // PARAMETER WORDS OF A CASE FILE
+  localparam int P_TRUE_WORD = 0;
+  localparam int P_FREQ_INIT = 1;
+  localparam int P_HEADER = 2;
+  localparam int P_PERIOD = 3;
+  localparam int P_OFFSET = 4;
+  localparam int P_AMPLITUDE = 5;
+  localparam int P_LENGTH = 6;
+  localparam int P_M = 7;
+  localparam int P_K = 8;
+  localparam int P_TOLERANCE = 9;
+  localparam int P_BASE = 10;
+  localparam int P_WINDOW = 11;
+  localparam int P_RESULT_COUNT = 12;
+  localparam int P_PHASE = 13;
+  localparam int P_PHASE_BYTE = 21;
+  localparam int P_CHECK = 29;
+  localparam int P_MODULATION = 61;
+  localparam int P_RESULT = 62;
+
+  typedef enum int {
+    SOURCE_OFF,
+    SOURCE_RANDOM,
+    SOURCE_STREAM,
+    SOURCE_ZERO
+  } source_mode_t;
+
+  typedef enum int {
+    CHECK_NONE,
+    CHECK_CONSTANT,                        // every polarization keeps one rotation
+    CHECK_ZERO                             // decisions equal the transmitted symbols
+  } check_mode_t;
+
+  // CASE
+  logic [127:0] case_parameter [0:127];
+  logic [63:0]  case_data [0:CASE_WORDS-1];
+  int           case_length = 1;
+  int           slots = 8;                 // variable bounds keep these loops rolled
+  int           check_words = 32;
+  string        case_name;
+
+  // RUN STATE
+  longint cycle;
+  int     errors;
+
+  // SUBCARRIER CONTROL
+  source_mode_t source_mode [SUBCARRIERS];
+  check_mode_t  check_mode [SUBCARRIERS];
+  int           bubble_percent [SUBCARRIERS];
+  int           ready_percent [SUBCARRIERS];
+  int           stall_cycles [SUBCARRIERS];
+  bit           discard_request [SUBCARRIERS];
+  bit           restart_request [SUBCARRIERS];
+
+  // SUBCARRIER RESULTS
+  longint accepted [SUBCARRIERS];
+  longint delivered [SUBCARRIERS];
+  longint stalled_total [SUBCARRIERS];
+  int     latency_min = 1 << 30;
+  int     latency_max;
+  int     latency_fixed = -1;
+
+  // POLARIZATION RESULTS
+  int     run_value [POLARIZATIONS];
+  longint run_length [POLARIZATIONS];
+  int     long_value [POLARIZATIONS][HISTORY];
+  longint long_end [POLARIZATIONS][HISTORY];
+  int     long_count [POLARIZATIONS];
+  int     reference_rotation [POLARIZATIONS];
+  longint checked_decisions [POLARIZATIONS];
+  longint wrong_decisions [POLARIZATIONS];
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int quadrant(logic signed [7:0] i_value, logic signed [7:0] q_value);
+    if (q_value >= 0)
+      return (i_value >= 0) ? 0 : 1;
+    return (i_value >= 0) ? 3 : 2;
+  endfunction
+
+  function automatic int signed24(longint value);
+    longint reduced;
+    reduced = value & 64'hFFFFFF;
+    return int'((reduced >= 64'h800000) ? reduced - 64'h1000000 : reduced);
+  endfunction
+
+  // RECEIVED SYMBOLS
+  // Symbol time n of polarization p is data index h turned by phase[p] + F*n. The
+  // case generator does the same arithmetic in the same order, and the check words
+  // of each case compare the two.
+
+  function automatic logic [127:0] stream_word(int subcarrier, longint word, output logic [15:0] decisions);
+    logic [127:0] result;
+    logic [63:0]  data;
+    real          amplitude;
+    longint       true_word;
+    result = '0;
+    data = case_data[int'(word % longint'(case_length))];
+    decisions = data[16*subcarrier +: 16];
+    amplitude = real'(case_parameter[P_AMPLITUDE]) / 16.0 + real'(case_parameter[P_MODULATION]) / 16.0
+                * $cos(6.283185307179586 * real'(word % longint'(case_length)) / real'(case_length));
+    true_word = longint'(case_parameter[P_TRUE_WORD][23:0]);
+    for (int slot = 0; slot < slots; slot++) begin
+      int     polarization;
+      longint phase_word;
+      real    angle;
+      real    cosine;
+      real    sine;
+      real    x_value;
+      real    y_value;
+      int     i_value;
+      int     q_value;
+      polarization = 2 * subcarrier + slot % 2;
+      phase_word = (longint'(case_parameter[P_PHASE + polarization][23:0]) + true_word * (4 * word + slot / 2))
+                   & 64'hFFFFFF;
+      angle = 6.283185307179586 * real'(phase_word) / 16777216.0 + 0.7853981633974483;
+      cosine = $cos(angle);
+      sine = $sin(angle);
+      case (decisions[2*slot +: 2])
+        2'd0: begin x_value = cosine; y_value = sine; end
+        2'd1: begin x_value = -sine; y_value = cosine; end
+        2'd2: begin x_value = -cosine; y_value = -sine; end
+        default: begin x_value = sine; y_value = -cosine; end
+      endcase
+      i_value = int'(amplitude * x_value);
+      q_value = int'(amplitude * y_value);
+      result[16*slot +: 8] = i_value[7:0];
+      result[16*slot+8 +: 8] = q_value[7:0];
+    end
+    return result;
+  endfunction
+
+  function automatic void load_case(string name);
+    string path;
+    case_name = name;
+    for (int i = 0; i < 128; i++)
+      case_parameter[i] = '0;
+    path = {"tests/cases/top/", name, ".mem"};
+    $readmemh(path, case_parameter);
+    case_length = int'(case_parameter[P_LENGTH]);
+    if (case_length < 1 || case_length > CASE_WORDS) begin
+      error($sformatf("case %s could not be read from %s", name, path));
+      case_length = 1;
+      return;
+    end
+    path = {"tests/cases/top/", name, "_data.mem"};
+    $readmemh(path, case_data, 0, case_length - 1);
+    for (int check = 0; check < check_words; check++) begin
+      int           subcarrier;
+      int           word;
+      logic [15:0]  decisions;
+      logic [127:0] expected;
+      subcarrier = check / 8;
+      word = check % 8;
+      expected = case_parameter[P_CHECK + check];
+      if (stream_word(subcarrier, word, decisions) !== expected)
+        error($sformatf("case %s: bench word %0d of subcarrier %0d differs from the generator's", name, word,
+                        subcarrier));
+    end
+  endfunction
+
+  function automatic void clear_runs();
+    for (int p = 0; p < POLARIZATIONS; p++) begin
+      run_value[p] = -1;
+      run_length[p] = 0;
+      long_count[p] = 0;
+      reference_rotation[p] = -1;
+    end
+  endfunction
+
+  function automatic void record_rotation(int polarization, int rotation);
+    if (rotation == run_value[polarization]) begin
+      run_length[polarization]++;
+      return;
+    end
+    if (run_length[polarization] >= LONG_RUN) begin
+      for (int i = HISTORY - 1; i > 0; i--) begin
+        long_value[polarization][i] = long_value[polarization][i-1];
+        long_end[polarization][i] = long_end[polarization][i-1];
+      end
+      long_value[polarization][0] = run_value[polarization];
+      long_end[polarization][0] = cycle;
+      if (long_count[polarization] < HISTORY)
+        long_count[polarization]++;
+    end
+    run_value[polarization] = rotation;
+    run_length[polarization] = 1;
+  endfunction
+
+  // Rotation of the last settled run that ended before a cycle, or -1.
+  function automatic int rotation_before(int polarization, longint limit);
+    for (int i = 0; i < long_count[polarization]; i++)
+      if (long_end[polarization][i] <= limit)
+        return long_value[polarization][i];
+    return -1;
+  endfunction
+
+endpackage
