@@ -46,8 +46,8 @@ set_input_delay {*}$core -max 480 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
 # Reset, frequency load and raised-power samples, east edge
-# rst_n and bist_mode come from registers next to the partition, because they reach
-# in_ready on the far edge in the same cycle.
+# The budget takes rst_n and bist_mode from registers next to the partition, because
+# they reach in_ready on the far edge in the same cycle.
 set near_inputs [get_ports {rst_n bist_mode freq_word[*] freq_load freq_restart}]
 set_input_delay {*}$core -max 110 $near_inputs
 set_input_delay {*}$core -min 0 $near_inputs

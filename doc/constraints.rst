@@ -191,7 +191,8 @@ so this path crosses the whole partition.
 The 110 ps hold only if the top drives ``rst_n`` and ``bist_mode`` from a register next
 to each partition, like the frequency load. From the shared reset synchronizer or the
 BIST controller at up to 190 um, the top would need about 240 ps, and the 184 um
-crossing would be left with about 190 ps, which is too little after placement.
+crossing would be left with about 190 ps, which leaves no margin once it is placed
+and buffered.
 
 The partition's sign-off configuration repeats these figures as its port limits.
 
@@ -256,15 +257,20 @@ inputs, but we keep their hold checks rather than add a false path inside one cl
 Checks run
 ~~~~~~~~~~
 
-Each file was read in OpenSTA on a netlist synthesized from the RTL with the flow's
-synthesis script, for both levels and both modes, before scan insertion and again on a
-copy with every flop swapped to ``SDFHx1`` and stitched into eight chains. The top was
-linked with a timing model of the synthesized partition. ``check_setup -verbose``
-reported no unconstrained endpoint, no missing input or output delay beyond the clock
-pins named above, and no object that matched nothing. Every path between ``ring_clk``
-and ``clk`` lies in one of the bounded groups (104 paths from ring to core and 138
-from core to ring on the stitched top), and no hold path remains between them. With
-the scan input arcs left enabled, 16 scan paths between the clocks were unbounded.
+Each file was read in OpenSTA on netlists synthesized from the RTL with the flow's
+synthesis script, for both levels and both modes. Each netlist was checked as
+synthesized and again on a copy with every flop swapped to ``SDFHx1`` and stitched into
+eight chains, at the top with the ring registers first and a lockup latch before the
+core registers. The top was linked with a timing model of the stitched partition,
+written from the partition's files. ``check_setup -verbose`` reported no unconstrained
+endpoint and no object that matched nothing. The only ports without a delay were the
+clock pins that reach nothing in their mode (``scan_clk`` in ``func``, ``clk`` and
+``ring_clk`` in ``shift``).
+
+On the stitched top every path between ``ring_clk`` and ``clk`` lies in one of the
+bounded groups, 140 from ring to core and 146 from core to ring, and no hold path
+remains between the clocks. With the scan input arcs left enabled, 16 scan paths
+between the clocks were unbounded, 8 each way.
 
 In shift mode OpenSTA passes no clock edge through an ``ICG`` cell whose ``SE`` is held
 at 1 and leaves the gated registers untimed. The sign-off tool times them. For our own
@@ -272,6 +278,7 @@ check we moved the case analysis from ``scan_en`` to the scan flops' ``SE`` pins
 the shift files then left no endpoint untimed.
 
 ``signoff run --early`` passed the ``sdc``, ``constrained`` and ``exceptions`` checks at
-both levels once the configurations held the port limits above. Slack, clock skew at
+both levels, on the synthesized and on the stitched netlists, with port limits in the
+configurations for the partition and for the top's shift mode. Slack, clock skew at
 the port registers and the reference pins are judged only by a whole run after
 routing, so none of that was checked here.

@@ -254,7 +254,7 @@ Top implementation
 ------------------
 
 The top's own logic is the ring station, the configuration and status crossings, the
-memory BIST controller, four frequency distribution stages, the reset synchronizers
+memory BIST controller, a register stage at each partition, the reset synchronizers
 and the two clock muxes. Everything except the ring station and the ring side of the
 crossings runs on the core clock.
 
@@ -266,10 +266,14 @@ is 1. The kit has no multiplexer cell, so the mux is an ``AO22x2`` with an inver
 the select. The select is static, so no glitch-free switching is needed.
 
 ``rst_n`` and ``ring_rst_n`` each pass a two-flop ``reset_synchronizer`` in their own
-domain. The synchronized core reset drives every core register, and the synchronized
-ring reset every register of the ring station. The estimator, the frequency
-controller and the header matcher take ``bist_mode`` on their ``hold`` inputs, which
-act as a reset, so the controller starts from ``IDLE`` after a memory test.
+domain. The synchronized core reset drives every core register of the top, and the
+synchronized ring reset every register of the ring station. Each partition takes its
+``rst_n`` from one more register beside it (below), so a partition enters and leaves
+reset one core cycle after the top's own logic. Counting the first ``clk`` edge that
+samples ``rst_n`` low as edge 1, ``sc{s}_in_ready`` and ``sc{s}_out_valid`` are 0 from
+edge 3 on. The estimator, the frequency controller and the header matcher take
+``bist_mode`` on their ``hold`` inputs, which act as a reset, so the controller starts
+from ``IDLE`` after a memory test.
 
 At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
 ``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
@@ -323,9 +327,15 @@ that follows carries the last value written.
 After a core reset the core drives a reload request to the ring side and keeps
 ``loaded`` at 0. The first copy the core takes clears the request and sets
 ``loaded``. The same happens when a memory test ends, and ``loaded`` is 0 for the
-whole test. ``sc{s}_in_ready`` is the partition's ``in_ready`` gated by ``loaded``,
-and ``sc{s}_in_valid`` is gated by ``loaded`` on its way to the partition, so a
-partition never takes a word that its port has refused.
+whole test. Each partition has an input gate beside its west pins with its own
+registered copy of ``loaded``, one cycle behind it. ``sc{s}_in_ready`` is the
+partition's ``in_ready`` gated by that copy, and ``sc{s}_in_valid`` is gated by the
+same copy on its way to the partition, so a partition never takes a word that its port
+has refused. Without the copy the ``loaded`` net would cross the die from the east
+column inside the ``in_ready`` path, whose budgets leave the top about 75 ps. When a
+memory test starts, the partition's own ``in_ready`` falls in the same cycle as
+``loaded``, because ``bist_mode`` reaches the partition through a register as well, so
+the later copy opens no extra cycle.
 
 The synchronized ring reset is sent to the core through its own synchronizer. While
 it shows the ring in reset, and for two more core cycles, the core ignores changes of
@@ -408,15 +418,57 @@ check.
      - ring to core
      - synchronizer
 
-Frequency distribution
-~~~~~~~~~~~~~~~~~~~~~~
+Partition register stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has a distribution stage placed next to its east edge. It registers
-``freq_word``, ``freq_load`` and ``freq_restart`` on the way to the partition, and
-``freq_busy``, ``rp_valid``, ``rp_data`` and ``rp_epoch`` on the way back. A load
-therefore reaches every partition one cycle after the controller sends it, and the
-controller sees the partition's ``freq_busy`` one cycle after the partition drives
-it.
+Each partition has a register stage (``distribution_stage``) placed next to its east
+edge. The partition's port budgets in the constraints document assume that ``rst_n``,
+``bist_mode`` and the frequency load come from a register next to the pins (110 ps),
+and that ``freq_busy`` and the raised-power signals go into one (60 ps). Every
+register of the stage is reset by the core reset, except the two that carry only
+data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - direction
+     - source
+     - reset
+   * - ``rst_n``
+     - to the partition
+     - synchronized core reset
+     - none, it copies the core reset
+   * - ``freq_word``, ``freq_load``, ``freq_restart``
+     - to the partition
+     - frequency controller
+     - yes
+   * - ``bist_mode``, ``bist_write``, ``bist_read``
+     - to the partition
+     - BIST controller
+     - yes
+   * - ``bist_address``, ``bist_data``
+     - to the partition
+     - BIST controller
+     - no, qualified by ``bist_write`` and ``bist_read``
+   * - ``freq_busy``, ``rp_valid``, ``rp_data``, ``rp_epoch``
+     - from the partition
+     - to the controller and the estimator
+     - yes
+   * - ``bist_fail``
+     - from the partition
+     - to the BIST controller
+     - yes
+
+The reset register drives only the partition's ``rst_n`` pin, so that pin sees one
+short net instead of the core reset tree. A load therefore reaches every partition one
+cycle after the controller sends it, and the controller sees the partition's
+``freq_busy`` one cycle after the partition drives it.
+
+A core reset of a single cycle ends before the partition's reset has acted, so the
+returned ``freq_busy`` and ``rp_*`` can show values from before the reset in the
+first cycle after it. The controller is in ``IDLE`` then and the estimator starts no
+round, so neither uses them.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -454,14 +506,26 @@ The top's five macros see every address. The partitions see ``bist_read`` and
 ``bist_write`` only for addresses below 128, with ``bist_address[6:0]``. Every
 collar compares the read data one cycle after the read with a registered copy of
 ``bist_data`` and sets its sticky fail bit on a mismatch. The collars clear their fail
-bits in the first cycle of ``bist_mode``.
+bits in the first cycle of ``bist_mode``. The partitions' signals pass their register
+stage, so a partition runs the test one cycle behind the top's macros.
 
-The test takes 2560 operation cycles. The controller then waits 13 cycles, so that the
-last partition comparison (6 cycles after the read at its pins) and the estimator's
-have landed, takes the 13 fail bits into ``BIST_STATUS`` in the documented order, sets
-``done`` and clears ``running``. ``bist_mode`` is 1 for 2573 cycles, 2.29 us at
-1.125 GHz. From the ring write of ``BIST_CTRL`` to the first operation takes about two
-ring cycles and five core cycles.
+The test takes 2560 operation cycles. The controller then waits 13 cycles, takes the
+13 fail bits into ``BIST_STATUS`` in the documented order, sets ``done`` and clears
+``running``. The wait covers the slower of the two result paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - result at the BIST controller, cycles after the read leaves it
+   * - partitions
+     - at most 8, one register stage each way and at most 6 at the partition pins
+   * - estimator
+     - 2
+
+``bist_mode`` is 1 for 2573 cycles, 2.29 us at 1.125 GHz, and the same at the
+partition pins one cycle later. From the ring write of ``BIST_CTRL`` to the first
+operation takes about two ring cycles and five core cycles.
 
 While ``bist_mode`` is 1 every partition holds its datapath as in reset and forces on
 the clock gates of its delay lines, the estimator is held by ``hold`` with the gates
@@ -1078,11 +1142,11 @@ and the candidate counts are
    * - 3
      - P(q) + R(q+2)
 
-with q+2 taken modulo 4. The first stage counts each value of e over the eight n of one
-residue of n modulo 4 (64 sums of eight bits per cycle), because g is e turned by n
-and both E and P are sums of the same classes. The first stage also forms E, O, P and
-R. The second stage adds the pair of each candidate and compares it with
-``MATCH.threshold``.
+with q+2 taken modulo 4. The first stage counts, for every window, every residue r of
+n modulo 4 and every value v, the n with e[n] = v (64 sums of eight bits per cycle).
+For n of residue r, g[n] is e[n] - r, so E, O, P and R are each the sum of two of these
+class counts, and the first stage forms them as well. The second stage adds the pair of
+each candidate and compares it with ``MATCH.threshold``.
 
 .. list-table::
    :header-rows: 1
@@ -1137,10 +1201,10 @@ from OpenSTA on that netlist without wires, with 5% derate and 27 ps uncertainty
      - 505
      - class counts, 540 ps
    * - ``frequency_controller``
-     - 1,368
-     - 160
+     - 1,311
+     - 156
      - 198
-     - settle count and load select, 390 ps
+     - load select, 380 ps
 
 The threshold stage takes about 500 ps. Writing the eight-bit counts as a full-adder
 tree and the class flags as comparisons with h[n]+v saved about 14% of the

@@ -1,4 +1,4 @@
-# Short stage summary: cells, utilization, timing per corner.
+# Stage summary
 proc stage_report { stage { extra {} } } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

@@ -1,9 +1,9 @@
-# Usage: LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/place.odb openroad -exit scripts/check_floorplan.tcl
-# EDIT names a script that alters the database or settings before the checks.
 set level $::env(LEVEL)
 source flow/kit.tcl
 source flow/$level.tcl
 read_db $::env(ODB)
+
+# EDIT names a script that alters the database or settings first.
 if { [info exists ::env(EDIT)] } {
   source $::env(EDIT)
 }

@@ -23,3 +23,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# Partition port budgets, derived from the top's in the constraints document
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.11]
+
+[[timing.port]]
+name = "bist_mode"
+input_ns = [0.0, 0.11]
+
+[[timing.port]]
+name = "freq_*"
+input_ns = [0.0, 0.11]
+output_ns = [0.0, 0.06]
+
+[[timing.port]]
+name = "rp_*"
+output_ns = [0.0, 0.06]
+
+[[timing.port]]
+name = "quad_*"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.22]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.22]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -1,8 +1,8 @@
-`timescale 1ns / 1ps
-
-// Self-checking testbench of bagual_cpe, one test per +test=NAME.
 module bagual_cpe_tb;
   import top_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // REGISTERS
   localparam logic [7:0] ID = 8'h00;
@@ -32,6 +32,7 @@ module bagual_cpe_tb;
   localparam int CTRL_TRACK = 4;
   localparam int CTRL_CONTINUOUS = 8;
   localparam int RESET_SYNC = 3;           // core cycles before rst_n reaches the ports
+  localparam int LATENCY = 73;             // advances for a word accepted into an empty queue
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -276,8 +277,8 @@ module bagual_cpe_tb;
       discard_request[s] = 1'b1;
   endfunction
 
-  // The ports behind a core reset: no transfer while it is asserted, and none
-  // until the configuration has been reloaded after it.
+  // No transfer while rst_n or its synchronizer holds the core in reset. The
+  // core_reset test checks the configuration in force after the reload.
   bit     core_reset_check;
   longint core_reset_fall;
   longint core_reset_rise;
@@ -393,7 +394,8 @@ module bagual_cpe_tb;
   // offset and stay there, the matcher steps m and k, then every polarization
   // finds its quadrant. FREQ must never leave the true offset after the step.
 
-  task automatic acquisition(string name, int rounds, int stall_subcarrier, int stall_length);
+  // With at_header, the stall starts as a header leaves the stalled subcarrier.
+  task automatic acquisition(string name, int rounds, int stall_subcarrier, int stall_length, bit at_header);
     int          state;
     int          m;
     int          k;
@@ -411,11 +413,13 @@ module bagual_cpe_tb;
     bit          stalled_once;
     int          acquire_reads;
     longint      start;
-    longint      quad_seen [POLARIZATIONS];
-    logic [15:0] last_quad;
     longint      checked_before [POLARIZATIONS];
 
+    // A round still in flight from the previous case may have recorded the same
+    // word as FREQ_INIT, and the controller would apply it. The reset ends it.
     stop_controller();
+    core_reset(16);
+    wait_ready(3000, "reset between cases");
     use_case(name);
     checking(CHECK_NONE);
     clear_runs();
@@ -425,7 +429,7 @@ module bagual_cpe_tb;
     base = case_parameter[P_BASE][31:0];
     truth = case_parameter[P_TRUE_WORD][31:0];
     tolerance = int'(case_parameter[P_TOLERANCE]);
-    write_case_configuration(rounds, 4, freq_init);
+    write_case_configuration(rounds, at_header ? 60 : 4, freq_init);
     core_cycles(200);
     ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK);
     $display("%s: enabled at cycle %0d, true word %06x, alias %06x, m %0d k %0d", name, cycle,
@@ -437,9 +441,6 @@ module bagual_cpe_tb;
     left_init = 1'b0;
     stalled_once = 1'b0;
     acquire_reads = 0;
-    last_quad = '0;
-    for (int p = 0; p < POLARIZATIONS; p++)
-      quad_seen[p] = cycle;
     forever begin
       read_state(state, m, k, matched, rounds_applied);
       ring_read(FREQ, freq);
@@ -449,10 +450,6 @@ module bagual_cpe_tb;
                  rounds_applied, freq[23:0], quad[15:0]);
       last_state = state;
       last_freq = freq;
-      for (int p = 0; p < POLARIZATIONS; p++)
-        if (quad[2*p +: 2] != last_quad[2*p +: 2])
-          quad_seen[p] = cycle;
-      last_quad = quad[15:0];
       case (state)
         IDLE:
           if (cycle - start > 2000)
@@ -472,10 +469,14 @@ module bagual_cpe_tb;
             near |= word_distance(freq, base + 32'(j << 20)) <= tolerance;
           if (!near)
             error($sformatf("%s: FREQ %06x in MATCH is not the alias plus m steps", name, freq[23:0]));
-          if (stall_subcarrier >= 0 && !stalled_once) begin
+          if (stall_subcarrier >= 0 && !stalled_once && !at_header) begin
             stall_cycles[stall_subcarrier] = stall_length;
             stalled_once = 1'b1;
             $display("%s: subcarrier %0d stalled for %0d cycles during MATCH", name, stall_subcarrier, stall_length);
+          end
+          if (stall_subcarrier >= 0 && !stalled_once && at_header) begin
+            stall_after_hit(name, stall_subcarrier, stall_length);
+            stalled_once = 1'b1;
           end
         end
         default:
@@ -505,14 +506,14 @@ module bagual_cpe_tb;
                       m, k, case_parameter[P_M], case_parameter[P_K]));
     if (word_distance(freq, truth) > tolerance)
       error($sformatf("%s: FREQ %06x, true word %06x", name, freq[23:0], truth[23:0]));
+    // A correction q turns the output from q quarter turns to none, so the run
+    // before the final one shows it.
     for (int p = 0; p < POLARIZATIONS; p++) begin
       int q;
-      int expected;
       q = int'(quad[2*p +: 2]);
-      expected = rotation_before(p, quad_seen[p]);
-      if (q != 0 && q != expected)
-        error($sformatf("%s: QUAD of polarization %0d is %0d, the output was turned by %0d before", name, p, q,
-                        expected));
+      if (q != 0 && (q != previous_value[p] || previous_length[p] < 32))
+        error($sformatf("%s: QUAD of polarization %0d is %0d, the output was turned by %0d for %0d symbols before",
+                        name, p, q, previous_value[p], previous_length[p]));
       if (checked_decisions[p] - checked_before[p] < 2000)
         error($sformatf("%s: only %0d decisions of polarization %0d checked", name,
                         checked_decisions[p] - checked_before[p], p));
@@ -533,6 +534,8 @@ module bagual_cpe_tb;
     int          visits [5];
     int          last_state;
     real         rate;
+    realtime     start_ns;
+    realtime     end_ns;
 
     ring_write(ACQ, acq_value(1, 5, 8));
     ring_write(MATCH, match_value(28, 1, 4096));
@@ -543,6 +546,7 @@ module bagual_cpe_tb;
     core_cycles(1000);
 
     window_start = cycle;
+    start_ns = $realtime;
     words_start = 0;
     for (int s = 0; s < SUBCARRIERS; s++)
       words_start += delivered[s];
@@ -561,6 +565,7 @@ module bagual_cpe_tb;
       core_cycles(200);
     end
     window_end = cycle;
+    end_ns = $realtime;
     words_end = 0;
     for (int s = 0; s < SUBCARRIERS; s++)
       words_end += delivered[s];
@@ -572,20 +577,62 @@ module bagual_cpe_tb;
     if (rate < 31.99)
       error($sformatf("power_virus: %0.3f symbols per cycle, expected 32", rate));
     $display("FIGURE symbols_per_cycle %0.2f", rate);
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    $display("FIGURE virus_end_ns %0.1f", end_ns);
   endtask
 
-  task automatic test_acquire(string first, int first_rounds, string second, int second_rounds);
+  // The matcher's source is stalled right after each header it delivers, until
+  // the matcher hits on one. MATCH.settle is 60 (960 cycles), so no QUAD search
+  // can start before every stall has ended, and the restart of the hit has
+  // cleared every correction: QUAD must read 0 throughout.
+  task automatic stall_after_hit(string name, int subcarrier, int length);
+    logic [31:0] value;
+    logic [31:0] quad;
+    longint      headers;
+    longint      start;
+    bit          hit;
+    start = cycle;
+    hit = 1'b0;
+    while (!hit && cycle - start < 20000) begin
+      headers = header_ends[subcarrier];
+      while (header_ends[subcarrier] == headers)
+        @(negedge clk);
+      stall_cycles[subcarrier] = length;
+      while (stall_cycles[subcarrier] > 0) begin
+        ring_read(STATE, value);
+        ring_read(QUAD, quad);
+        if (int'(value[2:0]) == QUADRANT && !hit) begin
+          $display("%s: hit while subcarrier %0d is stalled, cycle %0d", name, subcarrier, cycle);
+          hit = 1'b1;
+        end
+        if (quad[15:0] != 0)
+          error($sformatf("%s: QUAD %04x in state %0d while subcarrier %0d is stalled after a header", name,
+                          quad[15:0], value[2:0], subcarrier));
+      end
+    end
+    if (!hit)
+      error($sformatf("%s: no hit while subcarrier %0d was stalled after a header", name, subcarrier));
+  endtask
+
+  // DR-3 and DR-6: odd and even k, m from 0 to 2, header periods of 256 to 1024
+  // symbols starting inside a word.
+  task automatic test_acquire();
     traffic(SOURCE_STREAM, 5, 98);
-    acquisition(first, first_rounds, -1, 0);
-    acquisition(second, second_rounds, -1, 0);
+    acquisition("acq_plus_1g2", 2, -1, 0, 1'b0);
+    acquisition("acq_minus_0g55", 1, -1, 0, 1'b0);
+    acquisition("acq_plus_2g2", 3, -1, 0, 1'b0);
+    acquisition("acq_minus_1g7", 1, -1, 0, 1'b0);
   endtask
 
-  // Case 4 of the second review: loads while one partition is stalled. The
-  // controller must hold every later load until the stalled partition has
-  // taken the one in flight.
-  task automatic test_acquire_stall();
-    acquisition("acq_plus_0g8", 1, 2, 3000);
-    acquisition("acq_plus_0g1", 1, 0, 1500);
+  // R-2 and R-4: one partition stalled while the matcher sends its loads, first a
+  // neighbour of the matcher's source for the whole search and then the source
+  // itself right after the header it hits on. Every later load waits for the
+  // stalled partition, and the round that was in flight when the matcher stepped
+  // F is discarded.
+  task automatic test_late_round();
+    traffic(SOURCE_STREAM, 5, 98);
+    acquisition("acq_plus_0g8", 1, 2, 3000, 1'b0);
+    acquisition("acq_plus_0g1", 1, 0, 600, 1'b1);
   endtask
 
   // DR-7 with rst_n alone: the core reloads every shadow, in_ready waits for it.
@@ -654,6 +701,8 @@ module bagual_cpe_tb;
     ring_write(FREQ_INIT, 0);
     traffic(SOURCE_STREAM, 0, 100);
     ring_write(CTRL, CTRL_ENABLE);
+    core_reset(16);
+    wait_ready(3000, "core reset before ring_rst_n");
     core_cycles(300);
     checking(CHECK_CONSTANT);
     core_cycles(1200);
@@ -921,11 +970,16 @@ module bagual_cpe_tb;
   // DR-4: the stalled subcarrier's round is unchanged, and so is another's.
   task automatic estimate_once(string label);
     logic [31:0] value;
+    logic [31:0] state;
     wait_state(TRACK, 60000, label);
     ring_read(FREQ, value);
+    ring_read(STATE, state);
     if (!result_allowed(value))
       error($sformatf("%s: FREQ %06x is not a result of the round", label, value[23:0]));
-    $display("%s: FREQ %06x", label, value[23:0]);
+    if (state[23:16] != 8'd1 || state[31:24] != case_parameter[P_PEAK_BIN][7:0])
+      error($sformatf("%s: STATE %08x, expected one round applied with peak bin %0d", label, state,
+                      $signed(case_parameter[P_PEAK_BIN][7:0])));
+    $display("%s: FREQ %06x STATE %08x", label, value[23:0], state);
   endtask
 
   task automatic stall_pattern(int subcarrier, int length);
@@ -967,11 +1021,6 @@ module bagual_cpe_tb;
   // power just inside full scale a quarter bin away.
   task automatic test_full_scale();
     logic [31:0] value;
-    int          state;
-    int          m;
-    int          k;
-    int          rounds;
-    bit          matched;
     use_case("full_scale");
     restart_streams();
     clear_runs();
@@ -982,9 +1031,6 @@ module bagual_cpe_tb;
     checking(CHECK_CONSTANT);
     ring_write(CTRL, CTRL_ENABLE);
     estimate_once("full scale");
-    read_state(state, m, k, matched, rounds);
-    if (rounds < 1)
-      error("full scale: no round applied");
 
     checking(CHECK_NONE);
     use_case("full_scale_ramp");
@@ -1008,13 +1054,11 @@ module bagual_cpe_tb;
     if (!$value$plusargs("test=%s", test))
       test = "power_virus";
     limit = 1000000;
-    clear_runs();
+    clear_bench();
     reset_ring_model();
-    for (int s = 0; s < SUBCARRIERS; s++) begin
-      source_mode[s] = SOURCE_OFF;
-      check_mode[s] = CHECK_NONE;
-      ready_percent[s] = 100;
-    end
+    core_reset_check = 1'b0;
+    core_reset_fall = 0;
+    core_reset_rise = 0;
     fork
       begin
         #(real'(limit) * period_ns);
@@ -1026,6 +1070,7 @@ module bagual_cpe_tb;
     core_cycles(20);
     u_ring.wait_cycles(3);
     u_ring.release_reset();
+    ports_live = 1'b1;
     rst_n = 1'b1;
     core_reset_rise = cycle;
     core_reset_check = 1'b1;
@@ -1033,11 +1078,12 @@ module bagual_cpe_tb;
 
     case (test)
       "power_virus": test_power_virus();
-      "acquire_odd": test_acquire("acq_plus_1g2", 2, "acq_minus_0g55", 1);
-      "acquire_even": test_acquire("acq_plus_2g2", 3, "acq_minus_1g7", 1);
-      "acquire_stall": test_acquire_stall();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "acquire": test_acquire();
+      "late_round": test_late_round();
+      "resets": begin
+        test_core_reset();
+        test_ring_reset();
+      end
       "registers": test_registers();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
@@ -1047,9 +1093,15 @@ module bagual_cpe_tb;
     endcase
 
     core_cycles(200);
-    if (latency_fixed >= 0)
+    if (latency_fixed >= 0) begin
+      if (latency_fixed + 1 != LATENCY)
+        error($sformatf("%0d advances for a word accepted into an empty queue, the specification gives %0d",
+                        latency_fixed + 1, LATENCY));
       $display("FIGURE latency_cycles %0d", latency_max);
-    $display("%s: %0d cycles, latency %0d to %0d advances, %0d errors", test, cycle, latency_min, latency_max, errors);
+      $display("%s: latency %0d to %0d advances from acceptance, %0d from the input queue", test, latency_min,
+               latency_max, latency_fixed);
+    end
+    $display("%s: %0d cycles, %0d errors", test, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

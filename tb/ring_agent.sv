@@ -1,4 +1,3 @@
-// Ring master and monitor: sends packets, checks every forwarded byte.
 module ring_agent
   import top_bench_pkg::*;
 (

@@ -1067,6 +1067,7 @@ module subcarrier_cpe_tb;
         end
 
         errors               = 0;
+        stopping             = 1'b0;
         cycle                = 0;
         mode                 = MODE_START;
         mode_cycles          = 0;

@@ -1,4 +1,3 @@
-// Source and sink of one subcarrier's symbol links.
 module symbol_agent
   import top_bench_pkg::*;
 #(
@@ -18,6 +17,7 @@ module symbol_agent
     bit          known;
     longint      advance;                  // advances up to the cycle of acceptance
     longint      entry;                    // advance in which it leaves the input queue
+    bit          header_end;               // carries the last symbol of a header
   } entry_t;
 
   entry_t      pending [$];
@@ -39,12 +39,30 @@ module symbol_agent
     stalled = 1'b0;
     taken = 1'b0;
     reported = 0;
+    offered.decisions = '0;
+    offered.known = 1'b0;
+    offered.advance = 0;
+    offered.entry = 0;
+    offered.header_end = 1'b0;
   end
+
+  function automatic bit header_ends_in(longint word);
+    longint period;
+    longint position;
+    period = longint'(case_parameter[P_PERIOD]);
+    if (period == 0)
+      return 1'b0;
+    position = (4 * word - longint'(case_parameter[P_OFFSET])) % period;
+    if (position < 0)
+      position += period;
+    return position <= 31 && position + 3 >= 31;
+  endfunction
 
   function automatic void next_word();
     logic [15:0] decisions;
     offered.known = 1'b0;
     offered.decisions = '0;
+    offered.header_end = 1'b0;
     case (source_mode[SUBCARRIER])
       SOURCE_RANDOM: in_data = {$urandom, $urandom, $urandom, $urandom};
       SOURCE_ZERO: in_data = '0;
@@ -52,6 +70,7 @@ module symbol_agent
         in_data = stream_word(SUBCARRIER, stream_index, decisions);
         offered.decisions = decisions;
         offered.known = 1'b1;
+        offered.header_end = header_ends_in(stream_index);
         stream_index++;
       end
     endcase
@@ -74,7 +93,6 @@ module symbol_agent
           reference_rotation[polarization] = rotation;
         if ((check_mode[SUBCARRIER] == CHECK_ZERO && rotation != 0)
             || (check_mode[SUBCARRIER] == CHECK_CONSTANT && rotation != reference_rotation[polarization])) begin
-          wrong_decisions[polarization]++;
           if (reported < 4)
             error($sformatf("subcarrier %0d slot %0d: decision %0d, transmitted %0d, mode %s",
                             SUBCARRIER, slot, decision, entry.decisions[2*slot +: 2],
@@ -94,6 +112,8 @@ module symbol_agent
     end
     entry = pending.pop_front();
     delivered[SUBCARRIER]++;
+    if (entry.header_end)
+      header_ends[SUBCARRIER]++;
     latency = int'(advance - entry.advance);
     pipeline = int'(advance - entry.entry);
     if (latency < latency_min)
@@ -125,8 +145,6 @@ module symbol_agent
   always @(negedge clk) begin
     if (!stalled)
       advance++;
-    else
-      stalled_total[SUBCARRIER]++;
 
     if (discard_request[SUBCARRIER]) begin
       pending.delete();
@@ -150,7 +168,7 @@ module symbol_agent
         in_valid = 1'b1;
       end
     end
-    if (in_valid && in_ready) begin
+    if (in_valid && in_ready && ports_live) begin
       entry_t entry;
       entry = offered;
       entry.advance = advance;
@@ -162,7 +180,9 @@ module symbol_agent
     end
 
     // sink
-    if (stall_cycles[SUBCARRIER] > 0) begin
+    if (!ports_live)
+      out_ready = 1'b0;
+    else if (stall_cycles[SUBCARRIER] > 0) begin
       out_ready = 1'b0;
       stall_cycles[SUBCARRIER]--;
     end
@@ -170,7 +190,7 @@ module symbol_agent
       out_ready = ($urandom_range(99) < ready_percent[SUBCARRIER]);
     if (out_valid && out_ready)
       deliver(out_data);
-    stalled = out_valid && !out_ready;
+    stalled = ports_live && out_valid && !out_ready;
   end
 
 endmodule

@@ -2,8 +2,6 @@ package top_bench_pkg;
 
   localparam int SUBCARRIERS = 4;
   localparam int POLARIZATIONS = 8;
-  localparam int HISTORY = 8;
-  localparam int LONG_RUN = 64;            // symbols of one rotation that count as settled
   localparam int MAX_ERRORS = 20;
   localparam int CASE_WORDS = 2048;
 
@@ -25,7 +23,8 @@ package top_bench_pkg;
   localparam int P_PHASE_BYTE = 21;
   localparam int P_CHECK = 29;
   localparam int P_MODULATION = 61;
-  localparam int P_RESULT = 62;
+  localparam int P_PEAK_BIN = 62;
+  localparam int P_RESULT = 63;
 
   typedef enum int {
     SOURCE_OFF,
@@ -43,14 +42,14 @@ package top_bench_pkg;
   // CASE
   logic [127:0] case_parameter [0:127];
   logic [63:0]  case_data [0:CASE_WORDS-1];
-  int           case_length = 1;
-  int           slots = 8;                 // variable bounds keep these loops rolled
-  int           check_words = 32;
-  string        case_name;
+  int           case_length;
+  int           slots;                     // variable bounds keep these loops rolled
+  int           check_words;
 
   // RUN STATE
   longint cycle;
   int     errors;
+  bit     ports_live;                      // the first reset has acted on the symbol ports
 
   // SUBCARRIER CONTROL
   source_mode_t source_mode [SUBCARRIERS];
@@ -64,20 +63,18 @@ package top_bench_pkg;
   // SUBCARRIER RESULTS
   longint accepted [SUBCARRIERS];
   longint delivered [SUBCARRIERS];
-  longint stalled_total [SUBCARRIERS];
-  int     latency_min = 1 << 30;
+  longint header_ends [SUBCARRIERS];       // delivered words that end a header
+  int     latency_min;
   int     latency_max;
-  int     latency_fixed = -1;
+  int     latency_fixed;
 
   // POLARIZATION RESULTS
   int     run_value [POLARIZATIONS];
   longint run_length [POLARIZATIONS];
-  int     long_value [POLARIZATIONS][HISTORY];
-  longint long_end [POLARIZATIONS][HISTORY];
-  int     long_count [POLARIZATIONS];
+  int     previous_value [POLARIZATIONS];  // the run before the current one
+  longint previous_length [POLARIZATIONS];
   int     reference_rotation [POLARIZATIONS];
   longint checked_decisions [POLARIZATIONS];
-  longint wrong_decisions [POLARIZATIONS];
 
   function automatic void error(string message);
     errors++;
@@ -148,7 +145,6 @@ package top_bench_pkg;
 
   function automatic void load_case(string name);
     string path;
-    case_name = name;
     for (int i = 0; i < 128; i++)
       case_parameter[i] = '0;
     path = {"tests/cases/top/", name, ".mem"};
@@ -175,11 +171,42 @@ package top_bench_pkg;
     end
   endfunction
 
+  // Every variable is set here, because a gate-level run fills the bench's
+  // uninitialised variables with random values.
+  function automatic void clear_bench();
+    cycle = 0;
+    errors = 0;
+    ports_live = 1'b0;
+    case_length = 1;
+    slots = 8;
+    check_words = 32;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    latency_fixed = -1;
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      source_mode[s] = SOURCE_OFF;
+      check_mode[s] = CHECK_NONE;
+      bubble_percent[s] = 0;
+      ready_percent[s] = 100;
+      stall_cycles[s] = 0;
+      discard_request[s] = 1'b0;
+      restart_request[s] = 1'b0;
+      accepted[s] = 0;
+      delivered[s] = 0;
+      header_ends[s] = 0;
+    end
+    for (int p = 0; p < POLARIZATIONS; p++) begin
+      checked_decisions[p] = 0;
+    end
+    clear_runs();
+  endfunction
+
   function automatic void clear_runs();
     for (int p = 0; p < POLARIZATIONS; p++) begin
       run_value[p] = -1;
       run_length[p] = 0;
-      long_count[p] = 0;
+      previous_value[p] = -1;
+      previous_length[p] = 0;
       reference_rotation[p] = -1;
     end
   endfunction
@@ -189,26 +216,10 @@ package top_bench_pkg;
       run_length[polarization]++;
       return;
     end
-    if (run_length[polarization] >= LONG_RUN) begin
-      for (int i = HISTORY - 1; i > 0; i--) begin
-        long_value[polarization][i] = long_value[polarization][i-1];
-        long_end[polarization][i] = long_end[polarization][i-1];
-      end
-      long_value[polarization][0] = run_value[polarization];
-      long_end[polarization][0] = cycle;
-      if (long_count[polarization] < HISTORY)
-        long_count[polarization]++;
-    end
+    previous_value[polarization] = run_value[polarization];
+    previous_length[polarization] = run_length[polarization];
     run_value[polarization] = rotation;
     run_length[polarization] = 1;
-  endfunction
-
-  // Rotation of the last settled run that ended before a cycle, or -1.
-  function automatic int rotation_before(int polarization, longint limit);
-    for (int i = 0; i < long_count[polarization]; i++)
-      if (long_end[polarization][i] <= limit)
-        return long_value[polarization][i];
-    return -1;
   endfunction
 
 endpackage

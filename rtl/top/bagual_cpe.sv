@@ -282,101 +282,87 @@ module bagual_cpe
         .bist_fail      (estimator_fail)
     );
 
-    // FREQUENCY DISTRIBUTION
-    logic [23:0] partition_freq_word [4];
-    logic [3:0]  partition_freq_load;
-    logic [3:0]  partition_freq_restart;
-    logic [3:0]  partition_freq_busy;
-    logic [3:0]  partition_rp_valid;
-    logic [63:0] partition_rp_data;
-    logic [3:0]  partition_rp_epoch;
+    // PARTITION PORTS
+    logic [3:0]   port_in_valid;
+    logic [3:0]   port_in_ready;
+    logic [3:0]   partition_in_valid;
+    logic [3:0]   partition_in_ready;
+    logic [3:0]   input_open;             // config_loaded, copied at the west edge
+    logic [3:0]   partition_rst_n;
+    logic [23:0]  partition_freq_word [4];
+    logic [3:0]   partition_freq_load;
+    logic [3:0]   partition_freq_restart;
+    logic [3:0]   partition_freq_busy;
+    logic [3:0]   partition_rp_valid;
+    logic [63:0]  partition_rp_data;
+    logic [3:0]   partition_rp_epoch;
+    logic [3:0]   partition_bist_mode;
+    logic [3:0]   partition_bist_write;
+    logic [3:0]   partition_bist_read;
+    logic [6:0]   partition_bist_address [4];
+    logic [3:0]   partition_bist_data;
+    logic [7:0]   partition_bist_fail;
+    logic [7:0]   phase_x [4];
+    logic [7:0]   phase_y [4];
+    logic [7:0]   scan_link [3];
 
-    distribution_stage u_distribution0 (
-        .clk                    (core_clk),
-        .rst_n                  (core_rst_n),
-        .freq_word              (freq_word),
-        .freq_load              (freq_load),
-        .freq_restart           (freq_restart),
-        .partition_freq_word    (partition_freq_word[0]),
-        .partition_freq_load    (partition_freq_load[0]),
-        .partition_freq_restart (partition_freq_restart[0]),
-        .partition_freq_busy    (partition_freq_busy[0]),
-        .partition_rp_valid     (partition_rp_valid[0]),
-        .partition_rp_data      (partition_rp_data[15:0]),
-        .partition_rp_epoch     (partition_rp_epoch[0]),
-        .freq_busy              (freq_busy[0]),
-        .rp_valid               (rp_valid[0]),
-        .rp_data                (rp_data[15:0]),
-        .rp_epoch               (rp_epoch[0])
-    );
+    assign port_in_valid = {sc3_in_valid, sc2_in_valid, sc1_in_valid, sc0_in_valid};
+    assign {sc3_in_ready, sc2_in_ready, sc1_in_ready, sc0_in_ready} = port_in_ready;
 
-    distribution_stage u_distribution1 (
-        .clk                    (core_clk),
-        .rst_n                  (core_rst_n),
-        .freq_word              (freq_word),
-        .freq_load              (freq_load),
-        .freq_restart           (freq_restart),
-        .partition_freq_word    (partition_freq_word[1]),
-        .partition_freq_load    (partition_freq_load[1]),
-        .partition_freq_restart (partition_freq_restart[1]),
-        .partition_freq_busy    (partition_freq_busy[1]),
-        .partition_rp_valid     (partition_rp_valid[1]),
-        .partition_rp_data      (partition_rp_data[31:16]),
-        .partition_rp_epoch     (partition_rp_epoch[1]),
-        .freq_busy              (freq_busy[1]),
-        .rp_valid               (rp_valid[1]),
-        .rp_data                (rp_data[31:16]),
-        .rp_epoch               (rp_epoch[1])
-    );
+    // REGISTER STAGES
+    // The east-edge stage of each partition registers its reset, frequency load and
+    // memory test signals and everything that comes back. Each input gate keeps its own
+    // copy of config_loaded beside the west pins. Both in_valid and in_ready use that
+    // one copy, so a partition never takes a word that its port has refused.
+    for (genvar s = 0; s < 4; s++) begin : g_partition
+        distribution_stage u_distribution (
+            .clk                    (core_clk),
+            .rst_n                  (core_rst_n),
+            .partition_rst_n        (partition_rst_n[s]),
+            .freq_word              (freq_word),
+            .freq_load              (freq_load),
+            .freq_restart           (freq_restart),
+            .partition_freq_word    (partition_freq_word[s]),
+            .partition_freq_load    (partition_freq_load[s]),
+            .partition_freq_restart (partition_freq_restart[s]),
+            .partition_freq_busy    (partition_freq_busy[s]),
+            .partition_rp_valid     (partition_rp_valid[s]),
+            .partition_rp_data      (partition_rp_data[16*s +: 16]),
+            .partition_rp_epoch     (partition_rp_epoch[s]),
+            .freq_busy              (freq_busy[s]),
+            .rp_valid               (rp_valid[s]),
+            .rp_data                (rp_data[16*s +: 16]),
+            .rp_epoch               (rp_epoch[s]),
+            .bist_mode              (bist_mode),
+            .bist_write             (partition_write),
+            .bist_read              (partition_read),
+            .bist_address           (bist_address[6:0]),
+            .bist_data              (bist_data),
+            .partition_bist_mode    (partition_bist_mode[s]),
+            .partition_bist_write   (partition_bist_write[s]),
+            .partition_bist_read    (partition_bist_read[s]),
+            .partition_bist_address (partition_bist_address[s]),
+            .partition_bist_data    (partition_bist_data[s]),
+            .partition_bist_fail    (partition_bist_fail[2*s +: 2]),
+            .bist_fail              (partition_fail[2*s +: 2])
+        );
 
-    distribution_stage u_distribution2 (
-        .clk                    (core_clk),
-        .rst_n                  (core_rst_n),
-        .freq_word              (freq_word),
-        .freq_load              (freq_load),
-        .freq_restart           (freq_restart),
-        .partition_freq_word    (partition_freq_word[2]),
-        .partition_freq_load    (partition_freq_load[2]),
-        .partition_freq_restart (partition_freq_restart[2]),
-        .partition_freq_busy    (partition_freq_busy[2]),
-        .partition_rp_valid     (partition_rp_valid[2]),
-        .partition_rp_data      (partition_rp_data[47:32]),
-        .partition_rp_epoch     (partition_rp_epoch[2]),
-        .freq_busy              (freq_busy[2]),
-        .rp_valid               (rp_valid[2]),
-        .rp_data                (rp_data[47:32]),
-        .rp_epoch               (rp_epoch[2])
-    );
+        always_ff @(posedge core_clk) begin
+            if (!core_rst_n) begin
+                input_open[s] <= 1'b0;
+            end else begin
+                input_open[s] <= config_loaded;
+            end
+        end
 
-    distribution_stage u_distribution3 (
-        .clk                    (core_clk),
-        .rst_n                  (core_rst_n),
-        .freq_word              (freq_word),
-        .freq_load              (freq_load),
-        .freq_restart           (freq_restart),
-        .partition_freq_word    (partition_freq_word[3]),
-        .partition_freq_load    (partition_freq_load[3]),
-        .partition_freq_restart (partition_freq_restart[3]),
-        .partition_freq_busy    (partition_freq_busy[3]),
-        .partition_rp_valid     (partition_rp_valid[3]),
-        .partition_rp_data      (partition_rp_data[63:48]),
-        .partition_rp_epoch     (partition_rp_epoch[3]),
-        .freq_busy              (freq_busy[3]),
-        .rp_valid               (rp_valid[3]),
-        .rp_data                (rp_data[63:48]),
-        .rp_epoch               (rp_epoch[3])
-    );
+        assign partition_in_valid[s] = port_in_valid[s] && input_open[s];
+        assign port_in_ready[s]      = partition_in_ready[s] && input_open[s];
+    end
 
     // PARTITIONS
-    logic [3:0]  partition_in_valid;
-    logic [3:0]  partition_in_ready;
-    logic [7:0]  phase_x [4];
-    logic [7:0]  phase_y [4];
-    logic [7:0]  scan_link [3];
-
     subcarrier_cpe u_sc0 (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (partition_rst_n[0]),
         .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_link[0]),
@@ -399,17 +385,17 @@ module bagual_cpe
         .cfg_rp_shift  (core_config.acq_rp_shift),
         .sts_phase_x   (phase_x[0]),
         .sts_phase_y   (phase_y[0]),
-        .bist_mode     (bist_mode),
-        .bist_write    (partition_write),
-        .bist_read     (partition_read),
-        .bist_address  (bist_address[6:0]),
-        .bist_data     (bist_data),
-        .bist_fail     (partition_fail[1:0])
+        .bist_mode     (partition_bist_mode[0]),
+        .bist_write    (partition_bist_write[0]),
+        .bist_read     (partition_bist_read[0]),
+        .bist_address  (partition_bist_address[0]),
+        .bist_data     (partition_bist_data[0]),
+        .bist_fail     (partition_bist_fail[1:0])
     );
 
     subcarrier_cpe u_sc1 (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (partition_rst_n[1]),
         .scan_en       (scan_en),
         .scan_in       (scan_link[0]),
         .scan_out      (scan_link[1]),
@@ -432,17 +418,17 @@ module bagual_cpe
         .cfg_rp_shift  (core_config.acq_rp_shift),
         .sts_phase_x   (phase_x[1]),
         .sts_phase_y   (phase_y[1]),
-        .bist_mode     (bist_mode),
-        .bist_write    (partition_write),
-        .bist_read     (partition_read),
-        .bist_address  (bist_address[6:0]),
-        .bist_data     (bist_data),
-        .bist_fail     (partition_fail[3:2])
+        .bist_mode     (partition_bist_mode[1]),
+        .bist_write    (partition_bist_write[1]),
+        .bist_read     (partition_bist_read[1]),
+        .bist_address  (partition_bist_address[1]),
+        .bist_data     (partition_bist_data[1]),
+        .bist_fail     (partition_bist_fail[3:2])
     );
 
     subcarrier_cpe u_sc2 (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (partition_rst_n[2]),
         .scan_en       (scan_en),
         .scan_in       (scan_link[1]),
         .scan_out      (scan_link[2]),
@@ -465,17 +451,17 @@ module bagual_cpe
         .cfg_rp_shift  (core_config.acq_rp_shift),
         .sts_phase_x   (phase_x[2]),
         .sts_phase_y   (phase_y[2]),
-        .bist_mode     (bist_mode),
-        .bist_write    (partition_write),
-        .bist_read     (partition_read),
-        .bist_address  (bist_address[6:0]),
-        .bist_data     (bist_data),
-        .bist_fail     (partition_fail[5:4])
+        .bist_mode     (partition_bist_mode[2]),
+        .bist_write    (partition_bist_write[2]),
+        .bist_read     (partition_bist_read[2]),
+        .bist_address  (partition_bist_address[2]),
+        .bist_data     (partition_bist_data[2]),
+        .bist_fail     (partition_bist_fail[5:4])
     );
 
     subcarrier_cpe u_sc3 (
         .clk           (core_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (partition_rst_n[3]),
         .scan_en       (scan_en),
         .scan_in       (scan_link[2]),
         .scan_out      (scan_out),
@@ -498,26 +484,13 @@ module bagual_cpe
         .cfg_rp_shift  (core_config.acq_rp_shift),
         .sts_phase_x   (phase_x[3]),
         .sts_phase_y   (phase_y[3]),
-        .bist_mode     (bist_mode),
-        .bist_write    (partition_write),
-        .bist_read     (partition_read),
-        .bist_address  (bist_address[6:0]),
-        .bist_data     (bist_data),
-        .bist_fail     (partition_fail[7:6])
+        .bist_mode     (partition_bist_mode[3]),
+        .bist_write    (partition_bist_write[3]),
+        .bist_read     (partition_bist_read[3]),
+        .bist_address  (partition_bist_address[3]),
+        .bist_data     (partition_bist_data[3]),
+        .bist_fail     (partition_bist_fail[7:6])
     );
-
-    // INPUT GATING
-    // Symbols are refused until the shadows hold the ring's configuration. The valid is
-    // gated as well, or a partition would take a word that the port has not accepted.
-    assign partition_in_valid[0] = sc0_in_valid && config_loaded;
-    assign partition_in_valid[1] = sc1_in_valid && config_loaded;
-    assign partition_in_valid[2] = sc2_in_valid && config_loaded;
-    assign partition_in_valid[3] = sc3_in_valid && config_loaded;
-
-    assign sc0_in_ready = partition_in_ready[0] && config_loaded;
-    assign sc1_in_ready = partition_in_ready[1] && config_loaded;
-    assign sc2_in_ready = partition_in_ready[2] && config_loaded;
-    assign sc3_in_ready = partition_in_ready[3] && config_loaded;
 
     // STATUS
     assign core_status.bist_done    = bist_done;

@@ -19,8 +19,9 @@ module bist_controller (
     output logic [12:0] fail
 );
 
-    // A partition compares a read at most 6 cycles after it reaches the partition pins.
-    // The drain leaves margin for that and for the estimator's collars.
+    // A partition's comparison returns here at most 8 cycles after the read leaves this
+    // controller: 6 cycles at the partition pins and one register stage each way. The
+    // estimator's collars take 2. The drain leaves margin over both.
     localparam logic [3:0] DRAIN_CYCLES = 4'd12;
 
     typedef enum logic [1:0] {

@@ -70,8 +70,8 @@ module frequency_controller (
         SEARCH = 2'd3
     } step_t;
 
-    // The partitions answer a load with freq_busy within 5 cycles at this
-    // controller's ports, so busy is read only from the 9th cycle after a load.
+    // A partition's freq_busy reaches these ports about 4 cycles after a load,
+    // so busy is read only from the 9th cycle after the load.
     localparam logic [3:0] BUSY_GUARD = 4'd9;
 
     logic        reset;

@@ -1,5 +1,3 @@
-# Known faults for the floorplan check, applied to a placed partition
-
 # Delay-line macro turned back to R0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
