@@ -86,7 +86,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=power_virus"
+      "+test=power_virus",
+      "+test=acquire",
+      "+test=late_round",
+      "+test=resets",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_sc2. +bist_expect=30",
+      "+test=capture_stall",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -332,10 +332,11 @@ registered copy of ``loaded``, one cycle behind it. ``sc{s}_in_ready`` is the
 partition's ``in_ready`` gated by that copy, and ``sc{s}_in_valid`` is gated by the
 same copy on its way to the partition, so a partition never takes a word that its port
 has refused. Without the copy the ``loaded`` net would cross the die from the east
-column inside the ``in_ready`` path, whose budgets leave the top about 75 ps. When a
-memory test starts, the partition's own ``in_ready`` falls in the same cycle as
-``loaded``, because ``bist_mode`` reaches the partition through a register as well, so
-the later copy opens no extra cycle.
+column inside the ``in_ready`` path, whose budgets leave the top about 75 ps. The
+copy's extra cycle lets no word in late. When a memory test starts, the partition's
+own ``in_ready`` falls in the same cycle as ``loaded``, because ``bist_mode`` also
+reaches the partition through a register, and a core reset clears the copy in the
+same cycle in which it reaches the partition.
 
 The synchronized ring reset is sent to the core through its own synchronizer. While
 it shows the ring in reset, and for two more core cycles, the core ignores changes of
@@ -426,7 +427,9 @@ edge. The partition's port budgets in the constraints document assume that ``rst
 ``bist_mode`` and the frequency load come from a register next to the pins (110 ps),
 and that ``freq_busy`` and the raised-power signals go into one (60 ps). Every
 register of the stage is reset by the core reset, except the two that carry only
-data.
+data. The input gate of the partition (see Configuration copy) belongs to the same
+instance but is placed at the west edge. Four identical copies of ``loaded`` in one
+module would be merged by synthesis, which one instance per partition avoids.
 
 .. list-table::
    :header-rows: 1

@@ -287,7 +287,6 @@ module bagual_cpe
     logic [3:0]   port_in_ready;
     logic [3:0]   partition_in_valid;
     logic [3:0]   partition_in_ready;
-    logic [3:0]   input_open;             // config_loaded, copied at the west edge
     logic [3:0]   partition_rst_n;
     logic [23:0]  partition_freq_word [4];
     logic [3:0]   partition_freq_load;
@@ -310,10 +309,9 @@ module bagual_cpe
     assign {sc3_in_ready, sc2_in_ready, sc1_in_ready, sc0_in_ready} = port_in_ready;
 
     // REGISTER STAGES
-    // The east-edge stage of each partition registers its reset, frequency load and
-    // memory test signals and everything that comes back. Each input gate keeps its own
-    // copy of config_loaded beside the west pins. Both in_valid and in_ready use that
-    // one copy, so a partition never takes a word that its port has refused.
+    // Each stage holds the top registers of one partition, at its east edge and at its
+    // west input gate. The copies of config_loaded stay in the stages because synthesis
+    // would merge four identical flops of one module into one.
     for (genvar s = 0; s < 4; s++) begin : g_partition
         distribution_stage u_distribution (
             .clk                    (core_clk),
@@ -344,19 +342,13 @@ module bagual_cpe
             .partition_bist_address (partition_bist_address[s]),
             .partition_bist_data    (partition_bist_data[s]),
             .partition_bist_fail    (partition_bist_fail[2*s +: 2]),
-            .bist_fail              (partition_fail[2*s +: 2])
+            .bist_fail              (partition_fail[2*s +: 2]),
+            .config_loaded          (config_loaded),
+            .in_valid               (port_in_valid[s]),
+            .in_ready               (port_in_ready[s]),
+            .partition_in_valid     (partition_in_valid[s]),
+            .partition_in_ready     (partition_in_ready[s])
         );
-
-        always_ff @(posedge core_clk) begin
-            if (!core_rst_n) begin
-                input_open[s] <= 1'b0;
-            end else begin
-                input_open[s] <= config_loaded;
-            end
-        end
-
-        assign partition_in_valid[s] = port_in_valid[s] && input_open[s];
-        assign port_in_ready[s]      = partition_in_ready[s] && input_open[s];
     end
 
     // PARTITIONS

@@ -1,4 +1,4 @@
-// Register stage between the core and the east edge of one partition.
+// Registers of the top that serve one partition, at its east and west edges.
 module distribution_stage (
     input  logic        clk,
     input  logic        rst_n,
@@ -32,11 +32,18 @@ module distribution_stage (
     output logic [6:0]  partition_bist_address,
     output logic        partition_bist_data,
     input  logic [1:0]  partition_bist_fail,
-    output logic [1:0]  bist_fail
+    output logic [1:0]  bist_fail,
+
+    input  logic        config_loaded,
+    input  logic        in_valid,
+    output logic        in_ready,
+    output logic        partition_in_valid,
+    input  logic        partition_in_ready
 );
 
     // RESET
-    // Each flop drives only its partition pin, so the pin sees one short net.
+    // This flop drives only the partition's rst_n pin, which then sees one short net
+    // instead of the core reset tree.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             partition_rst_n <= 1'b0;
@@ -85,5 +92,22 @@ module distribution_stage (
             bist_fail <= partition_bist_fail;
         end
     end
+
+    // INPUT GATE AT THE WEST EDGE
+    // This copy of config_loaded sits beside the west pins and keeps the in_ready path
+    // from crossing the die. Both directions use the one copy, so the partition never
+    // takes a word that the port has refused.
+    logic input_open;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            input_open <= 1'b0;
+        end else begin
+            input_open <= config_loaded;
+        end
+    end
+
+    assign partition_in_valid = in_valid && input_open;
+    assign in_ready           = partition_in_ready && input_open;
 
 endmodule
