@@ -59,6 +59,7 @@
       "+test=load_stall",
       "+test=reset",
       "+test=sparse",
+      "+test=directed",
       "+test=bist",
       "+test=bist_fault_x +sram_fault=g_memory[0].",
       "+test=bist_fault_y +sram_fault=g_memory[1]. +sram_fault_bit=63 +sram_fault_value=0"

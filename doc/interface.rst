@@ -226,7 +226,9 @@ Configuration ring
 ------------------
 
 The ring is byte wide and runs on ``ring_clk``. A packet is seven consecutive valid
-bytes, counted from the ring reset:
+bytes, counted from the ring reset. Counting the first ``ring_clk`` edge that samples
+``ring_rst_n`` high as edge 1, the station takes and counts bytes from edge 3 on. The
+bytes of the first two ``ring_clk`` cycles with ``ring_rst_n`` high are dropped.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +291,8 @@ address returns 0.
      - ``MATCH``
      - RW
      - 0x0400041C
-     - 5:0 threshold, 15:8 settle (in units of 16 cycles), 31:16 window (symbols)
+     - 5:0 threshold, 15:8 settle (in units of 16 cycles), 31:16 window (symbols per
+       pass, and a pass ends as a miss after 16·window cycles)
    * - 0x14
      - ``HEADER_LO``
      - RW
@@ -352,7 +355,10 @@ snapshots of the core, copied to the ring domain the same way, continuously.
   core keeps its shadows until the ring writes again. The core's copy of the toggle
   is realigned when the ring reset ends.
 * ``rst_n`` resets the core domain, including the shadows, which reload from the ring
-  registers when the reset ends. The ring registers are unchanged.
+  registers when the reset ends. The ring registers are unchanged. Counting the first
+  ``clk`` edge that samples ``rst_n`` low as edge 1, ``sc{s}_in_ready`` and
+  ``sc{s}_out_valid`` fall at edge 3 and are 0 in the cycle after it. They stay 0 at
+  least until the third edge that samples ``rst_n`` high.
 
 Where requests meet
 -------------------
@@ -379,8 +385,13 @@ Where requests meet
    * - ``freq_load`` while ``freq_busy`` is 1
      - Ignored by the partition. The top never sends one.
    * - FFT loop and matcher both changing F
-     - The frequency controller is the only writer of F. Round results are discarded
-       outside ``ACQUIRE`` and ``TRACK`` and whenever F moved during the round.
+     - The frequency controller is the only writer of F. Every load abandons the
+       estimation rounds in flight, which report nothing, and the next round starts
+       after the load has settled. Round results are discarded outside ``ACQUIRE`` and
+       ``TRACK``.
+   * - ``CTRL.enable`` 0 during an estimation round
+     - The round is abandoned, and no round runs while the controller is in ``IDLE``.
+       A result can never apply to the ``FREQ_INIT`` loaded by the next enable.
    * - ``BIST_CTRL`` start while a memory test runs
      - Ignored.
    * - memory test during an estimation round

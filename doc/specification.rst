@@ -100,14 +100,15 @@ that carries a word, and none for a bubble.
 Covariance accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For each polarization the partition sums xq², yq² and xq·yq over the lanes of that
-polarization and the 32 advances of a block (Sxx, Syy and Sxy, 30-bit signed). It
-also counts the advances of the block that carried a word (0 to 32).
+For each polarization the partition sums xq² - yq² and xq·yq over the lanes of that
+polarization and the 32 advances of a block. These are Sxx - Syy and Sxy, the only
+combinations the angle unit needs. It also counts the advances of the block that
+carried a word (0 to 32).
 
 Angle unit and unwrap
 ~~~~~~~~~~~~~~~~~~~~~
 
-At the end of each block one shared CORDIC works on X and then on Y.
+At the end of each block one shared CORDIC works on X and Y in alternate advances.
 
 1. A = Sxx - Syy and B = 2·Sxy (32-bit signed).
 2. Normalize: L is the bit length of max(abs(A), abs(B)). If L > 16 both are shifted right
@@ -221,20 +222,31 @@ restart is written *load(F, restart)*. The controller runs these states:
 ``TRACK``
    Estimation rounds go on updating F while ``CTRL.track_enable`` is 1.
 
-Estimation round results are applied only in ``ACQUIRE`` and ``TRACK``, and only
-when the word recorded at the start of the round still equals F. Any other result is
-discarded, so a late round never undoes a matcher step.
+A search pass covers one polarization. A pass that has found nothing
+16·``MATCH.window`` cycles after it started ends as a miss, so a subcarrier that
+delivers nothing delays the controller but cannot stop it.
+
+Every load abandons the estimation rounds in flight, and so does ``IDLE``. Such a
+round reports nothing, so every result that reaches the controller was measured at
+the F in force, and a late round can undo neither a matcher step nor the load of
+``FREQ_INIT`` after a re-enable. Results are applied only in ``ACQUIRE`` and
+``TRACK``, and only when the word recorded at the start of the round still equals F.
 
 Estimation round
 ~~~~~~~~~~~~~~~~
 
 A round starts when every partition's ``rp_epoch`` equals the parity of the loads the
-controller has sent and no ``freq_busy`` is 1. It records F, captures 256 consecutive
-raised-power samples of every subcarrier, runs the four FFTs, sums their power
-spectra, searches the peak, interpolates and computes the new word as the recorded
-word plus (k + δ)·2^12, where k is the signed peak bin and δ the fractional offset.
-The arithmetic of capture, FFT, accumulation, peak search and interpolation is given
-in the estimator section.
+controller has sent, no load is in flight and no ``freq_busy`` is 1. It records F,
+captures 256 consecutive raised-power samples of every subcarrier, runs the four FFTs,
+sums their power spectra, searches the peak, interpolates and computes the new word
+as the recorded word plus (k + δ)·2^12, where k is the signed peak bin and δ the
+fractional offset. The arithmetic of capture, FFT, accumulation, peak search and
+interpolation is given in the estimator section.
+
+The estimator captures the next round while it processes one. When a result is
+applied, its load abandons that next round, which measured the old F, and a new round
+starts once the load has settled. An applied round therefore costs one round time
+and the settling of its load, about 19,470 cycles (17.3 us) in the top bench.
 
 Header matcher
 ~~~~~~~~~~~~~~
@@ -273,7 +285,8 @@ reset one core cycle after the top's own logic. Counting the first ``clk`` edge 
 samples ``rst_n`` low as edge 1, ``sc{s}_in_ready`` and ``sc{s}_out_valid`` are 0 from
 edge 3 on. The estimator, the frequency controller and the header matcher take
 ``bist_mode`` on their ``hold`` inputs, which act as a reset, so the controller starts
-from ``IDLE`` after a memory test.
+from ``IDLE`` after a memory test. The estimator's ``hold`` also carries the round
+abort of the frequency controller (below).
 
 At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
 ``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
@@ -441,7 +454,7 @@ module would be merged by synthesis, which one instance per partition avoids.
    * - ``rst_n``
      - to the partition
      - synchronized core reset
-     - none, it copies the core reset
+     - yes
    * - ``freq_word``, ``freq_load``, ``freq_restart``
      - to the partition
      - frequency controller
@@ -463,15 +476,15 @@ module would be merged by synthesis, which one instance per partition avoids.
      - to the BIST controller
      - yes
 
-The reset register drives only the partition's ``rst_n`` pin, so that pin sees one
-short net instead of the core reset tree. A load therefore reaches every partition one
-cycle after the controller sends it, and the controller sees the partition's
-``freq_busy`` one cycle after the partition drives it.
+The reset register drives only the partition's ``rst_n`` pin, which sees one short net
+instead of the core reset tree. A load reaches every partition one cycle after the
+controller sends it, and the controller sees the partition's ``freq_busy`` one cycle
+after the partition drives it.
 
-A core reset of a single cycle ends before the partition's reset has acted, so the
-returned ``freq_busy`` and ``rp_*`` can show values from before the reset in the
-first cycle after it. The controller is in ``IDLE`` then and the estimator starts no
-round, so neither uses them.
+After a core reset of a single cycle the returning registers leave reset before the
+partition's outputs have been reset, and ``freq_busy`` and ``rp_*`` can show values
+from before the reset for one cycle after it. The controller is in ``IDLE`` then
+and the estimator starts no round, so neither uses them.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -534,6 +547,44 @@ While ``bist_mode`` is 1 every partition holds its datapath as in reset and forc
 the clock gates of its delay lines, the estimator is held by ``hold`` with the gates
 in front of its macros forced on, and the controller and matcher are in reset.
 Symbols in flight are discarded, and ``sc{s}_in_ready`` is 0.
+
+Timing of the top logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized the top with the flow's synthesis script, the partitions as black
+boxes, and timed it in OpenSTA with the functional SDC at SS with ideal clocks and no
+wires. Each partition was represented by a timing model built from its port budgets in
+the constraints document, so a path to or from a partition pin is held to the top's
+share of that budget. The figures are estimates until placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - worst setup slack
+   * - between top registers (spectrum accumulator, power sum)
+     - 104 ps
+   * - FFT butterfly, nibble products
+     - 129 ps
+   * - spectrum read into the running maximum (fixed path)
+     - 274 ps
+   * - header matcher, class counts
+     - 330 ps
+   * - stage registers to partition ``rst_n``, ``bist_mode`` and frequency load pins
+     - 48 ps
+   * - partition outputs into the stage registers
+     - 21 ps
+   * - ``sc{s}_in_valid`` to the partition pin
+     - 46 ps
+   * - partition ``in_ready`` to ``sc{s}_in_ready``
+     - 40 ps
+
+The last four rows are budget paths. Their slack is the part of the top's share that
+the wires of the placed design may use, and no change of the top's logic can raise it
+much further. Without the stages, the core reset and ``bist_mode`` reached the
+partition pins through their fan-out trees 67 ps late, and ``loaded`` made
+``sc{s}_in_ready`` 27 ps late. The synthesized top has 29,437 standard cells with
+3,727 flip-flops and 3,648 um2 of cell area. Each partition stage takes 178 of them.
 
 Frequency estimator
 -------------------
@@ -723,6 +774,9 @@ Every input of the estimator is registered once, so all of them are delayed alik
 the definitions above hold at the ports. ``round_done`` is 1 for one cycle. ``round_word``, ``round_result`` and
 ``round_peak_bin`` (k, 8-bit two's complement) are valid with it and hold until the
 next round ends. All four leave from registers, and all are 0 after reset.
+``round_done`` is also cleared by ``hold``, but the other three are cleared only by
+reset and by ``bist_mode``, so an abandoned round leaves the last result, and the
+peak bin in ``STATE``, in place.
 
 Round timing
 ~~~~~~~~~~~~
@@ -746,6 +800,8 @@ The figures are for samples at full rate. Stalls lengthen only the capture.
      - 54
    * - round, from the start cycle to ``round_done``
      - 19,344 (17.2 us)
+   * - applied round to the next applied round, top bench
+     - about 19,470 (17.3 us)
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -769,10 +825,13 @@ Clock gating and reset
      - peak search, interpolation
      - the peak search or the interpolation runs
 
-Every gate is also on while the estimator is in reset and while ``bist_mode`` is 1,
-so the reset reaches every register and the collars see the clock. ``hold`` acts as a
-reset on everything except the collars of the five macros, so a memory test ends
-every round in progress, empties both buffers, and none of those rounds reports.
+Every gate is also on while ``rst_n`` is 0, while ``bist_mode`` is 1 and in the first
+cycle of ``hold``, so the reset reaches every register and the collars see the clock.
+``hold`` acts as a reset on everything except the collars of the five macros and the
+result registers. It ends every round in progress and empties both buffers, and none
+of those rounds reports. For the rest of a long ``hold``, as while the controller is
+in ``IDLE``, the gates stay off, because the sequencing that enables them is held in
+reset.
 Registers that carry only data have no reset: the capture's gather and holding words,
 the butterfly's operands, products and write data, the powers and the operands of the
 square root and the division. Each of them is written in a round before that round
@@ -805,31 +864,34 @@ Stages
      - lane symbol, table index per time instant
    * - 2
      - lanes
-     - cosine and sine (9-bit), symbol
+     - C, -C, S and -S (9-bit), Booth digits of the symbol
    * - 3
      - lanes
      - derotated symbol zr, zi (9-bit)
    * - 4
      - lanes
-     - squared point xq, yq (11-bit)
+     - squared point xq (10-bit), yq (11-bit)
    * - 5
      - lanes
-     - moments xq², yq², xq·yq (22-bit)
+     - moments xq², yq² and xq·yq (18, 20 and 20 bits)
    * - 6
      - accumulators, raised power
-     - block sums, fourth-power terms xq² - yq² and 2·xq·yq
+     - block sums Sxx - Syy and Sxy, fourth-power terms xq² - yq² and 2·xq·yq
    * - 7
      - raised power
      - ``rp_data``, reported with ``rp_valid`` in advance n+7
    * - 1 to 71
      - delay line
-     - side register of valid bits (marks to stage 69)
-   * - 70
+     - side register of valid bits (marks to stage 68)
+   * - 69
      - output NCO, delay line
-     - table index per slot, SRAM read data (read in advance n+69)
+     - table index per slot, SRAM read data (read in advance n+68)
+   * - 70
+     - derotators
+     - C, -C, S and -S per slot, Booth digits of the read symbol
    * - 71
-     - derotators, delay line
-     - cosine and sine per slot, read register
+     - derotators
+     - derotated symbol before saturation (9-bit)
    * - 72
      - output stage
      - ``out_data`` or the skid buffer
@@ -838,16 +900,18 @@ The word is written into the output register in advance n+71 and delivered in ad
 n+72, or in a stall cycle that follows it. Counted as in the Latency section, the
 latency is 73 advances for a word accepted into an empty queue, or in a cycle in which
 the queue head leaves, and 74 advances for a word that waits behind another. The SRAM
-write and read addresses are two 7-bit counters, reset to 0 and 59, so a word written
-in advance n is read in advance n+69 and about 70 of the 128 words are in use.
+read data holds through a stall, so the derotators register it directly. The SRAM
+write and read addresses are two 7-bit counters, reset to 0 and 60, so a word written
+in advance n is read in advance n+68 and about 69 of the 128 words are in use.
 
 Block schedule
 ~~~~~~~~~~~~~~
 
 A 5-bit counter in the input NCO holds the advance number modulo 32. It marks the block
-boundary for the input NCO and sequences the accumulators and the angle unit. The
-last word of block b is added to the sums in advance 32b+36, so the angle unit works
-on block b in the advances 32b+37 to 32b+68.
+boundary for the input NCO and sequences the accumulators and the angle unit, which
+decode their steps from it one advance ahead. The last word of block b is added to
+the sums in advance 32b+36, so the angle unit works on block b in the advances 32b+37
+to 32b+67.
 
 .. list-table::
    :header-rows: 1
@@ -859,21 +923,21 @@ on block b in the advances 32b+37 to 32b+68.
    * - 5
      - accumulators start the next block, the angle unit reads A and B of both
        polarizations, the word count (``cfg_min_valid`` applies here) and the restart
-       flag
-   * - 6, 7
-     - X normalized, then loaded into the CORDIC
-   * - 8 to 21
-     - X iterations 0 to 13
-   * - 20, 21
-     - Y normalized, then loaded into the CORDIC as the last X iteration is saved
-   * - 22 to 31, 0 to 3
-     - Y iterations 0 to 13
-   * - 4
+       flag, and X is normalized from the accumulators
+   * - 6
+     - X start shifted into its CORDIC registers, Y normalized
+   * - 7
+     - Y start shifted, first stage of X iteration 0
+   * - 8 to 31, 0 to 2
+     - CORDIC iterations, the first stage of X in the odd and of Y in the even
+       advance numbers, each second stage one advance later, so that X ends in
+       advance 1 and Y in advance 2
+   * - 3
      - unwrap of both polarizations, u_x and u_y written
 
-The phases of block b are written at the end of advance 32b+68, which is also when
+The phases of block b are written at the end of advance 32b+67, which is also when
 ``sts_phase_x`` and ``sts_phase_y`` change. The output NCO reads them for the words of
-block b in the advances 32b+69 to 32b+100, and the next block's phases are written at
+block b in the advances 32b+68 to 32b+99, and the next block's phases are written at
 the end of the last of these.
 
 Event timing
@@ -900,11 +964,11 @@ registered at the pins.
    * - ``cfg_min_valid`` used for block b
      - 32b+37
    * - phases of block b written, ``sts_phase_*`` updated
-     - 32b+68
+     - 32b+67
    * - output NCO takes the load of a marked word n, ``freq_busy`` 0 in the next cycle
-     - n+69
+     - n+68
    * - ``quad_x`` and ``quad_y`` used for word n
-     - n+69
+     - n+68
    * - derotated word n written into the output register
      - n+71
 
@@ -947,12 +1011,13 @@ and of the output stage (``in_ready``, the valid bits, the stall), ``rp_valid``,
 ``rp_epoch`` and the pin registers run on ``clk`` without a gate.
 
 Registers that carry only data have no reset: the queue entries, the lane pipelines,
-the block sums, the operands and the x, y and z registers of the angle unit, the table
-indices, the read register, the output and skid words, ``rp_data``, the caught word and
-restart flag, and the pin registers of ``quad_*``, ``cfg_*``, ``bist_address`` and
-``bist_data``, which load every cycle. A valid bit, a word count or a pending flag
-qualifies each of them. The held flags of the angle unit reset to held, so the write
-of advance 4, before the first block is read, leaves both phases at 0.
+the block sums, the operands, the CORDIC and stage registers of the angle unit, the
+table indices, the derotator registers, the output and skid words, ``rp_data``, the
+caught word and restart flag, and the pin registers of ``quad_*``, ``cfg_*``,
+``bist_address`` and ``bist_data``, which load every cycle. A valid bit, a word
+count or a pending flag qualifies each of them. The held flags of the angle unit
+reset to held, so the write of advance 3, before the first block is read, leaves
+both phases at 0.
 
 ``in_ready`` resets to 1 and is gated by ``rst_n`` and ``bist_mode``, so a word can be
 accepted in the first cycle after a reset. ``rp_valid`` is computed from the stall of
@@ -971,22 +1036,35 @@ That cycle is advance 0, in which the input queue is empty and nothing is writte
 Timing notes
 ~~~~~~~~~~~~
 
-* The input and output ramp accumulators select the new word and add 4F in one cycle.
-  This is the fixed single-cycle path of the partition.
-* Each derotation, the square and each 11-bit moment is one stage, and the rounding
-  constant enters the product sum. Every unit's outputs are registered, and the SRAM
-  read data goes straight into the read register.
-* The angle unit does one CORDIC iteration per advance, with the shift taken from a
-  4-bit iteration count. Two iterations in one advance would chain two 20-bit
-  additions, each behind a variable shift, so X and Y take 28 of the 32 advances of a
-  block instead.
+* The input ramp accumulator selects the new word and adds 4F in one cycle. The
+  output NCO selects F and 3F one advance ahead, from the mark at stage 67, so its
+  ramp update is the 24-bit add alone. Both ramps stay single-cycle loops. The output
+  ramp register holds θout + 2^13, the rounding half of the table index, so each slot
+  angle is one sum of the block phase, t·F, the ramp and the quadrant.
+* The table gives the magnitudes of cosine and sine and their signs, and each
+  derotation registers C, -C, S and -S with the radix-4 Booth digits of the symbol.
+  Every partial product is then a plain select and needs no carry. The derotators
+  register the rounded 9-bit result and saturate after the register.
+* The lane squares and moments are Baugh-Wooley bit matrices, and a square keeps one
+  of each pair of equal cross terms. With zr and zi in -255..255, xq lies in -508..508
+  and yq in -1016..1016, so the 11-bit saturation never acts and xq fits in 10 bits.
+  The accumulators sum Sxx - Syy and Sxy directly, in the widths that these bounds
+  give (26 and 25 bits with two lanes), and every operand is gated before the sum.
+* The angle unit takes two advances per CORDIC iteration, the variable shift and then
+  the add, with its own x, y and z registers for each polarization. X and Y alternate
+  between the two stages, and X finishes 28 advances after the read, Y one advance
+  later. A negative A negates the start vector in the first stage of iteration 0. The
+  last iteration only steps z, by one unit, so its first stage does that and the
+  second stage skips it.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-Yosys with ``synth -flatten`` and ABC on the SS LVT libraries at 888.888 ps gives the
-figures below for ``COV_LANES`` = 4, and one run for 2 lanes. They count the logic
-before scan, clock tree and repair, and they include the two macros.
+The flow's synthesis script maps every module on its own with ABC on the SS LVT
+libraries at 888.888 ps and flattens the netlist afterwards. For ``COV_LANES`` = 2 it
+gives the figures below. They count the logic before scan, clock tree and repair and
+leave out the two macros. The slack is from OpenSTA on that netlist with ideal clocks,
+no wires and the functional constraints at SS with the LVT and SLVT libraries.
 
 .. list-table::
    :header-rows: 1
@@ -995,21 +1073,22 @@ before scan, clock tree and repair, and they include the two macros.
      - cells
      - area (um²)
      - flip-flops
-   * - ``synth -flatten``
-     - 47,261
-     - 6,349
-     - 2,338
-   * - ``synth -flatten -booth``
-     - 43,060
-     - 5,821
-     - 2,338
-   * - ``synth -flatten -booth``, ``COV_LANES`` = 2
-     - 33,023
-     - 4,600
-     - 2,014
+     - worst setup slack
+   * - flow script
+     - 35,180
+     - 4,176
+     - 2,401
+     - 102 ps
+   * - flow script with ``synth -booth``
+     - 35,180
+     - 4,176
+     - 2,401
+     - 102 ps
 
-Most of the area is in the twelve complex multiplies (four lanes and eight
-derotators), about 1,400 to 1,600 cells each, and in the lane squares and moments.
+The worst paths are the lane squares (102 ps), the lane moments (116 ps), and the
+cosine tables and derotations (128 to 133 ps). Every product is written out as partial products, so ``-booth``
+finds no multiplier to change. The ten complex multiplies take about 1,600 um², the
+ten cosine tables about 310 um² and the two lanes' squares and moments about 650 um².
 
 Frequency controller and header matcher implementation
 -------------------------------------------------------
@@ -1039,6 +1118,16 @@ applied, and in ``TRACK`` while ``CTRL.track_enable`` is 1. It follows the state
 cycle later. A result is applied when ``round_enable`` holds, ``round_word`` equals F
 and no load is in flight. It is then sent as a load without restart in the next cycle.
 Every other result is discarded, including one that arrives while a load is in flight.
+
+The top registers the round abort, which is 1 in the cycle after the controller was in
+``IDLE`` or drove ``freq_load``, and drives the estimator's ``hold`` with it, OR
+``bist_mode``. A load in cycle c therefore abandons the rounds in flight at the edge
+that ends cycle c+1. Each of them started by cycle c-1, since ``freq_settled`` is 0 in
+the cycle of a load, and recorded the old word. ``freq_settled`` stays 0 until the
+guard has run out and every ``freq_busy`` is 0, so the next round starts after that
+and records the new word. A result that reaches the controller in cycle c or c+1 is
+discarded because a load is in flight. With these rules ``round_word`` always equals
+F when a result could apply, and the comparison stays as a second guard.
 
 ``MATCH`` and ``QUAD`` go through four steps for each search: send the load, wait for
 the guard and ``freq_busy``, wait ``MATCH.settle``·16 cycles, and search. Threshold,
@@ -1077,8 +1166,10 @@ state, and a search in progress is dropped. F and the corrections keep their val
      - d, next load in d+2
    * - ``quad_found`` from the matcher
      - f, ``quad_x`` or ``quad_y`` written in f+1
+   * - rounds in flight abandoned
+     - at the edge that ends c+1
    * - ``CTRL.enable`` 0 at the controller
-     - e, ``IDLE`` in e+1
+     - e, ``IDLE`` in e+1, rounds in flight abandoned at the edge that ends e+2
 
 The controller drives these register fields.
 
@@ -1112,14 +1203,18 @@ top's ports and takes the words delivered on them (valid and ready both 1). Only
 sign bits of I and Q are used. A search in ``MATCH`` reads polarization 0, which is X
 of ``u_sc0``. A search in ``QUAD`` makes one pass for each polarization in the order
 0 to 7, where polarization 2s+p is X (p = 0) or Y (p = 1) of ``u_sc{s}``. A pass
-ends at its first hit or when its budget is used up, and the next pass starts at once.
+ends at its first hit, when its budget is used up or when it times out, and the next
+pass starts at once.
 
 Symbols of a pass are numbered from 0, starting with the first word delivered in the
 cycle after the pass starts. The first pass starts in the first cycle in which the
 matcher sees ``search_request``. A pass takes the words that hold symbols 0 to
 ``MATCH.window``-1 and counts the windows that lie wholly within them, so a window
-budget below 32 symbols never hits. A pass waits for traffic: it ends only when its
-subcarrier has delivered those words.
+budget below 32 symbols never hits. A pass that has not ended 16·``MATCH.window``
+cycles after it started times out and ends as a miss in that cycle. At full rate the
+words of a pass take ``MATCH.window``/4 cycles, a 64th of the limit, so only a
+subcarrier that stalls for most of the pass, or delivers nothing, reaches it. A down counter of 20 bits,
+loaded with 16·``MATCH.window`` when the pass starts, gives the limit.
 
 Each cycle the correlator looks at the four windows that end in the symbols of the
 newest word. Window j (0 to 3) of the word w starts at symbol 4w+j-31 and ends at
@@ -1174,8 +1269,10 @@ delivered. Among the flags of one cycle the earliest window wins, then the lowes
 then the lowest q. Windows enter in symbol order, so the first cycle with a flag holds
 the first window that hits. A hit in window j of word w places the header at symbols
 4w+j-31 to 4w+j of the pass. A pass without a hit ends 5 cycles after the delivery of
-its last word (3 cycles when the budget is below 32 symbols). In ``QUAD`` the next pass
-takes words from the cycle in which the result of the previous one appears.
+its last word (3 cycles when the budget is below 32 symbols), or at its time-out if
+that comes first. Windows still in the pipeline at a time-out are dropped. In
+``QUAD`` the next pass takes words from the cycle in which the result of the previous
+one appears.
 
 The history, the class counts and the threshold flags each sit behind a clock gate.
 They are clocked only when a word is taken, when a complete window is in the history,
@@ -1199,10 +1296,10 @@ from OpenSTA on that netlist without wires, with 5% derate and 27 ps uncertainty
      - flip-flops
      - longest stage
    * - ``header_matcher`` with ``header_correlator``
-     - 6,726
-     - 862
-     - 505
-     - class counts, 540 ps
+     - 7,023
+     - 897
+     - 525
+     - class counts, 560 ps
    * - ``frequency_controller``
      - 1,311
      - 156

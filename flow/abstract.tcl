@@ -1,5 +1,12 @@
 source flow/load.tcl
-load_stage place
+if { [info exists ::env(STAGE_DIR)] } {
+  set out $::env(STAGE_DIR)
+}
+set stage place
+if { [info exists ::env(ABSTRACT_STAGE)] } {
+  set stage $::env(ABSTRACT_STAGE)
+}
+load_stage $stage
 set corner $::env(CORNER)
 
 # The port drivers would be counted into every arc of the model, so the
@@ -11,8 +18,21 @@ set ::env(SDC_FILE) $out/abstract/views.sdc
 set sdc_out [open $::env(SDC_FILE) w]
 puts $sdc_out [regsub -all -line {^\s*set_driving_cell\M.*$} $sdc_text "# driver left out"]
 close $sdc_out
+
+# A routed stage brings its extracted parasitics, read again after the
+# constraints because their loads change the annotation.
+if { $stage ne "place" } {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if { [file exists $out/$stage.spef] } {
+  read_spef $out/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+if { $stage ne "place" } {
+  set_propagated_clock [all_clocks]
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/abstract/${level}_$corner.lib
 if { $corner eq "ss" } {

@@ -8,26 +8,26 @@ set clock_port clk
 set clock_period 888.888
 
 # FLOORPLAN
-# Coordinates are from the core's corner, two rows (0.54 um) in from the die.
-# A block sits on the site grid, and its own M4 and M5 tracks fall on the
-# top's only where its corner is a multiple of 2.16 um in y (rows and the
-# 0.048 um M4 pitch) and of 0.432 um in x.
-#   partition 274.536 x 62.64 um at a pitch of 66.96 um, so channels are 4.32 um
+# Coordinates are from the core's corner, eight rows (2.16 um) in from the
+# die, so the outer partitions meet the core's edges and leave no strip too
+# thin for the grid. A block sits on the site grid, and its own M4 and M5
+# tracks fall on the top's only where its corner is a multiple of 2.16 um
+# in y (rows and the 0.048 um M4 pitch) and of 0.432 um in x.
+#   partition 203.148 x 47.52 um at a pitch of 51.84 um, so channels are 4.32 um
 #   west strip: partitions from x = 5.184 (die)
-#   partitions from y = 2.16 (die), u_sc3 south to u_sc0 north, top at 265.68
-#   east column from 284.04: 3.24 gap, capture stack 16.72, centre 17.3,
+#   u_sc3 south to u_sc0 north, 4 x 47.52 + 3 x 4.32 = 203.04 um (752 rows)
+#   east column from 212.652: 3.24 gap, capture stack 16.72, centre 17.3,
 #   FFT and spectrum stack 16.72, 2.5 to the core edge, 56.5 in all
-#   core 6296 sites (339.984 um) x 990 rows (267.3 um)
-#   die 341.064 x 268.38 um, 1.27 to 1
-set core_sites 6296
-set core_rows 990
-set core_margin 0.54
-set utilization_target 0.56
+#   core 4944 sites (266.976 um) x 752 rows (203.04 um)
+#   die 271.296 x 207.36 um, 1.31 to 1
+set core_sites 4944
+set core_rows 752
+set core_margin 2.16
 
-set partition_x 4.644
-set partition_pitch 66.96
-set partition_height 62.64
-set partition_south 1.62
+set partition_x 3.024
+set partition_pitch 51.84
+set partition_height 47.52
+set partition_south 0.0
 set macro_halo 1.0
 set partition_places {}
 for { set index 3 } { $index >= 0 } { incr index -1 } {
@@ -38,15 +38,15 @@ for { set index 3 } { $index >= 0 } { incr index -1 } {
 # FFT working memories and the spectrum on its east side with pins facing
 # west (R0). Both stacks are centred on the die at a pitch of 47.52 um, and
 # each macro lies on a row that is also an M4 track.
-set capture_x 286.74
-set fft_x 320.76
+set capture_x 213.732
+set fft_x 247.752
 set column_centre [expr { ($capture_x + 16.72 + $fft_x) / 2 }]
 set macro_places [list \
   subcarrier_cpe $partition_places \
   fakeram_256x64 [list \
-    [list $capture_x 135.54 MY] [list $capture_x 88.02 MY] \
-    [list $fft_x 159.30 R0] [list $fft_x 111.78 R0]] \
-  fakeram7_256x32 [list [list $fft_x 64.26 R0]]]
+    [list $capture_x 103.68 MY] [list $capture_x 56.16 MY] \
+    [list $fft_x 127.44 R0] [list $fft_x 79.92 R0]] \
+  fakeram7_256x32 [list [list $fft_x 32.40 R0]]]
 
 # PINS
 # Each subcarrier's ports stand beside its partition, the ring at the north

@@ -17,7 +17,6 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-puts "macro views: [llength [get_lib_cells */fakeregfile_128x64]]"
 
 # MACROS
 # Instances of each master take the listed places in name order.

@@ -26,9 +26,10 @@ foreach connect $pdn_connects {
 }
 
 # MACRO GRIDS
+# No grid halo: the cut rows keep cells off, and a halo leaves channels
+# between partitions where pdngen cannot finish the M7 straps (PDN-0179).
 dict for {master connects} $pdn_macro_connects {
-  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
-    -halo [lrepeat 4 $macro_halo]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0 0 0 0}
   foreach connect $connects {
     lassign $connect lower upper cut_pitch
     if { $cut_pitch eq "" } {

@@ -34,7 +34,9 @@ proc stage_report { stage { extra {} } } {
   if { [sta::network_is_linked] && [llength [all_clocks]] > 0 } {
     lappend lines [format "setup_wns_ps_ss %.1f" [sta::worst_slack -max -corner ss]]
     lappend lines [format "setup_tns_ps_ss %.1f" [sta::total_negative_slack -max -corner ss]]
-    lappend lines [format "hold_wns_ps_ff %.1f" [sta::worst_slack -min -corner ff]]
+    if { [sta::find_scene ff] ne "NULL" } {
+      lappend lines [format "hold_wns_ps_ff %.1f" [sta::worst_slack -min -corner ff]]
+    }
   }
   foreach line $extra {
     lappend lines $line

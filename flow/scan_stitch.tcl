@@ -25,8 +25,23 @@ set walk [lsort -integer -index 0 $walk]
 
 set count [llength $walk]
 set length [expr { ($count + $scan_chains - 1) / $scan_chains }]
+
+# Port buffers, once inserted, stay at the ends of the chains.
+proc port_buffer { net } {
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set buffer [port_buffer $previous]
+  if { $buffer ne "" && [llength [$previous getITerms]] == 1 } {
+    set previous [[$buffer findITerm Y] getNet]
+  }
   foreach entry [lrange $walk [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]] {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
@@ -42,9 +57,17 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   # partition's scan_in pin, and the partitions carry the chain on.
   if { $scan_tail eq "" } {
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $previous
+    set buffer [port_buffer [$port getNet]]
+    if { $buffer ne "" } {
+      set pin [$buffer findITerm A]
+      set old [$pin getNet]
+      $pin disconnect
+      $pin connect $previous
+    } else {
+      set old [$port getNet]
+      $port disconnect
+      $port connect $previous
+    }
   } else {
     set pin [[$block findInst [lindex $scan_tail 0]] findITerm "[lindex $scan_tail 1]\[$chain\]"]
     set old [$pin getNet]

@@ -9,18 +9,18 @@ set clock_period 888.888
 
 # FLOORPLAN
 # Core width and height are whole sites (0.054 um) and rows (0.27 um).
-# Trial synthesis gives a cell area A of 7749.5 um2 with 2350 flops, and
-# 7920.8 um2 once they are scan flops (0.0729 um2 more each). With 15% for
+# Trial synthesis gives a cell area A of 4125.8 um2 with 2335 flops, and
+# 4296.0 um2 once they are scan flops (0.0729 um2 more each). With 15% for
 # tree, repair and taps at 56% of the core less the two macros (561.8 um2):
-#   core = 1.15 x 7920.8 / 0.56 + 561.8 = 16828 um2
+#   core = 1.15 x 4296.0 / 0.56 + 561.8 = 9384 um2
 # Four partitions stacked beside a 56 um column keep the top near 1.3 to 1,
-# which asks for a partition about 4.5 times as wide as it is tall:
-#   228 rows (61.56 um) x 5064 sites (273.456 um) = 16834 um2
-# The die adds two rows of margin all round, 274.536 x 62.64 um, and 62.64 um
+# which asks for a partition about 4.4 times as wide as it is tall:
+#   172 rows (46.44 um) x 3742 sites (202.068 um) = 9384 um2
+# The die adds two rows of margin all round, 203.148 x 47.52 um, and 47.52 um
 # is a multiple of 2.16 um, so stacked copies stay on the top's rows and M4
 # tracks.
-set core_sites 5064
-set core_rows 228
+set core_sites 3742
+set core_rows 172
 
 # Two rows of margin keep the outer rails and their vias inside the die.
 set core_margin 0.54
@@ -40,14 +40,15 @@ set macro_places [list fakeregfile_128x64 [list [list $macro_west $macro_south M
 
 # PINS
 # Symbols enter on the west edge. The output bus takes the upper half of the
-# east edge and everything else the lower half, with clk at mid-height.
+# east edge and everything else the lower half, with clk at mid-height. Pins
+# stay on M4, whose tracks the top keeps aligned, and M6 tracks it does not.
 set pin_middle [expr { $core_rows * 0.27 / 2 + $core_margin }]
 set pin_sides [list \
   left:* {in_valid in_data* in_ready} \
   right:[expr { $pin_middle + 1.0 }]-[expr { $core_rows * 0.27 + 2 * $core_margin }] {out_valid out_data* out_ready} \
   right:0-[expr { $pin_middle - 1.0 }] {rst_n scan_* rp_* freq_* quad_* cfg_* sts_* bist_*}]
 set pin_fixed {clk right 0.5}
-set pin_layers_horizontal {M4 M6}
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5}
 set pin_layer_clock M4
 

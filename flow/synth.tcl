@@ -59,6 +59,15 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
+
+# A hardened block is instantiated without parameters, since its abstract has none.
+foreach module $blackboxes {
+  foreach line [split [tee -q -s result.string dump t:$module] \n] {
+    if { [regexp {parameter \\(\S+)} $line -> name] } {
+      setparam -unset $name t:$module
+    }
+  }
+}
 check -assert -mapped
 tee -q -o $out/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

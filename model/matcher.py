@@ -203,7 +203,9 @@ class Controller:
     """Transaction-level model of the frequency controller.
 
     Events are the calls below; every load sent is appended to `loads` as
-    (word, restart). Timing (busy, settle, window budgets) is left to the RTL.
+    (word, restart). Every load, and IDLE, abandons the estimation rounds in
+    flight, which then report nothing. Timing (busy, settle, window budgets,
+    search time-outs) is left to the RTL.
     """
 
     def __init__(self, freq_init=0, acq_rounds=3, match_enable=True, track_enable=True,
@@ -224,6 +226,7 @@ class Controller:
         self.quad_x = [0] * 4
         self.quad_y = [0] * 4
         self.loads = []
+        self.in_flight = []     # words recorded by the rounds in flight, oldest first
 
     @property
     def expected_epoch(self):
@@ -232,6 +235,7 @@ class Controller:
     def _load(self, word, restart):
         self.word = wrap(word)
         self.loads.append((self.word, restart))
+        self.in_flight = []
         if restart:
             self.quad_x = [0] * 4
             self.quad_y = [0] * 4
@@ -266,13 +270,28 @@ class Controller:
 
     def disable(self):
         self.state = IDLE
+        self.in_flight = []
 
     def round_enable(self):
         return self.state == ACQUIRE or (self.state == TRACK and self.track_enable)
 
-    def round_done(self, round_word, round_result):
-        """Returns True when the result is applied."""
-        if not self.round_enable() or wrap(round_word) != self.word:
+    def round_start(self):
+        """A round starts and records F; the estimator holds at most two."""
+        if not self.round_enable() or len(self.in_flight) == 2:
+            return False
+        self.in_flight.append(self.word)
+        return True
+
+    def round_done(self, round_result):
+        """The oldest round in flight ends. Returns True when its result is applied.
+
+        A round abandoned by a load or by IDLE never ends, so with no round in
+        flight there is nothing to apply.
+        """
+        if not self.in_flight:
+            return False
+        self.in_flight.pop(0)
+        if not self.round_enable():
             return False
         self._load(round_result, False)
         self.rounds = (self.rounds + 1) & 0xFF
@@ -376,7 +395,8 @@ def acquire(true_word, header, threshold=28, window=1024, header_offset=0, start
     controller = Controller(freq_init=freq_init, acq_rounds=1)
     controller.enable()
     base = alias_base(true_word, freq_init)
-    assert controller.round_done(controller.word, base)
+    assert controller.round_start()
+    assert controller.round_done(base)
     assert controller.state == MATCH
 
     def quads():

@@ -121,23 +121,58 @@ def test_alias_base_leaves_m_and_k(frequency, m, k):
 def test_late_round_never_undoes_a_matcher_step():
     controller = matcher.Controller(acq_rounds=1)
     controller.enable()
-    recorded = controller.word
-    assert controller.round_done(recorded, 0x012345)
+    assert controller.round_start()
+    assert controller.round_start()
+    assert not controller.round_start()
+    assert controller.in_flight == [0, 0]
+    assert controller.round_done(0x012345)
     assert controller.state == matcher.MATCH
-    assert not controller.round_done(0x012345, 0x054321)
+    assert controller.in_flight == []
+    assert not controller.round_done(0x054321)
+    assert not controller.round_start()
     controller.match_done((1, 2))
     assert controller.state == matcher.QUAD
-    assert not controller.round_done(controller.word, 0)
     controller.quad_done()
     assert controller.state == matcher.TRACK
-    assert not controller.round_done(0x012345, 0x000001)
-    assert controller.round_done(controller.word, 0x000001)
+    assert controller.round_start()
+    assert controller.in_flight == [controller.word]
+    assert controller.round_done(0x000001)
+    assert controller.word == 0x000001
+
+
+def test_every_load_abandons_the_rounds_in_flight():
+    controller = matcher.Controller(acq_rounds=3)
+    controller.enable()
+    assert controller.round_start()
+    assert controller.round_start()
+    assert controller.round_done(0x000100)
+    assert controller.in_flight == []
+    assert not controller.round_done(0x000200)
+    assert controller.round_start()
+    assert controller.in_flight == [0x000100]
+    assert controller.round_done(0x000180)
+    assert controller.loads == [(0, True), (0x000100, False), (0x000180, False)]
+    assert controller.rounds == 2
+
+
+def test_round_from_before_a_re_enable_is_not_applied():
+    controller = matcher.Controller(freq_init=0, acq_rounds=3)
+    controller.enable()
+    assert controller.round_start()
+    controller.disable()
+    assert controller.in_flight == []
+    assert not controller.round_start()
+    controller.enable()
+    assert controller.word == 0
+    assert not controller.round_done(0x0ABCDE)
+    assert controller.loads == [(0, True), (0, True)]
 
 
 def test_match_sequence_loads():
     controller = matcher.Controller(acq_rounds=1)
     controller.enable()
-    assert controller.round_done(0, 0x0ABCDE)
+    assert controller.round_start()
+    assert controller.round_done(0x0ABCDE)
     base = controller.word
     assert controller.loads == [(0, True), (base, False), (base, True)]
     for m in range(3):

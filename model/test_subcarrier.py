@@ -3,7 +3,7 @@ import random
 
 import pytest
 
-from subcarrier import (COS_SIN, LATENCY_ADVANCES, PHASE_MASK, SubcarrierModel, SubcarrierPins,
+from subcarrier import (COS_SIN, LATENCY_ADVANCES, OUTPUT_NCO_STAGE, PHASE_MASK, SubcarrierModel, SubcarrierPins,
                         axis_angle, block_phase, get_symbol, lane_slots, put_symbol, unwrap)
 
 HZ_PER_LSB = 4.5e9 / (1 << 24)
@@ -171,7 +171,7 @@ def test_load_busy_and_epoch():
         model.advance(word)
         if marked is None and model.freq == 1000:
             marked = n
-        if marked is not None and n < marked + 69:
+        if marked is not None and n < marked + OUTPUT_NCO_STAGE:
             assert model.busy
     assert marked == 32
     assert not model.busy

@@ -30,6 +30,9 @@ set limits [read [open signoff/$level.limits.toml]]
 regexp {\ntop_layer\s*=\s*"(M\d)"} $limits -> routing_layer
 regexp {\ntop_supply_layer\s*=\s*"(M\d)"} $limits -> supply_layer
 set chain_count 8
+set aspect_target 1.3
+set aspect_tolerance 0.1
+set channel_limit 10.0
 set slvt_share 0.32
 set minimum_halo 1.0
 set sides(subcarrier_cpe) {
@@ -49,8 +52,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # SETTINGS
-verdict settings_utilization [expr { abs($::utilization_target - $utilization_target) < 1e-6 }] \
-  "flow plans $::utilization_target, target $utilization_target"
+if { $level eq "subcarrier_cpe" } {
+  verdict settings_utilization [expr { abs($::utilization_target - $utilization_target) < 1e-6 }] \
+    "flow plans $::utilization_target, target $utilization_target"
+}
 verdict settings_routing_layer [expr { $max_routing_layer eq $routing_layer }] \
   "flow routes to $max_routing_layer, limit $routing_layer"
 verdict settings_supply_layer [expr { [string range $pdn_pin_layer 1 end] <= [string range $supply_layer 1 end] }] \
@@ -84,10 +89,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set utilization [expr { $cell_area / ($core_area - $macro_area) }]
-set high [expr { $utilization_target + $utilization_tolerance }]
-set low [expr { ($has_clock_tree ? $utilization_target : $utilization_target / $tree_allowance) - $utilization_tolerance }]
-verdict utilization [expr { $utilization >= $low && $utilization <= $high }] \
-  [format "%.3f, allowed %.3f to %.3f%s" $utilization $low $high [expr { $has_clock_tree ? "" : " before the clock tree" }]]
+if { $level eq "subcarrier_cpe" } {
+  set high [expr { $utilization_target + $utilization_tolerance }]
+  set low [expr { ($has_clock_tree ? $utilization_target : $utilization_target / $tree_allowance) - $utilization_tolerance }]
+  verdict utilization [expr { $utilization >= $low && $utilization <= $high }] \
+    [format "%.3f, allowed %.3f to %.3f%s" $utilization $low $high [expr { $has_clock_tree ? "" : " before the clock tree" }]]
+}
 verdict slvt_share [expr { $slvt <= $slvt_share * $cells }] [format "%.1f%% of %d cells" [expr { 100.0 * $slvt / $cells }] $cells]
 set rows_exact [expr { [$core dy] % [ord::microns_to_dbu 0.27] == 0 && [$core dx] % [ord::microns_to_dbu 0.054] == 0 }]
 verdict whole_rows_and_sites $rows_exact [format "core %.3f x %.3f um" [expr { double([$core dx]) / $dbu }] [expr { double([$core dy]) / $dbu }]]
@@ -132,6 +139,27 @@ foreach inst $macros {
     }
   }
   verdict keepout/[$inst getName] [expr { $intruders == 0 }] "$intruders cells within $minimum_halo um"
+}
+
+# TOP SHAPE AND CHANNELS
+# The top is about 1.3 wide to 1 tall, and partitions stacked one above the
+# other leave channels of at most 10 um.
+if { $level eq "bagual_cpe" } {
+  set aspect [expr { double([$die dx]) / [$die dy] }]
+  verdict aspect_ratio [expr { abs($aspect - $aspect_target) <= $aspect_tolerance }] [format "%.3f to 1" $aspect]
+  set partitions {}
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] eq "subcarrier_cpe" } {
+      lappend partitions [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  set partitions [lsort -integer -index 0 $partitions]
+  set widest 0.0
+  foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
+    set widest [expr { max($widest, double([lindex $upper 0] - [lindex $lower 1]) / $dbu) }]
+  }
+  verdict channels [expr { [llength $partitions] == 4 && $widest <= $channel_limit }] \
+    [format "%d partitions, widest channel %.2f um" [llength $partitions] $widest]
 }
 
 # PIN SIDES

@@ -42,6 +42,9 @@ module subcarrier_cpe_tb;
     localparam int FIELD_BURST_LENGTH    = 20;
     localparam int FIELD_BURST_PERMILLE  = 21;
     localparam int FIELD_END_READY       = 22;
+    localparam int FIELD_CHANGE_COUNT    = 23;
+    localparam int FIELD_CHANGES         = 24;   // one word each: advance, then the pin values
+    localparam int MAX_CHANGES           = 8;
 
     localparam int END_DRAIN = 0;
     localparam int END_RESET = 1;
@@ -201,6 +204,8 @@ module subcarrier_cpe_tb;
     int burst_length;
     int burst_permille;
     int end_ready;
+    int change_count;
+    int change_index;
 
     // advances and words of the current segment
     int word_advance     [MAX_WORDS];
@@ -344,6 +349,12 @@ module subcarrier_cpe_tb;
         burst_length     = field(index, FIELD_BURST_LENGTH);
         burst_permille   = field(index, FIELD_BURST_PERMILLE);
         end_ready        = field(index, FIELD_END_READY);
+        change_count     = field(index, FIELD_CHANGE_COUNT);
+        change_index     = 0;
+        if (change_count > MAX_CHANGES) begin
+            fail($sformatf("case data: %0d configuration changes", change_count));
+            change_count = MAX_CHANGES;
+        end
 
         // entry advance of every word and the last bubble before it
         words       = 0;
@@ -384,11 +395,13 @@ module subcarrier_cpe_tb;
         last_epoch      = 1'b0;
     endtask
 
-    // Configuration pins change only while the partition is in reset.
+    // CONFIGURATION PINS
+    // A segment's own values are applied in reset, its changes in traffic.
     task automatic apply_config(int index);
-        logic [31:0] value;
+        drive_config(control[HEADER_WORDS + SEGMENT_WORDS * index + FIELD_CONFIG][15:0]);
+    endtask
 
-        value         = control[HEADER_WORDS + SEGMENT_WORDS * index + FIELD_CONFIG];
+    task automatic drive_config(logic [15:0] value);
         quad_x        = value[1:0];
         quad_y        = value[3:2];
         cfg_min_valid = value[9:4];
@@ -519,6 +532,7 @@ module subcarrier_cpe_tb;
         int     load_high;
         int     load_flags;
         logic [31:0] load_data;
+        logic [31:0] change;
         int     k;
         int     latency;
         int     block;
@@ -563,6 +577,9 @@ module subcarrier_cpe_tb;
                 if (advance_count >= segment_advances && end_action != END_DRAIN) begin
                     mode        = MODE_END_STALL;
                     mode_cycles = 0;
+                    if (change_index != change_count) begin
+                        fail($sformatf("%0d of %0d configuration changes made", change_index, change_count));
+                    end
                 end
             end
             MODE_END_STALL: begin
@@ -721,6 +738,18 @@ module subcarrier_cpe_tb;
 
         if ((mode == MODE_RESET || mode == MODE_BIST) && mode_cycles == 1) begin
             apply_config(segment + 1);
+        end
+
+        // The pins are registered at the end of this cycle, so a change acts from the next advance on.
+        if (source_active && change_index < change_count) begin
+            change = control[HEADER_WORDS + SEGMENT_WORDS * segment + FIELD_CHANGES + change_index];
+            if (advances_done >= int'(change[31:16])) begin
+                if (advances_done != int'(change[31:16])) begin
+                    fail($sformatf("configuration change %0d missed advance %0d", change_index, change[31:16]));
+                end
+                drive_config(change[15:0]);
+                change_index++;
+            end
         end
 
         // MEMORY TEST PINS
@@ -1002,6 +1031,9 @@ module subcarrier_cpe_tb;
         end
         if (load_index != load_count) begin
             fail($sformatf("%0d of %0d loads sent", load_index, load_count));
+        end
+        if (change_index != change_count) begin
+            fail($sformatf("%0d of %0d configuration changes made", change_index, change_count));
         end
         if (freq_busy !== 1'b0) begin
             fail("freq_busy still 1 at the end of the run");

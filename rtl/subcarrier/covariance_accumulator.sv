@@ -1,29 +1,33 @@
 // Block sums of the lane moments per polarization, and the count of words.
 module covariance_accumulator #(
-    parameter int COV_LANES = 4
+    parameter int COV_LANES = 4,
+    parameter int A_WIDTH   = 26,
+    parameter int XY_WIDTH  = 25
 ) (
     input  logic                             clk,
     input  logic                             reset,
     input  logic                             advance,
     input  logic                             scan_en,
-    input  logic                             block_start,   // stage 5 holds the first word of a block
+    input  logic [4:0]                       block_phase,   // advance number modulo 32
     input  logic                             word_valid,    // stage 5
     input  logic                             word_mark,     // stage 5
     input  logic                             load_restart,
-    input  logic [COV_LANES-1:0][21:0]       moment_xx,
-    input  logic [COV_LANES-1:0][21:0]       moment_yy,
-    input  logic [COV_LANES-1:0][21:0]       moment_xy,
-    output logic [1:0][29:0]                 sum_xx,        // index 0 is X
-    output logic [1:0][29:0]                 sum_yy,
-    output logic [1:0][29:0]                 sum_xy,
+    input  logic [COV_LANES-1:0][17:0]       moment_xx,
+    input  logic [COV_LANES-1:0][19:0]       moment_yy,
+    input  logic [COV_LANES-1:0][19:0]       moment_xy,
+    output logic [1:0][A_WIDTH-1:0]          sum_a,         // Sxx - Syy, index 0 is X
+    output logic [1:0][XY_WIDTH-1:0]         sum_xy,
     output logic [5:0]                       word_count,
     output logic                             block_restart  // block begins under a load with restart
 );
 
-    logic                    accumulate_clk;
-    logic [1:0][29:0]        add_xx;
-    logic [1:0][29:0]        add_yy;
-    logic [1:0][29:0]        add_xy;
+    // Stage 5 holds the first word of a block when the advance number is 5.
+    localparam logic [4:0] START = 5'd5;
+
+    logic                      accumulate_clk;
+    logic                      block_start;     // decoded one advance ahead
+    logic [1:0][A_WIDTH-1:0]   next_a;
+    logic [1:0][XY_WIDTH-1:0]  next_xy;
 
     clock_gate u_gate (
         .clk         (clk),
@@ -32,27 +36,34 @@ module covariance_accumulator #(
         .gated_clk   (accumulate_clk)
     );
 
-    // LANE SUMS
-    always_comb begin
-        add_xx = '0;
-        add_yy = '0;
-        add_xy = '0;
-        for (int lane = 0; lane < COV_LANES; lane++) begin
-            add_xx[lane % 2] = add_xx[lane % 2] + 30'($signed(moment_xx[lane]));
-            add_yy[lane % 2] = add_yy[lane % 2] + 30'($signed(moment_yy[lane]));
-            add_xy[lane % 2] = add_xy[lane % 2] + 30'($signed(moment_xy[lane]));
+    always_ff @(posedge accumulate_clk) begin
+        if (reset) begin
+            block_start <= 1'b0;
+        end else begin
+            block_start <= block_phase + 5'd1 == START;
         end
     end
 
-    // ACCUMULATORS
+    // SUMS
+    // Only Sxx - Syy is used, so it is summed directly. The gating is applied to the
+    // operands, so each sum is a single multi-operand addition.
+    always_comb begin
+        for (int pol = 0; pol < 2; pol++) begin
+            next_a[pol]  = block_start ? A_WIDTH'(0) : sum_a[pol];
+            next_xy[pol] = block_start ? XY_WIDTH'(0) : sum_xy[pol];
+        end
+        for (int lane = 0; lane < COV_LANES; lane++) begin
+            next_a[lane % 2]  = next_a[lane % 2] + (word_valid ? A_WIDTH'(moment_xx[lane]) : A_WIDTH'(0))
+                                                 - (word_valid ? A_WIDTH'(moment_yy[lane]) : A_WIDTH'(0));
+            next_xy[lane % 2] = next_xy[lane % 2] + (word_valid ? XY_WIDTH'($signed(moment_xy[lane])) : XY_WIDTH'(0));
+        end
+    end
+
     // The sums have no reset. The first word of every block replaces them, and the
     // block read before the first block start is held because its count is reset.
     always_ff @(posedge accumulate_clk) begin
-        for (int pol = 0; pol < 2; pol++) begin
-            sum_xx[pol] <= (block_start ? 30'd0 : sum_xx[pol]) + (word_valid ? add_xx[pol] : 30'd0);
-            sum_yy[pol] <= (block_start ? 30'd0 : sum_yy[pol]) + (word_valid ? add_yy[pol] : 30'd0);
-            sum_xy[pol] <= (block_start ? 30'd0 : sum_xy[pol]) + (word_valid ? add_xy[pol] : 30'd0);
-        end
+        sum_a  <= next_a;
+        sum_xy <= next_xy;
     end
 
     always_ff @(posedge accumulate_clk) begin

@@ -13,10 +13,11 @@ module delay_line (
     output logic         sample_valid,   // stage 6
     output logic         sample_mark,
     output logic         report_valid,   // stage 7
-    output logic         nco_valid,      // stage 69
+    output logic         nco_next_mark,  // stage 67
+    output logic         nco_valid,      // stage 68
     output logic         nco_mark,
     output logic         word_valid,     // stage 71
-    output logic [127:0] read_word,      // stage 71
+    output logic [127:0] read_data,      // stage 69, from the macros
     input  logic         bist_mode,
     input  logic         bist_write,
     input  logic         bist_read,
@@ -25,7 +26,7 @@ module delay_line (
     output logic [1:0]   bist_fail
 );
 
-    localparam int NCO_STAGE  = 69;
+    localparam int NCO_STAGE  = 68;
     localparam int WORD_STAGE = 71;
 
     logic                  pipeline_clk;
@@ -63,14 +64,15 @@ module delay_line (
         end
     end
 
-    assign lane_valid   = side_valid[5];
-    assign lane_mark    = side_mark[5];
-    assign sample_valid = side_valid[6];
-    assign sample_mark  = side_mark[6];
-    assign report_valid = side_valid[7];
-    assign nco_valid    = side_valid[NCO_STAGE];
-    assign nco_mark     = side_mark[NCO_STAGE];
-    assign word_valid   = side_valid[WORD_STAGE];
+    assign lane_valid    = side_valid[5];
+    assign lane_mark     = side_mark[5];
+    assign sample_valid  = side_valid[6];
+    assign sample_mark   = side_mark[6];
+    assign report_valid  = side_valid[7];
+    assign nco_next_mark = side_mark[NCO_STAGE-1];
+    assign nco_valid     = side_valid[NCO_STAGE];
+    assign nco_mark      = side_mark[NCO_STAGE];
+    assign word_valid    = side_valid[WORD_STAGE];
 
     // ADDRESSES
     // A word written in advance n is read in advance n + NCO_STAGE.
@@ -110,10 +112,10 @@ module delay_line (
         );
     end
 
-    // READ REGISTER
-    always_ff @(posedge pipeline_clk) begin
+    // The derotators register the read data, which holds through a stall.
+    always_comb begin
         for (int slot = 0; slot < 8; slot++) begin
-            read_word[16 * slot +: 16] <= memory_read[slot % 2][16 * (slot / 2) +: 16];
+            read_data[16 * slot +: 16] = memory_read[slot % 2][16 * (slot / 2) +: 16];
         end
     end
 

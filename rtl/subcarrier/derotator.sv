@@ -1,36 +1,51 @@
 // Turns one delivered symbol back by its output angle.
 module derotator (
     input  logic        clk,             // pipeline clock
-    input  logic [9:0]  index,           // stage 70
-    input  logic [15:0] symbol,          // stage 71
-    output logic [15:0] derotated        // to the output stage
+    input  logic [9:0]  index,           // stage 69
+    input  logic [15:0] symbol,          // SRAM read data, stage 69
+    output logic [15:0] derotated        // from the stage-71 registers
 );
 
-    logic signed [8:0] cosine;
-    logic signed [8:0] sine;
-    logic signed [8:0] cosine_71;
-    logic signed [8:0] sine_71;
+    logic [7:0]        cosine;
+    logic [7:0]        sine;
+    logic              cosine_sign;
+    logic              sine_sign;
+    logic signed [8:0] real_part;
+    logic signed [8:0] imag_part;
+    logic signed [8:0] real_71;
+    logic signed [8:0] imag_71;
 
+    // STAGES 70 AND 71: TABLE AND DEROTATE
     sine_cosine u_table (
-        .index  (index),
-        .cosine (cosine),
-        .sine   (sine)
+        .index       (index),
+        .cosine      (cosine),
+        .sine        (sine),
+        .cosine_sign (cosine_sign),
+        .sine_sign   (sine_sign)
+    );
+
+    complex_derotate u_derotate (
+        .clk         (clk),
+        .symbol      (symbol),
+        .cosine      (cosine),
+        .sine        (sine),
+        .cosine_sign (cosine_sign),
+        .sine_sign   (sine_sign),
+        .out_i       (real_part),
+        .out_q       (imag_part)
     );
 
     always_ff @(posedge clk) begin
-        cosine_71 <= cosine;
-        sine_71   <= sine;
+        real_71 <= real_part;
+        imag_71 <= imag_part;
     end
 
-    complex_derotate #(
-        .WIDTH (8)
-    ) u_derotate (
-        .in_i   (symbol[7:0]),
-        .in_q   (symbol[15:8]),
-        .cosine (cosine_71),
-        .sine   (sine_71),
-        .out_i  (derotated[7:0]),
-        .out_q  (derotated[15:8])
-    );
+    // SATURATE
+    assign derotated[7:0]  = saturate(real_71);
+    assign derotated[15:8] = saturate(imag_71);
+
+    function automatic logic [7:0] saturate(input logic signed [8:0] value);
+        return (value[8] != value[7]) ? {value[8], {7{!value[8]}}} : value[7:0];
+    endfunction
 
 endmodule

@@ -4,9 +4,9 @@ module raised_power (
     input  logic               reset,
     input  logic               advance,
     input  logic               scan_en,
-    input  logic signed [21:0] moment_xx,      // lane 0, stage 5
-    input  logic signed [21:0] moment_yy,
-    input  logic signed [21:0] moment_xy,
+    input  logic [17:0]        moment_xx,      // lane 0, stage 5
+    input  logic [19:0]        moment_yy,
+    input  logic signed [19:0] moment_xy,
     input  logic               sample_valid,   // stage 6
     input  logic               sample_mark,    // stage 6
     input  logic               report_valid,   // stage 7
@@ -17,19 +17,19 @@ module raised_power (
     output logic               rp_epoch
 );
 
-    logic               difference_clk;
+    logic               power_clk;
     logic               sample_clk;
-    logic signed [22:0] power_i;               // stage 6
-    logic signed [22:0] power_q;
-    logic signed [22:0] rounding;
-    logic signed [22:0] shifted_i;
-    logic signed [22:0] shifted_q;
+    logic signed [20:0] power_i;               // stage 6
+    logic signed [20:0] power_q;
+    logic signed [21:0] rounding;
+    logic signed [21:0] shifted_i;
+    logic signed [21:0] shifted_q;
 
-    clock_gate u_difference_gate (
+    clock_gate u_power_gate (
         .clk         (clk),
         .enable      (advance || reset),
         .test_enable (scan_en),
-        .gated_clk   (difference_clk)
+        .gated_clk   (power_clk)
     );
 
     clock_gate u_sample_gate (
@@ -40,15 +40,17 @@ module raised_power (
     );
 
     // STAGE 6: FOURTH POWER
-    always_ff @(posedge difference_clk) begin
-        power_i <= 23'(moment_xx) - 23'(moment_yy);
-        power_q <= 23'(moment_xy) <<< 1;
+    // With |xq| <= 508 and |yq| <= 1016 both terms fit in 21 bits, and with the
+    // rounding constant in 22.
+    always_ff @(posedge power_clk) begin
+        power_i <= 21'(moment_xx) - 21'(moment_yy);
+        power_q <= 21'(moment_xy) <<< 1;
     end
 
     // STAGE 7: REQUANTIZE
-    assign rounding  = shift == 4'd0 ? 23'sd0 : 23'sd1 <<< (shift - 4'd1);
-    assign shifted_i = (power_i + rounding) >>> shift;
-    assign shifted_q = (power_q + rounding) >>> shift;
+    assign rounding  = shift == 4'd0 ? 22'sd0 : 22'sd1 <<< (shift - 4'd1);
+    assign shifted_i = (22'(power_i) + rounding) >>> shift;
+    assign shifted_q = (22'(power_q) + rounding) >>> shift;
 
     always_ff @(posedge sample_clk) begin
         rp_data[7:0]  <= saturate(shifted_i);
@@ -68,10 +70,10 @@ module raised_power (
         end
     end
 
-    function automatic logic [7:0] saturate(input logic signed [22:0] value);
-        if (value > 23'sd127) begin
+    function automatic logic [7:0] saturate(input logic signed [21:0] value);
+        if (value > 22'sd127) begin
             return 8'h7F;
-        end else if (value < -23'sd128) begin
+        end else if (value < -22'sd128) begin
             return 8'h80;
         end else begin
             return value[7:0];

@@ -1,17 +1,17 @@
-// Cosine and sine of a 10-bit angle index, folded onto the first-octant table.
+// Cosine and sine magnitudes and signs of a 10-bit angle index, from the first-octant table.
 module sine_cosine (
-    input  logic [9:0]        index,
-    output logic signed [8:0] cosine,
-    output logic signed [8:0] sine
+    input  logic [9:0] index,
+    output logic [7:0] cosine,         // magnitude
+    output logic [7:0] sine,
+    output logic       cosine_sign,    // 1: negative
+    output logic       sine_sign
 );
 
     logic [1:0] quadrant;
-    logic       mirror;        // second octant of the quadrant
+    logic       mirror;                // second octant of the quadrant
     logic [7:0] address;
     logic [7:0] table_cosine;
     logic [7:0] table_sine;
-    logic [8:0] octant_cosine;
-    logic [8:0] octant_sine;
 
     // OCTANT FOLD
     assign quadrant = index[9:8];
@@ -24,29 +24,11 @@ module sine_cosine (
         .sine    (table_sine)
     );
 
-    assign octant_cosine = {1'b0, mirror ? table_sine : table_cosine};
-    assign octant_sine   = {1'b0, mirror ? table_cosine : table_sine};
-
     // QUADRANT
-    always_comb begin
-        case (quadrant)
-            2'd0: begin
-                cosine = octant_cosine;
-                sine   = octant_sine;
-            end
-            2'd1: begin
-                cosine = -octant_sine;
-                sine   = octant_cosine;
-            end
-            2'd2: begin
-                cosine = -octant_cosine;
-                sine   = -octant_sine;
-            end
-            default: begin
-                cosine = octant_sine;
-                sine   = -octant_cosine;
-            end
-        endcase
-    end
+    // Odd quadrants swap the magnitudes, and the signs follow the quadrant.
+    assign cosine      = (mirror ^ quadrant[0]) ? table_sine : table_cosine;
+    assign sine        = (mirror ^ quadrant[0]) ? table_cosine : table_sine;
+    assign cosine_sign = quadrant[1] ^ quadrant[0];
+    assign sine_sign   = quadrant[1];
 
 endmodule

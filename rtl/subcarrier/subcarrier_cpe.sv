@@ -45,6 +45,13 @@ module subcarrier_cpe #(
         return ((lane / 2) * INSTANT_STEP + lane % 2) % 4;
     endfunction
 
+    // BLOCK SUM WIDTHS
+    // A block adds at most 32 moments per lane. With xq² <= 508², yq² <= 1016² and
+    // |xq yq| <= 508·1016, these signed widths hold Sxx - Syy and Sxy exactly.
+    localparam int POL_LANES = (COV_LANES + 1) / 2;
+    localparam int A_WIDTH   = $clog2(32 * POL_LANES * 1032256 + 1) + 1;
+    localparam int XY_WIDTH  = $clog2(32 * POL_LANES * 516128 + 1) + 1;
+
     logic                        reset;          // datapath reset, also during the memory test
     logic                        live;
     logic                        advance;
@@ -69,12 +76,11 @@ module subcarrier_cpe #(
     logic [4:0]                  block_phase;
     logic                        take;
     logic [3:0][9:0]             lane_index;
-    logic [COV_LANES-1:0][21:0]  moment_xx;
-    logic [COV_LANES-1:0][21:0]  moment_yy;
-    logic [COV_LANES-1:0][21:0]  moment_xy;
-    logic [1:0][29:0]            sum_xx;
-    logic [1:0][29:0]            sum_yy;
-    logic [1:0][29:0]            sum_xy;
+    logic [COV_LANES-1:0][17:0]  moment_xx;
+    logic [COV_LANES-1:0][19:0]  moment_yy;
+    logic [COV_LANES-1:0][19:0]  moment_xy;
+    logic [1:0][A_WIDTH-1:0]     sum_a;
+    logic [1:0][XY_WIDTH-1:0]    sum_xy;
     logic [5:0]                  word_count;
     logic                        block_restart;
     logic [23:0]                 phase_x;
@@ -84,10 +90,11 @@ module subcarrier_cpe #(
     logic                        sample_valid;
     logic                        sample_mark;
     logic                        report_valid;
+    logic                        nco_next_mark;
     logic                        nco_valid;
     logic                        nco_mark;
     logic                        word_valid;
-    logic [127:0]                read_word;
+    logic [127:0]                read_data;
     logic [7:0][9:0]             slot_index;
     logic                        derotator_clk;
     logic [127:0]                derotated;
@@ -183,21 +190,22 @@ module subcarrier_cpe #(
     end
 
     covariance_accumulator #(
-        .COV_LANES (COV_LANES)
+        .COV_LANES (COV_LANES),
+        .A_WIDTH   (A_WIDTH),
+        .XY_WIDTH  (XY_WIDTH)
     ) u_accumulator (
         .clk           (clk),
         .reset         (reset),
         .advance       (advance),
         .scan_en       (scan_en),
-        .block_start   (block_phase == 5'd5),
+        .block_phase   (block_phase),
         .word_valid    (lane_valid),
         .word_mark     (lane_mark),
         .load_restart  (load_restart),
         .moment_xx     (moment_xx),
         .moment_yy     (moment_yy),
         .moment_xy     (moment_xy),
-        .sum_xx        (sum_xx),
-        .sum_yy        (sum_yy),
+        .sum_a         (sum_a),
         .sum_xy        (sum_xy),
         .word_count    (word_count),
         .block_restart (block_restart)
@@ -222,14 +230,16 @@ module subcarrier_cpe #(
     );
 
     // ANGLE
-    angle_unit u_angle_unit (
+    angle_unit #(
+        .A_WIDTH  (A_WIDTH),
+        .XY_WIDTH (XY_WIDTH)
+    ) u_angle_unit (
         .clk           (clk),
         .reset         (reset),
         .advance       (advance),
         .scan_en       (scan_en),
         .block_phase   (block_phase),
-        .sum_xx        (sum_xx),
-        .sum_yy        (sum_yy),
+        .sum_a         (sum_a),
         .sum_xy        (sum_xy),
         .word_count    (word_count),
         .block_restart (block_restart),
@@ -243,29 +253,30 @@ module subcarrier_cpe #(
 
     // DELAY LINE
     delay_line u_delay_line (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .reset        (reset),
-        .advance      (advance),
-        .scan_en      (scan_en),
-        .write_valid  (head_valid),
-        .write_mark   (take),
-        .write_data   (head_data),
-        .lane_valid   (lane_valid),
-        .lane_mark    (lane_mark),
-        .sample_valid (sample_valid),
-        .sample_mark  (sample_mark),
-        .report_valid (report_valid),
-        .nco_valid    (nco_valid),
-        .nco_mark     (nco_mark),
-        .word_valid   (word_valid),
-        .read_word    (read_word),
-        .bist_mode    (bist_mode_q),
-        .bist_write   (bist_write_q),
-        .bist_read    (bist_read_q),
-        .bist_address (bist_address_q),
-        .bist_data    (bist_data_q),
-        .bist_fail    (memory_fail)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .reset         (reset),
+        .advance       (advance),
+        .scan_en       (scan_en),
+        .write_valid   (head_valid),
+        .write_mark    (take),
+        .write_data    (head_data),
+        .lane_valid    (lane_valid),
+        .lane_mark     (lane_mark),
+        .sample_valid  (sample_valid),
+        .sample_mark   (sample_mark),
+        .report_valid  (report_valid),
+        .nco_next_mark (nco_next_mark),
+        .nco_valid     (nco_valid),
+        .nco_mark      (nco_mark),
+        .word_valid    (word_valid),
+        .read_data     (read_data),
+        .bist_mode     (bist_mode_q),
+        .bist_write    (bist_write_q),
+        .bist_read     (bist_read_q),
+        .bist_address  (bist_address_q),
+        .bist_data     (bist_data_q),
+        .bist_fail     (memory_fail)
     );
 
     // OUTPUT
@@ -275,7 +286,7 @@ module subcarrier_cpe #(
         .advance    (advance),
         .scan_en    (scan_en),
         .word_valid (nco_valid),
-        .word_mark  (nco_mark),
+        .next_mark  (nco_next_mark),
         .load_word  (load_word),
         .phase_x    (phase_x),
         .phase_y    (phase_y),
@@ -295,7 +306,7 @@ module subcarrier_cpe #(
         derotator u_derotator (
             .clk       (derotator_clk),
             .index     (slot_index[slot]),
-            .symbol    (read_word[16 * slot +: 16]),
+            .symbol    (read_data[16 * slot +: 16]),
             .derotated (derotated[16 * slot +: 16])
         );
     end

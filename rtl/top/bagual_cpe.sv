@@ -257,11 +257,23 @@ module bagual_cpe
     logic [3:0]  rp_valid;
     logic [63:0] rp_data;
     logic [3:0]  rp_epoch;
+    logic        round_abort;
+
+    // Every load, and the controller's IDLE, abandons the round in flight. A round
+    // that started before a load measured the old word, and one that ends after a
+    // re-enable may have recorded a word equal to the new FREQ_INIT.
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            round_abort <= 1'b1;
+        end else begin
+            round_abort <= controller_state == 3'd0 || freq_load;      // IDLE
+        end
+    end
 
     spectral_estimator u_spectral_estimator (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
-        .hold           (bist_mode),
+        .hold           (bist_mode || round_abort),
         .scan_en        (scan_en),
         .rp_valid       (rp_valid),
         .rp_data        (rp_data),

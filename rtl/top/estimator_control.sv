@@ -2,6 +2,7 @@
 module estimator_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        result_rst_n,         // reset and memory test only
     input  logic [3:0]  rp_epoch,
     input  logic        round_enable,
     input  logic        expected_epoch,
@@ -150,17 +151,22 @@ module estimator_control (
     // ROUND RESULT
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            round_done     <= 1'b0;
+            round_done <= 1'b0;
+        end else begin
+            round_done <= release_buffer;
+        end
+    end
+
+    // An abandoned round leaves the last result in place, so STATE keeps its peak bin.
+    always_ff @(posedge clk) begin
+        if (!result_rst_n) begin
             round_word     <= 24'd0;
             round_result   <= 24'd0;
             round_peak_bin <= 8'd0;
-        end else begin
-            round_done <= release_buffer;
-            if (release_buffer) begin
-                round_word     <= recorded_word;
-                round_result   <= interpolation_word;
-                round_peak_bin <= peak_bin;
-            end
+        end else if (rst_n && release_buffer) begin
+            round_word     <= recorded_word;
+            round_result   <= interpolation_word;
+            round_peak_bin <= peak_bin;
         end
     end
 

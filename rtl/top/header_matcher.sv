@@ -36,6 +36,7 @@ module header_matcher (
     logic [3:0]   window_valid;              // history windows taken in this pass
     logic [3:0]   count_valid;
     logic [3:0]   compare_valid;
+    logic [19:0]  pass_cycles;               // cycles left before the pass times out
 
     logic [1:0]   subcarrier;
     logic         polarization;
@@ -52,6 +53,7 @@ module header_matcher (
     logic         hit;
     logic [3:0]   hit_candidate;             // k in bits 3:2, q in bits 1:0
     logic         drained;
+    logic         timeout;
     logic         pass_end;
     logic         last_pass;
     logic         start;
@@ -102,7 +104,8 @@ module header_matcher (
     assign start = search_request && !running && !finished;
     assign last_pass = !search_quad || stream == 3'd7;
     assign drained = !taking && window_valid == 4'b0 && count_valid == 4'b0 && !hit;
-    assign pass_end = running && (hit || drained);
+    assign timeout = pass_cycles == 20'd1;
+    assign pass_end = running && (hit || drained || timeout);
 
     always_ff @(posedge clk) begin
         if (reset || !search_request) begin
@@ -114,6 +117,7 @@ module header_matcher (
             window_valid <= 4'b0;
             count_valid <= 4'b0;
             compare_valid <= 4'b0;
+            pass_cycles <= 20'd0;
         end else if (start || (pass_end && !last_pass)) begin
             running <= 1'b1;
             stream <= start ? 3'd0 : stream + 3'd1;
@@ -122,6 +126,7 @@ module header_matcher (
             window_valid <= 4'b0;
             count_valid <= 4'b0;
             compare_valid <= 4'b0;
+            pass_cycles <= {search_window, 4'd0};
         end else if (pass_end) begin
             running <= 1'b0;
             finished <= 1'b1;
@@ -137,6 +142,7 @@ module header_matcher (
             window_valid <= shift ? window_complete : 4'b0;
             count_valid <= window_valid;
             compare_valid <= count_valid;
+            pass_cycles <= pass_cycles - 20'd1;
         end
     end
 

@@ -2,7 +2,7 @@
 module spectral_estimator (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        hold,                 // memory test: reset everything but the collars
+    input  logic        hold,                 // memory test or abandoned round: reset all but collars and results
     input  logic        scan_en,
     input  logic [3:0]  rp_valid,
     input  logic [63:0] rp_data,              // subcarrier s in bits 16s+15..16s
@@ -25,8 +25,19 @@ module spectral_estimator (
 
     // RESET
     logic logic_rst_n;
+    logic result_rst_n;
+    logic hold_q;
 
-    assign logic_rst_n = rst_n && !hold;
+    assign logic_rst_n  = rst_n && !hold;
+    assign result_rst_n = rst_n && !bist_mode;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_q <= 1'b0;
+        end else begin
+            hold_q <= hold;
+        end
+    end
 
     // INPUT REGISTERS
     // Every input is delayed by the same cycle, so a round is defined at the ports as
@@ -86,6 +97,7 @@ module spectral_estimator (
     estimator_control u_control (
         .clk                 (clk),
         .rst_n               (logic_rst_n),
+        .result_rst_n        (result_rst_n),
         .rp_epoch            (sample_epoch),
         .round_enable        (enable_q),
         .expected_epoch      (expected_epoch_q),
@@ -119,15 +131,17 @@ module spectral_estimator (
     );
 
     // CLOCK GATES
-    // Every gate is forced on in reset, so the synchronous reset reaches its registers,
-    // and during a memory test, so the collars see the clock.
+    // Every gate is forced on in reset and in the first cycle of hold, so the synchronous
+    // reset reaches its registers, and during a memory test, so the collars see the clock.
+    // For the rest of a hold the control that enables the gates is held in reset, so
+    // the gates stay off while the controller is in IDLE.
     logic force_clock;
     logic capture_clock;
     logic fft_clock;
     logic spectrum_clock;
     logic peak_clock;
 
-    assign force_clock = !logic_rst_n || bist_mode;
+    assign force_clock = !rst_n || bist_mode || (hold && !hold_q);
 
     clock_gate u_capture_gate (
         .clk         (clk),
