@@ -1,6 +1,7 @@
 LEVELS := subcarrier_cpe bagual_cpe
 STAGES := synth floorplan pdn global_place place
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 export THREADS FLOW_HOME
@@ -62,3 +63,38 @@ check-floorplan-fails: build/subcarrier_cpe/global_place.odb
 	  grep -q "^FAIL $$check" build/subcarrier_cpe/check_floorplan_faults.log || { echo "check_floorplan passed $$check on a faulty database"; exit 1; }; \
 	done
 	grep "^FAIL" build/subcarrier_cpe/check_floorplan_faults.log
+
+# OWN CHECKS
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+xcheck:
+	$(PYTHON) scripts/xcheck_reset.py
+
+# The reset check must fail when an output register loses its reset.
+xcheck-fails:
+	$(PYTHON) scripts/xcheck_reset.py --patch tests/cases/xcheck/output_valid_no_reset.patch --expect-fail
+
+scan-shift: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
+	$(PYTHON) scripts/scan_shift.py subcarrier_cpe
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat
+
+scan-shift-fails: build/subcarrier_cpe/place.odb
+	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/broken_chain.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/scan_enable_cut.tcl --expect-fail
+
+# TESTS
+# The checks CI runs on every landing: models, the sign-off function checks at
+# both levels, the early constraint checks, the partition flow through global
+# placement with its floorplan check, and the own checks with their bad inputs.
+.PHONY: test test-model test-function test-early
+test: test-model test-function test-early ci-flow check-floorplan-fails xcheck xcheck-fails
+
+test-model:
+	python3 -m pytest -q model
+
+test-function:
+	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
+	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
+
+test-early: build/subcarrier_cpe/global_place.odb build/bagual_cpe/synth.v
+	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/global_place.odb --out build/ci/subcarrier_cpe.early
+	signoff run signoff/bagual_cpe.toml --early build/bagual_cpe/synth.v --out build/ci/bagual_cpe.early
