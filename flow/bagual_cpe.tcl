@@ -13,19 +13,18 @@ set clock_period 888.888
 # thin for the grid. A block sits on the site grid, and its own M4 and M5
 # tracks fall on the top's only where its corner is a multiple of 2.16 um
 # in y (rows and the 0.048 um M4 pitch) and of 0.432 um in x.
-#   partition 203.148 x 47.52 um at a pitch of 51.84 um, so channels are 4.32 um
-#   west strip: partitions from x = 5.184 (die)
-#   u_sc3 south to u_sc0 north, 4 x 47.52 + 3 x 4.32 = 203.04 um (752 rows)
-#   east column from 212.652: 3.24 gap, capture stack 16.72, centre 17.3,
-#   FFT and spectrum stack 16.72, 2.5 to the core edge, 56.5 in all
-#   core 4944 sites (266.976 um) x 752 rows (203.04 um)
-#   die 271.296 x 207.36 um, 1.31 to 1
-set core_sites 4944
-set core_rows 752
+#   partition 203.148 x 47.52 um from x = 3.024, east edge at 206.172
+#   channels 8.64 um, the widest multiple of 2.16 um under the 10 um limit,
+#   so the stack is 4 x 47.52 + 3 x 8.64 = 216.0 um (800 rows)
+#   die height 220.32 um, width 1.3 x 220.32 = 286.4 um, so the core is
+#   5224 sites (282.096 um) and the die 286.416 x 220.32 um, 1.30 to 1
+#   east column 282.096 - 206.172 = 75.92 um wide
+set core_sites 5224
+set core_rows 800
 set core_margin 2.16
 
 set partition_x 3.024
-set partition_pitch 51.84
+set partition_pitch 56.16
 set partition_height 47.52
 set partition_south 0.0
 set macro_halo 1.0
@@ -34,29 +33,63 @@ for { set index 3 } { $index >= 0 } { incr index -1 } {
   lappend partition_places [list $partition_x [expr { $partition_south + $index * $partition_pitch }] R0]
 }
 
-# Capture buffers on the column's west side with pins facing east (MY), the
-# FFT working memories and the spectrum on its east side with pins facing
-# west (R0). Both stacks are centred on the die at a pitch of 47.52 um, and
-# each macro lies on a row that is also an M4 track.
-set capture_x 213.732
-set fft_x 247.752
+# Across the column, from the partitions' east edge:
+#   12.42 um for the partition pins, their distribution registers and the
+#   rp, freq and bist buses running north and south
+#   16.72 um capture stack, pins facing east (MY)
+#   24.0 um centre for the FFT datapath, peak search and matcher, with both
+#   stacks' pins and their hold buffers
+#   16.72 um FFT and spectrum stack, pins facing west (R0)
+#   6.07 um to the core edge for the output port buffers
+# A partition's out_data pins lie 24.8 to 37.2 um above its south edge, so
+# each macro starts 38.88 um (18 x 2.16) above a partition's south edge and
+# ends 42 um higher, at 24.72 um into the next. The 14.16 um between two
+# macros of a stack then lines up with one output bus, which crosses the
+# column on M4 and M6 instead of climbing over the macros, and every macro
+# lies on a row that is also an M4 track.
+set capture_x 218.592
+set fft_x 259.308
+set macro_rise 38.88
+set macro_step $partition_pitch
 set column_centre [expr { ($capture_x + 16.72 + $fft_x) / 2 }]
 set macro_places [list \
   subcarrier_cpe $partition_places \
   fakeram_256x64 [list \
-    [list $capture_x 103.68 MY] [list $capture_x 56.16 MY] \
-    [list $fft_x 127.44 R0] [list $fft_x 79.92 R0]] \
-  fakeram7_256x32 [list [list $fft_x 32.40 R0]]]
+    [list $capture_x [expr { $macro_rise + $macro_step }] MY] [list $capture_x $macro_rise MY] \
+    [list $fft_x [expr { $macro_rise + 2 * $macro_step }] R0] [list $fft_x [expr { $macro_rise + $macro_step }] R0]] \
+  fakeram7_256x32 [list [list $fft_x $macro_rise R0]]]
+
+# PLACEMENT BLOCKAGES
+# Boxes in core coordinates. The channels between partitions stay free of
+# cells, which the placer would otherwise string far from the column, and
+# serve routing only. Each stack's pin face keeps a 4 um soft corridor for
+# the pins' wires and the hold buffers that the macro inputs need; being
+# soft, it stops global placement but not repair and legalization.
+set corridor_width 4.0
+set placement_blockages {}
+for { set index 0 } { $index < 3 } { incr index } {
+  set south [expr { $partition_south + $index * $partition_pitch + $partition_height }]
+  lappend placement_blockages [list $partition_x $south [expr { $partition_x + 203.148 }] \
+    [expr { $south + $partition_pitch - $partition_height }] hard]
+}
+set capture_face [expr { $capture_x + 16.72 }]
+lappend placement_blockages [list $capture_face $macro_rise [expr { $capture_face + $corridor_width }] \
+  [expr { $macro_rise + $macro_step + 42.0 }] soft]
+lappend placement_blockages [list [expr { $fft_x - $corridor_width }] $macro_rise $fft_x \
+  [expr { $macro_rise + 2 * $macro_step + 42.0 }] soft]
 
 # PINS
-# Each subcarrier's ports stand beside its partition, the ring at the north
-# end of the column and clock and test at its south end.
+# Each subcarrier's inputs stand beside its partition. Its outputs take the
+# gap between two macros that its out_data bus crosses, 24.72 to 38.88 um
+# above the partition's south edge. The ring is at the north end of the
+# column and clock and test at its south end.
 set pin_sides {}
 for { set index 0 } { $index < 4 } { incr index } {
   set south [expr { $core_margin + $partition_south + (3 - $index) * $partition_pitch }]
   set north [expr { $south + $partition_height }]
   lappend pin_sides left:$south-$north [list sc${index}_in_valid sc${index}_in_data* sc${index}_in_ready]
-  lappend pin_sides right:$south-$north [list sc${index}_out_valid sc${index}_out_data* sc${index}_out_ready]
+  lappend pin_sides right:[expr { $south + $macro_rise + 42.0 - $macro_step }]-[expr { $south + $macro_rise }] \
+    [list sc${index}_out_valid sc${index}_out_data* sc${index}_out_ready]
 }
 set column_west [expr { $core_margin + $capture_x }]
 set column_east [expr { $core_margin + $fft_x + 16.72 }]

@@ -361,13 +361,20 @@ require_supplies
 write_db $out/cts.odb
 
 # REPORTS
-sta::redirect_string_begin
+# The latency span takes in the early and late derates of one corner.
+set clock_report ""
+set clock_lines {}
 foreach corner $corners {
+  sta::redirect_string_begin
   report_clock_skew -setup -scenes $corner
   report_clock_skew -hold -scenes $corner
   report_clock_latency -scenes $corner
+  set corner_report [sta::redirect_string_end]
+  append clock_report $corner_report
+  if { [regexp {rise -> rise.*?(-?[0-9.]+)\s+(-?[0-9.]+) latency\s+(-?[0-9.]+) skew} $corner_report -> early late skew] } {
+    lappend clock_lines "clock_latency_ps_$corner $early $late" "clock_skew_ps_$corner $skew"
+  }
 }
-set clock_report [sta::redirect_string_end]
 set file [open $out/cts_clock.rpt w]
 puts $file $clock_report
 close $file
@@ -381,7 +388,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set extra [list "clock_buffers $clock_buffers"]
+set extra [list {*}$clock_lines "clock_buffers $clock_buffers"]
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/cts_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/cts_paths.rpt
 source flow/report.tcl

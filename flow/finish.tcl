@@ -9,10 +9,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # FILL
-# Every row is filled, decaps first.
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled, decaps first, with fill of each threshold flavor so
+# that a gap beside a cell takes its implant.
+set fill_cells {}
+foreach flavor $flavors {
+  set tag [dict get {LVT L SLVT SL RVT R} $flavor]
+  foreach stem {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${stem}_ASAP7_75t_$tag
+  }
+}
 filler_placement $fill_cells
+set fill_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $fill_cells } {
+    incr fill_count
+  }
+}
 check_placement -verbose
 require_supplies
 
@@ -79,13 +91,20 @@ foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
 
-sta::redirect_string_begin
+# The latency span takes in the early and late derates of one corner.
+set clock_report ""
+set clock_lines {}
 foreach corner $corners {
+  sta::redirect_string_begin
   report_clock_skew -setup -scenes $corner
   report_clock_skew -hold -scenes $corner
   report_clock_latency -scenes $corner
+  set corner_report [sta::redirect_string_end]
+  append clock_report $corner_report
+  if { [regexp {rise -> rise.*?(-?[0-9.]+)\s+(-?[0-9.]+) latency\s+(-?[0-9.]+) skew} $corner_report -> early late skew] } {
+    lappend clock_lines "clock_latency_ps_$corner $early $late" "clock_skew_ps_$corner $skew"
+  }
 }
-set clock_report [sta::redirect_string_end]
 set file [open $out/final_clock.rpt w]
 puts $file $clock_report
 close $file
@@ -95,4 +114,5 @@ report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fa
 report_checks -path_delay min -corner ff -format full_clock_expanded -fields {fanout capacitance slew} >> $out/final_paths.rpt
 
 source flow/report.tcl
-stage_report final [list "antenna_violations $antenna_violations"]
+stage_report final [list {*}$clock_lines "antenna_violations $antenna_violations" \
+  "fill_cells $fill_count (counted in cells and cell_area_um2 above)"]

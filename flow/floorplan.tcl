@@ -72,6 +72,21 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# PLACEMENT BLOCKAGES
+if { [info exists placement_blockages] } {
+  foreach blockage $placement_blockages {
+    lassign $blockage x1 y1 x2 y2 kind
+    set box {}
+    foreach value [list $x1 $y1 $x2 $y2] {
+      lappend box [ord::microns_to_dbu [expr { $core_margin + $value }]]
+    }
+    set placement_blockage [odb::dbBlockage_create $block {*}$box]
+    if { $kind eq "soft" } {
+      $placement_blockage setSoft
+    }
+  }
+}
+
 # PINS
 foreach {edge patterns} $pin_sides {
   set names {}

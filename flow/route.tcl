@@ -23,13 +23,6 @@ dict for {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/route_congestion.rpt -verbose
 
-# The congestion picture needs the GUI, which runs here without a display.
-set ::env(QT_QPA_PLATFORM) offscreen
-gui::show "gui::set_display_controls {Heat Maps/Routing Congestion} visible true
-  gui::set_display_controls {Nets/*} visible false
-  gui::fit
-  save_image -resolution 0.05 $out/route_congestion.png" false
-
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
@@ -63,8 +56,7 @@ if { $antenna_violations > 0 } {
 # Four threads are pinned, because the router's result depends on the
 # thread count.
 set_thread_count 4
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $out/route_drc.rpt -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set drc_file [open $out/route_drc.rpt]
 set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file

@@ -310,10 +310,15 @@ module frequency_controller (
             quad_x <= 8'd0;
             quad_y <= 8'd0;
         end else if (state == QUAD && step == SEARCH && quad_found) begin
-            if (quad_index[0]) begin
-                quad_y[2 * quad_index[2:1] +: 2] <= quad_value;
-            end else begin
-                quad_x[2 * quad_index[2:1] +: 2] <= quad_value;
+            // Constant slices only. A slice at a variable position reaches the netlist as
+            // a shift by a negative amount, which not every simulator reads alike.
+            for (int s = 0; s < 4; s++) begin
+                if (quad_index == 3'(2 * s)) begin
+                    quad_x[2 * s +: 2] <= quad_value;
+                end
+                if (quad_index == 3'(2 * s + 1)) begin
+                    quad_y[2 * s +: 2] <= quad_value;
+                end
             end
         end
     end

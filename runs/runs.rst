@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% OCV and 27 ps setup uncertainty, hold at FF with 8 ps. Before the clock tree,
+clocks are ideal. Areas are standard cells with taps, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - GR overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition, four lanes
+     - ``subcarrier_cpe``
+     - place
+     - -30.7
+     - -4,390
+     - +1.0
+     - 0.41% of tiles
+     - not routed
+     - 9,003
+     - ``trial_synthesis.rst``
+   * - partition, two lanes, first pipeline
+     - ``subcarrier_cpe``
+     - floorplan
+     - -102.7
+     - -17,295
+     - -15
+     - not routed
+     - not routed
+     - 5,867
+     - ``partition_timing.rst``
+   * - partition, two lanes, pipelined
+     - ``subcarrier_cpe``
+     - place
+     - +4.6
+     - 0
+     - -0.6
+     - 1.15% of tiles at global placement
+     - not routed
+     - 4,332
+     - ``partition_timing.rst``
+   * - top on the placed partition
+     - ``bagual_cpe``
+     - place
+     - +40.9
+     - 0
+     - -1.1
+     - 17.52% of tiles at global placement
+     - not routed
+     - 3,951
+     - ``top_congestion.rst``

@@ -1,0 +1,69 @@
+# Bagual-CPE
+
+Bagual-CPE is the carrier frequency and phase estimator of a 16-subcarrier coherent
+receiver DSP, for one quarter of it: four digital subcarriers of 4.5 GBd
+dual-polarization QPSK. Each subcarrier passes through its own hardened partition
+(`subcarrier_cpe`), which derotates eight symbols a cycle at 1.125 GHz with a phase
+estimated over 256-symbol blocks. The top level (`bagual_cpe`) holds what the
+subcarriers share: a raised-power FFT frequency estimator, a frame-header matcher that
+settles the frequency and quadrant ambiguity, the configuration ring station and a
+memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
+
+![Placed partition subcarrier_cpe](doc/images/subcarrier_cpe_placed.png)
+
+The partition after placement (203.1 x 47.5 um): lanes and input registers to the
+west, the two delay-line SRAMs in the middle with their pins facing east, derotators
+and output registers to the east. The top floorplan is in
+[doc/images/bagual_cpe_placed.png](doc/images/bagual_cpe_placed.png).
+
+The design is not signed off. It is placed at both levels, and clock tree, routing
+and the sign-off runs are open.
+
+## Targets and results
+
+Figures come from commit `92e03b8` and the runs named in the last column (records in
+`runs/`). Timing before the clock tree uses ideal clocks.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | partition +4.6 ps, top +40.9 ps setup WNS after placement | `make place-subcarrier_cpe`, `make place-bagual_cpe` |
+| hold at FF, 8 ps | >= 0 | -0.6 ps and -1.1 ps before hold repair | same |
+| throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
+| latency | <= 96 cycles | 73 advances (74 behind a queued word) | partition bench, every run |
+| partition utilization | 56% | 49.1% before the clock tree, sized for 56% after it | `make place-subcarrier_cpe` |
+| top aspect ratio | about 1.3 | 1.31 (271.3 x 207.4 um) | `make floorplan-bagual_cpe` |
+| channels between partitions | <= 10 um | 4.32 um | same |
+| routing layers | partition M1 to M6, top to M7 | set in the flow and checked | `make ci-flow` |
+| SLVT share | <= 32% of cells | 0.1% partition, 0% top | `make place-*` |
+| cells | partition 48,000, top 30,000 (locked bounds) | 35,191 and 29,257 | `make synth-*` |
+| static IR drop | 3% at 1.25 times virus power | not measured yet | open |
+| memory BIST | passes on the final netlists | passes in RTL simulation with and without an injected fault | top bench `+test=bist`, `+test=bist_fault` |
+
+## Using the repository
+
+Required tools, all installed on the build machine: `signoff` (the project's sign-off
+command), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout and Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME`.
+
+The test command is `make test`. It runs the model tests, the sign-off function
+checks (`signoff run --only lock,design,bench,coverage,mutants`) at both levels, the
+early constraint checks (`signoff run --early`), the partition flow through global
+placement with the floorplan check, and the project's own checks with their bad
+inputs. CI (`.ci/run`) installs what it needs and calls it.
+
+| command | result |
+|---|---|
+| `make place-subcarrier_cpe` | partition synthesized, floorplanned, powered and placed in `build/subcarrier_cpe/` |
+| `make place-bagual_cpe` | partition abstract, then the top through placement in `build/bagual_cpe/` |
+| `make xcheck` | four-state reset simulation of both levels in Icarus |
+| `make scan-shift` | shift through every scan chain of the placed netlists |
+| `python3 tests/gen_subcarrier_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the bench vectors in `tests/cases/` |
+
+## Documents
+
+- `doc/specification.rst`: the design, its arithmetic, floorplan and clocking.
+- `doc/interface.rst`: ports, registers, the ring packet and what happens where
+  requests meet.
+- `doc/constraints.rst`: clocks, port budgets and exceptions.
+- `doc/design_review.rst`: the review findings and the runs that cover them.
+- `runs/runs.rst`: the table of runs, with a record for each decisive one.
