@@ -52,12 +52,14 @@ build/subcarrier_cpe/abstract/subcarrier_cpe.lef: build/subcarrier_cpe/place.odb
 build/bagual_cpe/floorplan.odb: build/subcarrier_cpe/abstract/subcarrier_cpe.lef
 
 # CI
-ci-flow: build/subcarrier_cpe/global_place.odb
-	LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# The keep-outs are judged on legal placement, so CI takes the partition one
+# stage past global placement.
+ci-flow: build/subcarrier_cpe/place.odb
+	LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a database with known faults.
-check-floorplan-fails: build/subcarrier_cpe/global_place.odb
-	! LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/global_place.odb EDIT=tests/cases/floorplan_faults.tcl \
+check-floorplan-fails: build/subcarrier_cpe/place.odb
+	! LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/place.odb EDIT=tests/cases/floorplan_faults.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > build/subcarrier_cpe/check_floorplan_faults.log 2>&1
 	for check in settings_routing_layer orientation/ keepout/ pin_sides chains; do \
 	  grep -q "^FAIL $$check" build/subcarrier_cpe/check_floorplan_faults.log || { echo "check_floorplan passed $$check on a faulty database"; exit 1; }; \
@@ -95,6 +97,6 @@ test-function:
 	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
 
-test-early: build/subcarrier_cpe/global_place.odb build/bagual_cpe/synth.v
-	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/global_place.odb --out build/ci/subcarrier_cpe.early
+test-early: build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
+	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/place.odb --out build/ci/subcarrier_cpe.early
 	signoff run signoff/bagual_cpe.toml --early build/bagual_cpe/synth.v --out build/ci/bagual_cpe.early

@@ -24,14 +24,14 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - serious
      - The input NCO marks the advance where it switches, the mark travels beside the
        delay line, and the output NCO switches on the mark.
-     - partition ``loads``, bit-exact against the model at several offsets from a
-       block boundary
+     - partition ``loads``, bit-exact against the model at offsets 0, 1, 16 and 31
+       from a block boundary
    * - DR-2
      - The ramp advanced on bubbles, which moved it against the symbols (32 degrees a
        bubble at 100 MHz).
      - serious
      - The ramp advances only on advances that carry a word, at both ends.
-     - partition ``stalls``
+     - partition ``stalls``, ``sparse`` and ``load_stall``
    * - DR-3
      - The ping-pong capture filled the next round under the old word, so each update
        repeated the last one and the word oscillated.
@@ -50,7 +50,7 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - A one-cycle ``freq_load`` was missed by a stalled partition.
      - serious
      - Load, word and restart are caught in ungated registers.
-     - partition ``loads``
+     - partition ``load_stall``
    * - DR-6
      - The quadrant found together with a k step no longer fits once F has moved by
        k quarter turns a symbol.
@@ -72,13 +72,13 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - serious
      - Every clock gate is forced on during reset, and ``in_ready`` and ``out_valid``
        are gated by the reset in the same cycle.
-     - partition ``reset``
+     - partition ``reset``, and every run checks the ports in reset cycles
    * - DR-9
      - The memory test ran with macro clocks gated off, so good macros failed.
      - serious
      - Every clock gate in front of a macro is forced on while the test runs.
-     - top ``bist`` (once with ``out_ready`` low), partition ``bist``, and the memory
-       test on the final netlists
+     - top ``bist`` (once with every ``out_ready`` low), partition ``bist``. The memory
+       test on the final netlists is not run yet
    * - DR-10
      - Parabolic interpolation on power read a 0.4 bin offset as 0.12 bin.
      - minor
@@ -88,12 +88,13 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - A full-scale tone wrapped the 32-bit spectrum accumulator.
      - minor
      - Powers are scaled so that four full-scale spectra fit, and the sum saturates.
-     - top ``full_scale``, model test of the estimator
+     - top ``full_scale`` (saturation seen at the ports), model test of the estimator
+       (the wrap itself)
    * - DR-12
      - The delay-line word has no spare bit for the valid bit or the switch mark.
      - minor
      - A side shift register of the delay's length carries both.
-     - partition ``loads`` and ``stalls``
+     - partition ``loads``, ``load_stall``, ``stalls`` and ``sparse``
    * - DR-13
      - The latency limit of 96 failed under backpressure when counted in cycles.
      - minor
@@ -104,14 +105,14 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
        number of rows.
      - minor
      - Sizes are stated in whole rows and sites.
-     - floorplan check in CI
+     - ``scripts/check_floorplan.tcl`` in CI
    * - R-1
      - A receiver that waits for ``out_valid`` before raising ``out_ready`` hung the
        link, because a registered ``out_ready`` stalled an empty pipeline.
      - serious
      - The pipeline stalls only after a cycle with ``out_valid`` high and
        ``out_ready`` low.
-     - partition ``wait_valid``
+     - partition ``waiting_receiver``
    * - R-2
      - A late FFT result overwrote the matcher's 2^20 step, leaving every subcarrier
        281.25 MHz off.
@@ -124,20 +125,20 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - serious
      - ``rp_valid`` comes from an ungated register, one cycle for each advance that
        carries a word.
-     - partition ``rp_stream``, top ``capture_stall``
+     - every partition run with stalls, top ``capture_stall``
    * - R-4
      - Two loads while one partition was stalled left its ``rp_epoch`` out of step,
        which stopped every later round.
      - serious
      - One load in flight: the top waits for every ``freq_busy`` to fall, and a
        partition ignores a load while busy.
-     - partition ``loads``, top ``late_round``
+     - partition ``load_stall`` and ``loads``, top ``late_round``
    * - R-5
      - An empty block gave atan2(0, 0) and could leave a lasting quarter-turn slip.
      - serious
      - A block with fewer words than ``cfg_min_valid`` (and any empty block) keeps the
        previous phase and the unwrap history.
-     - partition ``gaps``
+     - partition ``sparse`` and ``directed``
    * - R-6
      - A memory test during traffic sent March data out as valid symbols and
        corrupted F.

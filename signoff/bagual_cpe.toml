@@ -28,9 +28,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "subcarrier_cpe"
-lef = "build/subcarrier_cpe/views/subcarrier_cpe.lef"
+lef = "build/subcarrier_cpe/abstract/subcarrier_cpe.lef"
 gds = "build/subcarrier_cpe/final.gds"
-lib = { slow = "build/subcarrier_cpe/views/subcarrier_cpe_slow.lib", fast = "build/subcarrier_cpe/views/subcarrier_cpe_fast.lib", typical = "build/subcarrier_cpe/views/subcarrier_cpe_typical.lib" }
+lib = { slow = "build/subcarrier_cpe/abstract/subcarrier_cpe_ss.lib", fast = "build/subcarrier_cpe/abstract/subcarrier_cpe_ff.lib", typical = "build/subcarrier_cpe/abstract/subcarrier_cpe_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -54,3 +54,9 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# HARDENED PARTITION
+# The keep covers the modules inside subcarrier_cpe, which then have no instance of their own.
+[[mutants.keep]]
+module = "subcarrier_cpe"
+reason = "hardened partition with its own bench, coverage and mutant run at its own level (signoff/subcarrier_cpe.toml), which covers the modules in rtl/subcarrier/ and sram_2p_128x64"
