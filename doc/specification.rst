@@ -704,9 +704,10 @@ and each product sum 33 bits, so no stage saturates.
 The butterfly reads its two operands in two consecutive cycles and writes its two
 results 8 and 11 cycles after the first read. One real multiplier forms d.re·W.re, d.im·W.im,
 d.re·W.im and d.im·W.re in four consecutive cycles, so a butterfly starts every four
-cycles. The multiply is split at bit 8 of the twiddle into an 18x9 and an 18x8
-product, and the two are added in the next stage. A stage waits until the previous
-stage's last write is done, and takes 521 cycles.
+cycles. The multiply splits the 16-bit twiddle part into four nibbles and forms four
+18x4 products in one stage, the lower three nibbles unsigned and the top nibble
+signed. The next stage shifts them by 0, 4, 8 and 12 bits and adds them. A stage
+waits until the previous stage's last write is done, and takes 521 cycles.
 
 Spectrum accumulator
 ~~~~~~~~~~~~~~~~~~~~

@@ -55,9 +55,11 @@ module bagual_cpe_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
+  bit scan_running = 1'b1;                 // 0 holds scan_clk low
+
   initial begin
     #1.7;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever #5.0 scan_clk = scan_running ? ~scan_clk : 1'b0;
   end
 
   always @(posedge clk)
@@ -184,7 +186,7 @@ module bagual_cpe_tb;
   endtask
 
   task automatic ring_read(logic [7:0] address, output logic [31:0] data);
-    ring_transfer(8'h02, 8'h2A, address, $urandom, 0, data);
+    ring_transfer(8'h02, 8'h2A, address, random_word(STREAM_TEST), 0, data);
   endtask
 
   task automatic expect_register(logic [7:0] address, logic [31:0] expected, string label);
@@ -227,7 +229,7 @@ module bagual_cpe_tb;
 
   // CASES
   // One process loads every case, so that the loader is built once.
-  string case_request;
+  string case_request = "";
 
   initial begin
     case_request = "";
@@ -279,9 +281,9 @@ module bagual_cpe_tb;
 
   // No transfer while rst_n or its synchronizer holds the core in reset. The
   // core_reset test checks the configuration in force after the reload.
-  bit     core_reset_check;
-  longint core_reset_fall;
-  longint core_reset_rise;
+  bit     core_reset_check = 1'b0;
+  longint core_reset_fall = 0;
+  longint core_reset_rise = 0;
 
   always @(negedge clk) begin
     if (core_reset_check && !rst_n && cycle >= core_reset_fall + RESET_SYNC && (in_ready != 0 || out_valid != 0))
@@ -394,8 +396,11 @@ module bagual_cpe_tb;
   // offset and stay there, the matcher steps m and k, then every polarization
   // finds its quadrant. FREQ must never leave the true offset after the step.
 
-  // With at_header, the stall starts as a header leaves the stalled subcarrier.
-  task automatic acquisition(string name, int rounds, int stall_subcarrier, int stall_length, bit at_header);
+  // With at_header, the stall starts as a header leaves the stalled subcarrier. With
+  // header_write, the header registers change during the search that must hit.
+  // With track_round, decisions are checked until a round in TRACK has been applied.
+  task automatic acquisition(string name, int rounds, int stall_subcarrier, int stall_length, bit at_header,
+                             bit header_write = 1'b0, bit track_round = 1'b0);
     int          state;
     int          m;
     int          k;
@@ -411,6 +416,9 @@ module bagual_cpe_tb;
     int          last_state;
     bit          left_init;
     bit          stalled_once;
+    bit          seen_match;
+    bit          header_written;
+    bit          header_restored;
     int          acquire_reads;
     longint      start;
     longint      checked_before [POLARIZATIONS];
@@ -429,7 +437,7 @@ module bagual_cpe_tb;
     base = case_parameter[P_BASE][31:0];
     truth = case_parameter[P_TRUE_WORD][31:0];
     tolerance = int'(case_parameter[P_TOLERANCE]);
-    write_case_configuration(rounds, at_header ? 60 : 4, freq_init);
+    write_case_configuration(rounds, (at_header || header_write) ? 60 : 4, freq_init);
     core_cycles(200);
     ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK);
     $display("%s: enabled at cycle %0d, true word %06x, alias %06x, m %0d k %0d", name, cycle,
@@ -440,9 +448,16 @@ module bagual_cpe_tb;
     last_freq = '1;
     left_init = 1'b0;
     stalled_once = 1'b0;
+    seen_match = 1'b0;
+    header_written = 1'b0;
+    header_restored = 1'b0;
     acquire_reads = 0;
     forever begin
       read_state(state, m, k, matched, rounds_applied);
+      if (header_written && !header_restored && state != MATCHING) begin
+        ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
+        header_restored = 1'b1;
+      end
       ring_read(FREQ, freq);
       ring_read(QUAD, quad);
       if (state != last_state || freq != last_freq)
@@ -456,6 +471,8 @@ module bagual_cpe_tb;
             error($sformatf("%s: controller back in IDLE", name));
         ACQUIRE: begin
           acquire_reads++;
+          if (seen_match)
+            error($sformatf("%s: back in ACQUIRE after MATCH, the header is in every pass", name));
           if (word_distance(freq, base) <= tolerance)
             left_init = 1'b1;
           else if (left_init || freq[23:0] != freq_init[23:0])
@@ -469,6 +486,12 @@ module bagual_cpe_tb;
             near |= word_distance(freq, base + 32'(j << 20)) <= tolerance;
           if (!near)
             error($sformatf("%s: FREQ %06x in MATCH is not the alias plus m steps", name, freq[23:0]));
+          if (m > int'(case_parameter[P_M]))
+            error($sformatf("%s: MATCH went on to m %0d, the header hits at m %0d", name, m, case_parameter[P_M]));
+          seen_match = 1'b1;
+          if (header_write && !header_written && m == int'(case_parameter[P_M]))
+            write_header_during_search(name);
+          header_written |= header_write && m == int'(case_parameter[P_M]);
           if (stall_subcarrier >= 0 && !stalled_once && !at_header) begin
             stall_cycles[stall_subcarrier] = stall_length;
             stalled_once = 1'b1;
@@ -497,6 +520,17 @@ module bagual_cpe_tb;
       checked_before[p] = checked_decisions[p];
     checking(CHECK_ZERO);
     core_cycles(1000);
+    if (track_round) begin
+      int rounds_before;
+      read_state(state, m, k, matched, rounds_before);
+      do
+        read_state(state, m, k, matched, rounds_applied);
+      while (rounds_applied == rounds_before && cycle - start < 300000);
+      if (rounds_applied == rounds_before)
+        error($sformatf("%s: no round applied in TRACK", name));
+      core_cycles(1000);
+      $display("%s: decisions checked through a round applied in TRACK, cycle %0d", name, cycle);
+    end
     read_state(state, m, k, matched, rounds_applied);
     ring_read(FREQ, freq);
     ring_read(QUAD, quad);
@@ -521,6 +555,33 @@ module bagual_cpe_tb;
     $display("%s: acquired at cycle %0d (%0d cycles), FREQ %06x (error %0d), QUAD %04x, %0d ACQUIRE reads", name,
              cycle, cycle - start, freq[23:0], signed24(longint'(freq[23:0]) - longint'(truth[23:0])), quad[15:0],
              acquire_reads);
+
+    // Leaving IDLE clears m, k, matched, rounds and QUAD, and loads FREQ_INIT.
+    ring_write(CTRL, 0);
+    wait_state(IDLE, 3000, name);
+    ring_write(CTRL, CTRL_ENABLE);
+    wait_state(ACQUIRE, 3000, name);
+    read_state(state, m, k, matched, rounds_applied);
+    ring_read(FREQ, freq);
+    ring_read(QUAD, quad);
+    if (state != ACQUIRE || m != 0 || k != 0 || matched || rounds_applied != 0)
+      error($sformatf("%s: after a re-enable STATE %0d m %0d k %0d matched %0d rounds %0d, expected ACQUIRE and 0",
+                      name, state, m, k, matched, rounds_applied));
+    if (freq[23:0] != freq_init[23:0] || quad != 0)
+      error($sformatf("%s: after a re-enable FREQ %06x QUAD %04x, expected %06x and 0", name, freq[23:0],
+                      quad[15:0], freq_init[23:0]));
+  endtask
+
+  // The search set-up is taken when the search starts. The matcher's source is
+  // stalled through the end of the settle time, the header changes while the search
+  // waits for words, and the search must still hit once the words come.
+  task automatic write_header_during_search(string name);
+    stall_cycles[0] = 3000;
+    core_cycles(1300);
+    ring_write(HEADER_LO, ~case_parameter[P_HEADER][31:0]);
+    $display("%s: HEADER_LO changed during the search at cycle %0d", name, cycle);
+    while (stall_cycles[0] > 0)
+      @(negedge clk);
   endtask
 
   // TESTS
@@ -539,8 +600,8 @@ module bagual_cpe_tb;
 
     ring_write(ACQ, acq_value(1, 5, 8));
     ring_write(MATCH, match_value(28, 1, 4096));
-    ring_write(HEADER_LO, $urandom);
-    ring_write(HEADER_HI, $urandom);
+    ring_write(HEADER_LO, random_word(STREAM_TEST));
+    ring_write(HEADER_HI, random_word(STREAM_TEST));
     traffic(SOURCE_RANDOM, 0, 100);
     ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK | CTRL_CONTINUOUS);
     core_cycles(1000);
@@ -618,7 +679,7 @@ module bagual_cpe_tb;
   // symbols starting inside a word.
   task automatic test_acquire();
     traffic(SOURCE_STREAM, 5, 98);
-    acquisition("acq_plus_1g2", 2, -1, 0, 1'b0);
+    acquisition("acq_plus_1g2", 2, -1, 0, 1'b0, 1'b1);
     acquisition("acq_minus_0g55", 1, -1, 0, 1'b0);
     acquisition("acq_plus_2g2", 3, -1, 0, 1'b0);
     acquisition("acq_minus_1g7", 1, -1, 0, 1'b0);
@@ -631,7 +692,7 @@ module bagual_cpe_tb;
   // F is discarded.
   task automatic test_late_round();
     traffic(SOURCE_STREAM, 5, 98);
-    acquisition("acq_plus_0g8", 1, 2, 3000, 1'b0);
+    acquisition("acq_plus_0g8", 1, 2, 3000, 1'b0, 1'b0, 1'b1);
     acquisition("acq_plus_0g1", 1, 0, 600, 1'b1);
   endtask
 
@@ -767,21 +828,21 @@ module bagual_cpe_tb;
       foreach (writable[i]) begin
         logic [31:0] data;
         logic [31:0] unused_result;
-        data = $urandom;
+        data = random_word(STREAM_TEST);
         if (writable[i] == CTRL)
           data[0] = 1'b0;
         ring_transfer(8'h01, 8'h2A, writable[i], data, 30, unused_result);
         ring_model[writable[i]] = data & register_mask(writable[i]);
-        ring_transfer(8'h02, 8'h2A, writable[i], $urandom, 30, value);
+        ring_transfer(8'h02, 8'h2A, writable[i], random_word(STREAM_TEST), 30, value);
         if (value !== ring_model[writable[i]])
           error($sformatf("register %02x reads %08x after a write of %08x", writable[i], value, data));
       end
 
     // writes to read-only and unused addresses change nothing
     foreach (readonly[i])
-      ring_write(readonly[i], $urandom);
+      ring_write(readonly[i], random_word(STREAM_TEST));
     foreach (unused[i]) begin
-      ring_write(unused[i], $urandom);
+      ring_write(unused[i], random_word(STREAM_TEST));
       expect_register(unused[i], 32'h0, "unused address");
     end
     expect_register(ID, ID_VALUE, "after writes to read-only registers");
@@ -798,8 +859,8 @@ module bagual_cpe_tb;
       logic [7:0]  operation;
       logic [7:0]  station;
       logic [31:0] result;
-      operation = 8'($urandom);
-      station = 8'($urandom);
+      operation = 8'(random_word(STREAM_TEST));
+      station = 8'(random_word(STREAM_TEST));
       case (i % 4)
         0: operation = 8'h01;
         1: operation = 8'h02;
@@ -808,15 +869,15 @@ module bagual_cpe_tb;
       endcase
       if (station == 8'h2A && (operation == 8'h01 || operation == 8'h02))
         station = 8'h2B;
-      ring_transfer(operation, station, 8'($urandom), $urandom, 40, result);
+      ring_transfer(operation, station, 8'(random_word(STREAM_TEST)), random_word(STREAM_TEST), 40, result);
     end
     expect_configuration("after foreign packets");
 
     // a gap after the operation byte leaves a packet unclaimed
     foreach (writable[i]) begin
       logic [31:0] result;
-      ring_transfer(8'h01, 8'h2A, writable[i], $urandom, -1, result);
-      ring_transfer(8'h02, 8'h2A, writable[i], $urandom, -1, result);
+      ring_transfer(8'h01, 8'h2A, writable[i], random_word(STREAM_TEST), -1, result);
+      ring_transfer(8'h02, 8'h2A, writable[i], random_word(STREAM_TEST), -1, result);
     end
     expect_configuration("after packets with a gap after byte 0");
     $display("registers: %0d bytes forwarded", u_ring.forwarded);
@@ -854,6 +915,25 @@ module bagual_cpe_tb;
       end
     end
     expect_configuration("after the races");
+
+    // test_mode hands both clock trees to scan_clk, held low here: a packet sent on
+    // ring_clk meanwhile is neither executed nor forwarded.
+    scan_running = 1'b0;
+    wait (!scan_clk);
+    u_ring.wait_cycles(1);
+    @(negedge clk);
+    test_mode = 1'b1;
+    begin
+      logic [7:0] bytes [7];
+      bytes = '{8'h01, 8'h2A, CTRL, 8'h0F, 8'h00, 8'h00, 8'h00};
+      u_ring.offer_bytes(bytes);
+    end
+    u_ring.wait_cycles(5);
+    @(negedge clk);
+    test_mode = 1'b0;
+    scan_running = 1'b1;
+    u_ring.wait_cycles(4);
+    expect_configuration("after a packet in test mode");
   endtask
 
   task automatic run_bist(int limit, output logic [31:0] status, output longint duration);
@@ -986,8 +1066,8 @@ module bagual_cpe_tb;
     longint start;
     start = cycle;
     while (cycle - start < length) begin
-      core_cycles(int'($urandom_range(30, 8)));
-      stall_cycles[subcarrier] = int'($urandom_range(5, 1));
+      core_cycles(int'(random_range(STREAM_STALL, 30, 8)));
+      stall_cycles[subcarrier] = int'(random_range(STREAM_STALL, 5, 1));
     end
   endtask
 
@@ -1004,6 +1084,22 @@ module bagual_cpe_tb;
       stall_pattern(1, 6000);
       estimate_once("tone on the stalled subcarrier");
     join
+
+    // no round runs in TRACK while CTRL.track_enable is 0
+    begin
+      logic [31:0] freq_before;
+      logic [31:0] state_before;
+      logic [31:0] freq_after;
+      logic [31:0] state_after;
+      ring_read(FREQ, freq_before);
+      ring_read(STATE, state_before);
+      core_cycles(22000);
+      ring_read(FREQ, freq_after);
+      ring_read(STATE, state_after);
+      if (freq_after !== freq_before || state_after !== state_before)
+        error($sformatf("TRACK with track_enable 0: FREQ %06x STATE %08x became FREQ %06x STATE %08x",
+                        freq_before[23:0], state_before, freq_after[23:0], state_after));
+    end
 
     // the ramp returns to 0 with the reset
     traffic(SOURCE_ZERO, 0, 100);

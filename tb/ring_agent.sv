@@ -105,7 +105,7 @@ module ring_agent
       slot.check = 1'b1;
     end
     ring_in_valid = slot.valid;
-    ring_in_data = slot.valid ? slot.data : 8'($urandom);
+    ring_in_data = slot.valid ? slot.data : 8'(random_word(STREAM_RING_IDLE));
     flight.push_back(slot);
   end
 
@@ -146,7 +146,7 @@ module ring_agent
         plan.push_back(gap);
       end
       if (index > 0 && gap_percent > 0)
-        while ($urandom_range(99) < gap_percent) begin
+        while (random_range(STREAM_RING_GAP, 99) < gap_percent) begin
           slot_t gap;
           gap.valid = 1'b0;
           gap.data = '0;
@@ -175,13 +175,13 @@ module ring_agent
 
   // REQUESTS
   // One process serves every transfer, so that callers stay small.
-  bit          request;
-  logic [7:0]  request_operation;
-  logic [7:0]  request_station;
-  logic [7:0]  request_address;
-  logic [31:0] request_data;
-  int          request_gap;
-  logic [31:0] response;
+  bit          request = 1'b0;
+  logic [7:0]  request_operation = '0;
+  logic [7:0]  request_station = '0;
+  logic [7:0]  request_address = '0;
+  logic [31:0] request_data = '0;
+  int          request_gap = 0;
+  logic [31:0] response = '0;
 
   initial begin
     request = 1'b0;
@@ -253,7 +253,25 @@ module ring_agent
     for (int i = 0; i < count; i++) begin
       slot_t slot;
       slot.valid = 1'b1;
-      slot.data = 8'($urandom);
+      slot.data = 8'(random_word(STREAM_RING_OFFER));
+      slot.expect_valid = 1'b0;
+      slot.expect_data = '0;
+      slot.check = 1'b1;
+      slot.capture = 1'b0;
+      slot.packet = -1;
+      slot.index = -1;
+      plan.push_back(slot);
+    end
+    while (plan.size() > 0)
+      @(negedge ring_clk);
+  endtask
+
+  // Queues bytes that the station must neither execute nor forward.
+  task automatic offer_bytes(logic [7:0] bytes [7]);
+    for (int i = 0; i < 7; i++) begin
+      slot_t slot;
+      slot.valid = 1'b1;
+      slot.data = bytes[i];
       slot.expect_valid = 1'b0;
       slot.expect_data = '0;
       slot.check = 1'b1;

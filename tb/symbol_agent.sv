@@ -64,7 +64,8 @@ module symbol_agent
     offered.decisions = '0;
     offered.header_end = 1'b0;
     case (source_mode[SUBCARRIER])
-      SOURCE_RANDOM: in_data = {$urandom, $urandom, $urandom, $urandom};
+      SOURCE_RANDOM: in_data = {random_word(SUBCARRIER), random_word(SUBCARRIER), random_word(SUBCARRIER),
+                                 random_word(SUBCARRIER)};
       SOURCE_ZERO: in_data = '0;
       default: begin
         in_data = stream_word(SUBCARRIER, stream_index, decisions);
@@ -163,7 +164,7 @@ module symbol_agent
       taken = 1'b0;
     end
     if (!in_valid) begin
-      if (source_mode[SUBCARRIER] != SOURCE_OFF && $urandom_range(99) >= bubble_percent[SUBCARRIER]) begin
+      if (source_mode[SUBCARRIER] != SOURCE_OFF && random_range(SUBCARRIER, 99) >= bubble_percent[SUBCARRIER]) begin
         next_word();
         in_valid = 1'b1;
       end
@@ -187,7 +188,7 @@ module symbol_agent
       stall_cycles[SUBCARRIER]--;
     end
     else
-      out_ready = ($urandom_range(99) < ready_percent[SUBCARRIER]);
+      out_ready = (random_range(SUBCARRIER, 99) < ready_percent[SUBCARRIER]);
     if (out_valid && out_ready)
       deliver(out_data);
     stalled = ports_live && out_valid && !out_ready;

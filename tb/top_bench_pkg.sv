@@ -5,6 +5,16 @@ package top_bench_pkg;
   localparam int MAX_ERRORS = 20;
   localparam int CASE_WORDS = 2048;
 
+  // RANDOM STREAMS
+  // Every process draws from its own stream, so that the numbers it sees do not
+  // depend on the order in which the simulator runs processes of one time step.
+  localparam int STREAM_RING_IDLE = 4;     // streams 0 to 3 belong to the symbol agents
+  localparam int STREAM_RING_GAP = 5;
+  localparam int STREAM_RING_OFFER = 6;
+  localparam int STREAM_TEST = 7;
+  localparam int STREAM_STALL = 8;
+  localparam int STREAMS = 9;
+
   // PARAMETER WORDS OF A CASE FILE
   localparam int P_TRUE_WORD = 0;
   localparam int P_FREQ_INIT = 1;
@@ -47,6 +57,7 @@ package top_bench_pkg;
   int           check_words;
 
   // RUN STATE
+  int unsigned random_state [STREAMS];
   longint cycle;
   int     errors;
   bit     ports_live;                      // the first reset has acted on the symbol ports
@@ -83,6 +94,32 @@ package top_bench_pkg;
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
     end
+  endfunction
+
+  function automatic void seed_streams(int unsigned seed);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      random_state[stream] = (seed * 32'h9E3779B9) ^ (32'(stream + 1) * 32'h85EBCA6B);
+      if (random_state[stream] == 0)
+        random_state[stream] = 32'h2545F491;
+      repeat (8)
+        void'(random_word(stream));
+    end
+  endfunction
+
+  // xorshift32
+  function automatic logic [31:0] random_word(int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  // A number from low to high, both included
+  function automatic int random_range(int stream, int high, int low = 0);
+    return low + int'(random_word(stream) % 32'(high - low + 1));
   endfunction
 
   function automatic int quadrant(logic signed [7:0] i_value, logic signed [7:0] q_value);
@@ -174,6 +211,10 @@ package top_bench_pkg;
   // Every variable is set here, because a gate-level run fills the bench's
   // uninitialised variables with random values.
   function automatic void clear_bench();
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_streams(seed);
     cycle = 0;
     errors = 0;
     ports_live = 1'b0;
@@ -198,6 +239,10 @@ package top_bench_pkg;
     for (int p = 0; p < POLARIZATIONS; p++) begin
       checked_decisions[p] = 0;
     end
+    for (int i = 0; i < 128; i++)
+      case_parameter[i] = '0;
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_data[i] = '0;
     clear_runs();
   endfunction
 
