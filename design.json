@@ -94,7 +94,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=u_sc2. +bist_expect=30",
       "+test=capture_stall",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1310,3 +1310,101 @@ from OpenSTA on that netlist without wires, with 5% derate and 27 ps uncertainty
 The threshold stage takes about 500 ps. Writing the eight-bit counts as a full-adder
 tree and the class flags as comparisons with h[n]+v saved about 14% of the
 correlator's cells against plain sums and a shifted one-hot code.
+
+Physical plan
+-------------
+
+Both levels are sized from trial synthesis by the same rule: the standard-cell area
+with scan flops, plus 15% for the clock tree, repair and taps, is 56% of the core less
+the macro footprints. Sizes are whole rows (0.27 um) and sites (0.054 um). The flow's
+settings files derive each figure in their comments.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+* Cell area with scan flops is 4,296 um2, so the core is
+  1.15 x 4,296 / 0.56 + 561.8 = 9,384 um2, which is 172 rows by 3,742 sites
+  (202.068 x 46.44 um). Two rows of margin make the die 203.148 x 47.52 um.
+* The partition is about 4.4 times as wide as it is tall, so that four of them
+  stacked beside the top's east column keep the top near 1.3 to 1.
+* The two delay-line macros stand side by side at mid-width, mirrored so that their
+  pins face east, with a 12 um corridor between them for the west macro's pins and
+  their hold buffers. The lanes and input registers fill the west part, the
+  accumulators and the angle unit sit around the macros, and the derotators and
+  output registers fill the east part.
+* Symbols enter on the west edge. The output bus takes the upper half of the east
+  edge and every other port the lower half, with ``clk`` at mid-height. Pins are on
+  M4.
+* Signals route on M2 to M6. Power uses M1 and M2 rails, M5 and M6 stripes at a
+  5.4 um pitch, and M7 straps that are the partition's VDD and VSS pins. Denser M7
+  straps cover the lane and derotator regions and stop short of the corridor at the
+  delay-line pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+* The partitions are stacked from ``u_sc0`` in the north to ``u_sc3`` in the south at a
+  pitch of 56.16 um, so the channels between them are 8.64 um, the widest multiple of
+  2.16 um under the limit of 10 um. That pitch keeps every partition on the top's rows
+  and M4 tracks, and the channels carry soft placement blockages.
+* An east column of about 76 um holds the top's logic and its five macros in two
+  stacks: the capture buffers on the column's west side with their pins facing east,
+  and the FFT working memories and the spectrum accumulator on its east side with their
+  pins facing west. From west to east the column has 12.4 um for the partitions' east
+  pins and the distribution registers, the capture stack, a 24 um centre for the FFT
+  datapath and the peak search, the second stack, and 6 um for the output port
+  buffers.
+* Each macro starts 38.88 um above a partition's south edge, so the gaps between the
+  macros line up with each partition's ``out_data`` pins and its east ports. The output
+  buses cross the column there on M4 and M6, and the header matcher sits where they
+  cross.
+* The ring ports are at the north end of the column, and the clock and test ports at
+  its south end.
+* The die is 286.416 x 220.32 um, 1.30 to 1.
+* Signals route up to M7. M8 and M9 carry a power mesh over the whole die, with straps
+  covering about half of it, fed from bumps on a 50 um checkerboard.
+
+Clocking
+~~~~~~~~
+
+* In the partition, ``clk`` enters at the middle of the east edge and runs on a trunk
+  of buffers along the horizontal centre line, tapping local trees about every 25 um,
+  so the clock buffers spread along the datapath instead of clustering among the
+  multipliers. The SRAM clock pins hang on the register tree of their clock gate.
+* At the top, ``clk`` rises through the east column on a trunk that taps each
+  partition's ``clk`` pin. The top's own registers are balanced to the partitions'
+  insertion delay, taken from their timing views.
+* Clock gates sit in front of the partition pipeline (closed on a stall) and in front
+  of the capture, FFT, peak search and matcher at the top (closed when idle). Every
+  gate is open during reset and during a memory test.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - margin
+   * - partition latency
+     - 73 advances, 74 behind a queued word
+     - 22 advances under the limit of 96
+   * - delay-line depth
+     - 69 of 128 words in use
+     - 59 words
+   * - partition core
+     - 9,384 um2 at 56% with 15% for the tree and repair
+     - 49.1% after placement, before the tree
+   * - channels
+     - 8.64 um
+     - 1.36 um under the limit of 10 um
+   * - top aspect ratio
+     - 1.30 to 1
+     - within 0.01 of 1.3
+   * - port budgets at the partition boundary
+     - derived in the constraints document
+     - 15 ps or more over the top's own share on every path
+   * - IR drop at virus power
+     - partition 1.0%, top 1.4%
+     - 2.4% in all, which is 3% at 1.25 times that power

@@ -60,17 +60,18 @@ set macro_places [list \
   fakeram7_256x32 [list [list $fft_x $macro_rise R0]]]
 
 # PLACEMENT BLOCKAGES
-# Boxes in core coordinates. The channels between partitions stay free of
-# cells, which the placer would otherwise string far from the column, and
-# serve routing only. Each stack's pin face keeps a 4 um soft corridor for
-# the pins' wires and the hold buffers that the macro inputs need; being
-# soft, it stops global placement but not repair and legalization.
+# Boxes in core coordinates. Soft ones stop global placement but not repair
+# and legalization. The channels between partitions get them, so the placer
+# strings no column logic along them, while a repeater on a net from the
+# west pins can still land there: over a partition there is no row within
+# the legalizer's reach. Each stack's pin face keeps a 4 um corridor for the
+# pins' wires and the hold buffers that the macro inputs need.
 set corridor_width 4.0
 set placement_blockages {}
 for { set index 0 } { $index < 3 } { incr index } {
   set south [expr { $partition_south + $index * $partition_pitch + $partition_height }]
   lappend placement_blockages [list $partition_x $south [expr { $partition_x + 203.148 }] \
-    [expr { $south + $partition_pitch - $partition_height }] hard]
+    [expr { $south + $partition_pitch - $partition_height }] soft]
 }
 set capture_face [expr { $capture_x + 16.72 }]
 lappend placement_blockages [list $capture_face $macro_rise [expr { $capture_face + $corridor_width }] \

@@ -1142,6 +1142,92 @@ module bagual_cpe_tb;
     $display("full scale a quarter bin away: FREQ %06x", value[23:0]);
   endtask
 
+  // MATCHER AT ITS THRESHOLD
+  // Zero offset, no rounds in ACQUIRE, and streams whose one designed window matches
+  // the header in exactly threshold or threshold-1 positions. MATCH.settle is 32
+  // (512 cycles), so after a miss at m = 0 the controller is stopped before the
+  // search at m = 1 starts, whose decisions turn with the offset.
+  localparam int THRESHOLD_SETTLE = 32;
+
+  task automatic threshold_case(string name);
+    int          state;
+    int          m;
+    int          k;
+    int          rounds;
+    bit          matched;
+    int          threshold;
+    bit          hit;
+    int          expected_k;
+    logic [31:0] freq;
+    logic [31:0] quad;
+    logic [31:0] expected_quad;
+    longint      start;
+
+    stop_controller();
+    core_reset(16);
+    wait_ready(3000, name);
+    use_case(name);
+    checking(CHECK_NONE);
+    clear_runs();
+    restart_streams();
+    traffic(SOURCE_STREAM, 3, 98);
+    threshold = int'(case_parameter[P_THRESHOLD]);
+    hit = case_parameter[P_HIT][0];
+    expected_k = int'(case_parameter[P_K]);
+    expected_quad = case_parameter[P_QUAD][31:0];
+    ring_write(ACQ, acq_value(0, 5, 8));
+    ring_write(MATCH, match_value(threshold, THRESHOLD_SETTLE, int'(case_parameter[P_WINDOW])));
+    ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
+    ring_write(HEADER_HI, case_parameter[P_HEADER][63:32]);
+    ring_write(FREQ_INIT, 0);
+    core_cycles(200);
+    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH);
+    $display("%s: threshold %0d, %0s expected with k %0d q %0d", name, threshold, hit ? "hit" : "miss", expected_k,
+             case_parameter[P_Q]);
+
+    // until the search at m = 0 has ended
+    start = cycle;
+    do begin
+      read_state(state, m, k, matched, rounds);
+      if (cycle - start > 30000) begin
+        error($sformatf("%s: state %0d m %0d after 30000 cycles", name, state, m));
+        return;
+      end
+    end while (state == IDLE || state == ACQUIRE || (state == MATCHING && m == 0) || state == QUADRANT);
+    if (hit) begin
+      ring_read(FREQ, freq);
+      ring_read(QUAD, quad);
+      if (state != TRACK || !matched || m != 0 || k != expected_k)
+        error($sformatf("%s: STATE %0d matched %0d m %0d k %0d, expected TRACK after a hit at m 0 with k %0d", name,
+                        state, matched, m, k, expected_k));
+      if (freq[23:0] != 24'(expected_k << 22))
+        error($sformatf("%s: FREQ %06x, expected %06x", name, freq[23:0], expected_k << 22));
+      if (quad !== expected_quad)
+        error($sformatf("%s: QUAD %04x, expected %04x", name, quad[15:0], expected_quad[15:0]));
+    end
+    else begin
+      ring_write(CTRL, 0);
+      wait_state(IDLE, 3000, name);
+      read_state(state, m, k, matched, rounds);
+      ring_read(FREQ, freq);
+      ring_read(QUAD, quad);
+      if (matched || m == 0 || k != 0)
+        error($sformatf("%s: STATE m %0d k %0d matched %0d, expected a miss at m 0", name, m, k, matched));
+      if (freq[23:0] != 24'(m << 20) || quad != 0)
+        error($sformatf("%s: FREQ %06x QUAD %04x, expected %06x and 0", name, freq[23:0], quad[15:0], m << 20));
+    end
+    $display("%s: cycle %0d STATE m %0d k %0d matched %0d FREQ %06x QUAD %04x", name, cycle, m, k, matched,
+             freq[23:0], quad[15:0]);
+  endtask
+
+  task automatic test_threshold();
+    string names [10] = '{"threshold_20_miss", "threshold_20_hit", "threshold_24_hit", "threshold_24_miss",
+                          "threshold_28_hit", "threshold_28_miss", "threshold_22_miss", "threshold_26_miss",
+                          "threshold_18_hit", "threshold_30_hit"};
+    foreach (names[i])
+      threshold_case(names[i]);
+  endtask
+
   // SEQUENCE
 
   initial begin
@@ -1185,6 +1271,7 @@ module bagual_cpe_tb;
       "bist_fault": test_bist_fault();
       "capture_stall": test_capture_stall();
       "full_scale": test_full_scale();
+      "threshold": test_threshold();
       default: error($sformatf("unknown test %s", test));
     endcase
 

@@ -35,6 +35,10 @@ package top_bench_pkg;
   localparam int P_MODULATION = 61;
   localparam int P_PEAK_BIN = 62;
   localparam int P_RESULT = 63;
+  localparam int P_THRESHOLD = 100;
+  localparam int P_HIT = 101;
+  localparam int P_QUAD = 102;
+  localparam int P_Q = 103;
 
   typedef enum int {
     SOURCE_OFF,
