@@ -1,5 +1,5 @@
 LEVELS := subcarrier_cpe bagual_cpe
-STAGES := synth floorplan pdn global_place place
+STAGES := synth floorplan pdn global_place place cts route final
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -21,6 +21,9 @@ floorplan-$(1): build/$(1)/floorplan.odb
 pdn-$(1): build/$(1)/pdn.odb
 global_place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/place.odb
+cts-$(1): build/$(1)/cts.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb
 
 build/$(1)/synth.v: flow/synth.tcl flow/kit.tcl flow/$(1).tcl $(call design_file,$(1)) $$(call rtl_files,$(1))
 	mkdir -p build/$(1)
@@ -31,6 +34,12 @@ build/$(1)/floorplan.odb: build/$(1)/synth.v flow/floorplan.tcl flow/scan_swap.t
 build/$(1)/pdn.odb: build/$(1)/floorplan.odb flow/pdn.tcl
 build/$(1)/global_place.odb: build/$(1)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
 build/$(1)/place.odb: build/$(1)/global_place.odb flow/place.tcl
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl
+build/$(1)/route.odb: build/$(1)/cts.odb flow/route.tcl
+
+build/$(1)/final.odb: build/$(1)/route.odb flow/finish.tcl
+	LEVEL=$(1) SDC_FILE=$$(call sdc_file,$(1)) $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || { tail -20 build/$(1)/finish.log; exit 1; }
+	cat build/$(1)/final.rpt
 
 build/$(1)/%.odb:
 	LEVEL=$(1) SDC_FILE=$$(call sdc_file,$(1)) $(OPENROAD) flow/$$*.tcl > build/$(1)/$$*.log 2>&1 || { tail -20 build/$(1)/$$*.log; exit 1; }

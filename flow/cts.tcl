@@ -86,8 +86,10 @@ proc place_buffer { name master x y } {
   return $inst
 }
 
+# A net named exactly like an instance makes its SPEF nodes read as that
+# instance's pins, so the nets take a suffix.
 proc clock_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

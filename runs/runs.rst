@@ -58,3 +58,23 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - not routed
      - 3,951
      - ``top_congestion.rst``
+   * - top with wider channels and column
+     - ``bagual_cpe``
+     - global route (own folder)
+     - +6.4
+     - 0
+     - +8.2
+     - 0 after 2 extra rounds (1.01% of tiles at global placement)
+     - not routed
+     - about 3,950
+     - ``top_congestion.rst``
+   * - partition clock tree and route, first pass
+     - ``subcarrier_cpe``
+     - finish (own folder)
+     - +3.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,333 before fill and tree
+     - ``partition_route.rst``
