@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had
-only the requirements and the plan. A second reading of the plan later added six
-cases (R-1 to R-6). Each finding below was fixed in the plan or the specification, and
+The plan was reviewed against the requirements before design work, from ordinary
+operation, limits and mode changes, and budgets (DR-1 to DR-14). A second reading of
+the plan added six cases (R-1 to R-6). Each finding below was fixed in the plan or the specification, and
 each has a bench run or flow run that shows the fix. Run names are the ``+test=``
 names of the partition bench (``subcarrier_cpe_tb``) and the top bench
 (``bagual_cpe_tb``).

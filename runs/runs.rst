@@ -76,5 +76,15 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - +4.2
      - 0
      - 0
-     - 4,333 before fill and tree
+     - 4,333 placed, before the tree
      - ``partition_route.rst``
+   * - top through make on the wider floorplan
+     - ``bagual_cpe``
+     - place
+     - +5.2
+     - 0
+     - +8.9
+     - 1.42% of tiles at global placement
+     - not routed
+     - 3,974
+     - ``top_congestion.rst``

@@ -14,28 +14,31 @@ memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
 The partition after placement (203.1 x 47.5 um): lanes and input registers to the
 west, the two delay-line SRAMs in the middle with their pins facing east, derotators
 and output registers to the east. The top floorplan is in
-[doc/images/bagual_cpe_placed.png](doc/images/bagual_cpe_placed.png).
+[doc/images/bagual_cpe_placed.png](doc/images/bagual_cpe_placed.png), and the first
+routed partition in
+[doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
-The design is not signed off. It is placed at both levels, and clock tree, routing
-and the sign-off runs are open.
+The design is not signed off. Both levels are placed through make, and the partition
+has been through its clock tree and routing once in a development run. The top's
+clock tree and routing, the views and the sign-off runs are open.
 
 ## Targets and results
 
-Figures come from commit `92e03b8` and the runs named in the last column (records in
+Figures come from the runs of commit `213079c` named in the last column (records in
 `runs/`). Timing before the clock tree uses ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | partition +4.6 ps, top +40.9 ps setup WNS after placement | `make place-subcarrier_cpe`, `make place-bagual_cpe` |
-| hold at FF, 8 ps | >= 0 | -0.6 ps and -1.1 ps before hold repair | same |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | placed: partition +2.3 ps, top +5.2 ps setup WNS; partition routed and extracted: +3.2 ps | `make place-subcarrier_cpe`, `make place-bagual_cpe`; `runs/partition_route.rst` |
+| hold at FF, 8 ps | >= 0 | placed: -0.3 ps and +8.9 ps; partition routed: +4.2 ps | same |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a queued word) | partition bench, every run |
-| partition utilization | 56% | 49.1% before the clock tree, sized for 56% after it | `make place-subcarrier_cpe` |
-| top aspect ratio | about 1.3 | 1.31 (271.3 x 207.4 um) | `make floorplan-bagual_cpe` |
-| channels between partitions | <= 10 um | 4.32 um | same |
-| routing layers | partition M1 to M6, top to M7 | set in the flow and checked | `make ci-flow` |
-| SLVT share | <= 32% of cells | 0.1% partition, 0% top | `make place-*` |
-| cells | partition 48,000, top 30,000 (locked bounds) | 35,191 and 29,257 | `make synth-*` |
+| partition utilization | 56% | 49.1% before the clock tree, 51.3% routed without fill | `make place-subcarrier_cpe`, `runs/partition_route.rst` |
+| top aspect ratio | about 1.3 | 1.30 (286.4 x 220.3 um) | `make place-bagual_cpe`, `scripts/check_floorplan.tcl` |
+| channels between partitions | <= 10 um | 8.64 um | same |
+| routing layers | partition M1 to M6, top to M7 | set in the flow and checked | `scripts/check_floorplan.tcl` |
+| SLVT share | <= 32% of cells | 0% placed at both levels, 0.9% routed partition | `make place-*` |
+| cells | partition 48,000, top 30,000 (locked bounds) | 35,180 and 29,306 | `make synth-*` |
 | static IR drop | 3% at 1.25 times virus power | not measured yet | open |
 | memory BIST | passes on the final netlists | passes in RTL simulation with and without an injected fault | top bench `+test=bist`, `+test=bist_fault` |
 
