@@ -58,6 +58,7 @@ inputs. CI (`.ci/run`) installs what it needs and calls it.
 |---|---|
 | `make place-subcarrier_cpe` | partition synthesized, floorplanned, powered and placed in `build/subcarrier_cpe/` |
 | `make place-bagual_cpe` | partition abstract, then the top through placement in `build/bagual_cpe/` |
+| `make final-subcarrier_cpe` | the partition's clock tree, routing, fill, extraction, netlist and GDS (about two hours on four threads) |
 | `make xcheck` | four-state reset simulation of both levels in Icarus |
 | `make scan-shift` | shift through every scan chain of the placed netlists |
 | `python3 tests/gen_subcarrier_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the bench vectors in `tests/cases/` |
