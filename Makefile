@@ -1,5 +1,5 @@
 LEVELS := subcarrier_cpe bagual_cpe
-STAGES := synth floorplan pdn global_place place cts route final
+STAGES := synth floorplan pdn global_place place cts route eco final
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -9,11 +9,32 @@ export THREADS FLOW_HOME
 # RTL and constraints of each level
 design_file = $(if $(filter bagual_cpe,$(1)),design.json,designs/$(1).json)
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
-sdc_file = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/private.func.sdc)
+sdc_file = constraints/$(1).flow.sdc
+view_sdc = constraints/$(1).func.sdc
 
 FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/report.tcl
 
-.PHONY: ci-flow check-floorplan-fails $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) check_floorplan abstract))
+.PHONY: FORCE ci-flow check-floorplan-fails views-subcarrier_cpe views signoff \
+  $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES) check_floorplan abstract))
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its stamp holds their checksums and is rewritten only when one differs.
+# Outputs of earlier stages count by date, since only make writes them.
+define stamp_rule
+build/$(1)/$(2).inputs: FORCE $(4)
+	@mkdir -p build/$(1)
+	@md5sum $(3) > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The top's floorplan and placement read the partition's placement abstract,
+# and its clock tree and later stages the views of the routed partition.
+block_abstract = $(if $(filter bagual_cpe,$(1)),$(addprefix build/subcarrier_cpe/abstract/subcarrier_cpe,.lef _ss.lib _ff.lib))
+block_views = $(if $(filter bagual_cpe,$(1)),$(addprefix build/subcarrier_cpe/views/subcarrier_cpe,.lef _ss.lib _ff.lib _tt.lib) build/subcarrier_cpe/final.gds)
+block_abstract_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/abstract/subcarrier_cpe.lef)
+block_views_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/views/subcarrier_cpe.lef)
+block_views_env = $(if $(filter bagual_cpe,$(1)),BLOCK_VIEWS=views)
 
 define level_rules
 synth-$(1): build/$(1)/synth.v
@@ -23,26 +44,37 @@ global_place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/place.odb
 cts-$(1): build/$(1)/cts.odb
 route-$(1): build/$(1)/route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb
 
-build/$(1)/synth.v: flow/synth.tcl flow/kit.tcl flow/$(1).tcl $(call design_file,$(1)) $$(call rtl_files,$(1))
-	mkdir -p build/$(1)
-	LEVEL=$(1) RTL_FILES="$$(call rtl_files,$(1))" yosys -q -l build/$(1)/synth.log -c flow/synth.tcl > /dev/null
+$(call stamp_rule,$(1),synth,flow/synth.tcl flow/kit.tcl flow/$(1).tcl $(call design_file,$(1)) $(call rtl_files,$(1)))
+$(call stamp_rule,$(1),floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_abstract,$(1)),$(call block_abstract_target,$(1)))
+$(call stamp_rule,$(1),pdn,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl)
+$(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
+$(call stamp_rule,$(1),place,flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
+$(call stamp_rule,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+$(call stamp_rule,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+$(call stamp_rule,$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+$(call stamp_rule,$(1),final,flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.inputs
+	LEVEL=$(1) RTL_FILES="$(call rtl_files,$(1))" yosys -q -l build/$(1)/synth.log -c flow/synth.tcl > /dev/null
 	grep -E "cells$$$$|Chip area" build/$(1)/synth_stat.txt
 
-build/$(1)/floorplan.odb: build/$(1)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $$(call sdc_file,$(1))
-build/$(1)/pdn.odb: build/$(1)/floorplan.odb flow/pdn.tcl
-build/$(1)/global_place.odb: build/$(1)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
-build/$(1)/place.odb: build/$(1)/global_place.odb flow/place.tcl
-build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl
-build/$(1)/route.odb: build/$(1)/cts.odb flow/route.tcl
+build/$(1)/floorplan.odb: build/$(1)/synth.v build/$(1)/floorplan.inputs
+build/$(1)/pdn.odb: build/$(1)/floorplan.odb build/$(1)/pdn.inputs
+build/$(1)/global_place.odb: build/$(1)/pdn.odb build/$(1)/global_place.inputs
+build/$(1)/place.odb: build/$(1)/global_place.odb build/$(1)/place.inputs
+build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/cts.inputs
+build/$(1)/route.odb: build/$(1)/cts.odb build/$(1)/route.inputs
+build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/eco.inputs
 
-build/$(1)/final.odb: build/$(1)/route.odb flow/finish.tcl
-	LEVEL=$(1) SDC_FILE=$$(call sdc_file,$(1)) $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || { tail -20 build/$(1)/finish.log; exit 1; }
+build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/final.inputs
+	LEVEL=$(1) SDC_FILE=$(call sdc_file,$(1)) $(call block_views_env,$(1)) $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || { tail -20 build/$(1)/finish.log; exit 1; }
 	cat build/$(1)/final.rpt
 
 build/$(1)/%.odb:
-	LEVEL=$(1) SDC_FILE=$$(call sdc_file,$(1)) $(OPENROAD) flow/$$*.tcl > build/$(1)/$$*.log 2>&1 || { tail -20 build/$(1)/$$*.log; exit 1; }
+	LEVEL=$(1) SDC_FILE=$(call sdc_file,$(1)) $$(if $$(filter cts route eco,$$*),$(call block_views_env,$(1))) $(OPENROAD) flow/$$*.tcl > build/$(1)/$$*.log 2>&1 || { tail -20 build/$(1)/$$*.log; exit 1; }
 	cat build/$(1)/$$*.rpt
 
 check_floorplan-$(1): build/$(1)/place.odb
@@ -50,15 +82,51 @@ check_floorplan-$(1): build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# PARTITION ABSTRACT
-# LEF from the placed partition, and each corner's Liberty in a session of its own.
+# PARTITION ABSTRACT AND VIEWS
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output. The
+# placement abstract lets the top's floorplan start before the partition is
+# routed.
 abstract-subcarrier_cpe: build/subcarrier_cpe/abstract/subcarrier_cpe.lef
 build/subcarrier_cpe/abstract/subcarrier_cpe.lef: build/subcarrier_cpe/place.odb flow/abstract.tcl
 	mkdir -p build/subcarrier_cpe/abstract
 	for corner in ss ff; do \
-	  LEVEL=subcarrier_cpe CORNER=$$corner SDC_FILE=$(call sdc_file,subcarrier_cpe) $(OPENROAD) flow/abstract.tcl > build/subcarrier_cpe/abstract/$$corner.log 2>&1 || { tail -20 build/subcarrier_cpe/abstract/$$corner.log; exit 1; }; \
+	  LEVEL=subcarrier_cpe CORNER=$$corner SDC_FILE=$(call view_sdc,subcarrier_cpe) $(OPENROAD) flow/abstract.tcl > build/subcarrier_cpe/abstract/$$corner.log 2>&1 || { tail -20 build/subcarrier_cpe/abstract/$$corner.log; exit 1; }; \
 	done
-build/bagual_cpe/floorplan.odb: build/subcarrier_cpe/abstract/subcarrier_cpe.lef
+
+views-subcarrier_cpe: build/subcarrier_cpe/views/subcarrier_cpe.lef
+build/subcarrier_cpe/views/subcarrier_cpe.lef: build/subcarrier_cpe/final.odb flow/abstract.tcl
+	mkdir -p build/subcarrier_cpe/views
+	for corner in ff tt ss; do \
+	  LEVEL=subcarrier_cpe CORNER=$$corner ABSTRACT_STAGE=final VIEW_DIR=build/subcarrier_cpe/views SDC_FILE=$(call view_sdc,subcarrier_cpe) \
+	    $(OPENROAD) flow/abstract.tcl > build/subcarrier_cpe/views/$$corner.log 2>&1 || { tail -20 build/subcarrier_cpe/views/$$corner.log; exit 1; }; \
+	done
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of
+# both modes, for each level.
+views: build/subcarrier_cpe/views/subcarrier_cpe.lef build/bagual_cpe/final.odb
+	mkdir -p build/views/subcarrier_cpe build/views/bagual_cpe
+	for corner in ff tt ss; do \
+	  LEVEL=bagual_cpe CORNER=$$corner ABSTRACT_STAGE=final VIEW_DIR=build/views/bagual_cpe BLOCK_VIEWS=views SDC_FILE=$(call view_sdc,bagual_cpe) \
+	    $(OPENROAD) flow/abstract.tcl > build/views/bagual_cpe/$$corner.log 2>&1 || { tail -20 build/views/bagual_cpe/$$corner.log; exit 1; }; \
+	done
+	cp build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/views/subcarrier_cpe_*.lib build/views/subcarrier_cpe/
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/views/$$level/ && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
+	done
+	ls -l build/views/*
+
+# SRAM VIEWS FOR SIGN-OFF
+# The kit's SRAM views with their power set to zero. Sign-off adds the
+# specification's estimate for each instance instead.
+SRAM_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+SRAM_VIEWS := $(addprefix build/macro_views/,$(addsuffix .lib,$(SRAM_MACROS)))
+.PHONY: macro-views
+macro-views: $(SRAM_VIEWS)
+$(SRAM_VIEWS) &: scripts/macro_power_views.py
+	$(PYTHON) scripts/macro_power_views.py --out build/macro_views $(SRAM_MACROS)
 
 # CI
 # The keep-outs are judged on legal placement, so CI takes the partition one
@@ -76,7 +144,31 @@ check-floorplan-fails: build/subcarrier_cpe/place.odb
 	grep "^FAIL" build/subcarrier_cpe/check_floorplan_faults.log
 
 # OWN CHECKS
-.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-final scan-shift-fails check-physical check-physical-fails flat-sta flat-sta-fails
+check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=build/$$level/final.odb $(OPENROAD) scripts/check_physical.tcl > build/$$level/check_physical.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO)" build/$$level/check_physical.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The physical check must fail on a top with a wide channel, SLVT cells and
+# a stretched die.
+check-physical-fails: build/bagual_cpe/place.odb
+	! LEVEL=bagual_cpe ODB=build/bagual_cpe/place.odb EDIT=tests/cases/physical/top_faults.tcl \
+	  $(OPENROAD) scripts/check_physical.tcl > build/bagual_cpe/check_physical_faults.log 2>&1
+	for check in slvt_area_share channel_um/ aspect_ratio; do \
+	  grep -q "^FAIL $$check" build/bagual_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
+	done
+
+flat-sta: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
+	sta -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# Flat timing must fail when a partition's parasitics are missing.
+flat-sta-fails: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
+	! FLAT_STA_DIR=build/flat_sta_fails FLAT_MODES=func FLAT_CORNERS=ss PARTITION_SPEF=build/subcarrier_cpe/missing.spef \
+	  sta -no_init -no_splash -exit scripts/flat_sta.tcl
+	grep -q "cannot run, missing build/subcarrier_cpe/missing.spef" build/flat_sta_fails/func_ss.log
+
 xcheck:
 	$(PYTHON) scripts/xcheck_reset.py
 
@@ -88,9 +180,19 @@ scan-shift: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat
 
-scan-shift-fails: build/subcarrier_cpe/place.odb
+# The shift through the final netlists, the top with its partitions
+scan-shift-final: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
+	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --stage final
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat --stage final
+
+# The shift check must fail on a broken chain, a cut scan enable, a missing
+# or wrong lockup latch, and a segment that ends on a synchronizer.
+scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/broken_chain.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/scan_enable_cut.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/missing_lockup.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/lockup_polarity.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/synchronizer_end.tcl --expect-fail
 
 # TESTS
 # The checks CI runs on every landing: models, the sign-off function checks at
@@ -102,10 +204,10 @@ test: test-model test-function test-early ci-flow check-floorplan-fails xcheck x
 test-model:
 	python3 -m pytest -q model
 
-test-function:
+test-function: macro-views
 	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
 
-test-early: build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
+test-early: macro-views build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
 	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/place.odb --out build/ci/subcarrier_cpe.early
 	signoff run signoff/bagual_cpe.toml --early build/bagual_cpe/synth.v --out build/ci/bagual_cpe.early

@@ -13,17 +13,22 @@ set clock_period 888.888
 # thin for the grid. A block sits on the site grid, and its own M4 and M5
 # tracks fall on the top's only where its corner is a multiple of 2.16 um
 # in y (rows and the 0.048 um M4 pitch) and of 0.432 um in x.
-#   partition 203.148 x 47.52 um from x = 3.024, east edge at 206.172
+#   partition 187.164 x 47.52 um, east edge at 206.172, so it starts at
+#   x = 19.008 (44 x 0.432 um)
 #   channels 8.64 um, the widest multiple of 2.16 um under the 10 um limit,
 #   so the stack is 4 x 47.52 + 3 x 8.64 = 216.0 um (800 rows)
 #   die height 220.32 um, width 1.3 x 220.32 = 286.4 um, so the core is
 #   5224 sites (282.096 um) and the die 286.416 x 220.32 um, 1.30 to 1
 #   east column 282.096 - 206.172 = 75.92 um wide
+# The 19 um west of the partitions carries only the symbol inputs' wires
+# and port buffers, which keeps every path between the column and the
+# partitions as short as the column allows.
 set core_sites 5224
 set core_rows 800
 set core_margin 2.16
 
-set partition_x 3.024
+set partition_width 187.164
+set partition_x [expr { 206.172 - $partition_width }]
 set partition_pitch 56.16
 set partition_height 47.52
 set partition_south 0.0
@@ -70,7 +75,7 @@ set corridor_width 4.0
 set placement_blockages {}
 for { set index 0 } { $index < 3 } { incr index } {
   set south [expr { $partition_south + $index * $partition_pitch + $partition_height }]
-  lappend placement_blockages [list $partition_x $south [expr { $partition_x + 203.148 }] \
+  lappend placement_blockages [list $partition_x $south [expr { $partition_x + $partition_width }] \
     [expr { $south + $partition_pitch - $partition_height }] soft]
 }
 set capture_face [expr { $capture_x + 16.72 }]

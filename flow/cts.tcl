@@ -12,8 +12,27 @@ set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-$max_routing_layer
 
 # CLOCK NETS
+# At the top the clock pin feeds a clock mux, and the tree starts at the
+# mux's output.
 set block [ord::get_db_block]
-set root_net [[$block findBTerm $clock_port] getNet]
+proc clock_root { net } {
+  while { [llength [$net getITerms]] == 1 } {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] } {
+      break
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set output [$iterm getNet]
+      }
+    }
+    set net $output
+  }
+  return $net
+}
+set root_net [clock_root [[$block findBTerm $clock_port] getNet]]
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
@@ -23,6 +42,27 @@ foreach inst [$block getInsts] {
 set clock_nets [list $root_net]
 foreach gate $gates {
   lappend clock_nets [[$gate findITerm GCLK] getNet]
+}
+
+# Any other net that clocks registers directly, such as the ring's, gets a
+# tree of the tree builder's own.
+set other_roots {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK} } {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && $net ni $clock_nets && $net ni $other_roots } {
+        lappend other_roots $net
+      }
+    }
+  }
+}
+foreach net $other_roots {
+  puts "clock root of its own: [$net getName] ([llength [$net getITerms]] pins)"
 }
 
 # SRAM CLOCK PINS
@@ -38,7 +78,8 @@ foreach net $clock_nets {
     }
   }
   foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] && [$master getName] ni $blocks } {
       lappend macro_clocks [list $iterm $registers]
       $iterm disconnect
     }
@@ -46,21 +87,21 @@ foreach net $clock_nets {
 }
 
 # TRUNK
-# The clock enters at the middle of the east edge and runs along the
-# horizontal centre line to taps about every 25 um. The trunk is a binary
-# tree of buffers on that line, so every tap sees the same number of
-# buffers and nearly the same wire. Each tap drives a local tree built by
-# the tree builder below.
+# The partition's clock enters at the middle of the east edge and runs
+# along the horizontal centre line to taps about every 25 um. At the top it
+# rises through the east column: one branch feeds a tap beside each
+# partition's clk pin, the other runs up the column's centre line to taps
+# about every 25 um. Each trunk is a binary tree of buffers on its line, so
+# its taps see the same number of buffers and nearly the same wire, and
+# every register tap drives a local tree built by the tree builder below.
 set dbu [ord::microns_to_dbu 1.0]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set centre_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
-set tap_count [expr { max(1, round(double([$core dx]) / $dbu / 25.0)) }]
-set tap_pitch [expr { double([$core dx]) / $tap_count }]
 set trunk_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# A tap that would fall on a macro moves to the nearer side of it.
-proc clear_of_macros { x y } {
+# A buffer that would fall on a macro moves to the nearer side of it, along
+# its trunk's line.
+proc clear_of_macros { x y axis } {
   set clearance [ord::microns_to_dbu 2.0]
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -69,13 +110,19 @@ proc clear_of_macros { x y } {
     set box [$inst getBBox]
     if { $x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
          $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance } {
-      if { $x - [$box xMin] < [$box xMax] - $x } {
-        return [clear_of_macros [expr { [$box xMin] - $clearance }] $y]
+      if { $axis eq "x" } {
+        if { $x - [$box xMin] < [$box xMax] - $x } {
+          return [clear_of_macros [expr { [$box xMin] - $clearance }] $y $axis]
+        }
+        return [clear_of_macros [expr { [$box xMax] + $clearance }] $y $axis]
       }
-      return [clear_of_macros [expr { [$box xMax] + $clearance }] $y]
+      if { $y - [$box yMin] < [$box yMax] - $y } {
+        return [clear_of_macros $x [expr { [$box yMin] - $clearance }] $axis]
+      }
+      return [clear_of_macros $x [expr { [$box yMax] + $clearance }] $axis]
     }
   }
-  return $x
+  return [expr { $axis eq "x" ? $x : $y }]
 }
 
 proc place_buffer { name master x y } {
@@ -94,79 +141,153 @@ proc clock_net { name } {
   return $net
 }
 
-set taps {}
-for { set index 0 } { $index < $tap_count } { incr index } {
-  set x [expr { round([$core xMin] + ($index + 0.5) * $tap_pitch) }]
-  lappend taps [list $index [clear_of_macros $x $centre_y]]
-}
-
-# Every register and clock gate on the root net moves to the nearest tap.
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  lassign [[$iterm getInst] getLocation] x y
-  set nearest ""
-  foreach tap $taps {
-    set distance [expr { abs([lindex $tap 1] - $x) }]
-    if { $nearest eq "" || $distance < $nearest_distance } {
-      set nearest [lindex $tap 0]
-      set nearest_distance $distance
-    }
+# A tap buffer on the trunk's line drives the given pins.
+proc place_tap { name position line axis pins } {
+  if { $axis eq "x" } {
+    set buffer [place_buffer $name $::trunk_cell $position $line]
+  } else {
+    set buffer [place_buffer $name $::trunk_cell $line $position]
   }
-  dict lappend sinks $nearest $iterm
-}
-
-set tap_nets {}
-set trunk_inputs {}
-foreach tap $taps {
-  lassign $tap index x
-  if { ![dict exists $sinks $index] } {
-    continue
-  }
-  set buffer [place_buffer clock_tap_$index $trunk_cell $x $centre_y]
-  set net [clock_net clock_tap_$index]
+  set net [clock_net $name]
   [$buffer findITerm Y] connect $net
-  foreach iterm [dict get $sinks $index] {
+  foreach iterm $pins {
     $iterm disconnect
     $iterm connect $net
   }
-  lappend tap_nets [$net getName]
-  lappend trunk_inputs [list [$buffer findITerm A] $x]
+  return [list [$buffer findITerm A] $position [$net getName]]
 }
-puts "clock trunk: [llength $tap_nets] taps at a pitch of [format %.2f [expr { $tap_pitch / $dbu }]] um"
 
 # Pairs of inputs are joined by a buffer midway between them, up to one root.
 # An input left without a partner gets a buffer of its own, so every tap
-# keeps the same depth.
-set level 0
-while { [llength $trunk_inputs] > 1 } {
-  set joined {}
-  set index 0
-  foreach { left right } $trunk_inputs {
-    set pair [list $left]
-    if { $right ne "" } {
-      lappend pair $right
+# keeps the same depth. Inputs are {pin position} along the line.
+proc join_trunk { inputs prefix line axis } {
+  set level 0
+  while { [llength $inputs] > 1 } {
+    set joined {}
+    set index 0
+    foreach { left right } $inputs {
+      set pair [list $left]
+      if { $right ne "" } {
+        lappend pair $right
+      }
+      set position [expr { ([lindex $pair 0 1] + [lindex $pair end 1]) / 2 }]
+      if { $axis eq "x" } {
+        set buffer [place_buffer ${prefix}_${level}_$index $::trunk_cell [clear_of_macros $position $line x] $line]
+      } else {
+        set buffer [place_buffer ${prefix}_${level}_$index $::trunk_cell $line [clear_of_macros $line $position y]]
+      }
+      set net [clock_net ${prefix}_${level}_$index]
+      [$buffer findITerm Y] connect $net
+      foreach input $pair {
+        [lindex $input 0] connect $net
+      }
+      lappend joined [list [$buffer findITerm A] $position]
+      incr index
     }
-    set x [expr { ([lindex $pair 0 1] + [lindex $pair end 1]) / 2 }]
-    set buffer [place_buffer clock_trunk_${level}_$index $trunk_cell [clear_of_macros $x $centre_y] $centre_y]
-    set net [clock_net clock_trunk_${level}_$index]
-    [$buffer findITerm Y] connect $net
-    foreach input $pair {
-      [lindex $input 0] connect $net
-    }
-    lappend joined [list [$buffer findITerm A] $x]
-    incr index
+    set inputs $joined
+    incr level
   }
-  set trunk_inputs $joined
-  incr level
+  return [lindex $inputs 0 0]
 }
 
-# The entry buffer sits at the clock pin and drives the trunk's root.
-set entry_x [expr { [$core xMax] - [ord::microns_to_dbu 1.0] }]
-set entry [place_buffer clock_entry $trunk_cell $entry_x $centre_y]
-[$entry findITerm A] connect $root_net
-set net [clock_net clock_entry]
-[$entry findITerm Y] connect $net
-[lindex $trunk_inputs 0 0] connect $net
+# Register taps every 25 um along the line, and every sink on the root net
+# moves to the nearest of them. Returns the taps' inputs.
+proc register_taps { sinks low high line axis } {
+  set count [expr { max(1, round(double($high - $low) / [ord::microns_to_dbu 25.0])) }]
+  set pitch [expr { double($high - $low) / $count }]
+  set taps {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set position [expr { round($low + ($index + 0.5) * $pitch) }]
+    if { $axis eq "x" } {
+      lappend taps [list $index [clear_of_macros $position $::centre_line x]]
+    } else {
+      lappend taps [list $index [clear_of_macros $line $position y]]
+    }
+  }
+  set groups {}
+  foreach iterm $sinks {
+    set location [[$iterm getInst] getLocation]
+    set coordinate [lindex $location [expr { $axis eq "x" ? 0 : 1 }]]
+    set nearest ""
+    foreach tap $taps {
+      set distance [expr { abs([lindex $tap 1] - $coordinate) }]
+      if { $nearest eq "" || $distance < $nearest_distance } {
+        set nearest [lindex $tap 0]
+        set nearest_distance $distance
+      }
+    }
+    dict lappend groups $nearest $iterm
+  }
+  set inputs {}
+  foreach tap $taps {
+    lassign $tap index position
+    if { ![dict exists $groups $index] } {
+      continue
+    }
+    set tap_input [place_tap clock_tap_$index $position $line $axis [dict get $groups $index]]
+    lappend ::tap_nets [lindex $tap_input 2]
+    lappend inputs [lrange $tap_input 0 1]
+  }
+  puts "clock trunk: [llength $inputs] taps at a pitch of [format %.2f [expr { $pitch / [ord::microns_to_dbu 1.0] }]] um"
+  return $inputs
+}
+
+set tap_nets {}
+set partition_pins {}
+set register_sinks {}
+foreach iterm [$root_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [[[$iterm getInst] getMaster] getName] in $blocks } {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_sinks $iterm
+  }
+}
+
+if { [llength $blocks] == 0 } {
+  # Partition: the centre line, entered from the east edge
+  set centre_line [expr { ([$die yMin] + [$die yMax]) / 2 }]
+  set trunk_inputs [register_taps $register_sinks [$core xMin] [$core xMax] $centre_line x]
+  set register_root [join_trunk $trunk_inputs clock_trunk $centre_line x]
+  set entry_x [expr { [$core xMax] - [ord::microns_to_dbu 1.0] }]
+  set entry [place_buffer clock_entry $trunk_cell $entry_x $centre_line]
+  [$entry findITerm A] connect $root_net
+  set net [clock_net clock_entry]
+  [$entry findITerm Y] connect $net
+  $register_root connect $net
+} else {
+  # Top: the column east of the partitions, entered at the clock mux
+  set column_west 0
+  foreach iterm $partition_pins {
+    set column_west [expr { max($column_west, [[[$iterm getInst] getBBox] xMax]) }]
+  }
+  set column_line [expr { ($column_west + [$core xMax]) / 2 }]
+  set centre_line $column_line
+  set trunk_inputs [register_taps $register_sinks [$core yMin] [$core yMax] $column_line y]
+  set register_root [join_trunk $trunk_inputs clock_trunk $column_line y]
+
+  set partition_line [expr { $column_west + [ord::microns_to_dbu 2.0] }]
+  set partition_inputs {}
+  foreach iterm [lsort -command { apply { { a b } {
+      expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] } } } } $partition_pins] {
+    set box [$iterm getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set tap_input [place_tap clock_tap_[[$iterm getInst] getName] $y $partition_line y [list $iterm]]
+    lappend partition_inputs [lrange $tap_input 0 1]
+  }
+  set partition_root [join_trunk $partition_inputs clock_partition_trunk $partition_line y]
+
+  set driver [[$root_net getFirstOutput] getInst]
+  lassign [$driver getLocation] entry_x entry_y
+  set entry [place_buffer clock_entry $trunk_cell $entry_x [expr { $entry_y + [ord::microns_to_dbu 2.0] }]]
+  [$entry findITerm A] connect $root_net
+  set net [clock_net clock_entry]
+  [$entry findITerm Y] connect $net
+  $register_root connect $net
+  $partition_root connect $net
+}
 require_supplies
 detailed_placement
 
@@ -176,6 +297,9 @@ detailed_placement
 set tree_nets $tap_nets
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach net $other_roots {
+  lappend tree_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -243,7 +367,11 @@ foreach gate $gates {
 proc branch_of { iterm } {
   while { 1 } {
     set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
+    set output [$net getFirstOutput]
+    if { $output eq "NULL" } {
+      return {}
+    }
+    set driver [$output getInst]
     if { [string match ICG* [[$driver getMaster] getName]] } {
       return [list [$driver getName] [$driver findITerm CLK]]
     }
@@ -254,7 +382,11 @@ proc branch_of { iterm } {
       }
       return [list [$tap getName] $iterm]
     }
+    # The ring's tree ends at its clock mux, and is not balanced.
     set iterm [$driver findITerm A]
+    if { $iterm eq "NULL" } {
+      return {}
+    }
   }
 }
 
@@ -264,7 +396,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal] &&
-         ([string match SDFH* [$master getName]] || [$master isBlock]) } {
+         ([string match SDFH* [$master getName]] || [string match DLL* [$master getName]] || [$master isBlock]) } {
       lappend clock_sinks $iterm
     }
   }
@@ -285,15 +417,62 @@ proc insert_delay { pins name } {
 }
 
 set delay_cell BUFx2_ASAP7_75t_L
-set delay_index 0
 set delay_step 20.0
+set delay_index 0
+
+# PARTITION INSERTION DELAY
+# A partition's registers are clocked later than its clk pin by its own
+# tree, which its slow view gives as the latest clock tree path. The top's
+# registers are balanced to that, first by a chain of delay buffers ahead of
+# the register trunk, then group by group below.
+set insertion 0.0
+if { [llength $blocks] > 0 } {
+  set view [open [block_view [lindex $blocks 0] [lindex $blocks 0]_ss.lib]]
+  set text [read $view]
+  close $view
+  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
+    error "no max_clock_tree_path in the partition's slow view"
+  }
+  sta::worst_slack -max
+  set partition_latencies {}
+  set register_latencies {}
+  foreach iterm $clock_sinks {
+    if { [branch_of $iterm] eq "" } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getName] in $blocks } {
+      lappend partition_latencies [expr { [rise_latency $iterm] + $insertion }]
+    } else {
+      lappend register_latencies [rise_latency $iterm]
+    }
+  }
+  set partition_mean [expr { [tcl::mathop::+ {*}$partition_latencies] / [llength $partition_latencies] }]
+  set register_mean [expr { [tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies] }]
+  set chain [expr { max(0, int(0.8 * ($partition_mean - $register_mean) / $delay_step)) }]
+  for { set index 0 } { $index < $chain } { incr index } {
+    insert_delay [list $register_root] clock_delay_$delay_index
+    incr delay_index
+  }
+  puts [format "partition insertion %.1f ps: partitions at %.1f ps, registers at %.1f ps, %d chain buffers" \
+    $insertion $partition_mean $register_mean $chain]
+  estimate_parasitics -placement
+}
+
 set target ""
 for { set round 0 } { $round < 40 } { incr round } {
   sta::worst_slack -max
   set groups {}
   foreach iterm $clock_sinks {
-    lassign [branch_of $iterm] key root
-    dict lappend groups $key [list [rise_latency $iterm] $root]
+    set branch [branch_of $iterm]
+    if { $branch eq "" } {
+      continue
+    }
+    lassign $branch key root
+    set latency [rise_latency $iterm]
+    if { [[[$iterm getInst] getMaster] getName] in $blocks } {
+      set latency [expr { $latency + $insertion }]
+    }
+    dict lappend groups $key [list $latency $root]
   }
   set means {}
   dict for {key members} $groups {

@@ -2,7 +2,7 @@ source flow/load.tcl
 if { [info exists ::env(STAGE_DIR)] } {
   set out $::env(STAGE_DIR)
 }
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -60,11 +60,15 @@ write_verilog -remove_cells $physical_only $out/final.v
 
 # GDS
 # KLayout finds the LEFs from the DEF's folder, so its technology file is
-# written next to the DEF. Cells stay instances of the kit's layouts. The
-# register-file macro has no layout and stays an empty cell.
+# written next to the DEF. Cells stay instances of the kit's layouts, and a
+# partition an instance of its own final layout. The SRAM macros have no
+# layout and stay empty cells.
 set lefs [list $tech_lef {*}[cell_lefs $flavors]]
 foreach macro $macros {
   lappend lefs [macro_lef $macro]
+}
+foreach partition $blocks {
+  lappend lefs [file normalize [block_view $partition $partition.lef]]
 }
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $out/final.lyt \
@@ -73,7 +77,10 @@ set gds_files {}
 foreach flavor $flavors {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get {LVT L SLVT SL RVT R} $flavor]_220121a.gds
 }
-set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
+foreach partition $blocks {
+  lappend gds_files [file normalize build/$partition/final.gds]
+}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$top_module -rd in_def=$out/final.def -rd in_files=[join $gds_files " "] \
   -rd seal_file= -rd tech_file=$out/final.lyt -rd layer_map= -rd out_file=$out/final.gds \
   -r $::env(FLOW_HOME)/util/def2stream.py > $out/final_gds.log 2>@1

@@ -5,6 +5,16 @@ source flow/$level.tcl
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
+# A partition's placement abstract serves the top's floorplan and placement.
+# From the clock tree on, the top reads the views of the routed partition.
+proc block_view { block file } {
+  set folder abstract
+  if { [info exists ::env(BLOCK_VIEWS)] } {
+    set folder $::env(BLOCK_VIEWS)
+  }
+  return build/$block/$folder/$file
+}
+
 # LIBRARIES
 # A view of one corner is written in a session that loads only that corner.
 if { [info exists ::env(CORNER)] } {
@@ -19,7 +29,7 @@ foreach corner $corners {
     read_liberty -corner $corner [macro_lib $macro]
   }
   foreach block $blocks {
-    read_liberty -corner $corner build/$block/abstract/${block}_$corner.lib
+    read_liberty -corner $corner [block_view $block ${block}_$corner.lib]
   }
 }
 
@@ -32,7 +42,7 @@ proc load_netlist { netlist } {
     read_lef [macro_lef $macro]
   }
   foreach block $::blocks {
-    read_lef build/$block/abstract/$block.lef
+    read_lef [block_view $block $block.lef]
   }
   read_verilog $netlist
   link_design $::top_module

@@ -53,9 +53,9 @@ if { $antenna_violations > 0 } {
 }
 
 # DETAILED ROUTE
-# Four threads are pinned, because the router's result depends on the
+# Eight threads are pinned, because the router's result depends on the
 # thread count.
-set_thread_count 4
+set_thread_count 8
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set drc_file [open $out/route_drc.rpt]
 set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]

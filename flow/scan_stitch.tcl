@@ -1,8 +1,41 @@
-# Chains are cut from one serpentine walk over the placed scan flops, in
-# bands of rows, so neighbours in a chain are neighbours on the die. Before
-# placement the walk follows the netlist, and global placement stitches again.
+# Each clock tree's scan flops are cut into the chains from one serpentine
+# walk, in bands of rows, so neighbours in a chain are neighbours on the die.
+# A chain takes one segment of every tree, and a lockup latch wherever it
+# passes from one tree to another. Before placement the walk follows the
+# netlist, and global placement stitches again with the same latches.
 set block [ord::get_db_block]
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A tree is named by the net at its root, past buffers and clock gates.
+proc clock_root { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match BUF* $master] || [string match HB* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+# SCAN FLOPS
 set flops {}
+set tree_flops [dict create]
+set tree_nets [dict create]
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lappend flops $inst
@@ -10,21 +43,125 @@ foreach inst [$block getInsts] {
     if { [$scan_input getNet] ne "NULL" } {
       $scan_input disconnect
     }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend tree_flops [$root getName] $inst
+    dict set tree_nets [$root getName] $root
   }
 }
-set band [ord::microns_to_dbu 2.7]
-set walk {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set row [expr { $y / $band }]
-  set key [expr { $row % 2 ? -$x : $x }]
-  lappend walk [list $row $key $inst]
-}
-set walk [lsort -integer -index 1 $walk]
-set walk [lsort -integer -index 0 $walk]
 
-set count [llength $walk]
-set length [expr { ($count + $scan_chains - 1) / $scan_chains }]
+# LOCKUP LATCHES OF AN EARLIER STITCH
+# Each one leaves its chain, its loads go back to its input net, and it
+# waits under its name to be used again.
+set spare_latches [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  set latched [[$inst findITerm Q] getNet]
+  foreach pin {D CLK Q} {
+    if { [[$inst findITerm $pin] getNet] ne "NULL" } {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+  if { $latched ne "NULL" } {
+    foreach iterm [$latched getITerms] {
+      $iterm disconnect
+      $iterm connect $data
+    }
+    foreach bterm [$latched getBTerms] {
+      $bterm disconnect
+      $bterm connect $data
+    }
+    odb::dbNet_destroy $latched
+  }
+  dict set spare_latches [$inst getName] $inst
+}
+
+# WALK
+set band [ord::microns_to_dbu 2.7]
+set walks [dict create]
+dict for {tree members} $tree_flops {
+  set walk {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $band }]
+    set key [expr { $row % 2 ? -$x : $x }]
+    lappend walk [list $row $key $inst]
+  }
+  set walk [lsort -integer -index 1 $walk]
+  set walk [lsort -integer -index 0 $walk]
+  dict set walks $tree [lmap entry $walk { lindex $entry 2 }]
+}
+
+# A partition's clock is the one of its pins that sits on a tree of flops.
+proc block_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isInputSignal] } {
+      set root [clock_root $net]
+      if { [dict exists $::tree_nets [$root getName]] } {
+        return $root
+      }
+    }
+  }
+  error "no clock tree reaches [$inst getName]"
+}
+
+# The segment of the tree that clocks the first partition goes last, so the
+# latch in front of the partition runs on the partition's own clock net and
+# no path from another domain reaches the partition in functional mode.
+set tree_order [lsort [dict keys $walks]]
+if { $scan_tail ne "" } {
+  set tail_tree [[block_clock [$block findInst [lindex $scan_tail 0]]] getName]
+  set other_trees [lsearch -all -inline -exact -not $tree_order $tail_tree]
+  set tree_order [concat $other_trees [lsearch -all -inline -exact $tree_order $tail_tree]]
+}
+
+# A DLLx1 is open while its clock is low. Clocked from the launching side,
+# it holds the launched bit through the high phase, so the next tree may
+# capture up to half a shift period late.
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set latch_count 0
+set placed [expr { [llength $flops] > 0 && [[lindex $flops 0] isPlaced] }]
+
+proc lockup { chain number data clock source } {
+  set name scan_lockup_${chain}_$number
+  if { [dict exists $::spare_latches $name] } {
+    set latch [dict get $::spare_latches $name]
+    dict unset ::spare_latches $name
+  } else {
+    set latch [odb::dbInst_create $::block $::latch_master $name]
+  }
+  set latched [odb::dbNet_create $::block ${name}_q]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm Q] connect $latched
+  if { $::placed } {
+    $latch setLocation {*}$source
+    $latch setPlacementStatus PLACED
+  }
+  incr ::latch_count
+  return $latched
+}
+
+# A synchronizer's first stage that ends a chain, before a latch, a
+# partition or scan_out, drives more than the second stage in functional
+# mode, and the crossing check rejects it. Both wrappers name it meta.
+proc synchronizer_stage { inst } {
+  return [regexp {\.meta(\[\d+\])?\$} [$inst getName]]
+}
+
+proc end_off_synchronizer { segment } {
+  set last [expr { [llength $segment] - 1 }]
+  while { $last >= 0 && [synchronizer_stage [lindex $segment $last]] } {
+    incr last -1
+  }
+  if { $last < 0 } {
+    error "scan segment of only synchronizer stages: [[lindex $segment 0] getName]"
+  }
+  return [concat [lreplace $segment $last $last] [list [lindex $segment $last]]]
+}
 
 # Port buffers, once inserted, stay at the ends of the chains.
 proc port_buffer { net } {
@@ -36,21 +173,43 @@ proc port_buffer { net } {
   return ""
 }
 
+set longest 0
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set buffer [port_buffer $previous]
   if { $buffer ne "" && [llength [$previous getITerms]] == 1 } {
     set previous [[$buffer findITerm Y] getNet]
   }
-  foreach entry [lrange $walk [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]] {
-    set inst [lindex $entry 2]
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if { [$output getNet] eq "NULL" } {
-      $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
+
+  # TREE SEGMENTS
+  set launch_tree ""
+  set number 0
+  set flop_count 0
+  foreach tree $tree_order {
+    set members [dict get $walks $tree]
+    set length [expr { ([llength $members] + $scan_chains - 1) / $scan_chains }]
+    set segment [lrange $members [expr { $chain * $length }] [expr { ($chain + 1) * $length - 1 }]]
+    if { [llength $segment] == 0 } {
+      continue
     }
-    set previous [$output getNet]
+    set segment [end_off_synchronizer $segment]
+    if { $launch_tree ne "" } {
+      set previous [lockup $chain $number $previous [dict get $tree_nets $launch_tree] $launch_place]
+      incr number
+    }
+    foreach inst $segment {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if { [$output getNet] eq "NULL" } {
+        $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
+      }
+      set previous [$output getNet]
+    }
+    set launch_tree $tree
+    set launch_place [[lindex $segment end] getLocation]
+    incr flop_count [llength $segment]
   }
+  set longest [expr { max($longest, $flop_count) }]
 
   # A partition's chain ends at its scan_out port, whose tie-low from the
   # RTL goes at the first stitch. The top's own segment ends at the first
@@ -69,7 +228,12 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
       $port connect $previous
     }
   } else {
-    set pin [[$block findInst [lindex $scan_tail 0]] findITerm "[lindex $scan_tail 1]\[$chain\]"]
+    set partition [$block findInst [lindex $scan_tail 0]]
+    if { $launch_tree ne "" } {
+      set previous [lockup $chain $number $previous [dict get $tree_nets $launch_tree] $launch_place]
+      incr number
+    }
+    set pin [$partition findITerm "[lindex $scan_tail 1]\[$chain\]"]
     set old [$pin getNet]
     $pin disconnect
     $pin connect $previous
@@ -83,5 +247,33 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
     odb::dbNet_destroy $old
   }
+
+  # PARTITION LINKS
+  # Every partition has a tree of its own, so each link from one
+  # partition's scan_out to the next one's scan_in gets a latch on the
+  # launching partition's clock, beside its pin.
+  while { $scan_tail ne "" } {
+    set source [$partition findITerm "scan_out\[$chain\]"]
+    set link [$source getNet]
+    set next ""
+    foreach iterm [$link getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]" } {
+        set next $iterm
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    set box [$source getBBox]
+    set latched [lockup $chain $number $link [block_clock $partition] [list [$box xMax] [$box yMin]]]
+    incr number
+    $next disconnect
+    $next connect $latched
+    set partition [$next getInst]
+  }
 }
-puts "scan chains: $scan_chains of up to $length flops ($count in all)"
+
+dict for {name latch} $spare_latches {
+  odb::dbInst_destroy $latch
+}
+puts "scan chains: $scan_chains of up to $longest flops ([llength $flops] in all), $latch_count lockup latches"

@@ -9,17 +9,17 @@ set clock_period 888.888
 
 # FLOORPLAN
 # Core width and height are whole sites (0.054 um) and rows (0.27 um).
-# Trial synthesis gives a cell area A of 4125.8 um2 with 2335 flops, and
-# 4296.0 um2 once they are scan flops (0.0729 um2 more each). With 15% for
-# tree, repair and taps at 56% of the core less the two macros (561.8 um2):
-#   core = 1.15 x 4296.0 / 0.56 + 561.8 = 9384 um2
-# Four partitions stacked beside a 56 um column keep the top near 1.3 to 1,
-# which asks for a partition about 4.4 times as wide as it is tall:
-#   172 rows (46.44 um) x 3742 sites (202.068 um) = 9384 um2
-# The die adds two rows of margin all round, 203.148 x 47.52 um, and 47.52 um
-# is a multiple of 2.16 um, so stacked copies stay on the top's rows and M4
-# tracks.
-set core_sites 3742
+# Trial synthesis gave 4296.0 um2 of cells with scan flops, and with 15% for
+# tree, repair and taps at 56% of the core less the two macros (561.8 um2)
+# the first core was 9384 um2. The first routed partition measured
+# 4523.4 um2 of cells, taps, tree and repair, only 5% over the scan netlist,
+# so the core is resized to that area at 56%:
+#   core = 4523.4 / 0.56 + 561.8 = 8639 um2
+# The height stays at 172 rows (46.44 um), so the die is 47.52 um tall, a
+# multiple of 2.16 um, and stacked copies stay on the top's rows and M4
+# tracks. The width is then 3446 sites (186.084 um), and the die adds two
+# rows of margin all round: 187.164 x 47.52 um.
+set core_sites 3446
 set core_rows 172
 
 # Two rows of margin keep the outer rails and their vias inside the die.
@@ -54,9 +54,10 @@ set pin_layer_clock M4
 
 # POWER
 # Rails on M1 and M2, stripes on M5 and M6 as in the kit's grid, and M7
-# straps that become the VDD and VSS pins. The denser M7 sets cover the lane
-# (west third) and derotator (east third) regions and stop short of the
-# corridor at the delay-line pins.
+# straps that become the VDD and VSS pins. Partition signals stop at M6, so
+# a dense M7 set across the whole width, the delay-line corridor included,
+# costs no routing track and lands only on M6 stripes. It lies between the
+# straps of the 21.6 um set.
 set pdn_pin_layer M7
 set pdn_stripes {
   {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -64,9 +65,8 @@ set pdn_stripes {
   {layer M7 width 0.544 spacing 0.544 pitch 21.6 offset 5.0}
 }
 set pdn_extra_straps [list \
-  [list layer M7 width 0.544 spacing 0.544 pitch 5.4 offset 2.3 count [expr { int($macro_west / 5.4) - 1 }]] \
-  [list layer M7 width 0.544 spacing 0.544 pitch 5.4 offset [expr { $macro_east + $macro_width + 6.0 }] \
-    count [expr { int(($core_sites * 0.054 - $macro_east - $macro_width - 6.0) / 5.4) }]]]
+  [list layer M7 width 0.544 spacing 0.544 pitch 5.4 offset 2.3 \
+    count [expr { int(($core_sites * 0.054 - 2.3 - 3 * 0.544) / 5.4) + 1 }]]]
 set pdn_connects {
   {M1 M2 {}}
   {M2 M5 {}}

@@ -199,7 +199,9 @@ def parse_netlist(path, modules, port_directions):
 
 # CHAIN TRACE
 # A chain is followed backwards from scan_out through buffers, inverters,
-# lockup latches and, in a flat netlist, the partitions' own chains.
+# lockup latches and, in a flat netlist, the partitions' own chains. Each
+# element carries its clock tree and the root its clock comes from here. A
+# partition's tree is its own, though its root is a net of this level.
 class Chain:
     def __init__(self):
         self.flops = []        # (path, clock tree), scan_in end first
@@ -207,7 +209,7 @@ class Chain:
         self.inversions = 0
         self.start = None
         self.broken = None
-        self.sequence = []     # flops and lockups in shift order
+        self.sequence = []     # (kind, path, tree, root, cell) in shift order
 
 
 def clock_root(module, net, memo):
@@ -237,6 +239,25 @@ def clock_root(module, net, memo):
     return root
 
 
+def flop_roots(module, memo):
+    key = (module.name, "flop roots")
+    if key not in memo:
+        memo[key] = {clock_root(module, pins["CLK"], memo)
+                     for cell, pins in module.instances.values() if re.match(r"SDF", cell)}
+    return memo[key]
+
+
+# A stubbed partition is clocked by the one of its inputs that sits on a tree
+# of flops.
+def block_root(module, instance, memo):
+    cell, pins = module.instances[instance]
+    roots = flop_roots(module, memo)
+    for pin, net in sorted(pins.items()):
+        if module.drivers.get(net, ("",))[0] != instance and clock_root(module, net, memo) in roots:
+            return clock_root(module, net, memo)
+    return "no clock"
+
+
 def trace(modules, module, port_bit, flat, memo, prefix=""):
     chain = Chain()
     net = port_bit
@@ -256,7 +277,7 @@ def trace(modules, module, port_bit, flat, memo, prefix=""):
         cell, pins = module.instances[instance]
         if re.match(r"SDF", cell) and pin == "QN":
             root = clock_root(module, pins["CLK"], memo)
-            chain.sequence.append(("flop", prefix + instance, root))
+            chain.sequence.append(("flop", prefix + instance, root, root, cell))
             chain.inversions += 1
             net = pins.get("SI")
             if net is None:
@@ -268,7 +289,8 @@ def trace(modules, module, port_bit, flat, memo, prefix=""):
             chain.inversions += 1
             net = pins["A"]
         elif re.match(r"(DLL|DHL)", cell):
-            chain.sequence.append(("lockup", prefix + instance, clock_root(module, pins["CLK"], memo)))
+            root = clock_root(module, pins["CLK"], memo)
+            chain.sequence.append(("lockup", prefix + instance, root, root, cell))
             net = pins["D"]
         elif "_ASAP7_75t_" not in cell and pin.startswith("scan_out["):
             if flat:
@@ -277,20 +299,22 @@ def trace(modules, module, port_bit, flat, memo, prefix=""):
                     chain.broken = inner.broken
                     break
                 # Partition clock ports resolve to the tree that drives them here.
-                for kind, path, root in inner.sequence:
+                for kind, path, tree, root, inner_cell in inner.sequence:
                     if root.startswith("port "):
                         root = clock_root(module, pins[root[5:]], memo)
-                    chain.sequence.append((kind, path, root))
+                    chain.sequence.append((kind, path, instance + "/" + tree, root, inner_cell))
                 chain.inversions += inner.inversions
                 net = pins[inner.start]
             else:
+                chain.sequence.append(("block", prefix + instance, prefix + instance,
+                                       block_root(module, instance, memo), cell))
                 net = pins["scan_in" + pin[len("scan_out"):]]
         else:
             chain.broken = f"{prefix}{instance} ({cell}) pin {pin}"
             break
     chain.sequence.reverse()
-    chain.flops = [(path, root) for kind, path, root in chain.sequence if kind == "flop"]
-    chain.lockups = [path for kind, path, root in chain.sequence if kind == "lockup"]
+    chain.flops = [(path, tree) for kind, path, tree, root, cell in chain.sequence if kind == "flop"]
+    chain.lockups = [path for kind, path, tree, root, cell in chain.sequence if kind == "lockup"]
     return chain
 
 
@@ -304,24 +328,46 @@ def all_flops(modules, module, flat, prefix="", family="SDF"):
     return flops
 
 
-# Successive flops on different clock trees need a lockup latch between them.
+def partition_of(path):
+    return path.rpartition("/")[0]
+
+
+# LOCKUPS AND CHAIN ENDS
+# Successive elements on different clock trees need a lockup latch between
+# them: a DLL, open while its clock is low, clocked from the launching tree's
+# root. A synchronizer's first stage (both wrappers name it meta) may not end
+# a segment, that is stand before a latch, a partition boundary or scan_out.
+SYNCHRONIZER_STAGE = re.compile(r"\.meta(\[\d+\])?\$")
+
+
 def crossings(chain):
     unguarded = []
+    wrong = []
+    ends = []
     boundaries = 0
     previous = None
-    latched = False
-    for kind, path, root in chain.sequence:
-        if kind == "lockup":
-            latched = True
+    latches = []
+    for entry in chain.sequence + [None]:
+        if entry is not None and entry[0] == "lockup":
+            latches.append(entry)
             continue
         if previous is not None:
-            if root != previous[2] and not latched:
-                unguarded.append((previous[1], path))
-            if path.rpartition("/")[0] != previous[1].rpartition("/")[0]:
-                boundaries += 1
-        previous = (kind, path, root)
-        latched = False
-    return unguarded, boundaries
+            kind, path, tree, root, cell = previous
+            ends_here = (entry is None or latches or entry[0] == "block" or kind == "block"
+                         or partition_of(entry[1]) != partition_of(path))
+            if kind == "flop" and ends_here and SYNCHRONIZER_STAGE.search(path):
+                ends.append(path)
+            if entry is not None:
+                if entry[2] != tree and not latches:
+                    unguarded.append((path, entry[1]))
+                for latch in latches:
+                    if not re.match(r"DLL", latch[4]) or latch[3] != root:
+                        wrong.append(f"{latch[1]} ({latch[4]}, clock from {latch[3]}, launched from {root})")
+                if partition_of(entry[1]) != partition_of(path) or "block" in (kind, entry[0]):
+                    boundaries += 1
+        previous = entry
+        latches = []
+    return unguarded, wrong, ends, boundaries
 
 
 # SIMULATION
@@ -395,14 +441,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["subcarrier_cpe", "bagual_cpe"])
     parser.add_argument("--flat", action="store_true", help="top with the partition netlist inside")
-    parser.add_argument("--stage", default="place")
-    parser.add_argument("--edit", help="Tcl edit applied to a copy of the database")
+    parser.add_argument("--stage", default="place",
+                        help="stage whose database is read; final reads the final netlists")
+    parser.add_argument("--build", help="folder of the level's stage files, default build/LEVEL")
+    parser.add_argument("--partition-build", default="build/subcarrier_cpe",
+                        help="folder of the partition's stage files in a flat run")
+    parser.add_argument("--edit", help="Tcl edit applied to a copy of the level's database")
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
     name = arguments.level + ("_flat" if arguments.flat else "")
+    if arguments.stage != "place":
+        name += "_" + arguments.stage
+    if arguments.build:
+        name += "_" + Path(arguments.build).name
     if arguments.edit:
         name += "_" + Path(arguments.edit).stem
     work = Path("build/scan") / name
@@ -411,18 +465,27 @@ def main():
     log.write_text("")
 
     # NETLISTS
-    levels = [arguments.level]
+    # A final netlist is read as written. A placed database, or one that an
+    # edit alters, is written out first.
+    folders = [(arguments.level, Path(arguments.build or f"build/{arguments.level}"))]
     if arguments.flat:
-        levels.append("subcarrier_cpe")
+        folders.append(("subcarrier_cpe", Path(arguments.partition_build)))
     netlists = []
-    for index, level in enumerate(levels):
-        odb = Path(f"build/{level}/{arguments.stage}.odb")
+    for index, (level, folder) in enumerate(folders):
+        edit = arguments.edit if index == 0 else None
+        if arguments.stage == "final" and not edit:
+            netlist = folder / "final.v"
+            if not netlist.exists():
+                sys.exit(f"FAIL {name}: {netlist} is missing")
+            netlists.append(netlist)
+            continue
+        odb = folder / f"{arguments.stage}.odb"
         if not odb.exists():
             sys.exit(f"FAIL {name}: {odb} is missing")
         netlist = work / f"{level}.v"
         environment = dict(os.environ, ODB=str(odb), NETLIST=str(netlist))
-        if arguments.edit and index == 0:
-            environment["EDIT"] = arguments.edit
+        if edit:
+            environment["EDIT"] = edit
         run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/scan_shift.tcl"], log,
             env=environment)
         netlists.append(netlist)
@@ -454,6 +517,11 @@ def main():
         failures.append(f"{len(plain)} flops without scan, e.g. {plain[0]}")
     if off_chains:
         failures.append(f"{len(off_chains)} of {len(flops)} scan flops on no chain, e.g. {sorted(off_chains)[0]}")
+    latches = all_flops(modules, top, arguments.flat, family="DLL")
+    latches += all_flops(modules, top, arguments.flat, family="DHL")
+    loose = set(latches) - {path for chain in chains for path in chain.lockups}
+    if loose:
+        failures.append(f"{len(loose)} latches on no chain, e.g. {sorted(loose)[0]}")
 
     # SIMULATION
     stub = {}
@@ -489,11 +557,14 @@ def main():
         observed = "".join(line[CHAINS - 1 - index] for line in lines).lower()
         length = lengths[index]
         shifted = match_delay(observed, patterns[index], length, chain.inversions)
-        unguarded, boundaries = crossings(chain)
-        trees = sorted({root for path, root in chain.flops})
+        unguarded, wrong, ends, boundaries = crossings(chain)
+        trees = sorted({tree for path, tree in chain.flops})
+        partitions = [path for kind, path, tree, root, cell in chain.sequence if kind == "block"]
+        partitions += list(dict.fromkeys(partition_of(path) for path, tree in chain.flops if "/" in path))
         report.append(f"chain {index}: {length} flops, {len(chain.lockups)} lockup latches, "
                       f"{'inverting' if chain.inversions % 2 else 'non-inverting'}, "
-                      f"{boundaries} partition boundaries, trees {', '.join(trees) or '-'}")
+                      f"{boundaries} partition boundaries ({', '.join(partitions) or '-'}), "
+                      f"trees {', '.join(trees) or '-'}")
         if not shifted:
             found = [delay for delay in range(cycles - MARGIN + 1)
                      for inversions in (0, 1) if match_delay(observed, patterns[index], delay, inversions)]
@@ -501,13 +572,14 @@ def main():
             failures.append(f"chain {index} shift: expected the pattern after {length} cycles, "
                             f"seen {'after ' + str(found[0]) if found else 'no delay that fits'}, "
                             f"{unknown} unknown bits")
-        # Both synchronizer wrappers name their first stage meta.
-        if chain.flops and re.search(r"\.meta(\[\d+\])?\$", chain.flops[-1][0]):
-            failures.append(f"chain {index} ends on the synchronizer stage {chain.flops[-1][0]}")
+        for stage in ends:
+            failures.append(f"chain {index} ends a segment on the synchronizer stage {stage}")
         if unguarded:
             launch, capture = unguarded[0]
             failures.append(f"chain {index} lockup: {len(unguarded)} changes of clock tree without a latch, "
                             f"first {launch} to {capture}")
+        for latch in wrong:
+            failures.append(f"chain {index} lockup {latch}: not a low-transparent latch on the launching tree")
 
     text = "\n".join(report + [f"FAIL {name}: {failure}" for failure in failures])
     text += f"\n{'FAIL' if failures else 'PASS'} {name}: {len(chains)} chains, {len(on_chains)} of {len(flops)} scan flops\n"

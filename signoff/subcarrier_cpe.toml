@@ -17,6 +17,7 @@ sdc = ["constraints/subcarrier_cpe.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = "build/macro_views/fakeregfile_128x64.lib"          # the kit's view without power: the SRAM estimate is macro_mw
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -85,3 +86,10 @@ output_ns = [0.0, 5.2]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# POWER
+# The window is the power-virus run's steady state, from its first delivered
+# word to its last, as the bench prints them (steady_start_ns, steady_end_ns).
+[power]
+from_ns = 74.0
+to_ns = 1890.0

@@ -602,6 +602,8 @@ module bagual_cpe_tb;
     ring_write(MATCH, match_value(28, 1, 4096));
     ring_write(HEADER_LO, random_word(STREAM_TEST));
     ring_write(HEADER_HI, random_word(STREAM_TEST));
+    // A word near -1.83 GHz keeps every derotator's sine and cosine turning.
+    ring_write(FREQ_INIT, 32'h0097_E4B1);
     traffic(SOURCE_RANDOM, 0, 100);
     ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK | CTRL_CONTINUOUS);
     core_cycles(1000);

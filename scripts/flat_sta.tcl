@@ -1,0 +1,248 @@
+source flow/kit.tcl
+source flow/bagual_cpe.tcl
+
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set out [setting FLAT_STA_DIR build/flat_sta]
+set top_netlist [setting TOP_NETLIST build/bagual_cpe/final.v]
+set top_spef [setting TOP_SPEF build/bagual_cpe/final.spef]
+set partition_netlist [setting PARTITION_NETLIST build/subcarrier_cpe/final.v]
+set partition_spef [setting PARTITION_SPEF build/subcarrier_cpe/final.spef]
+set threads [setting THREADS 4]
+set modes [setting FLAT_MODES {func shift}]
+set run_corners [setting FLAT_CORNERS $corners]
+set partition_module [lindex $blocks 0]
+
+# A net whose pins touch needs no wire and has no SPEF entry. More loaded
+# drivers without parasitics than this mean a SPEF is missing, stale or read
+# under the wrong instance.
+set unannotated_limit 10
+
+# RUNS
+# One session for each mode and corner. With both corners loaded, a clock's
+# latency mixes them (slow data against a fast strobe), so every session loads
+# exactly one corner, as the sign-off timing does. This file runs itself once
+# per session and then collects the results.
+if { ![info exists ::env(FLAT_RUN)] } {
+  file mkdir $out
+  set table {}
+  set failed 0
+  foreach mode $modes {
+    foreach corner $run_corners {
+      set run ${mode}_$corner
+      file delete $out/$run.summary
+      set ::env(FLAT_RUN) "$mode $corner"
+      puts "flat_sta: $mode $corner"
+      catch { exec sta -no_init -no_splash -threads $threads -exit [info script] > $out/$run.log 2>@1 }
+      set row [list $mode $corner - - - - - - - error]
+      if { [file exists $out/$run.summary] } {
+        set channel [open $out/$run.summary]
+        set row [string trim [read $channel]]
+        close $channel
+      }
+      if { [lindex $row end] ne "pass" } {
+        incr failed
+      }
+      lappend table $row
+    }
+  }
+  unset ::env(FLAT_RUN)
+
+  # SUMMARY
+  set lines {}
+  lappend lines "Flat timing of $top_module with the $partition_module netlist under it, slacks in ps"
+  lappend lines "top netlist $top_netlist"
+  lappend lines "top parasitics [expr { $top_spef eq "none" ? "NONE, development run only, not a sign-off result" : $top_spef }]"
+  lappend lines "partition netlist $partition_netlist"
+  lappend lines "partition parasitics $partition_spef"
+  lappend lines ""
+  set format "%-6s %-6s %10s %12s %10s %12s %15s %15s %11s %s"
+  lappend lines [format $format mode corner setup_wns setup_tns hold_wns hold_tns boundary_setup boundary_hold unannotated result]
+  foreach row $table {
+    lappend lines [format $format {*}$row]
+  }
+  if { $top_spef eq "none" } {
+    incr failed
+    lappend lines "" "flat_sta: DEVELOPMENT RUN without top parasitics, no verdict"
+  } elseif { $failed > 0 } {
+    lappend lines "" "flat_sta: $failed of [llength $table] runs failed or could not run (see $out/MODE_CORNER.log)"
+  } else {
+    lappend lines "" "flat_sta: all passed"
+  }
+  set channel [open $out/summary.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  exit [expr { $failed > 0 }]
+}
+
+# SESSION
+lassign $::env(FLAT_RUN) mode corner
+set run ${mode}_$corner
+set sdc constraints/$top_module.$mode.sdc
+suppress_msg 1212
+
+proc give_up { reason { unannotated - } } {
+  puts "flat_sta: cannot run, $reason"
+  set channel [open $::out/$::run.summary w]
+  puts $channel [list $::mode $::corner - - - - - - $unannotated error]
+  close $channel
+  exit 1
+}
+
+set libraries [cell_libs $corner $flavors]
+foreach macro [concat $macros $block_macros] {
+  lappend libraries [macro_lib $macro]
+}
+set inputs [list $sdc $top_netlist $partition_netlist $partition_spef {*}$libraries]
+if { $top_spef ne "none" } {
+  lappend inputs $top_spef
+}
+foreach file $inputs {
+  if { ![file readable $file] } {
+    give_up "missing $file"
+  }
+}
+
+# LIBRARIES AND NETLISTS
+# The partition's abstract is not read, so the partition module links from
+# its own netlist under the top's instances.
+define_corners $corner
+foreach file $libraries {
+  read_liberty -corner $corner $file
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+if { [catch { link_design -no_black_boxes $top_module } message] } {
+  give_up "link failed, $message"
+}
+
+set partitions [get_cells -quiet -filter "ref_name == $partition_module" *]
+if { [llength $partitions] == 0 } {
+  give_up "no instance of $partition_module in $top_netlist"
+}
+set partition_names {}
+foreach partition $partitions {
+  lappend partition_names [get_full_name $partition]
+}
+set boundary [get_pins -of_objects $partitions]
+puts "flat_sta: $mode $corner, partitions $partition_names"
+
+# CONSTRAINTS
+# Only the top's SDC is read. Its clocks propagate through the partitions'
+# own trees, and its names are top ports and top cells. A constraint that
+# matches nothing stops the run.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set sdc_failed [catch { read_sdc $sdc } sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if { $sdc_failed || [regexp -line {not found|matched no|no matching} $sdc_messages] } {
+  give_up "$sdc does not read cleanly $sdc_error"
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The SDC's loads come first, as in the flow. The top's SPEF is read before
+# the partitions', because reading a net from the top again clears the
+# partition wires already joined to it at the boundary pins.
+if { $top_spef eq "none" } {
+  puts "flat_sta: DEVELOPMENT RUN, top nets have no parasitics"
+} elseif { [catch { read_spef $top_spef } message] } {
+  give_up "$top_spef does not read, $message"
+}
+foreach name $partition_names {
+  if { [catch { read_spef -path $name $partition_spef } message] } {
+    give_up "$partition_spef does not read under $name, $message"
+  }
+}
+
+# Drivers without parasitics that drive a load. A dummy clock load or a
+# dangling repair buffer has none and is left out. Without the top's SPEF
+# only drivers inside the partitions count.
+proc has_load { pin } {
+  set connected [$pin connected_pin_iterator]
+  set found 0
+  while { [$connected has_next] } {
+    set other [$connected next]
+    if { $other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
+      set found 1
+    }
+  }
+  $connected finish
+  return $found
+}
+
+report_parasitic_annotation -report_unannotated > $out/${run}_annotation.rpt
+set channel [open $out/${run}_annotation.rpt]
+set annotation [read $channel]
+close $channel
+set unannotated {}
+set section ""
+foreach line [split $annotation \n] {
+  if { [regexp {^Found \d+ (partially )?unannotated} $line -> partially] } {
+    set section [expr { $partially eq "" ? "full" : "partial" }]
+    continue
+  }
+  if { ![regexp {^ (\S.*)$} $line -> name] } {
+    continue
+  }
+  set inside [expr { [lindex [split $name /] 0] in $partition_names }]
+  if { $top_spef eq "none" && ($section eq "partial" || !$inside) } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" || [has_load $pin] } {
+    lappend unannotated $name
+  }
+}
+puts "flat_sta: [llength $unannotated] loaded drivers without parasitics [lrange $unannotated 0 9]"
+if { [llength $unannotated] > $unannotated_limit } {
+  give_up "[llength $unannotated] loaded drivers without parasitics, at most $unannotated_limit" [llength $unannotated]
+}
+
+# SLACK
+proc boundary_slack { min_max } {
+  set worst ""
+  foreach end [sta::find_timing_paths -path_delay $min_max -through $::boundary -group_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return [expr { $worst eq "" ? "-" : [format %.1f $worst] }]
+}
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+set boundary_setup [boundary_slack max]
+set boundary_hold [boundary_slack min]
+
+# REPORTS
+set fields {slew capacitance fanout}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/${run}_setup.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields $fields >> $out/${run}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/${run}_hold.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields $fields >> $out/${run}_hold.rpt
+
+# Paths that cross a partition's boundary, in or out
+report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_path_count 1 -format end > $out/${run}_boundary_setup.rpt
+report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields $fields >> $out/${run}_boundary_setup.rpt
+report_checks -path_delay min -through $boundary -group_path_count 20 -endpoint_path_count 1 -format end > $out/${run}_boundary_hold.rpt
+report_checks -path_delay min -through $boundary -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields $fields >> $out/${run}_boundary_hold.rpt
+
+set result [expr { $setup_wns < 0 || $hold_wns < 0 ? "fail" : "pass" }]
+set row [list $mode $corner [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] \
+  [format %.1f $hold_tns] $boundary_setup $boundary_hold [llength $unannotated] $result]
+set channel [open $out/$run.summary w]
+puts $channel $row
+close $channel
+puts "flat_sta: $row"
+exit [expr { $result ne "pass" }]
