@@ -144,7 +144,7 @@ check-floorplan-fails: build/subcarrier_cpe/place.odb
 	grep "^FAIL" build/subcarrier_cpe/check_floorplan_faults.log
 
 # OWN CHECKS
-.PHONY: xcheck xcheck-fails scan-shift scan-shift-final scan-shift-fails check-physical check-physical-fails flat-sta flat-sta-fails
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-final scan-shift-fails bist-netlist check-physical check-physical-fails flat-sta flat-sta-fails
 check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	for level in $(LEVELS); do \
 	  LEVEL=$$level ODB=build/$$level/final.odb $(OPENROAD) scripts/check_physical.tcl > build/$$level/check_physical.log 2>&1; \
@@ -193,6 +193,37 @@ scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/missing_lockup.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/lockup_polarity.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/synchronizer_end.tcl --expect-fail
+
+# Memory test on the final netlists, with the stuck bits of tests/cases/bist/
+bist-netlist: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
+	$(PYTHON) scripts/bist_netlist.py --stage final --out build/bist
+
+# POWER
+# The bump feed points come from the top's grid, and the IR maps from the
+# sign-off runs' node voltages.
+.PHONY: bumps ir-maps
+bumps: build/bagual_cpe/pdn.odb
+	openroad -python -exit scripts/bump_sources.py build/bagual_cpe/pdn.odb signoff/bagual_cpe.bumps.toml \
+	  --picture doc/images/bagual_cpe_bumps.png
+
+ir-maps:
+	openroad -python -exit scripts/ir_map.py build/signoff/subcarrier_cpe build/subcarrier_cpe/final.odb \
+	  doc/images/subcarrier_cpe_ir --bin 0.54 --limit 1.0
+	openroad -python -exit scripts/ir_map.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
+	  doc/images/bagual_cpe_ir --sources signoff/bagual_cpe.bumps.toml --bin 2 --limit 1.4
+
+# SIGN-OFF
+# Every level rebuilt to GDS, signoff at the partition and then the top, and
+# the own checks. A failing step does not stop the rest, and fails the target.
+.PHONY: signoff own-checks
+own-checks: xcheck scan-shift-final flat-sta bist-netlist check-physical ir-maps
+
+signoff: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb views
+	status=0; \
+	signoff run signoff/subcarrier_cpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/bagual_cpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # TESTS
 # The checks CI runs on every landing: models, the sign-off function checks at

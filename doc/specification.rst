@@ -277,6 +277,17 @@ Each clock tree starts at a ``clock_mux`` that passes ``scan_clk`` when ``test_m
 is 1. The kit has no multiplexer cell, so the mux is an ``AO22x2`` with an inverter on
 the select. The select is static, so no glitch-free switching is needed.
 
+Every reset in the design is synchronous, since no ASAP7 scan flop has an
+asynchronous one. The plan gave every register a reset. At RTL freeze the registers
+that carry only data keep none: in the partition about 2,000 of 2,430 register bits
+(lane pipelines, derotators, queue and skid words), at the top about 1,400 of 3,000
+(butterfly operands and products, capture words, divider and square-root operands,
+matcher history). Each is qualified by a valid bit, a count or a pending flag, or is
+written before it is read, as the sections below list, and the four-state reset
+simulation finds no control output unknown after reset. A reset on them would put a
+gate on the data input of each, about 4% of the partition's area, on paths that close
+with a few picoseconds to spare.
+
 ``rst_n`` and ``ring_rst_n`` each pass a two-flop ``reset_synchronizer`` in their own
 domain. The synchronized core reset drives every core register of the top, and the
 synchronized ring reset every register of the ring station. Each partition takes its
@@ -290,7 +301,12 @@ abort of the frequency controller (below).
 
 At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
 ``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
-of ``u_sc0``.
+of ``u_sc0``. Each chain's top segment holds ring registers first and core registers
+after them, so it changes clock tree once. A ``DLLx1`` lockup latch, open while the
+launching clock is low, stands at every change of tree: between the ring and core
+segments, between the core segment and ``u_sc0``, and between consecutive partitions.
+It is clocked by the launching side's tree, so each chain has five of them, 40 in all.
+No segment ends on the first stage of a synchronizer.
 
 Ring station
 ~~~~~~~~~~~~
@@ -1322,10 +1338,13 @@ settings files derive each figure in their comments.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-* Cell area with scan flops is 4,296 um2, so the core is
-  1.15 x 4,296 / 0.56 + 561.8 = 9,384 um2, which is 172 rows by 3,742 sites
-  (202.068 x 46.44 um). Two rows of margin make the die 203.148 x 47.52 um.
-* The partition is about 4.4 times as wide as it is tall, so that four of them
+* Cell area with scan flops is 4,296 um2, and the first core took 15% on top of it for
+  the clock tree, repair and taps. The first routed partition grew by only 5%, to
+  4,523.4 um2 with tree, repair and taps, which filled that core to 51.3%. The core is
+  therefore resized to that area at 56%, 4,523.4 / 0.56 + 561.8 = 8,639 um2, which is
+  172 rows by 3,446 sites (186.084 x 46.44 um). Two rows of margin make the die
+  187.164 x 47.52 um.
+* The partition is about 3.9 times as wide as it is tall, so that four of them
   stacked beside the top's east column keep the top near 1.3 to 1.
 * The two delay-line macros stand side by side at mid-width, mirrored so that their
   pins face east, with a 12 um corridor between them for the west macro's pins and
@@ -1336,9 +1355,12 @@ Partition floorplan
   edge and every other port the lower half, with ``clk`` at mid-height. Pins are on
   M4.
 * Signals route on M2 to M6. Power uses M1 and M2 rails, M5 and M6 stripes at a
-  5.4 um pitch, and M7 straps that are the partition's VDD and VSS pins. Denser M7
-  straps cover the lane and derotator regions and stop short of the corridor at the
-  delay-line pins.
+  5.4 um pitch, and M7 straps that are the partition's VDD and VSS pins: a set at
+  21.6 um and a denser set at 5.4 um between them across the whole width. The plan
+  kept the dense set off the corridor at the delay-line pins, but with it there the
+  drop near the macros fell from 1.77% to under the partition's 1.0%. M7 carries no
+  partition signal and its straps land only on M6 stripes, so the corridor loses no
+  track.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1347,6 +1369,10 @@ Top floorplan
   pitch of 56.16 um, so the channels between them are 8.64 um, the widest multiple of
   2.16 um under the limit of 10 um. That pitch keeps every partition on the top's rows
   and M4 tracks, and the channels carry soft placement blockages.
+* The partitions' east edges meet the column at x = 208.332 um of the die. The 21.2 um
+  between their west edges and the die's carry only the symbol inputs' wires and port
+  buffers, which keeps every path between the column and the partitions as short as
+  the column allows.
 * An east column of about 76 um holds the top's logic and its five macros in two
   stacks: the capture buffers on the column's west side with their pins facing east,
   and the FFT working memories and the spectrum accumulator on its east side with their
@@ -1371,9 +1397,19 @@ Clocking
   of buffers along the horizontal centre line, tapping local trees about every 25 um,
   so the clock buffers spread along the datapath instead of clustering among the
   multipliers. The SRAM clock pins hang on the register tree of their clock gate.
-* At the top, ``clk`` rises through the east column on a trunk that taps each
-  partition's ``clk`` pin. The top's own registers are balanced to the partitions'
-  insertion delay, taken from their timing views.
+* At the top, the core tree starts at the clock mux at the south end of the column.
+  One branch is a binary trunk of ``BUFx12`` along the column's west edge with a tap
+  beside each partition's ``clk`` pin. The other rises along the column's centre line
+  to register taps about every 24 um, each with a local tree. The top's own registers
+  are balanced to the partitions' insertion delay, the latest clock tree path of the
+  slow view (``max_clock_tree_path``): a chain of delay buffers ahead of the register
+  trunk takes most of it, and a buffer loop on each tap and clock gate the rest. The
+  ring's tree is built by the tree builder alone, since nothing crosses between it and
+  the core tree without a synchronizer.
+* The SRAM clock pins leave the tree before it is built and join the leaf net of
+  their gate's register tree nearest to them afterwards, at both levels.
+* The report of each level's own registers leaves out the partitions' trees, so the
+  skew and insertion delay across the hierarchy come from flat timing.
 * Clock gates sit in front of the partition pipeline (closed on a stall) and in front
   of the capture, FFT, peak search and matcher at the top (closed when idle). Every
   gate is open during reset and during a memory test.

@@ -40,10 +40,12 @@ proc cell_states { } {
 set states_before [cell_states]
 
 # REPAIR
-# The hold margin covers the difference between this extraction and
-# sign-off's, and flat timing's few picoseconds more inside a partition.
-set eco_setup_margin 5.0
-set eco_hold_margin 8.0
+# Only endpoints that miss on this extraction are repaired. Every routing
+# pass after an edit sweeps the whole die, about a quarter of an hour at the
+# partition, and one with 29 hold buffers for an 8 ps margin stopped on a
+# pin that lost its access point (DRT-1231).
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
 global_route -start_incremental
 if { $hold_before < $eco_hold_margin } {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
@@ -74,35 +76,81 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets on a moved or resized cell lose their wires, and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [cell_state $inst]
-  if { [dict exists $states_before $name] && [dict get $states_before $name] eq $state } {
-    continue
-  }
+# Nets on a new, moved or resized cell lose their wires, and are routed
+# again. So do the nets of every cell beside one, since a new neighbour can
+# take the access points of a pin whose net keeps its old wires.
+proc touch_nets { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
+      dict set ::touched [$net getName] $net
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+set touched {}
+set reach [ord::microns_to_dbu 1.0]
+set moved_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $states_before $name] && [dict get $states_before $name] eq [cell_state $inst] } {
+    continue
+  }
+  touch_nets $inst
+  lappend moved_boxes [$inst getBBox]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach moved $moved_boxes {
+    if { [$box xMax] + $reach >= [$moved xMin] && [$box xMin] - $reach <= [$moved xMax] &&
+         [$box yMax] + $reach >= [$moved yMin] && [$box yMin] - $reach <= [$moved yMax] } {
+      touch_nets $inst
+      break
+    }
   }
 }
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict values $touched]
 global_route -end_incremental
 set changed_count [llength $changed]
 puts "eco: $changed_count cells new or changed, [dict size $touched] nets routed again"
 
 # DETAILED ROUTE
+# Should a pin still have no access point (DRT-1231), the nets of its cell
+# lose their wires too and the router runs again.
 set_thread_count 8
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-set drc_file [open $out/eco_drc.rpt]
+set attempts 0
+set drc_report $out/eco_drc.rpt
+if { $changed_count == 0 } {
+  set drc_report $out/route_drc.rpt
+}
+while { $changed_count > 0 } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $out/eco_drc.rpt -verbose 1 } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  incr attempts
+  if { $attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
+    error $message
+  }
+  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "eco: no cell for pin $pin"
+  }
+  puts "eco: $pin has no access point, the nets of its cell are routed again"
+  set touched {}
+  touch_nets $inst
+  destroy_wires [dict values $touched]
+}
+set drc_file [open $drc_report]
 set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 set antenna_violations [check_antennas -report_file $out/eco_antennas.rpt]

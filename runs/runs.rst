@@ -88,3 +88,13 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - not routed
      - 3,974
      - ``top_congestion.rst``
+   * - partition at 56%, through make to GDS and views
+     - ``subcarrier_cpe``
+     - final, then ``signoff run``
+     - +9.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,554
+     - ``partition_backend.rst``, ``signoff.rst``

@@ -194,8 +194,8 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr { [llength $wrong] == 0 }] "[llength $wrong] pins off their edge or above $routing_layer [lrange $wrong 0 4]"
 
 # SCAN CHAINS
-# Walk from each scan_in through buffers, scan flops and partitions to a
-# scan_out. From each net, the fanout of buffers and partitions is searched
+# Walk from each scan_in through buffers, lockup latches, scan flops and
+# partitions to a scan_out. From each net, the fanout of buffers and partitions is searched
 # for scan inputs and ports.
 proc reach { net } {
   set flops {}
@@ -217,6 +217,8 @@ proc reach { net } {
         lappend flops $inst
       } elseif { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit] } {
         lappend nets [[$inst findITerm "scan_out\[$bit\]"] getNet]
+      } elseif { [string match DLL* $master] && $pin eq "D" } {
+        lappend nets [[$inst findITerm Q] getNet]
       } elseif { [regexp {^(BUF|HB)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {

@@ -238,6 +238,23 @@ report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_
 report_checks -path_delay min -through $boundary -group_path_count 20 -endpoint_path_count 1 -format end > $out/${run}_boundary_hold.rpt
 report_checks -path_delay min -through $boundary -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields $fields >> $out/${run}_boundary_hold.rpt
 
+# CLOCK TREES ACROSS THE HIERARCHY
+# Insertion delay and skew over the registers of both levels, which the
+# figures of either level's own run leave out.
+sta::redirect_string_begin
+report_clock_latency
+report_clock_skew -setup
+report_clock_skew -hold
+set clock_report [sta::redirect_string_end]
+set channel [open $out/${run}_clock.rpt w]
+puts $channel $clock_report
+close $channel
+foreach line [split $clock_report "\n"] {
+  if { [regexp {latency|skew} $line] } {
+    puts "flat_sta: $line"
+  }
+}
+
 set result [expr { $setup_wns < 0 || $hold_wns < 0 ? "fail" : "pass" }]
 set row [list $mode $corner [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] \
   [format %.1f $hold_tns] $boundary_setup $boundary_hold [llength $unannotated] $result]
