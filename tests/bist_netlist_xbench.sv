@@ -117,7 +117,7 @@ module bist_netlist_xbench;
     // because this Icarus version's $isunknown misreads some concatenations.
     logic [12:0] controls;
     int          cycle = 0;
-    int          unknown = 0;
+    int          problems = 0;
     bit          live = 1'b0;
 
     assign controls = {in_ready, out_valid, ring_out_valid, dut.u_sc3.bist_mode, dut.u_sc2.bist_mode,
@@ -126,22 +126,21 @@ module bist_netlist_xbench;
     always @(negedge clk) begin
         cycle++;
         if (live && ^controls === 1'bx) begin
-            if (unknown < 4)
+            if (problems < 4)
                 $display("BIST_NETLIST problem: control outputs %b at cycle %0d", controls, cycle);
-            unknown++;
+            problems++;
         end
     end
 
     // SEQUENCE
     int         passes = 0;
+    int         earlier_responses = 0;
     logic [3:0] mode_seen = '0;
 
     always @(negedge clk)
         if (live)
             for (int s = 0; s < 4; s++)
                 mode_seen[s] |= controls[s] === 1'b1;
-
-    int earlier_responses;
 
     initial begin
         repeat (20)
@@ -164,23 +163,23 @@ module bist_netlist_xbench;
                 @(negedge ring_clk);
             if (responses == earlier_responses) begin
                 $display("BIST_NETLIST problem: no response to a BIST_STATUS read");
-                unknown++;
+                problems++;
             end
         end
         if (status[31] === 1'b1 && status[30] === 1'b0)
             passes = 1;
         if (^status === 1'bx) begin
             $display("BIST_NETLIST problem: BIST_STATUS read as %b", status);
-            unknown++;
+            problems++;
         end
         if (mode_seen != 4'hF) begin
             $display("BIST_NETLIST problem: bist_mode rose at partitions %b only", mode_seen);
-            unknown++;
+            problems++;
         end
         if (passes)
             $display("BIST_NETLIST pass 1: status %08x, %0d cycles, out_ready low 1, held 0000", status, cycle);
-        $display("BIST_NETLIST passes %0d, problems %0d", passes, unknown);
-        if (passes && unknown == 0)
+        $display("BIST_NETLIST passes %0d, problems %0d", passes, problems);
+        if (passes && problems == 0)
             $display("BENCH PASS");
         else
             $display("BENCH FAIL");
