@@ -45,12 +45,35 @@ set symbol_outputs [get_ports {sc*_in_ready sc*_out_valid sc*_out_data[*]}]
 set_output_delay {*}$shift -max 355 $symbol_outputs
 set_output_delay {*}$shift -min 0 $symbol_outputs
 
+# The ring ports count from the ring's tree, which scan_clk reaches about 450 ps
+# before the core registers that set the mean arrival.
+set ring [list -clock scan_clk -reference_pin [get_pins {u_ring_station.out_valid*/CLK}]]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$shift -max 5000 $ring_inputs
-set_input_delay {*}$shift -min 0 $ring_inputs
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$shift -max 5000 $ring_outputs
-set_output_delay {*}$shift -min 0 $ring_outputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# FUNCTIONAL CROSSINGS
+# The functional crossings between the ring and core trees run here on scan_clk, from
+# trees whose latencies differ by the partitions' insertion delay. Every scan mux
+# selects its scan input, so the data inputs at the crossings' ends carry nothing in
+# this mode and keep no hold check, as in the functional mode. Their scan inputs stay
+# timed. The shift simulation of scripts/scan_shift.py on the final netlists shows
+# every one of these registers loading its scan input while scan_en is 1.
+set crossing_ends [get_pins {
+    u_config_crossing.u_request_sync.meta*/D
+    u_config_crossing.u_bist_sync.meta*/D
+    u_config_crossing.u_ring_running_sync.meta*/D
+    u_status_crossing.u_acknowledge_sync.meta*/D
+    u_config_crossing.u_acknowledge_sync.meta*/D
+    u_config_crossing.u_reload_sync.meta*/D
+    u_status_crossing.u_snapshot_sync.meta*/D
+    u_config_crossing.core_config*/D
+    u_status_crossing.ring_status*/D
+}]
+set_false_path -hold -to $crossing_ends
 
 # ASYNCHRONOUS INPUTS
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of

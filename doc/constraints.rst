@@ -251,8 +251,34 @@ into the partitions, would appear as unbounded crossings. In ``shift`` every reg
 is on ``scan_clk`` and every scan path is timed, lockup latches included.
 
 In ``shift`` the configuration and status paths join registers that are both on
-``scan_clk`` and are timed as ordinary paths. They reach only deselected scan mux
-inputs, but we keep their hold checks rather than add a false path inside one clock.
+``scan_clk``, from the ring's tree to the core's and back. The core tree reaches its
+registers about 450 ps after the ring's, since its registers are balanced to the
+partitions' insertion delay, and the first top sign-off run found hold misses of up to
+350 ps there. These paths reach only deselected scan mux inputs, so the shift file
+drops the hold check at the data inputs of the crossings' ends (the first synchronizer
+stages, ``core_config`` and ``ring_status``) and keeps their scan inputs timed. This
+is a false path inside one clock. Its proof is the shift simulation of
+``scripts/scan_shift.py`` on the final netlists, in which every one of these registers
+loads its scan input while ``scan_en`` is 1.
+
+The ring ports are timed in ``shift`` from a ring register's clock pin, not from the
+mean arrival of ``scan_clk``, which the core tree sets. The sign-off budgets of these
+ports, which count from the mean arrival, are therefore 0 to 4.65 ns for inputs and
+0.35 to 5.0 ns for outputs: the ring's half scan period, less or more the 320 ps
+between the trees where that binds, so that they hold with ideal clocks as well as
+after the tree.
+
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+The flow reads ``constraints/LEVEL.flow.sdc``: the functional file with ``scan_en``
+left free, so that repair buffers its net like any other. Before, the net carried
+2,400 loads at the partition with a slew of about 100 ns. Both sign-off modes hold
+``scan_en`` constant. It changes only between the shift and capture phases of a test,
+which the tester spaces by at least one ``scan_clk`` period of 10 ns, so the flow
+bounds its paths to eight core cycles (7.1 ns), as a multicycle path in the partition
+and as a path delay at the top, where it also reaches the ring's registers, and checks
+no hold on them. The partitions' views are written from the functional file.
 
 Checks run
 ~~~~~~~~~~

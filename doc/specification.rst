@@ -13,6 +13,12 @@ configuration ring station and the memory BIST controller. The ports, registers 
 transfer rules are given in the interface document (*Bagual-CPE interface*). This
 document gives the arithmetic, the sequencing and the physical plan.
 
+The RTL is frozen at commit ``0e876a0``. The files under ``rtl/`` and the design lists
+(``design.json``, ``designs/``) stay as they are there, and a later change needs a
+reason from a report, a review or a failing test. The frozen die outlines are
+187.164 x 47.52 um for the partition (8,894.0 um2, 56% utilization) and
+286.416 x 220.32 um for the top (63,103.2 um2).
+
 Number formats
 --------------
 
@@ -1430,8 +1436,8 @@ Sizes and margins
      - 69 of 128 words in use
      - 59 words
    * - partition core
-     - 9,384 um2 at 56% with 15% for the tree and repair
-     - 49.1% after placement, before the tree
+     - 8,642 um2, sized for 56% on the first routed cell area
+     - 56.4% routed, without fill
    * - channels
      - 8.64 um
      - 1.36 um under the limit of 10 um
@@ -1444,3 +1450,8 @@ Sizes and margins
    * - IR drop at virus power
      - partition 1.0%, top 1.4%
      - 2.4% in all, which is 3% at 1.25 times that power
+   * - SRAM power
+     - 3, 4 and 2.5 mW per 128x64, 256x64 and 256x32 macro
+     - sign-off reads copies of the kit's SRAM views with their own power set to zero
+       (``scripts/macro_power_views.py``) and adds these estimates, so each macro
+       counts once

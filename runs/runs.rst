@@ -98,3 +98,23 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,554
      - ``partition_backend.rst``, ``signoff.rst``
+   * - top on the routed partition's views, through make to GDS
+     - ``bagual_cpe``
+     - final, then ``signoff run``
+     - +19.9
+     - 0
+     - +4.8
+     - 0
+     - 3 on ``clk``
+     - 4,201
+     - ``top_backend.rst``, ``signoff.rst``
+   * - flat timing, both levels with every partition's SPEF
+     - both
+     - ``make flat-sta``
+     - -15.9
+     - -50.9
+     - +3.8
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``signoff.rst``

@@ -1,5 +1,6 @@
 include = ["signoff/bagual_cpe.limits.toml", "signoff/bagual_cpe.bumps.toml"]
 design = "design.json"
+patience = 3                       # the top carries four partitions, so every tool gets three times as long
 
 [files]
 synth = "build/bagual_cpe/synth.v"
@@ -31,7 +32,7 @@ lib = "build/macro_views/fakeregfile_128x64.lib"          # the kit's view witho
 
 [[macro]]
 name = "subcarrier_cpe"
-lef = "build/subcarrier_cpe/views/subcarrier_cpe.lef"
+lef = "build/subcarrier_cpe/abstract/subcarrier_cpe.lef"   # the LEF the top was placed and routed with: the routed block's pins and outline, its obstructions short of the edge fill
 gds = "build/subcarrier_cpe/final.gds"
 lib = { slow = "build/subcarrier_cpe/views/subcarrier_cpe_ss.lib", fast = "build/subcarrier_cpe/views/subcarrier_cpe_ff.lib", typical = "build/subcarrier_cpe/views/subcarrier_cpe_tt.lib" }
 
@@ -44,7 +45,7 @@ reason = "scan lockup latches (DLLx1, open while the launching clock is low) whe
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement, with lockup latches in front of each partition"
 
 [[timing.port]]
 name = "*"
@@ -57,11 +58,57 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.355]
 
+# In shift mode the ring ports are timed from the ring's tree, which scan_clk
+# reaches about 320 ps before the mean register arrival, the core tree's. The
+# budgets are half the scan period, less or more those 320 ps where they bind,
+# so that they hold against the mean arrival with ideal clocks and after the
+# tree.
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.65]
+output_ns = [0.35, 5.0]
+
+# CLOCK-DOMAIN CROSSINGS
+# The crossing list of the specification's top implementation section. The
+# synchronizers take the synchronized resets of their own domains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta"]
+modes = ["func"]
+reason = "asynchronous core reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta"]
+modes = ["func"]
+reason = "asynchronous ring reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.reset_n_out"]
+modes = ["func"]
+reason = "the synchronized ring reset tells the core that the ring is in reset, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.request_toggle", "u_config_crossing.bist_toggle", "u_config_crossing.acknowledge_toggle", "u_config_crossing.reload_request", "u_status_crossing.snapshot_toggle", "u_status_crossing.acknowledge_toggle"]
+gated_by = ["u_core_reset.reset_n_out", "u_ring_reset.reset_n_out"]
+reason = "configuration request, memory test start and status acknowledge toggles into the core, configuration acknowledge, reload request and status snapshot toggle into the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_config"]
+to = ["u_config_crossing.core_config"]
+reason = "held configuration set, copied into the core shadows when the synchronized request toggle differs from the acknowledge toggle, and unchanged until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_status"]
+to = ["u_status_crossing.ring_status"]
+reason = "held status snapshot, copied into the ring when the synchronized snapshot toggle differs from the acknowledge toggle, and unchanged until the acknowledge returns"
 
 # HARDENED PARTITION
 # The keep covers the modules inside subcarrier_cpe, which then have no instance of their own.

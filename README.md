@@ -9,59 +9,72 @@ subcarriers share: a raised-power FFT frequency estimator, a frame-header matche
 settles the frequency and quadrant ambiguity, the configuration ring station and a
 memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
 
-![Placed partition subcarrier_cpe](doc/images/subcarrier_cpe_placed.png)
+![Routed top bagual_cpe](doc/images/bagual_cpe_routed.png)
 
-The partition after placement (203.1 x 47.5 um): lanes and input registers to the
-west, the two delay-line SRAMs in the middle with their pins facing east, derotators
-and output registers to the east. The top floorplan is in
-[doc/images/bagual_cpe_placed.png](doc/images/bagual_cpe_placed.png), and the first
-routed partition in
+The routed top (286.4 x 220.3 um): the four partitions stacked on the west, the east
+column with the top's logic, the capture stack and the FFT and spectrum stack. The
+routed partition is in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
-The design is not signed off. Both levels are placed through make, and the partition
-has been through its clock tree and routing once in a development run. The top's
-clock tree and routing, the views and the sign-off runs are open.
+The RTL is frozen at commit `0e876a0`: `rtl/`, `design.json` and `designs/` stay as
+they are there, and a later change needs a reason from a report, a review or a failing
+test. The design is not signed off. Both levels are routed to GDS through make and
+have had a full sign-off run. The partition's ends OPEN on two items in
+`signoff/pending`. The top's ends FAIL: five of its failing checks are on pending
+items, and two (rtl, and the shift-mode budgets of the ring ports in sdc) were dealt
+with after the run and still need a full run to confirm (`runs/signoff.rst`).
 
 ## Targets and results
 
-Figures come from the runs of commit `213079c` named in the last column (records in
-`runs/`). Timing before the clock tree uses ideal clocks.
+Figures come from the runs named in the last column, on the RTL frozen at `0e876a0`
+(records in `runs/`). Sign-off figures are from `build/signoff/NAME/report.json`,
+recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | placed: partition +2.3 ps, top +5.2 ps setup WNS; partition routed and extracted: +3.2 ps | `make place-subcarrier_cpe`, `make place-bagual_cpe`; `runs/partition_route.rst` |
-| hold at FF, 8 ps | >= 0 | placed: -0.3 ps and +8.9 ps; partition routed: +4.2 ps | same |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +9.3 ps at the partition, +20.3 ps at the top | `signoff run` at each level, `runs/signoff.rst` |
+| hold at FF, functional | >= 0 | +6.7 ps at the partition, +4.8 ps at the top | same |
+| hold in shift mode | >= 0 | -33 ps at the partition, -28 ps at the top: open, `signoff/pending` | same |
+| flat timing across both levels | >= 0 | setup -15.9 ps at SS (partition output-stage gate enables), hold +3.8 ps at FF; shift hold -22 ps | `make flat-sta`, `runs/signoff.rst` |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a queued word) | partition bench, every run |
-| partition utilization | 56% | 49.1% before the clock tree, 51.3% routed without fill | `make place-subcarrier_cpe`, `runs/partition_route.rst` |
-| top aspect ratio | about 1.3 | 1.30 (286.4 x 220.3 um) | `make place-bagual_cpe`, `scripts/check_floorplan.tcl` |
+| partition utilization | 56% | 56.4% routed, without fill | `scripts/check_physical.tcl` |
+| die outlines | | partition 187.164 x 47.52 um, top 286.416 x 220.32 um | `make final-*` |
+| top aspect ratio | about 1.3 | 1.300 | `scripts/check_physical.tcl` |
 | channels between partitions | <= 10 um | 8.64 um | same |
-| routing layers | partition M1 to M6, top to M7 | set in the flow and checked | `scripts/check_floorplan.tcl` |
-| SLVT share | <= 32% of cells | 0% placed at both levels, 0.9% routed partition | `make place-*` |
-| cells | partition 48,000, top 30,000 (locked bounds) | 35,180 and 29,306 | `make synth-*` |
-| static IR drop | 3% at 1.25 times virus power | not measured yet | open |
-| memory BIST | passes on the final netlists | passes in RTL simulation with and without an injected fault | top bench `+test=bist`, `+test=bist_fault` |
+| SLVT share | <= 32% | 0.3% at the partition, 0.2% at the top | same |
+| routing layers | partition M1 to M6, top to M7 | as specified | `signoff run` (routing) |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.90% and 1.37% | `signoff run` (ir), `make ir-maps` |
+| power on the power virus | the plan estimates 150 to 250 mW | 30.9 mW a partition, 152.5 mW for the whole | `signoff run` (power) |
+| scan | 8 chains a level, lockups between trees | 8 chains, 40 lockup latches at the top; the shift passes on the final netlists | `make scan-shift-final` |
+| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 13 of 13 runs pass, each injected fault caught | `make bist-netlist` |
+| four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
+| cells | partition 48,000, top 30,000 (locked bounds) | 35,178 and 29,306 synthesized | `make synth-*` |
 
 ## Using the repository
 
 Required tools, all installed on the build machine: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout and Python 3 with pytest. The ASAP7 platform is read from `$FLOW_HOME`.
+KLayout, Python 3 with pytest, and matplotlib in the Python that `openroad -python`
+runs (for the bump and IR pictures). The ASAP7 platform is read from `$FLOW_HOME`.
 
 The test command is `make test`. It runs the model tests, the sign-off function
-checks (`signoff run --only lock,design,bench,coverage,mutants`) at both levels, the
-early constraint checks (`signoff run --early`), the partition flow through global
-placement with the floorplan check, and the project's own checks with their bad
-inputs. CI (`.ci/run`) installs what it needs and calls it.
+checks (`signoff run --only lock,design,bench,coverage,mutants`, coverage included) at
+both levels, the early constraint checks (`signoff run --early`), the partition flow
+through placement with the floorplan check, and the project's own checks with their
+bad inputs. CI (`.ci/run`) installs what it needs and calls it.
+
+Each stage runs again when the content of its inputs changes, not their dates. Stage
+results are in `build/LEVEL/`.
 
 | command | result |
 |---|---|
-| `make place-subcarrier_cpe` | partition synthesized, floorplanned, powered and placed in `build/subcarrier_cpe/` |
-| `make place-bagual_cpe` | partition abstract, then the top through placement in `build/bagual_cpe/` |
-| `make final-subcarrier_cpe` | the partition's clock tree, routing, fill, extraction, netlist and GDS (about two hours on four threads) |
-| `make xcheck` | four-state reset simulation of both levels in Icarus |
-| `make scan-shift` | shift through every scan chain of the placed netlists |
-| `python3 tests/gen_subcarrier_cases.py`, `python3 tests/gen_top_cases.py` | regenerate the bench vectors in `tests/cases/` |
+| `make final-subcarrier_cpe` | the partition from synthesis to GDS, netlist and SPEF, about 1.5 hours on eight threads |
+| `make views-subcarrier_cpe` | the partition's LEF and Liberty at ss, tt and ff, each corner in a session of its own |
+| `make final-bagual_cpe` | the top on those views, to GDS, about 1.5 hours |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
+| `make signoff` | every level to GDS, `signoff run` at the partition and then the top, and the own checks |
+| `make own-checks` | four-state reset simulation, scan shift, flat timing, BIST on the netlists, physical targets, IR maps |
 
 ## Documents
 
