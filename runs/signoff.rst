@@ -154,3 +154,15 @@ come from ``out_ready`` through the top. The top's view of the partition passed
 them, so the partition's Liberty view is more optimistic than its own netlist on
 that arc. The hold figure inside the partitions, +3.8 ps, is 1.4 ps under the
 partition's own run.
+
+After the top's run
+~~~~~~~~~~~~~~~~~~~
+
+* rtl failed on the same 32 partition ``scan_in`` pins as equiv, and on 26 registers
+  behind the partitions' outputs that it left undecided because of them. Both items now
+  stand in ``signoff/pending`` as tool rows.
+* The ring ports' shift-mode budgets in ``signoff/bagual_cpe.toml`` were restated
+  against the mean arrival (``doc/constraints.rst``).
+  ``signoff run signoff/bagual_cpe.toml --only sdc`` on the same databases then passed
+  22 of 22 items, and the early run on the synthesized netlist passes too.
+* A full top run with the final configuration has not been made yet.
