@@ -10,3 +10,25 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_max_delay 7111 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# The scan input checks, which the functional mode disables, are timed here
+# on the functional clocks, so that hold repair covers the shift paths from
+# a register's output to the next register's scan input. Shift mode clocks
+# the same trees with scan_clk, whose hold checks depend only on the trees
+# and the path, and the flow cannot time that mode itself: OpenSTA passes no
+# clock edge through a gate whose test enable is held at 1.
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+
+# Where a chain passes between the ring and core trees it goes through a
+# lockup latch on the launching tree, and a chain that starts in the ring
+# takes scan_in, whose delay counts on clk. Those paths join unrelated clocks
+# in this mode and a single clock in shift mode, which sign-off times; here
+# they are not timed. The latches exist from the chains' stitching after
+# global placement on.
+set lockups [get_cells -quiet scan_lockup_*]
+if { [llength $lockups] > 0 } {
+  set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
+  set_false_path -from [get_clocks ring_clk] -through $lockup_outputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks ring_clk]
+}
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]

@@ -9,3 +9,11 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+
+# The scan input checks, which the functional mode disables, are timed here
+# on the functional clock, so that hold repair covers the shift paths from
+# a register's output to the next register's scan input. Shift mode clocks
+# the same trees with scan_clk, whose hold checks depend only on the tree and
+# the path, and the flow cannot time that mode itself: OpenSTA passes no
+# clock edge through a gate whose test enable is held at 1.
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]

@@ -130,7 +130,7 @@ registers anywhere in the column, up to about 190 um from a partition pin.
    * - ``out_ready`` (in)
      - 400 ps at the east pins, port buffer driving 60 um
      - 56 ps
-     - 480 ps
+     - 520 ps (see below)
    * - ``rst_n``, ``bist_mode``, ``freq_word``, ``freq_load``, ``freq_restart`` (in)
      - register within 30 um of the pin, one buffer
      - 95 ps
@@ -162,6 +162,11 @@ as hold margin for the skew between the top's registers and the partition's cloc
 ``scan_in`` in ``func`` reaches no timed endpoint and takes the figure of
 ``scan_out``. The shift figures also cover a chain that enters a partition through a
 lockup latch, which opens at the falling edge at 5000 ps.
+
+``out_ready`` has 40 ps more than its estimate asks. It enables the output stage's clock
+gate, whose clock arrives ahead of the registers' mean, and flat timing of the first
+routed top (``make flat-sta``, functional SS) found that enable 15.9 ps short at a
+budget of 480 ps, while both levels passed on their own.
 
 Every symbol input is registered at the pins and every output leaves a register, so
 the partition keeps at least 380 ps of its cycle on those paths. The exceptions are
@@ -279,6 +284,18 @@ which the tester spaces by at least one ``scan_clk`` period of 10 ns, so the flo
 bounds its paths to eight core cycles (7.1 ns), as a multicycle path in the partition
 and as a path delay at the top, where it also reaches the ring's registers, and checks
 no hold on them. The partitions' views are written from the functional file.
+
+The flow files also enable the scan input checks that the functional file disables,
+on the functional clock, so that hold repair covers the shift paths from a register's
+output to the next register's scan input. In ``shift`` the same trees carry
+``scan_clk``, and a hold check depends only on the trees and the path, not on the
+period. The flow cannot time ``shift`` itself, since OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1. The first routed runs, whose flow
+left these checks off, missed hold in ``shift`` by up to 33 ps in the partition and
+28 ps at the top. At the top, the scan paths that pass between the ring and core
+trees, through a lockup latch or from ``scan_in`` into a ring register, join unrelated
+clocks in the flow and stay untimed there. Sign-off times them in ``shift`` on one
+clock.
 
 Checks run
 ~~~~~~~~~~

@@ -1412,8 +1412,11 @@ Clocking
   trunk takes most of it, and a buffer loop on each tap and clock gate the rest. The
   ring's tree is built by the tree builder alone, since nothing crosses between it and
   the core tree without a synchronizer.
-* The SRAM clock pins leave the tree before it is built and join the leaf net of
-  their gate's register tree nearest to them afterwards, at both levels.
+* The SRAM clock pins leave the tree before it is built. Afterwards each gets a
+  buffer of its own, a copy of the leaf buffer that drives the nearest register of
+  its gate's tree, on the same parent net, so it keeps the registers' latency without
+  loading their leaf net. Hung on the leaf net itself, the SRAM pins raised its slew
+  to 69 ps in the partition and 113 ps at the top, against 60 ps at TT.
 * The report of each level's own registers leaves out the partitions' trees, so the
   skew and insertion delay across the hierarchy come from flat timing.
 * Clock gates sit in front of the partition pipeline (closed on a stall) and in front

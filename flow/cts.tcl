@@ -306,8 +306,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM clock pin joins the tree net that drives the nearest of the
-# registers it shared a net with.
+# Each SRAM clock pin gets a buffer of its own beside the nearest of the
+# registers it shared a net with. The buffer copies the one that drives that
+# register's leaf net and hangs on the same parent net, so the SRAM keeps the
+# registers' latency while its pin load stays off their leaf net, whose slew
+# it had raised above the limit. A leaf net that a clock gate or a trunk tap
+# drives keeps its driver: the buffer then hangs on the leaf net itself.
+set macro_index 0
 foreach entry $macro_clocks {
   lassign $entry pin registers
   set box [$pin getBBox]
@@ -319,11 +324,26 @@ foreach entry $macro_clocks {
     set distance [expr { abs($register_x - $x) + abs($register_y - $y) }]
     if { $nearest eq "" || $distance < $nearest_distance } {
       set nearest [$register getNet]
+      set nearest_register $register
       set nearest_distance $distance
     }
   }
-  $pin connect $nearest
-  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$nearest getName]"
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set leaf_master [$leaf_driver getMaster]
+  if { [string match BUF* [$leaf_master getName]] && ![string match clock_tap_* [$leaf_driver getName]] } {
+    set parent [[$leaf_driver findITerm A] getNet]
+  } else {
+    set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set parent $nearest
+  }
+  lassign [[$nearest_register getInst] getLocation] register_x register_y
+  set buffer [place_buffer clock_macro_$macro_index $leaf_master $register_x $register_y]
+  set net [clock_net clock_macro_$macro_index]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  incr macro_index
+  puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$buffer getName] ([$leaf_master getName]) from [$parent getName]"
 }
 
 # LATENCY BALANCE

@@ -102,7 +102,9 @@ foreach {port edge position} $pin_fixed {
   set width [expr { double([[[ord::get_db_tech] findLayer $layer] getWidth]) / [ord::microns_to_dbu 1.0] }]
   set x [expr { $edge eq "right" ? $die_width - 0.1 : ($edge eq "left" ? 0.1 : $position * $die_width) }]
   set y [expr { $edge in {left right} ? $position * $die_height : ($edge eq "top" ? $die_height - 0.1 : 0.1) }]
-  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list 0.2 $width] -force_to_die_boundary
+  # The pin runs along its layer: 0.2 um into the die, one wire wide.
+  set size [expr { $edge in {left right} ? [list 0.2 $width] : [list $width 0.2] }]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
