@@ -47,7 +47,7 @@ set_output_delay {*}$shift -min 0 [get_ports in_ready]
 set symbol_outputs [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$shift -max 480 $symbol_outputs
 set_output_delay {*}$shift -min 0 $symbol_outputs
-set_input_delay {*}$shift -max 520 [get_ports out_ready]
+set_input_delay {*}$shift -max 480 [get_ports out_ready]
 set_input_delay {*}$shift -min 0 [get_ports out_ready]
 
 set near_inputs [get_ports {rst_n bist_mode freq_word[*] freq_load freq_restart}]

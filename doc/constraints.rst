@@ -130,7 +130,7 @@ registers anywhere in the column, up to about 190 um from a partition pin.
    * - ``out_ready`` (in)
      - 400 ps at the east pins, port buffer driving 60 um
      - 56 ps
-     - 520 ps (see below)
+     - 480 ps (see below)
    * - ``rst_n``, ``bist_mode``, ``freq_word``, ``freq_load``, ``freq_restart`` (in)
      - register within 30 um of the pin, one buffer
      - 95 ps
@@ -163,10 +163,12 @@ as hold margin for the skew between the top's registers and the partition's cloc
 ``scan_out``. The shift figures also cover a chain that enters a partition through a
 lockup latch, which opens at the falling edge at 5000 ps.
 
-``out_ready`` has 40 ps more than its estimate asks. It enables the output stage's clock
-gate, whose clock arrives ahead of the registers' mean, and flat timing of the first
-routed top (``make flat-sta``, functional SS) found that enable 15.9 ps short at a
-budget of 480 ps, while both levels passed on their own.
+``out_ready`` enables the output stage's clock gate, whose clock arrives about 130 ps
+ahead of the registers' mean. Flat timing of the first routed top (``make flat-sta``,
+functional SS) found that enable 15.9 ps short at a budget of 480 ps, while both levels
+passed on their own. A budget of 520 ps moved the miss into the partition, whose
+sign-off then missed the same enable by 22.8 ps, so the budget stays at 480 ps and the
+flat miss stands as a known weakness (``runs/second_pass.rst``).
 
 Every symbol input is registered at the pins and every output leaves a register, so
 the partition keeps at least 380 ps of its cycle on those paths. The exceptions are
@@ -268,10 +270,11 @@ loads its scan input while ``scan_en`` is 1.
 
 The ring ports are timed in ``shift`` from a ring register's clock pin, not from the
 mean arrival of ``scan_clk``, which the core tree sets. The sign-off budgets of these
-ports, which count from the mean arrival, are therefore 0 to 4.65 ns for inputs and
-0.35 to 5.0 ns for outputs: the ring's half scan period, less or more the 320 ps
+ports, which count from the mean arrival, are therefore 0 to 4.60 ns for inputs and
+0.40 to 5.0 ns for outputs: the ring's half scan period, less or more up to 400 ps
 between the trees where that binds, so that they hold with ideal clocks as well as
-after the tree.
+after the tree. The trees stood 320 ps apart on the first routed top and 391 ps on the
+second.
 
 Flow constraints
 ~~~~~~~~~~~~~~~~

@@ -1440,7 +1440,7 @@ Sizes and margins
      - 59 words
    * - partition core
      - 8,642 um2, sized for 56% on the first routed cell area
-     - 56.4% routed, without fill
+     - 57.0% routed, without fill, on the second pass (56.4% on the first)
    * - channels
      - 8.64 um
      - 1.36 um under the limit of 10 um

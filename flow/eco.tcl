@@ -37,48 +37,7 @@ proc cell_states { } {
   }
   return $states
 }
-set states_before [cell_states]
 
-# REPAIR
-# Only endpoints that miss on this extraction are repaired. Every routing
-# pass after an edit sweeps the whole die, about a quarter of an hour at the
-# partition, and one with 29 hold buffers for an 8 ps margin stopped on a
-# pin that lost its access point (DRT-1231).
-set eco_setup_margin 0.0
-set eco_hold_margin 0.0
-global_route -start_incremental
-if { $hold_before < $eco_hold_margin } {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-}
-if { [sta::worst_slack -max -corner ss] < $eco_setup_margin } {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2000
-}
-
-# Cells that did not change stay where they are while the new and resized
-# ones are legalized.
-set states_after [cell_states]
-set changed {}
-dict for {name state} $states_after {
-  if { ![dict exists $states_before $name] || [dict get $states_before $name] ne $state } {
-    lappend changed $name
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets on a new, moved or resized cell lose their wires, and are routed
-# again. So do the nets of every cell beside one, since a new neighbour can
-# take the access points of a pin whose net keeps its old wires.
 proc touch_nets { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -87,27 +46,7 @@ proc touch_nets { inst } {
     }
   }
 }
-set touched {}
-set reach [ord::microns_to_dbu 1.0]
-set moved_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $states_before $name] && [dict get $states_before $name] eq [cell_state $inst] } {
-    continue
-  }
-  touch_nets $inst
-  lappend moved_boxes [$inst getBBox]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach moved $moved_boxes {
-    if { [$box xMax] + $reach >= [$moved xMin] && [$box xMin] - $reach <= [$moved xMax] &&
-         [$box yMax] + $reach >= [$moved yMin] && [$box yMin] - $reach <= [$moved yMax] } {
-      touch_nets $inst
-      break
-    }
-  }
-}
+
 proc destroy_wires { nets } {
   foreach net $nets {
     set wire [$net getWire]
@@ -116,40 +55,162 @@ proc destroy_wires { nets } {
     }
   }
 }
-destroy_wires [dict values $touched]
-global_route -end_incremental
-set changed_count [llength $changed]
-puts "eco: $changed_count cells new or changed, [dict size $touched] nets routed again"
 
-# DETAILED ROUTE
-# Should a pin still have no access point (DRT-1231), the nets of its cell
-# lose their wires too and the router runs again.
+# REPAIR ROUND
+# Endpoints within 5 ps of missing are repaired. Sign-off's extraction read
+# the partition's worst paths up to 2.5 ps worse than this one, and the nets
+# that the round routes again move by a few ps more: with no margin, and then
+# with 3 ps, a setup and a hold path still missed by 2 ps after the round.
+# Hold repair judges its paths on global-route estimates, which read an SRAM
+# address path 7 ps better than its extraction, so it left that path alone.
+# Endpoints within 2 ps of missing hold on the extraction therefore first
+# get a delay cell in front of their pin, where their setup slack allows it:
+# HB1xp67, which adds about 12 ps at FF and 18 ps at SS. Synthesis and
+# repair leave the platform's xp cells out; here one is named on purpose.
+# One round only: a second incremental global route in the same session
+# left a new hold buffer's net without guides, and so without wires. The
+# database is written before extraction, which drops the router's patches.
+# Every routing pass after an edit sweeps the whole die, about a quarter of
+# an hour at the partition. One with 29 hold buffers for an 8 ps margin
+# stopped on a pin that lost its access point (DRT-1231), which the retry
+# below answers.
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0
+set eco_rounds 1
+set delay_cell HB1xp67_ASAP7_75t_L
+set delay_hold_window 2.0
+set delay_setup_room 60.0
+set setup_now $setup_before
+set hold_now $hold_before
+set changed_total 0
+set rounds_run 0
+set drc_report $out/route_drc.rpt
+set reach [ord::microns_to_dbu 1.0]
+define_process_corner -ext_model_index 0 X
 set_thread_count 8
-set attempts 0
-set drc_report $out/eco_drc.rpt
-if { $changed_count == 0 } {
-  set drc_report $out/route_drc.rpt
-}
-while { $changed_count > 0 } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $out/eco_drc.rpt -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
+
+for { set round 1 } { $round <= $eco_rounds } { incr round } {
+  if { $setup_now >= $eco_setup_margin && $hold_now >= $eco_hold_margin } {
     break
   }
-  incr attempts
-  if { $attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
-    error $message
+  # Extracted hold misses and near misses, with their setup slack, named
+  # before any edit: a new timing search frees the paths of the last.
+  set hold_misses {}
+  foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $delay_hold_window \
+                      -group_path_count 50 -endpoint_path_count 1] {
+    lappend hold_misses [list [get_full_name [$path_end pin]] [expr { [$path_end slack] * 1e12 }]]
   }
-  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-  if { $inst eq "NULL" } {
-    error "eco: no cell for pin $pin"
+  set delay_loads {}
+  foreach miss $hold_misses {
+    lassign $miss name slack
+    if { [llength [get_pins -quiet $name]] == 0 } {
+      puts [format "eco: port %s has %.1f ps of hold, left to hold repair" $name $slack]
+      continue
+    }
+    set setup_path [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $name]] 0]
+    set setup_slack [expr { [$setup_path slack] * 1e12 }]
+    if { $setup_slack < $delay_setup_room } {
+      puts [format "eco: %s has %.1f ps of hold, setup slack %.1f ps leaves no room for a delay cell" $name $slack $setup_slack]
+    } else {
+      puts [format "eco: %s has %.1f ps of hold and %.1f ps of setup, a delay cell goes in front" $name $slack $setup_slack]
+      lappend delay_loads $name
+    }
   }
-  puts "eco: $pin has no access point, the nets of its cell are routed again"
+  set states_before [cell_states]
+  global_route -start_incremental
+  foreach name $delay_loads {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $delay_cell \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+  }
+  if { $hold_now < $eco_hold_margin } {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+  }
+  if { [sta::worst_slack -max -corner ss] < $eco_setup_margin } {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2000
+  }
+
+  # Cells that did not change stay where they are while the new and resized
+  # ones are legalized.
+  set changed {}
+  dict for {name state} [cell_states] {
+    if { ![dict exists $states_before $name] || [dict get $states_before $name] ne $state } {
+      lappend changed $name
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets on a new, moved or resized cell lose their wires, and are routed
+  # again. So do the nets of every cell beside one, since a new neighbour can
+  # take the access points of a pin whose net keeps its old wires.
   set touched {}
-  touch_nets $inst
+  set moved_boxes {}
+  set changed_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $states_before $name] && [dict get $states_before $name] eq [cell_state $inst] } {
+      continue
+    }
+    incr changed_count
+    touch_nets $inst
+    lappend moved_boxes [$inst getBBox]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach moved $moved_boxes {
+      if { [$box xMax] + $reach >= [$moved xMin] && [$box xMin] - $reach <= [$moved xMax] &&
+           [$box yMax] + $reach >= [$moved yMin] && [$box yMin] - $reach <= [$moved yMax] } {
+        touch_nets $inst
+        break
+      }
+    }
+  }
   destroy_wires [dict values $touched]
+  global_route -end_incremental
+  puts "eco round $round: $changed_count cells new or changed, [dict size $touched] nets routed again"
+  if { $changed_count == 0 } {
+    break
+  }
+  incr changed_total $changed_count
+  incr rounds_run
+
+  # DETAILED ROUTE
+  # Should a pin still have no access point (DRT-1231), the nets of its cell
+  # lose their wires too and the router runs again.
+  set drc_report $out/eco_drc.rpt
+  set attempts 0
+  while { 1 } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    incr attempts
+    if { $attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco: no cell for pin $pin"
+    }
+    puts "eco: $pin has no access point, the nets of its cell are routed again"
+    set touched {}
+    touch_nets $inst
+    destroy_wires [dict values $touched]
+  }
 }
+
 set drc_file [open $drc_report]
 set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
@@ -158,7 +219,6 @@ require_supplies
 write_db $out/eco.odb
 
 # TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 read_constraints
@@ -172,6 +232,7 @@ source flow/report.tcl
 stage_report eco [list \
   [format "before_setup_wns_ps_ss %.1f" $setup_before] \
   [format "before_hold_wns_ps_ff %.1f" $hold_before] \
-  "eco_cells $changed_count" \
+  "eco_rounds $rounds_run" \
+  "eco_cells $changed_total" \
   "router_drc_markers $drc_markers" \
   "antenna_violations $antenna_violations"]

@@ -118,3 +118,13 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``signoff.rst``
+   * - partition, second pass: scan-input hold in the flow, SRAM clock buffers, ECO margin
+     - ``subcarrier_cpe``
+     - final, then ``signoff run``
+     - -1.6
+     - -1.6
+     - +5.4
+     - 0
+     - 0
+     - 4,562
+     - ``second_pass.rst``

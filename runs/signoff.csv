@@ -20,15 +20,15 @@ subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74
 subcarrier_cpe,bench_symbols_per_cycle,8
-subcarrier_cpe,cell_area_um2,4512.73
+subcarrier_cpe,cell_area_um2,4562.33
 subcarrier_cpe,core_area_um2,8641.74
 subcarrier_cpe,die_area_um2,8894.03
 subcarrier_cpe,excepted_endpoints,0
 subcarrier_cpe,exceptions,3
-subcarrier_cpe,hold_slack_ns,-0.03274
+subcarrier_cpe,hold_slack_ns,0.005368
 subcarrier_cpe,period_ns,0.888888
-subcarrier_cpe,power_mw,30.8668
-subcarrier_cpe,setup_slack_ns,0.009334
+subcarrier_cpe,power_mw,31.034
+subcarrier_cpe,setup_slack_ns,-0.00163
 subcarrier_cpe,synth_cells,35178
 subcarrier_cpe,timed_endpoints,7905
-subcarrier_cpe,wire_length_um,171490
+subcarrier_cpe,wire_length_um,172446

@@ -1,6 +1,9 @@
 Sign-off runs
 =============
 
+These are the first complete runs. The second pass, which closed the shift-mode hold,
+clock slew and clock pin items found here, is in ``runs/second_pass.rst``.
+
 Full ``signoff run`` at both levels on the databases that make builds, the partition
 first. Each run's figures are recorded in ``runs/signoff.csv`` by ``--record``. What
 fails stands in ``signoff/pending``. Excerpts below are from ``build/signoff/NAME/``.

@@ -59,15 +59,15 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.355]
 
 # In shift mode the ring ports are timed from the ring's tree, which scan_clk
-# reaches about 320 ps before the mean register arrival, the core tree's. The
-# budgets are half the scan period, less or more those 320 ps where they bind,
-# so that they hold against the mean arrival with ideal clocks and after the
-# tree.
+# reaches up to 400 ps before the mean register arrival, the core tree's (391 ps
+# on the second routed top). The budgets are half the scan period, less or more
+# those 400 ps where they bind, so that they hold against the mean arrival with
+# ideal clocks and after the tree.
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.0, 4.65]
-output_ns = [0.35, 5.0]
+input_ns = [0.0, 4.60]
+output_ns = [0.40, 5.0]
 
 # CLOCK-DOMAIN CROSSINGS
 # The crossing list of the specification's top implementation section. The

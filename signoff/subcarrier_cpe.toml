@@ -33,7 +33,7 @@ output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "out_*"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
