@@ -128,3 +128,23 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,562
      - ``second_pass.rst``
+   * - top, second pass on the partition's second-pass views
+     - ``bagual_cpe``
+     - final, then ``signoff run``
+     - -1.2
+     - -1.2
+     - +4.4
+     - 0
+     - 0
+     - 4,030
+     - ``second_pass.rst``
+   * - flat timing, second pass
+     - both
+     - ``make flat-sta``
+     - -22.8
+     - -34.1
+     - +1.7
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``second_pass.rst``

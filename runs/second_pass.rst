@@ -140,3 +140,97 @@ The earlier runs on this pass's databases, each a full ``signoff run`` without
 ``--record``: the first ECO's gave FAIL on setup -2.1 ps, hold -1.9 ps in both modes,
 and the two stale pending rows; the fourth ECO's gave FAIL on routing, LVS (five wires
 missing from the GDS) and setup -22.8 ps.
+
+Top
+---
+
+The top's clock tree and routing read the partition views of the partition's first
+ECO. The top's ECO ran with the stage as in attempt 5 of the partition, on the same
+views but the fast one, which came from the second ECO. Its finishing stage and
+sign-off read the views of the fifth. Flow after the ECO: setup +0.5 ps,
+hold +4.4 ps, one delay cell (at a capture SRAM data pin), no router marker.
+
+``signoff run signoff/bagual_cpe.toml --record -j 8``, 26 minutes. Verdict OPEN: 25
+checks pass, and slack, equiv, rtl and levels are open on pending items. An earlier
+full run on the same databases, stopped before its end, had failed sdc on the ring
+ports' shift budgets, which assumed 320 ps between the ring and core trees where this
+top has 391 ps; they now allow 400 ps (``doc/constraints.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - first pass
+   * - setup slack, functional, SS / TT / FF
+     - -1.2 / +132.2 / +201.5 ps; the miss is ``sc1_out_ready`` to ``u_sc1/out_ready``,
+       pending
+     - +20.3 ps at SS
+   * - hold slack, functional, SS / TT / FF
+     - +18.3 / +13.6 / +4.4 ps
+     - +4.8 ps at FF
+   * - hold slack, shift, SS / TT / FF
+     - +14.4 / +10.1 / +4.0 ps
+     - -28 ps at every corner
+   * - clock slew
+     - at most 34.3 ps
+     - 112.9 ps at TT
+   * - routing
+     - no violation; the clock pin routed clean
+     - 3 Rect_Only markers on M5 at the clock pin
+   * - power on the power virus
+     - 153.1 mW (macros 142.7, clock 3.6)
+     - 152.5 mW
+   * - IR drop
+     - 1.38% (9.7 mV, in ``u_sc3``), limit 1.4%
+     - 1.37%
+   * - DRC
+     - no violation; 105,228 markers in 17 rules that stock blocks break too, not judged
+     - no violation; 105,434 markers in 18 rules
+   * - coverage, mutants
+     - 99.3% of lines, 99.1% of branches; 93% of all mutants, 75% of control, 7
+       survivors listed in the run's notes
+     - pass, 7 survivors listed
+
+Own checks
+----------
+
+Each by its make target, on the final databases of this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-sta``
+     - fail: functional SS setup -22.8 ps at ``u_sc1``'s output-stage clock gate
+       enable, -11.3 ps at its skid gate; the other partitions' gates pass by 5.7 ps
+       and more. Functional FF hold +1.7 ps; shift hold +17.6 ps at SS, +4.0 ps at FF.
+       Clock latency over both levels 555 to 701 ps at SS.
+   * - ``make scan-shift-final``
+     - pass: 2,401 flops in 8 chains in the partition; 13,353 flops and 40 lockup
+       latches in 8 chains through the top and its partitions
+   * - ``make bist-netlist``
+     - pass: 13 of 13 runs, ``out_ready`` low among them, each injected fault caught
+   * - ``make xcheck``
+     - pass at both levels
+   * - ``make check-physical``
+     - pass: utilization 57.0%, SLVT 0.4% and 0.3% of cell area, channels 8.64 um,
+       aspect ratio 1.300
+   * - ``make ir-maps``
+     - worst drop 0.90% in the partition and 1.38% at the top, pictures in
+       ``doc/images/``
+
+The flat miss and the top's sign-off miss are one path: ``sc1_out_ready`` reaches
+``u_sc1`` later than the same port of the other three partitions, and the gate's
+clock arrives about 130 ps before the registers' mean. Raising the partition's budget
+on ``out_ready`` to close it inside the partition broke the partition's own timing
+(attempt 4 above).
+
+Not done in this pass
+---------------------
+
+* No ECO on the top's ``sc1_out_ready`` path, and none for the partition's
+  ``in_valid`` path; both are listed in ``signoff/pending`` with their next steps.
+* The tool rows of ``signoff/pending`` (equiv and rtl on the partitions' scan inputs)
+  were tried again in this run and stand as they were.

@@ -3,19 +3,19 @@ bagual_cpe,bench_latency_cycles,73
 bagual_cpe,bench_symbols_per_cycle,32
 bagual_cpe,bench_virus_end_ns,81500.6
 bagual_cpe,bench_virus_start_ns,1580.6
-bagual_cpe,cell_area_um2,4040.64
+bagual_cpe,cell_area_um2,4029.77
 bagual_cpe,core_area_um2,60932.7
 bagual_cpe,die_area_um2,63103.2
 bagual_cpe,excepted_endpoints,866
 bagual_cpe,exceptions,22
-bagual_cpe,hold_slack_ns,-0.028306
+bagual_cpe,hold_slack_ns,0.003993
 bagual_cpe,max_delays_ns,0.888888
 bagual_cpe,period_ns,0.888888
-bagual_cpe,power_mw,152.503
-bagual_cpe,setup_slack_ns,0.020287
+bagual_cpe,power_mw,153.075
+bagual_cpe,setup_slack_ns,-0.001249
 bagual_cpe,synth_cells,29297
 bagual_cpe,timed_endpoints,14547
-bagual_cpe,wire_length_um,234865
+bagual_cpe,wire_length_um,232242
 subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74

@@ -19,33 +19,38 @@ routed partition is in
 The RTL is frozen at commit `0e876a0`: `rtl/`, `design.json` and `designs/` stay as
 they are there, and a later change needs a reason from a report, a review or a failing
 test. The design is not signed off. Both levels are routed to GDS through make and
-have had a full sign-off run. The partition's ends OPEN on two items in
-`signoff/pending`. The top's ends FAIL: five of its failing checks are on pending
-items, and two (rtl, and the shift-mode budgets of the ring ports in sdc) were dealt
-with after the run and still need a full run to confirm (`runs/signoff.rst`).
+have had a full sign-off run on the second pass (`runs/second_pass.rst`). Both end
+OPEN: every failing item stands in `signoff/pending`. The partition's one item is a
+setup path 1.6 ps short at SS into a clock gate enable; the top's are a setup path
+1.2 ps short at SS on the same kind of path through `u_sc1`, the partition's open
+verdict, and three items where the sign-off tool compares the partitions' scan inputs,
+which lockup latches feed after synthesis, with the synthesized netlist and the RTL.
+Flat timing across both levels, the project's own check, misses setup by 22.8 ps on
+that path into `u_sc1`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL frozen at `0e876a0`
-(records in `runs/`). Sign-off figures are from `build/signoff/NAME/report.json`,
-recorded in `runs/signoff.csv`.
+(records in `runs/`), all on the second pass's databases. Sign-off figures are from
+`build/signoff/NAME/report.json`, recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +9.3 ps at the partition, +20.3 ps at the top | `signoff run` at each level, `runs/signoff.rst` |
-| hold at FF, functional | >= 0 | +6.7 ps at the partition, +4.8 ps at the top | same |
-| hold in shift mode | >= 0 | -33 ps at the partition, -28 ps at the top: open, `signoff/pending` | same |
-| flat timing across both levels | >= 0 | setup -15.9 ps at SS (partition output-stage gate enables), hold +3.8 ps at FF; shift hold -22 ps | `make flat-sta`, `runs/signoff.rst` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup -1.6 ps at the partition, -1.2 ps at the top, one endpoint each: open, `signoff/pending` | `signoff run` at each level, `runs/second_pass.rst` |
+| hold at FF, functional | >= 0 | +5.4 ps at the partition, +4.4 ps at the top | same |
+| hold in shift mode | >= 0 | +5.4 ps at the partition, +4.0 ps at the top | same |
+| clock slew | <= 60 ps at TT | at most 42.9 ps at the partition, 34.3 ps at the top (sign-off's clock slew figure) | same |
+| flat timing across both levels | >= 0 | setup -22.8 ps at SS (`u_sc1`'s output-stage gate enables), hold +1.7 ps at FF; shift hold +4.0 ps at FF | `make flat-sta`, `runs/second_pass.rst` |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a queued word) | partition bench, every run |
-| partition utilization | 56% | 56.4% routed, without fill | `scripts/check_physical.tcl` |
+| partition utilization | 56% | 57.0% routed, without fill | `scripts/check_physical.tcl` |
 | die outlines | | partition 187.164 x 47.52 um, top 286.416 x 220.32 um | `make final-*` |
 | top aspect ratio | about 1.3 | 1.300 | `scripts/check_physical.tcl` |
 | channels between partitions | <= 10 um | 8.64 um | same |
-| SLVT share | <= 32% | 0.3% at the partition, 0.2% at the top | same |
+| SLVT share | <= 32% | 0.4% of cell area at the partition, 0.3% at the top | same |
 | routing layers | partition M1 to M6, top to M7 | as specified | `signoff run` (routing) |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.90% and 1.37% | `signoff run` (ir), `make ir-maps` |
-| power on the power virus | the plan estimates 150 to 250 mW | 30.9 mW a partition, 152.5 mW for the whole | `signoff run` (power) |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.90% and 1.38% | `signoff run` (ir), `make ir-maps` |
+| power on the power virus | the plan estimates 150 to 250 mW | 31.0 mW a partition, 153.1 mW for the whole | `signoff run` (power) |
 | scan | 8 chains a level, lockups between trees | 8 chains, 40 lockup latches at the top; the shift passes on the final netlists | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 13 of 13 runs pass, each injected fault caught | `make bist-netlist` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
