@@ -51,3 +51,7 @@ macro_mw.fakeram7_256x32 = 2.5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 32.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 63103.2                      # frozen outline 286.416 x 220.32 um, aspect 1.3

@@ -32,3 +32,7 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 96
+
+[[goal]]
+figure = "die_area_um2"
+max = 8894.1                       # frozen outline 187.164 x 47.52 um at 56% utilization
