@@ -146,3 +146,120 @@ names of the partition bench (``subcarrier_cpe_tb``) and the top bench
      - The memory test holds every datapath in reset with ``in_ready`` and
        ``out_valid`` low, discards symbols in flight, and restarts as after reset.
      - partition ``bist``, top ``bist``
+
+Port stages
+-----------
+
+After the RTL freeze the partition's symbol ports got registers (the ``in_data`` pin
+register in front of the input queue, and a two-entry output queue read through a
+registered select). This change was reviewed from the specification, the interface
+document and the two changed modules alone, by working cycle tables by hand for the
+cases below, for reset and memory test with both output entries and the pin register
+full, for a word offered while ``in_ready`` falls, for a 30-cycle stall and for scan
+shift. In every case the words held in each queue follow the same count as in the frozen
+design, so ``in_ready``, ``out_valid``, the stalls and the advances are the same cycle
+for cycle, and with them ``rp_valid``, ``rp_epoch`` and ``freq_busy``. No word was lost,
+repeated or reordered, and the latency stays at 73 advances, or 74 behind a waiting
+word. The findings are statements in the documents that no longer match the design.
+The raised-power unit, which also takes ``out_ready``, and the timing of the new paths
+were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PS-1
+     - ``out_ready`` is 0 in the first cycle of ``out_valid`` (cycle 1) with a full
+       stream, and 1 again from cycle 3. The next word takes the other entry in cycle 1,
+       cycles 2 and 3 are stalled with the first word held on the pins, the first word
+       moves in cycle 3 and the second in cycle 4. With ``out_ready`` at 1 in cycle 1 and
+       0 from cycle 2, the same happens one word later.
+     - none (case holds)
+     - None needed.
+     - partition ``handshake`` (its first part)
+   * - PS-2
+     - ``out_ready`` toggles every cycle for many cycles with ``in_valid`` held at 1.
+       Advances and stalls alternate, the output queue holds one and two words in turn,
+       ``out_valid`` stays 1 and every cycle with ``out_ready`` at 1 moves one word.
+       ``in_ready`` alternates, so one word is accepted every two cycles.
+     - none (case holds)
+     - None needed.
+     - partition ``handshake`` (its toggling part)
+   * - PS-3
+     - The receiver raises ``out_ready`` only after it sees ``out_valid``. The cycle in
+       which ``out_valid`` rises is an advance, the next word (if any) takes the other
+       entry, the cycle after is stalled and moves the first word, and the link then
+       runs at one word a cycle. ``out_valid`` does not depend on ``out_ready``, so the
+       link cannot hang.
+     - none (case holds)
+     - None needed.
+     - partition ``handshake`` (its valid-before-ready part)
+   * - PS-4
+     - A transfer in the first cycle after ``rst_n`` rises, and after ``bist_mode``
+       falls. ``in_ready`` is 1, the word goes into the pin register and enters in
+       advance 1, and advance 0 carries a bubble, so nothing is written while the
+       collars still hold the SRAMs. ``out_valid`` is 0 and ``out_ready`` at 1 moves
+       nothing and causes no stall.
+     - none (case holds)
+     - None needed.
+     - partition ``handshake`` (its reset part)
+   * - PS-5
+     - ``in_valid`` is held at 1 and cycle s is stalled. Word x1, accepted in cycle s-1,
+       is in the pin register in s and both queue entries are empty. Word x2 is
+       accepted in s into an empty queue, waits behind x1 and takes 74 advances. The
+       Latency and Stages sections say 73 for a word accepted into an empty queue.
+     - minor
+     - Count the pin register with the queue. A word accepted when no earlier word
+       waits, or in a cycle in which the waiting word enters, takes 73 advances, and a
+       word accepted in a stalled cycle behind a waiting word takes 74.
+     - specification, Latency and Stages (corrected), partition ``handshake`` (its toggling part)
+   * - PS-6
+     - One stalled cycle s (``out_ready`` 0 in s-1 with a word shown, 1 in s) with
+       ``in_valid`` held at 1. The word accepted in s makes two words wait, so
+       ``in_ready`` is 0 in s+1, which is an advance, and 1 again in s+2. The interface
+       says ``in_ready`` falls only when the output stalls, and is 1 exactly when at most
+       one word waits, which a reset cycle with an empty queue also breaks.
+     - minor
+     - Outside reset and memory test, ``in_ready`` is 1 in cycle c exactly when at most
+       one accepted word waits at the start of c. It falls only in the cycle after a
+       stalled cycle.
+     - interface, Symbol links (corrected), partition ``handshake`` (its toggling part)
+   * - PS-7
+     - ``rst_n`` falls in cycle c while both output entries hold words w0 and w1 and
+       ``out_ready`` is 0. In c ``out_valid`` is 0 and ``out_data`` shows w0, which was
+       never delivered, and in the later reset cycles the entries take the derotator
+       registers. The interface says ``out_data`` shows the last word delivered while
+       ``out_valid`` is 0. A memory test starting in c does the same.
+     - minor
+     - Limit that rule to cycles outside reset and memory test. ``out_data`` is undefined
+       from the first cycle of a reset or memory test until the first word after it.
+     - interface, Symbol links, and specification, Output stage (corrected), partition
+       ``handshake`` (its reset part)
+   * - PS-8
+     - ``rst_n`` falls in a cycle in which the ``in_ready`` register is 0 (two words
+       waiting in a long stall). The gate of the ``in_data`` pin register is off in
+       that cycle, since its enable is the ``in_ready`` register alone. The Reset and
+       memory test section says every clock gate is forced on while ``rst_n`` is 0, and
+       the interface says ``rst_n`` and ``bist_mode`` force the datapath's gates on.
+       Nothing depends on it, because the register has no reset and is read only with
+       the registered ``in_valid``.
+     - minor
+     - Name the exception in the Reset and memory test section and in the interface's
+       partition paragraph, as the Clock gates and reset section already does.
+     - specification, Reset and memory test, and interface, Partition
+       ``subcarrier_cpe`` (corrected)
+   * - PS-9
+     - ``out_data`` left the partition from a register and now passes a 2:1 select per
+       bit, with one ``out_select`` register driving all 128 selects. The specification
+       says the pin timing is unchanged, and its trial synthesis gives the slack of the
+       new ``in_valid`` and ``out_ready`` paths but none for this output path.
+     - minor
+     - Give the ``out_data`` figure against its output budget from the same OpenSTA run
+       and correct the sentence. If the select's fan-out costs too much, copy the select
+       register per slot.
+     - specification, opening paragraphs and Trial synthesis (corrected)

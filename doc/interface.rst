@@ -118,9 +118,14 @@ Top level ``bagual_cpe``
 Partition ``subcarrier_cpe``
 ----------------------------
 
-Every input is registered at the pins and every output leaves from a register, except
-``in_ready`` and ``out_valid``, which are also gated by ``rst_n`` and ``bist_mode`` in
-the same cycle.
+Every input enters registers at the pins through at most a few gates, and every output
+leaves from a register, with three exceptions. ``in_ready`` and ``out_valid`` are also
+gated by ``rst_n`` and ``bist_mode`` in the same cycle, and ``out_data`` is selected
+from two registers by a registered pointer. ``rst_n`` and ``bist_mode`` also force the
+datapath's clock gates on in the same cycle, which is why they come from registers
+next to the pins. The exception is the gate of the ``in_data`` pin register, whose
+enable is the ``in_ready`` register alone. Nothing depends on it, because that register
+has no reset and is read only with the registered ``in_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +205,45 @@ Symbol links
 ------------
 
 Both symbol links are valid/ready: a word moves in a cycle in which valid and ready
-are both 1. ``in_ready`` comes from a register and ``out_valid`` is held while
-``out_ready`` is 0. The partition may wait for ``out_ready``, and the receiver may wait
-for ``out_valid`` before it raises ``out_ready``. Throughput is one word a cycle on both
+are both 1. The partition may wait for ``out_ready``, and the receiver may wait for
+``out_valid`` before it raises ``out_ready``. Throughput is one word a cycle on both
 links.
+
+* ``in_ready`` comes from a register. Outside reset and memory test it is 1 in cycle c
+  exactly when at most one accepted word waits to enter the pipeline at the start of
+  c, in the pin register or the input queue. It falls only in the cycle after a
+  stalled cycle.
+* The pipeline is stalled in a cycle exactly when ``out_valid`` was 1 and ``out_ready``
+  was 0 in the cycle before.
+* While ``out_valid`` is 1 and ``out_ready`` is 0, ``out_valid`` stays 1 and
+  ``out_data`` holds. ``out_valid`` falls only after a transfer, or when ``rst_n`` is 0
+  or ``bist_mode`` is 1.
+* Outside reset and memory test, while ``out_valid`` is 0, ``out_data`` shows the last
+  word delivered. It is undefined from the first cycle of a reset or memory test until
+  the first word after it.
+* ``in_ready`` and ``out_valid`` are 0 in every cycle in which ``rst_n`` is 0 or
+  ``bist_mode`` is 1. ``in_ready`` is 1 in the first cycle after either ends.
+
+The symbol pins meet these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - stage at the pins
+   * - ``in_valid``
+     - registered valid of the pin register, and the ``in_ready`` register
+   * - ``in_data``
+     - pin data register, clock gated by the ``in_ready`` register
+   * - ``in_ready``
+     - register, and ``rst_n`` and ``bist_mode`` in the same cycle
+   * - ``out_valid``
+     - fill register of the two-entry output queue, and ``rst_n`` and ``bist_mode``
+       in the same cycle
+   * - ``out_data``
+     - the two output entries, selected by a registered pointer
+   * - ``out_ready``
+     - fill, pointer and stall registers of the output queue, and ``rp_valid``
 
 Raised-power samples
 --------------------

@@ -19,6 +19,26 @@ reason from a report, a review or a failing test. The frozen die outlines are
 187.164 x 47.52 um for the partition (8,894.0 um2, 56% utilization) and
 286.416 x 220.32 um for the top (63,103.2 um2).
 
+Since the freeze the partition's port stages have changed (``input_queue`` and
+``output_stage``). Sign-off's setup report at the slow corner found both setup misses
+of the design in one class. An input port, after its port budget, ran through logic
+into a clock-gate enable whose clock arrives about 130 ps ahead of the registers:
+
+* in the partition, ``in_valid`` through the accept term into the enable of the input
+  queue's head entry, 1.6 ps short,
+* at the top, ``sc1_out_ready`` through the partition's delivery term into the enable
+  of its output register, 1.2 ps short with the partition views and 22.8 ps short in
+  flat timing.
+
+The symbol pins now reach only register D inputs through a few gates, and every
+clock-gate enable behind them is decided from registers. The handshake rules and the
+latency are unchanged, but ``out_data`` no longer leaves from a register. It passes a
+2:1 select per bit from the two output entries, with one ``out_select`` register
+driving all 128 selects. In the trial synthesis (see Trial synthesis) ``out_data`` has
+207 ps of slack against its 480 ps output budget, and the paths from ``in_valid`` and
+``out_ready`` have 275 ps and 293 ps. These are synthesis figures with ideal clocks
+and no wires.
+
 Number formats
 --------------
 
@@ -56,8 +76,8 @@ Advances and stalls
   ``out_ready`` was 0 in cycle c-1. An empty output therefore never stops the
   pipeline, and a receiver may wait for ``out_valid`` before it raises ``out_ready``.
 * The stall is registered at the east edge and acts through the pipeline's clock
-  gates. The output skid buffer holds the one word made in the cycle in which the
-  stall was decided.
+  gates. The second output entry holds the one word made in the cycle in which the
+  stall was decided (see Output stage).
 * Advances are numbered from 0, starting with the first cycle after reset, that is the
   first cycle in which ``rst_n`` is 1 and ``bist_mode`` is 0 after either was active. The word
   or bubble that enters in advance n belongs to block floor(n/32). Every advance moves one word or one bubble down the
@@ -66,11 +86,22 @@ Advances and stalls
 Input stage
 ~~~~~~~~~~~
 
-Words accepted at the west edge enter a two-entry input queue. In an advance the head
-of the queue, if there is one, enters the first pipeline stage. With the queue empty
-a bubble enters instead. A word accepted in cycle c can enter in the advance of cycle
-c+1 at the earliest. ``in_ready`` comes from a register and is 1 when the queue will
-hold at most one word in the next cycle.
+``in_valid`` and ``in_data`` are registered at the pins. Behind the pin register is a
+two-entry input queue. In an advance the oldest word enters the first pipeline stage,
+that is the head of the queue if the queue holds a word, else the word in the pin
+register. With neither a bubble enters. A word in the pin register that does not enter
+moves into the queue at the end of the cycle. A word accepted in cycle c can therefore
+enter in the advance of cycle c+1 at the earliest.
+
+``in_ready`` comes from a register and is 1 when the queue and the pin register
+together will hold at most one word in the next cycle. The word accepted in the
+current cycle counts, because it is in the pin register in the next cycle. At most two
+words are held, so the queue never overflows and a sustained stream enters at one word
+per advance.
+
+The pins reach only the pin register and the ``in_ready`` register, each through a
+few gates. The loads of the queue entries and the clock gate of the pin data
+register are decided from registers alone.
 
 Raised-power lanes
 ~~~~~~~~~~~~~~~~~~
@@ -156,6 +187,44 @@ phase of block b. Steps 2 to 4 of the lane arithmetic give the output, with 8-bi
 saturation in place of 9: out = sat(rshift_round(I·C + Q·S, 8), 8) and likewise for Q.
 Bubbles leave the partition as cycles with ``out_valid`` low.
 
+Output stage
+~~~~~~~~~~~~
+
+Derotated words go into a two-entry output queue. A word is written into the entry
+that the write pointer names in the advance that makes it, whatever ``out_ready`` does
+in that cycle. ``out_valid`` is 1 while the queue holds a word, and ``out_data`` shows
+the oldest word held, selected by a registered pointer. A word moves in a cycle in
+which ``out_valid`` and ``out_ready`` are both 1, and the pointer then moves to the
+next word held. Outside reset and memory test an empty queue keeps showing the last
+word delivered. ``out_data`` is undefined from the first cycle of a reset or memory
+test until the first word after it arrives.
+
+The stall rule above keeps the queue within two words. A word is written only in an
+advance. The queue reaches two words only when a word is written in a cycle in which
+the word held is refused, and the next cycle is then stalled. It holds two words only
+in stalled cycles, so no word is written while it is full.
+
+``out_ready`` reaches only the registers of the queue's fill state, its read pointer
+and the stall, and the ``rp_valid`` register, each through a few gates. It reaches no
+clock-gate enable and no data register.
+
+The link cases below follow from these rules and hold with any pattern of
+``out_ready``.
+
+* ``out_ready`` falls in the cycle after ``out_valid`` rises. The word stays on the
+  pins, the next word (if any) takes the second entry, and the pipeline stalls from
+  the following cycle until the first word moves.
+* ``out_ready`` toggles every cycle with a full stream. Every cycle with
+  ``out_ready`` at 1 moves a word and every cycle after a refusal is stalled, so one
+  word moves every two cycles and none is lost or repeated.
+* A receiver that waits for ``out_valid`` before it raises ``out_ready``. The
+  pipeline advances while the output is empty, so the first word reaches the pins,
+  and the receiver takes it in the next cycle or later.
+* A transfer in the first cycle after a reset or a memory test. ``in_ready`` is 1 in
+  that cycle and the input queue is empty, so a word can be accepted there. The output
+  queue is empty, so ``out_valid`` stays 0 until the first word has crossed the
+  pipeline.
+
 Frequency loads and the switch mark
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -180,18 +249,23 @@ Latency
 
 Latency is counted in advances, from the cycle after a word is accepted at the west
 edge up to and including the cycle in which it is delivered at the east edge. A word
-accepted into an empty input queue always takes the same number of advances, given
-with the implementation below. A word that waits behind another in the queue takes
-one advance more. Both must stay within 96.
+waits in the input pin register or the input queue until it enters, and here both
+count as the queue. A word accepted when no earlier accepted word waits, or in a cycle
+in which the waiting word enters, always takes the same number of advances, given with
+the implementation below (73). A word accepted in a stalled cycle behind a waiting
+word takes one advance more (74). Both must stay within 96.
 
 Reset and memory test
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is synchronous. While it is 0 every clock gate is forced on, so the reset
-reaches every register, and ``in_ready`` and ``out_valid`` are 0 in the same cycle.
-While ``bist_mode`` is 1 the datapath is held as in reset, ``in_ready`` and
-``out_valid`` are 0, and the delay-line SRAMs belong to the BIST collar. Symbols in
-flight are discarded. When ``bist_mode`` falls the partition starts as after a reset.
+``rst_n`` is synchronous. While it is 0 every clock gate except that of the
+``in_data`` pin register is forced on, so the reset reaches every register, and
+``in_ready`` and ``out_valid`` are 0 in the same cycle. The pin data gate's enable is
+the ``in_ready`` register alone. Nothing depends on it, because that register has no
+reset and is read only with the registered ``in_valid``. While ``bist_mode`` is 1 the
+datapath is held as in reset, ``in_ready`` and ``out_valid`` are 0, and the delay-line
+SRAMs belong to the BIST collar. Symbols in flight are discarded. When ``bist_mode``
+falls the partition starts as after a reset.
 
 Top level
 ---------
@@ -881,7 +955,7 @@ Stages
      - registers
    * - 0
      - input queue, input NCO, delay line
-     - queue head enters, ramp update, SRAM write of the word
+     - queue head or pin register enters, ramp update, SRAM write of the word
    * - 1
      - input NCO, lanes
      - lane symbol, table index per time instant
@@ -917,15 +991,18 @@ Stages
      - derotated symbol before saturation (9-bit)
    * - 72
      - output stage
-     - ``out_data`` or the skid buffer
+     - one of the two output entries
 
-The word is written into the output register in advance n+71 and delivered in advance
-n+72, or in a stall cycle that follows it. Counted as in the Latency section, the
-latency is 73 advances for a word accepted into an empty queue, or in a cycle in which
-the queue head leaves, and 74 advances for a word that waits behind another. The SRAM
-read data holds through a stall, so the derotators register it directly. The SRAM
-write and read addresses are two 7-bit counters, reset to 0 and 60, so a word written
-in advance n is read in advance n+68 and about 69 of the 128 words are in use.
+The word is written into an output entry in advance n+71 and delivered in advance
+n+72, or in a stall cycle that follows it. Counted as in the Latency section, which
+counts the input pin register with the queue, the latency is 73 advances for a word
+accepted when no earlier accepted word waits, or in a cycle in which the waiting word
+enters, and 74 advances for a word accepted in a stalled cycle behind a waiting word.
+The pin register adds no advance of its own, because its word enters directly when
+both queue entries are empty. The SRAM read data holds through a stall, so the
+derotators register it directly. The SRAM write and read addresses are two 7-bit
+counters, reset to 0 and 60, so a word written in advance n is read in advance n+68
+and about 69 of the 128 words are in use.
 
 Block schedule
 ~~~~~~~~~~~~~~
@@ -992,7 +1069,7 @@ registered at the pins.
      - n+68
    * - ``quad_x`` and ``quad_y`` used for word n
      - n+68
-   * - derotated word n written into the output register
+   * - derotated word n written into an output entry
      - n+71
 
 The quadrant correction is applied at the output NCO and not carried from the input,
@@ -1017,25 +1094,33 @@ Clock gates and reset
    * - memory
      - both ``sram_2p_128x64`` wrappers
      - every advance, and while the registered ``bist_mode`` is 1
+   * - input pin data
+     - ``in_data`` pin register
+     - the ``in_ready`` register is 1
    * - queue head, queue tail
      - one entry of the input queue
      - that entry is loaded
-   * - output, skid
-     - output register, skid buffer
-     - a word is loaded
+   * - output entry (two)
+     - one entry of the output queue
+     - a word is written into that entry
    * - raised-power sample
      - ``rp_data``
      - an advance that registers a sample
 
-Every gate is forced on while the datapath is in reset, and ``scan_en`` drives its test
-enable. The datapath reset is ``rst_n`` at 0 or ``bist_mode`` at 1, both taken from the
-pins in the same cycle. The frequency-load registers, the control of the input queue
-and of the output stage (``in_ready``, the valid bits, the stall), ``rp_valid``,
-``rp_epoch`` and the pin registers run on ``clk`` without a gate.
+Every gate except the input pin data gate is forced on while the datapath is in reset,
+and ``scan_en`` drives its test enable. The pin data register has no reset and is read
+only with the registered ``in_valid``, so its gate takes no reset term, and it is on
+through most of a reset because the ``in_ready`` register resets to 1. The datapath
+reset is ``rst_n`` at 0 or ``bist_mode`` at 1, both taken from the pins in the same
+cycle. The frequency-load registers, the control of the input queue and of the output
+stage (``in_ready``, the registered ``in_valid``, the valid bits, the pointers and the
+stall), ``rp_valid``, ``rp_epoch`` and the pin registers run on ``clk`` without a
+gate.
 
-Registers that carry only data have no reset: the queue entries, the lane pipelines,
-the block sums, the operands, the CORDIC and stage registers of the angle unit, the
-table indices, the derotator registers, the output and skid words, ``rp_data``, the
+Registers that carry only data have no reset: the ``in_data`` pin register, the queue
+entries, the lane pipelines, the block sums, the operands, the CORDIC and stage
+registers of the angle unit, the table indices, the derotator registers, the output
+entries, ``rp_data``, the
 caught word and restart flag, and the pin registers of ``quad_*``, ``cfg_*``,
 ``bist_address`` and ``bist_data``, which load every cycle. A valid bit, a word
 count or a pending flag qualifies each of them. The held flags of the angle unit
@@ -1112,6 +1197,15 @@ The worst paths are the lane squares (102 ps), the lane moments (116 ps), and th
 cosine tables and derotations (128 to 133 ps). Every product is written out as partial products, so ``-booth``
 finds no multiplier to change. The ten complex multiplies take about 1,600 um², the
 ten cosine tables about 310 um² and the two lanes' squares and moments about 650 um².
+
+The port stages added since the freeze (the ``in_data`` pin register, the entry select
+behind it and the output entry select) raise the flow script's figures to 35,731
+cells, 4,254 um² and 2,532 flip-flops, that is 551 cells, 78 um² (1.9%) and 131
+flip-flops more. OpenSTA, run as above, gives the same worst setup slack (102 ps, the
+lane squares). The paths from ``in_valid`` and ``out_ready`` end at register D inputs
+with 275 ps and 293 ps of slack there. The path to ``out_data``, from the
+``out_select`` register through the 128 selects, has 207 ps of slack against its
+480 ps output budget. These figures leave out the wires and the clock tree.
 
 Frequency controller and header matcher implementation
 -------------------------------------------------------

@@ -298,11 +298,11 @@ class SubcarrierPins:
     def _reset(self):
         self.model = SubcarrierModel(self.cov_lanes, *self.config)
         self.model.set_quad(*self.quad)
-        self.queue = []
+        self.arrival = None          # pin register: the word accepted in the last cycle
+        self.queue = []              # two entries behind the pin register
         self.in_ready = 1
-        self.out_word = None         # output register: None when empty
-        self.skid_word = None
-        self.out_data = None         # last word loaded into the output register
+        self.held = []               # two output entries, oldest first
+        self.out_data = None         # oldest word held, else the last word delivered
         self.stall = 0
         self.report = False          # a sample waits for the next advance
         self.rp_data = None
@@ -313,7 +313,7 @@ class SubcarrierPins:
         live = rst_n and not bist_mode
         return {
             "in_ready": int(bool(self.in_ready and live)),
-            "out_valid": int(self.out_word is not None and live),
+            "out_valid": int(bool(self.held) and live),
             "out_data": self.out_data,
             "rp_valid": int(self.report and not self.stall),
             "rp_data": self.rp_data,
@@ -335,27 +335,31 @@ class SubcarrierPins:
         accept = bool(in_valid and seen["in_ready"])
         deliver = bool(seen["out_valid"] and out_ready)
         advance = not self.stall
-        held = self.out_word is not None and not out_ready
 
-        # Output stage
+        # Entry: the oldest queued word, else the pin register
+        entering = None
         if advance:
-            emerged = self._advance()
-            if self.out_word is None or deliver:
-                self.out_word = emerged
-                self.skid_word = None
+            if self.queue:
+                entering = self.queue.pop(0)
             else:
-                self.skid_word = emerged
-        elif deliver:
-            self.out_word = self.skid_word
-            self.skid_word = None
-        if self.out_word is not None:
-            self.out_data = self.out_word
-        self.stall = int(held)
+                entering, self.arrival = self.arrival, None
+        if self.arrival is not None:
+            self.queue.append(self.arrival)
+        assert len(self.queue) <= 2
+        self.arrival = in_data if accept else None
+        self.in_ready = int(len(self.queue) + (self.arrival is not None) <= 1)
 
-        # Input queue
-        if accept:
-            self.queue.append(in_data)
-        self.in_ready = int(len(self.queue) <= 1)
+        # Output entries, written only in an advance, read at the pins
+        if deliver:
+            self.held.pop(0)
+        if advance:
+            emerged = self._advance(entering)
+            if emerged is not None:
+                self.held.append(emerged)
+        assert len(self.held) <= 2
+        if self.held:
+            self.out_data = self.held[0]
+        self.stall = int(seen["out_valid"] and not out_ready)
 
         # Pin registers
         if freq_load and not seen["freq_busy"]:
@@ -366,8 +370,7 @@ class SubcarrierPins:
         self.model.set_config(cfg_min_valid, cfg_rp_shift)
         return seen
 
-    def _advance(self):
-        word = self.queue.pop(0) if self.queue else None
+    def _advance(self, word):
         self.model.advance(word)
         sample = self.model.last_sample
         self.report = sample is not None

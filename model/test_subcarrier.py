@@ -216,3 +216,114 @@ def test_pins_full_rate():
     pins, accepted, delivered = pins_run(words, seed=11, ready_rate=1.0, valid_rate=1.0, cycles=500)
     assert len(delivered) == 400
     assert {d - a for a, (d, _) in zip(accepted, delivered)} == {LATENCY_ADVANCES}
+
+
+def pins_trace(words, ready_of, valid_of, cycles, rst_n_of=lambda c: int(c >= 2), bist_of=lambda c: 0):
+    # One record per cycle: the pins as seen, the stall, and the words accepted and delivered.
+    pins = SubcarrierPins()
+    records = []
+    sent = 0
+    for cycle in range(cycles):
+        rst_n, bist_mode = rst_n_of(cycle), bist_of(cycle)
+        in_valid = int(sent < len(words) and valid_of(cycle))
+        out_ready = ready_of(cycle, records)
+        stalled = pins.stall
+        seen = pins.step(rst_n=rst_n, bist_mode=bist_mode, in_valid=in_valid,
+                         in_data=words[sent] if in_valid else 0, out_ready=out_ready)
+        accepted = words[sent] if in_valid and seen["in_ready"] else None
+        sent += accepted is not None
+        live = rst_n and not bist_mode
+        records.append(dict(seen, cycle=cycle, live=live, out_ready=out_ready, stalled=stalled,
+                            accepted=accepted,
+                            delivered=seen["out_data"] if seen["out_valid"] and out_ready else None))
+    return pins, records
+
+
+def check_links(records):
+    waiting = 0
+    for previous, record in zip(records, records[1:]):
+        if not record["live"]:
+            assert record["in_ready"] == 0 and record["out_valid"] == 0
+            waiting = 0
+            continue
+        if not previous["live"]:
+            assert record["in_ready"] == 1
+        refused = previous["live"] and previous["out_valid"] and not previous["out_ready"]
+        assert record["stalled"] == int(bool(refused))
+        if refused:
+            assert record["out_valid"] == 1
+            assert record["out_data"] == previous["out_data"]
+        assert record["in_ready"] == int(waiting <= 1)
+        waiting -= int(not record["stalled"] and waiting > 0)
+        waiting += record["accepted"] is not None
+
+
+def delivered_words(records):
+    return [r["delivered"] for r in records if r["delivered"] is not None]
+
+
+def accepted_words(records):
+    return [r["accepted"] for r in records if r["accepted"] is not None]
+
+
+@pytest.mark.parametrize("pattern", ["random", "toggle", "fall_after_valid", "waiting"])
+def test_pins_link_rules(pattern):
+    words, _ = qpsk_words(300, (0.3, 0.3), 0, seed=12)
+    rng = random.Random(13)
+
+    def ready_of(cycle, records):
+        if pattern == "random":
+            return int(rng.random() < 0.5)
+        if pattern == "toggle":
+            return cycle % 2
+        if pattern == "fall_after_valid":
+            rose = len(records) >= 2 and records[-1]["out_valid"] and not records[-2]["out_valid"]
+            return int(not rose)
+        return int(bool(records) and records[-1]["out_valid"] and rng.random() < 0.6)
+
+    pins, records = pins_trace(words, ready_of, lambda c: rng.random() < 0.9, 2000)
+    check_links(records)
+    delivered = delivered_words(records)
+    assert len(delivered) > 200
+    assert delivered == pins.model.out_words[:len(delivered)]
+    assert accepted_words(records)[:len(delivered)] == words[:len(delivered)]
+
+
+def test_pins_toggling_ready_moves_every_second_cycle():
+    words, _ = qpsk_words(400, (0.3, 0.3), 0, seed=14)
+    pins, records = pins_trace(words, lambda c, r: c % 2, lambda c: 1, 700)
+    moved = [r["cycle"] for r in records if r["delivered"] is not None]
+    assert len(moved) > 250
+    assert {b - a for a, b in zip(moved, moved[1:])} == {2}
+
+
+def test_pins_ready_falling_after_valid_rises():
+    words, _ = qpsk_words(4, (0.3, 0.3), 0, seed=15)
+
+    def ready_of(cycle, records):
+        rose = len(records) >= 2 and records[-1]["out_valid"] and not records[-2]["out_valid"]
+        return int(not rose)
+
+    pins, records = pins_trace(words, ready_of, lambda c: 1, 120)
+    check_links(records)
+    first = next(r["cycle"] for r in records if r["out_valid"])
+    assert records[first]["delivered"] is not None
+    assert records[first + 1]["out_ready"] == 0 and records[first + 1]["delivered"] is None
+    assert records[first + 2]["stalled"] == 1
+    assert delivered_words(records) == pins.model.out_words[:4]
+
+
+@pytest.mark.parametrize("ending", ["rst_n", "bist_mode"])
+def test_pins_transfer_in_first_cycle_after_reset(ending):
+    words, _ = qpsk_words(40, (0.3, 0.3), 0, seed=16)
+    if ending == "rst_n":
+        rst_n_of, bist_of = (lambda c: int(c < 30 or c >= 34)), (lambda c: 0)
+    else:
+        rst_n_of, bist_of = (lambda c: int(c >= 2)), (lambda c: int(30 <= c < 34))
+    pins, records = pins_trace(words, lambda c, r: 1, lambda c: c >= 34 or c < 10, 160,
+                               rst_n_of=rst_n_of, bist_of=bist_of)
+    check_links(records)
+    assert records[34]["in_ready"] == 1 and records[34]["accepted"] is not None
+    delivered = [r for r in records if r["delivered"] is not None and r["cycle"] > 34]
+    assert delivered[0]["cycle"] == 34 + LATENCY_ADVANCES
+    assert delivered[0]["delivered"] == pins.model.out_words[0]

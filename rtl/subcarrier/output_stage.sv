@@ -1,4 +1,4 @@
-// Output register with a one-word skid buffer, and the registered stall.
+// Two-entry output queue read through a registered select, and the registered stall.
 module output_stage (
     input  logic         clk,
     input  logic         reset,
@@ -13,69 +13,62 @@ module output_stage (
     output logic         advance_next
 );
 
-    logic         out_clk;
-    logic         skid_clk;
-    logic         out_full;
-    logic         skid_full;
-    logic [127:0] skid_data;
-    logic         stall;
-    logic         deliver;
-    logic         out_free;
-    logic         out_load;
-    logic         skid_load;
+    logic [1:0]        entry_clk;
+    logic [1:0][127:0] entry_data;
+    logic              out_full;        // at least one word held
+    logic              skid_full;       // both entries held
+    logic              write_pointer;
+    logic              out_select;      // entry shown on out_data
+    logic              stall;
+    logic              write;
+    logic              deliver;
+    logic              select_change;
 
-    assign out_valid    = out_full && live;
-    assign deliver      = out_valid && out_ready;
-    assign advance      = !stall;
-    assign advance_next = !(out_full && !out_ready);
-    assign out_free     = !out_full || deliver;
-    assign out_load     = advance ? (out_free && word_valid) : (deliver && skid_full);
-    assign skid_load    = advance && !out_free && word_valid;
+    assign out_valid     = out_full && live;
+    assign deliver       = out_valid && out_ready;
+    assign advance       = !stall;
+    assign advance_next  = !(out_full && !out_ready);
+    assign write         = advance && word_valid;
+    assign out_data      = entry_data[out_select];
+
+    // The select moves to the next word when the shown word leaves and another is
+    // held, or when a word arrives while the queue is empty. An empty queue keeps
+    // showing the last word delivered.
+    assign select_change = (deliver && (skid_full || write)) || (!out_full && write);
 
     // CONTROL
-    // The stall acts one cycle after the output was refused, so the word made in
-    // that cycle goes to the skid buffer, which empties before the next advance.
+    // out_ready reaches only these registers. The stall acts one cycle after the
+    // output was refused, so the word made in that cycle takes the second entry, and
+    // no word is written while both are held.
     always_ff @(posedge clk) begin
         if (reset) begin
-            out_full  <= 1'b0;
-            skid_full <= 1'b0;
-            stall     <= 1'b0;
+            out_full      <= 1'b0;
+            skid_full     <= 1'b0;
+            write_pointer <= 1'b0;
+            out_select    <= 1'b1;
+            stall         <= 1'b0;
         end else begin
-            if (advance) begin
-                if (out_free) begin
-                    out_full <= word_valid;
-                end else begin
-                    skid_full <= word_valid;
-                end
-            end else if (deliver) begin
-                out_full  <= skid_full;
-                skid_full <= 1'b0;
-            end
-            stall <= !advance_next;
+            out_full      <= skid_full || write || (out_full && !deliver);
+            skid_full     <= !deliver && (skid_full || (out_full && write));
+            write_pointer <= write_pointer ^ write;
+            out_select    <= out_select ^ select_change;
+            stall         <= !advance_next;
         end
     end
 
-    // DATA
-    clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (out_load || reset),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
+    // ENTRIES
+    // An entry is written from the pipeline alone, in the advance that makes its word.
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      ((write && write_pointer == 1'(entry)) || reset),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[entry])
+        );
 
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load || reset),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-        out_data <= advance ? word : skid_data;
-    end
-
-    always_ff @(posedge skid_clk) begin
-        skid_data <= word;
+        always_ff @(posedge entry_clk[entry]) begin
+            entry_data[entry] <= word;
+        end
     end
 
 endmodule
