@@ -62,7 +62,8 @@
       "+test=directed",
       "+test=bist",
       "+test=bist_fault_x +sram_fault=g_memory[0].",
-      "+test=bist_fault_y +sram_fault=g_memory[1]. +sram_fault_bit=63 +sram_fault_value=0"
+      "+test=bist_fault_y +sram_fault=g_memory[1]. +sram_fault_bit=63 +sram_fault_value=0",
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

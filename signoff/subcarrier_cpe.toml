@@ -87,9 +87,43 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# PLANTED FAULTS
+# The handshake run holds the receiver patterns that each of these needs, so it must fail on each.
+[[fault]]
+patch = "tests/cases/subcarrier/faults/skid_lost.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/repeat.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/data_moves.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/valid_falls.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/late_advance.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/idle_data.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/ready_after_reset.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/subcarrier/faults/stale_after_bist.patch"
+fails = "bench:run/test=handshake"
+
 # POWER
-# The window is the power-virus run's steady state, from its first delivered
-# word to its last, as the bench prints them (steady_start_ns, steady_end_ns).
+# The window is the power-virus run's full-activity span as the bench prints it,
+# from the first delivered word to the last word's entry, when every stage holds a word.
 [power]
-from_ns = 74.0
-to_ns = 1890.0
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -18,6 +18,7 @@ module subcarrier_cpe_tb;
     localparam int HEADER_FAULT_MASK = 2;
     localparam int HEADER_MAX_CYCLES = 3;
     localparam int HEADER_SEED       = 4;
+    localparam int HEADER_LINK_RATE  = 5;   // segments with the link-rate check, one bit each
 
     localparam int FIELD_ADVANCES        = 0;
     localparam int FIELD_END_ACTION      = 1;
@@ -49,11 +50,15 @@ module subcarrier_cpe_tb;
     localparam int END_DRAIN = 0;
     localparam int END_RESET = 1;
     localparam int END_BIST  = 2;
+    localparam int END_DRAIN_RESET = 3;   // every word and sample delivered, then a reset
 
     localparam int READY_ALWAYS  = 0;
     localparam int READY_RANDOM  = 1;
     localparam int READY_WAITING = 2;
     localparam int READY_BURSTS  = 3;
+    localparam int READY_DROP    = 4;   // low in the cycle after out_valid rises
+    localparam int READY_TOGGLE  = 5;
+    localparam int READY_HELD    = 6;   // raised only for a word already held a cycle
 
     localparam int SOURCE_EAGER = 0;
     localparam int SOURCE_LATE  = 1;
@@ -77,6 +82,7 @@ module subcarrier_cpe_tb;
     localparam int TAIL_CYCLES        = 64;
     localparam int IDLE_LIMIT         = 3000;
     localparam int LATENCY_LIMIT      = 96;
+    localparam int LATENCY_EMPTY      = 73;  // accepted into an empty queue
     localparam int BIST_SETTLE        = 4;
     localparam int BIST_TAIL          = 10;
     localparam int BIST_DEPTH         = 128;
@@ -171,6 +177,7 @@ module subcarrier_cpe_tb;
     int          segment;
     int          segment_count;
     int          run_flags;
+    logic [31:0] link_rate_segments;
     logic [1:0]  fault_mask;
     longint      max_cycles;
     logic [31:0] random_state;
@@ -224,9 +231,11 @@ module subcarrier_cpe_tb;
     logic         previous_out_valid;
     logic         previous_out_ready;
     logic [127:0] previous_out_data;
+    logic [127:0] last_delivered_data;
     logic         previous_in_valid;
     logic         previous_in_ready;
     logic         previous_freq_busy;
+    logic         earlier_out_valid;
 
     // measurements
     int     latency_max;
@@ -239,12 +248,17 @@ module subcarrier_cpe_tb;
     longint last_delivery_cycle;
     longint first_delivery_ns;
     longint last_delivery_ns;
+    realtime virus_start_ns;
+    realtime virus_end_ns;
     int     window_deliveries;
     int     total_deliveries;
     int     stall_cycles;
     int     loads_in_stall;
     int     loads_first_free;
     int     loads_ignored;
+    int     drops_after_rise;
+    int     first_cycle_accepts;
+    int     first_cycle_ready;
 
     // frequency loads
     int     load_index;
@@ -433,6 +447,21 @@ module subcarrier_cpe_tb;
                     ready = chance(ready_percent);
                 end
             end
+            READY_DROP: begin
+                if (out_valid && !previous_out_valid) begin
+                    ready = 1'b1;
+                end else if (previous_out_valid && !earlier_out_valid) begin
+                    ready = 1'b0;
+                end else begin
+                    ready = chance(ready_percent);
+                end
+            end
+            READY_TOGGLE: begin
+                ready = !previous_out_ready;
+            end
+            READY_HELD: begin
+                ready = previous_out_valid && !previous_out_ready && out_valid && chance(ready_percent);
+            end
             default: begin
                 ready = 1'b1;
             end
@@ -535,6 +564,7 @@ module subcarrier_cpe_tb;
         logic [31:0] change;
         int     k;
         int     latency;
+        int     wait_advances;
         int     block;
         logic   found;
 
@@ -558,6 +588,7 @@ module subcarrier_cpe_tb;
             if (queue_count > 0) begin
                 queue_count--;
                 words_entered++;
+                virus_end_ns = $realtime + period_ns / 2.0;
             end
             advance_count++;
         end
@@ -574,7 +605,7 @@ module subcarrier_cpe_tb;
                 end
             end
             MODE_RUN: begin
-                if (advance_count >= segment_advances && end_action != END_DRAIN) begin
+                if (advance_count >= segment_advances && (end_action == END_RESET || end_action == END_BIST)) begin
                     mode        = MODE_END_STALL;
                     mode_cycles = 0;
                     if (change_index != change_count) begin
@@ -600,6 +631,9 @@ module subcarrier_cpe_tb;
         if (mode == MODE_END_STALL && mode_cycles >= end_stall) begin
             next_rst_n     = end_action != END_RESET;
             next_bist_mode = end_action == END_BIST;
+        end
+        if (mode == MODE_TAIL && mode_cycles >= TAIL_CYCLES && end_action == END_DRAIN_RESET) begin
+            next_rst_n = 1'b0;
         end
         next_reset = !next_rst_n || next_bist_mode;
         source_active = mode == MODE_RUN && !reset_now;
@@ -795,6 +829,15 @@ module subcarrier_cpe_tb;
             end
         end
         accepted = in_valid && in_ready && !reset_now && source_active;
+        if (accepted && advance && advances_done == 1 && segment > 0) begin
+            first_cycle_accepts++;
+        end
+        if (out_ready && advance && advances_done == 1 && segment > 0) begin
+            first_cycle_ready++;
+        end
+        if (out_valid && !out_ready && previous_out_valid && !earlier_out_valid && !reset_now) begin
+            drops_after_rise++;
+        end
         if (accepted) begin
             word_accept_done[words_accepted] = advances_done;
             words_accepted++;
@@ -815,6 +858,17 @@ module subcarrier_cpe_tb;
             end
         end
         delivered = out_valid && out_ready && !reset_now;
+        // out_data is undefined after a reset until the segment's first word
+        if (checks_armed && !reset_now && mode != MODE_START && out_valid === 1'b0 && words_delivered > 0
+            && out_data !== last_delivered_data) begin
+            fail($sformatf("out_data is %032h with out_valid 0, the last word delivered was %032h",
+                           out_data, last_delivered_data));
+        end
+        if (link_rate_segments[segment] && checks_armed && !reset_now && (mode == MODE_RUN || mode == MODE_TAIL)
+            && words_delivered > 0 && words_delivered < out_count && out_ready && !out_valid) begin
+            fail($sformatf("out_ready is 1 and out_valid 0 with word %0d of %0d due in a dense segment",
+                           words_delivered, out_count));
+        end
         if (delivered) begin
             total_deliveries++;
             if (words_delivered >= out_count) begin
@@ -829,6 +883,11 @@ module subcarrier_cpe_tb;
                     latency = advances_done - word_accept_done[words_delivered];
                     if (latency > latency_max) begin
                         latency_max = latency;
+                    end
+                    wait_advances = word_advance[words_delivered] - word_accept_done[words_delivered];
+                    if (wait_advances < 0 || wait_advances > 1 || latency != LATENCY_EMPTY + wait_advances) begin
+                        fail($sformatf("word %0d took %0d advances after it was accepted, %0d behind the queue head, expected %0d",
+                                       words_delivered, latency, wait_advances, LATENCY_EMPTY + wait_advances));
                     end
                     latency = advances_done - word_advance[words_delivered];
                     if (!latency_entry_known) begin
@@ -845,9 +904,11 @@ module subcarrier_cpe_tb;
                 end
             end
             words_delivered++;
+            last_delivered_data = out_data;
             if (first_delivery_cycle < 0) begin
                 first_delivery_cycle = cycle;
                 first_delivery_ns    = longint'($realtime);
+                virus_start_ns       = $realtime - period_ns / 2.0;
             end
             last_delivery_cycle = cycle;
             last_delivery_ns    = longint'($realtime);
@@ -972,7 +1033,7 @@ module subcarrier_cpe_tb;
                 end
             end
             MODE_RUN: begin
-                if (end_action == END_DRAIN && advance_count >= segment_advances
+                if ((end_action == END_DRAIN || end_action == END_DRAIN_RESET) && advance_count >= segment_advances
                     && words_delivered >= out_count && samples_seen >= rp_count) begin
                     mode        = MODE_TAIL;
                     mode_cycles = 0;
@@ -996,11 +1057,19 @@ module subcarrier_cpe_tb;
             end
             default: begin
                 if (mode_cycles >= TAIL_CYCLES) begin
-                    finish_run();
+                    check_segment_end();
+                    if (end_action == END_DRAIN_RESET) begin
+                        mode        = MODE_RESET;
+                        mode_cycles = 0;
+                        note($sformatf("reset in cycle %0d after all %0d words delivered", cycle + 1, words_delivered));
+                    end else begin
+                        finish_run();
+                    end
                 end
             end
         endcase
 
+        earlier_out_valid  = previous_out_valid;
         previous_out_valid = out_valid;
         previous_out_ready = out_ready;
         previous_out_data  = out_data;
@@ -1009,10 +1078,9 @@ module subcarrier_cpe_tb;
         previous_freq_busy = freq_busy;
     endtask
 
-    // RUN END
-    task automatic finish_run();
-        real symbols_per_cycle;
-
+    // SEGMENT END
+    // Only a drained segment is checked here. A reset or memory test in traffic drops the words in flight.
+    task automatic check_segment_end();
         if (words_delivered != out_count) begin
             fail($sformatf("%0d of %0d words delivered", words_delivered, out_count));
         end
@@ -1036,16 +1104,26 @@ module subcarrier_cpe_tb;
             fail($sformatf("%0d of %0d configuration changes made", change_index, change_count));
         end
         if (freq_busy !== 1'b0) begin
-            fail("freq_busy still 1 at the end of the run");
+            fail("freq_busy still 1 at the end of the segment");
         end
+    endtask
+
+    // RUN END
+    task automatic finish_run();
+        real symbols_per_cycle;
 
         note($sformatf("%0d cycles, %0d stalled, %0d words delivered, %0d loads in a stall, %0d in the first free cycle, %0d ignored",
                  cycle, stall_cycles, total_deliveries, loads_in_stall, loads_first_free, loads_ignored));
+        note($sformatf("%0d refusals in the cycle after out_valid rose; after %0d resets, %0d words accepted and %0d times out_ready 1 in the first cycle",
+                 drops_after_rise, segment_count - 1, first_cycle_accepts, first_cycle_ready));
         if ((run_flags & RUN_THROUGHPUT) != 0 && window_deliveries > 1) begin
             symbols_per_cycle = 8.0 * window_deliveries / real'(last_delivery_cycle - first_delivery_cycle + 1);
             $display("FIGURE symbols_per_cycle %0.3f", symbols_per_cycle);
             $display("FIGURE steady_start_ns %0d", first_delivery_ns);
             $display("FIGURE steady_end_ns %0d", last_delivery_ns);
+            // Every stage from the input queue to the output register holds a word in this window.
+            $display("FIGURE virus_start_ns %0.1f", virus_start_ns);
+            $display("FIGURE virus_end_ns %0.1f", virus_end_ns);
         end
         if (total_deliveries > 0) begin
             $display("FIGURE latency_cycles %0d", latency_max);
@@ -1091,6 +1169,7 @@ module subcarrier_cpe_tb;
         fault_mask    = control[HEADER_FAULT_MASK][1:0];
         max_cycles    = longint'(control[HEADER_MAX_CYCLES]);
         random_state  = control[HEADER_SEED] | 32'h1;
+        link_rate_segments = control[HEADER_LINK_RATE];
         fault_value   = 1;
         void'($value$plusargs("sram_fault_value=%d", fault_value));
         if (segment_count < 1 || segment_count > MAX_SEGMENTS) begin
@@ -1116,14 +1195,21 @@ module subcarrier_cpe_tb;
         loads_in_stall       = 0;
         loads_first_free     = 0;
         loads_ignored        = 0;
+        drops_after_rise     = 0;
+        first_cycle_accepts  = 0;
+        first_cycle_ready    = 0;
         load_in_flight       = 1'b0;
         load_cycle           = -1;
         previous_out_valid   = 1'b0;
         previous_out_ready   = 1'b0;
         previous_out_data    = '0;
+        last_delivered_data  = '0;
         previous_in_valid    = 1'b0;
         previous_in_ready    = 1'b0;
         previous_freq_busy   = 1'b0;
+        earlier_out_valid    = 1'b0;
+        virus_start_ns       = 0.0;
+        virus_end_ns         = 0.0;
         rules_reported       = '0;
         start_segment(0);
         apply_config(0);

@@ -22,8 +22,9 @@ MAX_SEGMENTS = 8
 MAX_CHANGES = 8                   # configuration changes in traffic, one word each
 COV_LANES = 2                     # lanes of the default partition
 
-END_DRAIN, END_RESET, END_BIST = 0, 1, 2
+END_DRAIN, END_RESET, END_BIST, END_DRAIN_RESET = 0, 1, 2, 3
 READY_ALWAYS, READY_RANDOM, READY_WAITING, READY_BURSTS = 0, 1, 2, 3
+READY_DROP, READY_TOGGLE, READY_HELD = 4, 5, 6
 SOURCE_EAGER, SOURCE_LATE = 0, 1
 RUN_THROUGHPUT, RUN_FAULT = 1, 2
 LOAD_STALL, LOAD_FREE, LOAD_HAMMER, LOAD_SECOND = 1, 2, 4, 8
@@ -88,7 +89,7 @@ def clip8(value):
 class Segment:
     def __init__(self, advances, source, end=END_DRAIN, quad=(0, 0), min_valid=8, rp_shift=5,
                  ready=(READY_ALWAYS, 100), producer=(SOURCE_EAGER, 100), end_stall=0, end_length=1,
-                 burst=(0, 0), end_ready=0):
+                 burst=(0, 0), end_ready=0, link_rate=False):
         self.advances = advances
         self.source = source
         self.end = end
@@ -101,6 +102,7 @@ class Segment:
         self.end_length = end_length
         self.burst = burst
         self.end_ready = end_ready
+        self.link_rate = link_rate    # dense words, every cycle with out_ready 1 delivers while words are due
         self.carries = [False] * advances
         self.zero = range(0)      # advances whose words are all zero
         self.shape = None         # shape(segment, advance, word, (theta, freq)) gives the word sent
@@ -266,7 +268,16 @@ class Case:
             check_meaning(self.name, index, segment, model)
             if segment.check:
                 print("    %s segment %d: %s" % (self.name, index, segment.check(segment, model)))
-        control[0:5] = [len(self.segments), self.flags, self.fault_mask, cycles, self.seed]
+        link_rate = 0
+        for index, segment in enumerate(self.segments):
+            if segment.link_rate:
+                first = segment.carries.index(True)
+                last = len(segment.carries) - segment.carries[::-1].index(True)
+                assert all(segment.carries[first:last]), "%s: the link rate check needs dense segments" % self.name
+                link_rate |= 1 << index
+        ends = [segment.end == END_DRAIN for segment in self.segments]
+        assert ends[-1] and not any(ends[:-1]), "%s: only the last segment drains and ends the run" % self.name
+        control[0:6] = [len(self.segments), self.flags, self.fault_mask, cycles, self.seed, link_rate]
 
         folder = os.path.join(CASE_ROOT, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -466,6 +477,68 @@ def bist_fault(name, mask):
     case = Case(name, 0xFA017000 + mask, flags=RUN_FAULT, fault_mask=mask)
     for end in (END_BIST, END_BIST, END_DRAIN):
         case.add(Segment(64, Noise(rng), end=end, ready=(READY_RANDOM, 50), end_ready=0))
+    return case
+
+
+# HANDSHAKE CASES
+# The four sequences run in one case, each with its own generator seed. The first three
+# drain every word and sample, then a reset starts the next from an empty pipeline.
+def handshake_drop(case):
+    """out_ready falls in the cycle after out_valid rises."""
+    rng = random.Random(1201)
+    hertz = 120e6
+    segment = case.add(Segment(900, Carrier(rng, hertz), end=END_DRAIN_RESET, quad=(1, 0), min_valid=8, rp_shift=5,
+                               ready=(READY_DROP, 100), producer=(SOURCE_LATE, 50), end_length=1, end_ready=1))
+    segment.traffic(FIRST_WORD, 900, 70, rng, gap=(0.05, 6))
+    segment.load(1, 1, frequency_word(hertz), 1)
+
+
+def handshake_toggle(case):
+    """out_ready toggles in every cycle, and every cycle with out_ready 1 delivers while words are due."""
+    rng = random.Random(1202)
+    segment = case.add(Segment(1200, Noise(rng), end=END_DRAIN_RESET, quad=(2, 3), min_valid=8, rp_shift=5,
+                               ready=(READY_TOGGLE, 0), producer=(SOURCE_EAGER, 100), end_length=3, end_ready=0,
+                               link_rate=True))
+    segment.traffic(FIRST_WORD, 1200, 100, rng)
+    segment.load(1, 1, frequency_word(-410e6), 1)
+    segment.load(600, 600, frequency_word(730e6), 0)
+
+
+def handshake_held(case):
+    """The receiver raises out_ready only for a word already held a cycle."""
+    rng = random.Random(1203)
+    hertz = -275e6
+    segment = case.add(Segment(800, Carrier(rng, hertz), end=END_DRAIN_RESET, quad=(0, 2), min_valid=8, rp_shift=5,
+                               ready=(READY_HELD, 70), producer=(SOURCE_EAGER, 100), end_length=2, end_ready=1))
+    segment.traffic(FIRST_WORD, 800, 95, rng)
+    segment.load(1, 1, frequency_word(hertz), 1)
+
+
+def reset_first_cycle(case):
+    """The first word of each segment after a reset or a memory test is accepted in the first
+    cycle after it, and out_ready is 1 from that cycle, with the output stalled or full before it."""
+    rng = random.Random(1204)
+    hertz = 95e6
+    word = frequency_word(hertz)
+    carrier = Carrier(rng, hertz)
+    plan = [
+        dict(end=END_RESET, ready=(READY_RANDOM, 80), end_stall=4, end_length=2, end_ready=0),
+        dict(end=END_BIST, ready=(READY_ALWAYS, 100), end_stall=3, end_ready=0),
+        dict(end=END_RESET, ready=(READY_ALWAYS, 100), end_stall=0, end_length=1, end_ready=1),
+        dict(end=END_BIST, ready=(READY_TOGGLE, 0), end_stall=2, end_ready=1),
+        dict(ready=(READY_ALWAYS, 100)),
+    ]
+    for index, settings in enumerate(plan):
+        segment = case.add(Segment(300, carrier, quad=(index % 4, 3 - index % 4), min_valid=8, rp_shift=5,
+                                   **settings))
+        segment.traffic(FIRST_WORD if index == 0 else FIRST_WORD_AFTER_RESET, 300, 100, rng)
+        segment.load(1, 1, word, 1)
+
+
+def handshake():
+    case = Case("handshake", 0x4A2D5EC7)
+    for part in (handshake_drop, handshake_toggle, handshake_held, reset_first_cycle):
+        part(case)
     return case
 
 
@@ -726,7 +799,7 @@ def directed():
 
 
 CASES = [power_virus, stalls, waiting_receiver, loads, load_stall, reset, sparse, bist, directed,
-         lambda: bist_fault("bist_fault_x", 1), lambda: bist_fault("bist_fault_y", 2)]
+         lambda: bist_fault("bist_fault_x", 1), lambda: bist_fault("bist_fault_y", 2), handshake]
 
 
 def main():
