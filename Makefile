@@ -31,7 +31,7 @@ endef
 # The top's floorplan and placement read the partition's placement abstract,
 # and its clock tree and later stages the views of the routed partition.
 block_abstract = $(if $(filter bagual_cpe,$(1)),$(addprefix build/subcarrier_cpe/abstract/subcarrier_cpe,.lef _ss.lib _ff.lib))
-block_views = $(if $(filter bagual_cpe,$(1)),$(addprefix build/subcarrier_cpe/views/subcarrier_cpe,.lef _ss.lib _ff.lib _tt.lib) build/subcarrier_cpe/final.gds)
+block_views = $(if $(filter bagual_cpe,$(1)),$(addprefix build/subcarrier_cpe/views/subcarrier_cpe,.lef _ss.lib _ff.lib _tt.lib _ss.clock) build/subcarrier_cpe/final.gds)
 block_abstract_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/abstract/subcarrier_cpe.lef)
 block_views_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/views/subcarrier_cpe.lef)
 block_views_env = $(if $(filter bagual_cpe,$(1)),BLOCK_VIEWS=views)
@@ -103,17 +103,22 @@ build/subcarrier_cpe/views/subcarrier_cpe.lef: build/subcarrier_cpe/final.odb fl
 	done
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of
-# both modes, for each level.
-views: build/subcarrier_cpe/views/subcarrier_cpe.lef build/bagual_cpe/final.odb
+# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and the
+# constraints of both modes, for each level. The partition's LEF and Liberty
+# are those the top was built with, and the top's are written here, each
+# corner in a session of its own.
+views: build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb flow/abstract.tcl flow/views.tcl
 	mkdir -p build/views/subcarrier_cpe build/views/bagual_cpe
 	for corner in ff tt ss; do \
 	  LEVEL=bagual_cpe CORNER=$$corner ABSTRACT_STAGE=final VIEW_DIR=build/views/bagual_cpe BLOCK_VIEWS=views SDC_FILE=$(call view_sdc,bagual_cpe) \
 	    $(OPENROAD) flow/abstract.tcl > build/views/bagual_cpe/$$corner.log 2>&1 || { tail -20 build/views/bagual_cpe/$$corner.log; exit 1; }; \
 	done
-	cp build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/views/subcarrier_cpe_*.lib build/views/subcarrier_cpe/
+	cp build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/views/subcarrier_cpe_*.lib build/subcarrier_cpe/views/views.sdc build/views/subcarrier_cpe/
 	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/views/$$level/ && \
+	  LEVEL=$$level VIEW_DIR=build/views/$$level BLOCK_VIEWS=views SDC_FILE=constraints/$$level.func.sdc \
+	    $(OPENROAD) flow/views.tcl > build/views/$$level/extraction.log 2>&1 || { tail -20 build/views/$$level/extraction.log; exit 1; }; \
+	  cp build/$$level/final.gds build/views/$$level/$$level.gds && \
+	  cp build/$$level/final.v build/views/$$level/$$level.v && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
 	done
 	ls -l build/views/*
@@ -213,15 +218,23 @@ ir-maps:
 	  doc/images/bagual_cpe_ir --sources signoff/bagual_cpe.bumps.toml --bin 2 --limit 1.4
 
 # SIGN-OFF
-# Every level rebuilt to GDS, signoff at the partition and then the top, and
-# the own checks. A failing step does not stop the rest, and fails the target.
-.PHONY: signoff own-checks
+# Every level rebuilt to GDS, signoff at the partition and then the top, each
+# recorded, and the own checks. The partition's run goes on beside the top's
+# layout. A failing step does not stop the rest, and fails the target.
+.PHONY: signoff own-checks signoff-subcarrier_cpe signoff-bagual_cpe
 own-checks: xcheck scan-shift-final flat-sta bist-netlist check-physical ir-maps
 
-signoff: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb views
+signoff-subcarrier_cpe: build/subcarrier_cpe/final.odb build/subcarrier_cpe/views/subcarrier_cpe.lef macro-views
+	signoff run signoff/subcarrier_cpe.toml --record -j $(SIGNOFF_JOBS) > build/subcarrier_cpe/signoff.log 2>&1; \
+	  echo $$? > build/subcarrier_cpe/signoff.status; tail -3 build/subcarrier_cpe/signoff.log
+
+signoff-bagual_cpe: build/bagual_cpe/final.odb | signoff-subcarrier_cpe
+	signoff run signoff/bagual_cpe.toml --record -j $(SIGNOFF_JOBS) > build/bagual_cpe/signoff.log 2>&1; \
+	  echo $$? > build/bagual_cpe/signoff.status; tail -3 build/bagual_cpe/signoff.log
+
+signoff: signoff-subcarrier_cpe signoff-bagual_cpe views
 	status=0; \
-	signoff run signoff/subcarrier_cpe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/bagual_cpe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for level in $(LEVELS); do [ "$$(cat build/$$level/signoff.status)" = 0 ] || status=1; done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -300,6 +300,91 @@ trees, through a lockup latch or from ``scan_in`` into a ring register, join unr
 clocks in the flow and stay untimed there. Sign-off times them in ``shift`` on one
 clock.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow and sign-off read the same extracted wires: the partition's and the top's
+``final.spef`` of the second pass equal sign-off's own extraction byte for byte, apart
+from the date line. Their slacks still differed by up to 21 ps, because each port
+budget counts from the register nearest the mean clock arrival, and that register is
+chosen when the constraints are read. Sign-off reads the parasitics first. The flow read
+the constraints first and chose on clock trees without wires, which picked
+``u_input_nco.freq[12]`` in the partition, 19.6 ps ahead of the mean at SS, and a
+header matcher register 8.5 ps ahead of it at the top.
+
+We measured the spread on the second pass's final databases with
+``scripts/timing_spread.tcl``, once as the flow's last session reads them (both corners,
+the flow's constraints) and once as sign-off does (one corner, the functional
+constraints, parasitics first), and compared every endpoint within 50 ps of missing
+with ``scripts/timing_spread.py``. Figures are the flow's slack minus sign-off's, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Endpoints
+     - Constraints read first
+     - Parasitics read first
+   * - Partition, setup at SS
+     - 131
+     - 0.0 to +20.7
+     - -0.5 to 0.0
+   * - Partition, hold at FF
+     - 1,309
+     - -14.7 to +14.7
+     - -0.3 to +0.3
+   * - Top, setup at SS
+     - 23
+     - 0.0 to +8.5
+     - -0.4 to 0.0
+   * - Top, hold at FF
+     - 3,213
+     - -5.9 to +1.4
+     - -0.3 to +0.5
+
+Every stage that times extracted wires now reads them before the constraints and again
+after them, since the constraints' port loads change the annotation. The clock tree
+and global-route stages read the constraints again once their wires are estimated.
+
+What remains between the flow's repair and sign-off is the ECO stage's own reroute.
+In the second pass the ECO round repaired to a 3 ps margin once, and a setup and a hold
+path came out 2 ps short after the nets it touched were routed again, so a round moves
+paths by up to 5 ps. The margins follow from that:
+
+* Setup repair after placement, after the tree and on global routes aims at 5 ps, so
+  that the ECO stage starts with room for its reroute.
+* The ECO stage repairs every endpoint within 5 ps of missing, setup and hold, on the
+  extraction.
+* Hold repair on estimated wires keeps 10 ps, because global-route estimates read one
+  SRAM address path 7 ps better than its extraction.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+In the second pass the top's run on the partition views and flat timing disagreed by
+21.6 ps at SS on ``sc1_out_ready``. Term by term:
+
+* The views' setup and hold values are single numbers. ``write_timing_model`` took them
+  at a sharp edge, while the top brought a 140 ps slew to ``u_sc1/out_ready`` through a
+  ``BUFx2`` driving 18.7 fF. The first cell inside is slower by about a quarter of the
+  slew, so flat timing read the pin 37 ps later than the view did. Taken at a 40 ps
+  slew, the view's setup value on ``out_ready`` moves from -85.1 to -74.6 ps.
+* Flat timing counted the budget from a register 20.1 ps earlier than the views' run
+  did. The top balanced its own registers to the latest of the partition's registers
+  (427.7 ps behind ``clk`` at SS), not to their mean (413.8 ps), so the top's registers
+  sat behind the partitions' and the mean over all of them moved off the top's own.
+  Flat timing also chose its reference before reading parasitics.
+* Derates, uncertainty and the boundary parasitics are the same in both runs. The
+  remaining 4 ps is within the slew estimate above.
+
+The fixes follow the terms. The slow and typical views take their setup and hold values
+at a 40 ps input slew, and every data input of the views carries a 40 ps
+``max_transition``, which the top's repair meets and sign-off checks. The fast view
+takes them at a sharp edge, so its hold values err on the safe side. Each view also
+writes the partition's mean late register latency (``subcarrier_cpe_ss.clock``), and
+the top's clock tree balances its own registers to it. Flat timing reads parasitics
+before the constraints, as sign-off does.
+
 Checks run
 ~~~~~~~~~~
 

@@ -108,16 +108,18 @@ set pin_layer_clock M5
 
 # POWER
 # The column's cells get the partition's rails and stripes. M8 and M9 are a
-# mesh of 1.6 um straps at 6.4 um over the whole die, half of its area, and
-# the bumps' landing pads sit on the M9 straps. Partitions join at their M7
-# pins through M8.
+# mesh of 2.0 um straps at 6.4 um over the whole die, the widest that M8
+# allows, which covers 62% of its area. The mesh carried more than half of
+# the top's drop with 1.6 um straps. The straps keep their centre lines, so
+# the bumps' feed points on the M9 straps stay where they were. Partitions
+# join at their M7 pins through M8.
 set pdn_pin_layer M9
 set pdn_stripes {
   {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   {layer M7 width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-  {layer M8 width 1.6 spacing 1.6 pitch 6.4 offset 1.0}
-  {layer M9 width 1.6 spacing 1.6 pitch 6.4 offset 1.0}
+  {layer M8 width 2.0 spacing 1.2 pitch 6.4 offset 0.8}
+  {layer M9 width 2.0 spacing 1.2 pitch 6.4 offset 0.8}
 }
 set pdn_extra_straps {}
 set pdn_connects {
@@ -138,7 +140,10 @@ set pdn_macro_connects {
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
-set setup_margin 0.0
+# Repair margins. The flow's slack equals sign-off's within 0.5 ps, and the
+# ECO stage's reroute moves paths by up to 5 ps, which setup repair leaves
+# room for ahead of it. Hold repair on estimated wires keeps 10 ps.
+set setup_margin 5.0
 set hold_margin 10.0
 
 # SCAN

@@ -101,8 +101,8 @@ set trunk_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # A buffer that would fall on a macro moves to the nearer side of it, along
 # its trunk's line.
-proc clear_of_macros { x y axis } {
-  set clearance [ord::microns_to_dbu 2.0]
+proc clear_of_macros { x y axis { clearance_um 2.0 } } {
+  set clearance [ord::microns_to_dbu $clearance_um]
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
@@ -112,14 +112,14 @@ proc clear_of_macros { x y axis } {
          $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance } {
       if { $axis eq "x" } {
         if { $x - [$box xMin] < [$box xMax] - $x } {
-          return [clear_of_macros [expr { [$box xMin] - $clearance }] $y $axis]
+          return [clear_of_macros [expr { [$box xMin] - $clearance }] $y $axis $clearance_um]
         }
-        return [clear_of_macros [expr { [$box xMax] + $clearance }] $y $axis]
+        return [clear_of_macros [expr { [$box xMax] + $clearance }] $y $axis $clearance_um]
       }
       if { $y - [$box yMin] < [$box yMax] - $y } {
-        return [clear_of_macros $x [expr { [$box yMin] - $clearance }] $axis]
+        return [clear_of_macros $x [expr { [$box yMin] - $clearance }] $axis $clearance_um]
       }
-      return [clear_of_macros $x [expr { [$box yMax] + $clearance }] $axis]
+      return [clear_of_macros $x [expr { [$box yMax] + $clearance }] $axis $clearance_um]
     }
   }
   return [expr { $axis eq "x" ? $x : $y }]
@@ -346,6 +346,35 @@ foreach entry $macro_clocks {
   puts "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$buffer getName] ([$leaf_master getName]) from [$parent getName]"
 }
 
+# CLOCK CELLS BESIDE MACROS
+# Rows beside a macro reach their first via to M5 up to 4 um from its halo,
+# and the tree's BUFx12s there, on those rail ends, read the partition's
+# worst static drop. Clock cells within the level's clearance of a macro's
+# side move out to it, and the legalizer below places them.
+if { [info exists clock_macro_clearance] } {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set drives_clock 1
+      }
+    }
+    if { !$drives_clock } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set clear_x [clear_of_macros $x $y x $clock_macro_clearance]
+    if { $clear_x != $x } {
+      $inst setLocation [expr { [$box xMin] + $clear_x - $x }] [$box yMin]
+      incr moved
+    }
+  }
+  puts "clock cells moved clear of macros: $moved"
+}
+
 # LATENCY BALANCE
 # The tree builder does not balance the trees behind clock gates against
 # each other or against the ungated registers of a tap, which left 210 ps of
@@ -442,16 +471,18 @@ set delay_index 0
 
 # PARTITION INSERTION DELAY
 # A partition's registers are clocked later than its clk pin by its own
-# tree, which its slow view gives as the latest clock tree path. The top's
-# registers are balanced to that, first by a chain of delay buffers ahead of
-# the register trunk, then group by group below.
+# tree. Its views give their mean late latency at the slow corner, and the
+# top's registers are balanced to that, first by a chain of delay buffers
+# ahead of the register trunk, then group by group below. The latest of its
+# registers, which the views also give, came 14 ps after their mean, so the
+# top's port budgets counted from a later edge than the partitions' did.
 set insertion 0.0
 if { [llength $blocks] > 0 } {
-  set view [open [block_view [lindex $blocks 0] [lindex $blocks 0]_ss.lib]]
+  set view [open [block_view [lindex $blocks 0] [lindex $blocks 0]_ss.clock]]
   set text [read $view]
   close $view
-  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
-    error "no max_clock_tree_path in the partition's slow view"
+  if { ![regexp {register_latency_ps ([0-9.]+)} $text -> insertion] } {
+    error "no register latency in the partition's slow view"
   }
   sta::worst_slack -max
   set partition_latencies {}
@@ -542,8 +573,11 @@ detailed_placement
 
 # TIMING REPAIR
 # Port budgets follow the mean clock arrival once the tree is built, so the
-# constraints are read again.
+# constraints are read again, on the tree's estimated wires. They reset the
+# clock wire to the platform's figure, which is set again after them.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -5,12 +5,8 @@ if { [info exists ::env(STAGE_DIR)] } {
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_extracted_timing $out/route.spef
 set_dont_use $dont_use_cells
-foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
-}
 
 # TIMING ON THE ROUTED DATABASE
 # Each corner's misses are measured on the extracted wires of the route
@@ -57,10 +53,12 @@ proc destroy_wires { nets } {
 }
 
 # REPAIR ROUND
-# Endpoints within 5 ps of missing are repaired. Sign-off's extraction read
-# the partition's worst paths up to 2.5 ps worse than this one, and the nets
-# that the round routes again move by a few ps more: with no margin, and then
-# with 3 ps, a setup and a hold path still missed by 2 ps after the round.
+# Endpoints within 5 ps of missing are repaired. This session reads every
+# endpoint within 0.5 ps of sign-off, but the nets that the round routes
+# again move by a few ps: with no margin, and then with 3 ps, a setup and a
+# hold path still missed by 2 ps after the round. Slew misses on the
+# extraction, such as a partition pin past its view's max_transition, are
+# repaired first.
 # Hold repair judges its paths on global-route estimates, which read an SRAM
 # address path 7 ps better than its extraction, so it left that path alone.
 # Endpoints within 2 ps of missing hold on the extraction therefore first
@@ -90,7 +88,9 @@ define_process_corner -ext_model_index 0 X
 set_thread_count 8
 
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
-  if { $setup_now >= $eco_setup_margin && $hold_now >= $eco_hold_margin } {
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses slew misses on the extraction"
+  if { $setup_now >= $eco_setup_margin && $hold_now >= $eco_hold_margin && $slew_misses == 0 } {
     break
   }
   # Extracted hold misses and near misses, with their setup slack, named
@@ -118,6 +118,9 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   }
   set states_before [cell_states]
   global_route -start_incremental
+  if { $slew_misses > 0 } {
+    repair_design
+  }
   foreach name $delay_loads {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $delay_cell \
       -buffer_name eco_hold_ -net_name eco_hold_net_
@@ -221,11 +224,7 @@ write_db $out/eco.odb
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
-read_constraints
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $out/eco.spef
-}
+read_extracted_timing $out/eco.spef
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/eco_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/eco_paths.rpt
 source flow/report.tcl

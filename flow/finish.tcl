@@ -90,13 +90,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 
-# The constraints' loads change the annotation, so the parasitics are read
-# after them.
-read_constraints
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+read_extracted_timing $out/final.spef
 
 # The latency span takes in the early and late derates of one corner.
 set clock_report ""

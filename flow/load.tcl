@@ -73,6 +73,20 @@ proc read_constraints { } {
   }
 }
 
+# The port budgets' reference registers are chosen when the constraints are
+# read, so the extracted wires come first, as in sign-off. They are read again
+# after the constraints, whose port loads change the annotation.
+proc read_extracted_timing { spef } {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc require_constrained { } {
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops

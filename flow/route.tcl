@@ -24,6 +24,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The constraints are read again on the routed estimates, so that the port
+# budgets' reference registers are chosen with their clock wires.
+estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
@@ -71,13 +76,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/route.spef
 
-# The constraints' loads change the annotation, so the parasitics are read
-# after them.
-read_constraints
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $out/route.spef
-}
+read_extracted_timing $out/route.spef
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/route_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/route_paths.rpt
 source flow/report.tcl

@@ -58,9 +58,14 @@ set pin_layer_clock M4
 # a dense M7 set across the whole width, the delay-line corridor included,
 # costs no routing track and lands only on M6 stripes. It lies between the
 # straps of the 21.6 um set.
+# The M5 offset puts both stripes of a pair on the first 0.5 um of the rows
+# east of the east delay-line macro, where its pins and the clock buffers
+# beside them are. At 0.3 um the VSS stripe fell in the macro's halo, so
+# those rails had no via to M5 for their first 5.2 um and read the
+# partition's worst drop.
 set pdn_pin_layer M7
 set pdn_stripes {
-  {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 0.5}
   {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
   {layer M7 width 0.544 spacing 0.544 pitch 21.6 offset 5.0}
 }
@@ -81,8 +86,16 @@ set pdn_macro_connects {
 set place_density 0.66
 set min_routing_layer M2
 set max_routing_layer M6
-set setup_margin 0.0
+# Repair margins. The flow's slack equals sign-off's within 0.5 ps, and the
+# ECO stage's reroute moves paths by up to 5 ps, which setup repair leaves
+# room for ahead of it. Hold repair on estimated wires keeps 10 ps.
+set setup_margin 5.0
 set hold_margin 10.0
+
+# CLOCK TREE
+# Clock cells keep 3.5 um from a delay-line macro's sides, past the rail
+# ends that have no via to M5 yet.
+set clock_macro_clearance 3.5
 
 # SCAN
 set scan_chains 8

@@ -133,6 +133,26 @@ foreach partition $partitions {
 set boundary [get_pins -of_objects $partitions]
 puts "flat_sta: $mode $corner, partitions $partition_names"
 
+# PARASITICS
+# The top's SPEF is read before the partitions', because reading a net from
+# the top again clears the partition wires already joined to it at the
+# boundary pins. They are read ahead of the SDC, as in sign-off, because the
+# port budgets' reference registers are chosen when it is read, and again
+# after it, whose loads change the annotation.
+proc read_parasitics { } {
+  if { $::top_spef eq "none" } {
+    puts "flat_sta: DEVELOPMENT RUN, top nets have no parasitics"
+  } elseif { [catch { read_spef $::top_spef } message] } {
+    give_up "$::top_spef does not read, $message"
+  }
+  foreach name $::partition_names {
+    if { [catch { read_spef -path $name $::partition_spef } message] } {
+      give_up "$::partition_spef does not read under $name, $message"
+    }
+  }
+}
+read_parasitics
+
 # CONSTRAINTS
 # Only the top's SDC is read. Its clocks propagate through the partitions'
 # own trees, and its names are top ports and top cells. A constraint that
@@ -146,21 +166,7 @@ if { $sdc_failed || [regexp -line {not found|matched no|no matching} $sdc_messag
   give_up "$sdc does not read cleanly $sdc_error"
 }
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# The SDC's loads come first, as in the flow. The top's SPEF is read before
-# the partitions', because reading a net from the top again clears the
-# partition wires already joined to it at the boundary pins.
-if { $top_spef eq "none" } {
-  puts "flat_sta: DEVELOPMENT RUN, top nets have no parasitics"
-} elseif { [catch { read_spef $top_spef } message] } {
-  give_up "$top_spef does not read, $message"
-}
-foreach name $partition_names {
-  if { [catch { read_spef -path $name $partition_spef } message] } {
-    give_up "$partition_spef does not read under $name, $message"
-  }
-}
+read_parasitics
 
 # Drivers without parasitics that drive a load. A dummy clock load or a
 # dangling repair buffer has none and is left out. Without the top's SPEF
