@@ -63,3 +63,75 @@ Survivors left:
 * A partition's ``freq_restart`` register stuck at 1 in the distribution stage, and
   the resets of three estimator registers that are written before they are read.
   These were not examined further.
+
+Bit-exact output check
+----------------------
+
+The top bench now compares every delivered word of all four subcarriers, all 128 bits,
+with the partition model run on the words accepted at the same subcarrier. The words,
+restart flags and quadrant corrections that the controller sends are not seen at the
+ports, so the check takes them from a closed set (FREQ_INIT written, FREQ and QUAD
+read, and the matcher's steps of 2^20) and requires every subcarrier to take the same
+sequence of words, with no restart on a round result. The mutant run that followed is
+``signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/tb_top/run1``, on the RTL with the partition's registered port stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - now
+     - how
+   * - ``freq_restart`` of ``g_partition[2]`` stuck at 1
+     - caught
+     - ``+test=full_scale``: the round result ``fffffb`` reached ``u_sc2`` with a
+       restart, which cleared its unwrap history and turned its output by a quarter
+       turn against the model, while the other three took it without one
+   * - FFT memory A enable stuck at 1
+     - equivalent
+     - see below
+   * - ``integer_sqrt`` busy stuck at 0, ``count == 15`` stuck at 0
+     - survive
+     - see below
+   * - resets of ``recorded[1]``, ``word_count`` and ``force_clock``
+     - see below
+     -
+
+FFT memory A enable stuck at 1. With the enable at 1 the macro reads in every cycle
+in which the FFT neither reads nor writes it. Writes are unchanged, because
+``we_in`` has its own term. The butterfly registers the macro's read data in the cycle
+after each read it issued, and the extra read of that cycle changes ``rd_out`` only at
+the edge that ends it, so the register still takes the data of the issued read. In the
+stages that write A the butterfly takes memory B's data, and the collar compares only
+the cycle after a test read. No register that reaches an output sees a different
+value, so we take this mutant as equivalent. Sign-off sets such a mutant aside for a
+kit RAM when its analysis finishes, which it did not on this design.
+
+Square root busy flag. With either mutant the flag never falls, so the counter runs
+on after a root and ``done`` pulses every 16 cycles. A root start loads the counter
+with 0, so every root is right except one whose start meets the counter at 15, which
+then takes a root of 0 and gives a fraction of 0. ``hold`` resets the square root,
+and every applied result sends a load, whose round abort is a ``hold``. The wrong
+root therefore needs two interpolations without a load between them: a round that ends
+while ``round_enable`` is 0 (``CTRL.track_enable`` cleared in ``TRACK`` with a round
+in flight), then an applied round whose first root meets the counter at 15, one start
+in 16. A test that finds this needs a discarded round and an applied one for each
+counter phase, about 40,000 cycles each and 16 phases, which does not fit the bench's
+time. These two stay survivors. The test that would kill them is a ``TRACK`` run with
+``track_enable`` toggled around a round in flight, with the stall of one subcarrier
+stepping the capture's end by one cycle per attempt, and the applied result checked
+against the tone's known offset.
+
+Resets of ``recorded[1]`` (estimator control), ``word_count`` (capture writer) and
+``force_clock`` (the estimator's gate force in reset) survive in run1 as before. They
+were not examined further in this round and get no equivalence claim here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - run1, bit-exact output check
+     - 28 of 30 (survivors 5, 7)
+     - 16 of 20 (survivors 90, 95, 97, 101)

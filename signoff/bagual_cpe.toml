@@ -120,5 +120,16 @@ reason = "hardened partition with its own bench, coverage and mutant run at its 
 # The window is the power-virus run's measured span, as the bench prints it
 # (virus_start_ns, virus_end_ns). The bump feed points are generated.
 [power]
-from_ns = 1580.6
-to_ns = 81501.0
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# PLANTED FAULTS
+# The bench's bit-exact output check must catch a wrong word or quadrant at one
+# partition's pins, where hard decisions and FREQ reads stay right.
+[[fault]]
+patch = "tests/cases/top/fault_freq_word_swap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/top/fault_quadrant_flip.patch"
+fails = "bench"

@@ -138,6 +138,154 @@ package top_bench_pkg;
     return int'((reduced >= 64'h800000) ? reduced - 64'h1000000 : reduced);
   endfunction
 
+  // PARTITION MODEL
+  // The arithmetic of the specification's partition pipeline, as in the reference
+  // model, with its cosine table and CORDIC angles read from the generated files.
+  localparam int LANES = 2;                // COV_LANES of the design
+  localparam int BLOCK_ADVANCES = 32;
+  localparam int DELIVERY_STAGE = 72;      // word n is delivered in advance n+72
+  localparam int LANE_OPERAND_STAGE = 2;   // lane multiplier operands of word n in advance n+2
+  localparam int DEROTATOR_OPERAND_STAGE = 70;
+  localparam int CORDIC_ITERATIONS = 14;
+  localparam int QUARTER_TURN = 1 << 22;
+  localparam int PHASE_MASK = (1 << 24) - 1;
+
+  typedef struct packed {
+    logic [23:0]      theta;
+    logic [23:0]      freq;
+    logic [1:0][23:0] u;
+    logic [1:0]       history;
+    logic [1:0][1:0]  quad;
+  } model_state_t;
+
+  logic [17:0] cosine_table [0:1023];
+  logic [15:0] cordic_angle [0:CORDIC_ITERATIONS-1];
+  bit          tables_loaded;
+
+  function automatic void load_tables();
+    for (int a = 0; a < 1024; a++)
+      cosine_table[a] = '0;
+    for (int i = 0; i < CORDIC_ITERATIONS; i++)
+      cordic_angle[i] = '0;
+    $readmemh("tests/cases/top/cosine_table.mem", cosine_table);
+    $readmemh("tests/cases/top/cordic_angles.mem", cordic_angle);
+    tables_loaded = cosine_table[0] == 18'h000FF && cordic_angle[0] == 16'h2000;
+    if (!tables_loaded)
+      error("partition model tables could not be read from tests/cases/top");
+  endfunction
+
+  function automatic longint rounded_shift(longint value, int shift);
+    if (shift == 0)
+      return value;
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic longint sign_extend(longint value, int bits);
+    longint reduced;
+    reduced = value & ((longint'(1) << bits) - 1);
+    return (reduced >= (longint'(1) << (bits - 1))) ? reduced - (longint'(1) << bits) : reduced;
+  endfunction
+
+  function automatic void derotate(longint i_value, longint q_value, longint phase, int bits, output longint real_part,
+                                   output longint imag_part);
+    int     index;
+    longint cosine;
+    longint sine;
+    index = int'(((phase & PHASE_MASK) + (1 << 13)) >> 14) & 1023;
+    cosine = sign_extend(longint'(cosine_table[index][8:0]), 9);
+    sine = sign_extend(longint'(cosine_table[index][17:9]), 9);
+    real_part = saturate(rounded_shift(i_value * cosine + q_value * sine, 8), bits);
+    imag_part = saturate(rounded_shift(q_value * cosine - i_value * sine, 8), bits);
+  endfunction
+
+  function automatic longint slot_i(logic [127:0] word, int slot);
+    return sign_extend(longint'(word[16*slot +: 8]), 8);
+  endfunction
+
+  function automatic longint slot_q(logic [127:0] word, int slot);
+    return sign_extend(longint'(word[16*slot+8 +: 8]), 8);
+  endfunction
+
+  // Lane i owns slot 2t+p with p = i%2 and t = (floor(i/2)*step + p) mod 4.
+  function automatic int lane_slot(int lane);
+    int step;
+    int pol;
+    step = 4 / ((LANES + 1) / 2);
+    pol = lane % 2;
+    return 2 * (((lane / 2) * step + pol) % 4) + pol;
+  endfunction
+
+  // CORDIC angle of (A, B), or -1 when both are 0
+  function automatic int axis_angle(longint a_sum, longint b_sum);
+    longint a;
+    longint b;
+    longint magnitude;
+    longint x;
+    longint y;
+    longint z;
+    int     length;
+    a = sign_extend(a_sum, 32);
+    b = sign_extend(2 * b_sum, 32);
+    if (a == 0 && b == 0)
+      return -1;
+    magnitude = (a < 0 ? -a : a) > (b < 0 ? -b : b) ? (a < 0 ? -a : a) : (b < 0 ? -b : b);
+    length = 0;
+    while (magnitude >> length != 0)
+      length++;
+    if (length > 16) begin
+      a = a >>> (length - 16);
+      b = b >>> (length - 16);
+    end
+    else begin
+      a = a <<< (16 - length);
+      b = b <<< (16 - length);
+    end
+    if (a < 0) begin
+      x = -a;
+      y = -b;
+      z = 1 << 15;
+    end
+    else begin
+      x = a;
+      y = b;
+      z = 0;
+    end
+    for (int i = 0; i < CORDIC_ITERATIONS; i++) begin
+      longint x_next;
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + longint'(cordic_angle[i]);
+      end
+      else begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - longint'(cordic_angle[i]);
+      end
+      x = x_next;
+      z = z & 16'hFFFF;
+    end
+    return int'(z);
+  endfunction
+
+  function automatic longint block_phase(int z);
+    longint p;
+    p = (sign_extend(longint'(z), 16) <<< 6) - (1 << 21);
+    if (p < -(1 << 21))
+      p += QUARTER_TURN;
+    return p;
+  endfunction
+
   // RECEIVED SYMBOLS
   // Symbol time n of polarization p is data index h turned by phase[p] + F*n. The
   // case generator does the same arithmetic in the same order, and the check words

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 import estimator  # noqa: E402
 import matcher  # noqa: E402
+import subcarrier  # noqa: E402
 
 OUTPUT = os.path.join(HERE, "cases", "top")
 
@@ -475,8 +476,26 @@ def write_case(case):
             handle.write("%016x\n" % value)
 
 
+# PARTITION TABLES
+# The bench's partition model reads the cosine table and the CORDIC angles of the
+# reference model, so that it does not round them again in real numbers.
+
+def write_tables():
+    with open(os.path.join(OUTPUT, "cosine_table.mem"), "w") as handle:
+        handle.write(TAG + "\n")
+        handle.write("// entry a: C in bits 8..0 and S in bits 17..9, 9-bit two's complement\n")
+        for cosine, sine in subcarrier.COS_SIN:
+            handle.write("%05x\n" % ((cosine & 0x1FF) | ((sine & 0x1FF) << 9)))
+    with open(os.path.join(OUTPUT, "cordic_angles.mem"), "w") as handle:
+        handle.write(TAG + "\n")
+        handle.write("// T[i] in 2^-16 turn\n")
+        for angle in subcarrier.CORDIC_ANGLES:
+            handle.write("%04x\n" % angle)
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
+    write_tables()
     for case in build_cases() + threshold_cases():
         write_case(case)
         print("%-16s F %06x base %06x m %d k %d results %s" % (
