@@ -181,8 +181,10 @@ xcheck:
 xcheck-fails:
 	$(PYTHON) scripts/xcheck_reset.py --patch tests/cases/xcheck/output_valid_no_reset.patch --expect-fail
 
+# The top alone, with its partitions as wires, is what the faults below edit.
 scan-shift: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe
+	$(PYTHON) scripts/scan_shift.py bagual_cpe
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat
 
 # The shift through the final netlists, the top with its partitions
@@ -191,11 +193,13 @@ scan-shift-final: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat --stage final
 
 # The shift check must fail on a broken chain, a cut scan enable, a missing
-# or wrong lockup latch, and a segment that ends on a synchronizer.
+# end latch or lockup latch, a wrong lockup latch, and a segment that ends on
+# a synchronizer.
 scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/broken_chain.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/scan_enable_cut.tcl --expect-fail
-	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/missing_lockup.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --edit tests/cases/scan/missing_lockup.tcl --expect-fail
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/missing_tree_lockup.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/lockup_polarity.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/synchronizer_end.tcl --expect-fail
 

@@ -20,15 +20,14 @@ set_false_path -hold -from [get_ports scan_en]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 # Where a chain passes between the ring and core trees it goes through a
-# lockup latch on the launching tree, and a chain that starts in the ring
-# takes scan_in, whose delay counts on clk. Those paths join unrelated clocks
-# in this mode and a single clock in shift mode, which sign-off times; here
-# they are not timed. The latches exist from the chains' stitching after
-# global placement on.
+# lockup latch on the launching tree, and the top's own segment starts in
+# the ring from u_sc3's scan_out, which the partition launches on clk.
+# Those paths join unrelated clocks in this mode and a single clock in shift
+# mode, which sign-off times; here they are not timed. The latches exist
+# from the chains' stitching after global placement on.
 set lockups [get_cells -quiet scan_lockup_*]
 if { [llength $lockups] > 0 } {
   set lockup_outputs [get_pins -of_objects $lockups -filter "direction == output"]
   set_false_path -from [get_clocks ring_clk] -through $lockup_outputs -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks ring_clk]
 }
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks clk] -through [get_pins {u_sc3/scan_out[*]}] -to [get_clocks ring_clk]

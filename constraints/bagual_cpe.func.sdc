@@ -59,8 +59,9 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan, south edge
-# The chains carry no data in this mode. scan_out still leaves the last partition's last
-# register, and both keep the budget of the symbol ports.
+# The chains carry no data in this mode. scan_in still feeds the first partition and
+# scan_out leaves the last register of the top's core segment, and both keep the budget
+# of the symbol ports.
 set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 355 [get_ports {scan_out[*]}]

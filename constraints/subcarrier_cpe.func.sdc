@@ -64,10 +64,12 @@ set_output_delay {*}$core -max 220 $column_outputs
 set_output_delay {*}$core -min 0 $column_outputs
 
 # Scan, east edge
-# scan_out leaves the last register of a chain for the next partition or the top's
-# scan_out pins, so it keeps the budget of the symbol outputs. scan_in reaches only
-# scan inputs, which are not timed in this mode, and takes the same figure.
+# scan_in reaches only scan inputs, which are not timed in this mode, and keeps the
+# budget of the symbol outputs. scan_out leaves each chain's end latch, which opens at
+# the falling edge, for the next partition's or the top's first scan input, and neither
+# is timed in this mode. Its budget is what the period leaves after that half period and
+# up to 170 ps for the latch and its port buffer.
 set_input_delay {*}$core -max 480 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 480 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

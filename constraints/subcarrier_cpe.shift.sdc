@@ -27,12 +27,14 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival scan_clk]
 
 # Scan chains, east edge
-# A chain enters from the top's scan_in pins, a top register or a lockup latch that opens
-# at the falling edge, and leaves to the next partition or the top's scan_out pins. The
-# top's 5000 ps at its scan pins plus its buffers and wires gives 5200 ps each way.
-set_input_delay {*}$shift -max 5200 [get_ports {scan_in[*]}]
+# A chain enters from the top's scan_in pins or from the previous partition's end latch,
+# and leaves through this partition's own end latch to the next partition or to the
+# top's first register. The latch opens at the falling edge, 5000 ps, and leaves its pin
+# by 5300 ps, so scan_out gets the other 4700 ps. scan_in takes the later of that and the
+# top's 5000 ps at its scan pins, plus the top's buffers and wires.
+set_input_delay {*}$shift -max 5400 [get_ports {scan_in[*]}]
 set_input_delay {*}$shift -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$shift -max 5200 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -max 4700 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports

@@ -149,19 +149,27 @@ registers anywhere in the column, up to about 190 um from a partition pin.
      - 205 ps
      - 220 ps
    * - ``scan_out`` in ``func`` (out)
-     - to the next partition, or to the top's ``scan_out`` pins at 355 ps
+     - to the next partition's or the top's first scan input, not timed in ``func``
+     - none
+     - 250 ps (see below)
+   * - ``scan_in`` in ``shift`` (in)
+     - the top's 5000 ps at its scan pins, or the previous partition's end latch at
+       up to 5300 ps, buffers and wire
      - about 100 ps
-     - 480 ps
-   * - ``scan_in``, ``scan_out`` in ``shift``
-     - the top's 5000 ps at its scan pins, buffers and wire
-     - about 100 ps
-     - 5200 ps
+     - 5400 ps
+   * - ``scan_out`` in ``shift`` (out)
+     - the end latch opens at 5000 ps and leaves the pin by 5300 ps
+     - the rest of the period
+     - 4700 ps
 
 Minimum delays are 0. The top's fastest delays are left out of them, which keeps them
 as hold margin for the skew between the top's registers and the partition's clock pin.
-``scan_in`` in ``func`` reaches no timed endpoint and takes the figure of
-``scan_out``. The shift figures also cover a chain that enters a partition through a
-lockup latch, which opens at the falling edge at 5000 ps.
+``scan_in`` in ``func`` reaches no timed endpoint and keeps the figure of the symbol
+outputs, 480 ps. Each chain leaves the partition through its end latch, which opens at
+the falling edge. In ``func`` that is 444 ps after the mean arrival, and the budget of
+250 ps leaves up to 170 ps for the latch and its port buffer. In ``shift`` the latch
+opens at 5000 ps, and the two scan budgets split the period at 5300 ps, so the top's
+link between two partitions keeps about 100 ps for its wire.
 
 ``out_ready`` enables the output stage's clock gate, whose clock arrives about 130 ps
 ahead of the registers' mean. Flat timing of the first routed top (``make flat-sta``,
@@ -296,9 +304,9 @@ period. The flow cannot time ``shift`` itself, since OpenSTA passes no clock edg
 through a clock gate whose test enable is held at 1. The first routed runs, whose flow
 left these checks off, missed hold in ``shift`` by up to 33 ps in the partition and
 28 ps at the top. At the top, the scan paths that pass between the ring and core
-trees, through a lockup latch or from ``scan_in`` into a ring register, join unrelated
-clocks in the flow and stay untimed there. Sign-off times them in ``shift`` on one
-clock.
+trees, through a lockup latch or from ``u_sc3``'s ``scan_out`` into a ring register,
+join unrelated clocks in the flow and stay untimed there. Sign-off times them in
+``shift`` on one clock.
 
 Repair margins
 ~~~~~~~~~~~~~~

@@ -380,13 +380,26 @@ from ``IDLE`` after a memory test. The estimator's ``hold`` also carries the rou
 abort of the frequency controller (below).
 
 At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
-``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
-of ``u_sc0``. Each chain's top segment holds ring registers first and core registers
-after them, so it changes clock tree once. A ``DLLx1`` lockup latch, open while the
-launching clock is low, stands at every change of tree: between the ring and core
-segments, between the core segment and ``u_sc0``, and between consecutive partitions.
-It is clocked by the launching side's tree, so each chain has five of them, 40 in all.
-No segment ends on the first stage of a synchronizer.
+``u_sc2`` and ``u_sc3`` as the RTL connects them, and then through the top's own
+segment from ``u_sc3``'s ``scan_out`` to the top's ``scan_out``. Every partition pin
+keeps its RTL connection, and only the top's ``scan_in`` and ``scan_out`` ports are
+stitched again by the flow. A ``DLLx1`` lockup latch, open while its clock is low,
+stands wherever a chain leaves a clock tree and is clocked by that tree:
+
+* Each partition ends each of its chains in a latch on its own tree, just ahead of its
+  ``scan_out`` pin. The bit from the last register reaches the pin at the falling
+  edge, half a shift period after that register's edge, so the next partition or the
+  top's first register takes the pin directly whatever the skew between the trees.
+* Each chain's top segment holds ring registers first and core registers after them,
+  with a latch on the ring's tree between the two. ``scan_out`` therefore leaves a core
+  register, on the tree from whose mean arrival the port budgets count.
+
+The top segment's first register takes ``u_sc3``'s end latch directly. That latch
+changes only in the low half of the period, so the ring register's edge, which comes
+about 450 ps ahead of the core tree's and of the partitions', still has close to half
+a period of setup and of hold margin, and a second latch would add nothing. Each chain
+has five latches, one in each partition and one at the top, so 8 in each partition
+and 8 at the top. No segment ends on the first stage of a synchronizer.
 
 Ring station
 ~~~~~~~~~~~~

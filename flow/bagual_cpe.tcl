@@ -148,4 +148,7 @@ set hold_margin 10.0
 
 # SCAN
 set scan_chains 8
-set scan_tail {u_sc0 scan_in}
+# The chains run through the partitions as the RTL links them and then
+# through the top's own segment, from u_sc3's scan_out to scan_out.
+set scan_head {u_sc3 scan_out}
+set scan_end_lockup 0

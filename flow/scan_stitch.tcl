@@ -1,8 +1,10 @@
 # Each clock tree's scan flops are cut into the chains from one serpentine
 # walk, in bands of rows, so neighbours in a chain are neighbours on the die.
 # A chain takes one segment of every tree, and a lockup latch wherever it
-# passes from one tree to another. Before placement the walk follows the
-# netlist, and global placement stitches again with the same latches.
+# passes from one tree to another. A partition's chain ends in a latch on
+# its own tree, so the partition pins keep their links from the RTL. Before
+# placement the walk follows the netlist, and global placement stitches
+# again with the same latches.
 set block [ord::get_db_block]
 
 proc net_driver { net } {
@@ -108,14 +110,16 @@ proc block_clock { inst } {
   error "no clock tree reaches [$inst getName]"
 }
 
-# The segment of the tree that clocks the first partition goes last, so the
-# latch in front of the partition runs on the partition's own clock net and
-# no path from another domain reaches the partition in functional mode.
+# At the top the segment of the tree that clocks the partitions goes last,
+# so scan_out leaves a register of the tree that the port budgets count
+# from. The first segment needs no latch in front: the last partition's end
+# latch opens at the falling edge and holds its bit for half a shift period
+# against whichever tree the segment is on.
 set tree_order [lsort [dict keys $walks]]
-if { $scan_tail ne "" } {
-  set tail_tree [[block_clock [$block findInst [lindex $scan_tail 0]]] getName]
-  set other_trees [lsearch -all -inline -exact -not $tree_order $tail_tree]
-  set tree_order [concat $other_trees [lsearch -all -inline -exact $tree_order $tail_tree]]
+if { $scan_head ne "" } {
+  set head_tree [[block_clock [$block findInst [lindex $scan_head 0]]] getName]
+  set other_trees [lsearch -all -inline -exact -not $tree_order $head_tree]
+  set tree_order [concat $other_trees [lsearch -all -inline -exact $tree_order $head_tree]]
 }
 
 # A DLLx1 is open while its clock is low. Clocked from the launching side,
@@ -138,7 +142,11 @@ proc lockup { chain number data clock source } {
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect $latched
   if { $::placed } {
-    $latch setLocation {*}$source
+    set core [$::block getCoreArea]
+    lassign $source x y
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$::latch_master getWidth]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$::latch_master getHeight]) }]
+    $latch setLocation $x $y
     $latch setPlacementStatus PLACED
   }
   incr ::latch_count
@@ -175,10 +183,18 @@ proc port_buffer { net } {
 
 set longest 0
 for { set chain 0 } { $chain < $scan_chains } { incr chain } {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set buffer [port_buffer $previous]
-  if { $buffer ne "" && [llength [$previous getITerms]] == 1 } {
-    set previous [[$buffer findITerm Y] getNet]
+  # A partition's chain starts at its scan_in port. The top's own segment
+  # starts at the last partition's scan_out pin, and the top's scan_in
+  # keeps its link to the first partition.
+  if { $scan_head eq "" } {
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [port_buffer $previous]
+    if { $buffer ne "" && [llength [$previous getITerms]] == 1 } {
+      set previous [[$buffer findITerm Y] getNet]
+    }
+  } else {
+    set partition [$block findInst [lindex $scan_head 0]]
+    set previous [[$partition findITerm "[lindex $scan_head 1]\[$chain\]"] getNet]
   }
 
   # TREE SEGMENTS
@@ -211,32 +227,34 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   }
   set longest [expr { max($longest, $flop_count) }]
 
-  # A partition's chain ends at its scan_out port, whose tie-low from the
-  # RTL goes at the first stitch. The top's own segment ends at the first
-  # partition's scan_in pin, and the partitions carry the chain on.
-  if { $scan_tail eq "" } {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set buffer [port_buffer [$port getNet]]
-    if { $buffer ne "" } {
-      set pin [$buffer findITerm A]
-      set old [$pin getNet]
-      $pin disconnect
-      $pin connect $previous
-    } else {
-      set old [$port getNet]
-      $port disconnect
-      $port connect $previous
+  # END LATCH
+  # A partition ends the chain in a latch on its tree, beside scan_out, so
+  # the next partition or the top's first register can take the pin
+  # directly whatever the skew between the trees.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_end_lockup && $launch_tree ne "" } {
+    set place $launch_place
+    if { [llength [$port getBPins]] > 0 } {
+      set box [$port getBBox]
+      set place [list [$box xMin] [$box yMin]]
     }
-  } else {
-    set partition [$block findInst [lindex $scan_tail 0]]
-    if { $launch_tree ne "" } {
-      set previous [lockup $chain $number $previous [dict get $tree_nets $launch_tree] $launch_place]
-      incr number
-    }
-    set pin [$partition findITerm "[lindex $scan_tail 1]\[$chain\]"]
+    set previous [lockup $chain $number $previous [dict get $tree_nets $launch_tree] $place]
+    incr number
+  }
+
+  # The chain ends at the scan_out port, whose net from the RTL goes at the
+  # first stitch: a partition's tie-low, or at the top the link from the
+  # last partition, which now starts the top's own segment.
+  set buffer [port_buffer [$port getNet]]
+  if { $buffer ne "" } {
+    set pin [$buffer findITerm A]
     set old [$pin getNet]
     $pin disconnect
     $pin connect $previous
+  } else {
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
   }
   foreach iterm [$old getITerms] {
     set driver [$iterm getInst]
@@ -246,30 +264,10 @@ for { set chain 0 } { $chain < $scan_chains } { incr chain } {
   }
   if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
     odb::dbNet_destroy $old
-  }
-
-  # PARTITION LINKS
-  # Every partition has a tree of its own, so each link from one
-  # partition's scan_out to the next one's scan_in gets a latch on the
-  # launching partition's clock, beside its pin.
-  while { $scan_tail ne "" } {
-    set source [$partition findITerm "scan_out\[$chain\]"]
-    set link [$source getNet]
-    set next ""
-    foreach iterm [$link getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]" } {
-        set next $iterm
-      }
-    }
-    if { $next eq "" } {
-      break
-    }
-    set box [$source getBBox]
-    set latched [lockup $chain $number $link [block_clock $partition] [list [$box xMax] [$box yMin]]]
-    incr number
-    $next disconnect
-    $next connect $latched
-    set partition [$next getInst]
+  } elseif { [$old getName] eq [$port getName] } {
+    # The link keeps the port's name from the RTL, which a written netlist
+    # would read as the port itself.
+    $old rename scan_head_$chain
   }
 }
 

@@ -99,4 +99,7 @@ set clock_macro_clearance 3.5
 
 # SCAN
 set scan_chains 8
-set scan_tail {}
+# Each chain ends in a lockup latch on the partition's tree, so the next
+# partition or the top takes scan_out directly.
+set scan_head {}
+set scan_end_lockup 1

@@ -299,7 +299,9 @@ def trace(modules, module, port_bit, flat, memo, prefix=""):
                     chain.broken = inner.broken
                     break
                 # Partition clock ports resolve to the tree that drives them here.
-                for kind, path, tree, root, inner_cell in inner.sequence:
+                # The inner sequence is in shift order and this one is built
+                # backwards, from scan_out.
+                for kind, path, tree, root, inner_cell in reversed(inner.sequence):
                     if root.startswith("port "):
                         root = clock_root(module, pins[root[5:]], memo)
                     chain.sequence.append((kind, path, instance + "/" + tree, root, inner_cell))
@@ -335,15 +337,18 @@ def partition_of(path):
 # LOCKUPS AND CHAIN ENDS
 # Successive elements on different clock trees need a lockup latch between
 # them: a DLL, open while its clock is low, clocked from the launching tree's
-# root. A synchronizer's first stage (both wrappers name it meta) may not end
-# a segment, that is stand before a latch, a partition boundary or scan_out.
+# root. A partition ends each chain in such a latch of its own, so that the
+# next partition or the top takes its scan_out directly. A synchronizer's
+# first stage (both wrappers name it meta) may not end a segment, that is
+# stand before a latch, a partition boundary or scan_out.
 SYNCHRONIZER_STAGE = re.compile(r"\.meta(\[\d+\])?\$")
 
 
-def crossings(chain):
+def crossings(chain, partition_level):
     unguarded = []
     wrong = []
     ends = []
+    unlatched = []
     boundaries = 0
     previous = None
     latches = []
@@ -357,17 +362,25 @@ def crossings(chain):
                          or partition_of(entry[1]) != partition_of(path))
             if kind == "flop" and ends_here and SYNCHRONIZER_STAGE.search(path):
                 ends.append(path)
+            # A stubbed partition leaves through its own end latch, which its
+            # own run checks.
+            if entry is not None and entry[2] != tree and not latches and kind != "block":
+                unguarded.append((path, entry[1]))
+            for latch in latches:
+                if not re.match(r"DLL", latch[4]) or latch[3] != root:
+                    wrong.append(f"{latch[1]} ({latch[4]}, clock from {latch[3]}, launched from {root})")
+            inside = partition_of(path)
+            leaves = kind == "flop" and (
+                (entry is None and (inside or partition_level))
+                or (entry is not None and inside and partition_of(entry[1]) != inside))
+            if leaves and not any(partition_of(latch[1]) == inside for latch in latches):
+                unlatched.append((inside or "the partition", path))
             if entry is not None:
-                if entry[2] != tree and not latches:
-                    unguarded.append((path, entry[1]))
-                for latch in latches:
-                    if not re.match(r"DLL", latch[4]) or latch[3] != root:
-                        wrong.append(f"{latch[1]} ({latch[4]}, clock from {latch[3]}, launched from {root})")
                 if partition_of(entry[1]) != partition_of(path) or "block" in (kind, entry[0]):
                     boundaries += 1
         previous = entry
         latches = []
-    return unguarded, wrong, ends, boundaries
+    return unguarded, wrong, ends, unlatched, boundaries
 
 
 # SIMULATION
@@ -557,7 +570,7 @@ def main():
         observed = "".join(line[CHAINS - 1 - index] for line in lines).lower()
         length = lengths[index]
         shifted = match_delay(observed, patterns[index], length, chain.inversions)
-        unguarded, wrong, ends, boundaries = crossings(chain)
+        unguarded, wrong, ends, unlatched, boundaries = crossings(chain, arguments.level == "subcarrier_cpe")
         trees = sorted({tree for path, tree in chain.flops})
         partitions = [path for kind, path, tree, root, cell in chain.sequence if kind == "block"]
         partitions += list(dict.fromkeys(partition_of(path) for path, tree in chain.flops if "/" in path))
@@ -580,6 +593,8 @@ def main():
                             f"first {launch} to {capture}")
         for latch in wrong:
             failures.append(f"chain {index} lockup {latch}: not a low-transparent latch on the launching tree")
+        for partition, last in unlatched:
+            failures.append(f"chain {index} leaves {partition} after {last} without the partition's end latch")
 
     text = "\n".join(report + [f"FAIL {name}: {failure}" for failure in failures])
     text += f"\n{'FAIL' if failures else 'PASS'} {name}: {len(chains)} chains, {len(on_chains)} of {len(flops)} scan flops\n"

@@ -39,13 +39,13 @@ lib = { slow = "build/subcarrier_cpe/views/subcarrier_cpe_ss.lib", fast = "build
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches (DLLx1, open while the launching clock is low) where a chain passes from one clock tree to another, inserted with the chains"
+reason = "scan lockup latches (DLLx1, open while the launching clock is low) where the top's own segment passes from the ring's tree to the core's, inserted with the chains"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement, with lockup latches in front of each partition"
+reason = "scan chains are stitched by location after placement: scan_in keeps its link to u_sc0, and the top's own segment runs from u_sc3's scan_out to scan_out"
 
 [[timing.port]]
 name = "*"

@@ -19,11 +19,16 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 lib = "build/macro_views/fakeregfile_128x64.lib"          # the kit's view without power: the SRAM estimate is macro_mw
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1, open while the clock is low) that end each chain ahead of scan_out, so the next partition or the top's first register takes the chain directly, inserted with the chains"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement, each ending in a lockup latch"
 
 # Partition port budgets, derived from the top's in the constraints document
 [[timing.port]]
@@ -74,13 +79,13 @@ output_ns = [0.0, 0.22]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 5.2]
-output_ns = [0.0, 5.2]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 4.7]
 
 [[timing.port]]
 name = "*"

@@ -12,9 +12,12 @@ while { $position < 100 } {
   if { $driver eq "" } {
     error "chain 3 ends after $position flops"
   }
-  if { [string match SDF* [[$driver getMaster] getName]] } {
+  set master [[$driver getMaster] getName]
+  if { [string match SDF* $master] } {
     incr position
     set net [[$driver findITerm SI] getNet]
+  } elseif { [string match DLL* $master] } {
+    set net [[$driver findITerm D] getNet]
   } else {
     set net [[$driver findITerm A] getNet]
   }

@@ -1,9 +1,26 @@
-# The first lockup latch of chain 0, where the chain passes from one clock
-# tree of the top to the other, is bypassed and removed.
+# The end latch of chain 0, between the partition's last flop and its
+# scan_out port, is bypassed and removed.
 set block [ord::get_db_block]
-set latch [$block findInst scan_lockup_0_0]
-if { $latch eq "NULL" } {
-  error "scan_lockup_0_0 not found"
+set net [[$block findBTerm "scan_out\[0\]"] getNet]
+set latch ""
+while { $latch eq "" } {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    error "scan_out\[0\] has no driver"
+  }
+  set master [[$driver getMaster] getName]
+  if { [string match DLL* $master] } {
+    set latch $driver
+  } elseif { [string match BUF* $master] } {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    error "scan_out\[0\] leaves [$driver getName] ($master), not an end latch"
+  }
 }
 set data [[$latch findITerm D] getNet]
 set latched [[$latch findITerm Q] getNet]
@@ -13,6 +30,11 @@ foreach iterm [$latched getITerms] {
     $iterm connect $data
   }
 }
+foreach bterm [$latched getBTerms] {
+  $bterm disconnect
+  $bterm connect $data
+}
+set name [$latch getName]
 odb::dbInst_destroy $latch
 odb::dbNet_destroy $latched
-puts "scan_lockup_0_0 bypassed"
+puts "$name bypassed"

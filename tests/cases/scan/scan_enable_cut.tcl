@@ -13,9 +13,12 @@ while { $position < 50 } {
   if { $driver eq "" } {
     error "chain 5 ends after $position flops"
   }
-  if { [string match SDF* [[$driver getMaster] getName]] } {
+  set master [[$driver getMaster] getName]
+  if { [string match SDF* $master] } {
     incr position
     set net [[$driver findITerm SI] getNet]
+  } elseif { [string match DLL* $master] } {
+    set net [[$driver findITerm D] getNet]
   } else {
     set net [[$driver findITerm A] getNet]
   }
