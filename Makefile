@@ -210,7 +210,7 @@ bist-netlist: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 # POWER
 # The bump feed points come from the top's grid, and the IR maps from the
 # sign-off runs' node voltages.
-.PHONY: bumps ir-maps
+.PHONY: bumps ir-maps ir-hot-spots
 bumps: build/bagual_cpe/pdn.odb
 	openroad -python -exit scripts/bump_sources.py build/bagual_cpe/pdn.odb signoff/bagual_cpe.bumps.toml \
 	  --picture doc/images/bagual_cpe_bumps.png
@@ -220,6 +220,14 @@ ir-maps:
 	  doc/images/subcarrier_cpe_ir --bin 0.54 --limit 1.0
 	openroad -python -exit scripts/ir_map.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
 	  doc/images/bagual_cpe_ir --sources signoff/bagual_cpe.bumps.toml --bin 2 --limit 1.4
+
+# The worst bins of power and drop, with the cells in them
+ir-hot-spots:
+	openroad -python -exit scripts/ir_hot_spots.py build/signoff/subcarrier_cpe build/subcarrier_cpe/final.odb \
+	  signoff/subcarrier_cpe.limits.toml --bin 5 --picture doc/images/subcarrier_cpe_ir_bins.png
+	openroad -python -exit scripts/ir_hot_spots.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
+	  signoff/bagual_cpe.limits.toml --bin 10 --picture doc/images/bagual_cpe_ir_bins.png \
+	  --block-run subcarrier_cpe=build/signoff/subcarrier_cpe=signoff/subcarrier_cpe.limits.toml
 
 # SIGN-OFF
 # Every level rebuilt to GDS, signoff at the partition and then the top, each

@@ -15,16 +15,16 @@ Hot spots before the change
 with the SRAM estimates and, at the top, each partition's own run) together with the
 worst drop of the instances' supply pins (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``)
 on a grid of 5 um in the partition and 10 um at the top. Pictures:
-``doc/images/subcarrier_cpe_ir_bins.png`` and ``doc/images/bagual_cpe_ir_bins.png``,
+``doc/images/subcarrier_cpe_ir_bins_before.png`` and ``doc/images/bagual_cpe_ir_bins_before.png``,
 made by::
 
    openroad -python -exit scripts/ir_hot_spots.py build/signoff/subcarrier_cpe \
      build/subcarrier_cpe/final.odb signoff/subcarrier_cpe.limits.toml --bin 5 \
-     --picture doc/images/subcarrier_cpe_ir_bins.png
+     --picture doc/images/subcarrier_cpe_ir_bins_before.png
    openroad -python -exit scripts/ir_hot_spots.py build/signoff/bagual_cpe \
      build/bagual_cpe/final.odb signoff/bagual_cpe.limits.toml --bin 10 \
      --block-run subcarrier_cpe=build/signoff/subcarrier_cpe=signoff/subcarrier_cpe.limits.toml \
-     --picture doc/images/bagual_cpe_ir_bins.png
+     --picture doc/images/bagual_cpe_ir_bins_before.png
 
 Partition, worst bins:
 
