@@ -135,3 +135,146 @@ were not examined further in this round and get no equivalence claim here.
    * - run1, bit-exact output check
      - 28 of 30 (survivors 5, 7)
      - 16 of 20 (survivors 90, 95, 97, 101)
+
+Bench time and the last survivors
+---------------------------------
+
+The bit-exact check took the bench's runs from 25 s to 88 s under sign-off. Verilator
+copies every function a process calls into that process, so the check's model ended
+up in the C++ function of the output-check process, over 120,000 lines long, and the
+sign-off build compiles functions of that length without optimization. The check now
+lives in a class of the bench package (``exact_check``), whose methods stay functions
+of their own and are optimized, and its blocks sit in a ring indexed by block number
+instead of queues of records copied by value. The search, the candidate set and every
+compare are unchanged: on our own build all ten runs print the same lines as before,
+with the same words checked and loads found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before the check
+     - with the check (run1)
+     - now
+   * - ``power_virus``
+     - 4.4 s
+     - 11.2 s
+     - 4.8 s
+   * - ``acquire``
+     - 7.8 s
+     - 24.0 s
+     - 8.1 s
+   * - ``late_round``
+     - 3.4 s
+     - 27.7 s
+     - 3.6 s
+   * - ``resets``
+     - 0.6 s
+     - 1.5 s
+     - 0.7 s
+   * - ``registers``
+     - 1.9 s
+     - 1.6 s
+     - 1.4 s
+   * - ``bist``
+     - 0.7 s
+     - 1.0 s
+     - 0.6 s
+   * - ``bist_fault``
+     - 0.1 s
+     - 0.2 s
+     - 0.2 s
+   * - ``capture_stall``
+     - 3.0 s
+     - 6.3 s
+     - 2.1 s
+   * - ``full_scale``
+     - 1.7 s
+     - 4.7 s
+     - 1.9 s
+   * - ``threshold``
+     - 1.4 s
+     - 10.4 s
+     - 1.5 s
+   * - all runs
+     - 25.1 s
+     - 88.4 s
+     - 24.7 s
+
+The "now" column is a sign-off bench run before the two tests below were added to
+``capture_stall``.
+
+Two tests were added to ``capture_stall``:
+
+* An abandoned capture. The controller is stopped one ring write after it starts, in
+  the middle of the first capture, and the next round must give an allowed result.
+* An unapplied round. With ``CTRL.track_enable`` set and cleared again while subcarrier
+  3 holds the capture open, one round runs and ends unapplied. STATE must show its
+  peak bin with no round counted and FREQ unchanged. The next round, with tracking on,
+  must be applied with an allowed result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - now
+     - how
+   * - ``word_count`` reset (97)
+     - caught
+     - the abandoned capture leaves the tone's subcarrier part way through its words,
+       so the next capture finishes early on stale words. On the mutant, simulated
+       from a scratch copy of the RTL, the round gives ``01037e`` against the
+       allowed ``0102e3`` and ``0102e4``
+   * - ``integer_sqrt`` busy (5), ``count == 15`` (90)
+     - equivalent
+     - see below
+   * - reset of ``recorded[1]`` (95)
+     - equivalent
+     - see below
+   * - ``force_clock`` without ``!rst_n`` (101)
+     - survives
+     - see below
+
+Square root busy flag. The earlier note above was wrong on one point: the square root
+runs on ``peak_clock``, whose gate opens only in the peak and interpolation phases and
+on forced cycles. Every forced cycle comes with ``logic_rst_n`` low (reset, memory
+test, or the first cycle of a hold), which clears ``busy``. So with ``busy`` stuck
+high the counter only advances through the rest of one round's interpolation and the
+next round's peak search, and both have fixed lengths: the scan covers 256 bins and
+the divider counts to 12. The counter therefore meets the next round's first root
+start at one fixed count, whatever the time between the rounds. The unapplied-round
+test reaches exactly that case, and on the mutant (a scratch copy of the RTL) it gives
+the right result for each of 16 spacings of the second capture's end, one cycle apart.
+Neither the start nor the cycle before it meets count 15, so no root is wrong and no
+output changes. We take both mutants as equivalent.
+
+Reset of ``recorded[1]``. ``recorded_word`` is read only at the interpolator's UPDATE
+state and at ``release_buffer``, both for ``process_buffer``. After a reset or hold
+both buffer pointers start at 0, buffer 1 is processed only as the second round, and
+its capture start writes ``recorded[1]`` before that. The reset value is never read,
+so we take this mutant as equivalent.
+
+``force_clock`` without ``!rst_n``. The gates are still forced from the second cycle of
+a core reset on, because the reset sets ``round_abort`` and clears ``hold_q``. Only the
+first reset edge can be missed. A ``logic_rst_n`` register then takes its reset one edge
+later, with no output reading it in between. The memory collars take ``rst_n`` alone,
+so after a one-cycle core reset with the gates off they keep ``bist_fail`` and
+``bist_mode_q``. A kept ``bist_fail`` shows only if a memory fails one test and then
+passes the next one, with such a reset between them. The bench's faults are fixed for
+a whole run, and no test can reach inside a macro, so no run can make this happen. We
+leave this mutant as a survivor and make no claim of equivalence.
+
+The run that followed is ``signoff run signoff/bagual_cpe.toml --only
+lock,design,bench,coverage,mutants,faults -j 4 --out build/tb_top/speed1``. Its ten runs
+took 30.9 s together, ``capture_stall`` 7.1 s of them with the two new tests, and the
+mutant check took 439 s against 760 s before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - speed1, class-based check and the two new tests
+     - 28 of 30 (survivors 5, 7)
+     - 17 of 20 (survivors 90, 95, 101)

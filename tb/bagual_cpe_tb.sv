@@ -241,111 +241,21 @@ module bagual_cpe_tb;
   endtask
 
   // BIT-EXACT OUTPUT CHECK
-  // Every delivered word is compared, all 128 bits, with the partition model run on the
-  // words accepted at the same subcarrier's input. The model needs what the
-  // controller sends each partition, which the ports do not show: the frequency word,
-  // its restart flag, the block that takes it, and the quadrant corrections. The check
-  // takes them from a closed set and requires one choice to fit every word exactly.
-  // * A block with no load keeps the word. When its words do not fit, the check looks
-  //   for one load in it or in up to SEARCH_BLOCKS - 1 blocks before it, since a step
-  //   of a few LSBs shows only after some blocks.
-  // * A loaded word must be a FREQ_INIT written, a FREQ value read, or the word before
-  //   plus a multiple of 2^20 from -3 to 15 (the m and k steps of the matcher).
-  // * Every subcarrier must take the same sequence of words, with the same restart
-  //   flags where they show, and a round result (no m or k step) must not restart.
-  // * A quadrant correction changes only to 0 or to a value read from QUAD.
-  // When no choice fits, FREQ and QUAD are read and the block is tried again. Block
-  // boundaries count advances from the partition's reset, by the stall rule and the
-  // delivery stage of the specification. After a memory test the boundaries are not
-  // known at the ports, so the check rests until the next core reset.
-  localparam int SEARCH_BLOCKS = 6;
-  localparam int PENDING_LIMIT = 8000;     // cycles a block may wait for a register read
-  localparam int ADVANCE_HISTORY = 256;
-
-  typedef struct {
-    longint                               block;
-    model_state_t                         start_state;
-    int                                   count;
-    logic [BLOCK_ADVANCES-1:0][127:0]     in_word;
-    logic [BLOCK_ADVANCES-1:0][127:0]     out_word;
-  } block_record_t;
-
-  logic [127:0]  accepted_words [SUBCARRIERS][$];
-  block_record_t open_blocks [SUBCARRIERS][$];
-  block_record_t done_blocks [SUBCARRIERS][$];
-  model_state_t  model_state [SUBCARRIERS];
-  longint        advance_index [SUBCARRIERS];
-  longint        advance_cycle [SUBCARRIERS][ADVANCE_HISTORY];
-  bit            stall_next [SUBCARRIERS];
-  longint        next_block [SUBCARRIERS];
-  longint        complete_through [SUBCARRIERS];
-  longint        last_load_block [SUBCARRIERS];
-  bit            check_live [SUBCARRIERS];
-  bit            check_pending [SUBCARRIERS];
-  longint        pending_since [SUBCARRIERS];
-  int            pending_generation [SUBCARRIERS];
-  longint        exact_words [SUBCARRIERS];
-  longint        exact_loads [SUBCARRIERS];
-  longint        unchecked_words [SUBCARRIERS];
-  logic [23:0]   freq_changes [SUBCARRIERS][$];
-  int            restart_changes [SUBCARRIERS][$];
-  logic [23:0]   freq_candidates [$];
-  logic [23:0]   freq_init_values [$];
-  bit            quad_allowed [SUBCARRIERS][2][4];
-  bit            candidate_request = 1'b0;
-  int            candidate_generation = 0;
-  int            candidate_reads = 0;      // reads made for the check
-  int            pending_mark [SUBCARRIERS];
-  int            search_mark [SUBCARRIERS];
-  longint        pending_block [SUBCARRIERS];
-  bit            last_load_restart [SUBCARRIERS];
-  longint        search_since [SUBCARRIERS];
-  bit            exact_paused = 1'b0;
-  logic [3:0]    reset_seen = '0;
-  int            min_valid_now = 8;
-  int            min_valid_before = 8;
-  longint        min_valid_changed = 0;
-
-  // Load estimates of subcarrier 0 for the power-virus figures
-  longint        load_cycles [$];
-  bit            load_is_round [$];
-
-  // Lane and derotator operand cycles in a window
-  longint        window_first = -1;
-  longint        window_last = -1;
-  longint        lane_operand_cycles [SUBCARRIERS];
-  longint        derotator_operand_cycles [SUBCARRIERS];
-
-  function automatic bit structured_step(logic [23:0] from, logic [23:0] to);
-    for (int i = -3; i <= 15; i++)
-      if (24'(longint'(from) + longint'(i) * (1 << 20)) == to)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic void add_freq_candidate(logic [23:0] word);
-    foreach (freq_candidates[i])
-      if (freq_candidates[i] == word)
-        return;
-    freq_candidates.push_back(word);
-    candidate_generation++;
-  endfunction
+  // The check and its state are in the bench package (exact_check). The module feeds
+  // it the port transfers of every cycle and the register transfers of the ring.
+  logic [3:0] reset_seen = '0;
 
   function automatic void note_transfer(logic [7:0] operation, logic [7:0] address, logic [31:0] data,
                                         logic [31:0] result);
     if (operation == 8'h02 && address == FREQ) begin
-      add_freq_candidate(result[23:0]);
+      exact_check::add_candidate(result[23:0]);
       candidate_generation++;
     end
-    if (operation == 8'h02 && address == QUAD) begin
-      for (int s = 0; s < SUBCARRIERS; s++)
-        for (int pol = 0; pol < 2; pol++)
-          quad_allowed[s][pol][result[4*s+2*pol +: 2]] = 1'b1;
-      candidate_generation++;
-    end
+    if (operation == 8'h02 && address == QUAD)
+      exact_check::note_quad(result);
     if (operation == 8'h01 && address == FREQ_INIT) begin
       freq_init_values.push_back(data[23:0]);
-      add_freq_candidate(data[23:0]);
+      exact_check::add_candidate(data[23:0]);
     end
     // Every configuration write copies the whole set to the core shadows.
     if (operation == 8'h01 && register_mask(address) != 0) begin
@@ -363,545 +273,15 @@ module bagual_cpe_tb;
     end
   endfunction
 
-  function automatic void clear_exact(int s);
-    accepted_words[s].delete();
-    open_blocks[s].delete();
-    done_blocks[s].delete();
-    freq_changes[s].delete();
-    restart_changes[s].delete();
-    model_state[s] = '0;
-    advance_index[s] = -1;
-    stall_next[s] = 1'b0;
-    next_block[s] = 0;
-    complete_through[s] = -1;
-    last_load_block[s] = -1;
-    check_live[s] = 1'b1;
-    check_pending[s] = 1'b0;
-    search_mark[s] = -1;
-    pending_block[s] = -1;
-    for (int pol = 0; pol < 2; pol++)
-      for (int v = 0; v < 4; v++)
-        quad_allowed[s][pol][v] = (v == 0);
-  endfunction
-
-  function automatic bit slot_fits(logic [127:0] in_word, logic [127:0] out_word, int slot, longint phase);
-    longint real_part;
-    longint imag_part;
-    derotate(slot_i(in_word, slot), slot_q(in_word, slot), phase, 8, real_part, imag_part);
-    return out_word[16*slot +: 16] == {8'(imag_part), 8'(real_part)};
-  endfunction
-
-  // Runs one block through the model from st, with a load at its start if asked.
-  function automatic bit run_block(int s, ref model_state_t st, input block_record_t record, input bit load,
-                                   input logic [23:0] word, input bit restart, input int min_valid);
-    longint      a_sum [2];
-    longint      b_sum [2];
-    logic [23:0] theta_of [BLOCK_ADVANCES];
-    if (load) begin
-      st.freq = word;
-      if (restart)
-        st.history = 2'b00;
-    end
-    a_sum = '{0, 0};
-    b_sum = '{0, 0};
-    for (int j = 0; j < record.count; j++) begin
-      theta_of[j] = st.theta;
-      for (int lane = 0; lane < LANES; lane++) begin
-        int     slot;
-        longint zr;
-        longint zi;
-        longint xq;
-        longint yq;
-        slot = lane_slot(lane);
-        derotate(slot_i(record.in_word[j], slot), slot_q(record.in_word[j], slot),
-                 longint'(st.theta) + longint'(slot / 2) * longint'(st.freq), 9, zr, zi);
-        xq = saturate(rounded_shift(zr * zr - zi * zi, 7), 11);
-        yq = saturate(rounded_shift(2 * zr * zi, 7), 11);
-        a_sum[slot % 2] += xq * xq - yq * yq;
-        b_sum[slot % 2] += xq * yq;
-      end
-      st.theta = 24'(longint'(st.theta) + 4 * longint'(st.freq));
-    end
-    for (int pol = 0; pol < 2; pol++) begin
-      int z;
-      z = axis_angle(a_sum[pol], b_sum[pol]);
-      if (record.count >= ((min_valid < 1) ? 1 : min_valid) && z >= 0) begin
-        longint p;
-        p = block_phase(z);
-        if (st.history[pol])
-          st.u[pol] = 24'(longint'(st.u[pol]) + sign_extend(p - longint'(st.u[pol]), 22));
-        else
-          st.u[pol] = 24'(p);
-        st.history[pol] = 1'b1;
-      end
-    end
-    for (int j = 0; j < record.count; j++)
-      for (int pol = 0; pol < 2; pol++) begin
-        bit fits;
-        for (int pass = 0; pass < 5; pass++) begin
-          int quad;
-          if (pass == 0)
-            quad = int'(st.quad[pol]);
-          else if (pass - 1 == int'(st.quad[pol]) || !quad_allowed[s][pol][pass-1])
-            continue;
-          else
-            quad = pass - 1;
-          fits = 1'b1;
-          for (int instant = 0; instant < 4 && fits; instant++)
-            fits = slot_fits(record.in_word[j], record.out_word[j], 2 * instant + pol,
-                             longint'(theta_of[j]) + longint'(instant) * longint'(st.freq) + longint'(st.u[pol])
-                             + longint'(quad) * QUARTER_TURN);
-          if (fits) begin
-            st.quad[pol] = 2'(quad);
-            break;
-          end
-        end
-        if (!fits)
-          return 1'b0;
-      end
-    return 1'b1;
-  endfunction
-
-  function automatic void note_freq_change(int s, logic [23:0] from, logic [23:0] word, int restart, longint block);
-    int  index;
-    bit  round_result;
-    index = freq_changes[s].size();
-    freq_changes[s].push_back(word);
-    restart_changes[s].push_back(restart);
-    round_result = !structured_step(from, word);
-    foreach (freq_init_values[i])
-      round_result &= freq_init_values[i][23:0] != word;
-    if (round_result && restart == 1)
-      error($sformatf("subcarrier %0d took the round result %06x with a restart, block %0d", s, word, block));
-    for (int t = 0; t < SUBCARRIERS; t++)
-      if (t != s && freq_changes[t].size() > index) begin
-        if (freq_changes[t][index] != word)
-          error($sformatf("subcarrier %0d took %06x as frequency word %0d, subcarrier %0d took %06x", s, word, index,
-                          t, freq_changes[t][index]));
-        else if (restart_changes[t][index] != 2 && restart != 2 && restart_changes[t][index] != restart)
-          error($sformatf("subcarrier %0d took frequency word %06x with restart %0d, subcarrier %0d with %0d", s,
-                          word, restart, t, restart_changes[t][index]));
-      end
-    if (s == 0) begin
-      longint first_cycle;
-      first_cycle = advance_cycle[s][int'((block * BLOCK_ADVANCES) % ADVANCE_HISTORY)];
-      load_cycles.push_back(first_cycle - 18);
-      load_is_round.push_back(round_result);
-    end
-  endfunction
-
-  function automatic void commit_block(int s, block_record_t record, model_state_t after);
-    done_blocks[s].push_back(record);
-    if (done_blocks[s].size() > SEARCH_BLOCKS)
-      void'(done_blocks[s].pop_front());
-    model_state[s] = after;
-    exact_words[s] += record.count;
-  endfunction
-
-  // Blocks that fit a load at the start of the depth-th block before open block 0:
-  // -1 when one of those earlier blocks does not fit, else the number of open blocks
-  // from 0 on that fit.
-  function automatic int fit_length(int s, int depth, logic [23:0] word, bit restart, int available);
-    model_state_t st;
-    int           base;
-    base = done_blocks[s].size() - depth;
-    st = (depth == 0) ? model_state[s] : done_blocks[s][base].start_state;
-    for (int k = 0; k < depth; k++)
-      if (!run_block(s, st, done_blocks[s][base + k], k == 0, word, restart, min_valid_now))
-        return -1;
-    for (int k = 0; k < available; k++)
-      if (!run_block(s, st, open_blocks[s][k], depth == 0 && k == 0, word, restart, min_valid_now))
-        return k;
-    return available;
-  endfunction
-
-  // Rewrites the checked blocks from the load on and checks open block 0.
-  function automatic void commit_load(int s, int depth, logic [23:0] word, bit restart);
-    model_state_t  st;
-    int            base;
-    block_record_t record;
-    base = done_blocks[s].size() - depth;
-    st = (depth == 0) ? model_state[s] : done_blocks[s][base].start_state;
-    for (int k = 0; k < depth; k++) begin
-      done_blocks[s][base + k].start_state = st;
-      void'(run_block(s, st, done_blocks[s][base + k], k == 0, word, restart, min_valid_now));
-    end
-    record = open_blocks[s][0];
-    record.start_state = st;
-    void'(run_block(s, st, record, depth == 0, word, restart, min_valid_now));
-    commit_block(s, record, st);
-  endfunction
-
-  // Runs the checked blocks from done index first on, then the open blocks, with a
-  // load of word_a at position a and of word_b at position b (positions count done
-  // blocks from first, then open blocks). Gives the open blocks that fit, -1 when a
-  // checked block does not fit. With rewrite, the blocks are committed as run.
-  function automatic int fit_two_loads(int s, int first, int a, logic [23:0] word_a, bit restart_a, int b,
-                                       logic [23:0] word_b, bit restart_b, int available, bit rewrite);
-    model_state_t st;
-    int           done_count;
-    done_count = done_blocks[s].size();
-    st = done_blocks[s][first].start_state;
-    for (int k = first; k < done_count; k++) begin
-      int position;
-      bit fits;
-      position = k - first;
-      if (rewrite)
-        done_blocks[s][k].start_state = st;
-      fits = run_block(s, st, done_blocks[s][k], position == a || position == b, (position == b) ? word_b : word_a,
-                       (position == b) ? restart_b : restart_a, min_valid_now);
-      if (!fits)
-        return -1;
-    end
-    for (int k = 0; k < available; k++) begin
-      int            position;
-      block_record_t record;
-      position = done_count - first + k;
-      record = open_blocks[s][k];
-      record.start_state = st;
-      if (!run_block(s, st, record, position == a || position == b, (position == b) ? word_b : word_a,
-                     (position == b) ? restart_b : restart_a, min_valid_now))
-        return k;
-      if (rewrite) begin
-        commit_block(s, record, st);
-        return 1;
-      end
-    end
-    return available;
-  endfunction
-
-
-  // 1 when open block 0 is checked, 0 when no choice fits it, 2 when several loads
-  // fit every block so far and more blocks are needed to tell them apart.
-  localparam int LOOKAHEAD_BLOCKS = 3;
-
-  function automatic int check_block(int s, int available);
-    model_state_t  st;
-    block_record_t record;
-    int            best;
-    int            ties;
-    int            chosen_depth;
-    logic [23:0]   chosen_word;
-    int            chosen_restart;
-    bit            restart_unknown;
-    record = open_blocks[s][0];
-    st = model_state[s];
-    record.start_state = st;
-    if (run_block(s, st, record, 1'b0, '0, 1'b0, min_valid_now)) begin
-      commit_block(s, record, st);
-      return 1;
-    end
-    if (cycle - min_valid_changed < 2000) begin
-      st = model_state[s];
-      if (run_block(s, st, record, 1'b0, '0, 1'b0, min_valid_before)) begin
-        commit_block(s, record, st);
-        return 1;
-      end
-    end
-    // A load is chosen only after FREQ and QUAD have been read once it showed, so that
-    // a word sent since is among the candidates.
-    if (search_mark[s] < 0) begin
-      search_mark[s] = candidate_reads;
-      search_since[s] = cycle;
-      candidate_request = 1'b1;
-      return 2;
-    end
-    if (candidate_reads <= search_mark[s])
-      return (cycle - search_since[s] > PENDING_LIMIT) ? 0 : 2;
-    best = 0;
-    ties = 0;
-    chosen_depth = 0;
-    chosen_word = '0;
-    chosen_restart = 0;
-    restart_unknown = 1'b0;
-    for (int depth = 0; depth < SEARCH_BLOCKS && depth <= done_blocks[s].size(); depth++) begin
-      longint       first;
-      model_state_t start;
-      logic [23:0]  words [$];
-      first = (depth == 0) ? record.block : done_blocks[s][done_blocks[s].size() - depth].block;
-      if (first <= last_load_block[s])
-        break;
-      start = (depth == 0) ? model_state[s] : done_blocks[s][done_blocks[s].size() - depth].start_state;
-      for (int i = -3; i <= 15; i++)
-        words.push_back(24'(longint'(start.freq) + longint'(i) * (1 << 20)));
-      for (int i = freq_candidates.size() - 1; i >= 0; i--)
-        if (!structured_step(start.freq, freq_candidates[i]))
-          words.push_back(freq_candidates[i]);
-      foreach (words[w])
-        for (int restart = 1; restart >= 0; restart--) begin
-          int length;
-          if (words[w] == start.freq && restart == 0)
-            continue;
-          length = fit_length(s, depth, words[w], restart[0], available);
-          if (length < 1 || length < best)
-            continue;
-          if (length == best && depth == chosen_depth && words[w] == chosen_word) begin
-            restart_unknown = 1'b1;
-            continue;
-          end
-          if (length == best)
-            ties++;
-          else begin
-            best = length;
-            ties = 1;
-            chosen_depth = depth;
-            chosen_word = words[w];
-            chosen_restart = restart;
-            restart_unknown = 1'b0;
-          end
-        end
-    end
-    // The last load may sit a block or two away from where a small step put it.
-    if (best < 1 && last_load_block[s] >= 0) begin
-      int          last;
-      int          first;
-      int          done_count;
-      int          best_a;
-      int          best_b;
-      logic [23:0] word_a;
-      logic [23:0] word_b;
-      bit          restart_a;
-      bit          restart_b;
-      bit          new_first;
-      logic [23:0] words [$];
-      done_count = done_blocks[s].size();
-      last = -1;
-      foreach (done_blocks[s][k])
-        if (done_blocks[s][k].block == last_load_block[s])
-          last = k;
-      if (done_count > 0) begin
-        logic [23:0] firsts [$];
-        bit          first_restarts [$];
-        // The first load is the last one moved, or a round result missed after it.
-        first = (last > 2) ? last - 2 : 0;
-        if (last >= 0)
-          firsts.push_back((last + 1 < done_count) ? done_blocks[s][last + 1].start_state.freq : model_state[s].freq);
-        else
-          firsts.push_back(model_state[s].freq);
-        first_restarts.push_back(last_load_restart[s]);
-        for (int i = freq_candidates.size() - 1; i >= 0; i--)
-          if (freq_candidates[i] != firsts[0]) begin
-            firsts.push_back(freq_candidates[i]);
-            first_restarts.push_back(1'b0);
-          end
-        foreach (firsts[f]) begin
-          words.delete();
-          for (int i = -3; i <= 15; i++)
-            words.push_back(24'(longint'(firsts[f]) + longint'(i) * (1 << 20)));
-          for (int i = freq_candidates.size() - 1; i >= 0; i--)
-            if (!structured_step(firsts[f], freq_candidates[i]))
-              words.push_back(freq_candidates[i]);
-          if (f == 0 && last < 0)
-            continue;
-          for (int a = (f == 0 || last < 0) ? 0 : last - first + 1; a <= done_count - first && best < 1; a++)
-            for (int b = a + 1; b <= done_count - first && best < 1; b++)
-              foreach (words[w])
-                for (int restart = 1; restart >= 0 && best < 1; restart--) begin
-                  if (words[w] == firsts[f] && restart == 0)
-                    continue;
-                  if (f > 0 && a == 0 && last >= 0)
-                    continue;
-                  if (fit_two_loads(s, first, a, firsts[f], first_restarts[f], b, words[w],
-                                    restart[0], available, 1'b0) >= 1) begin
-                    best = 1;
-                    best_a = a;
-                    best_b = b;
-                    word_a = firsts[f];
-                    restart_a = first_restarts[f];
-                    word_b = words[w];
-                    restart_b = restart[0];
-                    new_first = f > 0;
-                  end
-                end
-        end
-        if (best >= 1) begin
-          longint      base_block;
-          logic [23:0] before_a;
-          base_block = done_blocks[s][first].block;
-          before_a = done_blocks[s][first].start_state.freq;
-          void'(fit_two_loads(s, first, best_a, word_a, restart_a, best_b, word_b, restart_b, available, 1'b1));
-          last_load_block[s] = base_block + longint'(best_b);
-          last_load_restart[s] = restart_b;
-          exact_loads[s] += new_first ? 2 : 1;
-          search_mark[s] = -1;
-          if (new_first && word_a != before_a)
-            note_freq_change(s, before_a, word_a, restart_a, base_block + longint'(best_a));
-          if (word_b != word_a)
-            note_freq_change(s, word_a, word_b, restart_b, last_load_block[s]);
-          return 1;
-        end
-      end
-    end
-    if (best < 1)
-      return 0;
-    if (best == available && available <= LOOKAHEAD_BLOCKS && (ties > 1 || open_blocks[s].size() > available))
-      return 2;
-    search_mark[s] = -1;
-    begin
-      model_state_t start;
-      longint       first;
-      start = (chosen_depth == 0) ? model_state[s] : done_blocks[s][done_blocks[s].size() - chosen_depth].start_state;
-      first = (chosen_depth == 0) ? record.block : done_blocks[s][done_blocks[s].size() - chosen_depth].block;
-      commit_load(s, chosen_depth, chosen_word, chosen_restart[0]);
-      last_load_block[s] = first;
-      last_load_restart[s] = chosen_restart[0];
-      exact_loads[s]++;
-      if (chosen_word != start.freq)
-        note_freq_change(s, start.freq, chosen_word, restart_unknown ? 2 : chosen_restart, first);
-    end
-    return 1;
-  endfunction
-
-  function automatic void resolve_blocks(int s);
-    while (check_live[s] && !check_pending[s] && open_blocks[s].size() > 0
-           && open_blocks[s][0].block <= complete_through[s]) begin
-      int available;
-      int result;
-      available = 0;
-      foreach (open_blocks[s][i])
-        if (open_blocks[s][i].block <= complete_through[s])
-          available++;
-      result = check_block(s, available);
-      if (result == 1)
-        void'(open_blocks[s].pop_front());
-      else if (result == 2)
-        break;
-      else begin
-        if (pending_block[s] != open_blocks[s][0].block) begin
-          pending_block[s] = open_blocks[s][0].block;
-          pending_since[s] = cycle;
-          pending_mark[s] = candidate_reads;
-        end
-        check_pending[s] = 1'b1;
-        pending_generation[s] = candidate_generation;
-        candidate_request = 1'b1;
-      end
-    end
-  endfunction
-
-  // Prints the first word of the block that the model without a load does not give.
-  function automatic void explain_block(int s, block_record_t record);
-    model_state_t st;
-    model_state_t probe;
-    st = model_state[s];
-    $display("bit-exact: subcarrier %0d block %0d, %0d words, model theta %06x F %06x u %06x %06x history %b quad %0d %0d",
-             s, record.block, record.count, st.theta, st.freq, st.u[0], st.u[1], st.history, st.quad[0], st.quad[1]);
-    for (int j = 1; j <= record.count; j++) begin
-      block_record_t part;
-      part = record;
-      part.count = j;
-      probe = st;
-      if (!run_block(s, probe, part, 1'b0, '0, 1'b0, min_valid_now)) begin
-        $display("bit-exact: word %0d of the block, in %032x out %032x", j - 1, record.in_word[j-1],
-                 record.out_word[j-1]);
-        break;
-      end
-    end
-  endfunction
-
-  function automatic void lose_check(int s, string reason);
-    longint words;
-    if (open_blocks[s].size() > 0)
-      explain_block(s, open_blocks[s][0]);
-    words = 0;
-    foreach (open_blocks[s][i])
-      words += open_blocks[s][i].count;
-    error($sformatf("subcarrier %0d: %s (block %0d, %0d words checked before it)", s, reason,
-                    open_blocks[s].size() > 0 ? open_blocks[s][0].block : -1, exact_words[s]));
-    unchecked_words[s] += words;
-    check_live[s] = 1'b0;
-    open_blocks[s].delete();
-  endfunction
-
-  function automatic void deliver_exact(int s, logic [127:0] data);
-    logic [127:0] word;
-    longint       entry;
-    longint       block;
-    if (accepted_words[s].size() == 0)
-      return;
-    word = accepted_words[s].pop_front();
-    entry = advance_index[s] - DELIVERY_STAGE;
-    if (!check_live[s] || exact_paused) begin
-      unchecked_words[s]++;
-      return;
-    end
-    if (entry < 0) begin
-      lose_check(s, $sformatf("word delivered in advance %0d, before its pipeline could fill", advance_index[s]));
-      return;
-    end
-    block = entry / BLOCK_ADVANCES;
-    while (next_block[s] <= block) begin
-      block_record_t empty;
-      empty.block = next_block[s];
-      empty.start_state = '0;
-      empty.count = 0;
-      empty.in_word = '0;
-      empty.out_word = '0;
-      open_blocks[s].push_back(empty);
-      next_block[s]++;
-    end
-    begin
-      int position;
-      int slot;
-      position = int'(block - open_blocks[s][0].block);
-      if (position < 0 || block <= complete_through[s]) begin
-        lose_check(s, $sformatf("word of entry advance %0d delivered after its block ended", entry));
-        return;
-      end
-      slot = open_blocks[s][position].count;
-      open_blocks[s][position].in_word[slot] = word;
-      open_blocks[s][position].out_word[slot] = data;
-      open_blocks[s][position].count = slot + 1;
-    end
-    if (window_first >= 0) begin
-      longint lane_cycle;
-      longint derotator_cycle;
-      lane_cycle = advance_cycle[s][int'((entry + LANE_OPERAND_STAGE) % ADVANCE_HISTORY)];
-      derotator_cycle = advance_cycle[s][int'((entry + DEROTATOR_OPERAND_STAGE) % ADVANCE_HISTORY)];
-      if (lane_cycle >= window_first && (window_last < 0 || lane_cycle < window_last))
-        lane_operand_cycles[s]++;
-      if (derotator_cycle >= window_first && (window_last < 0 || derotator_cycle < window_last))
-        derotator_operand_cycles[s]++;
-    end
-  endfunction
-
   // Inputs and outputs settle between the falling edge, where the agents drive, and the
   // rising edge, where the transfer happens.
   always @(negedge clk) begin
     #(period_ns / 4.0);
     if (!test_mode) begin
       reset_seen = {reset_seen[2:0], rst_n};
-      for (int s = 0; s < SUBCARRIERS; s++) begin
-        if (!reset_seen[3]) begin
-          clear_exact(s);
-          exact_paused = 1'b0;
-          continue;
-        end
-        if (!stall_next[s]) begin
-          advance_index[s]++;
-          advance_cycle[s][int'(advance_index[s] % ADVANCE_HISTORY)] = cycle;
-        end
-        if (in_valid[s] && in_ready[s])
-          accepted_words[s].push_back(in_data[s]);
-        if (out_valid[s] && out_ready[s])
-          deliver_exact(s, out_data[s]);
-        if (!stall_next[s] && advance_index[s] >= BLOCK_ADVANCES + DELIVERY_STAGE
-            && (advance_index[s] - DELIVERY_STAGE) % BLOCK_ADVANCES == 0) begin
-          complete_through[s] = (advance_index[s] - DELIVERY_STAGE) / BLOCK_ADVANCES - 1;
-          resolve_blocks(s);
-        end
-        stall_next[s] = out_valid[s] && !out_ready[s];
-        if (check_pending[s] && check_live[s]) begin
-          if (candidate_generation != pending_generation[s]) begin
-            check_pending[s] = 1'b0;
-            resolve_blocks(s);
-            if (check_pending[s])
-              pending_generation[s] = candidate_generation;
-          end
-          if (check_pending[s] && (cycle - pending_since[s] > PENDING_LIMIT || candidate_reads > pending_mark[s] + 1))
-            lose_check(s, "no frequency word, restart and quadrant held by the controller fits the block");
-        end
-      end
+      for (int s = 0; s < SUBCARRIERS; s++)
+        exact_check::advance(s, reset_seen[3], in_valid[s] && in_ready[s], in_data[s], out_valid[s], out_ready[s],
+                             out_data[s]);
     end
   end
 
@@ -922,17 +302,6 @@ module bagual_cpe_tb;
       end
     end
   end
-
-  function automatic void report_exact(string test);
-    for (int s = 0; s < SUBCARRIERS; s++) begin
-      foreach (open_blocks[s][i])
-        unchecked_words[s] += open_blocks[s][i].count;
-      $display("bit-exact: subcarrier %0d %0d words checked, %0d loads, %0d words not checked", s, exact_words[s],
-               exact_loads[s], unchecked_words[s]);
-      if (check_pending[s])
-        error($sformatf("subcarrier %0d: block %0d matches no load at the end of the test", s, open_blocks[s][0].block));
-    end
-  endfunction
 
   // CASES
   // One process loads every case, so that the loader is built once.
@@ -1896,6 +1265,85 @@ module bagual_cpe_tb;
       stall_pattern(1, 6000);
       estimate_once("tone beside the stalled subcarrier");
     join
+    abandoned_capture();
+    discarded_round();
+  endtask
+
+  // ROUNDS THAT END UNAPPLIED
+  // A capture abandoned half way by a return to IDLE leaves nothing behind. The
+  // controller is stopped one ring write after it starts, inside the first capture,
+  // and the next round must give an allowed result. The core reset first returns the
+  // ramp to 0, for which the allowed results hold.
+  task automatic abandoned_capture();
+    stop_controller();
+    traffic(SOURCE_ZERO, 0, 100);
+    source_mode[1] = SOURCE_STREAM;
+    restart_streams();
+    ring_write(ACQ, acq_value(1, 5, 8));
+    ring_write(FREQ_INIT, 0);
+    core_reset(16);
+    wait_ready(3000, "before the abandoned capture");
+    ring_write(CTRL, CTRL_ENABLE);
+    ring_write(CTRL, 0);
+    wait_state(IDLE, 3000, "abandoned capture");
+    ring_write(CTRL, CTRL_ENABLE);
+    estimate_once("round after an abandoned capture");
+  endtask
+
+  // A round that ends while CTRL.track_enable is 0 is not applied and sends no load, so
+  // nothing resets the square root before the next round, which must still give an
+  // allowed result. Subcarrier 3 is stalled so that the first capture cannot end
+  // before track_enable is cleared again.
+  localparam int UNAPPLIED_CHECK = 22000;    // cycles from the release to the first round's end
+  localparam int APPLIED_RELEASE = 25000;
+
+  task automatic release_stall(int subcarrier, longint at);
+    while (cycle < at)
+      @(negedge clk);
+    stall_cycles[subcarrier] = 0;
+  endtask
+
+  task automatic discarded_round();
+    logic [31:0] value;
+    logic [31:0] state;
+    longint      first_release;
+    longint      start;
+    stop_controller();
+    ring_write(ACQ, acq_value(0, 5, 8));
+    ring_write(FREQ_INIT, 0);
+    // the reset clears the last peak bin, which then shows the unapplied round's end
+    core_reset(16);
+    wait_ready(3000, "before the unapplied round");
+    ring_write(CTRL, CTRL_ENABLE);
+    wait_state(TRACK, 5000, "no rounds in ACQUIRE");
+    // after the load of FREQ_INIT, which a stalled partition would hold up
+    stall_cycles[3] = 1 << 30;
+    ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
+    ring_write(CTRL, CTRL_ENABLE);
+    core_cycles(600);
+    stall_cycles[3] = 0;
+    first_release = cycle;
+    core_cycles(2000);
+    stall_cycles[3] = 1 << 30;
+    while (cycle < first_release + UNAPPLIED_CHECK)
+      @(negedge clk);
+    ring_read(STATE, state);
+    ring_read(FREQ, value);
+    if (state[23:16] != 8'd0 || state[31:24] != case_parameter[P_PEAK_BIN][7:0] || value[23:0] != 24'h0)
+      error($sformatf("round with track_enable 0: STATE %08x FREQ %06x, expected peak bin %0d, no round applied",
+                      state, value[23:0], case_parameter[P_PEAK_BIN][7:0]));
+    ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
+    release_stall(3, first_release + APPLIED_RELEASE);
+    start = cycle;
+    do
+      ring_read(STATE, state);
+    while (state[23:16] == 8'd0 && cycle - start < 30000);
+    ring_read(FREQ, value);
+    if (state[23:16] != 8'd1 || !result_allowed(value))
+      error($sformatf("round after an unapplied one: STATE %08x FREQ %06x, expected one round with an allowed result",
+                      state, value[23:0]));
+    $display("round after an unapplied one: FREQ %06x STATE %08x", value[23:0], state);
+    ring_write(CTRL, CTRL_ENABLE);
   endtask
 
   // DR-11: four full-scale spectra at zero offset saturate bin 0, then raised
@@ -2023,14 +1471,7 @@ module bagual_cpe_tb;
     limit = 1000000;
     clear_bench();
     load_tables();
-    for (int s = 0; s < SUBCARRIERS; s++) begin
-      exact_words[s] = 0;
-      exact_loads[s] = 0;
-      unchecked_words[s] = 0;
-      lane_operand_cycles[s] = 0;
-      derotator_operand_cycles[s] = 0;
-      clear_exact(s);
-    end
+    exact_check::start();
     reset_ring_model();
     core_reset_check = 1'b0;
     core_reset_fall = 0;
@@ -2070,7 +1511,7 @@ module bagual_cpe_tb;
     endcase
 
     core_cycles(200);
-    report_exact(test);
+    exact_check::report();
     for (int s = 0; s < SUBCARRIERS; s++)
       if (accepted[s] > 2000 && exact_words[s] == 0)
         error($sformatf("subcarrier %0d: %0d words accepted and none checked bit-exactly", s, accepted[s]));
