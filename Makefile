@@ -165,8 +165,14 @@ check-physical-fails: build/bagual_cpe/place.odb
 	  grep -q "^FAIL $$check" build/bagual_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
 	done
 
+# Flat timing, then the same sessions on the partition views, as the top's
+# sign-off reads them, and the two compared pin by pin at the boundary.
 flat-sta: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
-	sta -no_init -no_splash -exit scripts/flat_sta.tcl
+	status=0; \
+	sta -no_init -no_splash -exit scripts/flat_sta.tcl || status=1; \
+	FLAT_VIEWS=1 FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1; \
+	$(PYTHON) scripts/boundary_agreement.py build/flat_sta build/flat_sta/views || status=1; \
+	exit $$status
 
 # Flat timing must fail when a partition's parasitics are missing.
 flat-sta-fails: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb

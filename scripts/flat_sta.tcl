@@ -18,6 +18,11 @@ set modes [setting FLAT_MODES {func shift}]
 set run_corners [setting FLAT_CORNERS $corners]
 set partition_module [lindex $blocks 0]
 
+# With FLAT_VIEWS set, the partitions link from their views instead, as in
+# the top's sign-off, so that both readings of every boundary pin can be
+# compared.
+set views [expr { [setting FLAT_VIEWS ""] ne "" }]
+
 # A net whose pins touch needs no wire and has no SPEF entry. More loaded
 # drivers without parasitics than this mean a SPEF is missing, stale or read
 # under the wrong instance.
@@ -99,7 +104,12 @@ set libraries [cell_libs $corner $flavors]
 foreach macro [concat $macros $block_macros] {
   lappend libraries [macro_lib $macro]
 }
-set inputs [list $sdc $top_netlist $partition_netlist $partition_spef {*}$libraries]
+if { $views } {
+  set partition_view build/$partition_module/views/${partition_module}_$corner.lib
+  set inputs [list $sdc $top_netlist $partition_view {*}$libraries]
+} else {
+  set inputs [list $sdc $top_netlist $partition_netlist $partition_spef {*}$libraries]
+}
 if { $top_spef ne "none" } {
   lappend inputs $top_spef
 }
@@ -116,7 +126,11 @@ define_corners $corner
 foreach file $libraries {
   read_liberty -corner $corner $file
 }
-read_verilog $partition_netlist
+if { $views } {
+  read_liberty -corner $corner $partition_view
+} else {
+  read_verilog $partition_netlist
+}
 read_verilog $top_netlist
 if { [catch { link_design -no_black_boxes $top_module } message] } {
   give_up "link failed, $message"
@@ -146,6 +160,9 @@ proc read_parasitics { } {
     give_up "$::top_spef does not read, $message"
   }
   foreach name $::partition_names {
+    if { $::views } {
+      break
+    }
     if { [catch { read_spef -path $name $::partition_spef } message] } {
       give_up "$::partition_spef does not read under $name, $message"
     }
@@ -230,6 +247,55 @@ set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 set boundary_setup [boundary_slack max]
 set boundary_hold [boundary_slack min]
+
+# BOUNDARY PINS
+# The worst setup and hold slack through each partition pin, read at the
+# loads on its far side: inside the partition for an input, outside it for
+# an output. A view's input pin is itself the end of its paths.
+proc far_loads { pin } {
+  set partition [get_full_name [get_cells -of_objects $pin]]
+  set inward [expr { [get_property $pin direction] eq "input" }]
+  set loads {}
+  set connected [[sta::find_pin [get_full_name $pin]] connected_pin_iterator]
+  while { [$connected has_next] } {
+    set other [$connected next]
+    if { ![$other is_leaf] || ![$other is_load] } {
+      continue
+    }
+    if { [string match $partition/* [sta::get_full_name $other]] == $inward } {
+      lappend loads $other
+    }
+  }
+  $connected finish
+  return $loads
+}
+
+proc worst_slack_through { pin min_max } {
+  if { $::views && [get_property $pin direction] eq "input" } {
+    set slacks {}
+    foreach end [sta::find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      lappend slacks [sta::time_sta_ui [$end slack]]
+    }
+  } else {
+    set slacks {}
+    foreach load [far_loads $pin] {
+      set slack [get_property $load slack_$min_max]
+      if { [string is double -strict $slack] && abs($slack) < 1e9 } {
+        lappend slacks $slack
+      }
+    }
+  }
+  return [expr { [llength $slacks] == 0 ? "-" : [format %.1f [tcl::mathfunc::min {*}$slacks]] }]
+}
+
+set channel [open $out/${run}_boundary_pins.tsv w]
+foreach pin $boundary {
+  if { [regexp {/clk$} [get_full_name $pin]] } {
+    continue
+  }
+  puts $channel [join [list [get_full_name $pin] [worst_slack_through $pin max] [worst_slack_through $pin min]] \t]
+}
+close $channel
 
 # REPORTS
 set fields {slew capacitance fanout}
