@@ -24,6 +24,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1, open while the clock is low) that end each chain ahead of scan_out, so the next partition or the top's first register takes the chain directly, inserted with the chains"
 
+# The chains' end latches open while clk is low, so their output reaches scan_out half a
+# period after the registers' edge, which the scan_out budgets count. Their clock pins
+# read 53.6 ps after the registers' mean at SS (their own leaf net's registers read
+# 5.8 ps after it), against 44.4 ps for registers that launch on the edge.
+[[timing.offset]]
+name = ["scan_lockup_*"]
+reason = "scan lockup latches that end each chain ahead of scan_out, open while clk is low, so scan_out is timed from the falling edge, half a period after the registers' edge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
