@@ -170,7 +170,7 @@ check-physical-fails: build/bagual_cpe/place.odb
 flat-sta: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
 	status=0; \
 	sta -no_init -no_splash -exit scripts/flat_sta.tcl || status=1; \
-	FLAT_VIEWS=1 FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1; \
+	FLAT_VIEWS=build/subcarrier_cpe/views FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1; \
 	$(PYTHON) scripts/boundary_agreement.py build/flat_sta build/flat_sta/views || status=1; \
 	exit $$status
 

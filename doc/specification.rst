@@ -1500,8 +1500,9 @@ Top floorplan
 * The ring ports are at the north end of the column, and the clock and test ports at
   its south end.
 * The die is 286.416 x 220.32 um, 1.30 to 1.
-* Signals route up to M7. M8 and M9 carry a power mesh over the whole die, with straps
-  covering about half of it, fed from bumps on a 50 um checkerboard.
+* Signals route up to M7. M8 and M9 carry a power mesh over the whole die, 2.0 um
+  straps at a 6.4 um pitch that cover 62% of it, fed from bumps on a 50 um
+  checkerboard.
 
 Clocking
 ~~~~~~~~
@@ -1510,13 +1511,18 @@ Clocking
   of buffers along the horizontal centre line, tapping local trees about every 25 um,
   so the clock buffers spread along the datapath instead of clustering among the
   multipliers. The SRAM clock pins hang on the register tree of their clock gate.
+  Clock cells keep 3.5 um from the delay-line macros' sides, where the rows' first
+  vias to M5 are, since a cluster of ``BUFx12`` there read the partition's worst
+  static drop.
 * At the top, the core tree starts at the clock mux at the south end of the column.
   One branch is a binary trunk of ``BUFx12`` along the column's west edge with a tap
   beside each partition's ``clk`` pin. The other rises along the column's centre line
   to register taps about every 24 um, each with a local tree. The top's own registers
-  are balanced to the partitions' insertion delay, the latest clock tree path of the
-  slow view (``max_clock_tree_path``): a chain of delay buffers ahead of the register
-  trunk takes most of it, and a buffer loop on each tap and clock gate the rest. The
+  are balanced to the mean late latency of the partition's registers behind its
+  ``clk`` pin, which the partition's slow view gives with it, so that the port budgets
+  of both levels count from the same edge: a chain of delay buffers ahead of the
+  register trunk takes most of it, and a buffer loop on each tap and clock gate the
+  rest. The
   ring's tree is built by the tree builder alone, since nothing crosses between it and
   the core tree without a synchronizer.
 * The SRAM clock pins leave the tree before it is built. Afterwards each gets a

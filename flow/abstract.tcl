@@ -48,21 +48,11 @@ if { $corner ne "ff" } {
   set_input_transition $boundary_slew $data_inputs
 }
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-
-set lib_in [open $views/${level}_$corner.lib]
-set lib_text [read $lib_in]
-close $lib_in
-set lib_text [regsub -all -line {^(\s*)(pin\("[^"]+"\) \{)\n(\s*)direction : input;$} $lib_text \
-  "\\1\\2\n\\3direction : input;\n\\3max_transition : $boundary_slew;"]
-set lib_text [regsub -all {\s*max_transition : [0-9.]+;(\n\s*clock : true;)} $lib_text {\1}]
-set lib_out [open $views/${level}_$corner.lib w]
-puts -nonewline $lib_out $lib_text
-close $lib_out
 # REGISTER LATENCY
 # The mean late arrival of the clock at the registers, behind the clk pin.
 # The top balances its own registers to it, so that its port budgets and the
 # partition's count from the same mean.
+set register_latency 0.0
 if { $stage ne "place" } {
   sta::worst_slack -max
   set latencies {}
@@ -80,11 +70,57 @@ if { $stage ne "place" } {
       lappend latencies [expr { $latest * 1e12 }]
     }
   }
+  set register_latency [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
   set channel [open $views/${level}_$corner.clock w]
-  puts $channel [format "register_latency_ps %.2f %d" \
-    [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }] [llength $latencies]]
+  puts $channel [format "register_latency_ps %.2f %d" $register_latency [llength $latencies]]
   close $channel
 }
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+set lib_in [open $views/${level}_$corner.lib]
+set lib_text [read $lib_in]
+close $lib_in
+set lib_text [regsub -all -line {^(\s*)(pin\("[^"]+"\) \{)\n(\s*)direction : input;$} $lib_text \
+  "\\1\\2\n\\3direction : input;\n\\3max_transition : $boundary_slew;"]
+set lib_text [regsub -all {\s*max_transition : [0-9.]+;(\n\s*clock : true;)} $lib_text {\1}]
+
+# DERATES ON THE CHECKS
+# write_timing_model takes no derate, and the top's derates reach only the
+# model's delay arcs, so its setup and hold values lack the 5% that flat
+# timing puts on the partition's own clock and data paths. A setup value
+# S = D - L + s becomes S + d (S + 2L) and a hold value H = L - D + h
+# becomes H + d (2L - H), with L the registers' mean nominal latency, which
+# leaves about 5% of the latency spread, a few ps, between them.
+set view_derate 0.05
+set nominal_latency [expr { $register_latency / (1.0 + $view_derate) }]
+set lines {}
+set check ""
+set scalar 0
+foreach line [split $lib_text \n] {
+  if { [regexp {timing_type : (setup|hold)_} $line -> kind] } {
+    set check $kind
+  } elseif { [regexp {timing_type :} $line] } {
+    set check ""
+  }
+  if { [regexp {_constraint\(scalar\)} $line] } {
+    set scalar 1
+  } elseif { $scalar && $check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail] } {
+    if { $check eq "setup" } {
+      set value [expr { $value + $view_derate * ($value + 2 * $nominal_latency) }]
+    } else {
+      set value [expr { $value + $view_derate * (2 * $nominal_latency - $value) }]
+    }
+    set line [format "%s%.5f%s" $head $value $tail]
+    set scalar 0
+  }
+  lappend lines $line
+}
+set lib_text [join $lines \n]
+
+set lib_out [open $views/${level}_$corner.lib w]
+puts -nonewline $lib_out $lib_text
+close $lib_out
 
 if { $corner eq "ss" } {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

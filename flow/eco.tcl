@@ -78,6 +78,7 @@ set eco_rounds 1
 set delay_cell HB1xp67_ASAP7_75t_L
 set delay_hold_window 2.0
 set delay_setup_room 60.0
+set slew_buffer BUFx4_ASAP7_75t_L
 set setup_now $setup_before
 set hold_now $hold_before
 set changed_total 0
@@ -116,10 +117,29 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
       lappend delay_loads $name
     }
   }
+  # Input pins over their slew limit on the extraction, which repair_design
+  # does not see on its own estimates, get a buffer in front of them.
+  set slew_loads {}
+  if { $slew_misses > 0 } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    foreach line [split $slew_report \n] {
+      if { [regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] &&
+           [llength [get_pins -quiet $name]] > 0 && [get_property [get_pins $name] direction] eq "input" } {
+        lappend slew_loads $name
+      }
+    }
+    puts "eco: slew buffers in front of [llength $slew_loads] pins: [lrange $slew_loads 0 9]"
+  }
   set states_before [cell_states]
   global_route -start_incremental
   if { $slew_misses > 0 } {
     repair_design
+  }
+  foreach name $slew_loads {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $slew_buffer \
+      -buffer_name eco_slew_ -net_name eco_slew_net_
   }
   foreach name $delay_loads {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $delay_cell \

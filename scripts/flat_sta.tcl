@@ -18,10 +18,11 @@ set modes [setting FLAT_MODES {func shift}]
 set run_corners [setting FLAT_CORNERS $corners]
 set partition_module [lindex $blocks 0]
 
-# With FLAT_VIEWS set, the partitions link from their views instead, as in
-# the top's sign-off, so that both readings of every boundary pin can be
-# compared.
-set views [expr { [setting FLAT_VIEWS ""] ne "" }]
+# With FLAT_VIEWS set to a folder of partition views, the partitions link
+# from those instead, as in the top's sign-off, so that both readings of
+# every boundary pin can be compared.
+set views_dir [setting FLAT_VIEWS ""]
+set views [expr { $views_dir ne "" }]
 
 # A net whose pins touch needs no wire and has no SPEF entry. More loaded
 # drivers without parasitics than this mean a SPEF is missing, stale or read
@@ -105,7 +106,7 @@ foreach macro [concat $macros $block_macros] {
   lappend libraries [macro_lib $macro]
 }
 if { $views } {
-  set partition_view build/$partition_module/views/${partition_module}_$corner.lib
+  set partition_view $views_dir/${partition_module}_$corner.lib
   set inputs [list $sdc $top_netlist $partition_view {*}$libraries]
 } else {
   set inputs [list $sdc $top_netlist $partition_netlist $partition_spef {*}$libraries]
