@@ -393,6 +393,52 @@ writes the partition's mean late register latency (``subcarrier_cpe_ss.clock``),
 the top's clock tree balances its own registers to it. Flat timing reads parasitics
 before the constraints, as sign-off does.
 
+``make flat-sta`` now also times the top on the partition views and compares both
+readings at every partition pin (``scripts/boundary_agreement.py``). On the databases
+of the third pass, pins within 100 ps of missing, views minus flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - views of the run
+     - checks corrected for derates
+   * - setup at SS, input pins
+     - +23.7 to +32.3 ps (12 pins)
+     - -27.6 to +4.2 ps
+   * - setup at SS, output pins
+     - -19.0 to -6.2 ps (242 pins)
+     - -31.6 to -18.7 ps
+   * - hold at FF, input pins
+     - -4.7 to +19.2 ps (706 pins)
+     - -18.4 to +5.2 ps
+   * - hold at FF, output pins
+     - +3.9 to +159.8 ps (580 pins)
+     - +9.5 to +165.0 ps
+
+Two more terms showed there. ``write_timing_model`` takes no derate, so a view's setup
+value S = D - L + s and hold value H = L - D + h lack the 5% that flat timing puts on
+the partition's own clock latency L and data delay D, about 30 ps at SS on the input
+pins. The views now add d (S + 2L) and d (2L - H), with d = 0.05 and L the registers'
+mean nominal latency from the same session, which leaves the part of L's spread
+between registers. And a view has one delay for each arc, the longest: ``out_data``'s
+shortest path runs from an entry register through its select, while the longest runs
+from the ``out_select`` register through the 128 selects, so at hold the views read
+``out_data`` up to 165 ps better than flat timing. No check of the views sees that
+difference, and flat timing, which passes hold at FF in ``func`` (+5.2 ps), stays the
+check for those paths. The two readings are not yet within a few ps, and the item
+stands in the pending list.
+
+Symbol inputs in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` both of the top's trees carry ``scan_clk``, so the symbol inputs' budgets
+count from the mean over the core and ring registers, 21 ps (FF) to 34 ps (SS) ahead
+of the core tree's mean, which ``func`` and the flow count from. The third pass missed
+hold in ``shift`` at FF by 4.1 ps at 35 partition input pins. The flow cannot time
+``shift``, so the top's flow constraints take ``sc*_in_valid``, ``sc*_in_data`` and
+``sc*_out_ready`` 35 ps early for hold repair. The sign-off files are unchanged.
+
 Checks run
 ~~~~~~~~~~
 

@@ -198,14 +198,24 @@ the top's register stages next to the east pins.
      - 220 ps
    * - ``scan_in`` (in), ``scan_out`` (out) in ``func``
      - 480 ps
-     - 480 ps
+     - 250 ps
    * - ``scan_in`` (in), ``scan_out`` (out) in ``shift``
-     - 5.2 ns
-     - 5.2 ns
+     - 5.4 ns
+     - 4.7 ns
 
 In ``func`` the partition is timed on ``clk`` and in ``shift`` on ``scan_clk`` at its
 ``clk`` pin, and every port other than the scan ports keeps its functional figure in
 ``shift``. ``scan_en`` is held by case analysis in both modes (0 and 1).
+
+* ``scan_out`` leaves each chain's end latch, which opens at the falling edge. In
+  ``func`` neither side of the link is timed, and the 250 ps leave up to 170 ps for the
+  latch and its port buffer after that half period. In ``shift`` the two scan budgets
+  split the period at 5.3 ns, by which the latch has left its pin.
+* Every data input pin of the partition carries a ``max_transition`` of 40 ps in its
+  views. The top must meet it, and sign-off checks it.
+* No symbol port reaches a clock gate's enable. ``rst_n`` and ``bist_mode`` reach the
+  gates' reset term in the same cycle, so the top drives them from registers next to
+  the partition pins, within 110 ps.
 
 Symbol links
 ~~~~~~~~~~~~
@@ -215,10 +225,15 @@ which valid and ready are both 1, and throughput is one word a cycle on both lin
 The block may wait for ``sc{s}_out_ready``, and the receiver may wait for
 ``sc{s}_out_valid`` before it raises ``sc{s}_out_ready``.
 
+At the partition's pins ``in_valid`` and ``in_data`` enter registers at the west
+edge. ``out_ready`` reaches only the control registers of a two-entry output queue,
+and ``out_data`` is a 2:1 select of the queue's two registers by a registered pointer.
+
 * ``sc{s}_in_ready`` is the partition's ``in_ready``, which comes from a register,
   gated by the top's registered copy of the configuration-loaded flag. The partition's
   ``in_ready`` is 1 in a cycle exactly when at most one accepted word waits to enter
-  the pipeline, so it falls only when the output stalls.
+  the pipeline, in the pin register or the input queue. It falls only in the cycle
+  after a stalled cycle.
 * The pipeline is stalled in a cycle exactly when ``out_valid`` was 1 and
   ``out_ready`` was 0 in the cycle before.
 * While ``sc{s}_out_valid`` is 1 and ``sc{s}_out_ready`` is 0, ``sc{s}_out_valid``
@@ -249,27 +264,43 @@ Clocks
      - ``clk``
      - 888.888 ps (1.125 GHz)
      - ``func``
-     - 616 / 462 / 374 ps
+     - 554.1 / 410.7 / 327.3 ps
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``func``
-     - 165 / 121 / 95 ps
+     - 162.2 / 117.4 / 91.6 ps
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - ``shift``
-     - 605 / 449 / 360 ps
+     - 520.6 / 385.1 / 306.2 ps
 
-The insertion delays are the sign-off tool's mean clock arrivals at the registers,
-from which the port budgets count, in the last recorded run. Sign-off times the
-partitions by their Liberty models, and the top's own registers are balanced to the
-partitions' insertion delay. The core
-tree reaches each partition's ``clk`` pin about 212 ps after the top's ``clk`` pin at
-SS, and the partition's own tree adds a mean of 395 ps (SS), 294 ps (TT) and 237 ps
-(FF). On the final clock reports the top's own registers see ``clk`` between 558 and
-701 ps at SS and between 338 and 435 ps at FF. The latest are the capture buffers'
-clock pins, whose load comes from a typical-only view, so the maxima are estimates.
+The insertion delays are the sign-off tool's mean clock arrivals at the top's
+registers, from which the port budgets count, in the full run (``make signoff`` at
+commit f48ab66). Sign-off times the partitions by their Liberty views. Each view comes
+with the mean late latency of the partition's registers behind its ``clk`` pin
+(384.4 ps in the slow view), and the top's own registers are balanced to it, so that
+the port budgets of both levels count from the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off's mean arrival at the registers, SS / TT / FF
+     - final clock report, SS
+     - final clock report, FF
+   * - ``subcarrier_cpe``, from its ``clk`` pin
+     - 367.6 / 274.3 / 221.3 ps
+     - 332.9 to 415.5 ps
+     - 199.2 to 257.7 ps
+   * - ``bagual_cpe``, own registers from its ``clk`` pin
+     - 554.1 / 410.7 / 327.3 ps
+     - 501.2 to 615.6 ps
+     - 296.7 to 362.8 ps
+
+The clock report figures are the flow's earliest and latest clock latency over the
+level's registers.
 
 * Every crossing between ``clk`` and ``ring_clk`` is synchronized inside the block.
   The SDC bounds each one to one core period with ``set_max_delay
@@ -307,13 +338,13 @@ Power
 -----
 
 The partition's VDD and VSS pins are its M7 straps. The top joins them from its M8 and
-M9 mesh, which covers the whole die with 1.6 um straps at a 6.4 um pitch, and whose M9
-straps are the top's VDD and VSS pins. The chip feeds the top from bumps on a 50 um
-checkerboard. The bump plan used for sign-off is 6 columns by 4 rows of 25 um landing
-pads over the die, centred on it, with columns at x = 18.208 um plus multiples of
-50 um and rows at y = 35.16 um plus multiples of 50 um. The south-west bump is VDD,
-and VDD and VSS alternate in both directions, 12 bumps each. Each pad feeds the M9
-straps of its net under it, and those feed points are the sources of the IR analysis.
+M9 mesh, which covers the whole die with 2.0 um straps at a 6.4 um pitch (62% of its
+area), and whose M9 straps are the top's VDD and VSS pins. The chip feeds the top from
+bumps on a 50 um checkerboard. The bump plan used for sign-off is 6 columns by 4 rows of
+25 um landing pads over the die, centred on it, with columns at x = 18.208 um plus
+multiples of 50 um and rows at y = 35.16 um plus multiples of 50 um. The south-west bump
+is VDD, and VDD and VSS alternate in both directions, 12 bumps each. Each pad feeds the
+M9 straps of its net under it, and those feed points are the sources of the IR analysis.
 A different bump plan needs a new IR run at the top.
 
 The static IR-drop limit is 3% at 1.25 times the power-virus power, which is 2.4% at
@@ -329,20 +360,47 @@ levels add, so the limit is shared out.
      - virus power
    * - ``subcarrier_cpe``, from its M7 pins
      - 1.0%
-     - 0.90% (6.3 mV)
-     - 31.0 mW a partition
+     - 0.70% (4.9 mV)
+     - 31.3 mW a partition
    * - ``bagual_cpe``, from the bumps to every cell and partition pin
      - 1.4%
-     - 1.38% (9.7 mV)
-     - 153.1 mW for the whole block
+     - 1.00% (7.0 mV)
+     - 154.5 mW for the whole block
    * - sum
      - 2.4%, which is 3% at 1.25 times the power
-     - 2.28%
+     - 1.70%
      -
 
-The figures are from the last recorded sign-off run. They are estimates, because the
-SRAM macros count with the specification's power figures (3 mW per 128x64, 4 mW per
-256x64 and 2.5 mW per 256x32 macro) in place of a model.
+The virus power splits as below, in mW. Leakage is 0.04 mW at each level and counts
+within the groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - sequential
+     - combinational
+     - macros
+     - total
+   * - ``subcarrier_cpe``
+     - 3.8
+     - 5.1
+     - 16.2
+     - 6.2, its two SRAMs
+     - 31.3
+   * - ``bagual_cpe``
+     - 3.4
+     - 3.3
+     - 3.9
+     - 143.9, its five SRAMs and the four partitions
+     - 154.5
+
+The top's own logic thus takes about 10.6 mW. The figures are from ``make signoff`` at
+commit f48ab66, whose top IR run fed the grid at the bump feed points above (48 for VDD
+and 46 for VSS). They are estimates, because the SRAM macros count with the
+specification's power figures (3 mW per 128x64, 4 mW per 256x64 and 2.5 mW per 256x32
+macro) in place of a model.
 
 Test
 ----
@@ -359,9 +417,11 @@ for capture, and it drives the test enable of every clock gate too.
 * ``scan_in`` is timed at 5 ns of input delay and ``scan_out`` at 5 ns of output delay
   against the mean arrival of ``scan_clk`` at the registers.
 * ``SDFHx1`` has only an inverted output, so a chain inverts from ``scan_in`` to
-  ``scan_out`` when it holds an odd number of flops. The last shift simulation on the
-  final netlists traced chains 0 to 6 with 1,673 flops each, inverting, and chain 7
-  with 1,642, not inverting, 13,353 scan flops in all.
+  ``scan_out`` when it holds an odd number of flops. The shift simulation on the
+  partition's final netlist (``scripts/scan_shift.py``) traced chains 0 to 6 with 317
+  flops each and chain 7 with 313, each ending in its latch and inverting, 2,532 scan
+  flops in all. The shift simulation of the whole block on the same databases gave no
+  result, so the top's chain lengths are not given here.
 * Only ``func`` and ``shift`` are sign-off modes. Capture with ``scan_en`` at 0 on
   ``scan_clk`` is not timed as a mode of its own. The paths between the ring and core
   trees, which ``scan_clk`` reaches about 450 ps apart, are timed for hold only as
@@ -370,14 +430,21 @@ for capture, and it drives the test enable of every clock gate too.
 Scan chain order
 ~~~~~~~~~~~~~~~~
 
-At the top the eight scan chains run from ``scan_in`` through ``u_sc0``, ``u_sc1``,
-``u_sc2`` and ``u_sc3`` to ``scan_out``. The flow adds the top's own segment in front
-of ``u_sc0``. Each chain's top segment holds ring registers first and core registers
-after them, so it changes clock tree once. A ``DLLx1`` lockup latch, open while the
-launching clock is low, stands at every change of tree: between the ring and core
-segments, between the core segment and ``u_sc0``, and between consecutive partitions.
-It is clocked by the launching side's tree, so each chain has five of them, 40 in all.
-No segment ends on the first stage of a synchronizer.
+At the top each scan chain runs from ``scan_in[c]`` straight into ``u_sc0``'s
+``scan_in[c]``, through ``u_sc0``, ``u_sc1``, ``u_sc2`` and ``u_sc3`` as the RTL links
+them, and then through the top's own segment to ``scan_out[c]``. A ``DLLx1`` lockup
+latch, open while its clock is low, stands wherever a chain leaves a clock tree and is
+clocked by that tree.
+
+* Each partition ends each of its eight chains in a latch on its own tree
+  (``scan_lockup_<c>_0``) just ahead of ``scan_out``. The next partition or the top's
+  first register takes the pin directly.
+* The top's segment holds ring registers first and core registers after them, with
+  one latch on the ring's tree between the two. ``scan_out[c]`` leaves a core register.
+
+Each chain so has five latches, 40 in all, 32 of them in the partitions. No segment
+ends on the first stage of a synchronizer. The shift budgets of the partition's scan
+pins are in the partition's table above.
 
 Memory test
 -----------
@@ -415,10 +482,14 @@ five through their wrappers and each partition's two delay-line macros through i
 After the test the core reloads its configuration as after a reset, and the frequency
 controller starts again from ``IDLE``. The results stay in ``BIST_STATUS``.
 
-The test passes in simulation on the final netlists of both levels, started and read
-through the ring (``make bist-netlist``). All 13 macros pass, in traffic and with
-every ``sc{s}_out_ready`` held low, and a stuck bit planted in a macro of each of the
-three kinds fails exactly that macro's bit. The simulation has no gate delays.
+In the full run sign-off's gate-level simulation passed the top bench's two memory
+tests on the synthesized and final netlists, started and read through the ring. All
+13 macros pass in the clean test, and with faults planted in both of ``u_sc2``'s delay
+lines exactly their two bits fail (0x30). ``make bist-netlist`` runs the test on the
+final netlists without gate delays, in traffic and with every ``sc{s}_out_ready`` held
+low, and with stuck bits planted in seven of the 13 macros, at least one of each kind.
+Its last run, which passed, was on the databases before this pass, and it has not run
+on those of the full run.
 
 Configuration ring
 ------------------
@@ -485,7 +556,7 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing models of the functional mode, each corner written in a session of its
        own and from the functional SDC without ``set_driving_cell``
-     - the partition's no, the top's yes (below)
+     - yes (below)
    * - ``views.sdc``
      - that SDC, as the models were written from it
      - no
@@ -499,6 +570,16 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
      - sign-off constraints of each mode, in ps and fF
      - no
 
+* The slow and typical models take their setup and hold values at a 40 ps input slew,
+  the partition's limit on its data inputs, and the fast model at a sharp edge. Every
+  data input pin carries ``max_transition`` 40 ps.
+* Each corner's session also writes ``LEVEL_CORNER.clock``, the level's mean late
+  register latency. The top balances its own registers to the partition's, 384.4 ps at
+  SS. ``make views`` copies the top's files into ``build/views/bagual_cpe/``, and the
+  partition's stay with its flow views in ``build/subcarrier_cpe/views/``.
+* ``write_timing_model`` takes no derate, so the setup and hold values of the views in
+  the full run lack the 5% derates of the partition's own paths. The flow now adds
+  them to the check values, which has not yet been through a full run.
 * The kit's three SRAM macros (``fakeregfile_128x64`` in the partition,
   ``fakeram_256x64`` and ``fakeram7_256x32`` at the top) have only a typical Liberty
   view, which the flow reads at every corner with a 10% derate on the macros' own
@@ -509,8 +590,9 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
   through the macros, the clock latency at their clock pins, and the IR drop, which
   counts the specification's SRAM power.
 * The top's models rest on the partition's models, which are abstracts, so they are
-  estimates. The top's setup path into ``u_sc1``'s ``out_ready`` reads 1.2 ps short
-  with the partition's model and 22.8 ps short in flat timing across both netlists.
+  estimates. The top's timing on the partition's views and flat timing across both
+  netlists still differ at the partition pins (Open items). Flat timing is the check
+  for the paths out of the partitions.
 * The kit has one extraction model, so the three SPEF files of a level hold the same
   extraction under each corner's name. They match the parasitics of the sign-off runs.
 * The SDC files take their port references from the sign-off tool's ``sdc.tcl``
@@ -522,29 +604,66 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
 Open items
 ----------
 
-The block is not signed off. The table lists each row of the sign-off pending list.
-Its figures are from the last recorded sign-off run, recorded as ``subcarrier_cpe``
-and ``bagual_cpe`` in the sign-off figures of the run records, and will be refreshed
-after the next full run.
+The block is not signed off. ``make signoff`` at commit f48ab66 on a clean clone gave
+FAIL at both levels. The partition failed only the port register skew of its eight
+chain end latches (53.6 ps at SS against 44.4 ps), which open while ``clk`` is low and
+launch ``scan_out`` from that edge. With those latches listed as registers clocked
+apart, the partition's own run on the same databases gave SIGNOFF PASS, and PASS with
+``--release``. The top stays FAIL on the items below, which are the rows of the
+sign-off pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``subcarrier_cpe``, setup at SS in ``func``
-     - 1.6 ps short at 1 of 2,577 endpoints, from ``in_valid`` to the input queue's clock
-       gate enable
-   * - ``bagual_cpe``, setup at SS in ``func``
-     - 1.2 ps short at 1 of 4,862 endpoints, from ``sc1_out_ready`` to ``u_sc1``'s
-       output-stage clock gate enable. Flat timing reads the same path 22.8 ps short.
-   * - ``bagual_cpe``, equivalence of the macros' inputs
-     - 32 of 1,119 partition inputs compared as direct links, the ``scan_in`` pins that
-       the lockup latches feed after synthesis
-   * - ``bagual_cpe``, RTL comparison of the macros' inputs
-     - the same 32 ``scan_in`` pins
-   * - ``bagual_cpe``, RTL comparison of the registers
-     - 26 registers behind the partitions' outputs undecided. Equivalence proves them
-       against the synthesized netlist.
-   * - ``bagual_cpe``, levels
-     - open while the partition's own run is open
+   * - ``bagual_cpe``, hold at FF in ``shift``
+     - 4.1 ps short at 35 of 8,291 endpoints (55.5 ps in all), from the top's
+       ``sc*_in_data`` and ``sc*_in_valid`` ports to the partitions' pins, worst
+       ``sc0_in_data[12]`` to ``u_sc0/in_data[12]``
+   * - ``bagual_cpe``, slew at SS in ``func``
+     - ``u_sc3/bist_address[4]`` 68.8 ps and ``u_sc3/bist_address[3]`` 59.2 ps against
+       40 ps, on long nets from the BIST controller
+   * - ``bagual_cpe``, slew at TT in ``func``
+     - the same two pins, 49.9 ps and 43.6 ps
+   * - ``bagual_cpe``, slew at FF in ``func``
+     - ``u_sc3/bist_address[4]``, 40.02 ps
+   * - ``bagual_cpe``, slew at SS in ``shift``
+     - the same two pins, 68.8 ps and 59.2 ps
+   * - ``bagual_cpe``, slew at TT in ``shift``
+     - the same two pins, 49.9 ps and 43.6 ps
+   * - ``bagual_cpe``, slew at FF in ``shift``
+     - ``u_sc3/bist_address[4]``, 40.02 ps
+   * - flat timing (``make flat-sta``)
+     - hold at FF in ``shift`` 5.0 ps short, from ``sc2_in_valid`` to
+       ``u_sc2/u_input_queue.arrival_valid``. Setup at SS in ``func`` passes by
+       10.7 ps and hold at FF in ``func`` by 5.2 ps.
+   * - agreement of the partition views with flat timing
+     - at the partition pins, input setup at SS reads 24 to 32 ps better on the views,
+       output setup 6 to 19 ps worse, and hold at FF on ``out_data`` up to 160 ps
+       better
+
+The shift hold misses come from the flow's hold repair, which counted those inputs
+from the core tree, while ``shift`` counts them from the mean over the core and ring
+trees, 21 ps earlier at FF. The slew limits were left by the ECO, which judged them on
+its own estimates. The flow now takes the symbol inputs 35 ps early for hold repair
+and buffers every input pin over its limit on the extraction, and the views add the
+derates to their checks. None of this has yet been through a full run.
+
+Every other check of the top's run passed or did not apply. Its worst setup slack is +19.0 ps at SS and
+its worst hold slack in ``func`` +5.2 ps at FF. The partition's worst slacks are
++10.7 ps for setup at SS and +5.4 ps for hold at FF in ``shift``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are not rows of the pending list.
+
+* A memory-test collar keeps its ``bist_mode_q`` at 1 after a test until its gated
+  clock runs again, so two memory tests back to back without a round between them do
+  not clear an earlier ``bist_fail``. We found this by reasoning while writing the top
+  bench, and no run has shown it.
+* Top mutant 101, ``force_clock`` without its ``!rst_n`` term, survives.
+* The planted memory faults cover seven of the 13 macros. ``u_sc0`` Y, ``u_sc1`` X,
+  ``u_sc1`` Y, ``u_sc3`` X, capture buffer A and FFT memory B get none, and only stuck
+  bits of a whole column are planted.

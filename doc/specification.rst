@@ -1553,7 +1553,8 @@ Sizes and margins
      - 59 words
    * - partition core
      - 8,642 um2, sized for 56% on the first routed cell area
-     - 57.0% routed, without fill, on the second pass (56.4% on the first)
+     - 57.6% routed, without fill, on the third pass, after the port registers
+       (57.0% on the second, 56.4% on the first)
    * - channels
      - 8.64 um
      - 1.36 um under the limit of 10 um
@@ -1565,9 +1566,19 @@ Sizes and margins
      - 15 ps or more over the top's own share on every path
    * - IR drop at virus power
      - partition 1.0%, top 1.4%
-     - 2.4% in all, which is 3% at 1.25 times that power
+     - 2.4% in all, which is 3% at 1.25 times that power (see below)
    * - SRAM power
      - 3, 4 and 2.5 mW per 128x64, 256x64 and 256x32 macro
      - sign-off reads copies of the kit's SRAM views with their own power set to zero
        (``scripts/macro_power_views.py``) and adds these estimates, so each macro
        counts once
+
+The two IR shares add because they lie in series. The top's analysis draws each
+partition as one load at its M7 pins and gives the drop from the bumps to every cell
+and partition pin, and the partition's analysis gives the drop from its own M7 pins,
+held ideal, to its cells. The worst cell in a partition therefore sees at most the sum.
+A static drop is the grid's resistance times the current, and at a fixed supply the
+current follows the power, so 1.25 times the virus power gives 1.25 times each drop.
+The limit of 3% at 1.25 times the virus power is then 2.4% at the virus power, split
+1.0% for the partition and 1.4% for the top. The third pass measured 0.70% and 1.00%,
+1.70% together, which is 2.1% at 1.25 times the power.

@@ -280,3 +280,35 @@ Not run
   ``scripts/bump_sources.py`` on that copy took M8 as its top layer and wrote other
   points, which was not explained.
 * The top's clock cells were not moved (``clock_macro_clearance`` is unset there).
+
+After the full run
+------------------
+
+``make signoff`` at ``f48ab66`` built both levels with the change, and sign-off's ``ir``
+check read 0.70% (4.9 mV) in the partition and 1.00% (7.0 mV) at the top, against the
+estimates of 0.62% and 1.24%. Both are under the aims of 0.81% and 1.26%. The top's pdn
+stage built the wider straps without a warning, and sign-off's drc check found no
+violation on M8 or M9. ``make bumps`` was not run again, so the feed points are those
+of the committed ``signoff/bagual_cpe.bumps.toml``, on the straps' unchanged centre
+lines.
+
+``make ir-hot-spots`` on that run's results (pictures
+``doc/images/subcarrier_cpe_ir_bins.png`` and ``doc/images/bagual_cpe_ir_bins.png``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst bins now
+     - cause
+   * - partition
+     - 85-95, 15-20 um: VSS 4.89 mV; 180-185, 25-30 um: VDD 4.43 mV
+     - the SRAM clock buffers ``clock_macro_2`` and ``clock_macro_3`` beside the east
+       macro's pins, and two ``BUFx24`` output buffers at the east edge
+   * - top
+     - 210-220, 70-80 um: VDD 6.99 mV; 200-210, 140-150 um: VSS 6.81 mV
+     - register clock taps and output port buffers in the column, between the
+       partitions and the capture stack, not the partitions' centres any more
+
+The partitions' centres, which read 9.7 mV before, no longer appear among the top's
+worst bins. The partition's drop near the delay-line pins fell from 6.3 to 4.9 mV.

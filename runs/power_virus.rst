@@ -66,3 +66,48 @@ The window used to be typed as 1580.6 to 81501.0 ns. The start is unchanged. The
 moved to 81750.2 ns because the window closes after the polling loop's last ring read,
 and the output check's own FREQ and QUAD reads now share the ring with that loop. The
 earlier bench printed 81500.6, which the typed 81501.0 rounded.
+
+Power by group
+--------------
+
+Sign-off's ``power`` check on the final netlists of ``make signoff`` at ``f48ab66``, at
+TT, with the activity of the power-virus run in its window (73.3 to 1,826.2 ns in the
+partition's own run, 1,580.6 to 81,750.2 ns at the top). The SRAMs count with the
+specification's estimates (``macro_mw``), and the top counts each partition with the
+power of the partition's own run. The activity comes from a run without cell delays,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - ``subcarrier_cpe``
+     - ``bagual_cpe``
+   * - clock tree
+     - 3.83
+     - 3.40
+   * - registers
+     - 5.14
+     - 3.26
+   * - combinational
+     - 16.19
+     - 3.92
+   * - SRAMs and partitions
+     - 6.19 (two 128x64 register files)
+     - 143.89 (four partitions at 31.34, five SRAMs at 18.5)
+   * - total
+     - 31.34
+     - 154.46
+
+Leakage is 0.04 mW at each level and falls within the groups above. The top's own logic
+draws 10.6 mW, and the four partitions 125.4 mW of the 154.5.
+
+IR drop
+-------
+
+The same runs' ``ir`` check, static, on those powers: 0.70% of the supply (4.9 mV) in the
+partition from its M7 pins, and 1.00% (7.0 mV) at the top from the bump feed points to
+every cell and partition pin. The maps are ``doc/images/subcarrier_cpe_ir_VDD.png``,
+``_VSS.png`` and the top's, drawn by ``make ir-maps`` with the feed points, and the worst
+bins are in ``ir_hot_spots.rst``. How the two shares add up is derived in the
+specification (sizes and margins).

@@ -148,3 +148,33 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``second_pass.rst``
+   * - partition, third pass: registered port stages, scan ending in latches, IR, in ``make signoff`` at ``f48ab66``
+     - ``subcarrier_cpe``
+     - final, then ``signoff run`` (FAIL on the end latches' port skew; PASS at ``dc31e82``)
+     - +10.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,615
+     - ``third_pass.rst``
+   * - top, third pass, in the same run
+     - ``bagual_cpe``
+     - final, then ``signoff run`` (FAIL on shift hold and two pin slews)
+     - +19.0
+     - 0
+     - -4.1 (shift), +5.2 (func)
+     - 0
+     - 0
+     - 4,064
+     - ``third_pass.rst``
+   * - flat timing, third pass, and its comparison with the views
+     - both
+     - ``scripts/flat_sta.tcl`` at ``07ffcaa``
+     - +10.7
+     - 0
+     - -5.0 (shift), +5.2 (func)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``third_pass.rst``

@@ -2,7 +2,9 @@ Sign-off runs
 =============
 
 These are the first complete runs. The second pass, which closed the shift-mode hold,
-clock slew and clock pin items found here, is in ``runs/second_pass.rst``.
+clock slew and clock pin items found here, is in ``runs/second_pass.rst``, and the
+third, from one ``make signoff`` on a clean clone, in ``runs/third_pass.rst``. The
+figures in ``runs/signoff.csv`` are now the third pass's.
 
 Full ``signoff run`` at both levels on the databases that make builds, the partition
 first. Each run's figures are recorded in ``runs/signoff.csv`` by ``--record``. What

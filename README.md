@@ -16,45 +16,63 @@ column with the top's logic, the capture stack and the FFT and spectrum stack. T
 routed partition is in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
-The RTL is frozen at commit `0e876a0`: `rtl/`, `design.json` and `designs/` stay as
-they are there, and a later change needs a reason from a report, a review or a failing
-test. The design is not signed off. Both levels are routed to GDS through make and
-have had a full sign-off run on the second pass (`runs/second_pass.rst`). Both end
-OPEN: every failing item stands in `signoff/pending`. The partition's one item is a
-setup path 1.6 ps short at SS into a clock gate enable; the top's are a setup path
-1.2 ps short at SS on the same kind of path through `u_sc1`, the partition's open
-verdict, and three items where the sign-off tool compares the partitions' scan inputs,
-which lockup latches feed after synthesis, with the synthesized netlist and the RTL.
-Flat timing across both levels, the project's own check, misses setup by 22.8 ps on
-that path into `u_sc1`.
+The RTL was frozen at commit `0e876a0`. Since then the partition's port stages
+changed once, for the reason that sign-off's setup reports at the slow corner gave:
+`in_valid` and `in_data` now go into a register at the west edge, and `out_ready`
+reaches only control registers ahead of a two-entry output queue, so no symbol port
+reaches a clock-gate enable. Pin timing, handshake and latency are unchanged.
+
+**Release 1.0 is not signed off.** One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`
+from a clean clone of commit `f48ab66` built both levels to GDS and ran sign-off and
+the own checks (`runs/third_pass.rst`). Both levels ended SIGNOFF FAIL there:
+
+- The partition failed only the port-register skew of the eight new lockup latches
+  that end its scan chains (53.6 ps from the registers' mean against 44.4 ps). They
+  open while `clk` is low and `scan_out` is timed from that edge, so they are now
+  listed as registers clocked apart (commit `dc31e82`). On the same databases the
+  partition's own `signoff run --record` then gave **SIGNOFF PASS** (29 checks), and
+  `signoff run --release` PASS (30 checks).
+- The top fails two items, both in `signoff/pending`: hold in shift mode at FF, 4.1 ps
+  short at 35 partition input pins, and slew at two `u_sc3` pins (68.8 and 59.2 ps
+  against the partition views' 40 ps limit). Flat timing misses the same shift hold
+  by 5.0 ps. Fixes for both are in the flow since commit `062083e` and have not been
+  through a full run.
+- The top's timing on the partition views and flat timing still disagree at the
+  partition pins by up to 32 ps at setup and, on `out_data`, up to 165 ps at hold
+  (pending row `boundary_agreement`). Flat timing is the check for those paths, and it
+  passes in `func` at both corners.
+
+Everything still open, with its figure and cause, is in `signoff/pending` and in the
+open items of `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL frozen at `0e876a0`
-(records in `runs/`), all on the second pass's databases. Sign-off figures are from
-`build/signoff/NAME/report.json`, recorded in `runs/signoff.csv`.
+Figures come from `make signoff` at `f48ab66` unless the last column says otherwise.
+Sign-off figures are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup -1.6 ps at the partition, -1.2 ps at the top, one endpoint each: open, `signoff/pending` | `signoff run` at each level, `runs/second_pass.rst` |
-| hold at FF, functional | >= 0 | +5.4 ps at the partition, +4.4 ps at the top | same |
-| hold in shift mode | >= 0 | +5.4 ps at the partition, +4.0 ps at the top | same |
-| clock slew | <= 60 ps at TT | at most 42.9 ps at the partition, 34.3 ps at the top (sign-off's clock slew figure) | same |
-| flat timing across both levels | >= 0 | setup -22.8 ps at SS (`u_sc1`'s output-stage gate enables), hold +1.7 ps at FF; shift hold +4.0 ps at FF | `make flat-sta`, `runs/second_pass.rst` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +10.7 ps at the partition, +19.0 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +6.1 ps at the partition, +5.2 ps at the top | same |
+| hold in shift mode | >= 0 | +5.4 ps at the partition; -4.1 ps at the top at FF (pending) | same |
+| flat timing across both levels | >= 0 | func setup +10.7 ps at SS, hold +5.2 ps at FF; shift hold -5.0 ps at FF (pending) | `scripts/flat_sta.tcl` at `07ffcaa` on these databases |
+| port-register skew | within 5% of the period | the partition's end latches 53.6 ps, passes once listed as clocked apart (`dc31e82`) | partition `signoff run` at `dc31e82` |
+| clock slew | <= 60 ps at TT | at most 45.4 ps at the partition, 22.7 ps at the top | `signoff run` |
+| slew at partition pins | views' 40 ps | two `u_sc3` pins at 68.8 and 59.2 ps (pending) | top `signoff run` |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
-| latency | <= 96 cycles | 73 advances (74 behind a queued word) | partition bench, every run |
-| partition utilization | 56% | 57.0% routed, without fill | `scripts/check_physical.tcl` |
-| die outlines | | partition 187.164 x 47.52 um, top 286.416 x 220.32 um | `make final-*` |
+| latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
+| partition utilization | 56% | 57.6% routed, without fill | `make final-subcarrier_cpe` |
+| die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
 | top aspect ratio | about 1.3 | 1.300 | `scripts/check_physical.tcl` |
 | channels between partitions | <= 10 um | 8.64 um | same |
-| SLVT share | <= 32% | 0.4% of cell area at the partition, 0.3% at the top | same |
-| routing layers | partition M1 to M6, top to M7 | as specified | `signoff run` (routing) |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.90% and 1.38% | `signoff run` (ir), `make ir-maps` |
-| power on the power virus | the plan estimates 150 to 250 mW | 31.0 mW a partition, 153.1 mW for the whole | `signoff run` (power) |
-| scan | 8 chains a level, lockups between trees | 8 chains, 40 lockup latches at the top; the shift passes on the final netlists | `make scan-shift-final` |
-| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 13 of 13 runs pass, each injected fault caught | `make bist-netlist` |
+| SLVT share | <= 32% | 0.4% of cells at the partition, 0.2% at the top | flow reports |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.70% and 1.00% | `signoff run` (ir) |
+| power on the power virus | the plan estimates 150 to 250 mW | 31.3 mW a partition, 154.5 mW for the whole | `signoff run` (power) |
+| scan | 8 chains a level, lockups between trees | 8 chains, 5 lockup latches each (32 in the partitions, 8 at the top); the shift passes through every chain of the final netlists | `make scan-shift-final` |
+| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 13 of 13 runs pass; each of the 7 planted stuck columns fails exactly its macro | `make bist-netlist` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
-| cells | partition 48,000, top 30,000 (locked bounds) | 35,178 and 29,306 synthesized | `make synth-*` |
+| equivalence and RTL at the top | every partition pin as in the RTL | pass, 1,119 of 1,119 partition inputs | top `signoff run` (equiv, rtl) |
+| cells | partition 48,000, top 30,000 (locked bounds) | 35,729 and 29,297 synthesized | `signoff run` (size) |
 
 ## Using the repository
 
@@ -79,7 +97,8 @@ results are in `build/LEVEL/`.
 | `make final-bagual_cpe` | the top on those views, to GDS, about 1.5 hours |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
 | `make signoff` | every level to GDS, `signoff run` at the partition and then the top, and the own checks |
-| `make own-checks` | four-state reset simulation, scan shift, flat timing, BIST on the netlists, physical targets, IR maps |
+| `make own-checks` | four-state reset simulation, scan shift, flat timing with its comparison against the partition views, BIST on the netlists, physical targets, IR maps |
+| `make ir-hot-spots` | the worst bins of power and static drop at both levels, with the cells in them |
 
 ## Documents
 
@@ -88,4 +107,26 @@ results are in `build/LEVEL/`.
   requests meet.
 - `doc/constraints.rst`: clocks, port budgets and exceptions.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
-- `runs/runs.rst`: the table of runs, with a record for each decisive one.
+- `doc/integration.rst`: what chip integration needs, views, and the open items.
+- `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
+  full run is in `runs/third_pass.rst`, the power virus in `runs/power_virus.rst` and
+  the IR hot spots in `runs/ir_hot_spots.rst`.
+
+## Release
+
+This README marks release 1.0. It is not signed off. `signoff run --release` passed at
+the partition (30 checks, on the databases of `make signoff` at `f48ab66` with the
+configuration of `dc31e82`) and failed at the top on the items in `signoff/pending`,
+which a release run does not allow:
+
+- hold in shift mode at FF, 4.1 ps short at 35 partition input pins;
+- slew at two `u_sc3` pins, 68.8 and 59.2 ps against 40 ps, in both modes and every
+  corner;
+- flat timing, hold in shift mode at FF, 5.0 ps short on the same class of path;
+- the views' and flat timing's readings at the partition pins, not yet within a few ps.
+
+Known weaknesses, listed in `doc/integration.rst`: memory-test collars keep their mode
+flag after a test until their gated clock runs again, so a second memory test without a
+round between does not clear an earlier failure (found by reasoning, not shown by a
+run); the top's mutant 101 (`force_clock` without its reset term) survives; the
+planted memory faults reach seven of the 13 macros, one stuck column each.
