@@ -35,6 +35,33 @@ Changes
   straps widened to 2.0 um (``ir_hot_spots.rst``).
 * The power window is named by the benches' ``virus_start_ns`` and ``virus_end_ns``.
 
+Input ports that still reach a clock-gate enable, and the symbol ports' slack, from
+the partition's final database at SS (the functional constraints, parasitics read
+first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first register or gate
+     - slack
+   * - ``rst_n`` (110 ps budget)
+     - the gates' reset term, worst at ``u_delay_line.u_pipeline_gate`` ENA
+     - +42.7 ps
+   * - ``bist_mode`` (110 ps budget)
+     - the same
+     - +38.4 ps
+   * - ``in_valid`` (470 ps budget)
+     - D of ``u_input_queue.ready``, no gate enable
+     - +155.2 ps
+   * - ``out_ready`` (480 ps budget)
+     - D of ``u_output_stage.out_select``, no gate enable
+     - +140.4 ps
+
+``rst_n`` and ``bist_mode`` force every gate on, as the specification requires, and
+come from registers beside the partition. At the top no input port reaches a gate
+enable.
+
 Build
 -----
 
