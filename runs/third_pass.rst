@@ -296,3 +296,30 @@ Not run or not closed
 * ``make bumps`` was not run on the wider straps; the committed feed points served.
 * The top bench's faster check (``d937774``) came after the run, so the run's top
   sign-off used the earlier bench, whose runs took 88 s.
+
+ECO trial with the fixes
+------------------------
+
+To see the fixes of ``062083e`` act before a full run, the ECO and finishing stages
+were run by hand (``flow/eco.tcl``, ``flow/finish.tcl``, 6 threads) on a copy of the
+make run's routed top, with that run's partition views. This is a trial, not a sign-off
+result. The ECO saw hold -30.7 ps at FF under the flow's new 35 ps shift allowance on
+the symbol inputs, put delay cells and buffers at 2,495 places, buffered the four pins
+over their slew limit, and routed 4,497 nets again to no marker. Flow after it: setup
++18.4 ps at SS, hold +4.9 ps at FF.
+
+``signoff run --only slack,electrical,clocks -j 6`` on the result:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 99 s
+   PASS  clocks       13 of 13 items passed, 462 s
+   FAIL  electrical   9 of 13 items passed, 99 s
+           fail slew/func/SS: 4 pins over; worst u_sc0/in_data[25] 0.07053 ns (at most 0.04),
+           u_sc0/in_data[118] 0.0634 ns (at most 0.04)
+
+Hold in shift at FF went from -4.1 to +1.9 ps, and the two ``bist_address`` pins are
+within their limit. Four ``in_data`` pins of ``u_sc0`` are now over it instead, because
+the ECO's delay cells (``HB1xp67``) in front of those pins drive them directly. A delay
+cell in front of a partition pin needs a buffer after it, or a place further up its
+net. That is the next change to the ECO stage, and it is not made yet.

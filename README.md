@@ -116,8 +116,10 @@ results are in `build/LEVEL/`.
 
 This README marks release 1.0. It is not signed off. `signoff run --release` passed at
 the partition (30 checks, on the databases of `make signoff` at `f48ab66` with the
-configuration of `dc31e82`) and failed at the top on the items in `signoff/pending`,
-which a release run does not allow:
+configuration of `dc31e82`). At the top, on the same databases, it failed `slack` and
+`electrical` on the items in `signoff/pending`, which a release run does not allow, and
+`record`, because that checkout's `runs/signoff.csv` still held the second pass's
+figures. The items open:
 
 - hold in shift mode at FF, 4.1 ps short at 35 partition input pins;
 - slew at two `u_sc3` pins, 68.8 and 59.2 ps against 40 ps, in both modes and every
