@@ -209,6 +209,31 @@ scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/lockup_polarity.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/synchronizer_end.tcl --expect-fail
 
+# Memory tests on the RTL in which one macro fails the first test and passes the
+# next. The stuck bit is forced from a module bound into the macro model, which
+# sign-off's bench may not do, so these runs are built here with the kit cells of
+# tb/kit_cells.sv. Both runs are always run, and any failure fails the target.
+RETEST_RUNS := bist_retest bist_retest_reset
+RETEST_DIR ?= build/bench_retest
+bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+.PHONY: bench-retest
+bench-retest:
+	mkdir -p $(RETEST_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir $(RETEST_DIR)/obj \
+	  --top-module bagual_cpe_tb -o bench tb/kit_cells.sv $(call rtl_files,bagual_cpe) $(bench_files) tb/sram_fault.sv \
+	  > $(RETEST_DIR)/build.log 2>&1 || { tail -20 $(RETEST_DIR)/build.log; exit 1; }
+	status=0; \
+	for run in $(RETEST_RUNS); do \
+	  $(RETEST_DIR)/obj/bench +test=$$run +period_ns=0.8889 > $(RETEST_DIR)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(RETEST_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(RETEST_DIR)/$$run.log; then \
+	    echo "$$run: BENCH PASS"; \
+	  else \
+	    status=1; echo "$$run: failed"; grep -E "ERROR|BENCH" $(RETEST_DIR)/$$run.log; \
+	  fi; \
+	done; \
+	exit $$status
+
 # Memory test on the final netlists, with the stuck bits of tests/cases/bist/
 bist-netlist: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	$(PYTHON) scripts/bist_netlist.py --stage final --out build/bist
@@ -235,12 +260,30 @@ ir-hot-spots:
 	  signoff/bagual_cpe.limits.toml --bin 10 --picture doc/images/bagual_cpe_ir_bins.png \
 	  --block-run subcarrier_cpe=build/signoff/subcarrier_cpe=signoff/subcarrier_cpe.limits.toml
 
+# PYTHON PACKAGES
+# The own checks' scripts under $(PYTHON) need only the standard library. The
+# IR and bump pictures run under openroad -python, which reads the system
+# Python's site packages (python3-numpy and python3-matplotlib).
+OPENROAD_PYTHON_PACKAGES := odb numpy matplotlib
+python_check = for package in $(2); do \
+  $(1) -c "import $$package" > /dev/null 2>&1 || { echo "missing Python package $$package for $(1)"; status=1; }; \
+  done
+
+.PHONY: python-packages
+python-packages:
+	@status=0; \
+	$(call python_check,openroad -python,$(OPENROAD_PYTHON_PACKAGES)); \
+	exit $$status
+
 # SIGN-OFF
 # Every level rebuilt to GDS, signoff at the partition and then the top, each
 # recorded, and the own checks. The partition's run goes on beside the top's
-# layout. A failing step does not stop the rest, and fails the target.
+# layout. A failing step does not stop the rest, and fails the target. The
+# package check runs alone first, so that a missing package stops the run
+# before any stage starts, with -j too.
 .PHONY: signoff own-checks signoff-subcarrier_cpe signoff-bagual_cpe
-own-checks: xcheck scan-shift-final flat-sta bist-netlist check-physical ir-maps
+own-checks: python-packages
+	$(MAKE) xcheck bench-retest scan-shift-final flat-sta bist-netlist check-physical ir-maps
 
 signoff-subcarrier_cpe: build/subcarrier_cpe/final.odb build/subcarrier_cpe/views/subcarrier_cpe.lef macro-views
 	signoff run signoff/subcarrier_cpe.toml --record -j $(SIGNOFF_JOBS) > build/subcarrier_cpe/signoff.log 2>&1; \
@@ -250,7 +293,8 @@ signoff-bagual_cpe: build/bagual_cpe/final.odb | signoff-subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --record -j $(SIGNOFF_JOBS) > build/bagual_cpe/signoff.log 2>&1; \
 	  echo $$? > build/bagual_cpe/signoff.status; tail -3 build/bagual_cpe/signoff.log
 
-signoff: signoff-subcarrier_cpe signoff-bagual_cpe views
+signoff: python-packages
+	$(MAKE) signoff-subcarrier_cpe signoff-bagual_cpe views
 	status=0; \
 	for level in $(LEVELS); do [ "$$(cat build/$$level/signoff.status)" = 0 ] || status=1; done; \
 	$(MAKE) -k own-checks || status=1; \

@@ -31,11 +31,3 @@ if { [llength $lockups] > 0 } {
   set_false_path -from [get_clocks ring_clk] -through $lockup_outputs -to [get_clocks clk]
 }
 set_false_path -from [get_clocks clk] -through [get_pins {u_sc3/scan_out[*]}] -to [get_clocks ring_clk]
-
-# Shift mode counts the symbol inputs' budgets from the mean over the core
-# and ring trees, which both carry scan_clk there, and the ring's registers
-# pull that mean 21 ps (FF) to 34 ps (SS) ahead of the core tree's. The
-# flow cannot time shift, so its hold repair takes those inputs 35 ps early.
-# Without this the top missed hold in shift at FF by 4.1 ps at 35 partition
-# input pins.
-set_input_delay {*}$core -min -35 [get_ports {sc*_in_valid sc*_in_data[*] sc*_out_ready}]

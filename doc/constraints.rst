@@ -266,10 +266,9 @@ into the partitions, would appear as unbounded crossings. In ``shift`` every reg
 is on ``scan_clk`` and every scan path is timed, lockup latches included.
 
 In ``shift`` the configuration and status paths join registers that are both on
-``scan_clk``, from the ring's tree to the core's and back. The core tree reaches its
-registers about 450 ps after the ring's, since its registers are balanced to the
-partitions' insertion delay, and the first top sign-off run found hold misses of up to
-350 ps there. These paths reach only deselected scan mux inputs, so the shift file
+``scan_clk``, from the ring's tree to the core's and back. Before the ring's tree was
+balanced to the core's, the core tree reached its registers about 450 ps after the
+ring's, and the first top sign-off run found hold misses of up to 350 ps there. These paths reach only deselected scan mux inputs, so the shift file
 drops the hold check at the data inputs of the crossings' ends (the first synchronizer
 stages, ``core_config`` and ``ring_status``) and keeps their scan inputs timed. This
 is a false path inside one clock. Its proof is the shift simulation of
@@ -433,11 +432,23 @@ Symbol inputs in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``shift`` both of the top's trees carry ``scan_clk``, so the symbol inputs' budgets
-count from the mean over the core and ring registers, 21 ps (FF) to 34 ps (SS) ahead
-of the core tree's mean, which ``func`` and the flow count from. The third pass missed
-hold in ``shift`` at FF by 4.1 ps at 35 partition input pins. The flow cannot time
-``shift``, so the top's flow constraints take ``sc*_in_valid``, ``sc*_in_data`` and
-``sc*_out_ready`` 35 ps early for hold repair. The sign-off files are unchanged.
+count from the mean over the core and ring registers. The ring's tree reached its
+registers about 390 ps ahead of the core tree's at SS (162.2 against 554.1 ps), which
+pulled that mean 21 ps (FF) to 34 ps (SS) ahead of the core tree's, the one ``func``
+and the flow count from. The third pass missed hold in ``shift`` at FF by 4.1 ps at
+35 partition input pins.
+
+A first fix took those inputs 35 ps early in the flow's hold repair. It passed hold
+in ``shift`` (+2.3 ps at FF) but put 2,524 hold buffers into the top, and its setup
+at SS fell from +19.0 to +4.1 ps. We removed it. The clock tree stage now balances
+the ring's tree to the core's instead: a chain of ``BUFx2`` behind the ring's clock mux
+brings the ring registers' mean latency behind their mux to the core registers' mean
+behind theirs, measured at SS on the tree's estimated wires. On the development top
+the chain took 24 buffers and left the ring 4 ps short of the core tree (561.5
+against 565.6 ps). The mean in ``shift`` is then the core tree's, and the skew that
+the lockup latches between the trees cover shrinks to a few ps. The ring ports and
+the crossings between ``ring_clk`` and ``clk`` count from the ring's own registers,
+so their budgets move with the tree.
 
 Checks run
 ~~~~~~~~~~

@@ -263,3 +263,58 @@ were not checked.
        and correct the sentence. If the select's fan-out costs too much, copy the select
        register per slot.
      - specification, opening paragraphs and Trial synthesis (corrected)
+   * - PS-10
+     - ``make signoff`` from a clean clone at 2665e8c missed setup in ``func`` at SS by
+       4.1 ps at 5 of 175 endpoints, the worst from ``u_output_stage.out_select`` to
+       ``out_data[86]``. The single select register drove about 150 select pins
+       through two BUFx24, the partition's worst output path. The same tree made
+       ``out_data``'s longest path (select register, buffers, select, pin) much longer
+       than its shortest (entry register, select, pin), so the partition's fast view
+       read hold at the top up to 173 ps better than flat timing.
+     - serious
+     - Hold the select in eight equal registers with the same reset value and next
+       state, where copy k drives the selects of bits 16k to 16k+15 (the per-slot copy
+       that PS-9 named). A ``keep`` attribute on each copy stops synthesis from merging
+       them. Without it the flow merges the eight back into one register. In the
+       synthesized netlist every copy drives only the 32 select pins of its 16 bits,
+       and copy 0 also the next-state logic.
+     - partition bench (every run) and equivalence on the synthesized netlist,
+       specification, opening paragraphs, Output stage and Trial synthesis (corrected),
+       and setup and hold of ``out_data`` in the next ``make signoff``
+
+Memory test collars
+-------------------
+
+After the RTL freeze a top bench run showed that a second memory test kept a fail of
+the first. The row below records the case and its fix. The fix was not reviewed
+from the documents alone as the port stages were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MT-1
+     - ``bist_retest`` on the RTL before the fix. A memory test with read data bit 0 of
+       capture buffer A stuck at 1 reads ``BIST_STATUS`` 0x80000100, and a second test
+       right after it, with the bit released and no round between, reads the same:
+       ``ERROR cycle 5736: bist_retest: second memory test on good macros: status
+       80000100, expected no fails``. The collars clear ``bist_fail`` only in a cycle
+       with ``bist_mode`` at 1 and their own registered copy at 0, and they register
+       that copy on the estimator's gated clocks. The gates were forced on only in
+       reset, during a test and in the first cycle of ``hold``, so the last gated edge
+       of the test left the copy at 1. ``bist_retest_reset``, with a one-cycle core
+       reset between the tests, passed, since the reset clears every collar.
+     - serious
+     - A register of ``bist_mode`` on ``clk`` keeps every estimator gate on in the cycle
+       after a test, so each collar registers ``bist_mode`` at 0. The partitions need no
+       change, because the cycle in which their registered ``bist_mode`` first reads 0
+       is an advance, in which the memory gate is on.
+     - ``make bench-retest``: ``bist_retest`` and ``bist_retest_reset`` pass, the second
+       test reading 0x80000000 in both. The ten runs of the top bench pass in
+       sign-off's bench. Specification, Frequency estimator and Memory BIST, and
+       interface, Memory test results

@@ -424,7 +424,7 @@ for capture, and it drives the test enable of every clock gate too.
   result, so the top's chain lengths are not given here.
 * Only ``func`` and ``shift`` are sign-off modes. Capture with ``scan_en`` at 0 on
   ``scan_clk`` is not timed as a mode of its own. The paths between the ring and core
-  trees, which ``scan_clk`` reaches about 450 ps apart, are timed for hold only as
+  trees, which the clock tree stage balances to within a few ps, are timed for hold only as
   scan paths, so a pattern must not rely on a value captured across them.
 
 Scan chain order
@@ -487,9 +487,38 @@ tests on the synthesized and final netlists, started and read through the ring. 
 13 macros pass in the clean test, and with faults planted in both of ``u_sc2``'s delay
 lines exactly their two bits fail (0x30). ``make bist-netlist`` runs the test on the
 final netlists without gate delays, in traffic and with every ``sc{s}_out_ready`` held
-low, and with stuck bits planted in seven of the 13 macros, at least one of each kind.
-Its last run, which passed, was on the databases before this pass, and it has not run
-on those of the full run.
+low, and with a stuck column planted in each of the 13 macros, one macro a run. One
+clean run holds every ``sc{s}_out_ready`` low from reset while symbols are offered, so
+every output holds a refused word when the test begins. The check fails when a planted
+column is missed or shows on another macro, and when a macro has no planted run of its
+own. The figures below come from one run of ``scripts/bist_netlist.py`` on the
+development databases, not on those of the full run. In them the top's final netlist
+is older than the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - result
+     - time each
+   * - Verilator build of both final netlists
+     - 116 cell types
+     - 295 s
+   * - memory test in traffic (``bist``), from zeros, ones and a random start
+     - pass, 4 tests each, all 13 macros pass
+     - 5 s
+   * - ``out_ready`` low from reset, from zeros, ones and a random start
+     - pass, all 13 macros pass
+     - 1 s
+   * - ``out_ready`` low from reset with symbols offered, a word held in every output
+     - pass, all 13 macros pass
+     - 1 s
+   * - unknown inputs in Icarus
+     - pass, all 13 macros pass
+     - 104 s
+   * - a stuck column in each of the 13 macros, one a run
+     - pass, each fails exactly its own macro
+     - 1 s
 
 Configuration ring
 ------------------
@@ -601,6 +630,119 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
   from the netlists and the SPEF of both levels, with the partition's SPEF read once
   for each of ``u_sc0`` to ``u_sc3``.
 
+Timing models at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off and the chip time the partitions by their Liberty models, so at
+every pin, corner and mode a model must read no better than flat timing across both
+netlists. ``flow/abstract.tcl`` builds each model in these steps.
+
+* ``write_timing_model`` keeps one arc per output and related pin, from the latest
+  path. On ``out_data`` the shortest path (entry register through the 2:1 mux) is up
+  to 170 ps shorter than the longest (select register through its buffer tree), which
+  such a model hides at hold. Every clocked and combinational output arc therefore gets
+  a second timing group, shifted to the earliest path, rise and fall apart, with its
+  transition shifted to that path's slew. The pin's own driver is the last stage of
+  both paths, so the load dependence is kept. The top then takes the late arc for setup
+  and the early one for hold.
+* OpenSTA keeps only one of two timing groups with the same pins and type, so the pair
+  carries the conditions ``clk`` and ``!clk`` (or those of its input, for a
+  combinational arc). No mode holds these pins constant.
+* The model is written before any timing update of the session. A wire reduction made
+  with the SDC's 4 fF port load stays cached otherwise, and the model counted that
+  load twice (5.6 ps on ``out_data[86]`` at FF).
+* The input pins' setup and hold values come from the longest and the shortest
+  internal path, as ``write_timing_model`` computes them, with the derate correction
+  above.
+* What the models still read better than flat timing after these steps is added back
+  as a stated margin for each pin group and corner (``STATED MARGINS`` in
+  ``flow/abstract.tcl``), at most 32 ps at SS (``out_data`` setup) and 25 ps at FF
+  (configuration input setup). The typical model takes the slow corner's margins,
+  since flat timing runs at SS and FF only.
+
+``scripts/boundary_agreement.py`` compares both readings pin by pin in every mode
+and corner that flat timing runs. It fails when a model reads better than flat timing
+by more than 0.2 ps (the rounding of the tables) at any pin, or leaves a check out that
+flat timing makes. The table gives what remains, as the models' slack minus flat slack
+(negative where the models are pessimistic), lowest to highest over ``func`` and
+``shift``. It comes from one run on the development databases of the working tree at
+commit 2665e8c, not from a sign-off run. The models were written again from the
+partition's final database, and both timings ran on the top's final database, which
+is older than the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin group
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ``in_data``
+     - -34.5 to -25.6 ps
+     - -9.3 to -1.7 ps
+     - -10.6 to -6.7 ps
+     - -4.6 to -0.5 ps
+   * - ``in_valid``
+     - -36.1 to -29.4 ps
+     - -3.0 to -0.2 ps
+     - -9.8 to -8.4 ps
+     - -3.4 to -0.8 ps
+   * - ``in_ready``
+     - -7.6 to -1.2 ps
+     - -21.6 to -19.9 ps
+     - -2.3 to -1.1 ps
+     - -9.7 to -7.8 ps
+   * - ``out_data``
+     - -10.9 to -2.2 ps
+     - -157.4 to -3.2 ps
+     - -5.8 to -1.5 ps
+     - -87.2 to -2.2 ps
+   * - ``out_valid``
+     - -6.9 to -1.3 ps
+     - -7.0 to -3.1 ps
+     - -3.2 to -1.0 ps
+     - -9.4 to -2.0 ps
+   * - ``out_ready``
+     - -19.6 to -12.4 ps
+     - -4.5 to -0.8 ps
+     - -2.6 to -0.1 ps
+     - -4.7 to -2.0 ps
+   * - configuration and status (``cfg_*``, ``sts_*``, ``quad_*``, ``freq_*``)
+     - -89.3 to -0.1 ps
+     - -73.8 to -0.7 ps
+     - -25.3 to -0.6 ps
+     - -42.2 to -0.3 ps
+   * - raised power (``rp_*``)
+     - -1.8 to -0.3 ps
+     - -3.3 to -2.0 ps
+     - -2.0 to -1.1 ps
+     - -1.7 to -0.9 ps
+   * - ``rst_n``
+     - -25.1 to -2.9 ps
+     - -9.7 to -0.9 ps
+     - -2.0 to -1.1 ps
+     - -4.8 to -0.9 ps
+   * - memory test (``bist_*``)
+     - -29.6 to -5.6 ps
+     - -15.9 to -0.8 ps
+     - -13.4 to -1.2 ps
+     - -12.3 to -0.2 ps
+   * - scan (``scan_in``, ``scan_out``)
+     - -27.3 to -2.1 ps
+     - -21.3 to -2.5 ps
+     - -11.1 to -0.7 ps
+     - -10.1 to -1.2 ps
+
+* Before these steps, the same comparison read the models up to 156.6 ps better at
+  hold on ``out_data`` and 54.0 ps on the symbol inputs at SS, and up to 31.4 ps better
+  at setup on ``out_data``.
+* Flat timing checks ``scan_in[3]`` of every partition in ``shift`` (slack above
+  4.5 ns), and the models, written from the functional SDC with ``scan_en`` at 0, do
+  not. The comparison fails on these 16 checks, so this gap stays open.
+* The top's own models get the same early arcs. We did not compare them with flat
+  timing at the top's ports, so they carry no stated margin.
+
 Open items
 ----------
 
@@ -659,11 +801,9 @@ Known weaknesses
 
 These are not rows of the pending list.
 
-* A memory-test collar keeps its ``bist_mode_q`` at 1 after a test until its gated
-  clock runs again, so two memory tests back to back without a round between them do
-  not clear an earlier ``bist_fail``. We found this by reasoning while writing the top
-  bench, and no run has shown it.
-* Top mutant 101, ``force_clock`` without its ``!rst_n`` term, survives.
-* The planted memory faults cover seven of the 13 macros. ``u_sc0`` Y, ``u_sc1`` X,
-  ``u_sc1`` Y, ``u_sc3`` X, capture buffer A and FFT memory B get none, and only stuck
-  bits of a whole column are planted.
+* Top mutant 101, the ``rst_n`` of ``force_clock``'s ``!rst_n`` stuck at 0, holds every
+  estimator gate on and survives. It moves the capture writer's round-robin turn, so a
+  round that a stalled subcarrier finishes last can end up to three cycles earlier or
+  later. ``capture_stall`` shows this on a scratch copy without failing (run record Top
+  mutants).
+* The planted memory faults are stuck columns only, one in each of the 13 macros.

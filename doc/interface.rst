@@ -379,6 +379,50 @@ Macro order in ``BIST_STATUS``: bits 0 to 7 are the delay lines of ``u_sc0`` X, 
 Y, ``u_sc1`` X and so on, bit 8 and 9 the capture buffers A and B, bits 10 and 11 the
 FFT working memories A and B, bit 12 the spectrum accumulator.
 
+Memory test results
+~~~~~~~~~~~~~~~~~~~
+
+A start sets ``BIST_STATUS`` to running with every fail bit 0. At the end of the test
+the controller takes the 13 collar fail bits, sets done and clears running, and the
+register then holds that result until the next start or a core reset. Each collar
+clears its own fail bit in the first cycle of a test and sets it on a mismatch, so a
+result shows the fails of that test alone. A core reset clears the controller's result
+and every collar's fail bit. An estimation round neither compares nor clears, and
+``hold`` does not reach the collars. The table gives the reading after each order of
+events. F is the set of macros that fail the first test, G the set that fail the
+second, and done is bit 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - ``BIST_STATUS`` between the two tests
+     - after the second test
+     - bench run
+   * - test, test
+     - done, F
+     - done, G
+     - ``bist_retest`` (F capture buffer A, G empty)
+   * - test, core reset, test
+     - 0 from the reset on
+     - done, G
+     - ``bist_retest_reset`` (a one-cycle reset with the estimator's gates off, F capture
+       buffer A, G empty)
+   * - test, estimation round, test
+     - done, F
+     - done, G
+     - none with F and G different
+   * - test, core reset
+     - 0 from the reset on
+     -
+     - ``bist_retest_reset``
+
+The two ``bist_retest`` runs are built by ``make bench-retest``, since their fault is
+forced into one macro model for part of a run. They reach the top's 256x64 macros
+only, so for the partitions' delay lines the table rests on reading their RTL, with no
+run. The ``bist`` and ``bist_fault`` runs of the top bench keep their faults for the
+whole run, in which F and G are equal.
+
 Configuration and status crossings
 ----------------------------------
 

@@ -33,11 +33,11 @@ into a clock-gate enable whose clock arrives about 130 ps ahead of the registers
 The symbol pins now reach only register D inputs through a few gates, and every
 clock-gate enable behind them is decided from registers. The handshake rules and the
 latency are unchanged, but ``out_data`` no longer leaves from a register. It passes a
-2:1 select per bit from the two output entries, with one ``out_select`` register
-driving all 128 selects. In the trial synthesis (see Trial synthesis) ``out_data`` has
-207 ps of slack against its 480 ps output budget, and the paths from ``in_valid`` and
-``out_ready`` have 275 ps and 293 ps. These are synthesis figures with ideal clocks
-and no wires.
+2:1 select per bit from the two output entries. The select register is held in eight
+equal copies (``out_select[7:0]``), and copy k drives the selects of bits 16k to
+16k+15. In the trial synthesis (see Trial synthesis) ``out_data`` has 212 ps of slack
+against its 480 ps output budget, and the paths from ``in_valid`` and ``out_ready``
+have 275 ps and 268 ps. These are synthesis figures with ideal clocks and no wires.
 
 Number formats
 --------------
@@ -193,7 +193,9 @@ Output stage
 Derotated words go into a two-entry output queue. A word is written into the entry
 that the write pointer names in the advance that makes it, whatever ``out_ready`` does
 in that cycle. ``out_valid`` is 1 while the queue holds a word, and ``out_data`` shows
-the oldest word held, selected by a registered pointer. A word moves in a cycle in
+the oldest word held, selected by a registered pointer. The pointer is held in eight
+equal registers with the same reset value and next state, one for each 16-bit slot of
+``out_data``, to keep the fan-out of each select register low. A word moves in a cycle in
 which ``out_valid`` and ``out_ready`` are both 1, and the pointer then moves to the
 next word held. Outside reset and memory test an empty queue keeps showing the last
 word delivered. ``out_data`` is undefined from the first cycle of a reset or memory
@@ -395,9 +397,9 @@ stands wherever a chain leaves a clock tree and is clocked by that tree:
   register, on the tree from whose mean arrival the port budgets count.
 
 The top segment's first register takes ``u_sc3``'s end latch directly. That latch
-changes only in the low half of the period, so the ring register's edge, which comes
-about 450 ps ahead of the core tree's and of the partitions', still has close to half
-a period of setup and of hold margin, and a second latch would add nothing. Each chain
+changes only in the low half of the period, so the ring register's edge has close to
+half a period of setup and of hold margin wherever the ring's tree stands against the
+core tree's, and a second latch would add nothing. Each chain
 has five latches, one in each partition and one at the top, so 8 in each partition
 and 8 at the top. No segment ends on the first stage of a synchronizer.
 
@@ -654,7 +656,11 @@ operation takes about two ring cycles and five core cycles.
 
 While ``bist_mode`` is 1 every partition holds its datapath as in reset and forces on
 the clock gates of its delay lines, the estimator is held by ``hold`` with the gates
-in front of its macros forced on, and the controller and matcher are in reset.
+in front of its macros forced on, and the controller and matcher are in reset. The
+estimator's gates stay on for one more cycle after ``bist_mode`` falls, so that each
+of its collars sees the mode fall (see Frequency estimator). A partition's memory gate
+needs no such cycle, because the cycle in which its registered ``bist_mode`` first
+reads 0 is an advance.
 Symbols in flight are discarded, and ``sc{s}_in_ready`` is 0.
 
 Timing of the top logic
@@ -937,6 +943,11 @@ Clock gating and reset
 
 Every gate is also on while ``rst_n`` is 0, while ``bist_mode`` is 1 and in the first
 cycle of ``hold``, so the reset reaches every register and the collars see the clock.
+The gates must also stay on in the first cycle after ``bist_mode`` falls, which a
+register of ``bist_mode`` on ``clk`` gives. A collar clears its fail bit only in a
+cycle in which its own registered copy of ``bist_mode`` is 0 and ``bist_mode`` is 1,
+and it registers that copy on its gated clock. Without that cycle the last gated edge
+of a test would leave the copy at 1, and the next test would keep an earlier fail.
 ``hold`` acts as a reset on everything except the collars of the five macros and the
 result registers. It ends every round in progress and empties both buffers, and none
 of those rounds reports. For the rest of a long ``hold``, as while the controller is
@@ -1212,13 +1223,16 @@ finds no multiplier to change. The ten complex multiplies take about 1,600 um²,
 ten cosine tables about 310 um² and the two lanes' squares and moments about 650 um².
 
 The port stages added since the freeze (the ``in_data`` pin register, the entry select
-behind it and the output entry select) raise the flow script's figures to 35,731
-cells, 4,254 um² and 2,532 flip-flops, that is 551 cells, 78 um² (1.9%) and 131
-flip-flops more. OpenSTA, run as above, gives the same worst setup slack (102 ps, the
-lane squares). The paths from ``in_valid`` and ``out_ready`` end at register D inputs
-with 275 ps and 293 ps of slack there. The path to ``out_data``, from the
-``out_select`` register through the 128 selects, has 207 ps of slack against its
-480 ps output budget. These figures leave out the wires and the clock tree.
+behind it and the output entry select with its eight select registers) raise the
+flow script's figures to 35,728 cells, 4,254 um² and 2,539 flip-flops, that is 548
+cells, 78 um² (1.9%) and 138 flip-flops more. OpenSTA, run as above, gives the same
+worst setup slack (102 ps, the lane squares). The paths from ``in_valid`` and
+``out_ready`` end at register D inputs with 275 ps and 268 ps of slack there. The
+``out_ready`` path now ends at the eight select registers, 25 ps less than at the
+single register. The path to ``out_data``, from a select register through its 16
+selects, has 212 ps of slack against its 480 ps output budget, where the single
+register driving 128 selects had 192 ps in the same run. These figures leave out the
+wires and the clock tree.
 
 Frequency controller and header matcher implementation
 -------------------------------------------------------
@@ -1523,8 +1537,10 @@ Clocking
   of both levels count from the same edge: a chain of delay buffers ahead of the
   register trunk takes most of it, and a buffer loop on each tap and clock gate the
   rest. The
-  ring's tree is built by the tree builder alone, since nothing crosses between it and
-  the core tree without a synchronizer.
+  ring's tree is built by the tree builder, and a chain of delay buffers behind its
+  clock mux brings its mean latency to the core tree's. In ``func`` nothing crosses
+  between the two without a synchronizer, but in ``shift`` both carry ``scan_clk``, and
+  the symbol inputs count from the mean over both.
 * The SRAM clock pins leave the tree before it is built. Afterwards each gets a
   buffer of its own, a copy of the leaf buffer that drives the nearest register of
   its gate's tree, on the same parent net, so it keeps the registers' latency without

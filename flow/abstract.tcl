@@ -48,6 +48,11 @@ if { $corner ne "ff" } {
   set_input_transition $boundary_slew $data_inputs
 }
 
+# Write the model before any timing update. A reduction of the extracted
+# wires that was made with the constraints' port loads stays cached, and the
+# model then counts 4 fF twice (5.6 ps on out_data[86] at FF).
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
 # REGISTER LATENCY
 # The mean late arrival of the clock at the registers, behind the clk pin.
 # The top balances its own registers to it, so that its port budgets and the
@@ -76,7 +81,113 @@ if { $stage ne "place" } {
   close $channel
 }
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+# STATED MARGINS
+# What the views still read better than flat timing at the partition's pins
+# after the early arcs and the derate correction, measured on the development
+# databases by pin group, in ps and rounded up. Its causes were not traced.
+# The typical view takes the slow corner's figures, since flat timing runs at
+# SS and FF only. The top's own views carry none, because its ports have no
+# flat timing to measure them against.
+# check, ports, SS and TT, FF
+set stated_margins {
+  output_setup {out_data*}                   32 15
+  output_setup {out_valid}                   19 14
+  output_setup {in_ready}                    23 13
+  output_setup {sts_* freq_busy}             31  9
+  output_setup {rp_*}                         4  3
+  output_setup {scan_out*}                   29 12
+  output_setup {bist_fail*}                  10  3
+  output_hold  {sts_*}                        8  4
+  input_setup  {cfg_* quad_* freq_*}         21 25
+  input_setup  {bist_*}                      10 13
+  input_setup  {out_ready}                    0  1
+  input_setup  {rst_n}                        0 13
+  input_hold   {in_data* in_valid}           31  9
+  input_hold   {out_ready}                   14  0
+  input_hold   {cfg_* quad_* freq_*}         12  0
+  input_hold   {bist_*}                      13  5
+  input_hold   {rst_n}                       19 10
+}
+if { $level ne "subcarrier_cpe" } {
+  set stated_margins {}
+}
+proc stated_margin { check port } {
+  foreach { kind patterns slow fast } $::stated_margins {
+    if { $kind ne $check } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [string match $pattern $port] } {
+        return [expr { $::corner eq "ff" ? $fast : $slow }]
+      }
+    }
+  }
+  return 0.0
+}
+
+# EARLY ARCS
+# The model keeps one arc per output and related pin, from the latest path,
+# while a short path to the same pin (an entry register through a mux, beside
+# a select on a buffer tree) can arrive 170 ps earlier, which the top would
+# then not see at hold. Each such arc gets a twin shifted to the earliest
+# path, rise and fall apart, with its transition shifted to that path's slew.
+# The last stage is the pin's own driver on both paths, so a constant shift
+# keeps the load dependence. Delays are taken as the model takes them, without
+# derates and port loads: clocked arcs from the paths that the clock launches
+# inside, combinational arcs from the input port's own arrival. OpenSTA keeps
+# only one of two timing groups with the same pins and type, so the pair
+# carries the conditions "PIN" and "!PIN" on its related pin, which no mode
+# holds constant while the arc switches.
+unset_timing_derate
+set_load 0 [all_outputs]
+sta::worst_slack -max
+sta::worst_slack -min
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_sources [get_property $clock name] [get_full_name $source]
+  }
+}
+set output_delays {}
+set output_slews {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set pin [sta::find_pin $name]
+  set vertex [lindex [$pin vertices] end]
+  foreach edge {rise fall} {
+    foreach min_max {min max} {
+      set paths [$vertex path_iterator $edge $min_max]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { ![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock clock_edge] } {
+          continue
+        }
+        if { ![dict exists $clock_sources $clock] } {
+          continue
+        }
+        set source [dict get $clock_sources $clock]
+        set start_path [$path start_path]
+        set start [get_full_name [$start_path pin]]
+        set delay [expr { [$path arrival] * 1e12 }]
+        if { [[$start_path pin] is_top_level_port] && $start ne $source } {
+          set key [list $name $start combinational $edge $min_max]
+          set delay [expr { $delay - [$start_path arrival] * 1e12 }]
+        } else {
+          set key [list $name $source [expr { $clock_edge eq "^" ? "rising_edge" : "falling_edge" }] $edge $min_max]
+        }
+        if { ![dict exists $output_delays $key] } {
+          dict set output_delays $key $delay
+        } elseif { ($min_max eq "max") == ($delay > [dict get $output_delays $key]) } {
+          dict set output_delays $key $delay
+        }
+      }
+      $paths finish
+    }
+    foreach min_max {min max} {
+      dict set output_slews [list $name $edge $min_max] [expr { [sta::time_ui_sta [get_property $pin slew_${min_max}_$edge]] * 1e12 }]
+    }
+  }
+}
 
 set lib_in [open $views/${level}_$corner.lib]
 set lib_text [read $lib_in]
@@ -84,6 +195,104 @@ close $lib_in
 set lib_text [regsub -all -line {^(\s*)(pin\("[^"]+"\) \{)\n(\s*)direction : input;$} $lib_text \
   "\\1\\2\n\\3direction : input;\n\\3max_transition : $boundary_slew;"]
 set lib_text [regsub -all {\s*max_transition : [0-9.]+;(\n\s*clock : true;)} $lib_text {\1}]
+
+# Paths from several inputs share one arrival at the output, so each
+# combinational arc is measured from its own input.
+proc combinational_delays { output input } {
+  foreach edge {rise fall} {
+    foreach min_max {min max} {
+      set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $output] \
+        -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+      foreach end $ends {
+        set path [$end path]
+        set delay [expr { ([$path arrival] - [[$path start_path] arrival]) * 1e12 }]
+        dict set ::output_delays [list $output $input combinational $edge $min_max] $delay
+      }
+    }
+  }
+}
+
+# Each output arc and its early twin
+set lines {}
+set group {}
+set group_end ""
+set twins 0
+foreach line [split $lib_text \n] {
+  if { [regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin_name] } {
+    set current_pin $pin_name
+  }
+  if { $group_end eq "" } {
+    if { [regexp {^(\s*)timing\(\) \{$} $line -> indent] } {
+      set group [list $line]
+      set group_end "$indent\}"
+    } else {
+      lappend lines $line
+    }
+    continue
+  }
+  lappend group $line
+  if { $line ne $group_end } {
+    continue
+  }
+  set group_end ""
+  set text [join $group \n]
+  set measured [expr { [regexp {related_pin : "([^"]+)";} $text -> related]
+    && [regexp {timing_type : (rising_edge|falling_edge|combinational);} $text -> type] }]
+  if { $measured && $type eq "combinational" } {
+    combinational_delays $current_pin $related
+  }
+  foreach key {{rise min} {rise max} {fall min} {fall max}} {
+    if { $measured && ![dict exists $output_delays [list $current_pin $related $type {*}$key]] } {
+      set measured 0
+    }
+  }
+  if { !$measured } {
+    lappend lines {*}$group
+    continue
+  }
+  foreach twin {late early} {
+    set table ""
+    foreach group_line $group {
+      if { [regexp {^(\s*)timing_type : } $group_line -> indent] } {
+        lappend lines $group_line
+        lappend lines [format {%swhen : "%s%s";} $indent [expr { $twin eq "early" ? "!" : "" }] $related]
+        continue
+      }
+      if { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $group_line -> table] } {
+        lappend lines $group_line
+        continue
+      }
+      if { $table eq "" || ![regexp {^(\s*values\(")([^"]+)("\);)$} $group_line -> head values tail] } {
+        lappend lines $group_line
+        continue
+      }
+      set edge [expr { [string match *rise* $table] ? "rise" : "fall" }]
+      if { [string match cell_* $table] } {
+        set late [dict get $output_delays [list $current_pin $related $type $edge max]]
+        set early [dict get $output_delays [list $current_pin $related $type $edge min]]
+        set shift [expr { $twin eq "early" ? $early - $late - [stated_margin output_hold $current_pin] : [stated_margin output_setup $current_pin] }]
+      } else {
+        set late [dict get $output_slews [list $current_pin $edge max]]
+        set early [dict get $output_slews [list $current_pin $edge min]]
+        set shift [expr { $twin eq "early" ? min(0.0, $early - $late) : 0.0 }]
+      }
+      set shifted {}
+      foreach value [split $values ,] {
+        set value [expr { $value + $shift }]
+        # Slew never below half the late one
+        if { ![string match cell_* $table] } {
+          set value [expr { max($value, 0.5 * ($value - $shift)) }]
+        }
+        lappend shifted [format %.5f $value]
+      }
+      lappend lines "$head[join $shifted ,]$tail"
+      set table ""
+    }
+  }
+  incr twins
+}
+set lib_text [join $lines \n]
+puts "abstract: $twins output arcs with an early twin"
 
 # DERATES ON THE CHECKS
 # write_timing_model takes no derate, and the top's derates reach only the
@@ -98,6 +307,7 @@ set lines {}
 set check ""
 set scalar 0
 foreach line [split $lib_text \n] {
+  regexp {^\s*pin\("([^"]+)"\) \{$} $line -> current_pin
   if { [regexp {timing_type : (setup|hold)_} $line -> kind] } {
     set check $kind
   } elseif { [regexp {timing_type :} $line] } {
@@ -107,9 +317,9 @@ foreach line [split $lib_text \n] {
     set scalar 1
   } elseif { $scalar && $check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail] } {
     if { $check eq "setup" } {
-      set value [expr { $value + $view_derate * ($value + 2 * $nominal_latency) }]
+      set value [expr { $value + $view_derate * ($value + 2 * $nominal_latency) + [stated_margin input_setup $current_pin] }]
     } else {
-      set value [expr { $value + $view_derate * (2 * $nominal_latency - $value) }]
+      set value [expr { $value + $view_derate * (2 * $nominal_latency - $value) + [stated_margin input_hold $current_pin] }]
     }
     set line [format "%s%.5f%s" $head $value $tail]
     set scalar 0

@@ -569,6 +569,94 @@ for { set round 0 } { $round < 40 } { incr round } {
   }
   estimate_parasitics -placement
 }
+
+# RING TREE BALANCE
+# In shift mode scan_clk clocks the ring's tree and the core's, and the
+# ring's registers, about 390 ps ahead of the core's, pulled the mean arrival
+# that the symbol inputs count from 21 ps (FF) to 34 ps (SS) early. A chain
+# of delay buffers behind the ring's clock mux brings the ring tree's mean
+# latency behind its mux to the core tree's behind its own. Both ring_clk
+# crossings and the ring ports count from the ring's own registers, so they
+# move with it.
+proc on_tree { iterm root } {
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net eq $root } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if { $iterm eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+}
+
+proc mean_latency { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [rise_latency $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+set ring_chain 0
+if { [llength $blocks] > 0 } {
+  foreach ring_root $other_roots {
+    set ring_pins {}
+    set core_pins {}
+    foreach iterm $clock_sinks {
+      if { [[[$iterm getInst] getMaster] getName] in $blocks } {
+        continue
+      }
+      if { [on_tree $iterm $ring_root] } {
+        lappend ring_pins $iterm
+      } elseif { [branch_of $iterm] ne "" } {
+        lappend core_pins $iterm
+      }
+    }
+    if { [llength $ring_pins] == 0 } {
+      continue
+    }
+    set ring_mux [$ring_root getFirstOutput]
+    set core_mux [$root_net getFirstOutput]
+    set step $delay_step
+    set last_mean ""
+    set last_chain 0
+    for { set round 0 } { $round < 6 } { incr round } {
+      sta::worst_slack -max
+      set ring_mean [expr { [mean_latency $ring_pins] - [rise_latency $ring_mux] }]
+      set core_mean [expr { [mean_latency $core_pins] - [rise_latency $core_mux] }]
+      set deficit [expr { $core_mean - $ring_mean }]
+      puts [format "ring tree balance round %d: [$ring_root getName] %.1f ps, core %.1f ps behind their muxes, %d chain buffers" \
+        $round $ring_mean $core_mean $ring_chain]
+      if { $last_mean ne "" && $ring_chain > $last_chain } {
+        set step [expr { ($ring_mean - $last_mean) / ($ring_chain - $last_chain) }]
+      }
+      if { $deficit < 0.6 * $step } {
+        break
+      }
+      set last_mean $ring_mean
+      set last_chain $ring_chain
+      set count [expr { max(1, round($deficit / $step)) }]
+      for { set index 0 } { $index < $count } { incr index } {
+        set loads {}
+        foreach iterm [$ring_root getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads $iterm
+          }
+        }
+        insert_delay $loads clock_delay_$delay_index
+        incr delay_index
+        incr ring_chain
+      }
+      estimate_parasitics -placement
+    }
+  }
+}
 detailed_placement
 
 # TIMING REPAIR
@@ -623,7 +711,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set extra [list {*}$clock_lines "clock_buffers $clock_buffers"]
+set extra [list {*}$clock_lines "clock_buffers $clock_buffers" "ring_chain_buffers $ring_chain"]
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/cts_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/cts_paths.rpt
 source flow/report.tcl

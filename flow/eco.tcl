@@ -79,6 +79,8 @@ set delay_cell HB1xp67_ASAP7_75t_L
 set delay_hold_window 2.0
 set delay_setup_room 60.0
 set slew_buffer BUFx4_ASAP7_75t_L
+set slew_setup_room 30.0
+set pin_buffer BUFx2_ASAP7_75t_L
 set setup_now $setup_before
 set hold_now $hold_before
 set changed_total 0
@@ -87,6 +89,16 @@ set drc_report $out/route_drc.rpt
 set reach [ord::microns_to_dbu 1.0]
 define_process_corner -ext_model_index 0 X
 set_thread_count 8
+
+# Repair on a loaded SPEF finds no estimates for the nets it creates or
+# splits, falls back to wire load models (EST-0027) and reads them as bare
+# pins, so a setup miss made by an edit went unseen. With global-route
+# estimates made first and the extraction read over them, untouched nets
+# keep their extracted wires and every changed net is estimated again.
+estimate_parasitics -global_routing
+puts [format "estimates: setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+  [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+read_extracted_timing $out/route.spef
 
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set slew_misses [sta::max_slew_violation_count]
@@ -118,7 +130,9 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     }
   }
   # Input pins over their slew limit on the extraction, which repair_design
-  # does not see on its own estimates, get a buffer in front of them.
+  # does not see on its own estimates, get a buffer in front of them where
+  # their setup slack allows one. At the partition such a buffer once went
+  # on the output select's mux inputs and cost 105 ps on an output path.
   set slew_loads {}
   if { $slew_misses > 0 } {
     sta::redirect_string_begin
@@ -127,7 +141,13 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     foreach line [split $slew_report \n] {
       if { [regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] &&
            [llength [get_pins -quiet $name]] > 0 && [get_property [get_pins $name] direction] eq "input" } {
-        lappend slew_loads $name
+        set setup_path [lindex [find_timing_paths -path_delay max -corner ss -through [get_pins $name]] 0]
+        set setup_slack [expr { $setup_path eq "" ? 1e6 : [$setup_path slack] * 1e12 }]
+        if { $setup_slack < $slew_setup_room } {
+          puts [format "eco: %s is over its slew limit, setup slack %.1f ps leaves no room for a buffer" $name $setup_slack]
+        } else {
+          lappend slew_loads $name
+        }
       }
     }
     puts "eco: slew buffers in front of [llength $slew_loads] pins: [lrange $slew_loads 0 9]"
@@ -141,14 +161,24 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $slew_buffer \
       -buffer_name eco_slew_ -net_name eco_slew_net_
   }
+  # A delay cell is too weak to drive a partition pin within the views'
+  # 40 ps, so a buffer follows it there.
   foreach name $delay_loads {
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $delay_cell \
+    set pin [get_pins $name]
+    insert_buffer -load_pins $pin -buffer_cell $delay_cell \
       -buffer_name eco_hold_ -net_name eco_hold_net_
+    if { [get_property [get_cells -of_objects $pin] ref_name] in $blocks } {
+      insert_buffer -load_pins $pin -buffer_cell $pin_buffer \
+        -buffer_name eco_pin_ -net_name eco_pin_net_
+    }
   }
   if { $hold_now < $eco_hold_margin } {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   }
-  if { [sta::worst_slack -max -corner ss] < $eco_setup_margin } {
+  set setup_edited [sta::worst_slack -max -corner ss]
+  puts [format "eco: after the edits setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+    $setup_edited [sta::worst_slack -min -corner ff]]
+  if { $setup_edited < $eco_setup_margin } {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2000
   }
 

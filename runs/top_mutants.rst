@@ -278,3 +278,144 @@ mutant check took 439 s against 760 s before.
    * - speed1, class-based check and the two new tests
      - 28 of 30 (survivors 5, 7)
      - 17 of 20 (survivors 90, 95, 101)
+
+Mutant 101 after the collar fix
+-------------------------------
+
+The memory-test collar fix added ``bist_mode_q`` to ``force_clock`` in the estimator,
+which moved the mutant to ``spectral_estimator.sv:149``. Its number is still 101. The
+notes above read it as the ``!rst_n`` term removed. That was wrong. The change is ``rst_n``
+stuck at 0 inside ``!rst_n``, so ``force_clock`` is always 1 and the capture, FFT,
+spectrum and peak clocks run on every edge of ``clk``. A register behind these gates can
+then differ from the RTL only if it has no enable of its own and its next state
+differs from its value in a cycle in which the RTL's gate is off. We went through
+every register of the four gated clocks for that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers with no enable of their own
+     - in a cycle with the RTL's gate off
+   * - collars of the five macros: ``bist_mode_q``, ``check_valid``, ``check_data``
+     - ``bist_mode`` is 0 and the copy already reads 0 (the fix's extra cycle), so
+       ``bist_mode_q`` and ``check_valid`` hold. ``check_data`` changes, but it is read
+       only under ``check_valid``, which is 1 only after an edge in a test, where both
+       designs clock it. ``bist_fail`` then holds too.
+   * - macros (``ce_in`` qualified)
+     - every enable is 0: the writer is inactive with nothing pending, the FFT issues
+       nothing and writes nothing, and the accumulator and peak search are idle
+   * - capture writer ``done``, FFT ``done``, accumulator ``done`` and ``pipe``, peak
+       search tag pipeline and ``done``, interpolator, square root and divider starts
+       and ``done``
+     - all 0 with 0 as next state, since each pulse ends while its phase still holds the
+       gate on
+   * - butterfly read tags and slot pipeline, ``write_enable``
+     - all 0 with 0 as next state
+   * - butterfly ``read_*``, ``input_*``, ``rom_*``, ``multiplicand``, ``weight``,
+       ``product``, ``term``, accumulator squares, peak search ``compare_address``
+     - may change, but each is read only under a tag or slot bit of the pipeline,
+       which a start refills on edges that both designs clock
+   * - capture writer ``slot``
+     - counts on every edge, where the RTL's ``slot`` stays at its value
+
+``slot`` is the writer's round-robin turn. In the RTL it is reset in the first cycle of
+``hold`` and moves only while the capture gate is on, so in the first round after a
+hold the writer serves subcarrier k mod 4 in the round's k-th cycle. In the mutant
+the turn at the start depends on the cycles since ``hold`` ended. Which samples are
+taken does not depend on the turn, but the capture ends when the last word is written,
+and when one subcarrier finishes after the others its last word waits up to three
+cycles more or less for its turn. The round, its load and the state change then move
+by as much.
+
+We ran the ten runs of the top bench on the RTL and on the mutant, applied by hand to a
+scratch copy of the RTL, in our own Verilator build (``tb/kit_cells.sv``, the
+design's file list, ``+period_ns=0.8889``), with a monitor that prints every change of
+``sc{s}_out_valid``, ``sc{s}_out_data``, ``sc{s}_in_ready`` with its ``clk`` cycle and
+every change of ``ring_out_valid`` and ``ring_out_data`` with its ``ring_clk`` cycle.
+Every run passes on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - symbol port changes (RTL)
+     - ring output changes (RTL)
+     - mutant against RTL
+   * - ``power_virus``
+     - 366,392
+     - 2,541
+     - identical
+   * - ``acquire``
+     - 654,904
+     - 8,924
+     - identical
+   * - ``late_round``
+     - 299,412
+     - 4,161
+     - identical
+   * - ``resets``
+     - 62,992
+     - 853
+     - identical
+   * - ``registers``
+     - 68
+     - 2,656
+     - identical
+   * - ``bist``
+     - 27,046
+     - 881
+     - identical
+   * - ``bist_fault``
+     - 29
+     - 156
+     - identical
+   * - ``capture_stall``
+     - 131,211
+     - 6,986
+     - differs from ring cycle 5570 on
+   * - ``full_scale``
+     - 161,296
+     - 2,185
+     - identical
+   * - ``threshold``
+     - 124,374
+     - 2,050
+     - identical
+
+A second build of both, whose monitor also printed the estimator's capture starts and
+ends with the turn at each start, confirms the cause. At the start of the two rounds
+that the bench's estimates use, both after a ``hold``, the RTL's turn is 0 and the
+mutant's is 3 and then 1. The first round's capture ends one cycle later on the mutant
+(round end at ``clk`` cycle 20,108 against 20,107), and the second round's, with the
+tone beside the stalled subcarrier 1, one cycle earlier (62,633 against 62,634). Only
+the second shows at the ports. A poll of ``STATE`` in ring cycle 5570 reads 0x10010001
+(``ACQUIRE``, one round) on the RTL and 0x10010004 (``TRACK``) on the mutant, so the
+bench's later steps start one poll earlier and the ports differ from there on. Both
+results are ``FREQ`` 0x0102e4. The symbol outputs stay identical until ``clk`` cycle
+63,499, after the new word has reached them, so the load took the same block in both.
+Every check of the run passes on both (131,949 cycles against 131,723).
+
+The mutant is therefore not equivalent, and it stays a survivor. A run that fails on
+it must tell a round end from one a few cycles later. ``STATE`` is read through the ring
+every 10 ``ring_clk`` cycles, about 112 core cycles, and the load shows at the outputs
+only where it crosses a block boundary, which a shift of one to three cycles does in
+at most three cases in 32. The specification does not fix the writer's turn at a round's
+start nor the cycles from the last capture write to the load, so the bench cannot
+predict that block. The test that would kill this mutant fixes both in the
+specification, and then places a stalled subcarrier's last sample so that the RTL's
+load lands on the last advance before a block boundary, with the new word's block
+checked by the bit-exact check.
+
+The mutant check after the fix, ``signoff run signoff/bagual_cpe.toml --only mutants
+-j 4 --out build/tb_e/fix_mutants``, drew the same 52 mutants as run1, line numbers
+aside, and passed in 336 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - fix_mutants, collar fix
+     - 28 of 30 (survivors 5, 7)
+     - 17 of 20 (survivors 90, 95, 101)

@@ -127,6 +127,9 @@ def fault_cases():
             if not line:
                 continue
             name, failing, *plusargs = line
+            unknown = [macro for macro in failing.split(",") if macro not in MACROS]
+            if unknown:
+                sys.exit(f"FAIL bist_netlist: {path} names no macro {', '.join(unknown)} in run {name}")
             mask = sum(1 << MACROS.index(macro) for macro in failing.split(","))
             cases.append({"name": name, "plusargs": ["+test=bist_fault", f"+bist_expect={mask:x}", *plusargs],
                           "expect": mask, "faults": len(failing.split(","))})
@@ -210,15 +213,21 @@ def main():
     # The bench's own memory test run holds every out_ready low in one pass, with
     # every pipeline stalled on a word. The second run holds out_ready low from
     # reset. Both repeat from all ones and from a random start, since Verilator
-    # has two states. The Icarus run starts every register at a random known
-    # value and keeps the symbol inputs and the macro contents unknown.
+    # has two states. The third holds out_ready low from reset while symbols are
+    # offered, so every output holds a refused word when the test begins. Each
+    # macro then gets a stuck column of its own. The Icarus run starts every
+    # register at a random known value and keeps the symbol inputs and the macro
+    # contents unknown.
     cases = [{"name": "bist", "plusargs": ["+test=bist"], "expect": 0, "stalled": True},
              {"name": "out_ready_low", "plusargs": ["+test=bist_fault", "+bist_expect=0", "+hold_out_ready_low"],
               "expect": 0, "hold_low": True}]
     for start, options in (("ones", ["+verilator+rand+reset+1"]), ("random", ["+verilator+rand+reset+2"])):
         cases += [dict(case, name=f"{case['name']}_{start}", plusargs=case["plusargs"] + options)
                   for case in cases[:2]]
-    cases += fault_cases()
+    cases.append({"name": "out_ready_low_in_traffic", "expect": 0, "hold_low": True, "stalled": True,
+                  "plusargs": ["+test=bist_fault", "+bist_expect=0", "+hold_out_ready_low", "+offer_symbols"]})
+    planted = fault_cases()
+    cases += planted
     cases = [dict(case, command=[binary, "+verilator+seed+1", *case["plusargs"]]) for case in cases]
     cases.append({"name": "unknown_inputs", "expect": 0, "hold_low": True,
                   "command": ["vvp", "-n", work / "xbench.vvp", "+random_state"]})
@@ -250,6 +259,9 @@ def main():
     # VERDICT
     report = [f"netlists {' '.join(map(str, netlists))}, {len(cells)} cell types",
               f"verilator build {build_s:.0f} s" if build_s else "verilator build up to date"]
+    alone = [case["expect"] for case in planted if case["faults"] == 1]
+    unplanted = [macro for bit, macro in enumerate(MACROS) if 1 << bit not in alone and not arguments.only]
+    report += [f"FAIL planted faults: no run plants a stuck column in {macro} alone" for macro in unplanted]
     failed = 0
     for case, seconds, passes, failures in results:
         seen = "; ".join(f"{macro_names(status & ALL_MACROS)} failed" if status & ALL_MACROS
@@ -258,11 +270,11 @@ def main():
                       f"{seconds:.0f} s")
         report += [f"    {failure}" for failure in failures]
         failed += bool(failures)
-    report.append(f"{'FAIL' if failed or not results else 'PASS'} bist_netlist: "
-                  f"{len(results) - failed} of {len(results)} runs passed")
+    verdict = "FAIL" if failed or unplanted or not results else "PASS"
+    report.append(f"{verdict} bist_netlist: {len(results) - failed} of {len(results)} runs passed")
     (work / "result.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
-    return 1 if failed or not results else 0
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

@@ -252,7 +252,8 @@ set boundary_hold [boundary_slack min]
 # BOUNDARY PINS
 # The worst setup and hold slack through each partition pin, read at the
 # loads on its far side: inside the partition for an input, outside it for
-# an output. A view's input pin is itself the end of its paths.
+# an output. A view's input pin is itself the end of its paths, and also
+# the start of the paths through the view's combinational arcs.
 proc far_loads { pin } {
   set partition [get_full_name [get_cells -of_objects $pin]]
   set inward [expr { [get_property $pin direction] eq "input" }]
@@ -276,6 +277,10 @@ proc worst_slack_through { pin min_max } {
     set slacks {}
     foreach end [sta::find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1] {
       lappend slacks [sta::time_sta_ui [$end slack]]
+    }
+    set slack [get_property $pin slack_$min_max]
+    if { [string is double -strict $slack] && abs($slack) < 1e9 } {
+      lappend slacks $slack
     }
   } else {
     set slacks {}

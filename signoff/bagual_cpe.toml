@@ -58,11 +58,11 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.355]
 
-# In shift mode the ring ports are timed from the ring's tree, which scan_clk
-# reaches up to 400 ps before the mean register arrival, the core tree's (391 ps
-# on the second routed top). The budgets are half the scan period, less or more
-# those 400 ps where they bind, so that they hold against the mean arrival with
-# ideal clocks and after the tree.
+# In shift mode the ring ports are timed from a ring register. The clock tree
+# stage balances the ring's tree to the core's, which sets the mean arrival, and
+# before that balance the two stood up to 400 ps apart (391 ps on the second
+# routed top). The budgets are half the scan period, less or more those 400 ps
+# where they bind, so that they hold against the mean arrival either way.
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]

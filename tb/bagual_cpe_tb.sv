@@ -1201,6 +1201,67 @@ module bagual_cpe_tb;
     $display("bist_fault: status %08x", status);
   endtask
 
+  // A macro that fails one memory test and passes the next. The collars clear their
+  // fail bits in the first cycle of bist_mode, so the second result must show every
+  // macro passing, whether or not a round or a reset came between.
+  localparam string RETEST_MACRO = "u_capture_a.";
+  localparam logic [12:0] RETEST_FAIL = 13'h0100;  // capture buffer A
+
+  task automatic retest_first(string label);
+    logic [31:0] status;
+    longint      duration;
+    sram_force_target = RETEST_MACRO;
+    sram_force_matches = 0;
+    sram_force_on = 1'b1;
+    core_cycles(2);
+    if (sram_force_matches != 1)
+      error($sformatf("%s: the stuck bit reached %0d macros, expected 1", label, sram_force_matches));
+    run_bist(40000, status, duration);
+    sram_force_on = 1'b0;
+    if (status[12:0] != RETEST_FAIL)
+      error($sformatf("%s: first memory test with a stuck bit: status %08x, expected fails %04x", label, status,
+                      RETEST_FAIL));
+    $display("%s: first memory test status %08x", label, status);
+  endtask
+
+  task automatic retest_second(string label);
+    logic [31:0] status;
+    longint      duration;
+    run_bist(40000, status, duration);
+    if (status[12:0] != 0)
+      error($sformatf("%s: second memory test on good macros: status %08x, expected no fails", label, status));
+    $display("%s: second memory test status %08x", label, status);
+    wait_ready(3000, {label, ": after the second memory test"});
+  endtask
+
+  task automatic test_bist_retest();
+    retest_first("bist_retest");
+    retest_second("bist_retest");
+  endtask
+
+  // The reset is one clk cycle long and comes while every estimator gate is off, with
+  // the controller in IDLE and no round running.
+  task automatic test_bist_retest_reset();
+    logic [31:0] value;
+    retest_first("bist_retest_reset");
+    wait_ready(3000, "bist_retest_reset: after the first memory test");
+    core_cycles(200);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_fall = cycle;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_cycles(2);
+    if (in_ready != 0 || out_valid != 0)
+      error($sformatf("bist_retest_reset: in_ready %b out_valid %b after the third edge of a one-cycle reset",
+                      in_ready, out_valid));
+    wait_ready(3000, "bist_retest_reset: after the one-cycle reset");
+    ring_read(BIST_STATUS, value);
+    if (value != 0)
+      error($sformatf("bist_retest_reset: BIST_STATUS %08x after the core reset, expected its reset value 0", value));
+    retest_second("bist_retest_reset");
+  endtask
+
   // DR-4: the stalled subcarrier's round is unchanged, and so is another's.
   task automatic estimate_once(string label);
     logic [31:0] value;
@@ -1504,6 +1565,8 @@ module bagual_cpe_tb;
       "registers": test_registers();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_retest": test_bist_retest();
+      "bist_retest_reset": test_bist_retest_reset();
       "capture_stall": test_capture_stall();
       "full_scale": test_full_scale();
       "threshold": test_threshold();

@@ -91,6 +91,22 @@ package top_bench_pkg;
   int     reference_rotation [POLARIZATIONS];
   longint checked_decisions [POLARIZATIONS];
 
+  // MACRO FAULT
+  // sram_fault forces read data bit 0 of every fakeram_256x64 whose path contains
+  // sram_force_target while sram_force_on is 1.
+  string  sram_force_target;
+  bit     sram_force_on;
+  int     sram_force_matches;
+
+  function automatic bit path_contains(string path, string text);
+    if (text.len() == 0)
+      return 1'b0;
+    for (int start = 0; start + text.len() <= path.len(); start++)
+      if (path.substr(start, start + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void error(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -376,6 +392,9 @@ package top_bench_pkg;
     latency_min = 1 << 30;
     latency_max = 0;
     latency_fixed = -1;
+    sram_force_target = "";
+    sram_force_on = 1'b0;
+    sram_force_matches = 0;
     for (int s = 0; s < SUBCARRIERS; s++) begin
       source_mode[s] = SOURCE_OFF;
       check_mode[s] = CHECK_NONE;

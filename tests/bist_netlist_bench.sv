@@ -12,15 +12,24 @@ module bist_netlist_bench;
     // OUT_READY HELD LOW
     // +hold_out_ready_low keeps a stall pending in every symbol agent, so the
     // agents themselves drive out_ready low from reset to the end of the run.
+    // +offer_symbols also offers random symbols without bubbles, so that words
+    // reach the outputs and are refused there.
     bit hold_low;
+    bit offer;
 
-    initial
+    initial begin
         hold_low = $test$plusargs("hold_out_ready_low");
+        offer = $test$plusargs("offer_symbols");
+    end
 
-    always @(negedge u_tb.clk)
+    always @(negedge u_tb.clk) begin
         if (hold_low)
             for (int s = 0; s < 4; s++)
                 top_bench_pkg::stall_cycles[s] = 1 << 30;
+        if (offer)
+            for (int s = 0; s < 4; s++)
+                top_bench_pkg::source_mode[s] = top_bench_pkg::SOURCE_RANDOM;
+    end
 
     // TEST WINDOWS
     // bist_mode is taken at the partition pins on the falling edge, and out_ready,

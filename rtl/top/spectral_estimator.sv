@@ -27,15 +27,18 @@ module spectral_estimator (
     logic logic_rst_n;
     logic result_rst_n;
     logic hold_q;
+    logic bist_mode_q;
 
     assign logic_rst_n  = rst_n && !hold;
     assign result_rst_n = rst_n && !bist_mode;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            hold_q <= 1'b0;
+            hold_q      <= 1'b0;
+            bist_mode_q <= 1'b0;
         end else begin
-            hold_q <= hold;
+            hold_q      <= hold;
+            bist_mode_q <= bist_mode;
         end
     end
 
@@ -133,6 +136,8 @@ module spectral_estimator (
     // CLOCK GATES
     // Every gate is forced on in reset and in the first cycle of hold, so the synchronous
     // reset reaches its registers, and during a memory test, so the collars see the clock.
+    // They stay on for one cycle after a test, so each collar sees its mode fall and
+    // clears its fail flag when the next test starts.
     // For the rest of a hold the control that enables the gates is held in reset, so
     // the gates stay off while the controller is in IDLE.
     logic force_clock;
@@ -141,7 +146,7 @@ module spectral_estimator (
     logic spectrum_clock;
     logic peak_clock;
 
-    assign force_clock = !rst_n || bist_mode || (hold && !hold_q);
+    assign force_clock = !rst_n || bist_mode || bist_mode_q || (hold && !hold_q);
 
     clock_gate u_capture_gate (
         .clk         (clk),

@@ -69,7 +69,7 @@ Sign-off figures are recorded in `runs/signoff.csv`.
 | static IR drop at virus power | partition 1.0%, top 1.4% | 0.70% and 1.00% | `signoff run` (ir) |
 | power on the power virus | the plan estimates 150 to 250 mW | 31.3 mW a partition, 154.5 mW for the whole | `signoff run` (power) |
 | scan | 8 chains a level, lockups between trees | 8 chains, 5 lockup latches each (32 in the partitions, 8 at the top); the shift passes through every chain of the final netlists | `make scan-shift-final` |
-| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 13 of 13 runs pass; each of the 7 planted stuck columns fails exactly its macro | `make bist-netlist` |
+| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `scripts/bist_netlist.py` on the development databases |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL at the top | every partition pin as in the RTL | pass, 1,119 of 1,119 partition inputs | top `signoff run` (equiv, rtl) |
 | cells | partition 48,000, top 30,000 (locked bounds) | 35,729 and 29,297 synthesized | `signoff run` (size) |
@@ -78,8 +78,25 @@ Sign-off figures are recorded in `runs/signoff.csv`.
 
 Required tools, all installed on the build machine: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and matplotlib in the Python that `openroad -python`
-runs (for the bump and IR pictures). The ASAP7 platform is read from `$FLOW_HOME`.
+KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
+
+Python packages outside the standard library are installed with
+
+```
+apt-get install python3-numpy python3-matplotlib python3-pytest
+```
+
+- numpy and matplotlib serve the IR maps of the own checks and the bump and hot-spot
+  pictures. These run under `openroad -python`, which reads the system Python's site
+  packages. `odb` comes with OpenROAD.
+- pytest serves the model tests in `python3`. Where `python3` is not the system
+  Python, `python3 -m pip install pytest` serves it instead.
+- `scripts/gds_picture.py` imports `klayout` from the installed tools' Python at
+  `$PYTHON_EXE`. The scripts that make runs under `$PYTHON_EXE` need only the standard
+  library.
+
+`make signoff` and `make own-checks` run `make python-packages` first. It fails with
+`missing Python package NAME for INTERPRETER` before any stage or check starts.
 
 The test command is `make test`. It runs the model tests, the sign-off function
 checks (`signoff run --only lock,design,bench,coverage,mutants`, coverage included) at
@@ -98,6 +115,7 @@ results are in `build/LEVEL/`.
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
 | `make signoff` | every level to GDS, `signoff run` at the partition and then the top, and the own checks |
 | `make own-checks` | four-state reset simulation, scan shift, flat timing with its comparison against the partition views, BIST on the netlists, physical targets, IR maps |
+| `make bench-retest` | the top bench's runs `bist_retest` and `bist_retest_reset` on the RTL, in which one macro fails a memory test and must pass the next |
 | `make ir-hot-spots` | the worst bins of power and static drop at both levels, with the cells in them |
 
 ## Documents
@@ -127,8 +145,10 @@ figures. The items open:
 - flat timing, hold in shift mode at FF, 5.0 ps short on the same class of path;
 - the views' and flat timing's readings at the partition pins, not yet within a few ps.
 
-Known weaknesses, listed in `doc/integration.rst`: memory-test collars keep their mode
-flag after a test until their gated clock runs again, so a second memory test without a
-round between does not clear an earlier failure (found by reasoning, not shown by a
-run); the top's mutant 101 (`force_clock` without its reset term) survives; the
-planted memory faults reach seven of the 13 macros, one stuck column each.
+Known weaknesses, listed in `doc/integration.rst`: the top's mutant 101 (the `rst_n` of
+`force_clock`'s `!rst_n` stuck at 0, which holds the estimator's gates on) survives,
+and a run shows that it moves a round's end by a few cycles without failing; the
+planted memory faults are stuck columns only, one in each of the 13 macros.
+
+Both runs of `make bench-retest`, `bist_retest` and `bist_retest_reset`, pass since the
+estimator's gates stay on for one cycle after each memory test.
