@@ -45,9 +45,11 @@ set symbol_outputs [get_ports {sc*_in_ready sc*_out_valid sc*_out_data[*]}]
 set_output_delay {*}$shift -max 355 $symbol_outputs
 set_output_delay {*}$shift -min 0 $symbol_outputs
 
-# The ring ports count from a ring register, as in the functional mode. The
-# clock tree stage balances the ring's tree to the core's, which sets the mean.
-set ring [list -clock scan_clk -reference_pin [get_pins {u_ring_station.out_valid*/CLK}]]
+# The ring ports count from the mean arrival too, since the clock tree stage
+# balances the ring's tree to the core's. Counted from a ring register, they
+# stood 49 ps late at SS, where the ring's chain of delay buffers slows more
+# than the core tree.
+set ring $shift
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs

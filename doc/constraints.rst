@@ -275,13 +275,14 @@ is a false path inside one clock. Its proof is the shift simulation of
 ``scripts/scan_shift.py`` on the final netlists, in which every one of these registers
 loads its scan input while ``scan_en`` is 1.
 
-The ring ports are timed in ``shift`` from a ring register's clock pin, not from the
-mean arrival of ``scan_clk``, which the core tree sets. The sign-off budgets of these
-ports, which count from the mean arrival, are therefore 0 to 4.60 ns for inputs and
-0.40 to 5.0 ns for outputs: the ring's half scan period, less or more up to 400 ps
-between the trees where that binds, so that they hold with ideal clocks as well as
-after the tree. The trees stood 320 ps apart on the first routed top and 391 ps on the
-second.
+The ring ports are timed in ``shift`` from the mean arrival of ``scan_clk``, like every
+other port, since the clock tree stage balances the ring's tree to the core's. Their
+sign-off budgets are 0 to 4.60 ns for inputs and 0.40 to 5.0 ns for outputs: the
+ring's half scan period, less or more the 400 ps that the trees stood apart before
+that balance (320 ps on the first routed top and 391 ps on the second). The first
+release run counted them from a ring register, which the balance left 49 ps after the
+mean at SS, and sign-off's constraint check then read the input window from +49 ps and
+the output window to 4.951 ns.
 
 Flow constraints
 ~~~~~~~~~~~~~~~~

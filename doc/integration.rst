@@ -159,9 +159,9 @@ these figures from its own side of each pin.
      - 0 to 4.60 ns
      - 0.40 to 5.0 ns
 
-In ``shift`` the ring ports count from the ring's own tree, which ``scan_clk`` reaches
-up to 400 ps before the core registers that set the mean arrival. The figures in the
-last row are the ring's half period narrowed by those 400 ps, against the mean. The
+In ``shift`` the ring ports count from the mean arrival like the others, since the
+ring's tree is balanced to the core's. The figures in the last row are the ring's half
+period narrowed by the 400 ps that the trees stood apart before that balance. The
 functional ports reach only deselected scan mux inputs in ``shift``, so their figures
 there serve only the hold checks. ``rst_n`` and ``ring_rst_n`` are asynchronous and
 have no budget. Their path to the first stage of the reset synchronizer is bounded to

@@ -58,11 +58,10 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.355]
 
-# In shift mode the ring ports are timed from a ring register. The clock tree
-# stage balances the ring's tree to the core's, which sets the mean arrival, and
-# before that balance the two stood up to 400 ps apart (391 ps on the second
-# routed top). The budgets are half the scan period, less or more those 400 ps
-# where they bind, so that they hold against the mean arrival either way.
+# In shift mode the ring ports count from the mean arrival, since the clock tree
+# stage balances the ring's tree to the core's. Before that balance the two
+# stood up to 400 ps apart (391 ps on the second routed top), and the budgets are
+# half the scan period, less or more those 400 ps where they bind.
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
