@@ -264,23 +264,24 @@ Clocks
      - ``clk``
      - 888.888 ps (1.125 GHz)
      - ``func``
-     - 554.1 / 410.7 / 327.3 ps
+     - 580.0 / 429.8 / 342.6 ps
    * - ``ring_clk``
      - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - ``func``
-     - 162.2 / 117.4 / 91.6 ps
+     - 629.3 / 454.0 / 350.7 ps
    * - ``scan_clk``
      - ``scan_clk``
      - 10 ns
      - ``shift``
-     - 520.6 / 385.1 / 306.2 ps
+     - 631.3 / 462.1 / 364.0 ps
 
 The insertion delays are the sign-off tool's mean clock arrivals at the top's
-registers, from which the port budgets count, in the full run (``make signoff`` at
-commit f48ab66). Sign-off times the partitions by their Liberty views. Each view comes
+registers, from which the port budgets count, in the release run (``make signoff`` at
+commit 1906959). The ring's tree is balanced to the core's by a chain of delay buffers
+behind its clock mux. Sign-off times the partitions by their Liberty views. Each view comes
 with the mean late latency of the partition's registers behind its ``clk`` pin
-(384.4 ps in the slow view), and the top's own registers are balanced to it, so that
+(402.8 ps in the slow view), and the top's own registers are balanced to it, so that
 the port budgets of both levels count from the same edge.
 
 .. list-table::
@@ -291,13 +292,13 @@ the port budgets of both levels count from the same edge.
      - final clock report, SS
      - final clock report, FF
    * - ``subcarrier_cpe``, from its ``clk`` pin
-     - 367.6 / 274.3 / 221.3 ps
-     - 332.9 to 415.5 ps
-     - 199.2 to 257.7 ps
+     - 384.5 / 286.7 / 230.7 ps
+     - 345.1 to 435.1 ps
+     - 202.3 to 264.3 ps
    * - ``bagual_cpe``, own registers from its ``clk`` pin
-     - 554.1 / 410.7 / 327.3 ps
-     - 501.2 to 615.6 ps
-     - 296.7 to 362.8 ps
+     - 580.0 / 429.8 / 342.6 ps
+     - 506.8 to 651.9 ps
+     - 302.4 to 383.4 ps
 
 The clock report figures are the flow's earliest and latest clock latency over the
 level's registers.
@@ -360,15 +361,15 @@ levels add, so the limit is shared out.
      - virus power
    * - ``subcarrier_cpe``, from its M7 pins
      - 1.0%
-     - 0.70% (4.9 mV)
-     - 31.3 mW a partition
+     - 0.80% (5.6 mV)
+     - 31.4 mW a partition
    * - ``bagual_cpe``, from the bumps to every cell and partition pin
      - 1.4%
-     - 1.00% (7.0 mV)
-     - 154.5 mW for the whole block
+     - 1.13% (7.9 mV)
+     - 155.4 mW for the whole block
    * - sum
      - 2.4%, which is 3% at 1.25 times the power
-     - 1.70%
+     - 1.93%
      -
 
 The virus power splits as below, in mW. Leakage is 0.04 mW at each level and counts
@@ -386,18 +387,18 @@ within the groups.
    * - ``subcarrier_cpe``
      - 3.8
      - 5.1
-     - 16.2
+     - 16.3
      - 6.2, its two SRAMs
-     - 31.3
+     - 31.4
    * - ``bagual_cpe``
-     - 3.4
+     - 3.5
      - 3.3
-     - 3.9
-     - 143.9, its five SRAMs and the four partitions
-     - 154.5
+     - 4.3
+     - 144.3, its five SRAMs and the four partitions
+     - 155.4
 
-The top's own logic thus takes about 10.6 mW. The figures are from ``make signoff`` at
-commit f48ab66, whose top IR run fed the grid at the bump feed points above (48 for VDD
+The top's own logic thus takes about 11.1 mW. The figures are from ``make signoff`` at
+commit 1906959, whose top IR run fed the grid at the bump feed points above (48 for VDD
 and 46 for VSS). They are estimates, because the SRAM macros count with the
 specification's power figures (3 mW per 128x64, 4 mW per 256x64 and 2.5 mW per 256x32
 macro) in place of a model.
@@ -603,12 +604,12 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
   the partition's limit on its data inputs, and the fast model at a sharp edge. Every
   data input pin carries ``max_transition`` 40 ps.
 * Each corner's session also writes ``LEVEL_CORNER.clock``, the level's mean late
-  register latency. The top balances its own registers to the partition's, 384.4 ps at
+  register latency. The top balances its own registers to the partition's, 402.8 ps at
   SS. ``make views`` copies the top's files into ``build/views/bagual_cpe/``, and the
   partition's stay with its flow views in ``build/subcarrier_cpe/views/``.
 * ``write_timing_model`` takes no derate, so the setup and hold values of the views in
-  the full run lack the 5% derates of the partition's own paths. The flow now adds
-  them to the check values, which has not yet been through a full run.
+  the third pass lacked the 5% derates of the partition's own paths. The flow adds
+  them to the check values since the release run.
 * The kit's three SRAM macros (``fakeregfile_128x64`` in the partition,
   ``fakeram_256x64`` and ``fakeram7_256x32`` at the top) have only a typical Liberty
   view, which the flow reads at every corner with a 10% derate on the macros' own
@@ -663,12 +664,9 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
 ``scripts/boundary_agreement.py`` compares both readings pin by pin in every mode
 and corner that flat timing runs. It fails when a model reads better than flat timing
 by more than 0.2 ps (the rounding of the tables) at any pin, or leaves a check out that
-flat timing makes. The table gives what remains, as the models' slack minus flat slack
-(negative where the models are pessimistic), lowest to highest over ``func`` and
-``shift``. It comes from one run on the development databases of the working tree at
-commit 2665e8c, not from a sign-off run. The models were written again from the
-partition's final database, and both timings ran on the top's final database, which
-is older than the partition's.
+flat timing makes. The table gives the models' slack minus flat slack (positive where
+the models read better), lowest to highest over ``func`` and ``shift``, from ``make
+flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
 
 .. list-table::
    :header-rows: 1
@@ -679,122 +677,109 @@ is older than the partition's.
      - setup, FF
      - hold, FF
    * - ``in_data``
-     - -34.5 to -25.6 ps
-     - -9.3 to -1.7 ps
-     - -10.6 to -6.7 ps
-     - -4.6 to -0.5 ps
+     - -0.2 to +6.0 ps
+     - -40.6 to -33.9 ps
+     - +14.6 to +17.3 ps
+     - -26.6 to -23.2 ps
    * - ``in_valid``
-     - -36.1 to -29.4 ps
-     - -3.0 to -0.2 ps
-     - -9.8 to -8.4 ps
-     - -3.4 to -0.8 ps
+     - -10.4 to +4.2 ps
+     - -37.1 to -20.7 ps
+     - +0.7 to +15.3 ps
+     - -25.9 to -11.8 ps
    * - ``in_ready``
-     - -7.6 to -1.2 ps
-     - -21.6 to -19.9 ps
-     - -2.3 to -1.1 ps
-     - -9.7 to -7.8 ps
+     - -44.4 to -30.2 ps
+     - -3.1 to +12.3 ps
+     - -26.3 to -12.0 ps
+     - +0.4 to +13.9 ps
    * - ``out_data``
-     - -10.9 to -2.2 ps
-     - -157.4 to -3.2 ps
-     - -5.8 to -1.5 ps
-     - -87.2 to -2.2 ps
+     - -46.5 to -27.3 ps
+     - -122.5 to +14.4 ps
+     - -30.6 to -10.4 ps
+     - -59.0 to +14.9 ps
    * - ``out_valid``
-     - -6.9 to -1.3 ps
-     - -7.0 to -3.1 ps
-     - -3.2 to -1.0 ps
-     - -9.4 to -2.0 ps
+     - -39.6 to -25.9 ps
+     - -3.2 to +11.9 ps
+     - -27.6 to -12.4 ps
+     - -2.3 to +13.5 ps
    * - ``out_ready``
-     - -19.6 to -12.4 ps
-     - -4.5 to -0.8 ps
-     - -2.6 to -0.1 ps
-     - -4.7 to -2.0 ps
-   * - configuration and status (``cfg_*``, ``sts_*``, ``quad_*``, ``freq_*``)
-     - -89.3 to -0.1 ps
-     - -73.8 to -0.7 ps
-     - -25.3 to -0.6 ps
-     - -42.2 to -0.3 ps
-   * - raised power (``rp_*``)
-     - -1.8 to -0.3 ps
-     - -3.3 to -2.0 ps
-     - -2.0 to -1.1 ps
-     - -1.7 to -0.9 ps
+     - -12.9 to +3.9 ps
+     - -24.2 to -6.2 ps
+     - -1.3 to +14.5 ps
+     - -18.0 to -3.7 ps
+   * - configuration
+     - -90.6 to -1.5 ps
+     - -69.6 to +0.6 ps
+     - -40.0 to +8.2 ps
+     - -39.8 to -0.2 ps
+   * - ``rp_*``
+     - -3.0 to -0.7 ps
+     - -3.0 to -1.1 ps
+     - -2.5 to -1.3 ps
+     - -1.5 to -0.4 ps
    * - ``rst_n``
-     - -25.1 to -2.9 ps
-     - -9.7 to -0.9 ps
-     - -2.0 to -1.1 ps
-     - -4.8 to -0.9 ps
-   * - memory test (``bist_*``)
-     - -29.6 to -5.6 ps
-     - -15.9 to -0.8 ps
-     - -13.4 to -1.2 ps
-     - -12.3 to -0.2 ps
-   * - scan (``scan_in``, ``scan_out``)
-     - -27.3 to -2.1 ps
-     - -21.3 to -2.5 ps
-     - -11.1 to -0.7 ps
-     - -10.1 to -1.2 ps
+     - -43.8 to -26.7 ps
+     - -9.2 to -6.6 ps
+     - -26.9 to -11.9 ps
+     - -11.0 to -9.6 ps
+   * - memory test
+     - -32.3 to -6.5 ps
+     - -7.9 to -0.9 ps
+     - -26.3 to -1.0 ps
+     - -10.1 to -1.3 ps
+   * - scan
+     - -26.2 to -22.2 ps
+     - -7.2 to -3.6 ps
+     - -8.9 to -1.4 ps
+     - -7.7 to -2.8 ps
 
-* Before these steps, the same comparison read the models up to 156.6 ps better at
-  hold on ``out_data`` and 54.0 ps on the symbol inputs at SS, and up to 31.4 ps better
-  at setup on ``out_data``.
-* Flat timing checks ``scan_in[3]`` of every partition in ``shift`` (slack above
-  4.5 ns), and the models, written from the functional SDC with ``scan_en`` at 0, do
-  not. The comparison fails on these 16 checks, so this gap stays open.
+The models still read better at 2,031 pin checks, by at most 17.3 ps, so the check
+fails and stands in the pending list. The early arcs removed the out_data hold
+difference of up to 157 ps. What remains has a pattern: the inputs' setup and the
+outputs' hold read better, and the inputs' hold and the outputs' setup worse, as if
+the models clocked the partition's registers about 15 ps later than flat timing does
+at FF. The stated margins were measured on development databases whose top and
+partition came from different runs, and they do not cover it. Until it is corrected,
+flat timing stays the check on the boundary paths, and the chip should not rely on the
+fast model's input setup and output hold values within 18 ps.
+
+* Before these steps, the same comparison on the development databases read the
+  models up to 156.6 ps better at hold on ``out_data`` and 54.0 ps on the symbol inputs
+  at SS, and up to 31.4 ps better at setup on ``out_data``.
+* On those databases flat timing also checked ``scan_in[3]`` of every partition in
+  ``shift``, where the models have no check. On the release run's databases no check
+  of flat timing was missing on the models.
 * The top's own models get the same early arcs. We did not compare them with flat
   timing at the top's ports, so they carry no stated margin.
 
 Open items
 ----------
 
-The block is not signed off. ``make signoff`` at commit f48ab66 on a clean clone gave
-FAIL at both levels. The partition failed only the port register skew of its eight
-chain end latches (53.6 ps at SS against 44.4 ps), which open while ``clk`` is low and
-launch ``scan_out`` from that edge. With those latches listed as registers clocked
-apart, the partition's own run on the same databases gave SIGNOFF PASS, and PASS with
-``--release``. The top stays FAIL on the items below, which are the rows of the
-sign-off pending list.
+The block is not signed off. ``make signoff`` at commit 1906959 on a clean clone, with
+sign-off and the own checks run again at commit c2f6ef9 on the same databases, gave
+SIGNOFF PASS at the partition, and PASS with ``--release``. The top fails one item,
+which stands in the sign-off pending list at each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``bagual_cpe``, hold at FF in ``shift``
-     - 4.1 ps short at 35 of 8,291 endpoints (55.5 ps in all), from the top's
-       ``sc*_in_data`` and ``sc*_in_valid`` ports to the partitions' pins, worst
-       ``sc0_in_data[12]`` to ``u_sc0/in_data[12]``
-   * - ``bagual_cpe``, slew at SS in ``func``
-     - ``u_sc3/bist_address[4]`` 68.8 ps and ``u_sc3/bist_address[3]`` 59.2 ps against
-       40 ps, on long nets from the BIST controller
-   * - ``bagual_cpe``, slew at TT in ``func``
-     - the same two pins, 49.9 ps and 43.6 ps
-   * - ``bagual_cpe``, slew at FF in ``func``
-     - ``u_sc3/bist_address[4]``, 40.02 ps
-   * - ``bagual_cpe``, slew at SS in ``shift``
-     - the same two pins, 68.8 ps and 59.2 ps
-   * - ``bagual_cpe``, slew at TT in ``shift``
-     - the same two pins, 49.9 ps and 43.6 ps
-   * - ``bagual_cpe``, slew at FF in ``shift``
-     - ``u_sc3/bist_address[4]``, 40.02 ps
-   * - flat timing (``make flat-sta``)
-     - hold at FF in ``shift`` 5.0 ps short, from ``sc2_in_valid`` to
-       ``u_sc2/u_input_queue.arrival_valid``. Setup at SS in ``func`` passes by
-       10.7 ps and hold at FF in ``func`` by 5.2 ps.
-   * - agreement of the partition views with flat timing
-     - at the partition pins, input setup at SS reads 24 to 32 ps better on the views,
-       output setup 6 to 19 ps worse, and hold at FF on ``out_data`` up to 160 ps
-       better
+   * - ``bagual_cpe``, hold in ``shift`` at SS, TT and FF
+     - 24.2, 15.9 and 11.0 ps short at 15 of 8,293 endpoints, from ``ring_in_valid``
+       and ``ring_in_data`` to the ring station's input registers, worst
+       ``ring_in_data[0]`` to ``u_ring_station.in_data[0]``
 
-The shift hold misses come from the flow's hold repair, which counted those inputs
-from the core tree, while ``shift`` counts them from the mean over the core and ring
-trees, 21 ps earlier at FF. The slew limits were left by the ECO, which judged them on
-its own estimates. The flow now takes the symbol inputs 35 ps early for hold repair
-and buffers every input pin over its limit on the extraction, and the views add the
-derates to their checks. None of this has yet been through a full run.
+The ring's clock tree is now balanced to the core tree's, so in ``shift`` the ring
+ports count from the mean arrival of ``scan_clk``, and the ring station's input
+registers take that clock about 140 ps after the reference register at SS. The flow
+repairs hold in ``func`` only, where the same paths keep +26.0 ps at SS and +7.1 ps
+at FF. The next step is to take the ring inputs about 55 ps early in the flow's hold
+repair, which costs a few buffers on nine ports.
 
-Every other check of the top's run passed or did not apply. Its worst setup slack is +19.0 ps at SS and
-its worst hold slack in ``func`` +5.2 ps at FF. The partition's worst slacks are
-+10.7 ps for setup at SS and +5.4 ps for hold at FF in ``shift``.
+Every other check of the top's run passed or did not apply. Its worst setup slack is
++7.5 ps at SS, and its worst hold slack +4.2 ps at FF in ``func``. In ``shift`` every
+other endpoint, the symbol inputs among them, keeps at least +4.8 ps at FF. The partition's worst slacks are +7.2 ps for setup at
+SS and +5.0 ps for hold at FF in ``shift``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -44,3 +44,209 @@ Changes
   passes after, as does ``bist_retest_reset`` (``make bench-retest``).
 * ``make bist-netlist`` plants a stuck column in each of the 13 macros, and ``make
   signoff`` checks the Python packages of its own checks before any stage starts.
+
+Build
+-----
+
+``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` from a clean clone of ``1906959`` with an
+empty build folder built both levels to GDS in 2 hours 15 minutes. Flow figures are the
+flow's own extraction, which reads every endpoint within 0.5 ps of sign-off's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition setup / hold (ps)
+     - top setup / hold (ps)
+   * - synthesis
+     - 35,726 cells
+     - 29,341 cells
+   * - placement
+     - +6.1 / -0.3
+     - +19.9 / +4.0
+   * - clock tree
+     - +5.1 / +9.1, 457 clock buffers
+     - -3.8 / +9.6, 639 clock buffers, 25 of them the ring's chain, 970 hold buffers
+   * - global route
+     - -4.1 / +10.0
+     - -25.2 / +10.0
+   * - detailed route
+     - +7.2 / +5.0, no router marker
+     - +8.1 / -5.0, no router marker
+   * - ECO
+     - nothing to do
+     - +7.5 / +4.7, 50 delay cells each followed by a ``BUFx2`` at a partition input,
+       three slew buffers, 435 cells changed
+   * - final
+     - +7.2 / +5.0, utilization 57.8% without fill
+     - +7.5 / +4.7
+
+The eight select copies took the partition's routed output setup from -14.3 ps (third
+pass) to +7.2 ps, so its ECO had nothing to repair. At the top the clock tree and
+global route read the partition's ``bist_mode`` pins 4 to 25 ps short at SS, on
+global-route estimates that were 33 ps pessimistic against the extraction there. The
+routed top read +8.1 ps.
+
+The top's ECO put a delay cell and a buffer in front of 50 partition inputs within
+2 ps of missing hold on the extraction, and its slew step buffered three
+``u_sc3/bist_address`` pins. The setup it judged after the edits, on the extraction
+with estimates for the edited nets, was +8.1 ps, so no setup repair ran. The tree
+stage placed 970 hold buffers, against 505 on the development top before the views
+carried their stated hold margins. We did not trace which margin drew them.
+
+Ring tree balance
+-----------------
+
+The chain behind the ring's clock mux took 25 ``BUFx2`` and left the ring tree 6.7 ps
+short of the core tree behind their muxes at SS on the tree's estimated wires. Counted
+from the clock pins, as sign-off counts the port references, the two trees are these
+(``scripts/tree_arrivals.tcl``, which reads the final database and its extraction with
+the functional constraints, one corner a session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - ``clk`` tree, SS / TT / FF
+     - ``ring_clk`` tree, SS / TT / FF
+   * - development top, before the balance
+     - 616.1 / 462.4 / 373.6 ps
+     - 165.4 / 120.6 / 95.0 ps
+   * - ``make signoff`` at ``1906959``
+     - 580.0 / 429.8 / 342.6 ps
+     - 629.3 / 454.0 / 350.7 ps
+
+The ring tree now comes 49 ps after the core's at SS and 8 ps at FF. The balance
+measured each tree behind its own mux, on estimated wires and over the registers below
+the core tree's taps, while these figures count from the clock pins, on the extraction
+and over every register. We did not split the 49 ps between those differences. Sign-off's mean arrival of ``scan_clk`` in
+``shift`` is 631.3 / 462.1 / 364.0 ps. With no allowance on the symbol inputs, every
+endpoint in ``shift`` but the ring inputs below keeps at least +4.8 ps of hold at FF.
+
+The balance costs 25 clock buffers. The 35 ps allowance that it replaces had cost
+2,524 hold buffers in the run at ``2665e8c``, and the top's placed cells came to 31,452
+here against 32,573 there. Setup at SS is +7.5 ps against +4.1 ps there.
+
+Sign-off
+--------
+
+In the make run at ``1906959`` the partition's ``signoff run --record -j 7`` gave
+SIGNOFF PASS, 29 checks passed. The top's gave FAIL on one check of 30, ``sdc``:
+
+.. code-block:: text
+
+   FAIL  sdc          20 of 22 items passed, 454 s
+           fail input_delay/shift: ring_in_data[0], ring_in_data[1], ring_in_data[2] and 6 more:
+             [0.04928, 5.049] ns against the mean clock arrival at SS (min at most 0, max at least 4.6)
+           fail output_delay/shift: ring_out_data[0], ring_out_data[1], ring_out_data[2] and 6 more:
+             [-0.04928, 4.951] ns against the mean clock arrival at SS (min at most 0.4, max at least 5)
+
+The shift constraints counted the ring ports from a ring register's clock pin, which
+the ring tree's balance had moved from 400 ps before the mean arrival to 49 ps after
+it. Commit ``c2f6ef9`` counts them from the mean, like every other port. It changes no
+stage input, so ``make -j2 signoff`` in the same clone at ``c2f6ef9`` rebuilt nothing
+and ran both sign-offs and the own checks again on the same databases. The partition
+gave SIGNOFF PASS again, and ``signoff run --release -j 4`` on its databases PASS, 30
+checks. The top passed ``sdc`` and failed ``slack``, 33 of 36 items:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 171 s
+           fail hold/shift/SS: -0.024173 ns (at least 0), ring_in_data[0] to
+             u_ring_station.in_data[0]$_SDFF_PN0_/D; 15 of 8293 endpoints miss, by 0.1634 ns in all
+           fail hold/shift/TT: -0.015867 ns ..., 15 of 8293 endpoints miss, by 0.09899 ns in all
+           fail hold/shift/FF: -0.010989 ns ..., 15 of 8293 endpoints miss, by 0.06196 ns in all
+
+Counted from the mean, a ring input may change at the mean edge, and the ring
+station's input registers take ``scan_clk`` about 140 ps later at SS (727.4 ps early
+arrival against 587.2 ps at the reference register, ``core_config[96]``). Their paths
+already hold three hold buffers, which the flow placed against the functional mode, in
+which the same path has +26.0 ps at SS and +7.1 ps at FF. The flow cannot time
+``shift``, so it never saw the 50 ps (SS) to 18 ps (FF) between the modes. The top's
+``--release`` run was not made, since its recorded run had failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup slack, ``func``, SS / TT / FF
+     - +7.2 / +88.2 / +119.1 ps
+     - +7.5 / +144.8 / +235.7 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +30.6 / +17.9 / +5.5 ps
+     - +26.0 / +12.3 / +4.2 ps
+   * - hold slack, ``shift``, SS / TT / FF
+     - +16.1 / +8.8 / +5.0 ps
+     - -24.2 / -15.9 / -11.0 ps at the ring inputs, at least +13.0 / +11.9 / +4.8 ps
+       elsewhere
+   * - static IR drop at virus power
+     - 0.80% (5.6 mV)
+     - 1.13% (7.9 mV)
+   * - power on the power virus
+     - 31.4 mW
+     - 155.4 mW for the whole block
+   * - cells, synthesized / placed
+     - 35,726 / 37,656
+     - 29,341 / 31,452
+   * - SLVT share of cells
+     - 0.5%
+     - 0.2%
+   * - clock slew at TT, port-register skew
+     - 53.4 ps, 15.1 ps
+     - 34.9 ps, 50.4 ps
+
+Own checks
+----------
+
+``make own-checks`` ran in the make run at ``c2f6ef9`` on the same databases. Every
+check passed but flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Python packages
+     - present, before any stage started
+   * - four-state reset (``make xcheck``)
+     - no checked output unknown after reset at either level
+   * - memory test after a failing one (``make bench-retest``)
+     - ``bist_retest`` and ``bist_retest_reset`` pass
+   * - scan shift on the final netlists
+     - 8 chains, 2,539 of 2,539 scan flops in the partition and 13,906 of 13,906
+       through the whole block
+   * - BIST on the final netlists
+     - 21 of 21 runs: every clean run passes all 13 macros, ``out_ready`` low with
+       words held in every output included, and each of the 13 planted stuck columns
+       fails exactly its macro
+   * - physical targets
+     - utilization 57.8%, SLVT area 0.5% and 0.2%, channels 8.64 um, aspect ratio
+       1.300
+   * - IR maps
+     - worst drop 0.802% at the partition and 1.130% at the top
+   * - flat timing
+     - ``func`` passes (setup +7.2 ps at SS, hold +4.9 ps at FF); ``shift`` misses hold
+       by 13.2 ps at SS and 5.7 ps at FF at the ring station's inputs
+   * - views against flat timing
+     - FAIL: 2,031 pin checks read better on the views, at most 17.3 ps
+       (``doc/integration.rst``, timing models at the partition pins)
+
+The views' residue has a pattern: at FF the inputs' setup and the outputs' hold read
+12 to 17 ps better and the inputs' hold and the outputs' setup 17 to 30 ps worse, as
+if the views clocked the partition's registers about 15 ps later than flat timing
+does. The stated margins were measured on development databases whose top and
+partition came from different runs and do not cover it. We did not find the cause in
+this pass.
+
+Open
+----
+
+* Top hold in ``shift`` at the 15 ring inputs, and flat timing's hold in ``shift`` on
+  the same paths. The flow repairs hold only in ``func``. The next run takes the ring
+  inputs early in the flow's hold repair (trial below).
+* The views' 15 ps clock offset at FF against flat timing.
+* Top mutant 101 survives (``runs/top_mutants.rst``).
+* Item 8 of the plan, one clean ``make signoff`` with PASS at both levels, is not met:
+  the top fails, and the second make run reused the first one's databases.

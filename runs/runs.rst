@@ -178,3 +178,33 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``third_pass.rst``
+   * - partition, fourth pass: eight output select copies, in ``make signoff`` at ``1906959``
+     - ``subcarrier_cpe``
+     - final, then ``signoff run`` (PASS, and PASS again at ``c2f6ef9``)
+     - +7.2
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,632
+     - ``fourth_pass.rst``
+   * - top, fourth pass, in the same run: ring tree balanced, ECO on the extraction
+     - ``bagual_cpe``
+     - final, then ``signoff run`` (FAIL on the ring ports' shift windows)
+     - +7.5
+     - 0
+     - +4.8 (shift), +4.2 (func)
+     - 0
+     - 0
+     - 4,136
+     - ``fourth_pass.rst``
+   * - flat timing, fourth pass, and its comparison with the views
+     - both
+     - ``make flat-sta`` at ``c2f6ef9``
+     - +7.2
+     - 0
+     - -13.2 (shift, SS), +4.9 (func, FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``fourth_pass.rst``

@@ -16,63 +16,62 @@ column with the top's logic, the capture stack and the FFT and spectrum stack. T
 routed partition is in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
-The RTL was frozen at commit `0e876a0`. Since then the partition's port stages
-changed once, for the reason that sign-off's setup reports at the slow corner gave:
-`in_valid` and `in_data` now go into a register at the west edge, and `out_ready`
-reaches only control registers ahead of a two-entry output queue, so no symbol port
-reaches a clock-gate enable. Pin timing, handshake and latency are unchanged.
+The RTL was frozen at commit `0e876a0`. Since then it changed three times, each for
+a failing run: the partition's port stages register `in_valid` and `in_data` at the
+west edge and keep `out_ready` away from clock-gate enables, the output queue's select
+is held in eight copies of 16 bits each, and the estimator's clock gates stay on for
+one cycle after a memory test, so that the next test clears its fail flags. Pin
+timing, handshake and latency are unchanged.
 
-**Release 1.0 is not signed off.** One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`
-from a clean clone of commit `f48ab66` built both levels to GDS and ran sign-off and
-the own checks (`runs/third_pass.rst`). Both levels ended SIGNOFF FAIL there:
+**Release 1.1 is not signed off.** One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` from
+a clean clone of commit `1906959`, with an empty build folder, built both levels to
+GDS and ran sign-off. Commit `c2f6ef9` changed only the top's shift-mode constraints,
+which no stage reads, and `make signoff` at that commit in the same clone rebuilt
+nothing and ran sign-off and the own checks again (`runs/fourth_pass.rst`).
 
-- The partition failed only the port-register skew of the eight new lockup latches
-  that end its scan chains (53.6 ps from the registers' mean against 44.4 ps). They
-  open while `clk` is low and `scan_out` is timed from that edge, so they are now
-  listed as registers clocked apart (commit `dc31e82`). On the same databases the
-  partition's own `signoff run --record` then gave **SIGNOFF PASS** (29 checks), and
-  `signoff run --release` PASS (30 checks).
-- The top fails two items, both in `signoff/pending`: hold in shift mode at FF, 4.1 ps
-  short at 35 partition input pins, and slew at two `u_sc3` pins (68.8 and 59.2 ps
-  against the partition views' 40 ps limit). Flat timing misses the same shift hold
-  by 5.0 ps. Fixes for both are in the flow since commit `062083e` and have not been
-  through a full run.
-- The top's timing on the partition views and flat timing still disagree at the
-  partition pins by up to 32 ps at setup and, on `out_data`, up to 165 ps at hold
-  (pending row `boundary_agreement`). Flat timing is the check for those paths, and it
-  passes in `func` at both corners.
+- The partition gave **SIGNOFF PASS** (29 checks) in both runs, and `signoff run
+  --release` PASS (30 checks). Setup +7.2 ps at SS, hold +5.0 ps at FF, IR 0.80%.
+- The top fails one item, hold in shift mode at the ring inputs: 24.2 ps short at SS,
+  15.9 ps at TT and 11.0 ps at FF, at 15 endpoints in the ring station. The ring's
+  clock tree is now balanced to the core tree's, so the ring ports count from the mean
+  arrival like the others, and the flow, which times only the functional mode, did not
+  see how much later the ring's input registers are clocked in shift. Everything
+  else passed. In shift every other endpoint, the symbol inputs among them, keeps at
+  least +4.8 ps of hold at FF, with no allowance on the symbol inputs.
+- The top's `--release` run was not made.
 
 Everything still open, with its figure and cause, is in `signoff/pending` and in the
 open items of `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` at `f48ab66` unless the last column says otherwise.
+Figures come from `make signoff` at `1906959`, with sign-off and the own checks run
+again at `c2f6ef9` on the same databases, unless the last column says otherwise.
 Sign-off figures are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +10.7 ps at the partition, +19.0 ps at the top | `signoff run` at each level |
-| hold at FF, functional | >= 0 | +6.1 ps at the partition, +5.2 ps at the top | same |
-| hold in shift mode | >= 0 | +5.4 ps at the partition; -4.1 ps at the top at FF (pending) | same |
-| flat timing across both levels | >= 0 | func setup +10.7 ps at SS, hold +5.2 ps at FF; shift hold -5.0 ps at FF (pending) | `scripts/flat_sta.tcl` at `07ffcaa` on these databases |
-| port-register skew | within 5% of the period | the partition's end latches 53.6 ps, passes once listed as clocked apart (`dc31e82`) | partition `signoff run` at `dc31e82` |
-| clock slew | <= 60 ps at TT | at most 45.4 ps at the partition, 22.7 ps at the top | `signoff run` |
-| slew at partition pins | views' 40 ps | two `u_sc3` pins at 68.8 and 59.2 ps (pending) | top `signoff run` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +7.2 ps at the partition, +7.5 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +5.5 ps at the partition, +4.2 ps at the top | same |
+| hold in shift mode | >= 0 | +5.0 ps at the partition; at the top -24.2 / -15.9 / -11.0 ps at SS / TT / FF on 15 ring inputs (pending), at least +4.8 ps elsewhere | same |
+| flat timing across both levels | >= 0 | func setup +7.2 ps at SS, hold +4.9 ps at FF; shift hold -13.2 ps at SS and -5.7 ps at FF at the ring inputs (pending) | `make flat-sta` in the run |
+| port-register skew | sign-off's limit at each level | 15.1 ps at the partition and 50.4 ps at the top, both within it | `signoff run` (clocks) |
+| clock slew | <= 60 ps at TT | at most 53.4 ps at the partition, 34.9 ps at the top | `signoff run` |
+| slew at partition pins | views' 40 ps | every pin within it at every corner and mode | top `signoff run` (electrical) |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
-| partition utilization | 56% | 57.6% routed, without fill | `make final-subcarrier_cpe` |
+| partition utilization | 56% | 57.8% routed, without fill | flow report of the ECO stage |
 | die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
-| top aspect ratio | about 1.3 | 1.300 | `scripts/check_physical.tcl` |
-| channels between partitions | <= 10 um | 8.64 um | same |
-| SLVT share | <= 32% | 0.4% of cells at the partition, 0.2% at the top | flow reports |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.70% and 1.00% | `signoff run` (ir) |
-| power on the power virus | the plan estimates 150 to 250 mW | 31.3 mW a partition, 154.5 mW for the whole | `signoff run` (power) |
-| scan | 8 chains a level, lockups between trees | 8 chains, 5 lockup latches each (32 in the partitions, 8 at the top); the shift passes through every chain of the final netlists | `make scan-shift-final` |
-| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `scripts/bist_netlist.py` on the development databases |
+| top aspect ratio and channels | about 1.3, channels <= 10 um | aspect ratio 1.300, 8.64 um between partitions | `scripts/check_physical.tcl` |
+| SLVT share | <= 32% | 0.5% of cells at the partition, 0.2% at the top | flow reports |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.80% and 1.13% | `signoff run` (ir) |
+| power on the power virus | the plan estimates 150 to 250 mW | 31.4 mW a partition, 155.4 mW for the whole | `signoff run` (power) |
+| scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,906 through the whole block | `make scan-shift-final` |
+| memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
+| memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
-| equivalence and RTL at the top | every partition pin as in the RTL | pass, 1,119 of 1,119 partition inputs | top `signoff run` (equiv, rtl) |
-| cells | partition 48,000, top 30,000 (locked bounds) | 35,729 and 29,297 synthesized | `signoff run` (size) |
+| equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,784 of 3,784 register next states | `signoff run` (equiv, rtl) |
+| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,656 and 31,452 placed | `signoff run` (size), flow reports |
 
 ## Using the repository
 
@@ -127,28 +126,25 @@ results are in `build/LEVEL/`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: what chip integration needs, views, and the open items.
 - `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
-  full run is in `runs/third_pass.rst`, the power virus in `runs/power_virus.rst` and
+  full run is in `runs/fourth_pass.rst`, the power virus in `runs/power_virus.rst` and
   the IR hot spots in `runs/ir_hot_spots.rst`.
 
 ## Release
 
-This README marks release 1.0. It is not signed off. `signoff run --release` passed at
-the partition (30 checks, on the databases of `make signoff` at `f48ab66` with the
-configuration of `dc31e82`). At the top, on the same databases, it failed `slack` and
-`electrical` on the items in `signoff/pending`, which a release run does not allow, and
-`record`, because that checkout's `runs/signoff.csv` still held the second pass's
-figures. The items open:
+This README marks release 1.1 at commit `c2f6ef9`, on the databases that `make
+signoff` built at `1906959`. It is not signed off.
 
-- hold in shift mode at FF, 4.1 ps short at 35 partition input pins;
-- slew at two `u_sc3` pins, 68.8 and 59.2 ps against 40 ps, in both modes and every
-  corner;
-- flat timing, hold in shift mode at FF, 5.0 ps short on the same class of path;
-- the views' and flat timing's readings at the partition pins, not yet within a few ps.
+- The partition is: SIGNOFF PASS in both recorded runs and `signoff run --release`
+  PASS, 30 checks.
+- The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three rows
+  of `signoff/pending`, so its release run was not made.
+- The own checks: every one passes but flat timing, which misses hold in shift at the same ring inputs and finds the partition views up to 17.3 ps better than itself at 2,031 pin checks (rows `flat_sta` and `boundary_agreement`).
+
+Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
+either. Its partition passed `--release`, and its top failed hold in shift at 35
+partition input pins and the slew at two `u_sc3` pins, both closed in 1.1.
 
 Known weaknesses, listed in `doc/integration.rst`: the top's mutant 101 (the `rst_n` of
 `force_clock`'s `!rst_n` stuck at 0, which holds the estimator's gates on) survives,
 and a run shows that it moves a round's end by a few cycles without failing; the
 planted memory faults are stuck columns only, one in each of the 13 macros.
-
-Both runs of `make bench-retest`, `bist_retest` and `bist_retest_reset`, pass since the
-estimator's gates stay on for one cycle after each memory test.
