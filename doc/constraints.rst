@@ -451,6 +451,14 @@ the lockup latches between the trees cover shrinks to a few ps. The ring ports a
 the crossings between ``ring_clk`` and ``clk`` count from the ring's own registers,
 so their budgets move with the tree.
 
+In ``shift`` the ring ports count from the mean arrival of ``scan_clk`` too, and the
+ring station's input registers take that clock about 50 ps (SS) to 18 ps (FF) later,
+against the reference, than ``ring_clk`` does in ``func``. The release run missed hold
+in ``shift`` by 24.2 ps at 15 ring inputs, where ``func`` kept +26.0 ps. The top's flow
+constraints therefore take the ring inputs 55 ps early for hold repair. Nine ports
+carry it, so it costs a few buffers, where the symbol inputs' allowance had cost
+2,524.
+
 Checks run
 ~~~~~~~~~~
 

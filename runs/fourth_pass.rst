@@ -250,3 +250,37 @@ Open
 * Top mutant 101 survives (``runs/top_mutants.rst``).
 * Item 8 of the plan, one clean ``make signoff`` with PASS at both levels, is not met:
   the top fails, and the second make run reused the first one's databases.
+
+ECO trial for the ring inputs
+-----------------------------
+
+On a copy of the routed top of ``1906959`` we ran the ECO stage with the flow's
+constraints plus one line that takes the ring inputs 55 ps early for hold repair (the
+50 ps between their hold in ``shift`` and in ``func`` at SS, and a few ps more), then
+the final stage, then ``signoff run --only slack,electrical,clocks,sdc`` with the
+configuration of ``c2f6ef9``. The ECO read hold at FF -47.9 ps before its edits, put a
+delay cell in front of 17 ring station inputs, changed 555 cells, and ended at setup
++7.4 ps and hold +1.2 ps on its own constraints. Sign-off then passed all four checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed top of ``1906959``
+     - ECO trial
+   * - setup slack, ``func``, SS
+     - +7.5 ps
+     - +7.4 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +26.0 / +12.3 / +4.2 ps
+     - +26.3 / +11.3 / +4.6 ps
+   * - hold slack, ``shift``, SS / TT / FF
+     - -24.2 / -15.9 / -11.0 ps
+     - +13.0 / +11.8 / +4.9 ps
+   * - placed cells
+     - 31,452
+     - 31,511
+
+The line now stands in the top's flow constraints, so that the flow's hold repair
+covers those paths from the clock tree on. It has not been through a full run, and
+the trial's database is not a release database: the checks it left out were not run.

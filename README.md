@@ -39,6 +39,10 @@ nothing and ran sign-off and the own checks again (`runs/fourth_pass.rst`).
   else passed. In shift every other endpoint, the symbol inputs among them, keeps at
   least +4.8 ps of hold at FF, with no allowance on the symbol inputs.
 - The top's `--release` run was not made.
+- The fix for the ring inputs is in the top's flow constraints since this release's
+  record: they take the ring inputs 55 ps early for hold repair. An ECO trial with it
+  on a copy of the routed top passed sign-off's timing checks, but it has not been
+  through a full run.
 
 Everything still open, with its figure and cause, is in `signoff/pending` and in the
 open items of `doc/integration.rst`.
