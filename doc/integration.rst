@@ -734,13 +734,15 @@ flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
 
 The models still read better at 2,031 pin checks, by at most 17.3 ps, so the check
 fails and stands in the pending list. The early arcs removed the out_data hold
-difference of up to 157 ps. What remains has a pattern: the inputs' setup and the
-outputs' hold read better, and the inputs' hold and the outputs' setup worse, as if
-the models clocked the partition's registers about 15 ps later than flat timing does
-at FF. The stated margins were measured on development databases whose top and
-partition came from different runs, and they do not cover it. Until it is corrected,
-flat timing stays the check on the boundary paths, and the chip should not rely on the
-fast model's input setup and output hold values within 18 ps.
+difference of up to 157 ps. Most of what remains lies on the paths from and to the
+top's ports, and comes from the comparison, not from the models. Flat timing runs in
+``sta`` without the database, so the SDC's mean arrival counts the partitions' own
+registers too, and at FF it took ``u_sc2/u_angle_unit.term_x[6]`` (380.7 ps) as the
+symbol ports' reference, where the models' session and sign-off take a top register
+(365.3 ps). The 15.4 ps between them shifts every port path between the two readings
+(``in_data[18]`` at FF: 311.5 ps of setup on the models, 294.2 ps flat). The
+configuration pins' +8.2 ps at FF is not explained. Until flat timing counts from the
+same references, it stays the check on the boundary paths.
 
 * Before these steps, the same comparison on the development databases read the
   models up to 156.6 ps better at hold on ``out_data`` and 54.0 ps on the symbol inputs

@@ -234,11 +234,15 @@ check passed but flat timing.
        (``doc/integration.rst``, timing models at the partition pins)
 
 The views' residue has a pattern: at FF the inputs' setup and the outputs' hold read
-12 to 17 ps better and the inputs' hold and the outputs' setup 17 to 30 ps worse, as
-if the views clocked the partition's registers about 15 ps later than flat timing
-does. The stated margins were measured on development databases whose top and
-partition came from different runs and do not cover it. We did not find the cause in
-this pass.
+12 to 17 ps better and the inputs' hold and the outputs' setup 17 to 30 ps worse. We
+traced one pin, ``u_sc0/in_data[18]`` at FF, in both sessions. Flat timing runs in
+``sta`` without the database, so the SDC's mean arrival counts the partitions' own
+registers, and it took ``u_sc2/u_angle_unit.term_x[6]`` (380.7 ps late) as the
+symbol ports' reference. The views' session took the top register
+``u_spectral_estimator.u_interpolator.u_divider.remainder[6]`` (365.3 ps), as sign-off
+does. The 15.4 ps between the two references is the difference at that pin (311.5
+against 294.2 ps of setup), so the port paths' residue comes from the comparison. The
+configuration pins' +8.2 ps was not traced.
 
 Open
 ----
@@ -246,7 +250,9 @@ Open
 * Top hold in ``shift`` at the 15 ring inputs, and flat timing's hold in ``shift`` on
   the same paths. The flow repairs hold only in ``func``. The next run takes the ring
   inputs early in the flow's hold repair (trial below).
-* The views' 15 ps clock offset at FF against flat timing.
+* The views' comparison with flat timing: flat timing counts the port budgets from
+  another reference register, 15.4 ps later at FF, and the configuration pins' +8.2 ps
+  is not explained.
 * Top mutant 101 survives (``runs/top_mutants.rst``).
 * Item 8 of the plan, one clean ``make signoff`` with PASS at both levels, is not met:
   the top fails, and the second make run reused the first one's databases.

@@ -142,7 +142,7 @@ signoff` built at `1906959`. It is not signed off.
   PASS, 30 checks.
 - The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three rows
   of `signoff/pending`, so its release run was not made.
-- The own checks: every one passes but flat timing, which misses hold in shift at the same ring inputs and finds the partition views up to 17.3 ps better than itself at 2,031 pin checks (rows `flat_sta` and `boundary_agreement`).
+- The own checks: every one passes but flat timing, which misses hold in shift at the same ring inputs and finds the partition views up to 17.3 ps better than itself at 2,031 pin checks, most of it because flat timing counts the port budgets from another reference register (rows `flat_sta` and `boundary_agreement`).
 
 Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
 either. Its partition passed `--release`, and its top failed hold in shift at 35
