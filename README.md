@@ -138,11 +138,15 @@ results are in `build/LEVEL/`.
 This README marks release 1.1 at commit `c2f6ef9`, on the databases that `make
 signoff` built at `1906959`. It is not signed off.
 
-- The partition is: SIGNOFF PASS in both recorded runs and `signoff run --release`
-  PASS, 30 checks.
-- The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three rows
-  of `signoff/pending`, so its release run was not made.
-- The own checks: every one passes but flat timing, which misses hold in shift at the same ring inputs and finds the partition views up to 17.3 ps better than itself at 2,031 pin checks, most of it because flat timing counts the port budgets from another reference register (rows `flat_sta` and `boundary_agreement`).
+- The partition gave SIGNOFF PASS in both recorded runs, and `signoff run --release`
+  PASS with 30 checks.
+- The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three
+  `bagual_cpe` rows of `signoff/pending`, so its release run was not made.
+- Every own check passes but flat timing. It misses hold in shift at the same ring
+  inputs, and it reads the partition views up to 17.3 ps better than itself at 2,031
+  pin checks, most of it because it counts the port budgets from another reference
+  register (rows `flat_sta` and `boundary_agreement`).
+- The views in `build/views/` (`make views`) come from this run's databases.
 
 Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
 either. Its partition passed `--release`, and its top failed hold in shift at 35
