@@ -176,9 +176,40 @@ read_parasitics
 # own trees, and its names are top ports and top cells. A constraint that
 # matches nothing stops the run.
 set ::clock_tree_built 1
+
+# PORT REFERENCES
+# Sign-off reads the partitions by their views, so the mean arrival that the
+# port budgets count from is taken over the top's own registers. Read flat,
+# the partitions' registers counted too, and at FF the symbol ports then
+# counted from a partition register 15.4 ps later than sign-off's reference.
+# While the SDC is read, the register list leaves the partitions out.
+if { !$views } {
+  rename ::sta::all_registers ::sta::flat_sta_all_registers
+  proc ::sta::all_registers { args } {
+    set found {}
+    foreach object [::sta::flat_sta_all_registers {*}$args] {
+      set name [get_full_name $object]
+      set inside 0
+      foreach partition $::partition_names {
+        if { [string first "$partition/" $name] == 0 } {
+          set inside 1
+          break
+        }
+      }
+      if { !$inside } {
+        lappend found $object
+      }
+    }
+    return $found
+  }
+}
 sta::redirect_string_begin
 set sdc_failed [catch { read_sdc $sdc } sdc_error]
 set sdc_messages [sta::redirect_string_end]
+if { !$views } {
+  rename ::sta::all_registers {}
+  rename ::sta::flat_sta_all_registers ::sta::all_registers
+}
 puts -nonewline $sdc_messages
 if { $sdc_failed || [regexp -line {not found|matched no|no matching} $sdc_messages] } {
   give_up "$sdc does not read cleanly $sdc_error"
