@@ -665,8 +665,9 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
 and corner that flat timing runs. It fails when a model reads better than flat timing
 by more than 0.2 ps (the rounding of the tables) at any pin, or leaves a check out that
 flat timing makes. The table gives the models' slack minus flat slack (positive where
-the models read better), lowest to highest over ``func`` and ``shift``, from ``make
-flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
+the models read better), lowest to highest over ``func`` and ``shift``, from
+``scripts/flat_sta.tcl`` at commit 90a501d on the databases of ``make signoff`` at
+1906959.
 
 .. list-table::
    :header-rows: 1
@@ -677,35 +678,35 @@ flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
      - setup, FF
      - hold, FF
    * - ``in_data``
-     - -0.2 to +6.0 ps
-     - -40.6 to -33.9 ps
-     - +14.6 to +17.3 ps
-     - -26.6 to -23.2 ps
+     - -14.3 to -8.1 ps
+     - -27.1 to -20.3 ps
+     - -1.5 to +1.1 ps
+     - -12.5 to -9.1 ps
    * - ``in_valid``
-     - -10.4 to +4.2 ps
-     - -37.1 to -20.7 ps
-     - +0.7 to +15.3 ps
-     - -25.9 to -11.8 ps
+     - -11.1 to -9.2 ps
+     - -23.6 to -20.7 ps
+     - -1.6 to +0.5 ps
+     - -11.8 to -10.0 ps
    * - ``in_ready``
-     - -44.4 to -30.2 ps
-     - -3.1 to +12.3 ps
-     - -26.3 to -12.0 ps
-     - +0.4 to +13.9 ps
+     - -30.9 to -29.5 ps
+     - -3.1 to -1.3 ps
+     - -11.5 to -9.7 ps
+     - -1.4 to -0.2 ps
    * - ``out_data``
-     - -46.5 to -27.3 ps
-     - -122.5 to +14.4 ps
-     - -30.6 to -10.4 ps
-     - -59.0 to +14.9 ps
+     - -33.8 to -26.6 ps
+     - -122.5 to +0.8 ps
+     - -17.1 to -8.1 ps
+     - -59.6 to +0.8 ps
    * - ``out_valid``
-     - -39.6 to -25.9 ps
-     - -3.2 to +11.9 ps
-     - -27.6 to -12.4 ps
-     - -2.3 to +13.5 ps
+     - -26.2 to -25.3 ps
+     - -3.2 to -1.6 ps
+     - -12.7 to -10.1 ps
+     - -2.3 to -0.5 ps
    * - ``out_ready``
-     - -12.9 to +3.9 ps
-     - -24.2 to -6.2 ps
-     - -1.3 to +14.5 ps
-     - -18.0 to -3.7 ps
+     - -13.6 to -9.5 ps
+     - -10.7 to -6.2 ps
+     - -3.5 to -0.4 ps
+     - -3.9 to -1.9 ps
    * - configuration
      - -90.6 to -1.5 ps
      - -69.6 to +0.6 ps
@@ -717,14 +718,14 @@ flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
      - -2.5 to -1.3 ps
      - -1.5 to -0.4 ps
    * - ``rst_n``
-     - -43.8 to -26.7 ps
+     - -30.3 to -26.1 ps
      - -9.2 to -6.6 ps
-     - -26.9 to -11.9 ps
+     - -12.1 to -9.6 ps
      - -11.0 to -9.6 ps
    * - memory test
      - -32.3 to -6.5 ps
      - -7.9 to -0.9 ps
-     - -26.3 to -1.0 ps
+     - -14.5 to -1.0 ps
      - -10.1 to -1.3 ps
    * - scan
      - -26.2 to -22.2 ps
@@ -732,17 +733,18 @@ flat-sta`` at commit c2f6ef9 on the databases of ``make signoff`` at 1906959.
      - -8.9 to -1.4 ps
      - -7.7 to -2.8 ps
 
-The models still read better at 2,031 pin checks, by at most 17.3 ps, so the check
-fails and stands in the pending list. The early arcs removed the out_data hold
-difference of up to 157 ps. Most of what remains lies on the paths from and to the
-top's ports, and comes from the comparison, not from the models. Flat timing runs in
-``sta`` without the database, so the SDC's mean arrival counts the partitions' own
-registers too, and at FF it took ``u_sc2/u_angle_unit.term_x[6]`` (380.7 ps) as the
-symbol ports' reference, where the models' session and sign-off take a top register
-(365.3 ps). The 15.4 ps between them shifts every port path between the two readings
-(``in_data[18]`` at FF: 311.5 ps of setup on the models, 294.2 ps flat). The
-configuration pins' +8.2 ps at FF is not explained. Until flat timing counts from the
-same references, it stays the check on the boundary paths.
+The models still read better at 105 pin checks, so the check fails and stands in the
+pending list. The worst is a configuration output, ``sts_phase_x[7]``, 8.2 ps at setup
+at FF, which we did not trace. Every other is within 1.1 ps, on ``in_data`` setup and
+``out_data`` hold, where the two sessions' port references stand about a picosecond
+apart. The early arcs removed the out_data hold difference of up to 157 ps.
+
+Flat timing runs in ``sta`` without the database. Until commit 90a501d its SDC's mean
+arrival counted the partitions' own registers, and at FF it took
+``u_sc2/u_angle_unit.term_x[6]`` (380.7 ps) as the symbol ports' reference, where the
+models' session and sign-off take a top register (365.3 ps). The release run's own
+check read that 15.4 ps as the models being up to 17.3 ps better at 2,031 pins. Flat
+timing now leaves the partitions' registers out of that mean, as sign-off does.
 
 * Before these steps, the same comparison on the development databases read the
   models up to 156.6 ps better at hold on ``out_data`` and 54.0 ps on the symbol inputs

@@ -230,8 +230,9 @@ check passed but flat timing.
      - ``func`` passes (setup +7.2 ps at SS, hold +4.9 ps at FF); ``shift`` misses hold
        by 13.2 ps at SS and 5.7 ps at FF at the ring station's inputs
    * - views against flat timing
-     - FAIL: 2,031 pin checks read better on the views, at most 17.3 ps
-       (``doc/integration.rst``, timing models at the partition pins)
+     - FAIL: 2,031 pin checks read better on the views, at most 17.3 ps; after the
+       fix below, 105, at most 8.2 ps (``doc/integration.rst``, timing models at the
+       partition pins)
 
 The views' residue has a pattern: at FF the inputs' setup and the outputs' hold read
 12 to 17 ps better and the inputs' hold and the outputs' setup 17 to 30 ps worse. We
@@ -244,15 +245,34 @@ does. The 15.4 ps between the two references is the difference at that pin (311.
 against 294.2 ps of setup), so the port paths' residue comes from the comparison. The
 configuration pins' +8.2 ps was not traced.
 
+Commit ``90a501d`` makes flat timing leave the partitions' registers out of the mean
+arrival while its SDC is read, as sign-off's reading of the views does.
+``scripts/flat_sta.tcl`` and ``scripts/boundary_agreement.py`` at that commit on the
+same databases then gave:
+
+.. code-block:: text
+
+   mode   corner  setup_wns  hold_wns  result
+   func   ss            7.2      26.0  pass
+   func   ff          245.5       4.9  pass
+   shift  ss          735.8     -13.2  fail
+   shift  ff          797.0      -7.6  fail
+   boundary_agreement: FAIL, 105 pin checks read better on the views, 0 checks of
+   flat timing are missing on the views
+
+The remaining pins are ``u_sc1/sts_phase_x[7]`` (+8.2 ps at setup at FF) and pins
+within 1.1 ps on ``in_data`` setup and ``out_data`` hold, where the two sessions'
+reference registers stand about a picosecond apart. This run is by hand, on the
+release databases, and not part of a make run.
+
 Open
 ----
 
 * Top hold in ``shift`` at the 15 ring inputs, and flat timing's hold in ``shift`` on
   the same paths. The flow repairs hold only in ``func``. The next run takes the ring
   inputs early in the flow's hold repair (trial below).
-* The views' comparison with flat timing: flat timing counts the port budgets from
-  another reference register, 15.4 ps later at FF, and the configuration pins' +8.2 ps
-  is not explained.
+* The views' comparison with flat timing: 105 pins still read better on the views,
+  ``u_sc1/sts_phase_x[7]`` by 8.2 ps and the rest within 1.1 ps.
 * Top mutant 101 survives (``runs/top_mutants.rst``).
 * Item 8 of the plan, one clean ``make signoff`` with PASS at both levels, is not met:
   the top fails, and the second make run reused the first one's databases.

@@ -58,7 +58,7 @@ Sign-off figures are recorded in `runs/signoff.csv`.
 | core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +7.2 ps at the partition, +7.5 ps at the top | `signoff run` at each level |
 | hold at FF, functional | >= 0 | +5.5 ps at the partition, +4.2 ps at the top | same |
 | hold in shift mode | >= 0 | +5.0 ps at the partition; at the top -24.2 / -15.9 / -11.0 ps at SS / TT / FF on 15 ring inputs (pending), at least +4.8 ps elsewhere | same |
-| flat timing across both levels | >= 0 | func setup +7.2 ps at SS, hold +4.9 ps at FF; shift hold -13.2 ps at SS and -5.7 ps at FF at the ring inputs (pending) | `make flat-sta` in the run |
+| flat timing across both levels | >= 0 | func setup +7.2 ps at SS, hold +4.9 ps at FF; shift hold -13.2 ps at SS and -7.6 ps at FF at the ring inputs (pending) | `scripts/flat_sta.tcl` at `90a501d` on these databases |
 | port-register skew | sign-off's limit at each level | 15.1 ps at the partition and 50.4 ps at the top, both within it | `signoff run` (clocks) |
 | clock slew | <= 60 ps at TT | at most 53.4 ps at the partition, 34.9 ps at the top | `signoff run` |
 | slew at partition pins | views' 40 ps | every pin within it at every corner and mode | top `signoff run` (electrical) |
@@ -143,9 +143,11 @@ signoff` built at `1906959`. It is not signed off.
 - The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three
   `bagual_cpe` rows of `signoff/pending`, so its release run was not made.
 - Every own check passes but flat timing. It misses hold in shift at the same ring
-  inputs, and it reads the partition views up to 17.3 ps better than itself at 2,031
-  pin checks, most of it because it counts the port budgets from another reference
-  register (rows `flat_sta` and `boundary_agreement`).
+  inputs, and in the make run it read the partition views up to 17.3 ps better than
+  itself at 2,031 pin checks, because it counted the port budgets from another
+  reference register. With that fixed (`90a501d`), 105 pins still read better on the
+  views, one configuration pin by 8.2 ps and the rest within 1.1 ps (rows `flat_sta`
+  and `boundary_agreement`).
 - The views in `build/views/` (`make views`) come from this run's databases.
 
 Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
