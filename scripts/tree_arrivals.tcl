@@ -1,5 +1,3 @@
-# Mean clock arrival at the registers of the core and ring trees, one corner a
-# session, on a final database and its extraction, read as sign-off reads them.
 source flow/load.tcl
 load_stage final
 set ::clock_tree_built 1
