@@ -252,6 +252,32 @@ Raised-power samples
 advance that carries a word, and 0 in every stalled cycle. ``rp_data`` and ``rp_epoch``
 are valid with it.
 
+Estimation rounds at the partition pins
+---------------------------------------
+
+The top's estimator sees ``rp_valid``, ``rp_data`` and ``freq_busy`` one cycle after the
+partition pins, and a load it sends reaches ``freq_load`` one cycle after the frequency
+controller drives it. At the top's symbol ports a load shows as the first block that
+uses the new word (see ``freq_load`` at a block boundary under Where requests meet).
+The table gives the first round after a load, in ``ACQUIRE`` or in ``TRACK`` with
+``CTRL.track_enable`` set, in cycles at the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - first cycle with ``freq_busy`` 0 at all four partitions
+     - f
+   * - first sample of the round, for each subcarrier
+     - its first ``rp_valid`` in cycle f+1 or later
+   * - capture writer's turn in cycle f+3+j
+     - subcarrier j mod 4
+   * - last word of subcarrier s, whose 256th sample is at the pins in cycle c
+     - written in the first cycle from c+3 on in which s has the turn
+   * - round's load, ``freq_load`` 1 at every partition
+     - W+19,086, where W is the last of the four writes
+
 Memory test port
 ----------------
 
@@ -468,6 +494,11 @@ Where requests meet
        than the load.
    * - ``freq_load`` while ``freq_busy`` is 1
      - Ignored by the partition. The top never sends one.
+   * - complete capture words of several subcarriers at the one buffer write port
+     - Served round robin, one subcarrier a cycle in the turn order of Estimation rounds
+       at the partition pins. A word waits 1 to 4 cycles and none is lost. The buffer
+       contents do not depend on the order, but the cycle of the last write, and so of
+       the round's load, does.
    * - FFT loop and matcher both changing F
      - The frequency controller is the only writer of F. Every load abandons the
        estimation rounds in flight, which report nothing, and the next round starts

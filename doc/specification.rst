@@ -758,6 +758,17 @@ that register is full. A word waits at most four cycles, and the next word of th
 subcarrier needs four more samples, so nothing is lost when partitions stall
 independently. The capture ends when all 256 words are written.
 
+The writer works one cycle behind the estimator's ports, because of the input
+registers. Its turn is a 2-bit count that is 0 after reset and after ``hold``, and it
+advances by one at every edge of the capture clock (see Clock gating and reset). In the
+first round after a reset or ``hold``, which starts in cycle S at the ports, the writer
+serves subcarrier j mod 4 in cycle S+1+j. The samples of cycle c at the ports reach the
+writer in cycle c+1, and a word completed by them is written in the first cycle from
+c+2 on in which its subcarrier has the turn. A round that starts while an earlier one
+is transformed begins with whatever turn the capture clock's edges since the last
+``hold`` have left. The order of the writes never changes what a buffer holds, but the
+turn sets the cycle of the last write, and with it the cycle of the round's load.
+
 Transform
 ~~~~~~~~~
 
@@ -897,7 +908,9 @@ peak bin in ``STATE``, in place.
 Round timing
 ~~~~~~~~~~~~
 
-The figures are for samples at full rate. Stalls lengthen only the capture.
+The figures are for samples at full rate. Stalls and bubbles lengthen only the
+capture. Everything after the last capture write has a fixed length, whatever the
+data, so ``round_done`` always follows that write by the same number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +918,9 @@ The figures are for samples at full rate. Stalls lengthen only the capture.
    * - step
      - cycles
    * - capture, from the start cycle to the last buffer write
-     - 262
+     - 260
+   * - last buffer write to ``round_done``
+     - 19,084
    * - transform, per subcarrier
      - 4,170
    * - spectrum pass, per subcarrier

@@ -419,3 +419,68 @@ aside, and passed in 336 s.
    * - fix_mutants, collar fix
      - 28 of 30 (survivors 5, 7)
      - 17 of 20 (survivors 90, 95, 101)
+
+Capture timing and mutant 101
+-----------------------------
+
+The specification now fixes the capture writer's turn (Round start and capture) and the
+cycles from the last capture write to ``round_done`` (Round timing), and the interface
+gives the whole chain at the partition pins, from the last ``freq_busy`` to the round's
+``freq_load`` (Estimation rounds at the partition pins). Both were read off the RTL as
+it stands and compared with a scratch build of the bench that printed the estimator's
+round starts, last writes with their turn, ``round_done`` and the loads at the pins. The
+table's capture figure was wrong. At full rate the last write comes 260 cycles after the
+start cycle, not 262, which agrees with the round's 19,344 less the 19,084 after the
+last write.
+
+``capture_stall`` now ends with two timed rounds on the ``tone_bin16`` streams of all
+four subcarriers, with bubbles on subcarrier 3 only, so its last word ends each capture.
+From the blocks that took the previous load, the bench computes the round start, every
+subcarrier's last write by the turn rule, and the load cycle at the pins. It then stalls
+subcarrier 1 until a block starts in the cycle after that load and subcarrier 2 until
+one starts in the cycle of the load, and requires every subcarrier's new word, as the
+bit-exact check finds it, in the first block that starts after the load. A load one
+cycle late fails on subcarrier 1 and one cycle early on subcarrier 2. The second round
+follows a load that subcarrier 2 takes 32 cycles after the pins, so its start is at a
+fixed distance from the ``hold`` that the load makes. On the mutant this gives a turn of
+3 at that start, where the RTL has 0, so the first timed round can match by chance but
+the second cannot.
+
+On the RTL the predictions met the scratch build's internal events in all four rounds,
+to the cycle. The mutant check, ``signoff run signoff/bagual_cpe.toml --only mutants -j 4
+--out build/m101_mutants``, drew the same 52 mutants as fix_mutants and passed in 217 s:
+
+::
+
+   PASS  mutants      3 of 3 items passed, 217 s
+   101,control,caught,test=capture_stall,"rtl/top/spectral_estimator.sv:149: ...
+       rst_n stuck at 0 in '!rst_n', in the logic of u_spectral_estimator.force_clock"
+   second timed round: round start cycle 151830, last capture write cycle 152262
+       (subcarrier 3), load at the pins in cycle 171348
+   ERROR cycle 171683: second timed round: subcarrier 2 took the round's word in the
+       block from cycle 171348, the load reached the pins in cycle 171348
+
+The scratch build shows the mutant's last write in cycle 152259, three cycles before
+the predicted one, and its load at the pins in cycle 171345.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - fix_mutants, collar fix
+     - 28 of 30 (survivors 5, 7)
+     - 17 of 20 (survivors 90, 95, 101)
+   * - m101_mutants, timed rounds
+     - 28 of 30 (survivors 5, 7)
+     - 18 of 20 (survivors 90, 95)
+
+The bench group, ``signoff run signoff/bagual_cpe.toml --only bench -j 4 --out
+build/m101_bench``, passed all ten runs (``PASS bench 15 of 15 items passed, 40 s``, the
+build included). The runs took 17.5 s together in that build, ``capture_stall`` 4.3 s
+against 3.2 s before in our own build. Only ``capture_stall`` has the timed rounds. The
+other runs neither predict nor check a load cycle, and coverage and gate-level runs were
+not repeated. The second timed round's result (``00fee5``) lies a quarter bin from the
+first one's (``0102de``) on the same tone. The check does not judge results, and we have
+not looked into that difference.

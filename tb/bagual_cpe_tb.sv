@@ -1328,6 +1328,7 @@ module bagual_cpe_tb;
     join
     abandoned_capture();
     discarded_round();
+    round_timing();
   endtask
 
   // ROUNDS THAT END UNAPPLIED
@@ -1405,6 +1406,177 @@ module bagual_cpe_tb;
                       state, value[23:0]));
     $display("round after an unapplied one: FREQ %06x STATE %08x", value[23:0], state);
     ring_write(CTRL, CTRL_ENABLE);
+  endtask
+
+  // ROUND TIMING
+  // The capture writer's turn and the cycles from the last capture write to the load,
+  // checked at the block that takes each round's word. Subcarrier 3 gets bubbles, so
+  // its last word ends the capture and its turn sets the cycle. Once the capture is
+  // over, subcarrier 1 is stalled so that one of its blocks starts in the first cycle
+  // after the predicted load at the partition pins, and subcarrier 2 so that one starts
+  // in the cycle of the load. A load one cycle late moves subcarrier 1's new word a
+  // block later, and one cycle early moves subcarrier 2's a block earlier. The first
+  // round follows the FREQ_INIT load. The second follows the first round's load, which
+  // subcarrier 2 takes 32 cycles after it reached the pins, so that round starts at a
+  // known distance from the load.
+  localparam int SETTLE_STAGE = 2;         // every freq_busy 0 at the pins to the round start
+  localparam int RETURN_STAGE = 1;         // partition pins to the estimator's ports
+  localparam int LOAD_STAGE = 19086;       // last capture write to freq_load at the partition pins
+  localparam logic [23:0] TIMING_INIT = 24'h00C000;
+
+  function automatic longint advance_at(int s, longint index);
+    return timing_cycle[s][int'(index % TIMING_HISTORY)];
+  endfunction
+
+  function automatic longint block_at(int s, longint block);
+    return advance_at(s, block * BLOCK_ADVANCES);
+  endfunction
+
+  // Waits for the index-th word change of subcarrier s and gives its block.
+  task automatic wait_load(int s, int index, int limit, string label, output longint block,
+                           output logic [23:0] word);
+    longint start;
+    start = cycle;
+    while (load_blocks[s].size() <= index && cycle - start < limit)
+      @(negedge clk);
+    block = -1;
+    word = '0;
+    if (load_blocks[s].size() <= index)
+      error($sformatf("%s: subcarrier %0d took no new word within %0d cycles", label, s, limit));
+    else begin
+      block = load_blocks[s][index];
+      word = load_words[s][index];
+    end
+  endtask
+
+  // Stalls subcarrier s until its blocks start in cycles congruent to target modulo 32.
+  task automatic align_blocks(int s, longint target);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      longint first;
+      int     delay;
+      core_cycles(BLOCK_ADVANCES + 8);
+      first = block_at(s, advance_index[s] / BLOCK_ADVANCES);
+      delay = int'((target - first) % BLOCK_ADVANCES);
+      if (delay < 0)
+        delay += BLOCK_ADVANCES;
+      if (delay == 0)
+        return;
+      stall_cycles[s] = delay;
+      core_cycles(delay);
+    end
+    error($sformatf("round timing: subcarrier %0d blocks not aligned to cycle %0d", s, target));
+  endtask
+
+  // One round, from the blocks that took the load before it to the blocks that take its
+  // own load.
+  task automatic timed_round(string label, int index, inout longint block [SUBCARRIERS]);
+    longint      busy_free;
+    longint      start;
+    longint      last_write;
+    int          last_subcarrier;
+    longint      load_cycle;
+    logic [23:0] word;
+
+    // round start
+    busy_free = 0;
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      longint free;
+      free = advance_at(s, block[s] * BLOCK_ADVANCES + BUSY_STAGE) + 1;
+      if (free > busy_free)
+        busy_free = free;
+    end
+    start = busy_free + SETTLE_STAGE;
+
+    // last write of every subcarrier
+    last_write = 0;
+    last_subcarrier = -1;
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      longint wait_start;
+      int     count;
+      longint last_sample;
+      longint write;
+      wait_start = cycle;
+      count = 0;
+      last_sample = -1;
+      while (last_sample < 0 && cycle - wait_start < 3000) begin
+        @(negedge clk);
+        while (sample_cycles[s].size() > 0 && sample_cycles[s][0] + RETURN_STAGE < start)
+          void'(sample_cycles[s].pop_front());
+        count = sample_cycles[s].size();
+        if (count >= 256)
+          last_sample = sample_cycles[s][255] + RETURN_STAGE;
+      end
+      if (last_sample < 0) begin
+        error($sformatf("%s: subcarrier %0d gave %0d samples of the round", label, s, count));
+        return;
+      end
+      write = last_sample + 2;
+      while ((write - start - 1) % SUBCARRIERS != s)
+        write++;
+      if (write > last_write) begin
+        last_write = write;
+        last_subcarrier = s;
+      end
+    end
+    load_cycle = last_write + LOAD_STAGE;
+    $display("%s: round start cycle %0d, last capture write cycle %0d (subcarrier %0d), load at the pins in cycle %0d",
+             label, start, last_write, last_subcarrier, load_cycle);
+    if (last_subcarrier != 3)
+      error($sformatf("%s: subcarrier %0d ends the capture, the bubbles should make it subcarrier 3", label,
+                      last_subcarrier));
+
+    // the load at the edge of a block
+    align_blocks(1, load_cycle + 1);
+    align_blocks(2, load_cycle);
+    if (cycle > load_cycle - 1000)
+      error($sformatf("%s: blocks aligned too late", label));
+
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      longint first;
+      longint previous;
+      wait_load(s, index, 25000, label, block[s], word);
+      if (block[s] < 1)
+        return;
+      first = block_at(s, block[s]);
+      previous = block_at(s, block[s] - 1);
+      $display("%s: subcarrier %0d took %06x in the block from cycle %0d, the one before started in cycle %0d",
+               label, s, word, first, previous);
+      if (first <= load_cycle || previous > load_cycle)
+        error($sformatf("%s: subcarrier %0d took the round's word in the block from cycle %0d, the load reached the pins in cycle %0d",
+                        label, s, first, load_cycle));
+    end
+    if ((block_at(1, block[1]) - load_cycle - 1) % BLOCK_ADVANCES != 0
+        || (block_at(2, block[2]) - load_cycle) % BLOCK_ADVANCES != 0)
+      error($sformatf("%s: the blocks of subcarrier 1 or 2 moved after they were aligned", label));
+  endtask
+
+  task automatic round_timing();
+    longint      block [SUBCARRIERS];
+    logic [23:0] word;
+    stop_controller();
+    use_case("tone_bin16");
+    ring_write(ACQ, acq_value(2, 5, 8));
+    ring_write(FREQ_INIT, {8'h00, TIMING_INIT});
+    traffic(SOURCE_STREAM, 0, 100);
+    bubble_percent[3] = 40;
+    restart_streams();
+    core_reset(16);
+    wait_ready(3000, "before the timed rounds");
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      sample_cycles[s].delete();
+      load_blocks[s].delete();
+      load_words[s].delete();
+    end
+    timing_log = 1'b1;
+    ring_write(CTRL, CTRL_ENABLE);
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      wait_load(s, 0, 6000, "FREQ_INIT before the timed rounds", block[s], word);
+      if (block[s] < 0)
+        return;
+    end
+    timed_round("first timed round", 1, block);
+    timed_round("second timed round", 2, block);
+    timing_log = 1'b0;
   endtask
 
   // DR-11: four full-scale spectra at zero offset saturate bin 0, then raised

@@ -160,6 +160,8 @@ package top_bench_pkg;
   localparam int LANES = 2;                // COV_LANES of the design
   localparam int BLOCK_ADVANCES = 32;
   localparam int DELIVERY_STAGE = 72;      // word n is delivered in advance n+72
+  localparam int SAMPLE_STAGE = 7;         // rp_valid with the sample of word n in advance n+7
+  localparam int BUSY_STAGE = 68;          // output NCO takes the load of marked word n in advance n+68
   localparam int LANE_OPERAND_STAGE = 2;   // lane multiplier operands of word n in advance n+2
   localparam int DEROTATOR_OPERAND_STAGE = 70;
   localparam int CORDIC_ITERATIONS = 14;
@@ -509,6 +511,15 @@ package top_bench_pkg;
   longint        load_cycles [$];
   bit            load_is_round [$];
 
+  // Round timing: advance cycles over a whole round, sample cycles at the partition
+  // pins and the blocks that took each word
+  localparam int TIMING_HISTORY = 32768;
+  longint        timing_cycle [SUBCARRIERS][TIMING_HISTORY];
+  bit            timing_log;
+  longint        sample_cycles [SUBCARRIERS][$];
+  longint        load_blocks [SUBCARRIERS][$];
+  logic [23:0]   load_words [SUBCARRIERS][$];
+
   // Lane and derotator operand cycles in a window
   longint        window_first;
   longint        window_last;
@@ -528,6 +539,7 @@ package top_bench_pkg;
       candidate_generation = 0;
       candidate_reads = 0;
       exact_paused = 1'b0;
+      timing_log = 1'b0;
       min_valid_now = 8;
       min_valid_before = 8;
       min_valid_changed = 0;
@@ -705,6 +717,10 @@ package top_bench_pkg;
             error($sformatf("subcarrier %0d took frequency word %06x with restart %0d, subcarrier %0d with %0d", s,
                             word, restart, t, restart_changes[t][index]));
         end
+      if (timing_log) begin
+        load_blocks[s].push_back(block);
+        load_words[s].push_back(word);
+      end
       if (s == 0) begin
         longint first_cycle;
         first_cycle = advance_cycle[s][int'((block * BLOCK_ADVANCES) % ADVANCE_HISTORY)];
@@ -1042,6 +1058,8 @@ package top_bench_pkg;
         return;
       word = accepted_words[s].pop_front();
       entry = advance_index[s] - DELIVERY_STAGE;
+      if (timing_log && entry >= 0)
+        sample_cycles[s].push_back(timing_cycle[s][int'((entry + SAMPLE_STAGE) % TIMING_HISTORY)]);
       if (!check_live[s] || exact_paused) begin
         unchecked_words[s]++;
         return;
@@ -1090,6 +1108,7 @@ package top_bench_pkg;
       if (!stall_next[s]) begin
         advance_index[s]++;
         advance_cycle[s][int'(advance_index[s] % ADVANCE_HISTORY)] = cycle;
+        timing_cycle[s][int'(advance_index[s] % TIMING_HISTORY)] = cycle;
       end
       if (accept)
         accepted_words[s].push_back(in_data);
