@@ -11,6 +11,7 @@ design_file = $(if $(filter bagual_cpe,$(1)),design.json,designs/$(1).json)
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
 sdc_file = constraints/$(1).flow.sdc
 view_sdc = constraints/$(1).func.sdc
+shift_sdc = constraints/$(1).shift.sdc
 
 FLOW_COMMON := flow/kit.tcl flow/load.tcl flow/report.tcl
 
@@ -36,6 +37,10 @@ block_abstract_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/ab
 block_views_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/views/subcarrier_cpe.lef)
 block_views_env = $(if $(filter bagual_cpe,$(1)),BLOCK_VIEWS=views)
 
+# level, mode, input stage, output stage, constraints, extra environment
+eco_pass = LEVEL=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) SDC_FILE=$(5) $(6) $(call block_views_env,$(1)) \
+  $(OPENROAD) flow/eco.tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }; cat build/$(1)/$(4).rpt
+
 define level_rules
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -54,7 +59,7 @@ $(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/scan_stitch.tcl $
 $(call stamp_rule,$(1),place,flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
 $(call stamp_rule,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 $(call stamp_rule,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
-$(call stamp_rule,$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+$(call stamp_rule,$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call shift_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 $(call stamp_rule,$(1),final,flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 
 build/$(1)/synth.v: build/$(1)/synth.inputs
@@ -67,7 +72,12 @@ build/$(1)/global_place.odb: build/$(1)/pdn.odb build/$(1)/global_place.inputs
 build/$(1)/place.odb: build/$(1)/global_place.odb build/$(1)/place.inputs
 build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/cts.inputs
 build/$(1)/route.odb: build/$(1)/cts.odb build/$(1)/route.inputs
+# Functional repair, hold repair under the shift constraints at every
+# corner, then the functional constraints again on the result.
 build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/eco.inputs
+	$(call eco_pass,$(1),func,route,eco_func,$(call sdc_file,$(1)))
+	$(call eco_pass,$(1),shift,eco_func,eco_shift,$(call shift_sdc,$(1)),CORNERS="ss tt ff")
+	$(call eco_pass,$(1),func,eco_shift,eco,$(call sdc_file,$(1)),ECO_TRIGGER=0)
 
 build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/final.inputs
 	LEVEL=$(1) SDC_FILE=$(call sdc_file,$(1)) $(call block_views_env,$(1)) $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || { tail -20 build/$(1)/finish.log; exit 1; }

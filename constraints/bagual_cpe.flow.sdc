@@ -31,10 +31,3 @@ if { [llength $lockups] > 0 } {
   set_false_path -from [get_clocks ring_clk] -through $lockup_outputs -to [get_clocks clk]
 }
 set_false_path -from [get_clocks clk] -through [get_pins {u_sc3/scan_out[*]}] -to [get_clocks ring_clk]
-
-# Shift mode counts the ring inputs from the mean arrival of scan_clk, and the
-# ring station's input registers take that clock about 50 ps (SS) to 18 ps (FF)
-# later, against the reference, than the functional mode's ring_clk does. The
-# flow cannot time shift, so its hold repair takes those inputs 55 ps early.
-# Without this the top missed hold in shift by 24.2 ps at 15 ring inputs.
-set_input_delay {*}$ring -min -55 [get_ports {ring_in_valid ring_in_data[*]}]

@@ -300,10 +300,8 @@ The flow files also enable the scan input checks that the functional file disabl
 on the functional clock, so that hold repair covers the shift paths from a register's
 output to the next register's scan input. In ``shift`` the same trees carry
 ``scan_clk``, and a hold check depends only on the trees and the path, not on the
-period. The flow cannot time ``shift`` itself, since OpenSTA passes no clock edge
-through a clock gate whose test enable is held at 1. The first routed runs, whose flow
-left these checks off, missed hold in ``shift`` by up to 33 ps in the partition and
-28 ps at the top. At the top, the scan paths that pass between the ring and core
+period. The first routed runs, whose flow left these checks off, missed hold in
+``shift`` by up to 33 ps in the partition and 28 ps at the top. At the top, the scan paths that pass between the ring and core
 trees, through a lockup latch or from ``u_sc3``'s ``scan_out`` into a ring register,
 join unrelated clocks in the flow and stay untimed there. Sign-off times them in
 ``shift`` on one clock.
@@ -453,11 +451,37 @@ so their budgets move with the tree.
 
 In ``shift`` the ring ports count from the mean arrival of ``scan_clk`` too, and the
 ring station's input registers take that clock about 50 ps (SS) to 18 ps (FF) later,
-against the reference, than ``ring_clk`` does in ``func``. The release run missed hold
-in ``shift`` by 24.2 ps at 15 ring inputs, where ``func`` kept +26.0 ps. The top's flow
-constraints therefore take the ring inputs 55 ps early for hold repair. Nine ports
-carry it, so it costs a few buffers, where the symbol inputs' allowance had cost
-2,524.
+against the reference, than ``ring_clk`` does in ``func``. The run at ``1906959``
+missed hold in ``shift`` by 24.2 ps at 15 ring inputs, where ``func`` kept +26.0 ps.
+
+Hold in ``shift``
+~~~~~~~~~~~~~~~~~
+
+The ECO stage repairs hold under the shift file itself, so that neither tree's
+balance decides whether ``shift`` holds. It runs three sessions on the routed
+database: repair under the flow file, hold repair under the shift file with SS, TT and
+FF loaded, and the flow file again on the result, which repairs only what the second
+session broke. Each session reads the extraction of the one before, and its log gives
+setup and hold at each corner before and after.
+
+OpenSTA passes no clock edge through an ``ICG`` cell whose ``SE`` is held at 1, and
+``shift`` holds it there. Read as written, the shift file left 2,156 of the top's 3,767
+registers unclocked, and the mean arrival that the ports count from moved from
+``u_config_crossing.core_config[96]`` to a register 11 ps later at SS. The flow's
+session then read the worst ring input at -13.3 ps against sign-off's -24.2 ps. The
+ECO session holds the gates' ``SE`` at 0 before it reads the file, which changes no
+delay through a gate. It then chose sign-off's reference pin and read -24.3 / -16.0 /
+-10.8 ps at SS / TT / FF on the databases of the run at ``1906959``, against sign-off's
+-24.2 / -15.9 / -11.0 ps.
+
+The 55 ps allowance on the ring inputs in the top's flow file, which an ECO trial had
+passed, is removed. It was sized from one run's trees.
+
+The ring tree is left about 49 ps after the core tree at SS and 8 ps at FF, counted
+at the clock pins on the extraction. The balance runs before routing, on the tree's
+estimated wires, where no extraction exists, and a target moved by the offset of one
+run would be a sized margin of the same kind as the allowance. What the lateness
+costs is repaired by the ECO's shift session at every corner.
 
 Checks run
 ~~~~~~~~~~

@@ -2,18 +2,56 @@ source flow/load.tcl
 if { [info exists ::env(STAGE_DIR)] } {
   set out $::env(STAGE_DIR)
 }
-load_stage route
+
+# PASSES
+# The stage runs three sessions: functional repair on the routed database,
+# hold repair under the shift constraints at every corner, and the
+# functional constraints again on that result. Each pass reads the database
+# and extraction of the one before.
+set eco_mode func
+set eco_input route
+set eco_output eco
+foreach {name variable} {ECO_MODE eco_mode ECO_INPUT eco_input ECO_OUTPUT eco_output} {
+  if { [info exists ::env($name)] } {
+    set $variable $::env($name)
+  }
+}
+load_stage $eco_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_extracted_timing $out/route.spef
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, and shift mode holds it there. That left 2,156 of the top's
+# 3,767 registers unclocked, and the ring inputs' reference 11 ps later at
+# SS than sign-off's, which times them. The enable is held at 0 here
+# instead: it changes no delay through the gate.
+if { $eco_mode eq "shift" } {
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  if { [llength $gate_enables] > 0 } {
+    set_case_analysis 0 $gate_enables
+  }
+}
+read_extracted_timing $out/$eco_input.spef
 set_dont_use $dont_use_cells
 
+proc report_corners { label } {
+  foreach corner $::corners {
+    puts [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps at %s" $label $::eco_mode \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $corner]
+  }
+}
+
 # TIMING ON THE ROUTED DATABASE
-# Each corner's misses are measured on the extracted wires of the route
-# stage, and only cells on failing paths change.
+# Each corner's misses are measured on the extraction of the pass before,
+# and only cells on failing paths change.
+report_corners before
+set hold_by_corner {}
+foreach corner $corners {
+  dict set hold_by_corner $corner [sta::worst_slack -min -corner $corner]
+}
 set setup_before [sta::worst_slack -max -corner ss]
-set hold_before [sta::worst_slack -min -corner ff]
-puts [format "before: setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" $setup_before $hold_before]
+set hold_before [sta::worst_slack -min]
+puts [format "before: setup WNS %.1f ps at ss, hold WNS %.1f ps over the corners" $setup_before $hold_before]
 
 # A cell's state is its master, place and the net on each pin, so a swap of
 # pins counts as a change too.
@@ -74,6 +112,14 @@ proc destroy_wires { nets } {
 # below answers.
 set eco_setup_margin 5.0
 set eco_hold_margin 5.0
+
+# The last pass edits only for a real miss (ECO_TRIGGER 0). Every edit
+# costs a detailed route of the whole die, about 17 minutes at the top,
+# and the first pass there had left hold at +4.7 ps at FF.
+set eco_trigger $eco_hold_margin
+if { [info exists ::env(ECO_TRIGGER)] } {
+  set eco_trigger $::env(ECO_TRIGGER)
+}
 set eco_rounds 1
 set delay_cell HB1xp67_ASAP7_75t_L
 set delay_hold_window 2.0
@@ -85,7 +131,7 @@ set setup_now $setup_before
 set hold_now $hold_before
 set changed_total 0
 set rounds_run 0
-set drc_report $out/route_drc.rpt
+set drc_report $out/${eco_input}_drc.rpt
 set reach [ord::microns_to_dbu 1.0]
 define_process_corner -ext_model_index 0 X
 set_thread_count 8
@@ -96,20 +142,20 @@ set_thread_count 8
 # estimates made first and the extraction read over them, untouched nets
 # keep their extracted wires and every changed net is estimated again.
 estimate_parasitics -global_routing
-puts [format "estimates: setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
-  [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
-read_extracted_timing $out/route.spef
+puts [format "estimates: setup WNS %.1f ps at ss, hold WNS %.1f ps over the corners" \
+  [sta::worst_slack -max -corner ss] [sta::worst_slack -min]]
+read_extracted_timing $out/$eco_input.spef
 
 for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set slew_misses [sta::max_slew_violation_count]
   puts "eco: $slew_misses slew misses on the extraction"
-  if { $setup_now >= $eco_setup_margin && $hold_now >= $eco_hold_margin && $slew_misses == 0 } {
+  if { $setup_now >= min($eco_setup_margin, $eco_trigger) && $hold_now >= min($eco_hold_margin, $eco_trigger) && $slew_misses == 0 } {
     break
   }
   # Extracted hold misses and near misses, with their setup slack, named
   # before any edit: a new timing search frees the paths of the last.
   set hold_misses {}
-  foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $delay_hold_window \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $delay_hold_window \
                       -group_path_count 50 -endpoint_path_count 1] {
     lappend hold_misses [list [get_full_name [$path_end pin]] [expr { [$path_end slack] * 1e12 }]]
   }
@@ -152,6 +198,11 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     }
     puts "eco: slew buffers in front of [llength $slew_loads] pins: [lrange $slew_loads 0 9]"
   }
+  # insert_buffer stops with a floating-point exception in the detailed
+  # placer's search for a legal site (dpl::Opendp::pointOffMacro) until the
+  # placer has run in the session. The routed database is legal, so this
+  # moves nothing.
+  detailed_placement
   set states_before [cell_states]
   global_route -start_incremental
   if { $slew_misses > 0 } {
@@ -176,8 +227,8 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   }
   set setup_edited [sta::worst_slack -max -corner ss]
-  puts [format "eco: after the edits setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
-    $setup_edited [sta::worst_slack -min -corner ff]]
+  puts [format "eco: after the edits setup WNS %.1f ps at ss, hold WNS %.1f ps over the corners" \
+    $setup_edited [sta::worst_slack -min]]
   if { $setup_edited < $eco_setup_margin } {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 2000
   }
@@ -240,7 +291,7 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   # DETAILED ROUTE
   # Should a pin still have no access point (DRT-1231), the nets of its cell
   # lose their wires too and the router runs again.
-  set drc_report $out/eco_drc.rpt
+  set drc_report $out/${eco_output}_drc.rpt
   set attempts 0
   while { 1 } {
     utl::teeStringBegin
@@ -264,23 +315,37 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   }
 }
 
+if { $drc_report ne "$out/${eco_output}_drc.rpt" } {
+  file copy -force $drc_report $out/${eco_output}_drc.rpt
+  set drc_report $out/${eco_output}_drc.rpt
+}
 set drc_file [open $drc_report]
 set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
-set antenna_violations [check_antennas -report_file $out/eco_antennas.rpt]
+set antenna_violations [check_antennas -report_file $out/${eco_output}_antennas.rpt]
 require_supplies
-write_db $out/eco.odb
+write_db $out/$eco_output.odb
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_extracted_timing $out/eco.spef
-report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/eco_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/eco_paths.rpt
+write_spef $out/$eco_output.spef
+read_extracted_timing $out/$eco_output.spef
+report_corners after
+set paths_report $out/${eco_output}_paths.rpt
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $paths_report
+foreach corner $corners {
+  report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -format summary >> $paths_report
+}
+set corner_lines {}
+foreach corner $corners {
+  lappend corner_lines [format "before_hold_wns_ps_%s %.1f" $corner [dict get $hold_by_corner $corner]]
+  lappend corner_lines [format "after_hold_wns_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
+}
 source flow/report.tcl
-stage_report eco [list \
+stage_report $eco_output [list \
+  "mode $eco_mode" \
   [format "before_setup_wns_ps_ss %.1f" $setup_before] \
-  [format "before_hold_wns_ps_ff %.1f" $hold_before] \
+  {*}$corner_lines \
   "eco_rounds $rounds_run" \
   "eco_cells $changed_total" \
   "router_drc_markers $drc_markers" \

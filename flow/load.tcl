@@ -19,6 +19,8 @@ proc block_view { block file } {
 # A view of one corner is written in a session that loads only that corner.
 if { [info exists ::env(CORNER)] } {
   set corners [list $::env(CORNER)]
+} elseif { [info exists ::env(CORNERS)] } {
+  set corners $::env(CORNERS)
 }
 define_corners {*}$corners
 foreach corner $corners {
