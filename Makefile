@@ -310,6 +310,13 @@ signoff: python-packages
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# The release bars, on the databases of make signoff, in folders of their own
+.PHONY: release $(addprefix release-,$(LEVELS))
+release: $(addprefix release-,$(LEVELS))
+$(addprefix release-,$(LEVELS)): release-%:
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out build/release/$* > build/$*/release.log 2>&1; \
+	  status=$$?; tail -3 build/$*/release.log; exit $$status
+
 # TESTS
 # The checks CI runs on every landing: models, the sign-off function checks at
 # both levels, the early constraint checks, the partition flow through global
