@@ -178,9 +178,11 @@ check-physical-fails: build/bagual_cpe/place.odb
 # Flat timing, then the same sessions on the partition views, as the top's
 # sign-off reads them, and the two compared pin by pin at the boundary.
 flat-sta: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
+	mkdir -p build/flat_sta
 	status=0; \
-	sta -no_init -no_splash -exit scripts/flat_sta.tcl || status=1; \
-	FLAT_VIEWS=build/subcarrier_cpe/views FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1; \
+	sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/flat.log 2>&1 & flat=$$!; \
+	FLAT_VIEWS=build/subcarrier_cpe/views FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1 & views=$$!; \
+	wait $$flat || status=1; wait $$views; cat build/flat_sta/flat.log; \
 	$(PYTHON) scripts/boundary_agreement.py build/flat_sta build/flat_sta/views || status=1; \
 	exit $$status
 

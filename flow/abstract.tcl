@@ -41,7 +41,9 @@ if { [file exists $out/$stage.spef] } {
 # of its slew. The slow and typical views take them at the largest slew that
 # the top may bring to a pin, and every input pin carries that figure as its
 # max_transition, which the top's repair and sign-off enforce. The fast view
-# takes them at a sharp edge, so its hold values err on the safe side.
+# takes its hold values at a sharp edge, so they err on the safe side, and
+# its setup values from a second model at the largest slew. Taken at the
+# sharp edge, in_data setup read up to 1.5 ps better than flat timing at FF.
 set boundary_slew 40
 set data_inputs [all_inputs -no_clocks]
 if { $corner ne "ff" } {
@@ -52,6 +54,105 @@ if { $corner ne "ff" } {
 # wires that was made with the constraints' port loads stays cached, and the
 # model then counts 4 fF twice (5.6 ps on out_data[86] at FF).
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Setup values of the fast view
+proc setup_value_lines { lines } {
+  set found {}
+  set check ""
+  set number 0
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin] } {
+      set check ""
+    } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
+      set check ""
+    } elseif { [regexp {timing_type : (setup_\S+);} $line -> type] } {
+      set check $type
+    } elseif { [regexp {timing_type :} $line] } {
+      set check ""
+    } elseif { [regexp {(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+      set constraint $edge
+    } elseif { $check ne "" && [regexp {^\s*values\("-?[0-9.]+"\);$} $line] } {
+      lappend found $number [list $pin $related $check $constraint]
+    }
+    incr number
+  }
+  return $found
+}
+
+set slow_edge_setup {}
+if { $corner eq "ff" } {
+  set_input_transition $boundary_slew $data_inputs
+  set slow_edge_lib $views/${level}_${corner}_slow_edge.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $slow_edge_lib
+  set_input_transition 0 $data_inputs
+  set lib_in [open $slow_edge_lib]
+  set lines [split [read $lib_in] \n]
+  close $lib_in
+  file delete $slow_edge_lib
+  foreach { number key } [setup_value_lines $lines] {
+    regexp {"(-?[0-9.]+)"} [lindex $lines $number] -> value
+    dict set slow_edge_setup $key $value
+  }
+}
+
+# SCAN CHECKS
+# The functional constraints disable the scan input checks, so the model
+# has none at scan_in, and the top's sign-off then left each chain's entry
+# into a partition untimed in shift, where flat timing checks it. A second
+# model is written with them enabled, and its scan_in groups join the view
+# under when "scan_en", which shift mode sets and the functional mode clears.
+proc pin_groups { lines pattern } {
+  set found {}
+  set pin ""
+  set depth 0
+  set group {}
+  foreach line $lines {
+    if { $pin eq "" && [regexp {^\s*pin\("([^"]+)"\) \{$} $line -> name] && [string match $pattern $name] } {
+      set pin $name
+      set depth 0
+    }
+    if { $pin ne "" } {
+      if { [llength $group] > 0 || [regexp {^\s*timing\(\) \{$} $line] } {
+        lappend group $line
+      }
+      incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+      if { [llength $group] > 0 && $depth == 1 } {
+        dict lappend found $pin [join $group \n]
+        set group {}
+      }
+      if { $depth == 0 } {
+        set pin ""
+      }
+    }
+  }
+  return $found
+}
+
+# Hold is taken at a sharp edge and setup at the boundary slew, as at the
+# other inputs of the fast view. Taken at the boundary slew, scan_in hold read
+# up to 9.9 ps better than flat timing at SS.
+set scan_lib $views/${level}_${corner}_scan.lib
+set scan_groups {}
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+foreach { slew check } [list 0 hold_* $boundary_slew setup_*] {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name ${level}_$corner -cell_name $level $scan_lib
+  set lib_in [open $scan_lib]
+  dict for { pin groups } [pin_groups [split [read $lib_in] \n] {scan_in\[*\]}] {
+    foreach group $groups {
+      if { [string match "*timing_type : $check;*" $group] } {
+        dict lappend scan_groups $pin $group
+      }
+    }
+  }
+  close $lib_in
+  file delete $scan_lib
+}
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+set_input_transition [expr { $corner eq "ff" ? 0 : $boundary_slew }] $data_inputs
+if { [dict size $scan_groups] != [llength [get_ports -quiet {scan_in[*]}]] } {
+  error "abstract: [dict size $scan_groups] of [llength [get_ports -quiet {scan_in[*]}]] scan inputs have checks with the scan input checks enabled"
+}
 
 # REGISTER LATENCY
 # The mean late arrival of the clock at the registers, behind the clk pin.
@@ -84,7 +185,12 @@ if { $stage ne "place" } {
 # STATED MARGINS
 # What the views still read better than flat timing at the partition's pins
 # after the early arcs and the derate correction, measured on the development
-# databases by pin group, in ps and rounded up. Its causes were not traced.
+# databases by pin group, in ps and rounded up. Its causes were not traced,
+# but one. A view's output pin drives the top's wire as if from the output
+# buffer itself, while u_sc3's sts_phase_x[7] buffer sits behind 687 ohm of
+# partition wire, and at FF that pin read 3.0 ps better than flat timing
+# with 9 ps stated. A pin model cannot carry that resistance, so the group
+# states 4 ps more.
 # The typical view takes the slow corner's figures, since flat timing runs at
 # SS and FF only. The top's own views carry none, because its ports have no
 # flat timing to measure them against.
@@ -93,7 +199,7 @@ set stated_margins {
   output_setup {out_data*}                   32 15
   output_setup {out_valid}                   19 14
   output_setup {in_ready}                    23 13
-  output_setup {sts_* freq_busy}             31  9
+  output_setup {sts_* freq_busy}             31 13
   output_setup {rp_*}                         4  3
   output_setup {scan_out*}                   29 12
   output_setup {bist_fail*}                  10  3
@@ -192,6 +298,37 @@ foreach port [all_outputs] {
 set lib_in [open $views/${level}_$corner.lib]
 set lib_text [read $lib_in]
 close $lib_in
+if { [dict size $slow_edge_setup] > 0 } {
+  set lines [split $lib_text \n]
+  set replaced 0
+  foreach { number key } [setup_value_lines $lines] {
+    if { ![dict exists $slow_edge_setup $key] } {
+      error "abstract: no setup value at the boundary slew for $key"
+    }
+    lset lines $number [regsub {"-?[0-9.]+"} [lindex $lines $number] "\"[dict get $slow_edge_setup $key]\""]
+    incr replaced
+  }
+  set lib_text [join $lines \n]
+  puts "abstract: $replaced setup values taken at $boundary_slew ps input slew"
+}
+set lines {}
+set pin ""
+set added 0
+foreach line [split $lib_text \n] {
+  if { [regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && [dict exists $scan_groups $name] } {
+    set pin $name
+    set pin_end "$indent\}"
+  } elseif { $pin ne "" && $line eq $pin_end } {
+    foreach group [dict get $scan_groups $pin] {
+      lappend lines [regsub {^(\s*)timing\(\) \{} $group "&\n\\1  when : \"scan_en\";"]
+      incr added
+    }
+    set pin ""
+  }
+  lappend lines $line
+}
+set lib_text [join $lines \n]
+puts "abstract: $added scan input checks under scan_en"
 set lib_text [regsub -all -line {^(\s*)(pin\("[^"]+"\) \{)\n(\s*)direction : input;$} $lib_text \
   "\\1\\2\n\\3direction : input;\n\\3max_transition : $boundary_slew;"]
 set lib_text [regsub -all {\s*max_transition : [0-9.]+;(\n\s*clock : true;)} $lib_text {\1}]
@@ -212,16 +349,42 @@ proc combinational_delays { output input } {
   }
 }
 
+# An output pin's capacitance is its own net's, which the tables already
+# hold, so the top counts that net twice. That is pessimistic for setup,
+# but at hold the early arc's slew came out 57 ps where flat timing has 39
+# (sts_phase_x[5] at SS), and the top's next gate read 1.4 ps late. The
+# early twin reads its tables one pin capacitance lower.
+proc read_lower { index values offset } {
+  set found {}
+  set last [expr { [llength $index] - 1 }]
+  foreach load $index {
+    set load [expr { max(0.0, $load - $offset) }]
+    set upper 1
+    while { $upper < $last && [lindex $index $upper] < $load } {
+      incr upper
+    }
+    set x0 [lindex $index [expr { $upper - 1 }]]
+    set x1 [lindex $index $upper]
+    set y0 [lindex $values [expr { $upper - 1 }]]
+    set y1 [lindex $values $upper]
+    lappend found [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
+  }
+  return $found
+}
+
 # Each output arc and its early twin
 set lines {}
 set group {}
 set group_end ""
 set twins 0
+set pin_capacitance 0.0
 foreach line [split $lib_text \n] {
   if { [regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin_name] } {
     set current_pin $pin_name
+    set pin_capacitance 0.0
   }
   if { $group_end eq "" } {
+    regexp {^\s*capacitance : ([0-9.]+);$} $line -> pin_capacitance
     if { [regexp {^(\s*)timing\(\) \{$} $line -> indent] } {
       set group [list $line]
       set group_end "$indent\}"
@@ -262,9 +425,17 @@ foreach line [split $lib_text \n] {
         lappend lines $group_line
         continue
       }
+      if { [regexp {^\s*index_1\("([^"]+)"\);$} $group_line -> index_text] } {
+        set index [split [string map {" " ""} $index_text] ,]
+      }
       if { $table eq "" || ![regexp {^(\s*values\(")([^"]+)("\);)$} $group_line -> head values tail] } {
         lappend lines $group_line
         continue
+      }
+      set values [split $values ,]
+      set originals $values
+      if { $twin eq "early" && $pin_capacitance > 0 } {
+        set values [read_lower $index $values $pin_capacitance]
       }
       set edge [expr { [string match *rise* $table] ? "rise" : "fall" }]
       if { [string match cell_* $table] } {
@@ -277,11 +448,11 @@ foreach line [split $lib_text \n] {
         set shift [expr { $twin eq "early" ? min(0.0, $early - $late) : 0.0 }]
       }
       set shifted {}
-      foreach value [split $values ,] {
+      foreach value $values original $originals {
         set value [expr { $value + $shift }]
         # Slew never below half the late one
         if { ![string match cell_* $table] } {
-          set value [expr { max($value, 0.5 * ($value - $shift)) }]
+          set value [expr { max($value, 0.5 * $original) }]
         }
         lappend shifted [format %.5f $value]
       }

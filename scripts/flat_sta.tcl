@@ -13,7 +13,6 @@ set top_netlist [setting TOP_NETLIST build/bagual_cpe/final.v]
 set top_spef [setting TOP_SPEF build/bagual_cpe/final.spef]
 set partition_netlist [setting PARTITION_NETLIST build/subcarrier_cpe/final.v]
 set partition_spef [setting PARTITION_SPEF build/subcarrier_cpe/final.spef]
-set threads [setting THREADS 4]
 set modes [setting FLAT_MODES {func shift}]
 set run_corners [setting FLAT_CORNERS $corners]
 set partition_module [lindex $blocks 0]
@@ -38,13 +37,33 @@ if { ![info exists ::env(FLAT_RUN)] } {
   file mkdir $out
   set table {}
   set failed 0
+  # The sessions run side by side, one thread each. With the path search
+  # for every boundary pin a flat functional session takes about 19 minutes.
+  set sessions {}
   foreach mode $modes {
     foreach corner $run_corners {
       set run ${mode}_$corner
       file delete $out/$run.summary
       set ::env(FLAT_RUN) "$mode $corner"
       puts "flat_sta: $mode $corner"
-      catch { exec sta -no_init -no_splash -threads $threads -exit [info script] > $out/$run.log 2>@1 }
+      lappend sessions [exec sta -no_init -no_splash -threads 1 -exit [info script] > $out/$run.log 2>@1 &]
+    }
+  }
+  unset ::env(FLAT_RUN)
+  foreach pid $sessions {
+    while { [file exists /proc/$pid/stat] } {
+      set channel [open /proc/$pid/stat]
+      set state [lindex [split [read $channel]] 2]
+      close $channel
+      if { $state eq "Z" } {
+        break
+      }
+      after 5000
+    }
+  }
+  foreach mode $modes {
+    foreach corner $run_corners {
+      set run ${mode}_$corner
       set row [list $mode $corner - - - - - - - error]
       if { [file exists $out/$run.summary] } {
         set channel [open $out/$run.summary]
@@ -57,7 +76,6 @@ if { ![info exists ::env(FLAT_RUN)] } {
       lappend table $row
     }
   }
-  unset ::env(FLAT_RUN)
 
   # SUMMARY
   set lines {}
@@ -182,33 +200,47 @@ set ::clock_tree_built 1
 # port budgets count from is taken over the top's own registers. Read flat,
 # the partitions' registers counted too, and at FF the symbol ports then
 # counted from a partition register 15.4 ps later than sign-off's reference.
-# While the SDC is read, the register list leaves the partitions out.
-if { !$views } {
-  rename ::sta::all_registers ::sta::flat_sta_all_registers
-  proc ::sta::all_registers { args } {
-    set found {}
-    foreach object [::sta::flat_sta_all_registers {*}$args] {
-      set name [get_full_name $object]
-      set inside 0
-      foreach partition $::partition_names {
-        if { [string first "$partition/" $name] == 0 } {
-          set inside 1
-          break
-        }
-      }
-      if { !$inside } {
-        lappend found $object
+# On the views, each view's clk pin counted as a register, which moved the
+# mean 0.26 ps early and chose another reference register than flat timing
+# did (0.7 ps apart in late arrival at FF). While the SDC is read, the
+# register list leaves the partitions out in both sessions.
+rename ::sta::all_registers ::sta::flat_sta_all_registers
+proc ::sta::all_registers { args } {
+  set found {}
+  foreach object [::sta::flat_sta_all_registers {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach partition $::partition_names {
+      if { $name eq $partition || [string first "$partition/" $name] == 0 } {
+        set inside 1
+        break
       }
     }
-    return $found
+    if { !$inside } {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, and shift mode holds it there, which left the gated registers
+# unclocked and moved the port reference 11 ps later at SS than sign-off's,
+# which times them. The enable is held at 0 instead: it changes no delay
+# through the gate.
+if { $mode eq "shift" } {
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  if { [llength $gate_enables] > 0 } {
+    set_case_analysis 0 $gate_enables
   }
 }
 sta::redirect_string_begin
 set sdc_failed [catch { read_sdc $sdc } sdc_error]
 set sdc_messages [sta::redirect_string_end]
-if { !$views } {
-  rename ::sta::all_registers {}
-  rename ::sta::flat_sta_all_registers ::sta::all_registers
+rename ::sta::all_registers {}
+rename ::sta::flat_sta_all_registers ::sta::all_registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "flat_sta: port reference [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
 }
 puts -nonewline $sdc_messages
 if { $sdc_failed || [regexp -line {not found|matched no|no matching} $sdc_messages] } {
@@ -281,43 +313,23 @@ set boundary_setup [boundary_slack max]
 set boundary_hold [boundary_slack min]
 
 # BOUNDARY PINS
-# The worst setup and hold slack through each partition pin, read at the
-# loads on its far side: inside the partition for an input, outside it for
-# an output. A view's input pin is itself the end of its paths, and also
-# the start of the paths through the view's combinational arcs.
-proc far_loads { pin } {
-  set partition [get_full_name [get_cells -of_objects $pin]]
-  set inward [expr { [get_property $pin direction] eq "input" }]
-  set loads {}
-  set connected [[sta::find_pin [get_full_name $pin]] connected_pin_iterator]
-  while { [$connected has_next] } {
-    set other [$connected next]
-    if { ![$other is_leaf] || ![$other is_load] } {
-      continue
-    }
-    if { [string match $partition/* [sta::get_full_name $other]] == $inward } {
-      lappend loads $other
-    }
-  }
-  $connected finish
-  return $loads
-}
-
+# The worst setup and hold slack of the paths through each partition pin. A
+# view's input pin is itself the end of its paths, and also the start of the
+# paths through the view's combinational arcs. Slacks come from path
+# searches, as in report_checks, because a pin's slack property can take
+# the clock reconvergence credit of another launch (32 ps too high at
+# u_sc1/sts_phase_x[7] on the views, 18 ps flat). A search frees the paths
+# of the one before, so each is read at once.
 proc worst_slack_through { pin min_max } {
+  set searches [list -through]
   if { $::views && [get_property $pin direction] eq "input" } {
-    set slacks {}
-    foreach end [sta::find_timing_paths -path_delay $min_max -to $pin -group_path_count 1 -endpoint_path_count 1] {
-      lappend slacks [sta::time_sta_ui [$end slack]]
-    }
-    set slack [get_property $pin slack_$min_max]
-    if { [string is double -strict $slack] && abs($slack) < 1e9 } {
-      lappend slacks $slack
-    }
-  } else {
-    set slacks {}
-    foreach load [far_loads $pin] {
-      set slack [get_property $load slack_$min_max]
-      if { [string is double -strict $slack] && abs($slack) < 1e9 } {
+    lappend searches -to
+  }
+  set slacks {}
+  foreach search $searches {
+    foreach end [sta::find_timing_paths -path_delay $min_max $search $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if { abs($slack) < 1e9 } {
         lappend slacks $slack
       }
     }
