@@ -31,3 +31,10 @@ if { [llength $lockups] > 0 } {
   set_false_path -from [get_clocks ring_clk] -through $lockup_outputs -to [get_clocks clk]
 }
 set_false_path -from [get_clocks clk] -through [get_pins {u_sc3/scan_out[*]}] -to [get_clocks ring_clk]
+
+# A chain leaves a partition through its end latch, which opens at the
+# falling edge, and enters the next partition's scan_in, whose checks the
+# views hold under scan_en. On the functional clock that makes a half-cycle
+# path that missed setup by 51 ps after the tree; in shift it has half of
+# scan_clk's 10 ns, and sign-off times it there. Its hold stays timed here.
+set_false_path -setup -through [get_pins {u_sc*/scan_out[*]}] -to [get_pins {u_sc*/scan_in[*]}]
