@@ -131,27 +131,32 @@ proc pin_groups { lines pattern } {
 # Hold is taken at a sharp edge and setup at the boundary slew, as at the
 # other inputs of the fast view. Taken at the boundary slew, scan_in hold read
 # up to 9.9 ps better than flat timing at SS.
-set scan_lib $views/${level}_${corner}_scan.lib
+# The top's scan inputs reach only the first partition, whose checks stand
+# under scan_en, which the functional constraints hold at 0. The top's own
+# model therefore has none.
 set scan_groups {}
-unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-foreach { slew check } [list 0 hold_* $boundary_slew setup_*] {
-  set_input_transition $slew $data_inputs
-  write_timing_model -library_name ${level}_$corner -cell_name $level $scan_lib
-  set lib_in [open $scan_lib]
-  dict for { pin groups } [pin_groups [split [read $lib_in] \n] {scan_in\[*\]}] {
-    foreach group $groups {
-      if { [string match "*timing_type : $check;*" $group] } {
-        dict lappend scan_groups $pin $group
+if { [llength $blocks] == 0 } {
+  set scan_lib $views/${level}_${corner}_scan.lib
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  foreach { slew check } [list 0 hold_* $boundary_slew setup_*] {
+    set_input_transition $slew $data_inputs
+    write_timing_model -library_name ${level}_$corner -cell_name $level $scan_lib
+    set lib_in [open $scan_lib]
+    dict for { pin groups } [pin_groups [split [read $lib_in] \n] {scan_in\[*\]}] {
+      foreach group $groups {
+        if { [string match "*timing_type : $check;*" $group] } {
+          dict lappend scan_groups $pin $group
+        }
       }
     }
+    close $lib_in
+    file delete $scan_lib
   }
-  close $lib_in
-  file delete $scan_lib
-}
-set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-set_input_transition [expr { $corner eq "ff" ? 0 : $boundary_slew }] $data_inputs
-if { [dict size $scan_groups] != [llength [get_ports -quiet {scan_in[*]}]] } {
-  error "abstract: [dict size $scan_groups] of [llength [get_ports -quiet {scan_in[*]}]] scan inputs have checks with the scan input checks enabled"
+  set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  set_input_transition [expr { $corner eq "ff" ? 0 : $boundary_slew }] $data_inputs
+  if { [dict size $scan_groups] != [llength [get_ports -quiet {scan_in[*]}]] } {
+    error "abstract: [dict size $scan_groups] of [llength [get_ports -quiet {scan_in[*]}]] scan inputs have checks with the scan input checks enabled"
+  }
 }
 
 # REGISTER LATENCY
