@@ -306,6 +306,16 @@ trees, through a lockup latch or from ``u_sc3``'s ``scan_out`` into a ring regis
 join unrelated clocks in the flow and stay untimed there. Sign-off times them in
 ``shift`` on one clock.
 
+The partition views hold their ``scan_in`` checks under ``scan_en``, which the flow
+leaves free, so the flow also times the link from one partition's ``scan_out`` to the
+next one's ``scan_in`` on the functional clock. That path leaves the partition's end
+latch at the falling edge, so on ``clk`` it is a half-cycle path, and it missed setup by
+51 ps after the top's tree. It exists only with ``scan_en`` at 1, where sign-off's shift
+mode gives it half of the 10 ns ``scan_clk`` period. The top's flow file drops its
+setup check and keeps its hold check. In the functional mode the views' condition
+removes the check. On the databases of ``e5059b8`` flat timing's session on the views
+read at least 4.4 ns of setup slack on these links in ``shift`` at SS.
+
 Repair margins
 ~~~~~~~~~~~~~~
 
@@ -472,7 +482,9 @@ session then read the worst ring input at -13.3 ps against sign-off's -24.2 ps. 
 ECO session holds the gates' ``SE`` at 0 before it reads the file, which changes no
 delay through a gate. It then chose sign-off's reference pin and read -24.3 / -16.0 /
 -10.8 ps at SS / TT / FF on the databases of the run at ``1906959``, against sign-off's
--24.2 / -15.9 / -11.0 ps.
+-24.2 / -15.9 / -11.0 ps. In ``make signoff`` at ``e5059b8`` the shift session read
+-10.2 / -6.8 / -5.0 ps before its edits and +7.5 / +7.2 / +4.7 ps after them, and
+sign-off then read +6.0 / +6.6 / +4.6 ps.
 
 The 55 ps allowance on the ring inputs in the top's flow file, which an ECO trial had
 passed, is removed. It was sized from one run's trees.

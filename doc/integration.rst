@@ -654,20 +654,68 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
   load twice (5.6 ps on ``out_data[86]`` at FF).
 * The input pins' setup and hold values come from the longest and the shortest
   internal path, as ``write_timing_model`` computes them, with the derate correction
-  above.
+  above. The fast model takes its hold values at a sharp edge and its setup values
+  from a second model written at the 40 ps boundary slew. At the sharp edge,
+  ``in_data`` setup read up to 1.5 ps better than flat timing at FF.
+* A model's output pin carries its own internal net's capacitance (5.6332 fF at
+  ``sts_phase_x[5]``, which is that net's total in the SPEF), and its tables already
+  hold that net, so the top counts it twice. That errs on the safe side at setup, but
+  the early arc's slew came out 57 ps against 39 ps flat, and the top's next gate read
+  1.4 ps late at hold. The early twin reads its tables one pin capacitance lower.
+* The functional constraints disable the scan input checks, so the models had no
+  check at ``scan_in``, and the top's sign-off left each chain's entry into a
+  partition untimed in ``shift``. A third model is written with them enabled, and its
+  ``scan_in`` checks join the view under ``when : "scan_en"``, which the top's shift
+  mode sets and its functional mode clears. Their hold values come from a sharp edge
+  and their setup values from the boundary slew. At the boundary slew ``scan_in`` hold
+  read up to 9.9 ps better than flat timing at SS.
 * What the models still read better than flat timing after these steps is added back
   as a stated margin for each pin group and corner (``STATED MARGINS`` in
   ``flow/abstract.tcl``), at most 32 ps at SS (``out_data`` setup) and 25 ps at FF
   (configuration input setup). The typical model takes the slow corner's margins,
-  since flat timing runs at SS and FF only.
+  since flat timing runs at SS and FF only. The status outputs' margin at FF setup is
+  13 ps, 4 ps more than measured at first, because ``u_sc3/sts_phase_x[7]`` has its
+  output buffer behind 687 ohm of partition wire. A pin model drives the top's wire as
+  if from the buffer itself, which gave 32.7 ps of wire delay to the top's gate against
+  47.2 ps flat. The other margins were measured with the pin slack reading described
+  below and have not been measured again.
 
 ``scripts/boundary_agreement.py`` compares both readings pin by pin in every mode
 and corner that flat timing runs. It fails when a model reads better than flat timing
 by more than 0.2 ps (the rounding of the tables) at any pin, or leaves a check out that
-flat timing makes. The table gives the models' slack minus flat slack (positive where
-the models read better), lowest to highest over ``func`` and ``shift``, from
-``scripts/flat_sta.tcl`` at commit 90a501d on the databases of ``make signoff`` at
-1906959.
+flat timing makes.
+
+Flat timing (``scripts/flat_sta.tcl``) runs each mode and corner in a ``sta`` session
+of its own, side by side, with the netlists of both levels and the SPEF of each, and
+again on the partition models, as the top's sign-off reads them. Three of its
+readings were wrong before this pass.
+
+* A pin's slack was the slack property of its load. With clock reconvergence
+  pessimism removal on, that property takes the credit of another launch, by a
+  different amount in each session. At ``u_sc1/sts_phase_x[7]`` it read the models
+  8.2 ps better at setup at FF, where the worst path through the pin reads them
+  6.1 ps worse (669.94 ps flat, 663.81 ps on the models). A pin's slack is now the
+  worst path through it.
+* On the models, each model's ``clk`` pin counted as a register in the mean arrival
+  that the port budgets count from, which moved it 0.26 ps early and chose another
+  reference register than flat timing did. Both sessions now take the mean over the
+  top's own registers, as sign-off does.
+* In ``shift`` both sessions left the registers behind the clock gates unclocked, as
+  the flow's ECO session did (``doc/constraints.rst``, Hold in ``shift``), and the
+  ring inputs read -13.2 ps where sign-off reads -24.2 ps. The gates' ``SE`` is now held
+  at 0, and the chains' entries into the partitions are timed, 224 checks that the
+  first models did not have.
+
+With the models rewritten by this pass, the check passed on the databases of ``make
+signoff`` at ``1906959``. On those of ``make signoff`` at ``e5059b8`` it failed at 5
+pin checks (pending list): ``u_sc3/sts_phase_x[7]`` reads 1.0 ps better on the models
+at setup at FF in both modes, and ``u_sc0/scan_in[3]`` and ``[6]`` up to 0.7 ps better
+at hold. The first is the output buffer behind 687 ohm of partition wire, whose
+effect grows with the top's wire on that pin, so the 4 ps added to the margin fell
+short on the new top. The second we did not trace. A sharp edge should give the
+largest hold value, so the ``scan_in`` checks' edge is not its cause. The table gives the models' slack minus flat
+slack (positive where the models read better), lowest to highest over ``func`` and
+``shift``, from ``make own-checks`` on the databases of ``e5059b8``.
 
 .. list-table::
    :header-rows: 1
@@ -678,121 +726,97 @@ the models read better), lowest to highest over ``func`` and ``shift``, from
      - setup, FF
      - hold, FF
    * - ``in_data``
-     - -14.3 to -8.1 ps
-     - -27.1 to -20.3 ps
-     - -1.5 to +1.1 ps
-     - -12.5 to -9.1 ps
+     - -13.9 to -7.5 ps
+     - -26.0 to -18.9 ps
+     - -10.2 to -6.0 ps
+     - -11.2 to -7.8 ps
    * - ``in_valid``
-     - -11.1 to -9.2 ps
-     - -23.6 to -20.7 ps
-     - -1.6 to +0.5 ps
-     - -11.8 to -10.0 ps
+     - -10.5 to -9.3 ps
+     - -22.1 to -20.7 ps
+     - -7.4 to -6.6 ps
+     - -10.6 to -9.5 ps
    * - ``in_ready``
-     - -30.9 to -29.5 ps
-     - -3.1 to -1.3 ps
-     - -11.5 to -9.7 ps
-     - -1.4 to -0.2 ps
+     - -30.6 to -30.1 ps
+     - -8.6 to -8.5 ps
+     - -10.8 to -10.4 ps
+     - -4.6 to -4.3 ps
    * - ``out_data``
-     - -33.8 to -26.6 ps
-     - -122.5 to +0.8 ps
-     - -17.1 to -8.1 ps
-     - -59.6 to +0.8 ps
+     - -33.0 to -26.9 ps
+     - -16.0 to -3.0 ps
+     - -15.2 to -9.9 ps
+     - -11.9 to -1.4 ps
    * - ``out_valid``
-     - -26.2 to -25.3 ps
-     - -3.2 to -1.6 ps
-     - -12.7 to -10.1 ps
-     - -2.3 to -0.5 ps
+     - -26.1 to -25.6 ps
+     - -4.4 to -3.9 ps
+     - -12.2 to -11.2 ps
+     - -2.7 to -2.2 ps
    * - ``out_ready``
-     - -13.6 to -9.5 ps
-     - -10.7 to -6.2 ps
-     - -3.5 to -0.4 ps
-     - -3.9 to -1.9 ps
+     - -13.8 to -8.9 ps
+     - -9.7 to -6.1 ps
+     - -12.1 to -9.8 ps
+     - -3.0 to -1.4 ps
    * - configuration
-     - -90.6 to -1.5 ps
-     - -69.6 to +0.6 ps
-     - -40.0 to +8.2 ps
-     - -39.8 to -0.2 ps
+     - -40.2 to -21.0 ps
+     - -33.6 to -0.3 ps
+     - -36.2 to +1.0 ps
+     - -19.3 to -0.1 ps
    * - ``rp_*``
-     - -3.0 to -0.7 ps
-     - -3.0 to -1.1 ps
-     - -2.5 to -1.3 ps
-     - -1.5 to -0.4 ps
+     - -3.0 to -0.6 ps
+     - -5.5 to -3.5 ps
+     - -2.4 to -1.3 ps
+     - -2.8 to -1.7 ps
    * - ``rst_n``
-     - -30.3 to -26.1 ps
-     - -9.2 to -6.6 ps
-     - -12.1 to -9.6 ps
-     - -11.0 to -9.6 ps
+     - -30.4 to -26.9 ps
+     - -8.5 to -6.6 ps
+     - -11.8 to -10.5 ps
+     - -10.6 to -9.5 ps
    * - memory test
-     - -32.3 to -6.5 ps
-     - -7.9 to -0.9 ps
-     - -14.5 to -1.0 ps
-     - -10.1 to -1.3 ps
+     - -32.4 to -6.5 ps
+     - -10.2 to -0.5 ps
+     - -23.2 to -1.0 ps
+     - -12.0 to -1.8 ps
    * - scan
-     - -26.2 to -22.2 ps
-     - -7.2 to -3.6 ps
-     - -8.9 to -1.4 ps
-     - -7.7 to -2.8 ps
+     - -40.4 to -9.3 ps
+     - -15.1 to +0.7 ps
+     - -20.9 to -1.3 ps
+     - -12.6 to +0.3 ps
 
-The models still read better at 105 pin checks, so the check fails and stands in the
-pending list. The worst is a configuration output, ``sts_phase_x[7]``, 8.2 ps at setup
-at FF, which we did not trace. Every other is within 1.1 ps, on ``in_data`` setup and
-``out_data`` hold, where the two sessions' port references stand about a picosecond
-apart. The early arcs removed the out_data hold difference of up to 157 ps.
-
-Flat timing runs in ``sta`` without the database. Until commit 90a501d its SDC's mean
-arrival counted the partitions' own registers, and at FF it took
-``u_sc2/u_angle_unit.term_x[6]`` (380.7 ps) as the symbol ports' reference, where the
-models' session and sign-off take a top register (365.3 ps). The release run's own
-check read that 15.4 ps as the models being up to 17.3 ps better at 2,031 pins. Flat
-timing now leaves the partitions' registers out of that mean, as sign-off does.
-
-* Before these steps, the same comparison on the development databases read the
+* Before the early arcs, the same comparison on the development databases read the
   models up to 156.6 ps better at hold on ``out_data`` and 54.0 ps on the symbol inputs
   at SS, and up to 31.4 ps better at setup on ``out_data``.
-* On those databases flat timing also checked ``scan_in[3]`` of every partition in
-  ``shift``, where the models have no check. On the release run's databases no check
-  of flat timing was missing on the models.
 * The top's own models get the same early arcs. We did not compare them with flat
   timing at the top's ports, so they carry no stated margin.
 
 Open items
 ----------
 
-The block is not signed off. ``make signoff`` at commit 1906959 on a clean clone, with
-sign-off and the own checks run again at commit c2f6ef9 on the same databases, gave
-SIGNOFF PASS at the partition, and PASS with ``--release``. The top fails one item,
-which stands in the sign-off pending list at each corner.
+The block is not signed off. ``make signoff`` at commit ``e5059b8`` on a clean clone
+gave SIGNOFF PASS at both levels, and ``signoff run --release`` then passed at both
+levels on its databases. The make run stopped in ``make views`` on the top's scan
+checks (fixed in ``6df8e80``), so its own checks ran afterwards by ``make own-checks``
+in the same clone. A flow file changed after the run, so one more clean run is needed
+before a release. Every own check passed but ``boundary_agreement``, which stands in
+the pending list: the partition models read up to 1.0 ps better than flat timing at 5
+pin checks (Timing models at the partition pins).
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-   * - ``bagual_cpe``, hold in ``shift`` at SS, TT and FF
-     - 24.2, 15.9 and 11.0 ps short at 15 of 8,293 endpoints, from ``ring_in_valid``
-       and ``ring_in_data`` to the ring station's input registers, worst
-       ``ring_in_data[0]`` to ``u_ring_station.in_data[0]``
-
-The ring's clock tree is now balanced to the core tree's, so in ``shift`` the ring
-ports count from the mean arrival of ``scan_clk``, and the ring station's input
-registers take that clock about 140 ps after the reference register at SS. The flow
-repairs hold in ``func`` only, where the same paths keep +26.0 ps at SS and +7.1 ps
-at FF. The next step is to take the ring inputs about 55 ps early in the flow's hold
-repair, which costs a few buffers on nine ports.
-
-Every other check of the top's run passed or did not apply. Its worst setup slack is
-+7.5 ps at SS, and its worst hold slack +4.2 ps at FF in ``func``. In ``shift`` every
-other endpoint, the symbol inputs among them, keeps at least +4.8 ps at FF. The partition's worst slacks are +7.2 ps for setup at
-SS and +5.0 ps for hold at FF in ``shift``.
+Worst slacks of that run, from sign-off: at the top, setup +5.6 ps at SS and hold
++4.3 ps at FF in ``func``, hold +6.0 / +6.6 / +4.6 ps at SS / TT / FF in ``shift``; at
+the partition, setup +7.2 ps at SS and hold +5.0 ps at FF in ``shift``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 These are not rows of the pending list.
 
-* Top mutant 101, the ``rst_n`` of ``force_clock``'s ``!rst_n`` stuck at 0, holds every
-  estimator gate on and survives. It moves the capture writer's round-robin turn, so a
-  round that a stalled subcarrier finishes last can end up to three cycles earlier or
-  later. ``capture_stall`` shows this on a scratch copy without failing (run record Top
-  mutants).
+* Only ``capture_stall`` predicts and checks the capture writer's turn and the cycle of
+  a round's load. The runs with random stalls do not check them. In its second timed
+  round the frequency word came out as ``00fee5`` against ``0102de`` in the first, on
+  the same tone. The check does not judge the words, and we did not trace the
+  difference.
+* The top's own timing views carry no scan checks, since its ``scan_in`` reaches only
+  the first partition, whose checks stand under ``scan_en``. They carry no stated
+  margins either.
+* The partition views' stated margins, but the status outputs' at FF, were measured
+  with a pin slack reading that clock reconvergence pessimism removal distorted, and
+  have not been measured again.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.

@@ -208,3 +208,33 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``fourth_pass.rst``
+   * - partition, fifth pass: ECO with a shift session, in ``make signoff`` at ``e5059b8``
+     - ``subcarrier_cpe``
+     - final, then ``signoff run`` (PASS), ``--release`` PASS
+     - +7.2
+     - 0
+     - +5.0 (shift), +5.5 (func)
+     - 0
+     - 0
+     - 4,674
+     - ``fifth_pass.rst``
+   * - top, fifth pass, in the same run: shift hold repaired in the ECO, views with scan checks
+     - ``bagual_cpe``
+     - final, then ``signoff run`` (PASS); ``make views`` stopped on the top's scan checks
+     - +5.6
+     - 0
+     - +4.6 (shift), +4.3 (func)
+     - 0
+     - 0
+     - 4,308
+     - ``fifth_pass.rst``
+   * - flat timing, fifth pass, and its comparison with the views
+     - both
+     - ``make own-checks`` on the databases of ``e5059b8``
+     - +7.2
+     - 0
+     - +5.0 (shift, FF), +5.5 (func, FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``fifth_pass.rst``

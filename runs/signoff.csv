@@ -14,19 +14,19 @@ bagual_cpe,bench_sc3_lane_operand_fraction,1
 bagual_cpe,bench_symbols_per_cycle,32
 bagual_cpe,bench_virus_end_ns,81750.2
 bagual_cpe,bench_virus_start_ns,1580.6
-bagual_cpe,cell_area_um2,4136.2
+bagual_cpe,cell_area_um2,4147.97
 bagual_cpe,core_area_um2,60932.7
 bagual_cpe,die_area_um2,63103.2
 bagual_cpe,excepted_endpoints,866
 bagual_cpe,exceptions,22
-bagual_cpe,hold_slack_ns,-0.024173
+bagual_cpe,hold_slack_ns,0.004262
 bagual_cpe,max_delays_ns,0.888888
 bagual_cpe,period_ns,0.888888
-bagual_cpe,power_mw,155.374
-bagual_cpe,setup_slack_ns,0.007519
+bagual_cpe,power_mw,155.445
+bagual_cpe,setup_slack_ns,0.005618
 bagual_cpe,synth_cells,29341
-bagual_cpe,timed_endpoints,14486
-bagual_cpe,wire_length_um,233263
+bagual_cpe,timed_endpoints,14518
+bagual_cpe,wire_length_um,232747
 subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74

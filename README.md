@@ -23,59 +23,61 @@ is held in eight copies of 16 bits each, and the estimator's clock gates stay on
 one cycle after a memory test, so that the next test clears its fail flags. Pin
 timing, handshake and latency are unchanged.
 
-**Release 1.1 is not signed off.** One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` from
-a clean clone of commit `1906959`, with an empty build folder, built both levels to
-GDS and ran sign-off. Commit `c2f6ef9` changed only the top's shift-mode constraints,
-which no stage reads, and `make signoff` at that commit in the same clone rebuilt
-nothing and ran sign-off and the own checks again (`runs/fourth_pass.rst`).
+**Release 1.2 is not yet declared.** One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`
+from a clean clone of commit `e5059b8`, with an empty build folder, built both levels to
+GDS, and sign-off gave **SIGNOFF PASS** at the partition (29 checks) and at the top
+(30 checks) in that run (`runs/fifth_pass.rst`). The run then stopped in `make views`,
+where the top's hand-off views found no scan input checks to write, so its own checks
+did not run. Commit `6df8e80` fixes the views. The own checks and `make release` then
+ran in the same clone, on the same databases, as separate commands.
 
-- The partition gave **SIGNOFF PASS** (29 checks) in both runs, and `signoff run
-  --release` PASS (30 checks). Setup +7.2 ps at SS, hold +5.0 ps at FF, IR 0.80%.
-- The top fails one item, hold in shift mode at the ring inputs: 24.2 ps short at SS,
-  15.9 ps at TT and 11.0 ps at FF, at 15 endpoints in the ring station. The ring's
-  clock tree is now balanced to the core tree's, so the ring ports count from the mean
-  arrival like the others, and the flow, which times only the functional mode, did not
-  see how much later the ring's input registers are clocked in shift. Everything
-  else passed. In shift every other endpoint, the symbol inputs among them, keeps at
-  least +4.8 ps of hold at FF, with no allowance on the symbol inputs.
-- The top's `--release` run was not made.
-- The fix for the ring inputs is in the top's flow constraints since this release's
-  record: they take the ring inputs 55 ps early for hold repair. An ECO trial with it
-  on a copy of the routed top passed sign-off's timing checks, but it has not been
-  through a full run.
+- Setup and hold are positive in both modes at SS, TT and FF at both levels. The
+  top's hold in shift, which failed release 1.1 at the ring inputs, is now repaired by
+  the ECO stage under the shift constraints: +6.0 / +6.6 / +4.6 ps at SS / TT / FF.
+- `make release` on those databases: `signoff run --release` **PASS** at the partition
+  (30 checks) and at the top (31 checks).
+- `make own-checks` on those databases: every own check passes but one. Flat timing
+  passes both modes at SS and FF (func setup +7.2 ps, shift hold +6.0 ps at SS and
+  +5.0 ps at FF). Its comparison with the partition views fails at 5 pin checks, where
+  the views read up to 1.0 ps better than flat timing (`boundary_agreement` in
+  `signoff/pending`).
+- A flow file changed after the run, so release 1.2 needs one more clean `make
+  signoff` at `6df8e80` or later, with nothing run by hand, and the views' comparison
+  with flat timing to pass.
 
 Everything still open, with its figure and cause, is in `signoff/pending` and in the
 open items of `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` at `1906959`, with sign-off and the own checks run
-again at `c2f6ef9` on the same databases, unless the last column says otherwise.
-Sign-off figures are recorded in `runs/signoff.csv`.
+Figures come from `make signoff` at `e5059b8` and, for the own checks, from `make
+own-checks` on its databases, unless the last column says otherwise. Sign-off figures
+are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +7.2 ps at the partition, +7.5 ps at the top | `signoff run` at each level |
-| hold at FF, functional | >= 0 | +5.5 ps at the partition, +4.2 ps at the top | same |
-| hold in shift mode | >= 0 | +5.0 ps at the partition; at the top -24.2 / -15.9 / -11.0 ps at SS / TT / FF on 15 ring inputs (pending), at least +4.8 ps elsewhere | same |
-| flat timing across both levels | >= 0 | func setup +7.2 ps at SS, hold +4.9 ps at FF; shift hold -13.2 ps at SS and -7.6 ps at FF at the ring inputs (pending) | `scripts/flat_sta.tcl` at `90a501d` on these databases |
-| port-register skew | sign-off's limit at each level | 15.1 ps at the partition and 50.4 ps at the top, both within it | `signoff run` (clocks) |
-| clock slew | <= 60 ps at TT | at most 53.4 ps at the partition, 34.9 ps at the top | `signoff run` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +7.2 ps at the partition, +5.6 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +5.5 ps at the partition, +4.3 ps at the top | same |
+| hold in shift mode | >= 0 | +16.1 / +8.8 / +5.0 ps at SS / TT / FF at the partition, +6.0 / +6.6 / +4.6 ps at the top | same |
+| flat timing across both levels | >= 0 | func setup +7.2 ps at SS, hold +5.5 ps at FF; shift hold +6.0 ps at SS and +5.0 ps at FF | `make own-checks` (flat-sta) |
+| partition views against flat timing | no view better than flat at any pin | 5 pin checks up to 1.0 ps better (pending) | same |
+| port-register skew | sign-off's limit at each level | 15.1 ps at the partition, 28.4 ps (functional) and 41.8 ps (shift) at the top, all within it | `signoff run` (clocks) |
+| clock slew | <= 60 ps at TT | at most 53.4 ps at the partition, 20.5 ps at the top | `signoff run` |
 | slew at partition pins | views' 40 ps | every pin within it at every corner and mode | top `signoff run` (electrical) |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
 | partition utilization | 56% | 57.8% routed, without fill | flow report of the ECO stage |
 | die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
 | top aspect ratio and channels | about 1.3, channels <= 10 um | aspect ratio 1.300, 8.64 um between partitions | `scripts/check_physical.tcl` |
-| SLVT share | <= 32% | 0.5% of cells at the partition, 0.2% at the top | flow reports |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.80% and 1.13% | `signoff run` (ir) |
+| SLVT share | <= 32% | 0.5% of cells at the partition, 0.3% at the top | flow reports of the ECO stage |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.80% and 1.17% | `signoff run` (ir) |
 | power on the power virus | the plan estimates 150 to 250 mW | 31.4 mW a partition, 155.4 mW for the whole | `signoff run` (power) |
 | scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,906 through the whole block | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
 | memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
-| equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,784 of 3,784 register next states | `signoff run` (equiv, rtl) |
-| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,656 and 31,452 placed | `signoff run` (size), flow reports |
+| equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,753 of 3,753 register next states | `signoff run` (equiv, rtl) |
+| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,656 and 31,572 placed, 159,743 logic cells in all | `signoff run` (size, placement, levels) |
 
 ## Using the repository
 
@@ -130,31 +132,24 @@ results are in `build/LEVEL/`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: what chip integration needs, views, and the open items.
 - `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
-  full run is in `runs/fourth_pass.rst`, the power virus in `runs/power_virus.rst` and
+  full run is in `runs/fifth_pass.rst`, the power virus in `runs/power_virus.rst` and
   the IR hot spots in `runs/ir_hot_spots.rst`.
 
 ## Release
 
-This README marks release 1.1 at commit `c2f6ef9`, on the databases that `make
-signoff` built at `1906959`. It is not signed off.
+No release is signed off yet. Release 1.2 waits for one clean `make signoff` at
+`6df8e80` or later that passes with nothing run by hand. The databases of `make
+signoff` at `e5059b8` gave SIGNOFF PASS at both levels in that run and `--release`
+PASS at both levels afterwards, and the views in `build/views/` (`make views`) come
+from them. Their own checks ran outside the make run, as said above.
 
-- The partition gave SIGNOFF PASS in both recorded runs, and `signoff run --release`
-  PASS with 30 checks.
-- The top fails hold in shift mode at 15 ring inputs (24.2 ps at SS), the three
-  `bagual_cpe` rows of `signoff/pending`, so its release run was not made.
-- Every own check passes but flat timing. It misses hold in shift at the same ring
-  inputs, and in the make run it read the partition views up to 17.3 ps better than
-  itself at 2,031 pin checks, because it counted the port budgets from another
-  reference register. With that fixed (`90a501d`), 105 pins still read better on the
-  views, one configuration pin by 8.2 ps and the rest within 1.1 ps (rows `flat_sta`
-  and `boundary_agreement`).
-- The views in `build/views/` (`make views`) come from this run's databases.
-
+Release 1.1 (commit `c2f6ef9`, databases of `make signoff` at `1906959`) was not
+signed off: its top failed hold in shift mode at 15 ring inputs (24.2 ps at SS).
 Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
 either. Its partition passed `--release`, and its top failed hold in shift at 35
-partition input pins and the slew at two `u_sc3` pins, both closed in 1.1.
+partition input pins and the slew at two `u_sc3` pins.
 
-Known weaknesses, listed in `doc/integration.rst`: the top's mutant 101 (the `rst_n` of
-`force_clock`'s `!rst_n` stuck at 0, which holds the estimator's gates on) survives,
-and a run shows that it moves a round's end by a few cycles without failing; the
-planted memory faults are stuck columns only, one in each of the 13 macros.
+Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
+columns only, one in each of the 13 macros; the top's own timing views carry no scan
+checks and no stated margins; only `capture_stall` checks the capture writer's turn
+and the load cycle.
