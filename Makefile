@@ -55,7 +55,7 @@ final-$(1): build/$(1)/final.odb
 $(call stamp_rule,$(1),synth,flow/synth.tcl flow/kit.tcl flow/$(1).tcl $(call design_file,$(1)) $(call rtl_files,$(1)))
 $(call stamp_rule,$(1),floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_abstract,$(1)),$(call block_abstract_target,$(1)))
 $(call stamp_rule,$(1),pdn,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl)
-$(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
+$(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/ports.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
 $(call stamp_rule,$(1),place,flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
 $(call stamp_rule,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 $(call stamp_rule,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
@@ -167,12 +167,20 @@ check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	done
 
 # The physical check must fail on a top with a wide channel, SLVT cells and
-# a stretched die.
-check-physical-fails: build/bagual_cpe/place.odb
+# a stretched die, and on a partition whose sts_phase_x[7] wire has ten times
+# its resistance.
+check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb
 	! LEVEL=bagual_cpe ODB=build/bagual_cpe/place.odb EDIT=tests/cases/physical/top_faults.tcl \
 	  $(OPENROAD) scripts/check_physical.tcl > build/bagual_cpe/check_physical_faults.log 2>&1
 	for check in slvt_area_share channel_um/ aspect_ratio; do \
 	  grep -q "^FAIL $$check" build/bagual_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
+	done
+	$(PYTHON) tests/cases/physical/stretch_port_wire.py build/subcarrier_cpe/final.spef \
+	  build/subcarrier_cpe/port_wire_fault.spef 'sts_phase_x[7]'
+	! LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/final.odb SPEF=build/subcarrier_cpe/port_wire_fault.spef \
+	  $(OPENROAD) scripts/check_physical.tcl > build/subcarrier_cpe/check_physical_faults.log 2>&1
+	for check in output_port_resistance_ohm 'output_port_wire/sts_phase_x\[7\]'; do \
+	  grep -q "^FAIL $$check" build/subcarrier_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
 	done
 
 # Flat timing, then the same sessions on the partition views, as the top's
@@ -295,7 +303,7 @@ python-packages:
 # before any stage starts, with -j too.
 .PHONY: signoff own-checks signoff-subcarrier_cpe signoff-bagual_cpe
 own-checks: python-packages
-	$(MAKE) xcheck bench-retest scan-shift-final flat-sta bist-netlist check-physical ir-maps
+	$(MAKE) xcheck bench-retest scan-shift-final flat-sta bist-netlist check-physical check-physical-fails ir-maps
 
 signoff-subcarrier_cpe: build/subcarrier_cpe/final.odb build/subcarrier_cpe/views/subcarrier_cpe.lef macro-views
 	signoff run signoff/subcarrier_cpe.toml --record -j $(SIGNOFF_JOBS) > build/subcarrier_cpe/signoff.log 2>&1; \

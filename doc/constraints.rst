@@ -495,6 +495,47 @@ estimated wires, where no extraction exists, and a target moved by the offset of
 run would be a sized margin of the same kind as the allowance. What the lateness
 costs is repaired by the ECO's shift session at every corner.
 
+Output port buffers
+~~~~~~~~~~~~~~~~~~~
+
+A partition view drives the top's wire at each output pin as if the pin's own output
+buffer stood there. Partition wire between that buffer and the pin is in series with
+the top's load, and a pin model cannot carry it: the view then reads the pin early by
+about that resistance times the top's load. In the run at ``e5059b8`` the placer had
+left six status output buffers 30 to 32 um from their pins, behind 598 to 847 ohm of
+wire, mostly on M4, and at FF ``u_sc3/sts_phase_x[7]`` read 1.0 ps better on the views
+than in flat timing, past a margin that had been raised from the measured 9 ps to
+13 ps for that pin on the top before.
+
+The partition's flow now places each output port's buffer at its pin
+(``flow/ports.tcl``). ``buffer_ports`` inserts the buffers; the placement script
+finds each by query, as the driver of the port's net, puts it inside the core at its
+pin and holds it there through global placement, so that the placer draws its fan-in
+toward it; the first legalization then sets it beside the pin. The top's output
+buffers are placed with the rest of its logic, since no other level reads the top
+through pin models.
+
+``scripts/check_physical.tcl`` lists every output port of the final database with its
+driver, the distance from the driver's output pin to the port, the routed wire length
+and the wire's resistance along the extracted tree from that pin to the port, and
+gives the worst distance and resistance. At the partition the resistance is bounded:
+at most 400 ohm. The partition's outputs are budgeted at 4 fF (Common settings), and
+400 ohm in series with 4 fF moves the far end by 1.6 ps, within the smallest stated
+output margin of the models (3 ps at FF), and about half of what the 687 ohm above
+cost on the top's real load. The distance is reported, not bounded: a short wire
+carries most of its resistance in the via stack from M1 to the M4 pin.
+
+On a trial build of the partition from the floorplan databases of ``e5059b8``, the
+buffers stood at most 2.3 um from their pins after the first legalization and 4.8 um
+(``rp_data[4]``) after the clock tree's, which put its buffers beside the delay-line
+macros near those pins. On its extraction the port wires measured 103 ohm at the
+median and 286 ohm at the most (``rp_data[15]``, 4.6 um of wire), against 502 and
+847 ohm (``sts_phase_y[5]``) in the run at ``e5059b8``.
+
+``make check-physical-fails`` reads a copy of the extraction in which the wire of
+``sts_phase_x[7]`` has ten times its resistance, and the check must fail at that port
+and on the worst resistance.
+
 Checks run
 ~~~~~~~~~~
 

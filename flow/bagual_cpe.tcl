@@ -137,6 +137,10 @@ set pdn_macro_connects {
 }
 
 # PLACEMENT
+# The top's output buffers are placed with the rest of its logic. Its own
+# sign-off times them to the pins on its extraction; only the partition's
+# pins are read through pin models by another level's sign-off.
+set output_buffers_at_pins 0
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7

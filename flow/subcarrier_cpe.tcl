@@ -83,6 +83,9 @@ set pdn_macro_connects {
 }
 
 # PLACEMENT
+# The top reads the partition through its pin models, so each output port's
+# buffer stands at its pin (flow/ports.tcl).
+set output_buffers_at_pins 1
 set place_density 0.66
 set min_routing_layer M2
 set max_routing_layer M6

@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 source flow/kit.tcl
 source flow/$level.tcl
+source flow/ports.tcl
 read_db $::env(ODB)
 
 # EDIT names a script that alters the database first.
@@ -42,6 +43,11 @@ set channel_limit 10.0
 # a 220 um die, about one channel.
 set aspect_target 1.3
 set aspect_tolerance 0.05
+
+# Output port wires of the partition (doc/constraints.rst, Output port
+# buffers): the routed wire's resistance from the driver's pin to the port on
+# the extraction.
+set port_resistance_limit 400.0
 
 set block [ord::get_db_block]
 set dbu [ord::microns_to_dbu 1.0]
@@ -200,6 +206,161 @@ if { $level eq "bagual_cpe" } {
     set aspect [expr { $die_width / $die_height }]
     verdict aspect_ratio [format %.3f $aspect] [expr { abs($aspect - $aspect_target) <= $aspect_tolerance }] \
       [format %.2f..%.2f [expr { $aspect_target - $aspect_tolerance }] [expr { $aspect_target + $aspect_tolerance }]]
+  }
+}
+
+# OUTPUT PORT WIRES
+# The extraction is the SPEF beside the database unless SPEF names another.
+# Every output port is listed, its wire's resistance is the sum along the
+# extracted tree from the driving pin to the port, and a port whose net has
+# no tree to the port in the SPEF is unmeasured.
+proc spef_port_resistances { file } {
+  set channel [open $file]
+  set names {}
+  set found {}
+  set section ""
+  while { [gets $channel line] >= 0 } {
+    if { [string match {\*NAME_MAP*} $line] } {
+      set section map
+      continue
+    }
+    if { [string match {\*D_NET *} $line] } {
+      set section conn
+      set port ""
+      set driver ""
+      set edges {}
+      continue
+    }
+    switch -glob -- $line {
+      {\*CONN*} { set section conn; continue }
+      {\*CAP*} { set section cap; continue }
+      {\*RES*} { set section res; continue }
+      {\*END*} {
+        if { $port ne "" && $driver ne "" } {
+          dict set found $port [tree_resistance $edges $driver $port]
+        }
+        set section ""
+        continue
+      }
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if { $section eq "conn" } {
+      lassign $words kind node direction
+      if { $kind eq "*P" && $direction eq "O" } {
+        set port $node
+      } elseif { $kind eq "*I" && $direction eq "O" } {
+        set driver $node
+      }
+    } elseif { $section eq "res" && [llength $words] >= 4 } {
+      lappend edges [lrange $words 1 3]
+    }
+  }
+  close $channel
+  return $found
+}
+
+# Resistance along the tree from one node to another, or "" without a path.
+proc tree_resistance { edges from to } {
+  set neighbours {}
+  foreach edge $edges {
+    lassign $edge a b ohm
+    dict lappend neighbours $a [list $b $ohm]
+    dict lappend neighbours $b [list $a $ohm]
+  }
+  set reached [dict create $from 0.0]
+  set open [list $from]
+  while { [llength $open] > 0 } {
+    set node [lindex $open end]
+    set open [lrange $open 0 end-1]
+    if { ![dict exists $neighbours $node] } {
+      continue
+    }
+    foreach next [dict get $neighbours $node] {
+      lassign $next other ohm
+      if { ![dict exists $reached $other] } {
+        dict set reached $other [expr { [dict get $reached $node] + $ohm }]
+        lappend open $other
+      }
+    }
+  }
+  if { [dict exists $reached $to] } {
+    return [dict get $reached $to]
+  }
+  return ""
+}
+
+# Routed wire length in database units: each segment's length along its
+# run, less the wire's width, which its ends extend by.
+proc routed_length { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set total 0
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { ![$shape isVia] } {
+        set total [expr { $total + abs([$shape getDX] - [$shape getDY]) }]
+      }
+    }
+  }
+  return $total
+}
+
+set spef [file rootname $::env(ODB)].spef
+if { [info exists ::env(SPEF)] } {
+  set spef $::env(SPEF)
+}
+if { ![file exists $spef] } {
+  unmeasured output_port_wires "no extraction $spef"
+} else {
+  set resistances [spef_port_resistances $spef]
+  set worst_distance {0.0 none}
+  set worst_resistance {0.0 none}
+  set ports 0
+  foreach { bterm iterm } [output_port_drivers] {
+    incr ports
+    set port [$bterm getName]
+    set distance [port_driver_distance $bterm $iterm]
+    set length [expr { double([routed_length [$bterm getNet]]) / $dbu }]
+    set escaped [string map {[ \\[ ] \\]} $port]
+    if { [dict exists $resistances $port] } {
+      set resistance [dict get $resistances $port]
+    } elseif { [dict exists $resistances $escaped] } {
+      set resistance [dict get $resistances $escaped]
+    } else {
+      set resistance ""
+    }
+    set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { $resistance eq "" } {
+      unmeasured output_port_wire/$port "no extracted tree from $driver to the port in $spef"
+      continue
+    }
+    puts [format "PORT %s driver %s (%s) distance_um %.2f wire_um %.2f resistance_ohm %.1f" $port $driver \
+      [[[$iterm getInst] getMaster] getName] $distance $length $resistance]
+    if { $distance > [lindex $worst_distance 0] } {
+      set worst_distance [list $distance $port]
+    }
+    if { $resistance > [lindex $worst_resistance 0] } {
+      set worst_resistance [list $resistance $port]
+    }
+    if { $level eq "subcarrier_cpe" && $resistance > $port_resistance_limit } {
+      verdict output_port_wire/$port [format "%.1f_ohm" $resistance] 0 $port_resistance_limit
+    }
+  }
+  set distance_line [format "%.2f (%s)" {*}$worst_distance]
+  set resistance_line [format "%.1f (%s)" {*}$worst_resistance]
+  info_line output_ports $ports
+  info_line output_port_distance_um $distance_line
+  if { $level eq "subcarrier_cpe" } {
+    verdict output_port_resistance_ohm $resistance_line [expr { [lindex $worst_resistance 0] <= $port_resistance_limit }] $port_resistance_limit
+  } else {
+    info_line output_port_resistance_ohm $resistance_line
   }
 }
 
