@@ -673,12 +673,26 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
   as a stated margin for each pin group and corner (``STATED MARGINS`` in
   ``flow/abstract.tcl``), at most 32 ps at SS (``out_data`` setup) and 25 ps at FF
   (configuration input setup). The typical model takes the slow corner's margins,
-  since flat timing runs at SS and FF only. The status outputs' margin at FF setup is
-  13 ps, 4 ps more than measured at first, because ``u_sc3/sts_phase_x[7]`` has its
-  output buffer behind 687 ohm of partition wire. A pin model drives the top's wire as
-  if from the buffer itself, which gave 32.7 ps of wire delay to the top's gate against
-  47.2 ps flat. The other margins were measured with the pin slack reading described
-  below and have not been measured again.
+  since flat timing runs at SS and FF only. The other margins were measured with the
+  pin slack reading described below and have not been measured again, but for three.
+* A pin model drives the top's wire as if from the pin's output buffer itself. In the
+  run at ``e5059b8`` the buffer of ``u_sc3/sts_phase_x[7]`` stood 31.5 um and 687 ohm
+  of partition wire from its pin, which gave 32.7 ps of wire delay to the top's gate
+  against 47.2 ps flat, and the model read that pin 1.0 ps better than flat timing at
+  FF past a status margin raised from 9 to 13 ps for it. The partition's placement now
+  puts every output buffer at its pin (constraints document, Output port buffers),
+  and the status margin is back at the 9 ps first measured.
+* ``scan_in`` hold, traced at ``u_sc0/scan_in[6]`` in shift at SS on the databases of
+  ``e5059b8``, read 0.62 ps better on the models: the top's last buffer drives the
+  model's pin capacitance as one lump, where flat timing sees it behind the
+  partition's wire (0.29 ps); the derate correction counts the registers' mean
+  latency, not this register's, and leaves out the library hold time (0.25 ps); and
+  the ``clk`` pin's own wire (0.10 ps). The first two move with each register's latency
+  against the mean, so the residues move between partition builds: on the trial build
+  with the output buffers at their pins, the configuration inputs' hold residue moved
+  from -0.3 to +1.1 ps at SS and ``scan_in``'s from +0.7 to +1.3 ps. The input hold
+  groups that came within 3 ps on either build (``scan_in``, configuration,
+  ``bist_*``, ``out_ready``) carry 3 ps for that spread over their first figure.
 
 ``scripts/boundary_agreement.py`` compares both readings pin by pin in every mode
 and corner that flat timing runs. It fails when a model reads better than flat timing

@@ -190,12 +190,23 @@ if { $stage ne "place" } {
 # STATED MARGINS
 # What the views still read better than flat timing at the partition's pins
 # after the early arcs and the derate correction, measured on the development
-# databases by pin group, in ps and rounded up. Its causes were not traced,
-# but one. A view's output pin drives the top's wire as if from the output
-# buffer itself, while u_sc3's sts_phase_x[7] buffer sits behind 687 ohm of
-# partition wire, and at FF that pin read 3.0 ps better than flat timing
-# with 9 ps stated. A pin model cannot carry that resistance, so the group
-# states 4 ps more.
+# databases by pin group, in ps and rounded up. Most causes were not traced.
+# A view's output pin drives the top's wire as if from the output buffer
+# itself, so each output buffer stands at its pin (flow/ports.tcl); with
+# u_sc3's sts_phase_x[7] buffer 31.5 um and 687 ohm from its pin, that pin
+# read 3.0 ps better than flat timing at FF. The scan_in hold figures are
+# traced at u_sc0/scan_in[6] in shift at SS, where the views read 0.62 ps
+# better: the top's last buffer drives the view's pin capacitance as one
+# lump, where flat timing sees it behind the partition's wire (0.29 ps);
+# the derate correction below counts the registers' mean latency and leaves
+# out the library hold time (0.25 ps); and the clk pin's wire (0.10 ps).
+# The first two terms move with each register's latency against the mean,
+# so the residues move between partition builds: from the build at e5059b8
+# to the one with the output buffers at their pins, the configuration
+# inputs' hold residue went from -0.3 to +1.1 ps at SS and scan_in's from
+# +0.7 to +1.3 ps. The input hold groups that came within 3 ps of reading
+# better than flat timing on either build carry 3 ps for that spread, over
+# the figure first measured.
 # The typical view takes the slow corner's figures, since flat timing runs at
 # SS and FF only. The top's own views carry none, because its ports have no
 # flat timing to measure them against.
@@ -204,7 +215,7 @@ set stated_margins {
   output_setup {out_data*}                   32 15
   output_setup {out_valid}                   19 14
   output_setup {in_ready}                    23 13
-  output_setup {sts_* freq_busy}             31 13
+  output_setup {sts_* freq_busy}             31  9
   output_setup {rp_*}                         4  3
   output_setup {scan_out*}                   29 12
   output_setup {bist_fail*}                  10  3
@@ -214,10 +225,11 @@ set stated_margins {
   input_setup  {out_ready}                    0  1
   input_setup  {rst_n}                        0 13
   input_hold   {in_data* in_valid}           31  9
-  input_hold   {out_ready}                   14  0
-  input_hold   {cfg_* quad_* freq_*}         12  0
-  input_hold   {bist_*}                      13  5
+  input_hold   {out_ready}                   17  3
+  input_hold   {cfg_* quad_* freq_*}         15  3
+  input_hold   {bist_*}                      16  8
   input_hold   {rst_n}                       19 10
+  input_hold   {scan_in*}                     4  4
 }
 if { $level ne "subcarrier_cpe" } {
   set stated_margins {}
