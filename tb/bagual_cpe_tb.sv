@@ -1423,6 +1423,7 @@ module bagual_cpe_tb;
   localparam int RETURN_STAGE = 1;         // partition pins to the estimator's ports
   localparam int LOAD_STAGE = 19086;       // last capture write to freq_load at the partition pins
   localparam logic [23:0] TIMING_INIT = 24'h00C000;
+  localparam int HALF_BIN = 1 << 11;       // a bin is 2^12 in the frequency word
 
   function automatic longint advance_at(int s, longint index);
     return timing_cycle[s][int'(index % TIMING_HISTORY)];
@@ -1544,6 +1545,13 @@ module bagual_cpe_tb;
       if (first <= load_cycle || previous > load_cycle)
         error($sformatf("%s: subcarrier %0d took the round's word in the block from cycle %0d, the load reached the pins in cycle %0d",
                         label, s, first, load_cycle));
+      // The word lies within half a bin of the case's true word, the bound that
+      // the case generator asserts for every allowed result of the case. Those
+      // results are of a capture at a ramp of 0 with one subcarrier active, and
+      // the timed rounds run from FREQ_INIT TIMING_INIT with four.
+      if (word_distance({8'h00, word}, case_parameter[P_TRUE_WORD][31:0]) > HALF_BIN)
+        error($sformatf("%s: subcarrier %0d took FREQ word %06x, more than half a bin from the true word %06x",
+                        label, s, word, case_parameter[P_TRUE_WORD][23:0]));
     end
     if ((block_at(1, block[1]) - load_cycle - 1) % BLOCK_ADVANCES != 0
         || (block_at(2, block[2]) - load_cycle) % BLOCK_ADVANCES != 0)
