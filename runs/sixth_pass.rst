@@ -1,0 +1,171 @@
+Sixth pass: output buffers at their pins, scan_in hold traced, release run
+=========================================================================
+
+The run at ``e5059b8`` gave SIGNOFF PASS at both levels, but stopped in ``make views``
+(fixed by ``6df8e80``), and the views' comparison with flat timing failed at 5 pin
+checks. This pass puts the partition's output buffers at their pins, traces the
+``scan_in`` hold residue, judges the frequency words of the timed rounds, and runs
+``make signoff`` again from a clean clone.
+
+Output buffers at their pins
+----------------------------
+
+In the run at ``e5059b8`` the placer had left 16 of the partition's 175 output
+buffers more than 10 um from their pins, and six status buffers 30 to 32 um, behind
+598 to 847 ohm of extracted wire. ``scripts/check_physical.tcl`` now lists every
+output port's wire (constraints document, Output port buffers); on the final
+database of that run it reads:
+
+.. code-block:: text
+
+   PORT sts_phase_y[5] driver output364/Y (BUFx2_ASAP7_75t_L) distance_um 32.10 wire_um 32.99 resistance_ohm 846.6
+   PORT sts_phase_x[6] driver output357/Y (BUFx2_ASAP7_75t_L) distance_um 32.15 wire_um 32.24 resistance_ohm 675.6
+   PORT sts_phase_x[7] driver output358/Y (BUFx2_ASAP7_75t_L) distance_um 31.54 wire_um 32.06 resistance_ohm 687.4
+
+The placement script now puts each output buffer at its pin and holds it there
+through global placement (``flow/ports.tcl``). Trial: the partition from copies of
+the floorplan and grid databases of ``e5059b8``, through the ECO stage and finish,
+on eight threads, in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - run at ``e5059b8``
+     - trial
+   * - global placement
+     - setup WNS at SS (ideal clocks)
+     - -153.3 ps
+     - -127.4 ps
+   * - placement
+     - setup WNS / hold WNS
+     - +6.1 / -0.3 ps
+     - +6.0 / -0.5 ps
+   * - placement
+     - farthest output buffer from its pin
+     - 32.15 um (``sts_phase_x[6]``)
+     - 2.27 um (``scan_out[4]``)
+   * - clock tree
+     - setup WNS / hold WNS
+     - +5.1 / +9.1 ps
+     - +5.2 / +5.8 ps
+   * - routing, extracted
+     - setup WNS / hold WNS
+     - +7.2 / +5.0 ps
+     - -19.2 / -0.6 ps
+   * - ECO, functional session
+     - cells changed
+     - 0
+     - 16
+   * - after the ECO
+     - setup WNS / hold WNS
+     - +7.2 / +5.0 ps
+     - +15.3 / +5.5 ps
+   * - final extraction
+     - farthest buffer, worst port wire
+     - 32.15 um, 846.6 ohm
+     - 4.79 um, 286.4 ohm
+
+The routed miss was one path, ``bist_mode`` to ``in_ready`` (-19.2 ps), the
+combinational path across the whole partition, whose output buffer now stands at the
+west pin; the ECO's functional session repaired it with one buffer and one resize,
+and put delay cells on five macro inputs for hold.
+
+Views against flat timing on the trial: the trial partition's netlist, extraction and
+views under the top's databases of ``e5059b8``. Flat timing passed both modes at SS and
+FF. The status outputs no longer read better on the views: their FF setup reads 3.9
+to 35.6 ps worse on the views than flat. 40 pin checks read better on the views, all
+input hold: the configuration inputs of ``u_sc3`` by up to 1.1 ps at SS and 0.4 ps at
+FF, ``u_sc0/freq_load`` by 0.2 ps at FF, and ``u_sc0/scan_in[6]`` by 0.3 ps at SS
+beyond the 1 ps first stated for it.
+
+``scan_in`` hold traced
+-----------------------
+
+On the databases of ``e5059b8``, ``u_sc0/scan_in[6]`` read 0.62 ps better at hold on
+the views than flat in ``shift`` at SS (144.26 against 143.64 ps), and ``scan_in[3]``
+0.5 ps. The two path reports, term by term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - flat
+     - views
+     - views better by
+   * - top's last buffer ``place3492``, load and delay
+     - 1.16 fF, 37.10 ps
+     - 1.30 fF, 37.48 ps
+     - 0.38 ps
+   * - wire to the pin
+     - 0.21 ps (to ``u_sc0/input190/A``)
+     - 0.12 ps (to the pin)
+     - -0.09 ps
+   * - clock at ``u_sc0/clk``
+     - 287.36 ps (wire 0.27 ps, on to ``u_sc0/clock_entry``)
+     - 287.26 ps (wire 0.16 ps)
+     - 0.10 ps
+   * - hold value behind the pins (clk latency + library hold - data delay)
+     - 411.06 + 8.14 - 134.05 = 285.15 ps
+     - 284.90 ps
+     - 0.25 ps
+
+The first term is the pin capacitance: the view's pin carries the partition's input
+net as one lump, where flat timing sees it behind the partition's wire. The last is
+the derate correction on the model's check values, which counts the registers' mean
+nominal latency (383.6 ps at SS, from 402.77 ps late) where this register's clock
+runs 391.5 ps, and leaves the library hold time (8.14 ps) out of its 5%. Both move
+with each register's latency against the mean, and so between partition builds. The
+views' margin for the input hold groups that came within 3 ps on either build now
+carries 3 ps for that spread over the figure first measured (``STATED MARGINS`` in
+``flow/abstract.tcl``): ``scan_in`` 4 ps at SS and FF, configuration inputs 15 and
+3 ps, ``bist_*`` 16 and 8 ps, ``out_ready`` 17 and 3 ps. The status outputs' FF setup
+margin is back at the 9 ps first measured. With these views the trial's comparison
+passed every pin, mode and corner.
+
+The router's markers after an ECO
+---------------------------------
+
+The trial's ECO left 191 router markers, spacing between the tree's root nets
+(``clknet_0_*``, which carry the tree's double-spacing rule) and the rails. Its first
+detailed route had stopped at its second iteration on a pin without an access point
+(DRT-1231) on a flop that no edit had touched, and the retry, which routes the nets of
+that cell again, came down from 1,396 markers to 191 and kept them through ten more
+iterations without a change. Two attempts:
+
+* the same ECO with the routing stage's layer settings (clock nets from M4) gave the
+  same 1,168, 217 and DRT-1231, and the same 191 markers;
+* a ``pin_access`` before the detailed route gave the same DRT-1231.
+
+On the ECO's result, the 81 signal and clock nets named in the markers lost their
+wires and were routed again after an incremental global route: 405, 73, 46, 1 and 0
+markers. The ECO stage now does this after its detailed route, at most twice, while
+markers name a net.
+
+Timed rounds judged
+-------------------
+
+``round_timing`` (top bench, ``+test=capture_stall``) now checks the frequency word
+that each subcarrier takes in both timed rounds: within half a bin (2,048) of the
+case's true word, the bound that the case generator asserts for every allowed result
+of ``tone_bin16``. The case's allowed results themselves (``0102e3`` and ``0102e4``)
+are those of a capture at a ramp of 0 with one subcarrier active; the timed rounds run
+from ``FREQ_INIT`` ``00c000`` with four, so their exact words are not among them, and
+the bench does not judge them against that list. On the RTL, built with Verilator as
+``make bench-retest`` builds it:
+
+.. code-block:: text
+
+   first timed round: subcarrier 0 took 0102de in the block from cycle 152076, the one before started in cycle 152044
+   second timed round: subcarrier 0 took 00fee5 in the block from cycle 171692, the one before started in cycle 171660
+   BENCH PASS
+
+The first word is 734 above the true word ``010000`` and the second 283 below. With
+the bound narrowed to 256 in a copy of the bench, the same run failed on every
+subcarrier in both rounds:
+
+.. code-block:: text
+
+   ERROR cycle 152405: first timed round: subcarrier 0 took FREQ word 0102de, more than half a bin from the true word 010000
+   ERROR cycle 172021: second timed round: subcarrier 0 took FREQ word 00fee5, more than half a bin from the true word 010000
