@@ -221,6 +221,7 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   # moves nothing.
   detailed_placement
   set states_before [cell_states]
+  routing_layers
   global_route -start_incremental
   if { $slew_misses > 0 } {
     repair_design
@@ -335,13 +336,15 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   # and are routed again, at most twice. After the retry above, the
   # partition's router kept 191 markers, spacing between the tree's root
   # nets and the rails, through ten iterations without a change; routed
-  # again, the 81 nets named in them came out clean.
+  # again with the clock nets from M4, the 81 nets named in them came out
+  # clean.
   for { set repair 1 } { $repair <= 2 } { incr repair } {
     set nets [marker_nets $drc_report]
     if { [llength $nets] == 0 } {
       break
     }
     puts "eco: [llength $nets] nets named in router markers are routed again"
+    routing_layers
     global_route -start_incremental
     destroy_wires $nets
     global_route -end_incremental

@@ -89,6 +89,25 @@ proc read_extracted_timing { spef } {
   }
 }
 
+# ROUTING LAYERS
+# Clock nets route from M4 up. Pin access crowds M2 and the M5 and M6
+# stripes take part of those layers, so the lower layers keep more spare
+# capacity than the stock 0.25. The routing stage and every incremental
+# global route of the ECO use the same settings: an ECO that routed the
+# tree's root nets again on the signal layers alone, with their
+# double-spacing rule, left 191 spacing markers against the rails, which
+# the same nets routed again from M4 cleared.
+proc routing_layers { } {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+  set adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+  if { [info exists ::env(LAYER_ADJUSTMENTS)] } {
+    set adjustments $::env(LAYER_ADJUSTMENTS)
+  }
+  dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc require_constrained { } {
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops

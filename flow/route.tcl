@@ -10,16 +10,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-# Pin access crowds M2 and the M5 and M6 stripes take part of those layers,
-# so the lower layers keep more spare capacity than the stock 0.25.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
-if { [info exists ::env(LAYER_ADJUSTMENTS)] } {
-  set layer_adjustments $::env(LAYER_ADJUSTMENTS)
-}
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_layers
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/route_congestion.rpt -verbose
 
