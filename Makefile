@@ -38,8 +38,13 @@ block_views_target = $(if $(filter bagual_cpe,$(1)),| build/subcarrier_cpe/views
 block_views_env = $(if $(filter bagual_cpe,$(1)),BLOCK_VIEWS=views)
 
 # level, mode, input stage, output stage, constraints, extra environment
+# Each pass is followed by a session that routes again the nets named in the
+# router's markers, if any (flow/eco_markers.tcl).
 eco_pass = LEVEL=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) SDC_FILE=$(5) $(6) $(call block_views_env,$(1)) \
-  $(OPENROAD) flow/eco.tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }; cat build/$(1)/$(4).rpt
+  $(OPENROAD) flow/eco.tcl > build/$(1)/$(4).log 2>&1 || { tail -20 build/$(1)/$(4).log; exit 1; }; \
+  LEVEL=$(1) ECO_OUTPUT=$(4) SDC_FILE=$(5) $(6) $(call block_views_env,$(1)) \
+  $(OPENROAD) flow/eco_markers.tcl > build/$(1)/$(4)_markers.log 2>&1 || { tail -20 build/$(1)/$(4)_markers.log; exit 1; }; \
+  cat build/$(1)/$(4).rpt
 
 define level_rules
 synth-$(1): build/$(1)/synth.v
@@ -59,7 +64,7 @@ $(call stamp_rule,$(1),global_place,flow/global_place.tcl flow/ports.tcl flow/sc
 $(call stamp_rule,$(1),place,flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)))
 $(call stamp_rule,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 $(call stamp_rule,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
-$(call stamp_rule,$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call shift_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
+$(call stamp_rule,$(1),eco,flow/eco.tcl flow/eco_markers.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call shift_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 $(call stamp_rule,$(1),final,flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(call sdc_file,$(1)) $(call view_sdc,$(1)) $(call block_views,$(1)),$(call block_views_target,$(1)))
 
 build/$(1)/synth.v: build/$(1)/synth.inputs

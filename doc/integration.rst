@@ -823,14 +823,25 @@ Known weaknesses
 These are not rows of the pending list.
 
 * Only ``capture_stall`` predicts and checks the capture writer's turn and the cycle of
-  a round's load. The runs with random stalls do not check them. In its second timed
-  round the frequency word came out as ``00fee5`` against ``0102de`` in the first, on
-  the same tone. The check does not judge the words, and we did not trace the
-  difference.
+  a round's load. The runs with random stalls do not check them.
+* The timed rounds' frequency words (``0102de`` and ``00fee5`` on the RTL) are judged
+  within half a bin of the case's true word, not exactly. The case's allowed results
+  are those of a capture at a ramp of 0 with one subcarrier active, and no exact
+  result is computed for a capture from ``FREQ_INIT`` ``00c000`` with four.
 * The top's own timing views carry no scan checks, since its ``scan_in`` reaches only
   the first partition, whose checks stand under ``scan_en``. They carry no stated
   margins either.
-* The partition views' stated margins, but the status outputs' at FF, were measured
-  with a pin slack reading that clock reconvergence pessimism removal distorted, and
-  have not been measured again.
+* The top's output buffers are placed with the rest of its logic. On the top of the run
+  at ``e5059b8`` the farthest stood 135.7 um and 4.2 kohm of wire from its pin
+  (``scan_out[4]``, from ``scripts/check_physical.tcl``). The top's own pin models
+  cannot carry that wire, so a chip that times the top by its models reads such
+  outputs early; flat timing of the chip with the top's netlists and SPEF reads them
+  as they are.
+* The partition views' derate correction on their check values counts the registers'
+  mean latency, not each register's, so what the views read better than flat timing
+  moves between partition builds. Most stated margins were measured once, with a pin
+  slack reading that clock reconvergence pessimism removal distorted, and have not
+  been measured again; the input hold groups that came close carry 3 ps for the
+  spread between builds. Check values taken from the derated paths of each pin would
+  remove the approximation.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.

@@ -81,32 +81,6 @@ proc touch_nets { inst } {
   }
 }
 
-# Signal and clock nets named in a router marker report
-proc marker_nets { report } {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set nets {}
-  foreach { line sources } [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-    foreach { item name } [regexp -all -inline {net:(\S+)} $sources] {
-      set net [[ord::get_db_block] findNet $name]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-proc destroy_wires { nets } {
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
 # REPAIR ROUND
 # Endpoints within 5 ps of missing are repaired. This session reads every
 # endpoint within 0.5 ps of sign-off, but the nets that the round routes
@@ -330,25 +304,6 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
     set touched {}
     touch_nets $inst
     destroy_wires [dict values $touched]
-  }
-
-  # Markers that the router leaves: the nets named in them lose their wires
-  # and are routed again, at most twice. After the retry above, the
-  # partition's router kept 191 markers, spacing between the tree's root
-  # nets and the rails, through ten iterations without a change; routed
-  # again with the clock nets from M4, the 81 nets named in them came out
-  # clean.
-  for { set repair 1 } { $repair <= 2 } { incr repair } {
-    set nets [marker_nets $drc_report]
-    if { [llength $nets] == 0 } {
-      break
-    }
-    puts "eco: [llength $nets] nets named in router markers are routed again"
-    routing_layers
-    global_route -start_incremental
-    destroy_wires $nets
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
   }
 }
 

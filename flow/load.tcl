@@ -108,6 +108,32 @@ proc routing_layers { } {
   }
 }
 
+# Signal and clock nets named in a router marker report
+proc marker_nets { report } {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach { line sources } [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach { item name } [regexp -all -inline {net:(\S+)} $sources] {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires { nets } {
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 proc require_constrained { } {
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops

@@ -132,16 +132,22 @@ The trial's ECO left 191 router markers, spacing between the tree's root nets
 detailed route had stopped at its second iteration on a pin without an access point
 (DRT-1231) on a flop that no edit had touched, and the retry, which routes the nets of
 that cell again, came down from 1,396 markers to 191 and kept them through ten more
-iterations without a change. Two attempts:
+iterations without a change. Attempts, each on a copy of the trial's routed database:
 
-* the same ECO with the routing stage's layer settings (clock nets from M4) gave the
-  same 1,168, 217 and DRT-1231, and the same 191 markers;
-* a ``pin_access`` before the detailed route gave the same DRT-1231.
+* the same ECO with the routing stage's layer settings (clock nets from M4, the
+  stage's layer adjustments) gave the same 1,168, 217 and DRT-1231, and the same 191
+  markers;
+* a ``pin_access`` before the detailed route gave the same DRT-1231;
+* the nets named in the markers routed again in the same session, once with the
+  signal layers alone and once with the routing stage's settings: 577, 245, 217, 192
+  and 191 markers both times, the same 191.
 
-On the ECO's result, the 81 signal and clock nets named in the markers lost their
-wires and were routed again after an incremental global route: 405, 73, 46, 1 and 0
-markers. The ECO stage now does this after its detailed route, at most twice, while
-markers name a net.
+In a new session on the ECO's database, the 81 signal and clock nets named in the
+markers lost their wires and were routed again after an incremental global route, with
+the routing stage's layer settings: 405, 73, 46, 1 and 0 markers. The ECO stage now
+runs such a session after each of its passes (``flow/eco_markers.tcl``), at most two
+repairs, which changes nothing where the pass left no marker. The routing stage and
+the ECO share their layer settings (``routing_layers`` in ``flow/load.tcl``).
 
 Timed rounds judged
 -------------------
