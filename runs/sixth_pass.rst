@@ -175,3 +175,30 @@ subcarrier in both rounds:
 
    ERROR cycle 152405: first timed round: subcarrier 0 took FREQ word 0102de, more than half a bin from the true word 010000
    ERROR cycle 172021: second timed round: subcarrier 0 took FREQ word 00fee5, more than half a bin from the true word 010000
+
+The run at ``7116e67`` (not ended)
+----------------------------------
+
+``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` from a clean clone of ``7116e67`` with an
+empty build folder started at 11:30 UTC on 2026-12-22. Its first start stopped at
+once in ``make python-packages`` (matplotlib missing for ``openroad -python`` on a new
+machine) and was started again after ``apt-get install python3-matplotlib``, before any
+stage ran.
+
+Partition, from the stage reports and ``build/subcarrier_cpe/signoff.log`` of that
+run:
+
+* the stages up to the ECO equal the trial's above (routing, extracted: setup -19.2 ps,
+  hold -0.6 ps at FF);
+* the ECO's functional pass took 13:55 to 14:26 UTC including its marker session,
+  which repaired the 191 router markers to 0 in one round (``marker_repairs 1``); the
+  shift and final passes left no marker;
+* after the ECO: setup +15.4 ps at SS, hold +5.2 ps at FF, ``router_drc_markers 0``;
+* ``signoff run --record``: **SIGNOFF PASS** at the partition, 29 checks passed (setup
+  slack 15.4 ps, hold slack 5.2 ps, 31.5 mW on the power virus), written at 15:01 UTC.
+
+The top had reached detailed routing at 15:23 UTC. The partition's ECO alone took
+1 h 50 min, against about 30 min in the run at ``e5059b8``, so the top, its sign-off,
+the own checks and ``make release`` could not end within the session, and the run
+ends with it. It is not a release run. The next one starts at the beginning of a
+session, from a clean clone of the same commit.
