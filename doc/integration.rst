@@ -720,16 +720,32 @@ readings were wrong before this pass.
   at 0, and the chains' entries into the partitions are timed, 224 checks that the
   first models did not have.
 
-With the models rewritten by this pass, the check passed on the databases of ``make
-signoff`` at ``1906959``. On those of ``make signoff`` at ``e5059b8`` it failed at 5
-pin checks (pending list): ``u_sc3/sts_phase_x[7]`` reads 1.0 ps better on the models
-at setup at FF in both modes, and ``u_sc0/scan_in[3]`` and ``[6]`` up to 0.7 ps better
-at hold. The first is the output buffer behind 687 ohm of partition wire, whose
-effect grows with the top's wire on that pin, so the 4 ps added to the margin fell
-short on the new top. The second we did not trace. A sharp edge should give the
-largest hold value, so the ``scan_in`` checks' edge is not its cause. The table gives the models' slack minus flat
-slack (positive where the models read better), lowest to highest over ``func`` and
-``shift``, from ``make own-checks`` on the databases of ``e5059b8``.
+With the models rewritten by the fifth pass, the check passed on the databases of
+``make signoff`` at ``1906959`` and failed at 5 pin checks on those of ``e5059b8``
+(``u_sc3/sts_phase_x[7]`` setup at FF by 1.0 ps, ``u_sc0/scan_in[3]`` and ``[6]`` hold
+by up to 0.7 ps). Both are gone in ``make signoff`` at ``85ba775``, the run of release
+1.2, with the output buffers at their pins and the input hold margins' 3 ps spread.
+That run fails it at 6 other pin checks (pending list): ``in_ready`` hold at SS in
+``func`` and ``shift``, by 2.1 ps at ``u_sc2``, 1.9 ps at ``u_sc0`` and 0.8 ps at
+``u_sc3``, where the hold slack is about 330 ps.
+
+* The worst hold path at ``u_sc0`` and ``u_sc2/in_ready`` runs from the top's
+  ``partition_rst_n`` register through the partition's combinational arc from ``rst_n``
+  to ``in_ready``, to the top's output. The models' combinational arcs have tables
+  indexed by the output load only, and the slow model is written at the 40 ps boundary
+  slew at every data input, so its early arc keeps the partition's first buffer behind
+  a 40 ps edge. The top brings 24.9 ps to ``u_sc2/rst_n``: through the partition the
+  models read 206.80 ps and flat timing 204.54 ps, after derate. The top's driver also
+  sees the model's pin capacitance as one lump (0.14 fF more, 0.7 ps). The boundary slew
+  errs on the safe side for setup and for the check values, and on the unsafe side for
+  a combinational arc's early delay. The fast model takes hold at a sharp edge and
+  shows no such residue. Writing the slow and typical models' early twins of
+  combinational arcs at a sharp edge, or a stated ``output_hold`` margin for
+  ``in_ready`` at SS, would remove it; neither was run.
+
+The table gives the models' slack minus flat slack (positive where the models read
+better), lowest to highest over ``func`` and ``shift``, from the own checks of ``make
+signoff`` at ``85ba775``.
 
 .. list-table::
    :header-rows: 1
@@ -740,60 +756,60 @@ slack (positive where the models read better), lowest to highest over ``func`` a
      - setup, FF
      - hold, FF
    * - ``in_data``
-     - -13.9 to -7.5 ps
-     - -26.0 to -18.9 ps
-     - -10.2 to -6.0 ps
-     - -11.2 to -7.8 ps
+     - -14.9 to -9.1 ps
+     - -25.7 to -19.7 ps
+     - -10.6 to -6.9 ps
+     - -11.4 to -8.5 ps
    * - ``in_valid``
-     - -10.5 to -9.3 ps
-     - -22.1 to -20.7 ps
-     - -7.4 to -6.6 ps
-     - -10.6 to -9.5 ps
+     - -10.9 to -10.3 ps
+     - -21.1 to -20.0 ps
+     - -7.5 to -7.2 ps
+     - -10.2 to -9.5 ps
    * - ``in_ready``
-     - -30.6 to -30.1 ps
-     - -8.6 to -8.5 ps
-     - -10.8 to -10.4 ps
-     - -4.6 to -4.3 ps
+     - -30.6 to -22.5 ps
+     - -5.7 to +2.1 ps
+     - -11.8 to -11.4 ps
+     - -5.1 to -3.3 ps
    * - ``out_data``
-     - -33.0 to -26.9 ps
-     - -16.0 to -3.0 ps
-     - -15.2 to -9.9 ps
-     - -11.9 to -1.4 ps
+     - -30.9 to -29.1 ps
+     - -5.3 to -2.8 ps
+     - -14.4 to -12.2 ps
+     - -3.7 to -1.3 ps
    * - ``out_valid``
-     - -26.1 to -25.6 ps
-     - -4.4 to -3.9 ps
-     - -12.2 to -11.2 ps
-     - -2.7 to -2.2 ps
+     - -26.6 to -24.1 ps
+     - -3.7 to -3.4 ps
+     - -12.3 to -10.3 ps
+     - -2.2 to -1.8 ps
    * - ``out_ready``
-     - -13.8 to -8.9 ps
-     - -9.7 to -6.1 ps
-     - -12.1 to -9.8 ps
-     - -3.0 to -1.4 ps
-   * - configuration
-     - -40.2 to -21.0 ps
-     - -33.6 to -0.3 ps
-     - -36.2 to +1.0 ps
-     - -19.3 to -0.1 ps
+     - -12.8 to -11.1 ps
+     - -8.8 to -7.0 ps
+     - -10.9 to -9.7 ps
+     - -4.0 to -3.1 ps
+   * - configuration and status
+     - -33.8 to -25.9 ps
+     - -13.4 to -2.1 ps
+     - -35.0 to -3.5 ps
+     - -8.6 to -1.7 ps
    * - ``rp_*``
-     - -3.0 to -0.6 ps
-     - -5.5 to -3.5 ps
-     - -2.4 to -1.3 ps
-     - -2.8 to -1.7 ps
+     - -2.0 to -0.1 ps
+     - -6.1 to -4.2 ps
+     - -2.0 to -0.8 ps
+     - -3.6 to -2.1 ps
    * - ``rst_n``
-     - -30.4 to -26.9 ps
-     - -8.5 to -6.6 ps
-     - -11.8 to -10.5 ps
-     - -10.6 to -9.5 ps
+     - -29.8 to -25.2 ps
+     - -10.8 to -7.8 ps
+     - -11.4 to -9.5 ps
+     - -9.5 to -8.1 ps
    * - memory test
-     - -32.4 to -6.5 ps
-     - -10.2 to -0.5 ps
-     - -23.2 to -1.0 ps
-     - -12.0 to -1.8 ps
-   * - scan
-     - -40.4 to -9.3 ps
-     - -15.1 to +0.7 ps
-     - -20.9 to -1.3 ps
-     - -12.6 to +0.3 ps
+     - -31.2 to -6.6 ps
+     - -10.0 to -3.6 ps
+     - -22.8 to -1.1 ps
+     - -12.7 to -1.9 ps
+   * - scan (``shift`` only)
+     - -40.1 to -7.9 ps
+     - -11.6 to -3.6 ps
+     - -20.4 to -7.3 ps
+     - -8.5 to -3.4 ps
 
 * Before the early arcs, the same comparison on the development databases read the
   models up to 156.6 ps better at hold on ``out_data`` and 54.0 ps on the symbol inputs
@@ -804,18 +820,19 @@ slack (positive where the models read better), lowest to highest over ``func`` a
 Open items
 ----------
 
-The block is not signed off. ``make signoff`` at commit ``e5059b8`` on a clean clone
-gave SIGNOFF PASS at both levels, and ``signoff run --release`` then passed at both
-levels on its databases. The make run stopped in ``make views`` on the top's scan
-checks (fixed in ``6df8e80``), so its own checks ran afterwards by ``make own-checks``
-in the same clone. A flow file changed after the run, so one more clean run is needed
-before a release. Every own check passed but ``boundary_agreement``, which stands in
-the pending list: the partition models read up to 1.0 ps better than flat timing at 5
-pin checks (Timing models at the partition pins).
+Release 1.2 is signed off at commit ``85ba775``. ``make signoff`` from a clean clone
+of that commit gave SIGNOFF PASS at both levels, wrote the views and ran every own
+check in one command, and ``signoff run --release`` then passed at both levels on its
+databases (``make release``). One own check failed and stands in the pending list:
+``boundary_agreement``, the partition models reading ``in_ready`` hold at SS up to
+2.1 ps better than flat timing at 6 pin checks (Timing models at the partition pins).
+``make signoff`` exits with status 2 for it.
 
-Worst slacks of that run, from sign-off: at the top, setup +5.6 ps at SS and hold
-+4.3 ps at FF in ``func``, hold +6.0 / +6.6 / +4.6 ps at SS / TT / FF in ``shift``; at
-the partition, setup +7.2 ps at SS and hold +5.0 ps at FF in ``shift``.
+Worst slacks of that run, from sign-off: at the top, setup +11.3 ps at SS and hold
++4.3 ps at FF in ``func``, hold +11.9 / +6.7 / +5.0 ps at SS / TT / FF in ``shift``; at
+the partition, setup +15.4 ps at SS and hold +5.2 ps at FF in both modes. Static IR
+drop 0.65% at the partition and 1.05% at the top, 31.5 mW a partition and 155.5 mW for
+the whole block on the power virus.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -832,7 +849,7 @@ These are not rows of the pending list.
   the first partition, whose checks stand under ``scan_en``. They carry no stated
   margins either.
 * The top's output buffers are placed with the rest of its logic. On the top of the run
-  at ``e5059b8`` the farthest stood 135.7 um and 4.2 kohm of wire from its pin
+  at ``85ba775`` the farthest stood 139.5 um and 4.4 kohm of wire from its pin
   (``scan_out[4]``, from ``scripts/check_physical.tcl``). The top's own pin models
   cannot carry that wire, so a chip that times the top by its models reads such
   outputs early; flat timing of the chip with the top's netlists and SPEF reads them

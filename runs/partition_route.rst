@@ -63,5 +63,6 @@ The worst setup paths are the angle unit's polarization select into the CORDIC a
 the input NCO's lane index into the lane tables. The worst hold paths are the delay
 line's address and data into the SRAM pins. Both margins are a few ps, so a hold
 margin on the SRAM inputs at the clock tree and a post-route ECO stage are next.
-The picture of this run is ``doc/images/subcarrier_cpe_routed.png``, drawn by
-``scripts/gds_picture.py``.
+The picture of this run was ``doc/images/subcarrier_cpe_routed.png``, drawn by
+``scripts/gds_picture.py``; that file now holds the routed partition of ``make
+signoff`` at ``85ba775``.

@@ -107,7 +107,9 @@ IR drop
 
 The same runs' ``ir`` check, static, on those powers: 0.70% of the supply (4.9 mV) in the
 partition from its M7 pins, and 1.00% (7.0 mV) at the top from the bump feed points to
-every cell and partition pin. The maps are ``doc/images/subcarrier_cpe_ir_VDD.png``,
+every cell and partition pin. The maps were ``doc/images/subcarrier_cpe_ir_VDD.png``,
 ``_VSS.png`` and the top's, drawn by ``make ir-maps`` with the feed points, and the worst
-bins are in ``ir_hot_spots.rst``. How the two shares add up is derived in the
+bins are in ``ir_hot_spots.rst``. Those files are drawn again by every ``make signoff``;
+the ones in the repository now come from ``make signoff`` at ``85ba775`` (0.65% and
+1.05%). How the two shares add up is derived in the
 specification (sizes and margins).

@@ -238,3 +238,33 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``fifth_pass.rst``
+   * - partition, sixth pass: output buffers at their pins, in ``make signoff`` at ``85ba775`` (release 1.2)
+     - ``subcarrier_cpe``
+     - final, then ``signoff run`` (PASS), ``--release`` PASS
+     - +15.4
+     - 0
+     - +5.2 (shift), +5.2 (func)
+     - 0
+     - 0
+     - 4,693
+     - ``sixth_pass.rst``
+   * - top, sixth pass, in the same run
+     - ``bagual_cpe``
+     - final, then ``signoff run`` (PASS), ``--release`` PASS
+     - +11.3
+     - 0
+     - +5.0 (shift), +4.3 (func)
+     - 0
+     - 0
+     - 4,301
+     - ``sixth_pass.rst``
+   * - flat timing, sixth pass, and its comparison with the views
+     - both
+     - own checks inside ``make signoff`` at ``85ba775``
+     - +14.5
+     - 0
+     - +5.0 (shift, FF), +5.1 (func, FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``sixth_pass.rst``

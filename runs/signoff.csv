@@ -14,34 +14,34 @@ bagual_cpe,bench_sc3_lane_operand_fraction,1
 bagual_cpe,bench_symbols_per_cycle,32
 bagual_cpe,bench_virus_end_ns,81750.2
 bagual_cpe,bench_virus_start_ns,1580.6
-bagual_cpe,cell_area_um2,4147.97
+bagual_cpe,cell_area_um2,4141.1
 bagual_cpe,core_area_um2,60932.7
 bagual_cpe,die_area_um2,63103.2
 bagual_cpe,excepted_endpoints,866
 bagual_cpe,exceptions,22
-bagual_cpe,hold_slack_ns,0.004262
+bagual_cpe,hold_slack_ns,0.004257
 bagual_cpe,max_delays_ns,0.888888
 bagual_cpe,period_ns,0.888888
-bagual_cpe,power_mw,155.445
-bagual_cpe,setup_slack_ns,0.005618
+bagual_cpe,power_mw,155.472
+bagual_cpe,setup_slack_ns,0.011271
 bagual_cpe,synth_cells,29341
 bagual_cpe,timed_endpoints,14518
-bagual_cpe,wire_length_um,232747
+bagual_cpe,wire_length_um,232585
 subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74
 subcarrier_cpe,bench_symbols_per_cycle,8
 subcarrier_cpe,bench_virus_end_ns,1826.2
 subcarrier_cpe,bench_virus_start_ns,73.3
-subcarrier_cpe,cell_area_um2,4632.31
+subcarrier_cpe,cell_area_um2,4651.14
 subcarrier_cpe,core_area_um2,8641.74
 subcarrier_cpe,die_area_um2,8894.03
 subcarrier_cpe,excepted_endpoints,0
 subcarrier_cpe,exceptions,3
-subcarrier_cpe,hold_slack_ns,0.005045
+subcarrier_cpe,hold_slack_ns,0.005181
 subcarrier_cpe,period_ns,0.888888
-subcarrier_cpe,power_mw,31.4471
-subcarrier_cpe,setup_slack_ns,0.007161
+subcarrier_cpe,power_mw,31.4779
+subcarrier_cpe,setup_slack_ns,0.015365
 subcarrier_cpe,synth_cells,35726
 subcarrier_cpe,timed_endpoints,8337
-subcarrier_cpe,wire_length_um,174348
+subcarrier_cpe,wire_length_um,173047
