@@ -1,5 +1,5 @@
 Sixth pass: output buffers at their pins, scan_in hold traced, release run
-=========================================================================
+==========================================================================
 
 The run at ``e5059b8`` gave SIGNOFF PASS at both levels, but stopped in ``make views``
 (fixed by ``6df8e80``), and the views' comparison with flat timing failed at 5 pin
