@@ -78,11 +78,15 @@ build/$(1)/place.odb: build/$(1)/global_place.odb build/$(1)/place.inputs
 build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/cts.inputs
 build/$(1)/route.odb: build/$(1)/cts.odb build/$(1)/route.inputs
 # Functional repair, hold repair under the shift constraints at every
-# corner, then the functional constraints again on the result.
+# corner, then both modes again on the result, editing only for a real miss.
+# The second shift pass answers a repair that met its margin on estimates
+# and missed on the extraction (-0.1 ps at SS on the top's trial with its
+# output buffers at their pins).
 build/$(1)/eco.odb: build/$(1)/route.odb build/$(1)/eco.inputs
 	$(call eco_pass,$(1),func,route,eco_func,$(call sdc_file,$(1)))
 	$(call eco_pass,$(1),shift,eco_func,eco_shift,$(call shift_sdc,$(1)),CORNERS="ss tt ff")
-	$(call eco_pass,$(1),func,eco_shift,eco,$(call sdc_file,$(1)),ECO_TRIGGER=0)
+	$(call eco_pass,$(1),shift,eco_shift,eco_shift_check,$(call shift_sdc,$(1)),CORNERS="ss tt ff" ECO_TRIGGER=0)
+	$(call eco_pass,$(1),func,eco_shift_check,eco,$(call sdc_file,$(1)),ECO_TRIGGER=0)
 
 build/$(1)/final.odb: build/$(1)/eco.odb build/$(1)/final.inputs
 	LEVEL=$(1) SDC_FILE=$(call sdc_file,$(1)) $(call block_views_env,$(1)) $(OPENROAD) flow/finish.tcl > build/$(1)/finish.log 2>&1 || { tail -20 build/$(1)/finish.log; exit 1; }
@@ -172,20 +176,22 @@ check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	done
 
 # The physical check must fail on a top with a wide channel, SLVT cells and
-# a stretched die, and on a partition whose sts_phase_x[7] wire has ten times
-# its resistance.
-check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb
+# a stretched die, and at each level on an output port wire with ten times
+# its resistance (sts_phase_x[7] at the partition, scan_out[4] at the top).
+check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 	! LEVEL=bagual_cpe ODB=build/bagual_cpe/place.odb EDIT=tests/cases/physical/top_faults.tcl \
 	  $(OPENROAD) scripts/check_physical.tcl > build/bagual_cpe/check_physical_faults.log 2>&1
 	for check in slvt_area_share channel_um/ aspect_ratio; do \
 	  grep -q "^FAIL $$check" build/bagual_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
 	done
-	$(PYTHON) tests/cases/physical/stretch_port_wire.py build/subcarrier_cpe/final.spef \
-	  build/subcarrier_cpe/port_wire_fault.spef 'sts_phase_x[7]'
-	! LEVEL=subcarrier_cpe ODB=build/subcarrier_cpe/final.odb SPEF=build/subcarrier_cpe/port_wire_fault.spef \
-	  $(OPENROAD) scripts/check_physical.tcl > build/subcarrier_cpe/check_physical_faults.log 2>&1
-	for check in output_port_resistance_ohm 'output_port_wire/sts_phase_x\[7\]'; do \
-	  grep -q "^FAIL $$check" build/subcarrier_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
+	for fault in 'subcarrier_cpe sts_phase_x[7]' 'bagual_cpe scan_out[4]'; do \
+	  set -- $$fault; \
+	  $(PYTHON) tests/cases/physical/stretch_port_wire.py build/$$1/final.spef build/$$1/port_wire_fault.spef "$$2" || exit 1; \
+	  ! LEVEL=$$1 ODB=build/$$1/final.odb SPEF=build/$$1/port_wire_fault.spef \
+	    $(OPENROAD) scripts/check_physical.tcl > build/$$1/check_physical_port_faults.log 2>&1 || exit 1; \
+	  for check in output_port_resistance_ohm "output_port_wire/$$2"; do \
+	    grep -qF "FAIL $$check " build/$$1/check_physical_port_faults.log || { echo "check_physical passed $$check on a faulty $$1"; exit 1; }; \
+	  done; \
 	done
 
 # Flat timing, then the same sessions on the partition views, as the top's

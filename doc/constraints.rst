@@ -393,13 +393,14 @@ In the second pass the top's run on the partition views and flat timing disagree
 * Derates, uncertainty and the boundary parasitics are the same in both runs. The
   remaining 4 ps is within the slew estimate above.
 
-The fixes follow the terms. The slow and typical views take their setup and hold values
-at a 40 ps input slew, and every data input of the views carries a 40 ps
-``max_transition``, which the top's repair meets and sign-off checks. The fast view
-takes them at a sharp edge, so its hold values err on the safe side. Each view also
-writes the partition's mean late register latency (``subcarrier_cpe_ss.clock``), and
-the top's clock tree balances its own registers to it. Flat timing reads parasitics
-before the constraints, as sign-off does.
+The fixes follow the terms. Every view takes its setup values and its late arcs at a
+40 ps input slew, and every data input of the views carries a 40 ps
+``max_transition``, which the top's repair meets and sign-off checks. Hold values and
+the early arcs of combinational paths are taken at a sharp edge, so they are never
+later than the partition's path behind any edge up to that slew. Each view also writes
+the partition's mean late register latency (``subcarrier_cpe_ss.clock``), and the
+top's clock tree balances its own registers to it. Flat timing reads parasitics before
+the constraints, as sign-off does.
 
 ``make flat-sta`` now also times the top on the partition views and compares both
 readings at every partition pin (``scripts/boundary_agreement.py``). On the databases
@@ -424,18 +425,130 @@ of the third pass, pins within 100 ps of missing, views minus flat:
      - +3.9 to +159.8 ps (580 pins)
      - +9.5 to +165.0 ps
 
-Two more terms showed there. ``write_timing_model`` takes no derate, so a view's setup
-value S = D - L + s and hold value H = L - D + h lack the 5% that flat timing puts on
-the partition's own clock latency L and data delay D, about 30 ps at SS on the input
-pins. The views now add d (S + 2L) and d (2L - H), with d = 0.05 and L the registers'
-mean nominal latency from the same session, which leaves the part of L's spread
-between registers. And a view has one delay for each arc, the longest: ``out_data``'s
-shortest path runs from an entry register through its select, while the longest runs
-from the ``out_select`` register through the 128 selects, so at hold the views read
-``out_data`` up to 165 ps better than flat timing. No check of the views sees that
-difference, and flat timing, which passes hold at FF in ``func`` (+5.2 ps), stays the
-check for those paths. The two readings are not yet within a few ps, and the item
-stands in the pending list.
+Two more terms showed there. ``write_timing_model`` takes no derate, so a view's check
+values lack the 5% that flat timing puts on the partition's own clock latency and data
+delay (Derates on the check values). And a view has one delay for each arc, the
+longest: ``out_data``'s shortest path runs from an entry register through its select,
+while the longest runs from the ``out_select`` register through the 128 selects, so at
+hold the views read ``out_data`` up to 165 ps better than flat timing. Each output arc
+of the views now has an early twin for hold (integration notes, Timing models at the
+partition pins).
+
+Derates on the check values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each setup and hold value of a view gets the difference between its pin's worst check
+slack without and with the derates, for its check and data edge, at the slew the value
+was taken at. The slacks are those of the paths from the pin into the partition's
+registers and macros, so the correction follows the registers that this pin reaches.
+A correction from the registers' mean latency left each pin's own latency spread in
+the values, and what the views read better than flat timing then moved between
+partition builds. On the release databases the corrections are 38.7 to 56.2 ps at SS,
+29.0 to 40.7 ps at TT and 23.3 to 31.8 ps at FF, the largest on ``bist_mode`` and
+``rst_n`` setup, whose paths end on the far registers of the reset and test gating.
+
+Combinational arcs
+~~~~~~~~~~~~~~~~~~
+
+The partition has four combinational arcs, all through the reset and memory-test
+gating of its handshake outputs. Their late delay is taken at the 40 ps boundary slew
+and their early delay at a sharp edge, both at no load, from the view sessions on the
+release databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - late at SS, rise / fall
+     - early at SS, rise / fall
+     - early at FF, rise / fall
+   * - ``rst_n`` to ``in_ready``
+     - 251.9 / 220.8 ps
+     - 238.4 / 206.2 ps
+     - 126.4 / 117.6 ps
+   * - ``bist_mode`` to ``in_ready``
+     - 274.5 / 240.1 ps
+     - 255.9 / 222.6 ps
+     - 131.4 / 126.8 ps
+   * - ``rst_n`` to ``out_valid``
+     - 160.6 / 167.2 ps
+     - 141.1 / 146.8 ps
+     - 76.6 / 79.3 ps
+   * - ``bist_mode`` to ``out_valid``
+     - 176.4 / 165.3 ps
+     - 155.3 / 145.5 ps
+     - 78.7 / 77.3 ps
+
+At the boundary slew the early arc of ``rst_n`` to ``in_ready`` kept the partition's
+first buffer behind a 40 ps edge, and the views read ``u_sc2/in_ready`` hold at SS
+2.1 ps better than flat timing, where the top brings 24.9 ps. At a sharp edge they read
+it 8.9 ps worse (run record of the seventh pass).
+
+Stated margins
+~~~~~~~~~~~~~~
+
+With the sharp-edge hold values, the early arcs and each pin's own derate correction,
+we wrote the views with no margin and compared them with flat timing pin by pin on
+two top builds, both on the partition of the release run at ``85ba775``: that run's
+top, and the trial top with its output buffers at their pins (Output port buffers). No
+input check and no output hold read better on the views. The closest were ``rst_n``
+setup at -1.1 ps and output hold at -1.6 ps (``sts_phase_y[6]`` at FF). Output setup
+read better in six groups, and only those carry a margin, which the views add to the
+late arcs. Each margin is the group's highest figure over both builds plus 1.6 ps, the
+largest change of any group between the builds (``in_ready`` at FF), rounded up. The
+typical views take the slow corner's margins, since flat timing runs at SS and FF only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output pins
+     - views better, SS (release / trial)
+     - margin, SS and TT
+     - views better, FF (release / trial)
+     - margin, FF
+   * - ``out_data``
+     - 4.5 / 4.6 ps
+     - 7 ps
+     - 3.5 / 3.0 ps
+     - 6 ps
+   * - ``in_ready``
+     - 1.7 / 1.4 ps
+     - 4 ps
+     - 0.6 / 2.2 ps
+     - 4 ps
+   * - ``sts_*``, ``freq_busy``
+     - 6.7 / 6.6 ps
+     - 9 ps
+     - 6.0 / 6.0 ps
+     - 8 ps
+   * - ``rp_*``
+     - 4.1 / 3.9 ps
+     - 6 ps
+     - 2.3 / 2.1 ps
+     - 4 ps
+   * - ``scan_out``
+     - 5.7 / 6.8 ps
+     - 9 ps
+     - 5.2 / 5.6 ps
+     - 8 ps
+   * - ``bist_fail``
+     - 3.9 / 3.9 ps
+     - 6 ps
+     - 2.1 / 2.0 ps
+     - 4 ps
+
+``out_valid`` read 4.2 ps worse on the views at the least and carries none. Every
+margin of the earlier views on input checks and output hold is removed: without them
+the views read every such check at least 1.1 ps worse than flat timing. The earlier output
+setup margins (up to 32 ps) were measured with a pin slack that clock reconvergence
+pessimism removal had distorted.
+
+A second partition build from the same flow, routed with six router threads in place
+of eight, came out identical to the release's (173,042 um of wire and 366,521 vias in
+both), so both builds above share one partition. The margins therefore rest on the
+spread between two top builds, not between partition builds. The per-pin derate
+correction removes the term that had moved between partition builds, and the next
+partition build's own comparison (``make flat-sta``) checks what remains.
 
 Symbol inputs in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,17 +624,18 @@ The partition's flow now places each output port's buffer at its pin
 (``flow/ports.tcl``). ``buffer_ports`` inserts the buffers; the placement script
 finds each by query, as the driver of the port's net, puts it inside the core at its
 pin and holds it there through global placement, so that the placer draws its fan-in
-toward it; the first legalization then sets it beside the pin. The top's output
-buffers are placed with the rest of its logic, since no other level reads the top
-through pin models.
+toward it; the first legalization then sets it beside the pin. The top's flow does
+the same, since a chip reads the top through its own pin models. Its ``sc*`` output
+buffers go into the 6.07 um strip between the FFT stack and the core's east edge, and
+those of the ring and scan outputs onto the end rows beside their pins.
 
 ``scripts/check_physical.tcl`` lists every output port of the final database with its
 driver, the distance from the driver's output pin to the port, the routed wire length
 and the wire's resistance along the extracted tree from that pin to the port, and
-gives the worst distance and resistance. At the partition the resistance is bounded:
-at most 400 ohm. The partition's outputs are budgeted at 4 fF (Common settings), and
-400 ohm in series with 4 fF moves the far end by 1.6 ps, within the smallest stated
-output margin of the models (3 ps at FF), and about half of what the 687 ohm above
+gives the worst distance and resistance. At both levels the resistance is bounded: at
+most 400 ohm. Both levels budget their outputs at 4 fF (Common settings), and 400 ohm
+in series with 4 fF moves the far end by 1.6 ps, within the rounding of the models'
+stated output margins (Stated margins), and about half of what the 687 ohm above
 cost on the top's real load. The distance is reported, not bounded: a short wire
 carries most of its resistance in the via stack from M1 to the M4 pin.
 
@@ -532,9 +646,20 @@ macros near those pins. On its extraction the port wires measured 103 ohm at the
 median and 286 ohm at the most (``rp_data[15]``, 4.6 um of wire), against 502 and
 847 ohm (``sts_phase_y[5]``) in the run at ``e5059b8``.
 
-``make check-physical-fails`` reads a copy of the extraction in which the wire of
-``sts_phase_x[7]`` has ten times its resistance, and the check must fail at that port
-and on the worst resistance.
+On the top, the run at ``85ba775`` had placed its output buffers with the rest of its
+logic, and the farthest stood 139.5 um and 4,407.6 ohm of wire from its pin
+(``scan_out[4]``). 322 of its 537 output ports were over 400 ohm, 314 of them
+``sc0``, ``sc1`` and ``sc3`` ``out_data`` pins whose buffers sat beside the partitions'
+east edges, 76 um away. On a trial from copies of that top's floorplan and grid
+databases, with its buffers at their pins, the worst port stood 3.5 um and 233.0 ohm
+from its driver (``sc1_out_data[57]``), the median 140.7 ohm, and ``scan_out[4]``
+2.6 um and 126.8 ohm. The partitions' ``out_data`` pins now drive the 76 um to the
+buffers themselves, through the repeaters that the top's repair puts on those nets.
+
+``make check-physical-fails`` reads copies of the extraction in which the wire of
+``sts_phase_x[7]`` at the partition and of ``scan_out[4]`` at the top has ten times its
+resistance, and the check must fail at that port and on the worst resistance. The
+check also fails on the top of ``85ba775`` (322 ports).
 
 Checks run
 ~~~~~~~~~~

@@ -600,16 +600,17 @@ and models serve each of ``u_sc0`` to ``u_sc3``.
      - sign-off constraints of each mode, in ps and fF
      - no
 
-* The slow and typical models take their setup and hold values at a 40 ps input slew,
-  the partition's limit on its data inputs, and the fast model at a sharp edge. Every
-  data input pin carries ``max_transition`` 40 ps.
+* Every model takes its setup values and late arcs at a 40 ps input slew, the
+  partition's limit on its data inputs, and its hold values and the early arcs of its
+  combinational paths at a sharp edge. Every data input pin carries
+  ``max_transition`` 40 ps.
 * Each corner's session also writes ``LEVEL_CORNER.clock``, the level's mean late
   register latency. The top balances its own registers to the partition's, 402.8 ps at
   SS. ``make views`` copies the top's files into ``build/views/bagual_cpe/``, and the
   partition's stay with its flow views in ``build/subcarrier_cpe/views/``.
-* ``write_timing_model`` takes no derate, so the setup and hold values of the views in
-  the third pass lacked the 5% derates of the partition's own paths. The flow adds
-  them to the check values since the release run.
+* ``write_timing_model`` takes no derate, so each check value gets the difference
+  between its pin's worst check slack without and with the derates, over that pin's
+  own paths (constraints document, Derates on the check values).
 * The kit's three SRAM macros (``fakeregfile_128x64`` in the partition,
   ``fakeram_256x64`` and ``fakeram7_256x32`` at the top) have only a typical Liberty
   view, which the flow reads at every corner with a 10% derate on the macros' own
@@ -653,10 +654,16 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
   with the SDC's 4 fF port load stays cached otherwise, and the model counted that
   load twice (5.6 ps on ``out_data[86]`` at FF).
 * The input pins' setup and hold values come from the longest and the shortest
-  internal path, as ``write_timing_model`` computes them, with the derate correction
-  above. The fast model takes its hold values at a sharp edge and its setup values
-  from a second model written at the 40 ps boundary slew. At the sharp edge,
-  ``in_data`` setup read up to 1.5 ps better than flat timing at FF.
+  internal path, as ``write_timing_model`` computes them. Every model is written at
+  the 40 ps boundary slew for its setup values and late arcs, and a second model at a
+  sharp edge gives its hold values. At the sharp edge, ``in_data`` setup read up to
+  1.5 ps better than flat timing at FF, and at the boundary slew ``in_ready`` hold
+  through ``rst_n`` read up to 2.1 ps better at SS.
+* The early twin of a combinational arc is measured at a sharp edge and its late arc
+  at the boundary slew, each from its own input. The four such arcs are listed in the
+  constraints document (Combinational arcs).
+* Each check value gets its own pin's derate correction, the difference between the
+  pin's worst check slack without and with the derates, for its check and data edge.
 * A model's output pin carries its own internal net's capacitance (5.6332 fF at
   ``sts_phase_x[5]``, which is that net's total in the SPEF), and its tables already
   hold that net, so the top counts it twice. That errs on the safe side at setup, but
@@ -670,18 +677,18 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
   and their setup values from the boundary slew. At the boundary slew ``scan_in`` hold
   read up to 9.9 ps better than flat timing at SS.
 * What the models still read better than flat timing after these steps is added back
-  as a stated margin for each pin group and corner (``STATED MARGINS`` in
-  ``flow/abstract.tcl``), at most 32 ps at SS (``out_data`` setup) and 25 ps at FF
-  (configuration input setup). The typical model takes the slow corner's margins,
-  since flat timing runs at SS and FF only. The other margins were measured with the
-  pin slack reading described below and have not been measured again, but for three.
+  as a stated margin on the late arcs of six output groups, 4 to 9 ps (``STATED
+  MARGINS`` in ``flow/abstract.tcl``, constraints document, Stated margins). No input
+  check and no output hold needs one. The typical model takes the slow corner's
+  margins, since flat timing runs at SS and FF only.
 * A pin model drives the top's wire as if from the pin's output buffer itself. In the
   run at ``e5059b8`` the buffer of ``u_sc3/sts_phase_x[7]`` stood 31.5 um and 687 ohm
   of partition wire from its pin, which gave 32.7 ps of wire delay to the top's gate
   against 47.2 ps flat, and the model read that pin 1.0 ps better than flat timing at
   FF past a status margin raised from 9 to 13 ps for it. The partition's placement now
-  puts every output buffer at its pin (constraints document, Output port buffers),
-  and the status margin is back at the 9 ps first measured.
+  puts every output buffer at its pin (constraints document, Output port buffers).
+  The top does the same since release 1.2.1, for the chip that reads the top's own
+  models.
 * ``scan_in`` hold, traced at ``u_sc0/scan_in[6]`` in shift at SS on the databases of
   ``e5059b8``, read 0.62 ps better on the models: the top's last buffer drives the
   model's pin capacitance as one lump, where flat timing sees it behind the
@@ -690,9 +697,10 @@ netlists. ``flow/abstract.tcl`` builds each model in these steps.
   the ``clk`` pin's own wire (0.10 ps). The first two move with each register's latency
   against the mean, so the residues move between partition builds: on the trial build
   with the output buffers at their pins, the configuration inputs' hold residue moved
-  from -0.3 to +1.1 ps at SS and ``scan_in``'s from +0.7 to +1.3 ps. The input hold
-  groups that came within 3 ps on either build (``scan_in``, configuration,
-  ``bist_*``, ``out_ready``) carry 3 ps for that spread over their first figure.
+  from -0.3 to +1.1 ps at SS and ``scan_in``'s from +0.7 to +1.3 ps. The hold values
+  are now taken at a sharp edge with each pin's own derate correction, and on the
+  release databases ``scan_in`` hold reads at least 10.5 ps worse on the models than
+  flat timing, with no margin.
 
 ``scripts/boundary_agreement.py`` compares both readings pin by pin in every mode
 and corner that flat timing runs. It fails when a model reads better than flat timing
@@ -737,11 +745,11 @@ That run fails it at 6 other pin checks (pending list): ``in_ready`` hold at SS 
   a 40 ps edge. The top brings 24.9 ps to ``u_sc2/rst_n``: through the partition the
   models read 206.80 ps and flat timing 204.54 ps, after derate. The top's driver also
   sees the model's pin capacitance as one lump (0.14 fF more, 0.7 ps). The boundary slew
-  errs on the safe side for setup and for the check values, and on the unsafe side for
-  a combinational arc's early delay. The fast model takes hold at a sharp edge and
-  shows no such residue. Writing the slow and typical models' early twins of
-  combinational arcs at a sharp edge, or a stated ``output_hold`` margin for
-  ``in_ready`` at SS, would remove it; neither was run.
+  errs on the safe side for setup, and on the unsafe side for hold values and a
+  combinational arc's early delay. Every model now takes both at a sharp edge. On the
+  same databases the path then reads 195.54 ps through the partition on the models
+  and 321.01 ps of slack, against 329.92 ps flat, 8.9 ps worse (run record of the
+  seventh pass).
 
 The table gives the models' slack minus flat slack (positive where the models read
 better), lowest to highest over ``func`` and ``shift``, from the own checks of ``make
@@ -848,17 +856,11 @@ These are not rows of the pending list.
 * The top's own timing views carry no scan checks, since its ``scan_in`` reaches only
   the first partition, whose checks stand under ``scan_en``. They carry no stated
   margins either.
-* The top's output buffers are placed with the rest of its logic. On the top of the run
-  at ``85ba775`` the farthest stood 139.5 um and 4.4 kohm of wire from its pin
-  (``scan_out[4]``, from ``scripts/check_physical.tcl``). The top's own pin models
-  cannot carry that wire, so a chip that times the top by its models reads such
-  outputs early; flat timing of the chip with the top's netlists and SPEF reads them
-  as they are.
-* The partition views' derate correction on their check values counts the registers'
-  mean latency, not each register's, so what the views read better than flat timing
-  moves between partition builds. Most stated margins were measured once, with a pin
-  slack reading that clock reconvergence pessimism removal distorted, and have not
-  been measured again; the input hold groups that came close carry 3 ps for the
-  spread between builds. Check values taken from the derated paths of each pin would
-  remove the approximation.
+* The stated margins rest on two top builds on one partition build. A second
+  partition build from the same flow came out identical, so the spread between
+  partition builds is not measured; each partition build's own ``make flat-sta``
+  checks it.
+* With hold values at a sharp edge and each pin's own derates, the models read input
+  hold about 10 to 25 ps worse than flat timing, so the top repairs hold at those pins
+  harder than it needs to.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.

@@ -38,25 +38,25 @@ if { [file exists $out/$stage.spef] } {
 # BOUNDARY SLEW
 # The model's setup and hold values are single numbers, taken at one input
 # slew, while a slow edge at the pin delays the first cell by about a quarter
-# of its slew. The slow and typical views take them at the largest slew that
-# the top may bring to a pin, and every input pin carries that figure as its
-# max_transition, which the top's repair and sign-off enforce. The fast view
-# takes its hold values at a sharp edge, so they err on the safe side, and
-# its setup values from a second model at the largest slew. Taken at the
-# sharp edge, in_data setup read up to 1.5 ps better than flat timing at FF.
+# of its slew. Every view takes its setup values and late arcs at the largest
+# slew that the top may bring to a pin, and every input pin carries that
+# figure as its max_transition, which the top's repair and sign-off enforce.
+# Hold values and the early twins of combinational arcs are taken at a sharp
+# edge, so they err on the safe side whatever edge the top brings. Taken at
+# the boundary slew, u_sc2/in_ready hold through rst_n read 2.1 ps better
+# than flat timing at SS.
 set boundary_slew 40
 set data_inputs [all_inputs -no_clocks]
-if { $corner ne "ff" } {
-  set_input_transition $boundary_slew $data_inputs
-}
+set_input_transition $boundary_slew $data_inputs
 
 # Write the model before any timing update. A reduction of the extracted
 # wires that was made with the constraints' port loads stays cached, and the
 # model then counts 4 fF twice (5.6 ps on out_data[86] at FF).
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# Setup values of the fast view
-proc setup_value_lines { lines } {
+# Lines of the model that hold one scalar check value, with their pin,
+# related pin, check type and data edge
+proc check_value_lines { lines kind } {
   set found {}
   set check ""
   set number 0
@@ -65,7 +65,7 @@ proc setup_value_lines { lines } {
       set check ""
     } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
       set check ""
-    } elseif { [regexp {timing_type : (setup_\S+);} $line -> type] } {
+    } elseif { [regexp "timing_type : (${kind}_\\S+);" $line -> type] } {
       set check $type
     } elseif { [regexp {timing_type :} $line] } {
       set check ""
@@ -79,20 +79,19 @@ proc setup_value_lines { lines } {
   return $found
 }
 
-set slow_edge_setup {}
-if { $corner eq "ff" } {
-  set_input_transition $boundary_slew $data_inputs
-  set slow_edge_lib $views/${level}_${corner}_slow_edge.lib
-  write_timing_model -library_name ${level}_$corner -cell_name $level $slow_edge_lib
-  set_input_transition 0 $data_inputs
-  set lib_in [open $slow_edge_lib]
-  set lines [split [read $lib_in] \n]
-  close $lib_in
-  file delete $slow_edge_lib
-  foreach { number key } [setup_value_lines $lines] {
-    regexp {"(-?[0-9.]+)"} [lindex $lines $number] -> value
-    dict set slow_edge_setup $key $value
-  }
+# Hold values at a sharp edge
+set_input_transition 0 $data_inputs
+set sharp_edge_lib $views/${level}_${corner}_sharp_edge.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $sharp_edge_lib
+set_input_transition $boundary_slew $data_inputs
+set lib_in [open $sharp_edge_lib]
+set lines [split [read $lib_in] \n]
+close $lib_in
+file delete $sharp_edge_lib
+set sharp_edge_hold {}
+foreach { number key } [check_value_lines $lines hold] {
+  regexp {"(-?[0-9.]+)"} [lindex $lines $number] -> value
+  dict set sharp_edge_hold $key $value
 }
 
 # SCAN CHECKS
@@ -129,8 +128,8 @@ proc pin_groups { lines pattern } {
 }
 
 # Hold is taken at a sharp edge and setup at the boundary slew, as at the
-# other inputs of the fast view. Taken at the boundary slew, scan_in hold read
-# up to 9.9 ps better than flat timing at SS.
+# other inputs. Taken at the boundary slew, scan_in hold read up to 9.9 ps
+# better than flat timing at SS.
 # The top's scan inputs reach only the first partition, whose checks stand
 # under scan_en, which the functional constraints hold at 0. The top's own
 # model therefore has none.
@@ -153,7 +152,7 @@ if { [llength $blocks] == 0 } {
     file delete $scan_lib
   }
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-  set_input_transition [expr { $corner eq "ff" ? 0 : $boundary_slew }] $data_inputs
+  set_input_transition $boundary_slew $data_inputs
   if { [dict size $scan_groups] != [llength [get_ports -quiet {scan_in[*]}]] } {
     error "abstract: [dict size $scan_groups] of [llength [get_ports -quiet {scan_in[*]}]] scan inputs have checks with the scan input checks enabled"
   }
@@ -187,49 +186,68 @@ if { $stage ne "place" } {
   close $channel
 }
 
+# CHECK SLACKS
+# The worst setup and hold slack of the paths from each input into the
+# partition's registers and macros, by data edge, at the slews that the
+# model's values were taken at. With and without the derates, their
+# difference is what the derates add to that pin's check values. Paths to
+# outputs are left out, since the combinational arcs carry those.
+proc check_slacks { ports } {
+  set found {}
+  set_false_path -to [all_outputs]
+  foreach { check min_max slew } [list setup max $::boundary_slew hold min 0] {
+    set_input_transition $slew $ports
+    foreach port $ports {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${min_max}_$edge]
+        if { [string is double -strict $slack] && abs($slack) < 1e6 } {
+          dict set found [list [get_full_name $port] $check $edge] [expr { [sta::time_ui_sta $slack] * 1e12 }]
+        }
+      }
+    }
+  }
+  unset_path_exceptions -to [all_outputs]
+  set_input_transition $::boundary_slew $::data_inputs
+  return $found
+}
+
+proc derate_slacks { } {
+  set slacks [check_slacks $::data_inputs]
+  # set_false_path reads its callers' command text as a list, which a
+  # bracketed pattern in the call line breaks.
+  set scan_inputs [get_ports -quiet {scan_in[*]}]
+  if { [llength $::blocks] == 0 && [llength $scan_inputs] > 0 } {
+    unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+    set slacks [dict merge $slacks [check_slacks $scan_inputs]]
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  }
+  return $slacks
+}
+
+set derated_slacks [derate_slacks]
+unset_timing_derate
+set nominal_slacks [derate_slacks]
+
 # STATED MARGINS
 # What the views still read better than flat timing at the partition's pins
-# after the early arcs and the derate correction, measured on the development
-# databases by pin group, in ps and rounded up. Most causes were not traced.
-# A view's output pin drives the top's wire as if from the output buffer
-# itself, so each output buffer stands at its pin (flow/ports.tcl); with
-# u_sc3's sts_phase_x[7] buffer 31.5 um and 687 ohm from its pin, that pin
-# read 3.0 ps better than flat timing at FF. The scan_in hold figures are
-# traced at u_sc0/scan_in[6] in shift at SS, where the views read 0.62 ps
-# better: the top's last buffer drives the view's pin capacitance as one
-# lump, where flat timing sees it behind the partition's wire (0.29 ps);
-# the derate correction below counts the registers' mean latency and leaves
-# out the library hold time (0.25 ps); and the clk pin's wire (0.10 ps).
-# The first two terms move with each register's latency against the mean,
-# so the residues move between partition builds: from the build at e5059b8
-# to the one with the output buffers at their pins, the configuration
-# inputs' hold residue went from -0.3 to +1.1 ps at SS and scan_in's from
-# +0.7 to +1.3 ps. The input hold groups that came within 3 ps of reading
-# better than flat timing on either build carry 3 ps for that spread, over
-# the figure first measured.
-# The typical view takes the slow corner's figures, since flat timing runs at
-# SS and FF only. The top's own views carry none, because its ports have no
-# flat timing to measure them against.
+# after the sharp-edge hold values, the early arcs and each pin's own derate
+# correction, with no margin, in ps. Only output setup reads better, by up to
+# 6.8 ps at SS (scan_out[4]); no input check and no output hold does. Each
+# margin is the highest figure of its group over two top builds (the release
+# run at 85ba775 and the trial with the top's output buffers at their pins,
+# both on the release partition), plus 1.6 ps, the largest change of any
+# group between those builds, rounded up (doc/constraints.rst, Stated
+# margins). The typical view takes the slow corner's figures, since flat
+# timing runs at SS and FF only. The top's own views carry none, because its
+# ports have no flat timing to measure them against.
 # check, ports, SS and TT, FF
 set stated_margins {
-  output_setup {out_data*}                   32 15
-  output_setup {out_valid}                   19 14
-  output_setup {in_ready}                    23 13
-  output_setup {sts_* freq_busy}             31  9
-  output_setup {rp_*}                         4  3
-  output_setup {scan_out*}                   29 12
-  output_setup {bist_fail*}                  10  3
-  output_hold  {sts_*}                        8  4
-  input_setup  {cfg_* quad_* freq_*}         21 25
-  input_setup  {bist_*}                      10 13
-  input_setup  {out_ready}                    0  1
-  input_setup  {rst_n}                        0 13
-  input_hold   {in_data* in_valid}           31  9
-  input_hold   {out_ready}                   17  3
-  input_hold   {cfg_* quad_* freq_*}         15  3
-  input_hold   {bist_*}                      16  8
-  input_hold   {rst_n}                       19 10
-  input_hold   {scan_in*}                     4  4
+  output_setup {out_data*}                    7  6
+  output_setup {in_ready}                     4  4
+  output_setup {sts_* freq_busy}              9  8
+  output_setup {rp_*}                         6  4
+  output_setup {scan_out*}                    9  8
+  output_setup {bist_fail*}                   6  4
 }
 if { $level ne "subcarrier_cpe" } {
   set stated_margins {}
@@ -315,19 +333,17 @@ foreach port [all_outputs] {
 set lib_in [open $views/${level}_$corner.lib]
 set lib_text [read $lib_in]
 close $lib_in
-if { [dict size $slow_edge_setup] > 0 } {
-  set lines [split $lib_text \n]
-  set replaced 0
-  foreach { number key } [setup_value_lines $lines] {
-    if { ![dict exists $slow_edge_setup $key] } {
-      error "abstract: no setup value at the boundary slew for $key"
-    }
-    lset lines $number [regsub {"-?[0-9.]+"} [lindex $lines $number] "\"[dict get $slow_edge_setup $key]\""]
-    incr replaced
+set lines [split $lib_text \n]
+set replaced 0
+foreach { number key } [check_value_lines $lines hold] {
+  if { ![dict exists $sharp_edge_hold $key] } {
+    error "abstract: no hold value at a sharp edge for $key"
   }
-  set lib_text [join $lines \n]
-  puts "abstract: $replaced setup values taken at $boundary_slew ps input slew"
+  lset lines $number [regsub {"-?[0-9.]+"} [lindex $lines $number] "\"[dict get $sharp_edge_hold $key]\""]
+  incr replaced
 }
+set lib_text [join $lines \n]
+puts "abstract: $replaced hold values taken at a sharp edge"
 set lines {}
 set pin ""
 set added 0
@@ -351,20 +367,25 @@ set lib_text [regsub -all -line {^(\s*)(pin\("[^"]+"\) \{)\n(\s*)direction : inp
 set lib_text [regsub -all {\s*max_transition : [0-9.]+;(\n\s*clock : true;)} $lib_text {\1}]
 
 # Paths from several inputs share one arrival at the output, so each
-# combinational arc is measured from its own input.
+# combinational arc is measured from its own input, the late delay at the
+# boundary slew and the early one at a sharp edge.
 proc combinational_delays { output input } {
-  foreach edge {rise fall} {
-    foreach min_max {min max} {
+  foreach { min_max slew } [list min 0 max $::boundary_slew] {
+    set_input_transition $slew [get_ports $input]
+    foreach edge {rise fall} {
       set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $output] \
         -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
       foreach end $ends {
         set path [$end path]
         set delay [expr { ([$path arrival] - [[$path start_path] arrival]) * 1e12 }]
         dict set ::output_delays [list $output $input combinational $edge $min_max] $delay
+        lappend ::combinational_arcs [format "%s -> %s %s %s %.2f ps" $input $output $edge $min_max $delay]
       }
     }
   }
+  set_input_transition $::boundary_slew [get_ports $input]
 }
+set combinational_arcs {}
 
 # An output pin's capacitance is its own net's, which the tables already
 # hold, so the top counts that net twice. That is pessimistic for setup,
@@ -481,19 +502,20 @@ foreach line [split $lib_text \n] {
 }
 set lib_text [join $lines \n]
 puts "abstract: $twins output arcs with an early twin"
+foreach arc $combinational_arcs {
+  puts "abstract: combinational $arc"
+}
 
 # DERATES ON THE CHECKS
 # write_timing_model takes no derate, and the top's derates reach only the
-# model's delay arcs, so its setup and hold values lack the 5% that flat
-# timing puts on the partition's own clock and data paths. A setup value
-# S = D - L + s becomes S + d (S + 2L) and a hold value H = L - D + h
-# becomes H + d (2L - H), with L the registers' mean nominal latency, which
-# leaves about 5% of the latency spread, a few ps, between them.
-set view_derate 0.05
-set nominal_latency [expr { $register_latency / (1.0 + $view_derate) }]
+# model's delay arcs, so its setup and hold values lack what flat timing puts
+# on the partition's own clock and data paths. Each value gets the difference
+# between its pin's nominal and derated check slack for its check and data
+# edge, taken from that pin's own paths.
 set lines {}
 set check ""
-set scalar 0
+set scalar ""
+set corrected 0
 foreach line [split $lib_text \n] {
   regexp {^\s*pin\("([^"]+)"\) \{$} $line -> current_pin
   if { [regexp {timing_type : (setup|hold)_} $line -> kind] } {
@@ -501,20 +523,24 @@ foreach line [split $lib_text \n] {
   } elseif { [regexp {timing_type :} $line] } {
     set check ""
   }
-  if { [regexp {_constraint\(scalar\)} $line] } {
-    set scalar 1
-  } elseif { $scalar && $check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail] } {
-    if { $check eq "setup" } {
-      set value [expr { $value + $view_derate * ($value + 2 * $nominal_latency) + [stated_margin input_setup $current_pin] }]
-    } else {
-      set value [expr { $value + $view_derate * (2 * $nominal_latency - $value) + [stated_margin input_hold $current_pin] }]
+  if { [regexp {(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+    set scalar $edge
+  } elseif { $scalar ne "" && $check ne "" && [regexp {^(\s*values\(")(-?[0-9.]+)("\);)$} $line -> head value tail] } {
+    set key [list $current_pin $check $scalar]
+    if { ![dict exists $nominal_slacks $key] || ![dict exists $derated_slacks $key] } {
+      error "abstract: no check slack for $key"
     }
+    set derate [expr { [dict get $nominal_slacks $key] - [dict get $derated_slacks $key] }]
+    set value [expr { $value + $derate + [stated_margin input_$check $current_pin] }]
     set line [format "%s%.5f%s" $head $value $tail]
-    set scalar 0
+    puts [format "abstract: derate %s %s %s %.2f" {*}$key $derate]
+    set scalar ""
+    incr corrected
   }
   lappend lines $line
 }
 set lib_text [join $lines \n]
+puts "abstract: $corrected check values with their own derate"
 
 set lib_out [open $views/${level}_$corner.lib w]
 puts -nonewline $lib_out $lib_text

@@ -137,10 +137,12 @@ set pdn_macro_connects {
 }
 
 # PLACEMENT
-# The top's output buffers are placed with the rest of its logic. Its own
-# sign-off times them to the pins on its extraction; only the partition's
-# pins are read through pin models by another level's sign-off.
-set output_buffers_at_pins 0
+# Each output port's buffer stands at its pin, as at the partition
+# (flow/ports.tcl): the top's own views drive a chip's wire at each output
+# pin as if from that buffer, and cannot carry top wire between the two. The
+# buffers of the sc* outputs go into the strip between the FFT stack and the
+# core's east edge, those of the ring and scan outputs onto the end rows.
+set output_buffers_at_pins 1
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7

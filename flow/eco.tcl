@@ -197,8 +197,12 @@ for { set round 1 } { $round <= $eco_rounds } { incr round } {
   set states_before [cell_states]
   routing_layers
   global_route -start_incremental
-  if { $slew_misses > 0 } {
-    repair_design
+  # repair_design builds a tree from the global routes of every net, and
+  # stops (RSZ-0074) at a net whose routes from the session before reach
+  # fewer pins than it has, as in the top's shift pass of the output buffer
+  # trial. The pins over their limit then get only the buffers below.
+  if { $slew_misses > 0 && [catch { repair_design } message] } {
+    puts "eco: repair_design stopped, $message"
   }
   foreach name $slew_loads {
     insert_buffer -load_pins [get_pins $name] -buffer_cell $slew_buffer \

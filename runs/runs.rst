@@ -268,3 +268,23 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``sixth_pass.rst``
+   * - top, seventh pass: output buffers at their pins, trial from the floorplan of ``85ba775``
+     - ``bagual_cpe``
+     - final, then ``signoff run --only timing`` (8 checks passed)
+     - +5.5
+     - 0
+     - +3.5 (sign-off, FF)
+     - 2.31% of tiles at global placement
+     - 0
+     - 4,285
+     - ``seventh_pass.rst``
+   * - views of the seventh pass against flat timing, no margin and with the margins
+     - both
+     - views written on the release databases, compared on the release and trial tops
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``seventh_pass.rst``

@@ -44,9 +44,9 @@ set channel_limit 10.0
 set aspect_target 1.3
 set aspect_tolerance 0.05
 
-# Output port wires of the partition (doc/constraints.rst, Output port
+# Output port wires of both levels (doc/constraints.rst, Output port
 # buffers): the routed wire's resistance from the driver's pin to the port on
-# the extraction.
+# the extraction. Both levels budget 4 fF at each output.
 set port_resistance_limit 400.0
 
 set block [ord::get_db_block]
@@ -349,7 +349,7 @@ if { ![file exists $spef] } {
     if { $resistance > [lindex $worst_resistance 0] } {
       set worst_resistance [list $resistance $port]
     }
-    if { $level eq "subcarrier_cpe" && $resistance > $port_resistance_limit } {
+    if { $resistance > $port_resistance_limit } {
       verdict output_port_wire/$port [format "%.1f_ohm" $resistance] 0 $port_resistance_limit
     }
   }
@@ -357,11 +357,7 @@ if { ![file exists $spef] } {
   set resistance_line [format "%.1f (%s)" {*}$worst_resistance]
   info_line output_ports $ports
   info_line output_port_distance_um $distance_line
-  if { $level eq "subcarrier_cpe" } {
-    verdict output_port_resistance_ohm $resistance_line [expr { [lindex $worst_resistance 0] <= $port_resistance_limit }] $port_resistance_limit
-  } else {
-    info_line output_port_resistance_ohm $resistance_line
-  }
+  verdict output_port_resistance_ohm $resistance_line [expr { [lindex $worst_resistance 0] <= $port_resistance_limit }] $port_resistance_limit
 }
 
 if { $failures > 0 } {
