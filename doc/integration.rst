@@ -753,7 +753,8 @@ That run fails it at 6 other pin checks (pending list): ``in_ready`` hold at SS 
 
 The table gives the models' slack minus flat slack (positive where the models read
 better), lowest to highest over ``func`` and ``shift``, from the own checks of ``make
-signoff`` at ``85ba775``.
+signoff`` at ``85ba775``, with the models of release 1.2. The models of release 1.2.1
+read no pin better (constraints document, Stated margins).
 
 .. list-table::
    :header-rows: 1
@@ -828,18 +829,17 @@ signoff`` at ``85ba775``.
 Open items
 ----------
 
-Release 1.2 is signed off at commit ``85ba775``. ``make signoff`` from a clean clone
-of that commit gave SIGNOFF PASS at both levels, wrote the views and ran every own
-check in one command, and ``signoff run --release`` then passed at both levels on its
-databases (``make release``). One own check failed and stands in the pending list:
-``boundary_agreement``, the partition models reading ``in_ready`` hold at SS up to
-2.1 ps better than flat timing at 6 pin checks (Timing models at the partition pins).
-``make signoff`` exits with status 2 for it.
+Release 1.2.1 is signed off at commit ``bcc6fb4``. ``make signoff`` from a clean clone
+of that commit gave SIGNOFF PASS at both levels, wrote the views and passed every own
+check in one command that exited 0, and ``signoff run --release`` then passed at both
+levels on its databases (``make release``). The pending list is empty. The views'
+comparison with flat timing, which release 1.2 failed at six ``in_ready`` hold checks,
+passes at every pin (Timing models at the partition pins).
 
-Worst slacks of that run, from sign-off: at the top, setup +11.3 ps at SS and hold
-+4.3 ps at FF in ``func``, hold +11.9 / +6.7 / +5.0 ps at SS / TT / FF in ``shift``; at
+Worst slacks of that run, from sign-off: at the top, setup +2.2 ps at SS and hold
++5.1 ps at FF in ``func``, hold +7.8 / +5.6 / +4.2 ps at SS / TT / FF in ``shift``; at
 the partition, setup +15.4 ps at SS and hold +5.2 ps at FF in both modes. Static IR
-drop 0.65% at the partition and 1.05% at the top, 31.5 mW a partition and 155.5 mW for
+drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition and 154.7 mW for
 the whole block on the power virus.
 
 Known weaknesses

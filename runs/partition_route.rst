@@ -65,4 +65,4 @@ line's address and data into the SRAM pins. Both margins are a few ps, so a hold
 margin on the SRAM inputs at the clock tree and a post-route ECO stage are next.
 The picture of this run was ``doc/images/subcarrier_cpe_routed.png``, drawn by
 ``scripts/gds_picture.py``; that file now holds the routed partition of ``make
-signoff`` at ``85ba775``.
+signoff`` at ``bcc6fb4``, which came out the same as that of ``85ba775``.

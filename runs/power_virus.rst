@@ -110,6 +110,6 @@ partition from its M7 pins, and 1.00% (7.0 mV) at the top from the bump feed poi
 every cell and partition pin. The maps were ``doc/images/subcarrier_cpe_ir_VDD.png``,
 ``_VSS.png`` and the top's, drawn by ``make ir-maps`` with the feed points, and the worst
 bins are in ``ir_hot_spots.rst``. Those files are drawn again by every ``make signoff``;
-the ones in the repository now come from ``make signoff`` at ``85ba775`` (0.65% and
-1.05%). How the two shares add up is derived in the
+the ones in the repository now come from ``make signoff`` at ``bcc6fb4`` (0.65% and
+1.07%). How the two shares add up is derived in the
 specification (sizes and margins).

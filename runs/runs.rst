@@ -288,3 +288,33 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``seventh_pass.rst``
+   * - partition, seventh pass, in ``make signoff`` at ``bcc6fb4`` (release 1.2.1)
+     - ``subcarrier_cpe``
+     - final, then ``signoff run`` (PASS), ``--release`` PASS
+     - +15.4
+     - 0
+     - +5.2 (shift), +5.2 (func)
+     - 0
+     - 0
+     - 4,693
+     - ``seventh_pass.rst``
+   * - top, seventh pass, in the same run
+     - ``bagual_cpe``
+     - final, then ``signoff run`` (PASS), ``--release`` PASS
+     - +2.2
+     - 0
+     - +4.2 (shift), +5.1 (func)
+     - 0
+     - 0
+     - 4,286
+     - ``seventh_pass.rst``
+   * - flat timing, seventh pass, and its comparison with the views (pass)
+     - both
+     - own checks inside ``make signoff`` at ``bcc6fb4``
+     - +15.4
+     - 0
+     - +4.2 (shift, FF), +5.2 (func, FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``seventh_pass.rst``

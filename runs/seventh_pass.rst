@@ -180,12 +180,73 @@ editing only for a real miss. The second ``shift`` pass added 10 cells and left 
 ``scan_out[4]`` at ten times its resistance. On the trial the check fails there at
 1,267.9 ohm, and it fails on the top of ``85ba775`` at 322 ports.
 
+The run at ``bcc6fb4``
+----------------------
+
+``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` from a clean clone of ``bcc6fb4``, with an
+empty build folder, ran from 03:43 to 07:35 UTC and exited 0. The partition came out
+the same as in the run at ``85ba775`` (same reports from synthesis to the clock tree,
+the same router markers, 191 to 0 in the marker session). ``make release`` then passed
+``--release`` at both levels (partition 30 checks, top 31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup at SS / TT / FF, ``func``
+     - +15.4 / +80.4 / +113.1 ps
+     - +2.2 / +151.7 / +224.8 ps
+   * - hold at SS / TT / FF, ``func``
+     - +19.8 / +14.4 / +5.2 ps
+     - +30.6 / +17.6 / +5.1 ps
+   * - hold at SS / TT / FF, ``shift``
+     - +19.8 / +12.6 / +5.2 ps
+     - +7.8 / +5.6 / +4.2 ps
+   * - static IR drop
+     - 0.653%
+     - 1.073%
+   * - power on the power virus
+     - 31.5 mW
+     - 154.7 mW for the whole
+   * - SLVT share of cells (of cell area)
+     - 0.4% (0.3%)
+     - 0.3% (0.2%)
+   * - cells synthesized / placed
+     - 35,726 / 37,881
+     - 29,341 / 31,262
+   * - worst output port wire
+     - 286.4 ohm (``rp_data[15]``)
+     - 233.0 ohm (``sc1_out_data[57]``)
+
+159,743 logic cells in all. Flat timing passed in both modes at SS and FF (``func``
+setup +15.4 ps at SS and hold +5.2 ps at FF, ``shift`` hold +7.8 ps at SS and +4.2 ps at
+FF), and the views' comparison passed:
+
+.. code-block:: text
+
+   func_ss    hold   in_ready          4      -9.8      -5.8  u_sc2/in_ready
+   shift_ss   hold   scan             64     -25.0      -4.8  u_sc3/scan_out[6]
+   boundary_agreement: pass, no view reads better than flat timing in func_ff, func_ss, shift_ff, shift_ss
+
+The top's ``shift`` ECO pass met its margin on estimates and left -1.7 ps at SS on the
+extraction, and the second ``shift`` pass added 10 cells and left +5.8 / +5.8 / +4.9 ps
+at SS / TT / FF. The top's setup at SS (+2.2 ps) is ``bist_mode`` into ``u_sc2``, a
+memory-test input whose check value now carries its own pin's derate (56.2 ps at SS)
+and no stated margin. Every other own check passed: the reset check, the memory test
+after a failing one, the scan shift through every chain of the final netlists (13,906
+flops), the memory test on the final netlists (21 of 21 runs), the physical checks
+with their bad inputs, and the IR maps.
+
 Not run
 -------
 
 - The partition views were not written from a second, different partition build
   (above).
 - The trial top was built on the release partition's old views, so its hold repair
-  and its ``bist_mode`` setup are not those of the release run, which rebuilds the top on
-  the new views.
+  and its ``bist_mode`` setup are not those of the run at ``bcc6fb4``.
 - Flat timing of the trial top ran at SS and FF only, as the own check does.

@@ -11,7 +11,7 @@ memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
 
 ![Routed top bagual_cpe](doc/images/bagual_cpe_routed.png)
 
-The routed top (286.4 x 220.3 um) of `make signoff` at `85ba775`: the four partitions
+The routed top (286.4 x 220.3 um) of `make signoff` at `bcc6fb4`: the four partitions
 stacked on the west, the east column with the top's logic, the capture stack and the
 FFT and spectrum stack. The routed partition of the same run is in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
@@ -23,61 +23,59 @@ is held in eight copies of 16 bits each, and the estimator's clock gates stay on
 one cycle after a memory test, so that the next test clears its fail flags. Pin
 timing, handshake and latency are unchanged.
 
-**Release 1.2 is the first signed-off release, at commit `85ba775`.** One `make -j2
-signoff THREADS=7 SIGNOFF_JOBS=7` from a clean clone of that commit, with an empty
-build folder, built both levels to GDS and gave **SIGNOFF PASS** at the partition (29
+**Release 1.2.1 is the current signed-off release, at commit `bcc6fb4`.** One `make
+-j2 signoff THREADS=7 SIGNOFF_JOBS=7` from a clean clone of that commit, with an empty
+build folder, built both levels to GDS, gave **SIGNOFF PASS** at the partition (29
 checks) and at the top (30 checks), wrote the views and ran every own check, all in
-that one command (`runs/sixth_pass.rst`). `make release` then gave `signoff run
---release` **PASS** at the partition (30 checks) and at the top (31 checks) on its
-databases. Only records changed after that commit.
+that one command, and exited 0 (`runs/seventh_pass.rst`). `make release` then gave
+`signoff run --release` **PASS** at the partition (30 checks) and at the top (31
+checks) on its databases. Only records changed after that commit. Release 1.2 at
+`85ba775` is the previous signed-off release.
 
 - Setup and hold are positive in both modes at SS, TT and FF at both levels (table
-  below and `runs/sixth_pass.rst`).
-- `make signoff` exited with status 2, because one own check failed: the partition
-  views read hold at `in_ready` at SS up to 2.1 ps better than flat timing, at 6 pin
-  checks where the hold slack is about 330 ps (`boundary_agreement` in
-  `signoff/pending`). The views' combinational arc from `rst_n` to `in_ready` is taken
-  at the 40 ps boundary slew and cannot follow the top's 24.9 ps edge. This is a listed
-  miss of the hand-off views, not of the design's timing: flat timing of both levels
-  passes in both modes at SS and FF. Every other own check passes.
-- The status outputs are driven by buffers at their pins, and every partition output
-  port's wire is bounded at 400 ohm by `scripts/check_physical.tcl` (worst 286.4 ohm).
-  The residues of the run at `e5059b8` at `sts_phase_x[7]` and `scan_in` are gone.
+  below and `runs/seventh_pass.rst`).
+- The partition views take hold values and the early arcs of combinational paths at a
+  sharp edge, and each check value its own pin's derate correction. No view reads
+  better than flat timing at any partition pin, in either mode at SS or FF
+  (`boundary_agreement`), which closes the miss of release 1.2.
+- Every output port of both levels is driven by a buffer at its pin, and its wire is
+  bounded at 400 ohm by `scripts/check_physical.tcl` (worst 286.4 ohm at the
+  partition, 233.0 ohm at the top, where release 1.2 had 4,407.6 ohm).
 
 Everything still open, with its figure and cause, is in `signoff/pending` and in the
 open items of `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` at `85ba775`, sign-off and own checks alike, unless the
+Figures come from `make signoff` at `bcc6fb4`, sign-off and own checks alike, unless the
 last column says otherwise. Sign-off figures are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +15.4 ps at the partition, +11.3 ps at the top | `signoff run` at each level |
-| hold at FF, functional | >= 0 | +5.2 ps at the partition, +4.3 ps at the top | same |
-| hold in shift mode | >= 0 | +19.8 / +12.6 / +5.2 ps at SS / TT / FF at the partition, +11.9 / +6.7 / +5.0 ps at the top | same |
-| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/sixth_pass.rst`) | same |
-| flat timing across both levels | >= 0 | func setup +14.5 ps at SS, hold +5.1 ps at FF; shift hold +11.9 ps at SS and +5.0 ps at FF | own checks (flat-sta) |
-| partition views against flat timing | no view better than flat at any pin | 6 pin checks, `in_ready` hold at SS, up to 2.1 ps better (pending) | same |
-| partition output port wires | at most 400 ohm from driver to pin | worst 286.4 ohm (`rp_data[15]`) | `scripts/check_physical.tcl` |
-| port-register skew | sign-off's limit at each level | 22.9 ps at the partition, 22.7 ps (functional) and 53.8 ps (shift) at the top, all within it | `signoff run` (clocks) |
-| clock slew | <= 60 ps at TT | at most 35.8 ps at the partition, 30.8 ps at the top | `signoff run` |
-| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 38.5 ps) | top `signoff run` (electrical) |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +15.4 ps at the partition, +2.2 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +5.2 ps at the partition, +5.1 ps at the top | same |
+| hold in shift mode | >= 0 | +19.8 / +12.6 / +5.2 ps at SS / TT / FF at the partition, +7.8 / +5.6 / +4.2 ps at the top | same |
+| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/seventh_pass.rst`) | same |
+| flat timing across both levels | >= 0 | func setup +15.4 ps at SS, hold +5.2 ps at FF; shift hold +7.8 ps at SS and +4.2 ps at FF | own checks (flat-sta) |
+| partition views against flat timing | no view better than flat at any pin | none better, in `func` and `shift` at SS and FF (`in_ready` hold at SS at least 5.8 ps worse) | same |
+| output port wires of both levels | at most 400 ohm from driver to pin | worst 286.4 ohm at the partition (`rp_data[15]`), 233.0 ohm at the top (`sc1_out_data[57]`) | `scripts/check_physical.tcl` |
+| port-register skew | sign-off's limit at each level | 22.9 ps at the partition, 23.3 ps (functional) and 110.9 ps (shift, limit 500 ps) at the top, all within it | `signoff run` (clocks) |
+| clock slew | <= 60 ps at TT | at most 35.8 ps at the partition, 36.1 ps at the top | `signoff run` |
+| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 39.0 ps) | top `signoff run` (electrical) |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
 | partition utilization | 56% | 58.1% routed, without fill | flow report of the ECO stage |
 | die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
 | top aspect ratio and channels | about 1.3, channels <= 10 um | aspect ratio 1.300, 8.64 um between partitions | `scripts/check_physical.tcl` |
 | SLVT share | <= 32% | 0.4% of cells (0.3% of cell area) at the partition, 0.3% (0.2%) at the top | `scripts/check_physical.tcl` |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.65% and 1.05% | `signoff run` (ir) |
-| power on the power virus | the plan estimates 150 to 250 mW | 31.5 mW a partition, 155.5 mW for the whole | `signoff run` (power) |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.65% and 1.07% | `signoff run` (ir) |
+| power on the power virus | the plan estimates 150 to 250 mW | 31.5 mW a partition, 154.7 mW for the whole | `signoff run` (power) |
 | scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,906 through the whole block | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
 | memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,784 of 3,784 register next states proved equal to the RTL; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
-| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,881 and 31,438 placed, 159,743 logic cells in all | `signoff run` (size, placement, levels) |
+| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,881 and 31,262 placed, 159,743 logic cells in all | `signoff run` (size, placement, levels) |
 
 ## Using the repository
 
@@ -132,26 +130,29 @@ results are in `build/LEVEL/`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: what chip integration needs, views, and the open items.
 - `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
-  full run, that of release 1.2, is in `runs/sixth_pass.rst`, the power virus in `runs/power_virus.rst` and
+  full run, that of release 1.2.1, is in `runs/seventh_pass.rst`, the power virus in `runs/power_virus.rst` and
   the IR hot spots in `runs/ir_hot_spots.rst`.
 
 ## Release
 
-Release 1.2 is signed off at commit `85ba775`: `make signoff` from a clean clone of
-that commit gave SIGNOFF PASS at both levels in one command that ran to its end, and
-`make release` (`signoff run --release`) passed at both levels on its databases. The
-GDS, LEF, Liberty, netlists, SPEF and SDC for hand-off are those that `make views`
-writes to `build/views/` in that run; `make signoff` at `85ba775` rebuilds them. The
-routed pictures above come from it.
+Release 1.2.1 is signed off at commit `bcc6fb4`: `make signoff` from a clean clone of
+that commit gave SIGNOFF PASS at both levels and passed every own check in one command
+that ran to its end and exited 0, and `make release` (`signoff run --release`) passed
+at both levels on its databases. The GDS, LEF, Liberty, netlists, SPEF and SDC for
+hand-off are those that `make views` writes to `build/views/` in that run; `make
+signoff` at `bcc6fb4` rebuilds them. The routed pictures and IR maps above come from
+it.
 
-Closed in this release: the partition's output buffers stand at their pins, with every
-output port's wire bounded at 400 ohm; the `scan_in` hold residue is traced and carried
-in the views' stated margins; both timed rounds' frequency words are judged in the top
-bench. Open, as a listed miss of the hand-off views: `boundary_agreement`, the
-partition views reading `in_ready` hold at SS up to 2.1 ps better than flat timing
-(cause and attempts in `signoff/pending` and `doc/integration.rst`). The hold slack there
-is about 330 ps in both readings, so no verdict at the top depends on it, and flat
-timing of both levels passes.
+Closed in this release: the partition views take hold values and combinational early
+arcs at a sharp edge and each check value its own pin's derate correction, with stated
+margins only on six output setup groups (4 to 9 ps), each measured on two top builds;
+the top's output buffers stand at their pins, with every output port wire of both
+levels bounded at 400 ohm; the ECO stage runs a second `shift` pass for a repair that
+met its margin on estimates and missed on the extraction. `signoff/pending` is empty.
+
+Release 1.2 (commit `85ba775`) was the first signed-off release. Its `make signoff`
+exited 2 on one own check, the partition views reading `in_ready` hold at SS up to
+2.1 ps better than flat timing (`runs/sixth_pass.rst`).
 
 Release 1.1 (commit `c2f6ef9`, databases of `make signoff` at `1906959`) was not
 signed off: its top failed hold in shift mode at 15 ring inputs (24.2 ps at SS).
@@ -161,5 +162,6 @@ partition input pins and the slew at two `u_sc3` pins.
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
-checks and no stated margins; only `capture_stall` checks the capture writer's turn
-and the load cycle.
+checks and no stated margins; the partition views' margins rest on two top builds on
+one partition build; the views read input hold 10 to 25 ps worse than flat timing;
+only `capture_stall` checks the capture writer's turn and the load cycle.
