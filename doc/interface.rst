@@ -277,6 +277,8 @@ The table gives the first round after a load, in ``ACQUIRE`` or in ``TRACK`` wit
      - written in the first cycle from c+3 on in which s has the turn
    * - round's load, ``freq_load`` 1 at every partition
      - W+19,086, where W is the last of the four writes
+   * - round stopped by ``ACQ.track_limit`` in ``TRACK`` (ECO 1)
+     - no load, ``STATE.rejected`` 1 in the controller from W+19,085
 
 Memory test port
 ----------------
@@ -352,7 +354,8 @@ address returns 0.
      - ``ACQ``
      - RW
      - 0x00080503
-     - 3:0 rounds, 11:8 rp_shift, 21:16 min_valid
+     - 3:0 rounds, 11:8 rp_shift, 21:16 min_valid, 27:24 track_limit (ECO 1, the
+       largest step of a tracking round in bins, 0 for no limit)
    * - 0x10
      - ``MATCH``
      - RW
@@ -388,7 +391,8 @@ address returns 0.
      - ``STATE``
      - RO
      - 0
-     - 2:0 controller state, 5:4 m, 7:6 k, 8 matched, 23:16 rounds applied, 31:24 peak bin of the last round
+     - 2:0 controller state, 5:4 m, 7:6 k, 8 matched, 9 rejected (ECO 1), 23:16 rounds
+       applied, 31:24 peak bin of the last round
    * - 0x2C
      - ``QUAD``
      - RO
@@ -404,6 +408,15 @@ Controller states in ``STATE``: 0 IDLE, 1 ACQUIRE, 2 MATCH, 3 QUAD, 4 TRACK.
 Macro order in ``BIST_STATUS``: bits 0 to 7 are the delay lines of ``u_sc0`` X, ``u_sc0``
 Y, ``u_sc1`` X and so on, bit 8 and 9 the capture buffers A and B, bits 10 and 11 the
 FFT working memories A and B, bit 12 the spectrum accumulator.
+
+``ACQ.track_limit`` and ``STATE.rejected`` are added by ECO 1. In ``TRACK`` with
+``ACQ.track_limit`` = L not 0, a round whose result differs from F by more than L
+bins (D = (result - F) mod 2^24 as a signed 24-bit number, outside -L·2^12 to
+L·2^12) sends no load, leaves ``FREQ`` and ``STATE.rounds`` unchanged and sets
+``STATE.rejected``. A difference of exactly L bins is applied, and -2^23 is always
+stopped. ``STATE.rejected`` is cleared when the controller leaves ``IDLE``, by a core
+reset and by a memory test, and by nothing else. The specification (*Bagual-CPE
+specification*, Frequency controller) gives the full rule.
 
 Memory test results
 ~~~~~~~~~~~~~~~~~~~
@@ -507,6 +520,13 @@ Where requests meet
    * - ``CTRL.enable`` 0 during an estimation round
      - The round is abandoned, and no round runs while the controller is in ``IDLE``.
        A result can never apply to the ``FREQ_INIT`` loaded by the next enable.
+   * - ``ACQ.track_limit`` written while an estimation round is in flight (ECO 1)
+     - The round is judged by the value in the core shadows in the cycle in which its
+       result reaches the controller. A write whose copy lands by then governs that
+       round, and a later copy governs the next round.
+   * - a round stopped by ``ACQ.track_limit`` against the next round
+     - The stopped round sends no load, so the next round, which recorded the same F,
+       is not abandoned and is judged in its turn.
    * - ``BIST_CTRL`` start while a memory test runs
      - Ignored.
    * - memory test during an estimation round

@@ -39,6 +39,16 @@ equal copies (``out_select[7:0]``), and copy k drives the selects of bits 16k to
 against its 480 ps output budget, and the paths from ``in_valid`` and ``out_ready``
 have 275 ps and 268 ps. These are synthesis figures with ideal clocks and no wires.
 
+ECO 1 adds a limit on the step that a tracking round may apply to F, set in
+``ACQ.track_limit`` and reported in ``STATE.rejected``. It is a functional change to
+the frozen top, and the partitions are unchanged. The change is kept as a patch set
+in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in the
+build folder, so the frozen files still rebuild the released database. The sections
+Frequency controller, Estimation round, Configuration copy, Status snapshots and
+Controller mark what ECO 1 adds. Everything else is the frozen release. With
+``ACQ.track_limit`` at 0 the patched design behaves exactly as the release, except
+that ``ACQ`` bits 27:24 keep what is written where the release reads them as 0.
+
 Number formats
 --------------
 
@@ -302,7 +312,9 @@ restart is written *load(F, restart)*. The controller runs these states:
    polarization's q is written to its ``quad_x`` or ``quad_y`` when found. The
    controller then enters ``TRACK``, or ``ACQUIRE`` when ``CTRL.continuous`` is 1.
 ``TRACK``
-   Estimation rounds go on updating F while ``CTRL.track_enable`` is 1.
+   Estimation rounds go on updating F while ``CTRL.track_enable`` is 1. With
+   ``ACQ.track_limit`` not 0, a round may move F by at most that many bins (ECO 1,
+   below).
 
 A search pass covers one polarization. A pass that has found nothing
 16·``MATCH.window`` cycles after it started ends as a miss, so a subcarrier that
@@ -313,6 +325,32 @@ round reports nothing, so every result that reaches the controller was measured 
 the F in force, and a late round can undo neither a matcher step nor the load of
 ``FREQ_INIT`` after a re-enable. Results are applied only in ``ACQUIRE`` and
 ``TRACK``, and only when the word recorded at the start of the round still equals F.
+
+ECO 1 limits the step of a tracking round, because one round with a spurious spectral
+peak could move F by many bins and lose the frame. Let L be ``ACQ.track_limit`` (0 to
+15). In ``TRACK`` with L not 0, a result that would otherwise be applied is first
+compared with F. The difference D = (round_result - F) mod 2^24 is read as a 24-bit
+two's complement number, from -2^23 to 2^23-1. The result is applied when
+-L·2^12 ≤ D ≤ L·2^12, so a step of exactly L bins is applied. Otherwise the round is
+stopped:
+
+* no load is sent, and F and ``STATE.rounds`` keep their values,
+* ``STATE.rejected`` is set,
+* the estimator goes on with its next round, as after any result that is not applied.
+
+D = -2^23 lies outside every limit, since L·2^12 is at most 61,440, so such a result
+is always stopped. ``STATE.rejected`` stays 1 until the controller next leaves
+``IDLE``, and a later applied round does not clear it. With L at 0, and in
+``ACQUIRE``, ``MATCH`` and ``QUAD`` whatever L is, the controller behaves as the
+frozen release.
+
+L is read from the core's configuration shadows in the cycle in which the controller
+judges the result, which is the cycle in which ``round_done`` reaches it. A write of
+``ACQ`` therefore also governs a round that was already in flight, provided its copy
+reaches the shadows by that cycle, about two ring cycles and two core cycles after
+byte 6 of the write (see Configuration copy). A copy that lands later governs the
+next round. The copy carries the whole configuration set, so a round is never judged
+by a mix of two writes.
 
 Estimation round
 ~~~~~~~~~~~~~~~~
@@ -329,6 +367,10 @@ The estimator captures the next round while it processes one. When a result is
 applied, its load abandons that next round, which measured the old F, and a new round
 starts once the load has settled. An applied round therefore costs one round time
 and the settling of its load, about 19,470 cycles (17.3 us) in the top bench.
+
+A round stopped by the track limit of ECO 1 sends no load and abandons nothing. The
+next round, which recorded the same F, goes on, and its result reaches the controller
+as after any other result that is not applied.
 
 Header matcher
 ~~~~~~~~~~~~~~
@@ -431,8 +473,9 @@ Status registers read in the ring domain are copies of the last snapshot (below)
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-The configuration registers (``CTRL`` to ``HEADER_HI``, 136 bits) are copied to the
-core shadows through a toggle handshake.
+The configuration registers (``CTRL`` to ``HEADER_HI``, 136 bits, and 140 bits with
+``ACQ.track_limit`` of ECO 1) are copied to the core shadows through a toggle
+handshake.
 
 1. The ring side starts a copy when its request toggle equals the synchronized
    acknowledge and a configuration register was written, or a copy is pending, or the
@@ -480,7 +523,7 @@ Status snapshots
 ~~~~~~~~~~~~~~~~
 
 The status (``BIST_STATUS``, ``FREQ``, ``STATE``, ``QUAD`` and ``PHASE0`` to
-``PHASE3``, 135 bits) crosses the other way with the same handshake. The core loads
+``PHASE3``, 135 bits, and 136 bits with ``STATE.rejected`` of ECO 1) crosses the other way with the same handshake. The core loads
 a held snapshot and flips its toggle whenever the previous snapshot has been
 acknowledged, and the ring side copies the held snapshot into its status registers
 when the synchronized toggle differs from its acknowledge. A snapshot is taken about
@@ -1306,6 +1349,16 @@ the partitions again.
 ``CTRL.enable`` at 0 returns the controller to ``IDLE`` in the next cycle from any
 state, and a search in progress is dropped. F and the corrections keep their values.
 
+ECO 1 adds the track limit without a pipeline stage. In the cycle of ``round_done``
+the controller subtracts F from ``round_result``, compares the magnitude of the
+difference with L·2^12 and uses the outcome to gate the load and the rounds count of
+``TRACK``, so an applied round's load is still sent in the next cycle. The operands
+are registers (``round_result``, F and the shadow of ``ACQ.track_limit``). The
+``rejected`` register is set at the end of the cycle in which the limit stops a
+result, and cleared with rounds when the controller leaves ``IDLE``. Reset and a
+memory test clear it like every other ``STATE`` field. A stopped result does not
+count as applied, so it neither sends a load nor abandons the round in flight.
+
 .. list-table::
    :header-rows: 1
 
@@ -1317,6 +1370,8 @@ state, and a search in progress is dropped. F and the corrections keep their val
      - c+9
    * - ``round_done`` with a result that applies
      - t, load in t+1
+   * - ``round_done`` with a result that the track limit stops (ECO 1)
+     - t, no load, ``rejected`` 1 from t+1
    * - guard run out and every ``freq_busy`` 0, in ``MATCH`` or ``QUAD``
      - x
    * - ``search_request`` to the matcher rises
@@ -1345,6 +1400,8 @@ The controller drives these register fields.
      - k of the last hit, 0 from entry into ``MATCH`` until a hit
    * - ``STATE`` 8, matched
      - 1 from a hit until the next entry into ``MATCH``
+   * - ``STATE`` 9, rejected (ECO 1)
+     - 1 from a round stopped by the track limit until the controller leaves ``IDLE``
    * - ``STATE`` 23:16, rounds
      - results applied since the controller left ``IDLE``, modulo 256
    * - ``FREQ`` 23:0
@@ -1352,7 +1409,7 @@ The controller drives these register fields.
    * - ``QUAD``
      - ``quad_x`` and ``quad_y``
 
-Leaving ``IDLE`` clears m, k, matched and rounds.
+Leaving ``IDLE`` clears m, k, matched and rounds, and with ECO 1 also rejected.
 
 Header matcher
 ~~~~~~~~~~~~~~
