@@ -349,3 +349,35 @@ test-function: macro-views
 test-early: macro-views build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
 	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/place.odb --out build/ci/subcarrier_cpe.early
 	signoff run signoff/bagual_cpe.toml --early build/bagual_cpe/synth.v --out build/ci/bagual_cpe.early
+
+# ECO 1
+# The frozen rtl/, tb/ and model/ are copied to $(ECO1_DIR)/src and the patches
+# of eco/ are applied to the copy with patch -p1, so the frozen files still
+# rebuild the released database. A patch must apply without fuzz. The bench
+# patch is applied after the others when it exists. The stamp holds the
+# checksums of the frozen files and the patches, and the copy is made again
+# only when one of them changes. eco/design.json names the patched copy.
+ECO1_DIR ?= build/eco1
+ECO1_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO1_FROZEN = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
+
+.PHONY: eco1-sources eco1-model
+eco1-sources: $(ECO1_DIR)/src.stamp
+
+$(ECO1_DIR)/src.inputs: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@md5sum Makefile $(ECO1_FROZEN) $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_DIR)/src.stamp: $(ECO1_DIR)/src.inputs
+	rm -rf $(ECO1_DIR)/src $@
+	mkdir -p $(ECO1_DIR)/src
+	cp --parents $(ECO1_FROZEN) $(ECO1_DIR)/src/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -F 0 --no-backup-if-mismatch -d $(ECO1_DIR)/src -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+eco1-model: eco1-sources
+	cd $(ECO1_DIR)/src/model && python3 -m pytest -q -p no:cacheprovider
