@@ -64,29 +64,31 @@ diff -ru a/rtl/top/frequency_controller.sv b/rtl/top/frequency_controller.sv
      logic        round_applies;
      logic        acquire_done;
 +    logic [23:0] track_step;
-+    logic [23:0] track_magnitude;
++    logic [22:0] track_magnitude;
 +    logic        track_within;
 +    logic        track_stopped;
      logic [23:0] match_word;
      logic [23:0] step_word;
  
-@@ -120,6 +127,15 @@
+@@ -120,6 +127,17 @@
      assign round_applies = round_done && round_word == freq_word && load_idle;
      assign acquire_done = acquire_count >= cfg_acq_rounds;
  
 +    // TRACK STEP LIMIT
-+    // The one's complement stands in for the magnitude of a negative step, so the bound
-+    // is exclusive there. That keeps -2^23 out of every limit without a 25th bit.
++    // A negative step is measured by its one's complement, one less than its magnitude,
++    // so it must stay below the limit, not reach it. That also keeps -2^23 out of every
++    // limit without a 25th bit.
 +    assign track_step = round_result - freq_word;
-+    assign track_magnitude = track_step ^ {24{track_step[23]}};
-+    assign track_within = track_step[23] ? track_magnitude < {8'd0, cfg_track_limit, 12'd0}
-+                                         : track_magnitude <= {8'd0, cfg_track_limit, 12'd0};
++    assign track_magnitude = track_step[22:0] ^ {23{track_step[23]}};
++    assign track_within = track_magnitude[22:16] == 7'd0
++                          && (track_magnitude[15:12] < cfg_track_limit
++                              || (track_magnitude[15:12] == cfg_track_limit && !track_step[23] && track_magnitude[11:0] == 12'd0));
 +    assign track_stopped = cfg_track_limit != 4'd0 && !track_within;
 +
      // LOAD SELECT
      always_comb begin
          send = 1'b0;
-@@ -147,7 +163,7 @@
+@@ -147,7 +165,7 @@
                      send_restart = 1'b1;
                  end
                  default: begin                                   // TRACK
@@ -95,7 +97,7 @@ diff -ru a/rtl/top/frequency_controller.sv b/rtl/top/frequency_controller.sv
                      send_word = round_result;
                  end
              endcase
-@@ -261,6 +277,17 @@
+@@ -261,6 +279,17 @@
          end
      end
  
@@ -113,7 +115,7 @@ diff -ru a/rtl/top/frequency_controller.sv b/rtl/top/frequency_controller.sv
      // SEARCH SETUP
      // Taken when a search starts, so a ring write during a search does not disturb it.
      always_ff @(posedge clk) begin
-@@ -336,6 +363,7 @@
+@@ -336,6 +365,7 @@
      assign sts_m = m;
      assign sts_k = k;
      assign sts_matched = matched;
