@@ -1359,6 +1359,12 @@ result, and cleared with rounds when the controller leaves ``IDLE``. Reset and a
 memory test clear it like every other ``STATE`` field. A stopped result does not
 count as applied, so it neither sends a load nor abandons the round in flight.
 
+The path from F through the difference and the compare into the load enable of F is
+the controller's longest. Synthesized alone and timed at SS with ideal clocks and no
+wires, it has 224.4 ps of slack, where the frozen controller's worst path had
+464.6 ps (run record *ECO 1 RTL: track limit, lint, bench and synthesis*). The patch
+adds about 250 cells and 15 flip-flops to the top.
+
 .. list-table::
    :header-rows: 1
 

@@ -268,3 +268,13 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - ``-``
      - ``-``
      - ``sixth_pass.rst``
+   * - ECO 1 patched RTL, synthesis at ``10b22bf``
+     - ``bagual_cpe``
+     - synthesis (the controller timed alone)
+     - +224.4
+     - 0
+     - not run
+     - not placed
+     - not routed
+     - 3,713 (synthesis, no taps)
+     - ``eco1_rtl.rst``
