@@ -34,7 +34,7 @@ Checks
   the specification's rule, written as a signed 26-bit comparison, passes for every
   difference and limit. With the equality term allowed for a negative step it fails,
   as it should.
-* ``python3 -m pytest -q`` on the patched model passes 151 tests, 17 of them new. Two
+* ``python3 -m pytest -q`` on the patched model passes 151 tests, 18 of them new (the frozen model has 133). Two
   faults put into the new model code (a strict lower bound, and the difference taken
   without its sign) fail 12 and 6 of them.
 * ``signoff run --only design,bench`` on copies of ``signoff/bagual_cpe.toml`` that
