@@ -81,7 +81,7 @@ diff -ru a/model/matcher.py b/model/matcher.py
 diff -ru a/model/test_matcher.py b/model/test_matcher.py
 --- a/model/test_matcher.py
 +++ b/model/test_matcher.py
-@@ -204,6 +204,99 @@
+@@ -204,6 +204,126 @@
      assert word == matcher.step_word(0, 1, 3)
  
  
@@ -176,6 +176,33 @@ diff -ru a/model/test_matcher.py b/model/test_matcher.py
 +    controller.track_limit = 1
 +    assert not controller.round_done(6 * matcher.BIN_STEP)
 +    assert controller.word == 4 * matcher.BIN_STEP
++
++
++def test_round_ending_with_track_disabled_is_not_judged():
++    controller = tracking_controller(1)
++    assert controller.round_start()
++    controller.track_enable = False
++    assert not controller.round_done(3 * matcher.BIN_STEP)
++    assert not controller.rejected
++    assert controller.rounds == 0
++    controller.track_enable = True
++    assert not tracked_round(controller, 3 * matcher.BIN_STEP)
++    assert controller.rejected
++    controller.track_enable = False
++    controller.track_enable = True
++    assert controller.rejected
++
++
++def test_stopped_round_keeps_the_rounds_count_through_its_wrap():
++    controller = tracking_controller(1)
++    for _ in range(255):
++        assert tracked_round(controller, matcher.wrap(controller.word + matcher.BIN_STEP))
++    assert controller.rounds == 255
++    assert not tracked_round(controller, matcher.wrap(controller.word + matcher.BIN_STEP + 1))
++    assert controller.rounds == 255
++    assert tracked_round(controller, matcher.wrap(controller.word - matcher.BIN_STEP))
++    assert controller.rounds == 0
++    assert controller.rejected
 +
 +
  # ACQUISITION THROUGH MATCH AND QUAD

@@ -36,7 +36,10 @@ Checks
   as it should.
 * ``python3 -m pytest -q`` on the patched model passes 151 tests, 18 of them new (the frozen model has 133). Two
   faults put into the new model code (a strict lower bound, and the difference taken
-  without its sign) fail 12 and 6 of them.
+  without its sign) fail 12 and 6 of them. Two tests added afterwards, a round that ends
+  with ``CTRL.track_enable`` 0 and a stopped round at 255 applied rounds, bring the
+  patched model to 153 passing tests. Each fails on a fault of its own (the limit judged
+  before the enable, and rounds that saturate at 255).
 * ``signoff run --only design,bench`` on copies of ``signoff/bagual_cpe.toml`` that
   name the frozen design and the patched one.
 
