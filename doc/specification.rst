@@ -44,8 +44,10 @@ ECO 1 adds a limit on the step that a tracking round may apply to F, set in
 the frozen top, and the partitions are unchanged. The change is kept as a patch set
 in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in the
 build folder, so the frozen files still rebuild the released database. The sections
-Frequency controller, Estimation round, Configuration copy, Status snapshots and
-Controller mark what ECO 1 adds. Everything else is the frozen release. With
+Frequency controller, Estimation round, Round timing, Configuration copy, Status
+snapshots and Controller mark what ECO 1 adds. Round timing, Configuration copy,
+Memory test start, Memory BIST and Controller also state the frozen RTL's behaviour
+more exactly where the ECO's cases reach it, with no change to that RTL. With
 ``ACQ.track_limit`` at 0 the patched design behaves exactly as the release, except
 that ``ACQ`` bits 27:24 keep what is written where the release reads them as 0.
 
@@ -297,8 +299,9 @@ restart is written *load(F, restart)*. The controller runs these states:
    When ``CTRL.enable`` is 1 the controller sends load(``FREQ_INIT``, restart), clears
    the quadrant corrections and enters ``ACQUIRE``.
 ``ACQUIRE``
-   Estimation rounds (below) update F. After ``ACQ.rounds`` rounds that were applied,
-   the controller enters ``MATCH`` if ``CTRL.match_enable`` is 1, else ``TRACK``.
+   Estimation rounds (below) update F. After ``ACQ.rounds`` rounds applied since it
+   last entered ``ACQUIRE``, the controller enters ``MATCH`` if ``CTRL.match_enable``
+   is 1, else ``TRACK``.
 ``MATCH``
    The base word Fb is the F on entry. For m = 0 to 3 the controller sends
    load(Fb + m·2^20, restart), waits until every ``freq_busy`` is 0 and then
@@ -328,7 +331,11 @@ the F in force, and a late round can undo neither a matcher step nor the load of
 
 ECO 1 limits the step of a tracking round, because one round with a spurious spectral
 peak could move F by many bins and lose the frame. Let L be ``ACQ.track_limit`` (0 to
-15). In ``TRACK`` with L not 0, a result that would otherwise be applied is first
+15). The limit judges only a result that would otherwise be applied in ``TRACK``. Such
+a result reaches the controller in a cycle in which the state is ``TRACK``,
+``CTRL.enable`` and ``CTRL.track_enable`` are 1 in the core shadows, ``round_word``
+equals F and no load is in flight. Every other result is discarded as in the release
+and leaves ``STATE.rejected`` as it is. With L not 0, a judged result is first
 compared with F. The difference D = (round_result - F) mod 2^24 is read as a 24-bit
 two's complement number, from -2^23 to 2^23-1. The result is applied when
 -L·2^12 ≤ D ≤ L·2^12, so a step of exactly L bins is applied. Otherwise the round is
@@ -344,13 +351,25 @@ is always stopped. ``STATE.rejected`` stays 1 until the controller next leaves
 ``ACQUIRE``, ``MATCH`` and ``QUAD`` whatever L is, the controller behaves as the
 frozen release.
 
-L is read from the core's configuration shadows in the cycle in which the controller
-judges the result, which is the cycle in which ``round_done`` reaches it. A write of
-``ACQ`` therefore also governs a round that was already in flight, provided its copy
-reaches the shadows by that cycle, about two ring cycles and two core cycles after
-byte 6 of the write (see Configuration copy). A copy that lands later governs the
-next round. The copy carries the whole configuration set, so a round is never judged
-by a mix of two writes.
+L is read from the core's configuration shadows in the judgement cycle, which is the
+cycle in which ``round_done`` reaches the controller. The shadows change at a clock
+edge. A copy loaded at the edge that starts the judgement cycle, or earlier, governs
+the round, and one loaded at the edge that ends it, or later, governs the next round.
+A write of ``ACQ`` can therefore govern a round that was already in flight. The copy
+carries the whole configuration set, so a round is never judged by a mix of two
+writes. Configuration copy gives the copy latency.
+
+A residual that really stays beyond L stops every round. This happens after a carrier
+step of more than L bins, or when ``TRACK`` starts far from the carrier (with
+``ACQ.rounds`` at 0 and ``CTRL.match_enable`` at 0 it starts from ``FREQ_INIT``).
+F then stays where it is, ``STATE.rounds`` stops advancing and ``STATE.rejected``
+stays 1, while results keep arriving 19,081 cycles apart (see Round timing). A
+residual of r bins turns the block phase by r/32 turn per block, so from 4 bins on
+the unwrap cannot follow it and the partitions lose the quadrant. The controller does
+not leave this state by itself. Software sees it as ``STATE.rejected`` 1 with
+``STATE.rounds`` unchanged over 40 us, which is more than two results apart. Writing
+L to 0, or to a value at least the residual, lets the next round apply, and a clear
+and set of ``CTRL.enable`` acquires again from ``FREQ_INIT``.
 
 Estimation round
 ~~~~~~~~~~~~~~~~
@@ -369,8 +388,14 @@ starts once the load has settled. An applied round therefore costs one round tim
 and the settling of its load, about 19,470 cycles (17.3 us) in the top bench.
 
 A round stopped by the track limit of ECO 1 sends no load and abandons nothing. The
-next round, which recorded the same F, goes on, and its result reaches the controller
-as after any other result that is not applied.
+next round was captured while the stopped round was transformed and recorded the same
+F, so it is judged in its turn. Its transform waits for the engine and starts in the
+cycle after the stopped round's ``round_done``. Its result therefore reaches the
+controller 19,081 cycles after the stopped round's result, or 19,084 cycles after its
+own last capture write if that is later (see Round timing). Its samples are about two
+round times old when it reports, where those of a round that starts after a load are
+one round time old. In a run of stopped rounds at full rate the results are 19,081
+cycles (16.96 us) apart.
 
 Header matcher
 ~~~~~~~~~~~~~~
@@ -516,14 +541,20 @@ after the ring reset ends, because the ring side's synchronizers restart from 0.
 arguments need a ring clock period of at least about four core periods, which the
 100 MHz ring clock meets by a wide margin.
 
-A write to a configuration register reaches the core shadows about two ring cycles
-and two core cycles after byte 6 arrived, 22 ns in simulation.
+With no copy in flight, a write to a configuration register reaches the core shadows
+20 ns plus two to four core cycles after the ring edge that takes byte 6. The ring
+side starts the copy two ring edges after that edge, and the request synchronizer and
+the shadow load add the core cycles. A write that lands while a copy is in flight
+waits for that copy's acknowledge, which adds up to three ring cycles. A memory test
+leaves the shadows as they are, and a copy that reaches the core during the test is
+taken.
 
 Status snapshots
 ~~~~~~~~~~~~~~~~
 
-The status (``BIST_STATUS``, ``FREQ``, ``STATE``, ``QUAD`` and ``PHASE0`` to
-``PHASE3``, 135 bits, and 136 bits with ``STATE.rejected`` of ECO 1) crosses the other way with the same handshake. The core loads
+The status (``BIST_STATUS``, ``FREQ``, ``STATE`` with the peak bin, ``QUAD`` and
+``PHASE0`` to ``PHASE3``, 143 bits, and 144 bits with ``STATE.rejected`` of ECO 1)
+crosses the other way with the same handshake. The core loads
 a held snapshot and flips its toggle whenever the previous snapshot has been
 acknowledged, and the ring side copies the held snapshot into its status registers
 when the synchronized toggle differs from its acknowledge. A snapshot is taken about
@@ -538,7 +569,8 @@ Memory test start
 
 A ``BIST_CTRL`` start flips a ring-side toggle, which the core synchronizes. A change
 of the synchronized toggle outside the ring reset window gives one start pulse. The
-BIST controller takes it only in ``IDLE``, so a start while a test runs is ignored. A
+BIST controller takes it only while no test runs, whatever the frequency controller
+does, so a start while a test runs is ignored. A
 start that reaches the core while the core is in reset is lost. Results return in
 ``BIST_STATUS`` through the status snapshots.
 
@@ -704,6 +736,11 @@ estimator's gates stay on for one more cycle after ``bist_mode`` falls, so that 
 of its collars sees the mode fall (see Frequency estimator). A partition's memory gate
 needs no such cycle, because the cycle in which its registered ``bist_mode`` first
 reads 0 is an advance.
+
+The frequency controller leaves the test in ``IDLE`` with the shadows it had before,
+or with a copy taken during the test. With ``CTRL.enable`` 1 it sends
+load(``FREQ_INIT``, restart) at once, so ``freq_load`` is 1 in the second cycle with
+``bist_mode`` 0, before the reload that follows the test has landed.
 Symbols in flight are discarded, and ``sc{s}_in_ready`` is 0.
 
 Timing of the top logic
@@ -953,7 +990,13 @@ Round timing
 
 The figures are for samples at full rate. Stalls and bubbles lengthen only the
 capture. Everything after the last capture write has a fixed length, whatever the
-data, so ``round_done`` always follows that write by the same number of cycles.
+data. A round whose buffer is transformed as soon as its capture ends reports 19,084
+cycles after its last write. That is every round after a load, since the load
+abandons the round in flight. A round captured while an earlier round is processed
+waits for the engine, which takes it in the cycle after the earlier round's
+``round_done`` (t). Such a round reports in the later of W+19,084 and t+19,081, W
+being its own last write. This happens after every result that is not applied,
+including a round stopped by the track limit of ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -976,6 +1019,10 @@ data, so ``round_done`` always follows that write by the same number of cycles.
      - 19,344 (17.2 us)
    * - applied round to the next applied round, top bench
      - about 19,470 (17.3 us)
+   * - ``round_done`` of a round captured while round t was processed
+     - the later of W+19,084 and t+19,081
+   * - results of consecutive rounds that are not applied, full rate
+     - 19,081 (16.96 us) apart
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1316,10 +1363,17 @@ margin. A load is sent only in a cycle in which the guard has run out and every
 condition registered, and it is 0 in the cycle of a load.
 
 ``round_enable`` is 1 in ``ACQUIRE`` while fewer than ``ACQ.rounds`` results have been
-applied, and in ``TRACK`` while ``CTRL.track_enable`` is 1. It follows the state one
-cycle later. A result is applied when ``round_enable`` holds, ``round_word`` equals F
-and no load is in flight. It is then sent as a load without restart in the next cycle.
-Every other result is discarded, including one that arrives while a load is in flight.
+applied since the controller entered ``ACQUIRE``, and in ``TRACK`` while
+``CTRL.track_enable`` is 1. It is a register, so it follows the state and the shadows
+one cycle later, and only the estimator uses it, to start rounds. A result is applied
+when it reaches the controller in a cycle in which ``CTRL.enable`` is 1 in the
+shadows, the state and the shadows of that same cycle meet the condition of
+``round_enable``, ``round_word`` equals F and no load is in flight. With ECO 1 a
+result in ``TRACK`` must also be within the track limit. An applied result is sent as
+a load without restart in the next cycle. Every other result is discarded, including
+one that arrives while a load is in flight. ``STATE.rounds`` counts from leaving
+``IDLE`` and is not cleared on a return to ``ACQUIRE``, so the two counts differ after
+a ``MATCH`` miss and in continuous mode.
 
 The top registers the round abort, which is 1 in the cycle after the controller was in
 ``IDLE`` or drove ``freq_load``, and drives the estimator's ``hold`` with it, OR
@@ -1348,6 +1402,9 @@ the partitions again.
 
 ``CTRL.enable`` at 0 returns the controller to ``IDLE`` in the next cycle from any
 state, and a search in progress is dropped. F and the corrections keep their values.
+A result that reaches the controller in the last cycle before enable falls there is
+still applied, or judged by the track limit. Its load then reaches the partition pins
+in the first cycle of ``IDLE``, and ``FREQ`` reads the new word in ``IDLE``.
 
 ECO 1 adds the track limit without a pipeline stage. In the cycle of ``round_done``
 the controller subtracts F from ``round_result``, compares the magnitude of the
@@ -1390,6 +1447,12 @@ adds about 250 cells and 15 flip-flops to the top.
      - at the edge that ends c+1
    * - ``CTRL.enable`` 0 at the controller
      - e, ``IDLE`` in e+1, rounds in flight abandoned at the edge that ends e+2
+   * - ``round_done`` with ``CTRL.enable`` 1 at the controller, enable 0 from the next
+       cycle
+     - t = e-1, applied (load in e, at the partition pins in e+1) or judged
+   * - ``round_done`` with ``CTRL.enable`` or, in ``TRACK``, ``CTRL.track_enable`` 0 at
+       the controller
+     - t, discarded, not judged, ``rejected`` unchanged
 
 The controller drives these register fields.
 
