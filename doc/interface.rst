@@ -260,7 +260,8 @@ partition pins, and a load it sends reaches ``freq_load`` one cycle after the fr
 controller drives it. At the top's symbol ports a load shows as the first block that
 uses the new word (see ``freq_load`` at a block boundary under Where requests meet).
 The table gives the first round after a load, in ``ACQUIRE`` or in ``TRACK`` with
-``CTRL.track_enable`` set, in cycles at the partition pins.
+``CTRL.track_enable`` set, in cycles at the partition pins. J is the cycle in which
+that round's result reaches the frequency controller, which no pin shows.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +276,18 @@ The table gives the first round after a load, in ``ACQUIRE`` or in ``TRACK`` wit
      - subcarrier j mod 4
    * - last word of subcarrier s, whose 256th sample is at the pins in cycle c
      - written in the first cycle from c+3 on in which s has the turn
+   * - result at the controller
+     - J = W+19,084, where W is the last of the four writes
    * - round's load, ``freq_load`` 1 at every partition
-     - W+19,086, where W is the last of the four writes
+     - J+2
    * - round stopped by ``ACQ.track_limit`` in ``TRACK`` (ECO 1)
-     - no load, ``STATE.rejected`` 1 in the controller from W+19,085
+     - no load, ``STATE.rejected`` 1 in the controller from J+1
+   * - next round after a stopped round, captured during its transform, with last
+       write W' (ECO 1)
+     - result at the controller in the later of W'+19,084 and J+19,081, and its
+       load, if applied, 2 cycles later
+   * - consecutive stopped rounds, samples at full rate (ECO 1)
+     - results 19,081 cycles (16.96 us) apart, no ``freq_load``
 
 Memory test port
 ----------------
@@ -409,14 +418,29 @@ Macro order in ``BIST_STATUS``: bits 0 to 7 are the delay lines of ``u_sc0`` X, 
 Y, ``u_sc1`` X and so on, bit 8 and 9 the capture buffers A and B, bits 10 and 11 the
 FFT working memories A and B, bit 12 the spectrum accumulator.
 
-``ACQ.track_limit`` and ``STATE.rejected`` are added by ECO 1. In ``TRACK`` with
-``ACQ.track_limit`` = L not 0, a round whose result differs from F by more than L
-bins (D = (result - F) mod 2^24 as a signed 24-bit number, outside -L·2^12 to
-L·2^12) sends no load, leaves ``FREQ`` and ``STATE.rounds`` unchanged and sets
-``STATE.rejected``. A difference of exactly L bins is applied, and -2^23 is always
-stopped. ``STATE.rejected`` is cleared when the controller leaves ``IDLE``, by a core
-reset and by a memory test, and by nothing else. The specification (*Bagual-CPE
-specification*, Frequency controller) gives the full rule.
+``ACQ.track_limit`` and ``STATE.rejected`` are added by ECO 1. Let L be
+``ACQ.track_limit``. The limit judges only a round whose result would otherwise be
+applied in ``TRACK``. The result must reach the controller while the state is
+``TRACK``, ``CTRL.enable`` and ``CTRL.track_enable`` are 1 in the core shadows, the
+round recorded the current F and no load is in flight. Any other result is discarded
+without judgement and leaves ``STATE.rejected`` as it is. With L not 0, a judged
+round whose result differs from F by more than L bins (D = (result - F) mod 2^24 as a
+signed 24-bit number, outside -L·2^12 to L·2^12) sends no load, leaves ``FREQ`` and
+``STATE.rounds`` unchanged and sets ``STATE.rejected``. A difference of exactly L bins
+is applied, and -2^23 is always stopped. ``STATE.rejected`` is cleared when the
+controller leaves ``IDLE``, by a core reset and by a memory test, and by nothing else.
+The specification (*Bagual-CPE specification*, Frequency controller) gives the full
+rule.
+
+A write of ``ACQ`` sets all four of its fields, and ``rp_shift`` and ``min_valid``
+act on the partitions at once. Software therefore changes L by reading ``ACQ`` and
+writing it back with only bits 27:24 changed.
+
+A residual that stays beyond L stops every round, so ``FREQ`` and ``STATE.rounds``
+stay constant with ``STATE.rejected`` 1. The controller does not recover by itself.
+``STATE.rounds`` unchanged over 40 us with ``STATE.rejected`` 1 shows this lock-out.
+Writing a larger L, or 0, lets the next round apply, and a clear and set of
+``CTRL.enable`` acquires again from ``FREQ_INIT``.
 
 Memory test results
 ~~~~~~~~~~~~~~~~~~~
@@ -476,7 +500,12 @@ snapshots of the core, copied to the ring domain the same way, continuously.
 * ``ring_rst_n`` resets the ring station and its registers to their reset values.
   Toggle changes seen while the synchronized ring reset is active are ignored, and the
   core keeps its shadows until the ring writes again. The core's copy of the toggle
-  is realigned when the ring reset ends.
+  is realigned when the ring reset ends. The status registers read 0 until the first
+  snapshot after the reset reaches them. Note that the next write of any
+  configuration register copies the whole set, so the reset values of the other
+  registers reach the core with it (``CTRL.enable`` 0 and ``ACQ.track_limit`` 0
+  among them). Software rewrites every configuration register after a ring reset to
+  avoid this.
 * ``rst_n`` resets the core domain, including the shadows, which reload from the ring
   registers when the reset ends. The ring registers are unchanged. Counting the first
   ``clk`` edge that samples ``rst_n`` low as edge 1, ``sc{s}_in_ready`` and
@@ -521,9 +550,26 @@ Where requests meet
      - The round is abandoned, and no round runs while the controller is in ``IDLE``.
        A result can never apply to the ``FREQ_INIT`` loaded by the next enable.
    * - ``ACQ.track_limit`` written while an estimation round is in flight (ECO 1)
-     - The round is judged by the value in the core shadows in the cycle in which its
-       result reaches the controller. A write whose copy lands by then governs that
-       round, and a later copy governs the next round.
+     - The round is judged by the value in the core shadows in the cycle J in which
+       its result reaches the controller. A copy loaded at the edge that starts J or
+       earlier governs that round, and a later copy governs the next round. At the
+       ports, a write whose byte 6 the station takes 60 ns or more before J governs
+       the round, and one whose byte 6 is taken after J starts governs only the next
+       round. In between, either outcome can occur, but always a whole one.
+   * - ``CTRL.track_enable`` 0 while an estimation round is in flight
+     - The round completes. A result that reaches the controller while
+       ``CTRL.track_enable`` is 0 in the shadows is discarded without judgement, so
+       ``FREQ``, ``STATE.rounds`` and ``STATE.rejected`` keep their values and
+       ``STATE`` 31:24 shows its peak bin. No new round starts until the bit is set
+       again.
+   * - ``CTRL.enable`` 0 against a result
+     - With enable 0 at the controller from cycle e, a result in e-1 is still applied
+       or judged, and its load reaches the partition pins in e+1, the first cycle of
+       ``IDLE``. Results from e on are discarded without judgement.
+   * - ``ACQ`` written during a memory test
+     - The copy reaches the shadows during the test, and the reload after the test
+       carries the same set. The controller leaves ``IDLE`` in the cycle after
+       ``bist_mode`` falls, without waiting for the reload.
    * - a round stopped by ``ACQ.track_limit`` against the next round
      - The stopped round sends no load, so the next round, which recorded the same F,
        is not abandoned and is judged in its turn.
