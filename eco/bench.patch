@@ -21,7 +21,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    endfunction
  
    function automatic logic [31:0] match_value(int threshold, int settle, int window);
-@@ -1702,6 +1702,312 @@
+@@ -1702,6 +1702,342 @@
        threshold_case(names[i]);
    endtask
  
@@ -34,6 +34,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +  localparam int BIN_STEP = 1 << 12;
 +  localparam int ROUND_LIMIT = 30000;      // cycles from an enable or a judged round to the next result
 +  localparam int LOAD_SETTLE = 2000;       // cycles for the output check to place a load
++  localparam int DESIGN_LIMIT = 205;       // the estimator's 0.05 bin in the frequency word
 +
 +  int taken_words [SUBCARRIERS];           // frequency words the output check has seen taken
 +
@@ -41,11 +42,11 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    return 32'(24'(count * BIN_STEP));
 +  endfunction
 +
-+  function automatic void carrier_tone(int count);
++  function automatic void carrier_tone(logic [31:0] word);
 +    for (int i = 0; i < case_length; i++)
 +      case_data[i] = '0;
 +    case_parameter[P_PERIOD] = '0;
-+    case_parameter[P_TRUE_WORD] = 128'(bins_word(count));
++    case_parameter[P_TRUE_WORD] = 128'(word[23:0]);
 +  endfunction
 +
 +  function automatic void note_taken_words();
@@ -65,18 +66,18 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +      @(negedge clk);
 +  endtask
 +
-+  // Enables TRACK with the carrier at tone_bins and F at init_bins. STATE must show
-+  // rejected and rounds cleared once the controller has left IDLE.
-+  task automatic limit_case(string label, int tone_bins, int init_bins, int track_limit, int rounds,
++  // Enables TRACK with the carrier at tone and F at init. STATE must show rejected
++  // and rounds cleared once the controller has left IDLE.
++  task automatic limit_case(string label, logic [31:0] tone, logic [31:0] init, int track_limit, int rounds,
 +                            output logic [31:0] state, output longint enabled);
 +    stop_controller();
-+    carrier_tone(tone_bins);
++    carrier_tone(tone);
 +    ring_write(ACQ, acq_value(rounds, 5, 8, track_limit));
-+    ring_write(FREQ_INIT, bins_word(init_bins));
++    ring_write(FREQ_INIT, init);
 +    ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
 +    enabled = cycle;
-+    $display("%s: carrier at %0d bins, FREQ_INIT %0d bins, track_limit %0d, ACQ.rounds %0d, enabled at cycle %0d",
-+             label, tone_bins, init_bins, track_limit, rounds, enabled);
++    $display("%s: carrier %06x, FREQ_INIT %06x, track_limit %0d, ACQ.rounds %0d, enabled at cycle %0d", label,
++             tone[23:0], init[23:0], track_limit, rounds, enabled);
 +    core_cycles(200);
 +    ring_read(STATE, state);
 +    if (state[9] || state[23:16] != 0 || (int'(state[2:0]) != ACQUIRE && int'(state[2:0]) != TRACK))
@@ -99,61 +100,86 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +
 +  // STATE is read again, since a round applied in ACQUIRE may show before the state
 +  // that follows it.
-+  task automatic expect_judged(string label, bit rejected, int rounds, int freq_bins, int peak_bins);
++  task automatic expect_judged(string label, bit rejected, int rounds, logic [31:0] expected, int tolerance,
++                               int peak_bin);
 +    logic [31:0] state;
 +    logic [31:0] freq;
-+    logic [31:0] expected;
 +    ring_read(FREQ, freq);
 +    ring_read(STATE, state);
-+    expected = bins_word(freq_bins);
 +    if (int'(state[2:0]) != TRACK || state[9] != rejected || int'(state[23:16]) != rounds
-+        || state[31:24] != 8'(peak_bins) || freq[23:0] != expected[23:0])
-+      error($sformatf("%s: STATE %08x FREQ %06x, expected TRACK, rejected %0d, rounds %0d, peak bin %0d, FREQ %06x",
-+                      label, state, freq[23:0], rejected, rounds, peak_bins, expected[23:0]));
++        || state[31:24] != 8'(peak_bin) || word_distance(freq, expected) > tolerance)
++      error($sformatf("%s: STATE %08x FREQ %06x, expected TRACK, rejected %0d, rounds %0d, peak bin %0d, FREQ %06x within %0d",
++                      label, state, freq[23:0], rejected, rounds, peak_bin, expected[23:0], tolerance));
 +    $display("%s: cycle %0d STATE %08x FREQ %06x", label, cycle, state, freq[23:0]);
 +  endtask
 +
 +  // A stopped round followed by a write of ACQ that lands while the next round,
-+  // which recorded the same F, is in flight and governs it.
-+  task automatic stop_then_write(string label, int tone_bins, int stop_limit, int apply_limit,
++  // which recorded the same F, is in flight and governs it. With hold_load, subcarrier
++  // 3 is stalled from then on, so the load of that round stays in flight there and a
++  // re-enable must wait in IDLE, where rejected holds.
++  task automatic stop_then_write(string label, int tone_bins, int stop_limit, int apply_limit, bit hold_load,
 +                                 output longint first_result);
 +    logic [31:0] state;
 +    logic [31:0] stopped;
 +    longint      enabled;
 +    longint      judged;
 +    longint      applied;
-+    limit_case(label, tone_bins, 0, stop_limit, 0, state, enabled);
++    limit_case(label, bins_word(tone_bins), 0, stop_limit, 0, state, enabled);
 +    core_cycles(LOAD_SETTLE);
 +    note_taken_words();
 +    wait_judged(label, state, stopped, judged);
-+    expect_judged({label, ", stopped"}, 1'b1, 0, 0, tone_bins);
++    expect_judged({label, ", stopped"}, 1'b1, 0, 0, 0, tone_bins);
 +    first_result = judged - enabled;
 +    wait_until(judged + LOAD_SETTLE);
 +    expect_no_load(label);
 +    ring_write(ACQ, acq_value(0, 5, 8, apply_limit));
 +    $display("%s: track_limit %0d written at cycle %0d", label, apply_limit, cycle);
++    if (hold_load)
++      stall_cycles[3] = 1 << 30;
 +    wait_judged(label, stopped, state, applied);
-+    expect_judged({label, ", next round"}, 1'b1, 1, tone_bins, tone_bins);
++    expect_judged({label, ", next round"}, 1'b1, 1, bins_word(tone_bins), 0, tone_bins);
 +    $display("%s: results seen %0d cycles after the enable and %0d cycles apart", label, first_result,
 +             applied - judged);
++    if (hold_load) begin
++      ring_write(CTRL, 0);
++      wait_state(IDLE, 3000, label);
++      ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
++      core_cycles(300);
++      expect_register(STATE, {8'(tone_bins), 8'd1, 16'h0200}, {label, ", enabled with a load in flight"});
++      stall_cycles[3] = 0;
++      core_cycles(600);
++      ring_read(STATE, state);
++      if (state[9] || state[23:16] != 0 || int'(state[2:0]) == IDLE)
++        error($sformatf("%s: STATE %08x once the load was taken, expected rejected and rounds 0 outside IDLE",
++                        label, state));
++    end
 +  endtask
 +
 +  task automatic step_case(string label, int tone_bins, int init_bins, int track_limit, bit stop);
++    off_grid_case(label, bins_word(tone_bins), bins_word(init_bins), track_limit, stop, 0);
++  endtask
++
++  // A carrier off the bin grid gives a result within the estimator's design limit of
++  // 0.05 bin, which tolerance allows for when the round is applied.
++  task automatic off_grid_case(string label, logic [31:0] tone, logic [31:0] init, int track_limit, bit stop,
++                               int tolerance);
 +    logic [31:0] state;
 +    logic [31:0] earlier;
 +    longint      enabled;
 +    longint      judged;
-+    limit_case(label, tone_bins, init_bins, track_limit, 0, earlier, enabled);
++    int          peak_bin;
++    peak_bin = (signed24(longint'(tone[23:0]) - longint'(init[23:0])) + BIN_STEP / 2) >>> 12;
++    limit_case(label, tone, init, track_limit, 0, earlier, enabled);
 +    core_cycles(LOAD_SETTLE);
 +    note_taken_words();
 +    wait_judged(label, earlier, state, judged);
 +    if (stop) begin
-+      expect_judged(label, 1'b1, 0, init_bins, tone_bins - init_bins);
++      expect_judged(label, 1'b1, 0, init, 0, peak_bin);
 +      wait_until(judged + LOAD_SETTLE);
 +      expect_no_load(label);
 +    end
 +    else
-+      expect_judged(label, 1'b0, 1, tone_bins, tone_bins - init_bins);
++      expect_judged(label, 1'b0, 1, tone, tolerance, peak_bin);
 +  endtask
 +
 +  task automatic test_track_limit();
@@ -171,8 +197,8 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    traffic(SOURCE_STREAM, 0, 100);
 +
 +    // over the limit, then exactly at it
-+    stop_then_write("step +8 limit 7 then 8", 8, 7, 8, first_result);
-+    stop_then_write("step -16 limit 15 then 0", -16, 15, 0, other_result);
++    stop_then_write("step +8 limit 7 then 8", 8, 7, 8, 1'b1, first_result);
++    stop_then_write("step -16 limit 15 then 0", -16, 15, 0, 1'b0, other_result);
 +    if (other_result < first_result)
 +      first_result = other_result;
 +
@@ -185,20 +211,20 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +
 +    // no limit, and ACQUIRE whatever the limit
 +    step_case("step +16 limit 0", 16, 0, 0, 1'b0);
-+    limit_case("ACQUIRE round +16 limit 1", 16, 0, 1, 1, earlier, enabled);
++    limit_case("ACQUIRE round +16 limit 1", bins_word(16), 0, 1, 1, earlier, enabled);
 +    wait_judged("ACQUIRE round +16 limit 1", earlier, state, judged);
-+    expect_judged("ACQUIRE round +16 limit 1", 1'b0, 1, 16, 16);
++    expect_judged("ACQUIRE round +16 limit 1", 1'b0, 1, bins_word(16), 0, 16);
 +
 +    // A write that lands shortly before the round is judged governs it. Polls see a
 +    // round 100 to 500 cycles after it is judged, so the write starts 1000 cycles
 +    // before the earliest result seen above and its copy lands at least 400 cycles
 +    // before the judgement.
-+    limit_case("limit 8 written late in the round", 8, 0, 7, 0, earlier, enabled);
++    limit_case("limit 8 written late in the round", bins_word(8), 0, 7, 0, earlier, enabled);
 +    wait_until(enabled + first_result - 1000);
 +    ring_write(ACQ, acq_value(0, 5, 8, 8));
 +    $display("limit 8 written late in the round: written %0d cycles after the enable", cycle - enabled);
 +    wait_judged("limit 8 written late in the round", earlier, state, judged);
-+    expect_judged("limit 8 written late in the round", 1'b0, 1, 8, 8);
++    expect_judged("limit 8 written late in the round", 1'b0, 1, bins_word(8), 0, 8);
 +
 +    // rejected holds in IDLE and a memory test clears it
 +    step_case("step +16 limit 8", 16, 0, 8, 1'b1);
@@ -303,18 +329,18 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    core_cycles(200);
 +    ring_read(STATE, earlier);
 +    wait_judged("step -8 limit 8 after rst_n", earlier, state, judged);
-+    expect_judged("step -8 limit 8 after rst_n", 1'b0, 1, -8, -8);
++    expect_judged("step -8 limit 8 after rst_n", 1'b0, 1, bins_word(-8), 0, -8);
 +
 +    // ring_rst_n during a round: the core keeps its shadows, ACQ is read in the first
 +    // ring cycle after the reset
-+    limit_case("step +8 limit 7 across ring_rst_n", 8, 0, 7, 0, earlier, enabled);
++    limit_case("step +8 limit 7 across ring_rst_n", bins_word(8), 0, 7, 0, earlier, enabled);
 +    core_cycles(LOAD_SETTLE);
 +    ring_reset_with(8'h02, ACQ, 32'h0, value);
 +    if (value !== 32'h0008_0503)
 +      error($sformatf("ACQ read in the first ring cycle after ring_rst_n gave %08x, expected 00080503", value));
 +    expect_configuration("ring registers after ring_rst_n");
 +    wait_judged("step +8 limit 7 across ring_rst_n", earlier, state, judged);
-+    expect_judged("step +8 limit 7 across ring_rst_n", 1'b1, 0, 0, 8);
++    expect_judged("step +8 limit 7 across ring_rst_n", 1'b1, 0, 0, 0, 8);
 +
 +    // ACQ written in the first ring cycle after ring_rst_n. The copy carries the
 +    // reset value of CTRL, so the controller stops.
@@ -328,13 +354,17 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    if (earlier[9] || earlier[23:16] != 0)
 +      error($sformatf("STATE %08x after leaving IDLE, expected rejected and rounds 0", earlier));
 +    wait_judged("step +8 limit 8 after ring_rst_n", earlier, state, judged);
-+    expect_judged("step +8 limit 8 after ring_rst_n", 1'b0, 1, 8, 8);
++    expect_judged("step +8 limit 8 after ring_rst_n", 1'b0, 1, bins_word(8), 0, 8);
++
++    // a quarter bin beyond the limit and a quarter bin inside it
++    off_grid_case("step +8.25 limit 8", bins_word(8) + 32'(BIN_STEP / 4), 0, 8, 1'b1, 0);
++    off_grid_case("step -6.75 limit 7", bins_word(-7) + 32'(BIN_STEP / 4), 0, 7, 1'b0, DESIGN_LIMIT);
 +  endtask
 +
    // SEQUENCE
  
    initial begin
-@@ -1750,6 +2056,8 @@
+@@ -1750,6 +2086,8 @@
        "capture_stall": test_capture_stall();
        "full_scale": test_full_scale();
        "threshold": test_threshold();
