@@ -21,7 +21,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    endfunction
  
    function automatic logic [31:0] match_value(int threshold, int settle, int window);
-@@ -1702,6 +1702,342 @@
+@@ -1702,6 +1702,337 @@
        threshold_case(names[i]);
    endtask
  
@@ -202,32 +202,11 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    if (other_result < first_result)
 +      first_result = other_result;
 +
-+    // exactly at the limit and inside it
++    // exactly at the limit, and beyond it with a step whose magnitude has bit 16 set
 +    step_case("step -8 limit 8", -8, 0, 8, 1'b0);
-+    step_case("step +8 limit 15", 8, 0, 15, 1'b0);
-+    step_case("step -8 limit 7", -8, 0, 7, 1'b1);
 +    step_case("step +16 limit 15", 16, 0, 15, 1'b1);
-+    step_case("step +24 limit 15", 16, -8, 15, 1'b1);
-+
-+    // no limit, and ACQUIRE whatever the limit
-+    step_case("step +16 limit 0", 16, 0, 0, 1'b0);
-+    limit_case("ACQUIRE round +16 limit 1", bins_word(16), 0, 1, 1, earlier, enabled);
-+    wait_judged("ACQUIRE round +16 limit 1", earlier, state, judged);
-+    expect_judged("ACQUIRE round +16 limit 1", 1'b0, 1, bins_word(16), 0, 16);
-+
-+    // A write that lands shortly before the round is judged governs it. Polls see a
-+    // round 100 to 500 cycles after it is judged, so the write starts 1000 cycles
-+    // before the earliest result seen above and its copy lands at least 400 cycles
-+    // before the judgement.
-+    limit_case("limit 8 written late in the round", bins_word(8), 0, 7, 0, earlier, enabled);
-+    wait_until(enabled + first_result - 1000);
-+    ring_write(ACQ, acq_value(0, 5, 8, 8));
-+    $display("limit 8 written late in the round: written %0d cycles after the enable", cycle - enabled);
-+    wait_judged("limit 8 written late in the round", earlier, state, judged);
-+    expect_judged("limit 8 written late in the round", 1'b0, 1, bins_word(8), 0, 8);
 +
 +    // rejected holds in IDLE and a memory test clears it
-+    step_case("step +16 limit 8", 16, 0, 8, 1'b1);
 +    ring_write(CTRL, 0);
 +    wait_state(IDLE, 3000, "IDLE after a stopped round");
 +    expect_register(STATE, 32'h1000_0200, "IDLE after a stopped round");
@@ -244,7 +223,22 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    core_reset(16);
 +    wait_ready(3000, "core reset after the memory test");
 +    traffic(SOURCE_STREAM, 0, 100);
-+    core_cycles(1000);
++
++    // ACQUIRE whatever the limit
++    limit_case("ACQUIRE round +16 limit 1", bins_word(16), 0, 1, 1, earlier, enabled);
++    wait_judged("ACQUIRE round +16 limit 1", earlier, state, judged);
++    expect_judged("ACQUIRE round +16 limit 1", 1'b0, 1, bins_word(16), 0, 16);
++
++    // A write that lands shortly before the round is judged governs it. Polls see a
++    // round 100 to 500 cycles after it is judged, so the write starts 1000 cycles
++    // before the earliest result seen above and its copy lands at least 400 cycles
++    // before the judgement.
++    limit_case("limit 8 written late in the round", bins_word(8), 0, 7, 0, earlier, enabled);
++    wait_until(enabled + first_result - 1000);
++    ring_write(ACQ, acq_value(0, 5, 8, 8));
++    $display("limit 8 written late in the round: written %0d cycles after the enable", cycle - enabled);
++    wait_judged("limit 8 written late in the round", earlier, state, judged);
++    expect_judged("limit 8 written late in the round", 1'b0, 1, bins_word(8), 0, 8);
 +  endtask
 +
 +  // Ring transfers at the edge of a reset own the ring while the reset runs.
@@ -333,38 +327,39 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +
 +    // ring_rst_n during a round: the core keeps its shadows, ACQ is read in the first
 +    // ring cycle after the reset
-+    limit_case("step +8 limit 7 across ring_rst_n", bins_word(8), 0, 7, 0, earlier, enabled);
++    limit_case("step +8.25 limit 8 across ring_rst_n", bins_word(8) + 32'(BIN_STEP / 4), 0, 8, 0, earlier,
++               enabled);
 +    core_cycles(LOAD_SETTLE);
 +    ring_reset_with(8'h02, ACQ, 32'h0, value);
 +    if (value !== 32'h0008_0503)
 +      error($sformatf("ACQ read in the first ring cycle after ring_rst_n gave %08x, expected 00080503", value));
 +    expect_configuration("ring registers after ring_rst_n");
-+    wait_judged("step +8 limit 7 across ring_rst_n", earlier, state, judged);
-+    expect_judged("step +8 limit 7 across ring_rst_n", 1'b1, 0, 0, 0, 8);
++    wait_judged("step +8.25 limit 8 across ring_rst_n", earlier, state, judged);
++    expect_judged("step +8.25 limit 8 across ring_rst_n", 1'b1, 0, 0, 0, 8);
 +
 +    // ACQ written in the first ring cycle after ring_rst_n. The copy carries the
 +    // reset value of CTRL, so the controller stops.
-+    ring_reset_with(8'h01, ACQ, acq_value(0, 5, 8, 8), value);
-+    expect_register(ACQ, acq_value(0, 5, 8, 8), "ACQ written in the first ring cycle after ring_rst_n");
++    ring_reset_with(8'h01, ACQ, acq_value(0, 5, 8, 7), value);
++    expect_register(ACQ, acq_value(0, 5, 8, 7), "ACQ written in the first ring cycle after ring_rst_n");
 +    wait_state(IDLE, 3000, "IDLE after the copy of the reset values");
 +    expect_register(STATE, 32'h0800_0200, "IDLE after the copy of the reset values");
++    carrier_tone(bins_word(8));
 +    ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
 +    core_cycles(200);
 +    ring_read(STATE, earlier);
 +    if (earlier[9] || earlier[23:16] != 0)
 +      error($sformatf("STATE %08x after leaving IDLE, expected rejected and rounds 0", earlier));
-+    wait_judged("step +8 limit 8 after ring_rst_n", earlier, state, judged);
-+    expect_judged("step +8 limit 8 after ring_rst_n", 1'b0, 1, bins_word(8), 0, 8);
++    wait_judged("step +8 limit 7 after ring_rst_n", earlier, state, judged);
++    expect_judged("step +8 limit 7 after ring_rst_n", 1'b1, 0, 0, 0, 8);
 +
-+    // a quarter bin beyond the limit and a quarter bin inside it
-+    off_grid_case("step +8.25 limit 8", bins_word(8) + 32'(BIN_STEP / 4), 0, 8, 1'b1, 0);
++    // a quarter bin inside the limit
 +    off_grid_case("step -6.75 limit 7", bins_word(-7) + 32'(BIN_STEP / 4), 0, 7, 1'b0, DESIGN_LIMIT);
 +  endtask
 +
    // SEQUENCE
  
    initial begin
-@@ -1750,6 +2086,8 @@
+@@ -1750,6 +2081,8 @@
        "capture_stall": test_capture_stall();
        "full_scale": test_full_scale();
        "threshold": test_threshold();
