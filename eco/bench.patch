@@ -21,7 +21,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    endfunction
  
    function automatic logic [31:0] match_value(int threshold, int settle, int window);
-@@ -1702,6 +1702,337 @@
+@@ -1702,6 +1702,349 @@
        threshold_case(names[i]);
    endtask
  
@@ -239,6 +239,18 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +    $display("limit 8 written late in the round: written %0d cycles after the enable", cycle - enabled);
 +    wait_judged("limit 8 written late in the round", earlier, state, judged);
 +    expect_judged("limit 8 written late in the round", 1'b0, 1, bins_word(8), 0, 8);
++
++    // A round that ends with CTRL.track_enable at 0 is not applied, so the limit does
++    // not judge it. Its peak bin shows that it has ended.
++    limit_case("step -8 limit 7 without track_enable", bins_word(-8), 0, 7, 0, earlier, enabled);
++    core_cycles(LOAD_SETTLE);
++    ring_write(CTRL, CTRL_ENABLE);
++    do
++      ring_read(STATE, state);
++    while (state[31:24] != 8'hF8 && cycle - enabled < ROUND_LIMIT);
++    $display("step -8 limit 7 without track_enable: STATE %08x at cycle %0d", state, cycle);
++    expect_register(STATE, 32'hF800_0004, "step -8 limit 7 without track_enable");
++    expect_register(FREQ, 32'h0, "step -8 limit 7 without track_enable");
 +  endtask
 +
 +  // Ring transfers at the edge of a reset own the ring while the reset runs.
@@ -359,7 +371,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    // SEQUENCE
  
    initial begin
-@@ -1750,6 +2081,8 @@
+@@ -1750,6 +2093,8 @@
        "capture_stall": test_capture_stall();
        "full_scale": test_full_scale();
        "threshold": test_threshold();
