@@ -318,3 +318,133 @@ from the documents alone as the port stages were.
        test reading 0x80000000 in both. The ten runs of the top bench pass in
        sign-off's bench. Specification, Frequency estimator and Memory BIST, and
        interface, Memory test results
+
+ECO 1, the step limit of a tracking round
+-----------------------------------------
+
+The changed specification and interface were read against the requirements alone,
+without the RTL, bench or model, and cases were worked through the text (E-1 to E-17).
+Each gap was closed in the text to match the patched RTL, which did not change. Run
+names are those of the top bench on the patched copy (``track_limit``,
+``track_limit_resets``, ``registers``), and model tests are those of the patched model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - ``track_limit`` written while a round is in flight.
+     - none
+     - None needed. A round is judged by the limit in the core's shadows in the cycle
+       of its ``round_done``.
+     - ``track_limit`` (a limit written about 790 cycles before the judgement governs
+       that round), model ``test_track_limit_at_round_done_judges_the_round``
+   * - E-2
+     - A shadow load in the judgement cycle itself was left open by "by that cycle",
+       and neither event shows at the ports.
+     - minor
+     - The specification gives the shadow edge that decides, and the interface a
+       60 ns window around the judgement in which either whole outcome may occur.
+     - Not covered at the window. The bench writes about 790 cycles before and 1,900
+       cycles after the judgement only.
+   * - E-3
+     - A write of the limit alone also sets ``rp_shift`` and ``min_valid`` to 0 in the
+       middle of a round.
+     - minor
+     - The interface says to change the limit by a read-modify-write of ``ACQ``.
+     - ``track_limit_resets`` (``ACQ`` written and read back whole); the disturbance
+       itself is not run.
+   * - E-4
+     - A step of exactly the limit and one bin either side, both signs.
+     - none
+     - None needed.
+     - ``track_limit`` (+8 bins stopped at 7 and applied at 8, -8 applied at 8, -16
+       stopped at 15), model ``test_track_limit_bounds``; the one-LSB edges only in
+       the model
+   * - E-5
+     - The difference wrapping at 2^24.
+     - none
+     - None needed.
+     - Model ``test_track_limit_bounds``; the bench's steps do not cross the wrap
+   * - E-6
+     - D = -2^23 can be reached only by driving the controller's result directly.
+     - none
+     - None needed.
+     - Model ``test_most_negative_step_is_stopped_at_every_limit``; no bench run can
+       reach it from the ports
+   * - E-7
+     - The interface set ``rejected`` on any round beyond the limit, the
+       specification only on one that would otherwise be applied.
+     - serious
+     - Both documents state the precondition: ``TRACK``, enable and track_enable at
+       the controller in the cycle of ``round_done``, the round's word equal to F, no
+       load in flight.
+     - ``track_limit`` (a round ending with track_enable 0 leaves ``STATE`` at
+       ``F8000004``), model ``test_round_ending_with_track_disabled_is_not_judged``
+   * - E-8
+     - ``CTRL.enable`` falling within three cycles of a result.
+     - minor
+     - The specification's controller table gives the outcome for enable at 0 from
+       t+1, t and t-1.
+     - Not covered by a bench run. The re-enable with a load in flight is
+       (``track_limit``).
+   * - E-9
+     - A memory test while ``TRACK`` runs.
+     - minor
+     - The texts say the test clears ``STATE`` and the controller, and that a copy
+       taken during the test governs after it.
+     - ``track_limit`` (memory test after a stop, ``STATE`` reads 0)
+   * - E-10
+     - A ring reset alone leaves the old limit in the core, and the next
+       configuration write copies every reset value.
+     - minor
+     - The interface states the hazard and says to write every register again.
+     - ``track_limit_resets`` (ring reset during a round, ``ACQ`` in the first ring
+       cycle after it)
+   * - E-11
+     - Continuous mode with matching on never reaches ``TRACK``.
+     - none
+     - None needed.
+     - Not covered by a run with a limit set.
+   * - E-12
+     - The round after a stopped round could not report at the fixed delay the
+       round timing gave, and no figure was given for it.
+     - serious
+     - The round timing gives the later of W + 19,084 and t + 19,081, and 19,081
+       cycles between stopped results.
+     - Printed by ``track_limit``, not checked (a listed miss)
+   * - E-13
+     - What a stopped round leaves.
+     - none
+     - None needed.
+     - ``track_limit`` (peak bin 8, F and ``rounds`` unchanged), model
+       ``test_stopped_round_leaves_the_next_round_in_flight``
+   * - E-14
+     - A residual that stays beyond the limit stops every round for good.
+     - minor
+     - The specification states the lock-out, how ``STATE.rounds`` shows it, and the
+       recovery (limit 0, or ``CTRL.enable`` cleared and set).
+     - ``track_limit`` (limit 0 written after a stop applies the next round)
+   * - E-15
+     - Whether ``ACQUIRE`` counts applied rounds from its own entry or from leaving
+       ``IDLE``.
+     - minor
+     - The texts say ``ACQUIRE`` counts from its own entry.
+     - Model ``test_stopped_round_keeps_the_rounds_count_through_its_wrap`` for the
+       wrap; the ``ACQUIRE`` count is not covered
+   * - E-16
+     - A limit of 15.
+     - none
+     - None needed.
+     - ``track_limit`` (-16 and +16 bins stopped at 15), ``track_limit_resets``
+       (``ACQ`` written all ones reads back with bits 27:24 set)
+   * - E-17
+     - The status snapshot's width was given as 135 bits.
+     - minor
+     - 143 bits, 144 with ``rejected``, the peak bin in the same snapshot.
+     - Not covered by back-to-back reads.
