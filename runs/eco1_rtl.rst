@@ -72,7 +72,7 @@ carries that mask with the bench cases of the new behaviour (``track_limit``,
 patched copy, and the 10 frozen runs print the same lines as on the frozen RTL
 (``signoff run --only design,bench,coverage,mutants`` on a copy of the top's
 configuration naming ``eco/design.json``: coverage 99.3% of lines and of branches,
-28 of 30 mutants caught, the 4 survivors in unchanged code). The 12 runs took 36 to
+28 of 30 mutants caught overall and 18 of 20 in control logic, every survivor in unchanged code: ``integer_sqrt`` twice, the 256x64 SRAM wrapper and ``estimator_control``). The 12 runs took 36 to
 44 s on the loaded machine, against sign-off's 40 s guideline, and every run slot of
 the configuration is taken.
 
