@@ -381,3 +381,42 @@ $(ECO1_DIR)/src.stamp: $(ECO1_DIR)/src.inputs
 
 eco1-model: eco1-sources
 	cd $(ECO1_DIR)/src/model && python3 -m pytest -q -p no:cacheprovider
+
+# ECO 1 LAYOUT
+# The patched RTL is synthesized by the top's own script under a level name
+# of its own, whose settings are the top's. The stage works on a copy of the
+# routed top and its extraction, then the timing-repair passes of the eco
+# stage and the finish stage run on its result as they do for the top.
+ECO1_OUT := build/bagual_cpe_eco1
+ECO1_SDC := constraints/bagual_cpe.flow.sdc
+eco1_rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
+eco1_env = LEVEL=bagual_cpe_eco1 BLOCK_VIEWS=views
+
+.PHONY: eco1-synth eco1-layout
+eco1-synth: $(ECO1_OUT)/synth.v
+eco1-layout: $(ECO1_OUT)/final.odb
+
+$(ECO1_OUT)/synth.v: $(ECO1_DIR)/src.stamp flow/synth.tcl flow/kit.tcl flow/bagual_cpe.tcl flow/bagual_cpe_eco1.tcl eco/design.json
+	mkdir -p $(ECO1_OUT)
+	LEVEL=bagual_cpe_eco1 RTL_FILES="$(eco1_rtl_files)" yosys -q -l $(ECO1_OUT)/synth.log -c flow/synth.tcl > /dev/null
+	grep -E "cells$$|Chip area" $(ECO1_OUT)/synth_stat.txt
+
+$(ECO1_OUT)/start.odb: build/bagual_cpe/final.odb
+	mkdir -p $(ECO1_OUT)
+	cp build/bagual_cpe/final.spef $(ECO1_OUT)/start.spef
+	cp build/bagual_cpe/final.odb $@
+
+$(ECO1_OUT)/eco1.odb: $(ECO1_OUT)/start.odb $(ECO1_OUT)/synth.v flow/eco1.tcl flow/eco_markers.tcl $(FLOW_COMMON) flow/bagual_cpe_eco1.tcl $(ECO1_SDC)
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1.tcl > $(ECO1_OUT)/eco1.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1.log; exit 1; }
+	$(eco1_env) ECO_OUTPUT=eco1 SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_markers.log; exit 1; }
+	cat $(ECO1_OUT)/eco1.rpt
+
+# The same three repair passes as the top's eco stage
+$(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
+	$(call eco_pass,bagual_cpe_eco1,func,eco1,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)
+	$(call eco_pass,bagual_cpe_eco1,shift,eco_func,eco_shift,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff")
+	$(call eco_pass,bagual_cpe_eco1,func,eco_shift,eco,$(ECO1_SDC),BLOCK_VIEWS=views ECO_TRIGGER=0)
+
+$(ECO1_OUT)/final.odb: $(ECO1_OUT)/eco.odb flow/finish.tcl
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/finish.tcl > $(ECO1_OUT)/finish.log 2>&1 || { tail -20 $(ECO1_OUT)/finish.log; exit 1; }
+	cat $(ECO1_OUT)/final.rpt
