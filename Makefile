@@ -411,9 +411,15 @@ $(ECO1_OUT)/eco1.odb: $(ECO1_OUT)/start.odb $(ECO1_OUT)/synth.v flow/eco1.tcl fl
 	$(eco1_env) ECO_OUTPUT=eco1 SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_markers.log; exit 1; }
 	cat $(ECO1_OUT)/eco1.rpt
 
+# Repair of the new paths, on placement estimates under the extraction
+$(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1_repair.tcl > $(ECO1_OUT)/eco1_repair.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair.log; exit 1; }
+	$(eco1_env) ECO_OUTPUT=eco1_repair SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_repair_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair_markers.log; exit 1; }
+	cat $(ECO1_OUT)/eco1_repair.rpt
+
 # The same three repair passes as the top's eco stage
-$(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
-	$(call eco_pass,bagual_cpe_eco1,func,eco1,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)
+$(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1_repair.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
+	$(call eco_pass,bagual_cpe_eco1,func,eco1_repair,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)
 	$(call eco_pass,bagual_cpe_eco1,shift,eco_func,eco_shift,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff")
 	$(call eco_pass,bagual_cpe_eco1,func,eco_shift,eco,$(ECO1_SDC),BLOCK_VIEWS=views ECO_TRIGGER=0)
 
