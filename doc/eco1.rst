@@ -147,18 +147,20 @@ The bounds of the figures follow from the patch:
      - bound
      - derivation
    * - ``cells_added``
-     - 1,105
+     - 1,129
      - The fan-in cones of the 75 new and changed registers in the patched netlist hold
        1,031 cells, 165 of them synthesis buffers that are not copied, so the copy adds
-       at most 866 gates. Add the 15 new scan flops, the 14 names above the moved
-       fields that the start does not have, and 210 repair cells (two for each of the
-       75 rewired register inputs and the 30 scan inputs on new links).
+       at most 866 gates. Add the 15 new scan flops, 38 register names that the start
+       does not have, and 210 repair cells (two for each of the 75 rewired register
+       inputs and the 30 scan inputs on new links). The 38 names are the 14 bits above
+       the top of each moved bus and 24 renamed bits whose synthesis suffix, which
+       carries the reset value, differs from the name they replace.
    * - ``cells_moved``
      - 602
      - No start cell is moved to legalize the new ones. The 392 renamed registers
-       count as moved, and repair may move at most its 210 cells' worth of resized
-       start cells.
+       count as moved (less the 24 whose full name is new), and repair may move at most
+       its 210 cells' worth of resized start cells.
    * - ``nets_rerouted``
-     - 5,692
-     - The nets on the at most four signal pins of each added cell (1,105) and removed
-       cell (294 swept, 24 more under names that the rename frees).
+     - 5,788
+     - The nets on the at most four signal pins of each added cell (1,129) and removed
+       cell (294 swept gates and the 24 old register names).

@@ -137,7 +137,7 @@ reason = "ECO 1 adds logic and scan flops inside the top: its ports, their pin s
 
 [[goal]]
 figure = "cells_added"
-max = 1105                         # 866 patched cone gates, 15 new registers, 14 names of moved top bits, 210 repair cells
+max = 1129                         # 866 patched cone gates, 15 new registers, 38 register names new to the start, 210 repair cells
 
 [[goal]]
 figure = "cells_moved"
@@ -145,4 +145,4 @@ max = 602                          # 392 renamed registers seen on other flops, 
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5692                         # four signal pins on each of 1,105 added and 318 removed cells
+max = 5788                         # four signal pins on each of 1,129 added and 318 removed cells

@@ -1,0 +1,161 @@
+ECO 1 layout trial
+==================
+
+We ran the ECO 1 layout flow (ECO 1 layout notes) on copies of the release databases
+of release 1.2: ``build/bagual_cpe/final.odb`` and ``final.spef`` of the top and the
+partition views, copied into this worktree's build folder. The patched synthesis is
+``make eco1-synth`` at ``405870f`` (30,055 cells, the same as the synthesis of the
+ECO 1 RTL record). Every OpenROAD session ran on four threads under ``taskset -c 0-3``,
+since the top's repair passes pin eight threads for their detailed route.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script and commit
+     - result
+   * - functional patch, place, route
+     - ``flow/eco1.tcl`` at ``405870f``, then ``flow/eco_markers.tcl``
+     - 677 cells added, 294 removed, 2,710 nets routed again, 0 markers
+   * - top's functional repair pass on that result
+     - ``flow/eco.tcl``
+     - stopped in setup repair (RSZ-0074), see below
+   * - repair of the new paths
+     - ``flow/eco1_repair.tcl`` at ``e445678``, then ``flow/eco_markers.tcl``
+     - 16 cells added, 2 resized, 1,369 nets routed again, 0 markers
+   * - top's three repair passes and the finish stage
+     - ``make eco1-layout`` with the steps above taken as made (``-o``)
+     - see Results
+   * - sign-off, logic group
+     - ``signoff run signoff/bagual_cpe_eco1.toml --only lock,design,logic``
+     - see Results
+
+The patch found exactly the change of the RTL record: 15 new registers, 60 changed
+ones (55 in the frequency controller and 5 read data bits), and 392 bits of the
+configuration and status sets above the new fields, which took their patched names.
+
+.. code-block:: text
+
+   eco1: registers 3750 matched, 393 renamed, 60 changed, 15 new, 0 without a partner
+   eco1: 0 partition, macro or clock gate pins and 0 output ports changed
+   eco1: register _43251_ keeps its name, _44627_ is taken
+   eco1: 392 registers renamed
+   eco1: 75 register inputs connected, 677 cells added
+   eco1: 294 cells without loads removed
+   eco1: 677 new cells legalized, largest move 7.00 um, 0 start cells moved
+   eco1: 2710 nets routed again
+
+The one unnamed register of the netlist (a toggle that reads itself) keeps its
+database name, since the patched name belongs to a gate there.
+
+Added cells
+-----------
+
+Each added gate is named by the register buses that it feeds, from
+``build/bagual_cpe_eco1/eco1_cells.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - configuration field ``track_limit``: ring register, held set and core shadow
+     - 12 scan flops (``SDFHx1``), 41 gates
+   * - read data of ``ACQ`` bits 27:24 and ``STATE`` bit 9
+     - 68 gates
+   * - step compare and load select (gates feeding several controller registers)
+     - 291 gates
+   * - next state of F (``freq_word`` alone)
+     - 109 gates
+   * - next state of the other controller registers (``rounds`` 39, ``acquire_count``
+       30, ``state`` 14, ``guard`` 13, ``m`` 11, ``step`` 8 and others)
+     - 144 gates
+   * - status flag ``rejected``, its snapshot and ring copy
+     - 3 scan flops, 9 gates
+   * - scan
+     - the 15 new flops above, each stitched after the nearest scan flop of its tree
+       (9 on the ring's tree, 6 on the core's), no lockup latch added
+   * - repair, new paths
+     - 16 buffers (``eco1_repair``)
+
+The copy is large because synthesis restructured the whole frequency controller, so
+few of its gates have a structural twin in the database. The 294 start gates of the
+old cones were removed.
+
+Cause and fix: setup repair of the top's pass
+---------------------------------------------
+
+On the patched database the new step compare missed setup at SS:
+
+.. code-block:: text
+
+   eco1_setup_wns_ps_ss -31.1
+   u_frequency_controller.freq_word[4]$_SDFFE_PP0P_/QN ... u_frequency_controller.rounds[2]$_SDFFE_PP0P_/D  -31.06
+
+The top's functional pass (``flow/eco.tcl``) estimates from the global routes stored
+with the database, and stopped in setup repair:
+
+.. code-block:: text
+
+   [WARNING EST-0026] Missing route to pin eco1_cell_127/A in net eco1_net_143.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'eco1_cell_532/Y' and net 'eco1_net_547' at grid (244815, 147915): found route to 2 pins, expected 3
+
+The stored guides of ``eco1_net_547`` cover every pin's cell but one, a load whose
+pin centre lies 2 nm below a global-route cell edge. A fresh ``global_route`` in a new
+session routed no net (every net has wires), so the guides could not be made again
+there. We added a repair session of its own for the new paths,
+``flow/eco1_repair.tcl``, which estimates from placement with the patched extraction
+read over it, so no tree is built from stored routes. It took setup from -31.1 to
++2.1 ps with 12 buffers on the compare and 4 for slew, and the top's functional pass
+then repaired the rest with one threshold swap.
+
+An attempt to repair inside ``flow/eco1.tcl`` before routing, on placement estimates
+with the start extraction read over them, read -89.4 ps before and -99.0 ps after
+repair: the nets that the patch rewired keep the start extraction, which has no node
+for their new pins. That attempt was dropped and is not in the committed script.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (release)
+     - patched
+     - new paths repaired
+     - final
+   * - setup WNS at SS, func
+     - +11.4 ps
+     - -31.1 ps
+     - +2.1 ps
+     - pending
+   * - hold WNS at SS, func
+     - +11.9 ps
+     - +11.6 ps
+     - +11.9 ps
+     - pending
+   * - hold WNS at FF, func
+     - +4.1 ps
+     - +5.1 ps
+     - +5.1 ps
+     - pending
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - pending
+
+Not run or not checked
+----------------------
+
+* The bench, gate-level simulation, coverage and mutants on the patched design. The
+  bench cases of ECO 1 do not exist yet (ECO 1 RTL record).
+* The scan shift simulation ran on the repaired database with the partitions as wires
+  (``scripts/scan_shift.py bagual_cpe --stage eco1_repair --build
+  build/bagual_cpe_eco1``), and passed: ``PASS ... 8 chains, 3765 of 3765 scan
+  flops``, every chain with its one lockup latch. The flat run through the partition
+  netlists was not run on the ECO database.
