@@ -120,6 +120,10 @@ for their new pins. That attempt was dropped and is not in the committed script.
 Results
 -------
 
+``make eco1-layout`` then ran the top's three passes and the finish stage. The
+functional pass swapped the threshold of one cell and routed 89 nets again; the shift
+pass and the last functional pass found nothing to repair.
+
 .. list-table::
    :header-rows: 1
 
@@ -132,22 +136,77 @@ Results
      - +11.4 ps
      - -31.1 ps
      - +2.1 ps
-     - pending
+     - +10.8 ps
    * - hold WNS at SS, func
      - +11.9 ps
      - +11.6 ps
      - +11.9 ps
-     - pending
+     - +11.6 ps
    * - hold WNS at FF, func
      - +4.1 ps
      - +5.1 ps
      - +5.1 ps
-     - pending
-   * - router markers
-     - 0
-     - 0
-     - 0
-     - pending
+     - +5.1 ps
+   * - hold WNS in shift at SS, TT, FF
+     - +11.9, +6.7, +5.0 ps
+     - not timed
+     - not timed
+     - +11.6, +6.6, +5.1 ps
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+These are the flow's own figures on its extraction (``final.rpt``, ``eco_shift.rpt``).
+The release column is the patch session's reading of ``start.spef`` and the release's
+``eco_shift.rpt``. The final database holds 109,552 cells with 77,715 fill cells, the
+same cell area as the release to the 0.1 um2 (19,950.5 um2), since the patch's net
+growth of 399 cells took sites from fill.
+
+``signoff run signoff/bagual_cpe_eco1.toml --only lock,design,logic -j 4 --out
+build/signoff_eco1_logic`` passed every check it ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  crossings    8 of 8 items passed, 53 s
+   PASS  frozen       4 of 4 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  rtl          6 of 6 items passed, 110 s
+   SIGNOFF PARTIAL bagual_cpe_eco1 (not signed off): 8 passed; not run: ...
+
+.. list-table:: Frozen figures against the goals of the ECO 1 layout notes
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - goal
+   * - ``cells_added``
+     - 717
+     - at most 1,129
+   * - ``cells_moved``
+     - 369
+     - at most 602
+   * - ``nets_rerouted``
+     - 2,917
+     - at most 5,788
+   * - ``cells_removed``, ``cells_resized``
+     - 318, 1
+     - none
+
+The frozen comparison matches cells by name and leaves fill out. Of the 369 moved
+cells, 368 are renamed registers whose name now sits on another flop, and one is the
+cell that the functional pass swapped. No start cell was moved to make room. Before
+the final run we tried ``clock_tree`` and ``placement`` as keeps on the patched
+database (``build/signoff_probe_eco1``): they failed with 335 and 686 changes, every
+one a renamed register or a removed gate, so the configuration keeps ``ports``,
+``pins``, ``pin_order`` and ``outline``.
+
+TIMING_PLACEHOLDER
 
 Not run or not checked
 ----------------------

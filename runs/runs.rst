@@ -278,3 +278,13 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - not routed
      - 3,713 (synthesis, no taps)
      - ``eco1_rtl.rst``
+   * - ECO 1 layout on the release 1.2 databases, at ``73d6f75``
+     - ``bagual_cpe``
+     - final, then ``signoff run --only lock,design,logic`` (all passed)
+     - +10.8
+     - 0
+     - +5.1 (func, FF), +5.1 (shift, FF)
+     - not run (incremental)
+     - 0
+     - 4,350
+     - ``eco1_layout.rst``
