@@ -132,13 +132,14 @@ their patches apply to the frozen ``rtl/`` that the patched design does not read
 
 ``[frozen]`` compares the result with ``start.odb`` and keeps ``ports``, ``pins``,
 ``pin_order`` and ``outline``. We tried ``placement`` and ``clock_tree`` on the patched
-database. Placement failed with 686 changes, the 294 removed gates and the 392
+database of the ECO 1 layout trial. Placement failed with 686 changes, the 294 removed gates and the 392
 renamed registers, and the clock tree with 335, every one a renamed register that the
 comparison sees on another leaf. The frozen comparison matches cells by name, so a
 register that takes a moved bit's name counts as moved. ``netlist``, ``logic`` and
 ``base_layers`` change by design.
 
-The bounds of the figures follow from the patch:
+The bounds of the figures follow from the patch, counted on the patched netlist of the
+ECO 1 layout trial:
 
 .. list-table::
    :header-rows: 1

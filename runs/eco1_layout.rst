@@ -206,15 +206,48 @@ database (``build/signoff_probe_eco1``): they failed with 335 and 686 changes, e
 one a renamed register or a removed gate, so the configuration keeps ``ports``,
 ``pins``, ``pin_order`` and ``outline``.
 
-TIMING_PLACEHOLDER
+The timing group, ``--only timing -j 4 --out build/signoff_eco1_timing``, passed as
+well, with every mode and corner positive:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 104 s
+   PASS  clocks       13 of 13 items passed, 384 s
+   PASS  sdc          22 of 22 items passed, 385 s
+   figures: period_ns=0.88889 setup_slack_ns=0.010754 hold_slack_ns=0.005113 timed_endpoints=14563 ...
+
+Sign-off read setup +10.8 ps (func, SS) and hold +5.1 ps (func and shift, FF), the
+flow's own figures. A run of ``--only frozen,goals`` (``build/signoff_eco1_goals``)
+passed the three goals of the ECO and failed the two locked goals that need checks it
+did not run:
+
+.. code-block:: text
+
+   ERROR goals        3 of 5 items passed, 0 s
+           error bench_symbols_per_cycle: this run measured no figure bench_symbols_per_cycle; ...
+           error die_area_um2: this run measured no figure die_area_um2; ...
 
 Not run or not checked
 ----------------------
 
 * The bench, gate-level simulation, coverage and mutants on the patched design. The
-  bench cases of ECO 1 do not exist yet (ECO 1 RTL record).
+  bench cases of ECO 1 do not exist yet (ECO 1 RTL record), and the locked goal
+  ``bench_symbols_per_cycle`` needs the bench.
+* The layout, decks, power and project groups (placement, routing, antenna, grid,
+  macros, power, IR drop, DRC, LVS, levels, faults, record), so ``die_area_um2`` was not
+  measured either. The outline is unchanged (``frozen`` outline passed).
 * The scan shift simulation ran on the repaired database with the partitions as wires
   (``scripts/scan_shift.py bagual_cpe --stage eco1_repair --build
   build/bagual_cpe_eco1``), and passed: ``PASS ... 8 chains, 3765 of 3765 scan
   flops``, every chain with its one lockup latch. The flat run through the partition
-  netlists was not run on the ECO database.
+  netlists, flat timing and the memory test on the final netlist were not run on the
+  ECO database.
+* ``make eco1-layout`` was not run from a clean build folder in one go. The patch
+  session ran from the committed ``flow/eco1.tcl`` (unchanged since ``405870f``), the
+  repair session from ``flow/eco1_repair.tcl`` at ``e445678``, whose report then named
+  cells with a new net on a pin as moved (76 in ``eco1_repair.rpt``). ``73d6f75``
+  lists those as rewired. The later steps ran under make with the earlier ones marked
+  as made.
+* The change search compares supports, so a change of function with the same support
+  would not be found (ECO 1 layout notes). For this patch the equivalence and RTL checks
+  passed on the result.
