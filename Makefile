@@ -342,8 +342,8 @@ $(addprefix release-,$(LEVELS)): release-%:
 # The checks CI runs on every landing: models, the sign-off function checks at
 # both levels, the early constraint checks, the partition flow through global
 # placement with its floorplan check, and the own checks with their bad inputs.
-.PHONY: test test-model test-function test-early
-test: test-model test-function test-early ci-flow check-floorplan-fails xcheck xcheck-fails
+.PHONY: test test-model test-function test-early test-eco1
+test: test-model test-function test-early test-eco1 ci-flow check-floorplan-fails xcheck xcheck-fails
 
 test-model:
 	python3 -m pytest -q model
@@ -351,6 +351,10 @@ test-model:
 test-function: macro-views
 	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
+
+# The ECO's configuration on the patched sources: the lock, its design and its bench
+test-eco1: macro-views eco1-sources
+	signoff run signoff/bagual_cpe_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe_eco1
 
 test-early: macro-views build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
 	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/place.odb --out build/ci/subcarrier_cpe.early
