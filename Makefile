@@ -342,8 +342,8 @@ $(addprefix release-,$(LEVELS)): release-%:
 # The checks CI runs on every landing: models, the sign-off function checks at
 # both levels, the early constraint checks, the partition flow through global
 # placement with its floorplan check, and the own checks with their bad inputs.
-.PHONY: test test-model test-function test-early
-test: test-model test-function test-early ci-flow check-floorplan-fails xcheck xcheck-fails
+.PHONY: test test-model test-function test-early test-eco1
+test: test-model test-function test-early test-eco1 ci-flow check-floorplan-fails xcheck xcheck-fails
 
 test-model:
 	python3 -m pytest -q model
@@ -352,6 +352,88 @@ test-function: macro-views
 	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
 
+# The ECO's configuration on the patched sources: the lock, its design and its bench
+test-eco1: macro-views eco1-sources
+	signoff run signoff/bagual_cpe_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe_eco1
+
 test-early: macro-views build/subcarrier_cpe/place.odb build/bagual_cpe/synth.v
 	signoff run signoff/subcarrier_cpe.toml --early build/subcarrier_cpe/place.odb --out build/ci/subcarrier_cpe.early
 	signoff run signoff/bagual_cpe.toml --early build/bagual_cpe/synth.v --out build/ci/bagual_cpe.early
+
+# ECO 1
+# The frozen rtl/, tb/ and model/ are copied to $(ECO1_DIR)/src and the patches
+# of eco/ are applied to the copy with patch -p1, so the frozen files still
+# rebuild the released database. A patch must apply without fuzz. The bench
+# patch is applied after the others when it exists. The stamp holds the
+# checksums of the frozen files and the patches, and the copy is made again
+# only when one of them changes. eco/design.json names the patched copy.
+ECO1_DIR ?= build/eco1
+ECO1_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO1_FROZEN = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
+
+.PHONY: eco1-sources eco1-model
+eco1-sources: $(ECO1_DIR)/src.stamp
+
+$(ECO1_DIR)/src.inputs: FORCE
+	@mkdir -p $(ECO1_DIR)
+	@md5sum $(ECO1_FROZEN) $(ECO1_PATCHES) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_DIR)/src.stamp: $(ECO1_DIR)/src.inputs
+	rm -rf $(ECO1_DIR)/src $@
+	mkdir -p $(ECO1_DIR)/src
+	cp --parents $(ECO1_FROZEN) $(ECO1_DIR)/src/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -F 0 --no-backup-if-mismatch -d $(ECO1_DIR)/src -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+eco1-model: eco1-sources
+	cd $(ECO1_DIR)/src/model && python3 -m pytest -q -p no:cacheprovider
+
+# ECO 1 LAYOUT
+# The patched RTL is synthesized by the top's own script under a level name
+# of its own, whose settings are the top's. The stage works on a copy of the
+# routed top and its extraction, then the timing-repair passes of the eco
+# stage and the finish stage run on its result as they do for the top.
+ECO1_OUT := build/bagual_cpe_eco1
+ECO1_SDC := constraints/bagual_cpe.flow.sdc
+eco1_rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
+eco1_env = LEVEL=bagual_cpe_eco1 BLOCK_VIEWS=views
+
+.PHONY: eco1-synth eco1-layout
+eco1-synth: $(ECO1_OUT)/synth.v
+eco1-layout: $(ECO1_OUT)/final.odb
+
+$(ECO1_OUT)/synth.v: $(ECO1_DIR)/src.stamp flow/synth.tcl flow/kit.tcl flow/bagual_cpe.tcl flow/bagual_cpe_eco1.tcl eco/design.json
+	mkdir -p $(ECO1_OUT)
+	LEVEL=bagual_cpe_eco1 RTL_FILES="$(eco1_rtl_files)" yosys -q -l $(ECO1_OUT)/synth.log -c flow/synth.tcl > /dev/null
+	grep -E "cells$$|Chip area" $(ECO1_OUT)/synth_stat.txt
+
+$(ECO1_OUT)/start.odb: build/bagual_cpe/final.odb
+	mkdir -p $(ECO1_OUT)
+	cp build/bagual_cpe/final.spef $(ECO1_OUT)/start.spef
+	cp build/bagual_cpe/final.odb $@
+
+$(ECO1_OUT)/eco1.odb: $(ECO1_OUT)/start.odb $(ECO1_OUT)/synth.v flow/eco1.tcl flow/eco_markers.tcl $(FLOW_COMMON) flow/bagual_cpe_eco1.tcl $(ECO1_SDC)
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1.tcl > $(ECO1_OUT)/eco1.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1.log; exit 1; }
+	$(eco1_env) ECO_OUTPUT=eco1 SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_markers.log; exit 1; }
+	cat $(ECO1_OUT)/eco1.rpt
+
+# Repair of the new paths, on placement estimates under the extraction
+$(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1_repair.tcl > $(ECO1_OUT)/eco1_repair.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair.log; exit 1; }
+	$(eco1_env) ECO_OUTPUT=eco1_repair SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_repair_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair_markers.log; exit 1; }
+	cat $(ECO1_OUT)/eco1_repair.rpt
+
+# The same repair passes as the top's eco stage
+$(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1_repair.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
+	$(call eco_pass,bagual_cpe_eco1,func,eco1_repair,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)
+	$(call eco_pass,bagual_cpe_eco1,shift,eco_func,eco_shift,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff")
+	$(call eco_pass,bagual_cpe_eco1,shift,eco_shift,eco_shift_check,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff" ECO_TRIGGER=0)
+	$(call eco_pass,bagual_cpe_eco1,func,eco_shift_check,eco,$(ECO1_SDC),BLOCK_VIEWS=views ECO_TRIGGER=0)
+
+$(ECO1_OUT)/final.odb: $(ECO1_OUT)/eco.odb flow/finish.tcl
+	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/finish.tcl > $(ECO1_OUT)/finish.log 2>&1 || { tail -20 $(ECO1_OUT)/finish.log; exit 1; }
+	cat $(ECO1_OUT)/final.rpt

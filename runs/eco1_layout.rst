@@ -1,0 +1,253 @@
+ECO 1 layout trial
+==================
+
+We ran the ECO 1 layout flow (ECO 1 layout notes) on copies of the release databases
+of release 1.2: ``build/bagual_cpe/final.odb`` and ``final.spef`` of the top and the
+partition views, copied into this worktree's build folder. The patched synthesis is
+``make eco1-synth`` at ``405870f`` (30,055 cells, the same as the synthesis of the
+ECO 1 RTL record). Every OpenROAD session ran on four threads under ``taskset -c 0-3``,
+since the top's repair passes pin eight threads for their detailed route.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script and commit
+     - result
+   * - functional patch, place, route
+     - ``flow/eco1.tcl`` at ``405870f``, then ``flow/eco_markers.tcl``
+     - 677 cells added, 294 removed, 2,710 nets routed again, 0 markers
+   * - top's functional repair pass on that result
+     - ``flow/eco.tcl``
+     - stopped in setup repair (RSZ-0074), see below
+   * - repair of the new paths
+     - ``flow/eco1_repair.tcl`` at ``e445678``, then ``flow/eco_markers.tcl``
+     - 16 cells added, 2 resized, 1,369 nets routed again, 0 markers
+   * - top's three repair passes and the finish stage
+     - ``make eco1-layout`` with the steps above taken as made (``-o``)
+     - see Results
+   * - sign-off, logic group
+     - ``signoff run signoff/bagual_cpe_eco1.toml --only lock,design,logic``
+     - see Results
+
+The patch found exactly the change of the RTL record: 15 new registers, 60 changed
+ones (55 in the frequency controller and 5 read data bits), and 392 bits of the
+configuration and status sets above the new fields, which took their patched names.
+
+.. code-block:: text
+
+   eco1: registers 3750 matched, 393 renamed, 60 changed, 15 new, 0 without a partner
+   eco1: 0 partition, macro or clock gate pins and 0 output ports changed
+   eco1: register _43251_ keeps its name, _44627_ is taken
+   eco1: 392 registers renamed
+   eco1: 75 register inputs connected, 677 cells added
+   eco1: 294 cells without loads removed
+   eco1: 677 new cells legalized, largest move 7.00 um, 0 start cells moved
+   eco1: 2710 nets routed again
+
+The one unnamed register of the netlist (a toggle that reads itself) keeps its
+database name, since the patched name belongs to a gate there.
+
+Added cells
+-----------
+
+Each added gate is named by the register buses that it feeds, from
+``build/bagual_cpe_eco1/eco1_cells.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - configuration field ``track_limit``: ring register, held set and core shadow
+     - 12 scan flops (``SDFHx1``), 41 gates
+   * - read data of ``ACQ`` bits 27:24 and ``STATE`` bit 9
+     - 68 gates
+   * - step compare and load select (gates feeding several controller registers)
+     - 291 gates
+   * - next state of F (``freq_word`` alone)
+     - 109 gates
+   * - next state of the other controller registers (``rounds`` 39, ``acquire_count``
+       30, ``state`` 14, ``guard`` 13, ``m`` 11, ``step`` 8 and others)
+     - 144 gates
+   * - status flag ``rejected``, its snapshot and ring copy
+     - 3 scan flops, 9 gates
+   * - scan
+     - the 15 new flops above, each stitched after the nearest scan flop of its tree
+       (9 on the ring's tree, 6 on the core's), no lockup latch added
+   * - repair, new paths
+     - 16 buffers (``eco1_repair``)
+
+The copy is large because synthesis restructured the whole frequency controller, so
+few of its gates have a structural twin in the database. The 294 start gates of the
+old cones were removed.
+
+Cause and fix: setup repair of the top's pass
+---------------------------------------------
+
+On the patched database the new step compare missed setup at SS:
+
+.. code-block:: text
+
+   eco1_setup_wns_ps_ss -31.1
+   u_frequency_controller.freq_word[4]$_SDFFE_PP0P_/QN ... u_frequency_controller.rounds[2]$_SDFFE_PP0P_/D  -31.06
+
+The top's functional pass (``flow/eco.tcl``) estimates from the global routes stored
+with the database, and stopped in setup repair:
+
+.. code-block:: text
+
+   [WARNING EST-0026] Missing route to pin eco1_cell_127/A in net eco1_net_143.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'eco1_cell_532/Y' and net 'eco1_net_547' at grid (244815, 147915): found route to 2 pins, expected 3
+
+The stored guides of ``eco1_net_547`` cover every pin's cell but one, a load whose
+pin centre lies 2 nm below a global-route cell edge. A fresh ``global_route`` in a new
+session routed no net (every net has wires), so the guides could not be made again
+there. We added a repair session of its own for the new paths,
+``flow/eco1_repair.tcl``, which estimates from placement with the patched extraction
+read over it, so no tree is built from stored routes. It took setup from -31.1 to
++2.1 ps with 12 buffers on the compare and 4 for slew, and the top's functional pass
+then repaired the rest with one threshold swap.
+
+An attempt to repair inside ``flow/eco1.tcl`` before routing, on placement estimates
+with the start extraction read over them, read -89.4 ps before and -99.0 ps after
+repair: the nets that the patch rewired keep the start extraction, which has no node
+for their new pins. That attempt was dropped and is not in the committed script.
+
+Results
+-------
+
+``make eco1-layout`` then ran the top's three passes and the finish stage. The
+functional pass swapped the threshold of one cell and routed 89 nets again; the shift
+pass and the last functional pass found nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start (release)
+     - patched
+     - new paths repaired
+     - final
+   * - setup WNS at SS, func
+     - +11.4 ps
+     - -31.1 ps
+     - +2.1 ps
+     - +10.8 ps
+   * - hold WNS at SS, func
+     - +11.9 ps
+     - +11.6 ps
+     - +11.9 ps
+     - +11.6 ps
+   * - hold WNS at FF, func
+     - +4.1 ps
+     - +5.1 ps
+     - +5.1 ps
+     - +5.1 ps
+   * - hold WNS in shift at SS, TT, FF
+     - +11.9, +6.7, +5.0 ps
+     - not timed
+     - not timed
+     - +11.6, +6.6, +5.1 ps
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+These are the flow's own figures on its extraction (``final.rpt``, ``eco_shift.rpt``).
+The release column is the patch session's reading of ``start.spef`` and the release's
+``eco_shift.rpt``. The final database holds 109,552 cells with 77,715 fill cells, the
+same cell area as the release to the 0.1 um2 (19,950.5 um2), since the patch's net
+growth of 399 cells took sites from fill.
+
+``signoff run signoff/bagual_cpe_eco1.toml --only lock,design,logic -j 4 --out
+build/signoff_eco1_logic`` passed every check it ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  crossings    8 of 8 items passed, 53 s
+   PASS  frozen       4 of 4 items passed, 66 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  rtl          6 of 6 items passed, 110 s
+   SIGNOFF PARTIAL bagual_cpe_eco1 (not signed off): 8 passed; not run: ...
+
+.. list-table:: Frozen figures against the goals of the ECO 1 layout notes
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - goal
+   * - ``cells_added``
+     - 717
+     - at most 1,129
+   * - ``cells_moved``
+     - 369
+     - at most 602
+   * - ``nets_rerouted``
+     - 2,917
+     - at most 5,788
+   * - ``cells_removed``, ``cells_resized``
+     - 318, 1
+     - none
+
+The frozen comparison matches cells by name and leaves fill out. Of the 369 moved
+cells, 368 are renamed registers whose name now sits on another flop, and one is the
+cell that the functional pass swapped. No start cell was moved to make room. Before
+the final run we tried ``clock_tree`` and ``placement`` as keeps on the patched
+database (``build/signoff_probe_eco1``): they failed with 335 and 686 changes, every
+one a renamed register or a removed gate, so the configuration keeps ``ports``,
+``pins``, ``pin_order`` and ``outline``.
+
+The timing group, ``--only timing -j 4 --out build/signoff_eco1_timing``, passed as
+well, with every mode and corner positive:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 104 s
+   PASS  clocks       13 of 13 items passed, 384 s
+   PASS  sdc          22 of 22 items passed, 385 s
+   figures: period_ns=0.88889 setup_slack_ns=0.010754 hold_slack_ns=0.005113 timed_endpoints=14563 ...
+
+Sign-off read setup +10.8 ps (func, SS) and hold +5.1 ps (func and shift, FF), the
+flow's own figures. A run of ``--only frozen,goals`` (``build/signoff_eco1_goals``)
+passed the three goals of the ECO and failed the two locked goals that need checks it
+did not run:
+
+.. code-block:: text
+
+   ERROR goals        3 of 5 items passed, 0 s
+           error bench_symbols_per_cycle: this run measured no figure bench_symbols_per_cycle; ...
+           error die_area_um2: this run measured no figure die_area_um2; ...
+
+Not run or not checked
+----------------------
+
+* The bench, gate-level simulation, coverage and mutants on the patched design. The
+  bench cases of ECO 1 do not exist yet (ECO 1 RTL record), and the locked goal
+  ``bench_symbols_per_cycle`` needs the bench.
+* The layout, decks, power and project groups (placement, routing, antenna, grid,
+  macros, power, IR drop, DRC, LVS, levels, faults, record), so ``die_area_um2`` was not
+  measured either. The outline is unchanged (``frozen`` outline passed).
+* The scan shift simulation ran on the repaired database with the partitions as wires
+  (``scripts/scan_shift.py bagual_cpe --stage eco1_repair --build
+  build/bagual_cpe_eco1``), and passed: ``PASS ... 8 chains, 3765 of 3765 scan
+  flops``, every chain with its one lockup latch. The flat run through the partition
+  netlists, flat timing and the memory test on the final netlist were not run on the
+  ECO database.
+* ``make eco1-layout`` was not run from a clean build folder in one go. The patch
+  session ran from the committed ``flow/eco1.tcl`` (unchanged since ``405870f``), the
+  repair session from ``flow/eco1_repair.tcl`` at ``e445678``, whose report then named
+  cells with a new net on a pin as moved (76 in ``eco1_repair.rpt``). ``73d6f75``
+  lists those as rewired. The later steps ran under make with the earlier ones marked
+  as made.
+* The change search compares supports, so a change of function with the same support
+  would not be found (ECO 1 layout notes). For this patch the equivalence and RTL checks
+  passed on the result.
