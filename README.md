@@ -154,6 +154,13 @@ Release 1.2 (commit `85ba775`) was the first signed-off release. Its `make signo
 exited 2 on one own check, the partition views reading `in_ready` hold at SS up to
 2.1 ps better than flat timing (`runs/sixth_pass.rst`).
 
+ECO 1, the step limit of a tracking round (`ACQ.track_limit`, `STATE.rejected`), is
+under way and not released. Its change is a patch set in `eco/` that `make
+eco1-sources` applies to a copy of `rtl/`, `tb/` and `model/` in the build folder, and
+`make eco1-layout` applies it to a copy of the routed top (`doc/eco1.rst`,
+`runs/eco1_rtl.rst`, `runs/eco1_layout.rst`). It was tried on copies of the release 1.2
+databases only, and no `make signoff` has yet run with it.
+
 Release 1.1 (commit `c2f6ef9`, databases of `make signoff` at `1906959`) was not
 signed off: its top failed hold in shift mode at 15 ring inputs (24.2 ps at SS).
 Release 1.0 (commit `f48ab66` with the configuration of `dc31e82`) was not signed off
