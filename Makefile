@@ -1,4 +1,8 @@
 LEVELS := subcarrier_cpe bagual_cpe
+# The top that make signoff, the views and the own checks take: the frozen
+# top with ECO 1 applied (bagual_cpe for the frozen top alone)
+SIGNOFF_TOP ?= bagual_cpe_eco1
+ECO1_OUT := build/bagual_cpe_eco1
 STAGES := synth floorplan pdn global_place place cts route eco final
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
@@ -124,22 +128,22 @@ build/subcarrier_cpe/views/subcarrier_cpe.lef: build/subcarrier_cpe/final.odb fl
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and the
 # constraints of both modes, for each level. The partition's LEF and Liberty
-# are those the top was built with, and the top's are written here, each
-# corner in a session of its own.
-views: build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb flow/abstract.tcl flow/views.tcl
+# are those the top was built with, and the top's are written here from the
+# database of SIGNOFF_TOP, each corner in a session of its own.
+stage_dir = build/$(if $(filter bagual_cpe,$(1)),$(SIGNOFF_TOP),$(1))
+views: build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/final.odb build/$(SIGNOFF_TOP)/final.odb flow/abstract.tcl flow/views.tcl
 	mkdir -p build/views/subcarrier_cpe build/views/bagual_cpe
 	for corner in ff tt ss; do \
-	  LEVEL=bagual_cpe CORNER=$$corner ABSTRACT_STAGE=final VIEW_DIR=build/views/bagual_cpe BLOCK_VIEWS=views SDC_FILE=$(call view_sdc,bagual_cpe) \
-	    $(OPENROAD) flow/abstract.tcl > build/views/bagual_cpe/$$corner.log 2>&1 || { tail -20 build/views/bagual_cpe/$$corner.log; exit 1; }; \
+	  LEVEL=bagual_cpe STAGE_DIR=$(call stage_dir,bagual_cpe) CORNER=$$corner ABSTRACT_STAGE=final VIEW_DIR=build/views/bagual_cpe BLOCK_VIEWS=views \
+	    SDC_FILE=$(call view_sdc,bagual_cpe) $(OPENROAD) flow/abstract.tcl > build/views/bagual_cpe/$$corner.log 2>&1 || { tail -20 build/views/bagual_cpe/$$corner.log; exit 1; }; \
 	done
 	cp build/subcarrier_cpe/views/subcarrier_cpe.lef build/subcarrier_cpe/views/subcarrier_cpe_*.lib build/subcarrier_cpe/views/views.sdc build/views/subcarrier_cpe/
-	for level in $(LEVELS); do \
-	  LEVEL=$$level VIEW_DIR=build/views/$$level BLOCK_VIEWS=views SDC_FILE=constraints/$$level.func.sdc \
-	    $(OPENROAD) flow/views.tcl > build/views/$$level/extraction.log 2>&1 || { tail -20 build/views/$$level/extraction.log; exit 1; }; \
-	  cp build/$$level/final.gds build/views/$$level/$$level.gds && \
-	  cp build/$$level/final.v build/views/$$level/$$level.v && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/ || exit 1; \
-	done
+	$(foreach level,$(LEVELS),\
+	  LEVEL=$(level) STAGE_DIR=$(call stage_dir,$(level)) VIEW_DIR=build/views/$(level) BLOCK_VIEWS=views SDC_FILE=constraints/$(level).func.sdc \
+	    $(OPENROAD) flow/views.tcl > build/views/$(level)/extraction.log 2>&1 || { tail -20 build/views/$(level)/extraction.log; exit 1; }; \
+	  cp $(call stage_dir,$(level))/final.gds build/views/$(level)/$(level).gds && \
+	  cp $(call stage_dir,$(level))/final.v build/views/$(level)/$(level).v && \
+	  cp constraints/$(level).func.sdc constraints/$(level).shift.sdc build/views/$(level)/ || exit 1;)
 	ls -l build/views/*
 
 # SRAM VIEWS FOR SIGN-OFF
@@ -307,12 +311,12 @@ python-packages:
 	exit $$status
 
 # SIGN-OFF
-# Every level rebuilt to GDS, signoff at the partition and then the top, each
-# recorded, and the own checks. The partition's run goes on beside the top's
-# layout. A failing step does not stop the rest, and fails the target. The
+# Every level rebuilt to GDS, ECO 1 applied to the frozen top, signoff at the
+# partition and then at SIGNOFF_TOP, each recorded, the views and the own
+# checks. The partition's run goes on beside the top's layout. A failing step does not stop the rest, and fails the target. The
 # package check runs alone first, so that a missing package stops the run
 # before any stage starts, with -j too.
-.PHONY: signoff own-checks signoff-subcarrier_cpe signoff-bagual_cpe
+.PHONY: signoff own-checks signoff-subcarrier_cpe signoff-bagual_cpe signoff-bagual_cpe_eco1
 own-checks: python-packages
 	$(MAKE) xcheck bench-retest scan-shift-final flat-sta bist-netlist check-physical check-physical-fails ir-maps
 
@@ -324,17 +328,21 @@ signoff-bagual_cpe: build/bagual_cpe/final.odb | signoff-subcarrier_cpe
 	signoff run signoff/bagual_cpe.toml --record -j $(SIGNOFF_JOBS) > build/bagual_cpe/signoff.log 2>&1; \
 	  echo $$? > build/bagual_cpe/signoff.status; tail -3 build/bagual_cpe/signoff.log
 
+signoff-bagual_cpe_eco1: $(ECO1_OUT)/final.odb eco1-sources | signoff-subcarrier_cpe
+	signoff run signoff/bagual_cpe_eco1.toml --record -j $(SIGNOFF_JOBS) > $(ECO1_OUT)/signoff.log 2>&1; \
+	  echo $$? > $(ECO1_OUT)/signoff.status; tail -3 $(ECO1_OUT)/signoff.log
+
 signoff: python-packages
-	$(MAKE) signoff-subcarrier_cpe signoff-bagual_cpe views
+	$(MAKE) signoff-subcarrier_cpe signoff-$(SIGNOFF_TOP) views
 	status=0; \
-	for level in $(LEVELS); do [ "$$(cat build/$$level/signoff.status)" = 0 ] || status=1; done; \
+	for level in subcarrier_cpe $(SIGNOFF_TOP); do [ "$$(cat build/$$level/signoff.status)" = 0 ] || status=1; done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # The release bars, on the databases of make signoff, in folders of their own
-.PHONY: release $(addprefix release-,$(LEVELS))
-release: $(addprefix release-,$(LEVELS))
-$(addprefix release-,$(LEVELS)): release-%:
+.PHONY: release $(addprefix release-,$(LEVELS) bagual_cpe_eco1)
+release: release-subcarrier_cpe release-$(SIGNOFF_TOP)
+$(addprefix release-,$(LEVELS) bagual_cpe_eco1): release-%:
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out build/release/$* > build/$*/release.log 2>&1; \
 	  status=$$?; tail -3 build/$*/release.log; exit $$status
 
@@ -397,7 +405,6 @@ eco1-model: eco1-sources
 # of its own, whose settings are the top's. The stage works on a copy of the
 # routed top and its extraction, then the timing-repair passes of the eco
 # stage and the finish stage run on its result as they do for the top.
-ECO1_OUT := build/bagual_cpe_eco1
 ECO1_SDC := constraints/bagual_cpe.flow.sdc
 eco1_rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
 eco1_env = LEVEL=bagual_cpe_eco1 BLOCK_VIEWS=views
@@ -416,13 +423,13 @@ $(ECO1_OUT)/start.odb: build/bagual_cpe/final.odb
 	cp build/bagual_cpe/final.spef $(ECO1_OUT)/start.spef
 	cp build/bagual_cpe/final.odb $@
 
-$(ECO1_OUT)/eco1.odb: $(ECO1_OUT)/start.odb $(ECO1_OUT)/synth.v flow/eco1.tcl flow/eco_markers.tcl $(FLOW_COMMON) flow/bagual_cpe_eco1.tcl $(ECO1_SDC)
+$(ECO1_OUT)/eco1.odb: $(ECO1_OUT)/start.odb $(ECO1_OUT)/synth.v flow/eco1.tcl flow/eco1_lib.tcl flow/eco_markers.tcl $(FLOW_COMMON) flow/bagual_cpe_eco1.tcl $(ECO1_SDC)
 	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1.tcl > $(ECO1_OUT)/eco1.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1.log; exit 1; }
 	$(eco1_env) ECO_OUTPUT=eco1 SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_markers.log; exit 1; }
 	cat $(ECO1_OUT)/eco1.rpt
 
 # Repair of the new paths, on placement estimates under the extraction
-$(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl
+$(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl flow/eco1_lib.tcl
 	$(eco1_env) SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco1_repair.tcl > $(ECO1_OUT)/eco1_repair.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair.log; exit 1; }
 	$(eco1_env) ECO_OUTPUT=eco1_repair SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_repair_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair_markers.log; exit 1; }
 	cat $(ECO1_OUT)/eco1_repair.rpt

@@ -17,11 +17,16 @@ them:
 #. ``flow/eco1.tcl`` adds the new logic, places and routes it, and
    ``flow/eco_markers.tcl`` routes again any net in a router marker.
 #. ``flow/eco1_repair.tcl`` repairs the new paths in a session of its own, followed by
-   the marker session.
+   the marker session. The two ECO sessions share the procedures of
+   ``flow/eco1_lib.tcl`` (cell states, legalization with start cells locked, the nets
+   to route again, detailed routing with its retry, extraction).
 #. The three timing-repair passes of the top's eco stage (``flow/eco.tcl``, functional
    at SS and FF, shift at SS, TT and FF, functional again) and the finish stage run on
    the result as they do for the top, and write ``final.odb``, ``.def``, ``.gds``,
    ``.v`` and ``.spef``.
+
+``make signoff`` then signs off the partition and this top, not the frozen one
+(Sign-off and release, below).
 
 Finding the change
 ------------------
@@ -165,3 +170,24 @@ ECO 1 layout trial:
      - 5,788
      - The nets on the at most four signal pins of each added cell (1,129) and removed
        cell (294 swept gates and the 24 old register names).
+
+Sign-off and release
+--------------------
+
+The make variable ``SIGNOFF_TOP`` names the top that ``make signoff``, ``make views``,
+``make own-checks`` and ``make release`` take. It is ``bagual_cpe_eco1`` by default,
+and ``bagual_cpe`` gives the frozen top alone, as released in 1.2.1. ``make signoff``
+builds the partition and the frozen top, applies the ECO, and runs ``signoff run
+--record`` at the partition and with ``signoff/bagual_cpe_eco1.toml`` at the changed
+top, whose figures go into ``runs/signoff.csv`` under ``bagual_cpe_eco1``.
+
+* ``make views`` writes the top's views from ``build/bagual_cpe_eco1/final.odb`` under
+  the top's own names (``build/views/bagual_cpe/bagual_cpe*``), since its module is
+  still ``bagual_cpe``.
+* The four-state reset simulation and the memory retest runs read the patched RTL and
+  bench of ``eco/design.json``.
+* The scan shift simulation, flat timing with its comparison against the partition
+  views, the memory test on the netlist, the physical checks and the IR maps read the
+  changed top's database and netlist.
+* ``make signoff-bagual_cpe`` still signs off the frozen top on its own.
+

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/eco1_lib.tcl
 if { [info exists ::env(STAGE_DIR)] } {
   set out $::env(STAGE_DIR)
 }
@@ -13,12 +14,7 @@ interp recursionlimit {} 50000
 
 # TIMING OF THE START DATABASE
 read_extracted_timing $out/start.spef
-set slack_lines {}
-foreach corner $corners {
-  lappend slack_lines [format "start_setup_wns_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  lappend slack_lines [format "start_hold_wns_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-}
-puts [join $slack_lines \n]
+set slack_lines [corner_slack_lines start]
 
 # CELL CLASSES
 # Drive strength and threshold flavor are dropped, so a resized or swapped
@@ -1032,18 +1028,7 @@ set added_names {}
 foreach inst $added_cells {
   dict set added_names [$inst getName] 1
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set locked [legalize_free_cells $added_names]
 set moved_cells {}
 foreach inst $locked {
   if { [dict get $start_places [$inst getName]] ne [$inst getLocation] } {
@@ -1063,14 +1048,6 @@ puts [format "eco1: %d new cells legalized, largest move %.2f um, %d start cells
 # Nets of new cells, nets that lost or gained a pin, and the nets of every
 # cell beside a new one lose their wires, as in the timing-repair stage.
 set touched {}
-proc touch_nets { inst } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set ::touched [$net getName] $net
-    }
-  }
-}
 set reach [ord::microns_to_dbu 1.0]
 set new_boxes {}
 foreach inst $added_cells {
@@ -1083,62 +1060,19 @@ foreach name [dict keys $disconnected_nets] {
     dict set touched $name $net
   }
 }
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach other $new_boxes {
-    if { [$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
-         [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax] } {
-      touch_nets $inst
-      break
-    }
-  }
-}
+touch_neighbours $new_boxes
 destroy_wires [dict values $touched]
 global_route -end_incremental
 set rerouted $touched
 puts "eco1: [dict size $rerouted] nets routed again"
 
-# The stage pins four threads for the detailed route, the share that this
-# flow may take on a machine that other runs use.
-set_thread_count 4
-set drc_report $out/eco1_drc.rpt
-set attempts 0
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  incr attempts
-  if { $attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
-    error $message
-  }
-  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-  puts "eco1: $pin has no access point, the nets of its cell are routed again"
-  set touched {}
-  touch_nets $inst
-  destroy_wires [dict values $touched]
-  set rerouted [dict merge $rerouted $touched]
-}
-set drc_file [open $drc_report]
-set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
+lassign [route_detailed eco1 $out/eco1_drc.rpt] retried drc_markers
+set rerouted [dict merge $rerouted $retried]
 set antenna_violations [check_antennas -report_file $out/eco1_antennas.rpt]
 require_supplies
 write_db $out/eco1.odb
 
-# TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco1.spef
-read_extracted_timing $out/eco1.spef
-foreach corner $corners {
-  lappend slack_lines [format "eco1_setup_wns_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  lappend slack_lines [format "eco1_hold_wns_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-}
-report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/eco1_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/eco1_paths.rpt
+lappend slack_lines {*}[extract_and_report eco1 eco1]
 
 # CELL REPORT
 # Every added cell is listed with the register buses it feeds, found by

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/eco1_lib.tcl
 if { [info exists ::env(STAGE_DIR)] } {
   set out $::env(STAGE_DIR)
 }
@@ -8,25 +9,7 @@ set ::clock_tree_built 1
 read_extracted_timing $out/eco1.spef
 set_dont_use $dont_use_cells
 
-proc report_corners { label } {
-  set lines {}
-  foreach corner $::corners {
-    lappend lines [format "%s_setup_wns_ps_%s %.1f" $label $corner [sta::worst_slack -max -corner $corner]]
-    lappend lines [format "%s_hold_wns_ps_%s %.1f" $label $corner [sta::worst_slack -min -corner $corner]]
-  }
-  puts [join $lines \n]
-  return $lines
-}
-set slack_lines [report_corners before]
-
-proc cell_state { inst } {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend state [expr { $net eq "NULL" ? "" : [$net getName] }]
-  }
-  return $state
-}
+set slack_lines [corner_slack_lines before]
 
 # REPAIR ON THE PATCHED DATABASE
 # The new paths are repaired in a pass of their own, before the top's
@@ -37,10 +20,7 @@ proc cell_state { inst } {
 # gate whose pin lies on the edge of a global-route cell (RSZ-0074, route
 # to 2 of 3 pins) with setup at -31.1 ps on the new step compare.
 detailed_placement
-set states_before {}
-foreach inst [$block getInsts] {
-  dict set states_before [$inst getName] [cell_state $inst]
-}
+set states_before [cell_states]
 routing_layers
 global_route -start_incremental
 estimate_parasitics -placement
@@ -51,7 +31,7 @@ set repair_margin 5.0
 repair_design
 repair_timing -setup -setup_margin $repair_margin -max_passes 2000
 repair_timing -hold -hold_margin $repair_margin -max_buffer_percent 5
-lappend slack_lines {*}[report_corners estimated]
+lappend slack_lines {*}[corner_slack_lines estimated]
 
 # Unchanged cells stay where they are while new and resized ones are legalized.
 set changed {}
@@ -61,30 +41,10 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_free_cells $changed
 
 # ROUTING
 set touched {}
-proc touch_nets { inst } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set ::touched [$net getName] $net
-    }
-  }
-}
-set reach [ord::microns_to_dbu 1.0]
 set added {}
 set resized {}
 set moved {}
@@ -106,60 +66,20 @@ foreach inst [$block getInsts] {
   touch_nets $inst
   lappend boxes [$inst getBBox]
 }
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach other $boxes {
-    if { [$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
-         [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax] } {
-      touch_nets $inst
-      break
-    }
-  }
-}
+touch_neighbours $boxes
 destroy_wires [dict values $touched]
 global_route -end_incremental
 set rerouted $touched
 puts "eco1_repair: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
   [llength $rewired] with a new net on a pin, [dict size $rerouted] nets routed again"
 
-# The stage pins four threads for the detailed route, the share that this
-# flow may take on a machine that other runs use.
-set_thread_count 4
-set drc_report $out/eco1_repair_drc.rpt
-set attempts 0
-while { 1 } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  incr attempts
-  if { $attempts > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin] } {
-    error $message
-  }
-  set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-  puts "eco1_repair: $pin has no access point, the nets of its cell are routed again"
-  set touched {}
-  touch_nets $inst
-  destroy_wires [dict values $touched]
-  set rerouted [dict merge $rerouted $touched]
-}
-set drc_file [open $drc_report]
-set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
+lassign [route_detailed eco1_repair $out/eco1_repair_drc.rpt] retried drc_markers
+set rerouted [dict merge $rerouted $retried]
 set antenna_violations [check_antennas -report_file $out/eco1_repair_antennas.rpt]
 require_supplies
 write_db $out/eco1_repair.odb
 
-# TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco1_repair.spef
-read_extracted_timing $out/eco1_repair.spef
-lappend slack_lines {*}[report_corners after]
-report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format summary > $out/eco1_repair_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 -format summary >> $out/eco1_repair_paths.rpt
+lappend slack_lines {*}[extract_and_report eco1_repair after]
 
 set report [open $out/eco1_repair_cells.rpt w]
 foreach inst $added {

@@ -1,4 +1,7 @@
 source flow/load.tcl
+if { [info exists ::env(STAGE_DIR)] } {
+  set out $::env(STAGE_DIR)
+}
 load_stage final
 set views $::env(VIEW_DIR)
 file mkdir $views
