@@ -172,9 +172,26 @@ check-floorplan-fails: build/subcarrier_cpe/place.odb
 	grep "^FAIL" build/subcarrier_cpe/check_floorplan_faults.log
 
 # OWN CHECKS
+# The own checks take the partition and the top that SIGNOFF_TOP names:
+# bagual_cpe_eco1, the frozen top with ECO 1 applied, or bagual_cpe, the
+# frozen top alone. The ECO'd top's RTL and bench are the patched copy that
+# eco/design.json names, and its results go to folders ending in _eco1.
+TOP_BUILD := build/$(SIGNOFF_TOP)
+ifeq ($(SIGNOFF_TOP),bagual_cpe)
+TOP_DESIGN := design.json
+TOP_SOURCES :=
+CHECKS_SUFFIX :=
+else ifeq ($(SIGNOFF_TOP),bagual_cpe_eco1)
+TOP_DESIGN := eco/design.json
+TOP_SOURCES := eco1-sources
+CHECKS_SUFFIX := _eco1
+else
+$(error SIGNOFF_TOP is bagual_cpe or bagual_cpe_eco1, not $(SIGNOFF_TOP))
+endif
+
 .PHONY: xcheck xcheck-fails scan-shift scan-shift-final scan-shift-fails bist-netlist check-physical check-physical-fails flat-sta flat-sta-fails
-check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
-	for level in $(LEVELS); do \
+check-physical: build/subcarrier_cpe/final.odb $(TOP_BUILD)/final.odb
+	for level in subcarrier_cpe $(SIGNOFF_TOP); do \
 	  LEVEL=$$level ODB=build/$$level/final.odb $(OPENROAD) scripts/check_physical.tcl > build/$$level/check_physical.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|INFO)" build/$$level/check_physical.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -182,13 +199,15 @@ check-physical: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
 # The physical check must fail on a top with a wide channel, SLVT cells and
 # a stretched die, and at each level on an output port wire with ten times
 # its resistance (sts_phase_x[7] at the partition, scan_out[4] at the top).
-check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
+# The top's faults edit the frozen top's placement, and the port wire is
+# stretched in the extraction of SIGNOFF_TOP.
+check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb $(TOP_BUILD)/final.odb
 	! LEVEL=bagual_cpe ODB=build/bagual_cpe/place.odb EDIT=tests/cases/physical/top_faults.tcl \
 	  $(OPENROAD) scripts/check_physical.tcl > build/bagual_cpe/check_physical_faults.log 2>&1
 	for check in slvt_area_share channel_um/ aspect_ratio; do \
 	  grep -q "^FAIL $$check" build/bagual_cpe/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
 	done
-	for fault in 'subcarrier_cpe sts_phase_x[7]' 'bagual_cpe scan_out[4]'; do \
+	for fault in 'subcarrier_cpe sts_phase_x[7]' '$(SIGNOFF_TOP) scan_out[4]'; do \
 	  set -- $$fault; \
 	  $(PYTHON) tests/cases/physical/stretch_port_wire.py build/$$1/final.spef build/$$1/port_wire_fault.spef "$$2" || exit 1; \
 	  ! LEVEL=$$1 ODB=build/$$1/final.odb SPEF=build/$$1/port_wire_fault.spef \
@@ -200,13 +219,15 @@ check-physical-fails: build/bagual_cpe/place.odb build/subcarrier_cpe/final.odb 
 
 # Flat timing, then the same sessions on the partition views, as the top's
 # sign-off reads them, and the two compared pin by pin at the boundary.
-flat-sta: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
-	mkdir -p build/flat_sta
+FLAT_DIR := build/flat_sta$(CHECKS_SUFFIX)
+flat-sta: $(TOP_BUILD)/final.odb build/subcarrier_cpe/final.odb
+	mkdir -p $(FLAT_DIR)
 	status=0; \
-	sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/flat.log 2>&1 & flat=$$!; \
-	FLAT_VIEWS=build/subcarrier_cpe/views FLAT_STA_DIR=build/flat_sta/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > build/flat_sta/views.log 2>&1 & views=$$!; \
-	wait $$flat || status=1; wait $$views; cat build/flat_sta/flat.log; \
-	$(PYTHON) scripts/boundary_agreement.py build/flat_sta build/flat_sta/views || status=1; \
+	export TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef; \
+	FLAT_STA_DIR=$(FLAT_DIR) sta -no_init -no_splash -exit scripts/flat_sta.tcl > $(FLAT_DIR)/flat.log 2>&1 & flat=$$!; \
+	FLAT_VIEWS=build/subcarrier_cpe/views FLAT_STA_DIR=$(FLAT_DIR)/views sta -no_init -no_splash -exit scripts/flat_sta.tcl > $(FLAT_DIR)/views.log 2>&1 & views=$$!; \
+	wait $$flat || status=1; wait $$views; cat $(FLAT_DIR)/flat.log; \
+	$(PYTHON) scripts/boundary_agreement.py $(FLAT_DIR) $(FLAT_DIR)/views || status=1; \
 	exit $$status
 
 # Flat timing must fail when a partition's parasitics are missing.
@@ -215,12 +236,13 @@ flat-sta-fails: build/bagual_cpe/final.odb build/subcarrier_cpe/final.odb
 	  sta -no_init -no_splash -exit scripts/flat_sta.tcl
 	grep -q "cannot run, missing build/subcarrier_cpe/missing.spef" build/flat_sta_fails/func_ss.log
 
-xcheck:
-	$(PYTHON) scripts/xcheck_reset.py
+XCHECK = $(PYTHON) scripts/xcheck_reset.py --top-design $(TOP_DESIGN) --out build/xcheck$(CHECKS_SUFFIX)
+xcheck: $(TOP_SOURCES)
+	$(XCHECK)
 
 # The reset check must fail when an output register loses its reset.
-xcheck-fails:
-	$(PYTHON) scripts/xcheck_reset.py --patch tests/cases/xcheck/output_valid_no_reset.patch --expect-fail
+xcheck-fails: $(TOP_SOURCES)
+	$(XCHECK) --patch tests/cases/xcheck/output_valid_no_reset.patch --expect-fail
 
 # The top alone, with its partitions as wires, is what the faults below edit.
 scan-shift: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
@@ -229,9 +251,9 @@ scan-shift: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat
 
 # The shift through the final netlists, the top with its partitions
-scan-shift-final: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
+scan-shift-final: build/subcarrier_cpe/final.odb $(TOP_BUILD)/final.odb
 	$(PYTHON) scripts/scan_shift.py subcarrier_cpe --stage final
-	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat --stage final
+	$(PYTHON) scripts/scan_shift.py bagual_cpe --flat --stage final --build $(TOP_BUILD)
 
 # The shift check must fail on a broken chain, a cut scan enable, a missing
 # end latch or lockup latch, a wrong lockup latch, and a segment that ends on
@@ -249,14 +271,15 @@ scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 # sign-off's bench may not do, so these runs are built here with the kit cells of
 # tb/kit_cells.sv. Both runs are always run, and any failure fails the target.
 RETEST_RUNS := bist_retest bist_retest_reset
-RETEST_DIR ?= build/bench_retest
-bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+RETEST_DIR ?= build/bench_retest$(CHECKS_SUFFIX)
+top_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_DESIGN))
 .PHONY: bench-retest
-bench-retest:
+bench-retest: $(TOP_SOURCES)
 	mkdir -p $(RETEST_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir $(RETEST_DIR)/obj \
-	  --top-module bagual_cpe_tb -o bench tb/kit_cells.sv $(call rtl_files,bagual_cpe) $(bench_files) tb/sram_fault.sv \
+	  --top-module bagual_cpe_tb -o bench tb/kit_cells.sv $(top_files) $(bench_files) tb/sram_fault.sv \
 	  > $(RETEST_DIR)/build.log 2>&1 || { tail -20 $(RETEST_DIR)/build.log; exit 1; }
 	status=0; \
 	for run in $(RETEST_RUNS); do \
@@ -270,8 +293,8 @@ bench-retest:
 	exit $$status
 
 # Memory test on the final netlists, with the stuck bits of tests/cases/bist/
-bist-netlist: build/subcarrier_cpe/final.odb build/bagual_cpe/final.odb
-	$(PYTHON) scripts/bist_netlist.py --stage final --out build/bist
+bist-netlist: build/subcarrier_cpe/final.odb $(TOP_BUILD)/final.odb
+	$(PYTHON) scripts/bist_netlist.py --stage final --top $(TOP_BUILD)/final.v --out build/bist$(CHECKS_SUFFIX)
 
 # POWER
 # The bump feed points come from the top's grid, and the IR maps from the
@@ -284,7 +307,7 @@ bumps: build/bagual_cpe/pdn.odb
 ir-maps:
 	openroad -python -exit scripts/ir_map.py build/signoff/subcarrier_cpe build/subcarrier_cpe/final.odb \
 	  doc/images/subcarrier_cpe_ir --bin 0.54 --limit 1.0
-	openroad -python -exit scripts/ir_map.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
+	openroad -python -exit scripts/ir_map.py build/signoff/$(SIGNOFF_TOP) $(TOP_BUILD)/final.odb \
 	  doc/images/bagual_cpe_ir --sources signoff/bagual_cpe.bumps.toml --bin 2 --limit 1.4
 
 # The worst bins of power and drop, with the cells in them

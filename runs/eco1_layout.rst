@@ -1,5 +1,151 @@
-ECO 1 layout trial
-==================
+ECO 1 layout trials
+===================
+
+The ECO 1 layout flow (ECO 1 layout notes) ran twice on copies of released top
+databases: on those of release 1.2.1, which the release 1.3 run will start from, and
+earlier on those of release 1.2.
+
+Trial on the release 1.2.1 databases
+-------------------------------------
+
+The build folder was a copy of the clean ``make signoff`` run of release 1.2.1 at
+``bcc6fb4`` (seventh pass record), in a worktree of ``46b6c19`` whose files were dated
+back so that make took every stage of that run as made. ``make eco1-layout THREADS=7``
+then ran the patched synthesis, the patch session, the repair session of the new
+paths, the top's four repair passes and the finish stage in 65.6 minutes. The sign-off
+run and the views followed on the result (``signoff run signoff/bagual_cpe_eco1.toml
+--record -j 8``, ``make views``), and the own checks on the changed top.
+
+.. code-block:: text
+
+   eco1: registers 3750 matched, 393 renamed, 60 changed, 15 new, 0 without a partner
+   eco1: 676 new cells legalized, largest move 10.00 um, 0 start cells moved
+   eco1: 2914 nets routed again
+   eco1_repair: 110 cells added, 33 resized, 55 moved, 206 with a new net on a pin, 2746 nets routed again
+   eco round 1: 70 cells new or changed, 1937 nets routed again
+
+The patch found the same 15 new and 60 changed registers as on release 1.2, and added
+676 cells (15 scan flops and 661 gates) where release 1.2 took 677. On this start the
+new step compare missed setup by 230.9 ps at SS, against 31.1 ps on release 1.2. Its
+launch register ``round_result[9]`` sits on a clock leaf 78 ps later than the
+controller's, and drives 18.5 fF with a 245 ps edge. The repair session took it to
+-1.0 ps on its estimates (4 slew buffers, 41 setup buffers, 36 resized cells, 32 of
+them threshold swaps) and added 65 hold buffers at FF, where the patch's rerouting had
+left 2.2 ps. On the extraction it read -17.7 ps, and the top's functional pass closed
+that with 4 buffers, 16 resized cells and 19 hold buffers. The shift passes and the
+last functional pass found nothing to repair.
+
+.. list-table:: Flow figures on each stage's extraction (ps)
+   :header-rows: 1
+
+   * - figure
+     - start (release 1.2.1)
+     - patched
+     - new paths repaired
+     - final
+   * - setup WNS at SS, func
+     - +2.2
+     - -230.9
+     - -17.7
+     - +0.1
+   * - hold WNS at FF, func
+     - +4.9
+     - +2.2
+     - +4.0
+     - +4.0
+   * - hold WNS in shift at SS, TT, FF
+     - not read
+     - not timed
+     - not timed
+     - +16.4, +10.3, +5.2
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/bagual_cpe_eco1.toml --record`` gave SIGNOFF PASS with 30 checks
+passed and antenna, rebuilt, faults and record not applicable (the first run of this
+configuration writes its record). Its figures against the release run of the frozen
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1 top
+     - changed top
+   * - setup at SS / TT / FF, func
+     - +2.2 / +151.7 / +224.8 ps
+     - +0.1 / +153.5 / +225.0 ps
+   * - hold at SS / TT / FF, func
+     - +30.6 / +17.6 / +5.1 ps
+     - +30.6 / +17.7 / +3.2 ps
+   * - hold at SS / TT / FF, shift
+     - +7.8 / +5.6 / +4.2 ps
+     - +18.2 / +10.3 / +5.2 ps
+   * - static IR drop, power on the virus
+     - 1.073%, 154.7 mW
+     - 1.074%, 154.7 mW
+   * - cells synthesized, placed
+     - 29,341, 31,262
+     - 30,046, 31,776
+   * - ``cells_added``, ``cells_moved``, ``nets_rerouted``
+     - 
+     - 833, 432, 3,797 (goals at most 1,129, 602, 5,788)
+   * - ``cells_removed``, ``cells_resized``
+     - 
+     - 319, 17
+
+The worst setup path is the frozen top's own, ``partition_bist_mode`` into
+``u_sc2/bist_mode`` at SS, which lost 2.1 ps. Its launch and capture clocks both pass
+the trunk buffers ``clock_trunk_2_0`` and ``clock_trunk_1_0``, whose nets the patch
+routed again, since the routing step takes the clock nets of every new flop and every
+cell beside a new cell. The trunk's load on ``clock_trunk_2_0`` went from 19.87 to
+19.47 fF and the delay of ``clock_trunk_1_0`` from 44.4 to 43.3 ps. The ECO's own paths
+end at +5.4 ps (``round_result[18]`` into ``rounds[2]``). Flat timing through the
+partition netlists reads every path of the changed top at +5.4 ps or more at SS, so the
+0.1 ps is the partition view's reading of that pin. It stands as positive, and is
+listed as a weakness in the integration notes.
+
+Own checks on the changed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run target by target with the default ``SIGNOFF_TOP`` on the same folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset simulation (``make xcheck``), patched RTL
+     - no control output unknown at either level; ``xcheck-fails`` fails as it must
+   * - memory retest runs (``make bench-retest``), patched RTL and bench
+     - ``bist_retest`` and ``bist_retest_reset`` pass
+   * - scan shift through the final netlists (``make scan-shift-final``)
+     - 13,921 of 13,921 scan flops on 8 chains, 15 more than the frozen top
+   * - physical checks (``make check-physical``)
+     - pass, worst output port wire 233.0 ohm, as on the frozen top
+   * - flat timing of both levels (``make flat-sta``)
+     - func setup +5.4 ps at SS, hold +5.2 ps at FF; shift hold +18.2 ps at SS and
+       +5.2 ps at FF; no view reads better than flat timing at any partition pin
+       (``boundary_agreement``, func and shift at SS and FF)
+   * - memory test on the final netlists (``make bist-netlist``)
+     - 21 of 21 runs pass; each planted stuck column fails exactly its macro
+   * - IR maps (``make ir-maps``)
+     - drawn from the sign-off run above; worst drop 1.074% at the top
+
+The views of the changed top were written by ``make views`` (exit 0). Not run on
+this folder: ``make signoff`` as one command (the sign-off run, the views and each own
+check were started one by one, and the partition's sign-off was not run again), and
+``make release``. The IR pictures of this trial were not committed; the doc pictures
+stay those of release 1.2.1.
+
+Earlier trial on the release 1.2 databases
+------------------------------------------
 
 We ran the ECO 1 layout flow (ECO 1 layout notes) on copies of the release databases
 of release 1.2: ``build/bagual_cpe/final.odb`` and ``final.spef`` of the top and the
@@ -9,7 +155,7 @@ ECO 1 RTL record). Every OpenROAD session ran on four threads under ``taskset -c
 since the top's repair passes pin eight threads for their detailed route.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +198,7 @@ The one unnamed register of the netlist (a toggle that reads itself) keeps its
 database name, since the patched name belongs to a gate there.
 
 Added cells
------------
+~~~~~~~~~~~
 
 Each added gate is named by the register buses that it feeds, from
 ``build/bagual_cpe_eco1/eco1_cells.rpt``.
@@ -86,7 +232,7 @@ few of its gates have a structural twin in the database. The 294 start gates of 
 old cones were removed.
 
 Cause and fix: setup repair of the top's pass
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the patched database the new step compare missed setup at SS:
 
@@ -118,7 +264,7 @@ repair: the nets that the patch rewired keep the start extraction, which has no 
 for their new pins. That attempt was dropped and is not in the committed script.
 
 Results
--------
+~~~~~~~
 
 ``make eco1-layout`` then ran the top's three passes and the finish stage. The
 functional pass swapped the threshold of one cell and routed 89 nets again; the shift
@@ -228,7 +374,7 @@ did not run:
            error die_area_um2: this run measured no figure die_area_um2; ...
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The bench, gate-level simulation, coverage and mutants on the patched design. The
   bench cases of ECO 1 do not exist yet (ECO 1 RTL record), and the locked goal

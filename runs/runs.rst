@@ -338,3 +338,14 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,350
      - ``eco1_layout.rst``
+   * - ECO 1 layout on the release 1.2.1 databases, at ``46b6c19``, with ``signoff run
+       --record`` (SIGNOFF PASS) and the own checks
+     - ``bagual_cpe``
+     - final
+     - +0.1
+     - 0
+     - +3.2 (func, FF), +5.2 (shift, FF)
+     - not run (incremental)
+     - 0
+     - 4,183
+     - ``eco1_layout.rst``

@@ -119,7 +119,7 @@ info_line fill_and_decap_cells $fill_cells
 set free_area [expr { $core_area - $macro_area - $partition_area }]
 if { $cell_area <= 0.0 || $free_area <= 0.0 } {
   unmeasured utilization "cell area $cell_area um2, free area $free_area um2"
-} elseif { $level eq "bagual_cpe" } {
+} elseif { $top_module eq "bagual_cpe" } {
   info_line partition_area_um2 [format %.1f $partition_area]
   info_line column_utilization [format %.3f [expr { $cell_area / $free_area }]]
 } else {
@@ -149,7 +149,7 @@ proc overlap { low high other_low other_high } {
   return [expr { min($high, $other_high) - max($low, $other_low) }]
 }
 
-if { $level eq "bagual_cpe" } {
+if { $top_module eq "bagual_cpe" } {
   if { [llength $partitions] != 4 } {
     unmeasured channels "[llength $partitions] partitions found, 4 expected"
   }
@@ -199,7 +199,7 @@ if { $level eq "bagual_cpe" } {
 }
 
 # ASPECT RATIO
-if { $level eq "bagual_cpe" } {
+if { $top_module eq "bagual_cpe" } {
   if { $die_height <= 0.0 } {
     unmeasured aspect_ratio "die height $die_height"
   } else {

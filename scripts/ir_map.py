@@ -62,6 +62,8 @@ for inst in block.getInsts():
                          box.yMax() / micron))
 
 folder = os.path.join(arguments.run, "ir")
+if not os.path.isdir(folder):
+    sys.exit("no ir folder in %s" % arguments.run)
 nets = sorted(name[:-len(".voltage.csv")] for name in os.listdir(folder) if name.endswith(".voltage.csv"))
 if not nets:
     sys.exit("no ir/NET.voltage.csv in %s" % arguments.run)

@@ -468,7 +468,7 @@ def main():
     name = arguments.level + ("_flat" if arguments.flat else "")
     if arguments.stage != "place":
         name += "_" + arguments.stage
-    if arguments.build:
+    if arguments.build and Path(arguments.build) != Path(f"build/{arguments.level}"):
         name += "_" + Path(arguments.build).name
     if arguments.edit:
         name += "_" + Path(arguments.edit).stem

@@ -195,13 +195,13 @@ def bench(level, settings, ports, seed):
 # Slang elaborates the RTL, and Yosys writes it as plain Verilog with every if
 # and case turned into multiplexers, so an unknown select gives an unknown
 # result, as it would in gates. Initial values are dropped as in synthesis.
-def elaborate(level, design, source, work):
+def elaborate(level, design, files, source, work):
     libraries = [LIBRARY_DIR / f"asap7sc7p5t_{group}_LVT_TT_nldm_{date}"
                  for group, date in [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
                                      ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]]
     libraries += [LIBRARY_DIR / f"{macro}.lib" for macro in design["macros"] if (LIBRARY_DIR / f"{macro}.lib").exists()]
     script = [f"read_liberty -lib {library}" for library in libraries]
-    script += [f"read_slang --ignore-assertions --top {level} " + " ".join(str(source / file) for file in design["files"]),
+    script += [f"read_slang --ignore-assertions --top {level} " + " ".join(str(source / file) for file in files),
                "setattr -unset init",
                f"hierarchy -check -top {level}",
                "proc",
@@ -213,18 +213,25 @@ def elaborate(level, design, source, work):
     return result.returncode == 0
 
 
-def run_level(level, patch, seed, frontend):
+# The patched copy keeps its files under build/eco1/src, so each file is
+# copied under its path from rtl/, where the paths of a patch start too.
+def tree_path(file):
+    parts = Path(file).parts
+    return str(Path(*parts[parts.index("rtl"):]))
+
+
+def run_level(level, design_file, out, patch, seed, frontend):
     settings = LEVELS[level]
-    design = json.load(open(ROOT / settings["design"]))
+    design = json.load(open(ROOT / design_file))
     name = level + ("_" + Path(patch).stem if patch else "") + ("_native" if frontend == "native" else "")
-    work = ROOT / "build/xcheck" / name
+    work = ROOT / out / name
     if work.exists():
         shutil.rmtree(work)
     source = work / "src"
-    files = design["files"]
-    for file in files:
+    files = [tree_path(file) for file in design["files"]]
+    for file, original in zip(files, design["files"]):
         (source / file).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / file, source / file)
+        shutil.copy(ROOT / original, source / file)
 
     if patch:
         result = subprocess.run(["patch", "-p1", "-d", str(source), "-i", str(ROOT / patch)],
@@ -250,7 +257,7 @@ def run_level(level, patch, seed, frontend):
         sources = [source / file for file in files]
     else:
         sources = [work / "elaborated.v"]
-        if not elaborate(level, design, source, work):
+        if not elaborate(level, design, files, source, work):
             print(f"FAIL {name}: elaboration failed, see {(work / 'elaborate.log').relative_to(ROOT)}")
             return "error"
 
@@ -261,7 +268,7 @@ def run_level(level, patch, seed, frontend):
 
     top_file = next(file for file in files if re.search(rf"^module\s+{level}\b", (source / file).read_text(), re.M))
     (work / "bench.sv").write_text(bench(level, settings, module_ports(source / top_file, level), seed))
-    models = [ROOT / file for file in design["bench"]["files"] if file.startswith("tb/models/")]
+    models = [ROOT / file for file in design["bench"]["files"] if "tb/models/" in file]
     log = work / "sim.log"
     with open(log, "w") as stream:
         compiled = subprocess.run(["iverilog", "-g2012", "-o", str(work / "sim.vvp"), "-s", "xcheck_bench",
@@ -286,7 +293,10 @@ def run_level(level, patch, seed, frontend):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("levels", nargs="*", help="subcarrier_cpe, bagual_cpe, or both when none is given")
-    parser.add_argument("--patch", help="RTL patch applied to a copy, from the repository root")
+    parser.add_argument("--top-design", default=LEVELS["bagual_cpe"]["design"],
+                        help="design file of bagual_cpe, such as eco/design.json for the patched copy")
+    parser.add_argument("--out", default="build/xcheck", help="folder of the runs")
+    parser.add_argument("--patch", help="RTL patch of rtl/, applied to a copy of the design's files")
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frontend", choices=["slang", "native"], default="slang",
@@ -297,7 +307,10 @@ def main():
     for level in levels:
         if level not in LEVELS:
             parser.error(f"unknown level {level}")
-    results = [run_level(level, arguments.patch, arguments.seed, arguments.frontend) for level in levels]
+    designs = {level: settings["design"] for level, settings in LEVELS.items()}
+    designs["bagual_cpe"] = arguments.top_design
+    results = [run_level(level, designs[level], arguments.out, arguments.patch, arguments.seed, arguments.frontend)
+               for level in levels]
     if arguments.expect_fail:
         if all(result == "fail" for result in results):
             print(f"PASS xcheck finds unknown outputs with {arguments.patch} as it should")

@@ -116,8 +116,10 @@ results are in `build/LEVEL/`.
 | `make views-subcarrier_cpe` | the partition's LEF and Liberty at ss, tt and ff, each corner in a session of its own |
 | `make final-bagual_cpe` | the top on those views, to GDS, about 1.5 hours |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
-| `make signoff` | every level to GDS, `signoff run` at the partition and then the top, and the own checks |
+| `make eco1-layout` | ECO 1 applied to a copy of the routed top, in `build/bagual_cpe_eco1/`, about 65 minutes on seven threads |
+| `make signoff` | every level to GDS, ECO 1 on the top, `signoff run` at the partition and then the changed top, the views and the own checks |
 | `make own-checks` | four-state reset simulation, scan shift, flat timing with its comparison against the partition views, BIST on the netlists, physical targets, IR maps |
+| `make signoff SIGNOFF_TOP=bagual_cpe` | the same with the frozen top alone, as released in 1.2.1 |
 | `make bench-retest` | the top bench's runs `bist_retest` and `bist_retest_reset` on the RTL, in which one macro fails a memory test and must pass the next |
 | `make ir-hot-spots` | the worst bins of power and static drop at both levels, with the cells in them |
 
@@ -155,11 +157,17 @@ exited 2 on one own check, the partition views reading `in_ready` hold at SS up 
 2.1 ps better than flat timing (`runs/sixth_pass.rst`).
 
 ECO 1, the step limit of a tracking round (`ACQ.track_limit`, `STATE.rejected`), is
-under way and not released. Its change is a patch set in `eco/` that `make
-eco1-sources` applies to a copy of `rtl/`, `tb/` and `model/` in the build folder, and
-`make eco1-layout` applies it to a copy of the routed top (`doc/eco1.rst`,
-`runs/eco1_rtl.rst`, `runs/eco1_layout.rst`). It was tried on copies of the release 1.2
-databases only, and no `make signoff` has yet run with it.
+not released yet. Its change is a patch set in `eco/` that `make eco1-sources` applies
+to a copy of `rtl/`, `tb/` and `model/` in the build folder, and `make eco1-layout`
+applies it to a copy of the routed top (`doc/eco1.rst`, `runs/eco1_rtl.rst`,
+`runs/eco1_layout.rst`). `make signoff` and `make release` now sign off the partition
+and this changed top. On copies of the release 1.2.1 databases the ECO added 833
+cells, counted 432 as moved (392 of them renamed registers) and routed 3,797 nets
+again, and `signoff run signoff/bagual_cpe_eco1.toml` gave SIGNOFF PASS with setup
++0.1 ps at SS (2.1 ps below the release, on the frozen `bist_mode` path into `u_sc2`)
+and hold +3.2 ps at FF. Release 1.3 waits for one clean `make signoff` and `make
+release` with the ECO. The trial's routed top is
+[doc/images/bagual_cpe_eco1_routed.png](doc/images/bagual_cpe_eco1_routed.png).
 
 Release 1.1 (commit `c2f6ef9`, databases of `make signoff` at `1906959`) was not
 signed off: its top failed hold in shift mode at 15 ring inputs (24.2 ps at SS).
@@ -171,4 +179,6 @@ Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
 checks and no stated margins; the partition views' margins rest on two top builds on
 one partition build; the views read input hold 10 to 25 ps worse than flat timing;
-only `capture_stall` checks the capture writer's turn and the load cycle.
+only `capture_stall` checks the capture writer's turn and the load cycle; ECO 1 leaves
+the top's worst setup path at +0.1 ps, since its routing step routes clock trunk nets
+again.
