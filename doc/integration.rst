@@ -866,7 +866,7 @@ These are not rows of the pending list.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.
 * ECO 1 on the release 1.2.1 top (ECO 1 layout trials) left the top's worst setup path,
   ``partition_bist_mode`` into ``u_sc2/bist_mode`` at SS, at +0.1 ps, 2.1 ps below the
-  release, because the routing step of the patch routes again the clock nets of new
-  flops and of the cells beside them, trunk nets included. The ECO's own paths end at
-  +5.4 ps. The ECO's configuration has no planted fault of its own, since the top's
+  release, which the patch session lost, with the clock trunk's wires changed (ECO 1
+  layout trials). Flat timing reads the changed top at +5.4 ps or more, and the ECO's own
+  paths end at +5.4 ps. The ECO's configuration has no planted fault of its own, since the top's
   fault patches apply to the frozen RTL.

@@ -102,10 +102,14 @@ top:
 
 The worst setup path is the frozen top's own, ``partition_bist_mode`` into
 ``u_sc2/bist_mode`` at SS, which lost 2.1 ps. Its launch and capture clocks both pass
-the trunk buffers ``clock_trunk_2_0`` and ``clock_trunk_1_0``, whose nets the patch
-routed again, since the routing step takes the clock nets of every new flop and every
-cell beside a new cell. The trunk's load on ``clock_trunk_2_0`` went from 19.87 to
-19.47 fF and the delay of ``clock_trunk_1_0`` from 44.4 to 43.3 ps. The ECO's own paths
+the trunk buffers ``clock_trunk_2_0`` and ``clock_trunk_1_0``, whose wires differ in
+the final database: the load on ``clock_trunk_2_0`` went from 19.87 to 19.47 fF and the
+delay of ``clock_trunk_1_0`` from 44.4 to 43.3 ps. The flow read the path at +2.19 ps
+on the start, -1.04 ps after the patch session and +0.10 ps at the end. A second patch
+session, a trial not committed, that routed again only the signal nets of the cells beside new ones, and no
+clock net but those of the new flops, read it at -1.16 ps, so the neighbour rule is not
+the cause. The new flops' clock pins and the detailed router's own rip-up of nearby
+wires remain as causes, and neither was separated further. The ECO's own paths
 end at +5.4 ps (``round_result[18]`` into ``rounds[2]``). Flat timing through the
 partition netlists reads every path of the changed top at +5.4 ps or more at SS, so the
 0.1 ps is the partition view's reading of that pin. It stands as positive, and is

@@ -180,5 +180,5 @@ columns only, one in each of the 13 macros; the top's own timing views carry no 
 checks and no stated margins; the partition views' margins rest on two top builds on
 one partition build; the views read input hold 10 to 25 ps worse than flat timing;
 only `capture_stall` checks the capture writer's turn and the load cycle; ECO 1 leaves
-the top's worst setup path at +0.1 ps, since its routing step routes clock trunk nets
-again.
+the top's worst setup path at +0.1 ps, lost in its patch session, where the clock
+trunk's wires changed.
