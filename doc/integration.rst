@@ -829,18 +829,18 @@ read no pin better (constraints document, Stated margins).
 Open items
 ----------
 
-Release 1.2.1 is signed off at commit ``bcc6fb4``. ``make signoff`` from a clean clone
-of that commit gave SIGNOFF PASS at both levels, wrote the views and passed every own
-check in one command that exited 0, and ``signoff run --release`` then passed at both
-levels on its databases (``make release``). The pending list is empty. The views'
-comparison with flat timing, which release 1.2 failed at six ``in_ready`` hold checks,
-passes at every pin (Timing models at the partition pins).
+Release 1.3 is signed off at commit ``ac7a43a``: release 1.2.1 with ECO 1 (ECO 1
+layout notes). ``make signoff`` from a clean clone of that commit gave SIGNOFF PASS at
+the partition and at the top with ECO 1, wrote the views and passed every own check in
+one command that exited 0, and ``signoff run --release`` then passed at both levels on
+its databases (``make release``). The pending list is empty. The views' comparison
+with flat timing passes at every pin (Timing models at the partition pins).
 
-Worst slacks of that run, from sign-off: at the top, setup +2.2 ps at SS and hold
-+5.1 ps at FF in ``func``, hold +7.8 / +5.6 / +4.2 ps at SS / TT / FF in ``shift``; at
-the partition, setup +15.4 ps at SS and hold +5.2 ps at FF in both modes. Static IR
-drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition and 154.7 mW for
-the whole block on the power virus.
+Worst slacks of that run, from sign-off: at the top with ECO 1, setup +0.1 ps at SS and
+hold +3.2 ps at FF in ``func``, hold +18.2 / +10.3 / +5.2 ps at SS / TT / FF in
+``shift``; at the partition, setup +15.4 ps at SS and hold +5.2 ps at FF in both modes.
+Static IR drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition and
+154.7 mW for the whole block on the power virus.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -864,7 +864,8 @@ These are not rows of the pending list.
   hold about 10 to 25 ps worse than flat timing, so the top repairs hold at those pins
   harder than it needs to.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.
-* ECO 1 on the release 1.2.1 top (ECO 1 layout trials) left the top's worst setup path,
+* ECO 1 on the release 1.2.1 top (ECO 1 layout trials, and the same in the run of
+  release 1.3) left the top's worst setup path,
   ``partition_bist_mode`` into ``u_sc2/bist_mode`` at SS, at +0.1 ps, 2.1 ps below the
   release, which the patch session lost, with the clock trunk's wires changed (ECO 1
   layout trials). Flat timing reads the changed top at +5.4 ps or more, and the ECO's own

@@ -2,7 +2,7 @@ ECO 1 layout trials
 ===================
 
 The ECO 1 layout flow (ECO 1 layout notes) ran twice on copies of released top
-databases: on those of release 1.2.1, which the release 1.3 run will start from, and
+databases: on those of release 1.2.1, from which the release 1.3 run started (eighth pass record), and
 earlier on those of release 1.2.
 
 Trial on the release 1.2.1 databases

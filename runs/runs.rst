@@ -349,3 +349,15 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,183
      - ``eco1_layout.rst``
+   * - release 1.3: ``make signoff`` at ``ac7a43a`` from a clean clone (SIGNOFF PASS at
+       both levels, every own check passing), then ``make release`` (``--release``
+       PASS at both levels)
+     - ``bagual_cpe`` with ECO 1
+     - final
+     - +0.1
+     - 0
+     - +3.2 (func, FF), +5.2 (shift, FF)
+     - not run (incremental)
+     - 0
+     - 4,183
+     - ``eighth_pass.rst``

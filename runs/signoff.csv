@@ -27,6 +27,34 @@ bagual_cpe,setup_slack_ns,0.002188
 bagual_cpe,synth_cells,29341
 bagual_cpe,timed_endpoints,14518
 bagual_cpe,wire_length_um,230585
+bagual_cpe_eco1,bench_estimator_and_matcher_busy_fraction,0.756
+bagual_cpe_eco1,bench_fft_busy_fraction,0.6191
+bagual_cpe_eco1,bench_latency_cycles,73
+bagual_cpe_eco1,bench_matcher_busy_fraction,0.1369
+bagual_cpe_eco1,bench_sc0_derotator_operand_fraction,1
+bagual_cpe_eco1,bench_sc0_lane_operand_fraction,1
+bagual_cpe_eco1,bench_sc1_derotator_operand_fraction,1
+bagual_cpe_eco1,bench_sc1_lane_operand_fraction,1
+bagual_cpe_eco1,bench_sc2_derotator_operand_fraction,1
+bagual_cpe_eco1,bench_sc2_lane_operand_fraction,1
+bagual_cpe_eco1,bench_sc3_derotator_operand_fraction,1
+bagual_cpe_eco1,bench_sc3_lane_operand_fraction,1
+bagual_cpe_eco1,bench_symbols_per_cycle,32
+bagual_cpe_eco1,bench_virus_end_ns,81750.2
+bagual_cpe_eco1,bench_virus_start_ns,1580.6
+bagual_cpe_eco1,cell_area_um2,4183.37
+bagual_cpe_eco1,core_area_um2,60932.7
+bagual_cpe_eco1,die_area_um2,63103.2
+bagual_cpe_eco1,excepted_endpoints,881
+bagual_cpe_eco1,exceptions,22
+bagual_cpe_eco1,hold_slack_ns,0.003248
+bagual_cpe_eco1,max_delays_ns,0.888888
+bagual_cpe_eco1,period_ns,0.888888
+bagual_cpe_eco1,power_mw,154.748
+bagual_cpe_eco1,setup_slack_ns,9.9e-05
+bagual_cpe_eco1,synth_cells,30046
+bagual_cpe_eco1,timed_endpoints,14563
+bagual_cpe_eco1,wire_length_um,236148
 subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74

@@ -9,11 +9,13 @@ subcarriers share: a raised-power FFT frequency estimator, a frame-header matche
 settles the frequency and quadrant ambiguity, the configuration ring station and a
 memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
 
-![Routed top bagual_cpe](doc/images/bagual_cpe_routed.png)
+![Routed top bagual_cpe with ECO 1](doc/images/bagual_cpe_eco1_routed.png)
 
-The routed top (286.4 x 220.3 um) of `make signoff` at `bcc6fb4`: the four partitions
-stacked on the west, the east column with the top's logic, the capture stack and the
-FFT and spectrum stack. The routed partition of the same run is in
+The routed top (286.4 x 220.3 um) with ECO 1 of `make signoff` at `ac7a43a`: the four
+partitions stacked on the west, the east column with the top's logic, the capture stack
+and the FFT and spectrum stack. The frozen top before the ECO, the same database as in
+release 1.2.1, is in [doc/images/bagual_cpe_routed.png](doc/images/bagual_cpe_routed.png),
+and the routed partition in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
 The RTL was frozen at commit `0e876a0`. Since then it changed three times, each for
@@ -21,19 +23,28 @@ a failing run: the partition's port stages register `in_valid` and `in_data` at 
 west edge and keep `out_ready` away from clock-gate enables, the output queue's select
 is held in eight copies of 16 bits each, and the estimator's clock gates stay on for
 one cycle after a memory test, so that the next test clears its fail flags. Pin
-timing, handshake and latency are unchanged.
+timing, handshake and latency are unchanged. ECO 1 (the step limit of a tracking round)
+does not change `rtl/`: it is a patch set in `eco/`, applied to a copy of the RTL and
+to a copy of the routed top.
 
-**Release 1.2.1 is the current signed-off release, at commit `bcc6fb4`.** One `make
--j2 signoff THREADS=7 SIGNOFF_JOBS=7` from a clean clone of that commit, with an empty
-build folder, built both levels to GDS, gave **SIGNOFF PASS** at the partition (29
-checks) and at the top (30 checks), wrote the views and ran every own check, all in
-that one command, and exited 0 (`runs/seventh_pass.rst`). `make release` then gave
-`signoff run --release` **PASS** at the partition (30 checks) and at the top (31
-checks) on its databases. Only records changed after that commit. Release 1.2 at
-`85ba775` is the previous signed-off release.
+**Release 1.3 is the current signed-off release, at commit `ac7a43a`.** It is release
+1.2.1 with ECO 1, the step limit of a tracking round (`ACQ.track_limit`,
+`STATE.rejected`), applied to the routed top as a patch and a layout stage; the
+partition does not change. One `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` from a clean
+clone of that commit, with an empty build folder, built both levels to GDS, applied
+the ECO, gave **SIGNOFF PASS** at the partition (29 checks) and at the changed top
+(30 checks), wrote the views and ran every own check, all in that one command,
+and exited 0 (`runs/eighth_pass.rst`). `make release` then gave `signoff run
+--release` **PASS** at the partition (30 checks) and at the changed top
+(31 checks) on its databases. Only records changed after that commit. Release
+1.2.1 at `bcc6fb4`, the frozen top, is the previous signed-off release.
 
+- ECO 1 added 833 cells, counted 432 as moved (392 of them renamed registers) and
+  routed 3,797 nets again, within its goals of 1,129, 602 and 5,788.
 - Setup and hold are positive in both modes at SS, TT and FF at both levels (table
-  below and `runs/seventh_pass.rst`).
+  below and `runs/eighth_pass.rst`). The changed top's setup at SS is +0.1 ps, on the
+  frozen `bist_mode` path into `u_sc2`, 2.1 ps below release 1.2.1 (weaknesses
+  below).
 - The partition views take hold values and the early arcs of combinational paths at a
   sharp edge, and each check value its own pin's derate correction. No view reads
   better than flat timing at any partition pin, in either mode at SS or FF
@@ -47,35 +58,35 @@ open items of `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from `make signoff` at `bcc6fb4`, sign-off and own checks alike, unless the
-last column says otherwise. Sign-off figures are recorded in `runs/signoff.csv`.
+Figures come from `make signoff` at `ac7a43a`, sign-off and own checks alike, unless the
+last column says otherwise; at the top they are those of the top with ECO 1. Sign-off figures are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +15.4 ps at the partition, +2.2 ps at the top | `signoff run` at each level |
-| hold at FF, functional | >= 0 | +5.2 ps at the partition, +5.1 ps at the top | same |
-| hold in shift mode | >= 0 | +19.8 / +12.6 / +5.2 ps at SS / TT / FF at the partition, +7.8 / +5.6 / +4.2 ps at the top | same |
-| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/seventh_pass.rst`) | same |
-| flat timing across both levels | >= 0 | func setup +15.4 ps at SS, hold +5.2 ps at FF; shift hold +7.8 ps at SS and +4.2 ps at FF | own checks (flat-sta) |
-| partition views against flat timing | no view better than flat at any pin | none better, in `func` and `shift` at SS and FF (`in_ready` hold at SS at least 5.8 ps worse) | same |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +15.4 ps at the partition, +0.1 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +5.2 ps at the partition, +3.2 ps at the top | same |
+| hold in shift mode | >= 0 | +19.8 / +12.6 / +5.2 ps at SS / TT / FF at the partition, +18.2 / +10.3 / +5.2 ps at the top | same |
+| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/eighth_pass.rst`) | same |
+| flat timing across both levels | >= 0 | func setup +5.4 ps at SS, hold +5.2 ps at FF; shift hold +18.2 ps at SS and +5.2 ps at FF | own checks (flat-sta) |
+| partition views against flat timing | no view better than flat at any pin | none better, in `func` and `shift` at SS and FF (`in_ready` hold at SS at least 5.7 ps worse) | same |
 | output port wires of both levels | at most 400 ohm from driver to pin | worst 286.4 ohm at the partition (`rp_data[15]`), 233.0 ohm at the top (`sc1_out_data[57]`) | `scripts/check_physical.tcl` |
-| port-register skew | sign-off's limit at each level | 22.9 ps at the partition, 23.3 ps (functional) and 110.9 ps (shift, limit 500 ps) at the top, all within it | `signoff run` (clocks) |
-| clock slew | <= 60 ps at TT | at most 35.8 ps at the partition, 36.1 ps at the top | `signoff run` |
-| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 39.0 ps) | top `signoff run` (electrical) |
+| port-register skew | sign-off's limit at each level | 22.9 ps at the partition, 22.5 ps (functional) and 101.3 ps (shift, limit 500 ps) at the top, all within it | `signoff run` (clocks) |
+| clock slew | <= 60 ps at TT | at most 35.8 ps at the partition, 36.2 ps at the top | `signoff run` |
+| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 39.5 ps) | top `signoff run` (electrical) |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
 | partition utilization | 56% | 58.1% routed, without fill | flow report of the ECO stage |
 | die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
 | top aspect ratio and channels | about 1.3, channels <= 10 um | aspect ratio 1.300, 8.64 um between partitions | `scripts/check_physical.tcl` |
-| SLVT share | <= 32% | 0.4% of cells (0.3% of cell area) at the partition, 0.3% (0.2%) at the top | `scripts/check_physical.tcl` |
+| SLVT share | <= 32% | 0.4% of cells (0.3% of cell area) at the partition, 0.4% (0.3%) at the top | `scripts/check_physical.tcl` |
 | static IR drop at virus power | partition 1.0%, top 1.4% | 0.65% and 1.07% | `signoff run` (ir) |
 | power on the power virus | the plan estimates 150 to 250 mW | 31.5 mW a partition, 154.7 mW for the whole | `signoff run` (power) |
-| scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,906 through the whole block | `make scan-shift-final` |
+| scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,921 through the whole block | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
 | memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
-| equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,784 of 3,784 register next states proved equal to the RTL; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
-| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,341 synthesized, 37,881 and 31,262 placed, 159,743 logic cells in all | `signoff run` (size, placement, levels) |
+| equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,799 of 3,799 register next states proved equal to the RTL with ECO 1; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
+| cells | partition 48,000, top 30,000 (planned) | 35,726 and 30,046 synthesized, 37,881 and 31,776 placed, 160,463 logic cells in all | `signoff run` (size, placement, levels) |
 
 ## Using the repository
 
@@ -132,42 +143,35 @@ results are in `build/LEVEL/`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: what chip integration needs, views, and the open items.
 - `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
-  full run, that of release 1.2.1, is in `runs/seventh_pass.rst`, the power virus in `runs/power_virus.rst` and
+  full run, that of release 1.3, is in `runs/eighth_pass.rst`, the power virus in `runs/power_virus.rst` and
   the IR hot spots in `runs/ir_hot_spots.rst`.
 
 ## Release
 
-Release 1.2.1 is signed off at commit `bcc6fb4`: `make signoff` from a clean clone of
-that commit gave SIGNOFF PASS at both levels and passed every own check in one command
-that ran to its end and exited 0, and `make release` (`signoff run --release`) passed
-at both levels on its databases. The GDS, LEF, Liberty, netlists, SPEF and SDC for
-hand-off are those that `make views` writes to `build/views/` in that run; `make
-signoff` at `bcc6fb4` rebuilds them. The routed pictures and IR maps above come from
-it.
+Release 1.3 is signed off at commit `ac7a43a`: `make signoff` from a clean clone of
+that commit gave SIGNOFF PASS at the partition and at the top with ECO 1 and passed
+every own check in one command that ran to its end and exited 0, and `make release`
+(`signoff run --release`) passed at both levels on its databases. The GDS, LEF,
+Liberty, netlists, SPEF and SDC for hand-off are those that `make views` writes to
+`build/views/` in that run, the top's from its database with ECO 1 under the top's own
+names; `make signoff` at `ac7a43a` rebuilds them. The routed pictures above and the IR
+maps in `doc/images/` come from it.
 
-Closed in this release: the partition views take hold values and combinational early
-arcs at a sharp edge and each check value its own pin's derate correction, with stated
-margins only on six output setup groups (4 to 9 ps), each measured on two top builds;
-the top's output buffers stand at their pins, with every output port wire of both
-levels bounded at 400 ohm; the ECO stage runs a second `shift` pass for a repair that
-met its margin on estimates and missed on the extraction. `signoff/pending` is empty.
-
-Release 1.2 (commit `85ba775`) was the first signed-off release. Its `make signoff`
-exited 2 on one own check, the partition views reading `in_ready` hold at SS up to
-2.1 ps better than flat timing (`runs/sixth_pass.rst`).
-
-ECO 1, the step limit of a tracking round (`ACQ.track_limit`, `STATE.rejected`), is
-not released yet. Its change is a patch set in `eco/` that `make eco1-sources` applies
+Closed in this release: ECO 1, the step limit of a tracking round (`ACQ.track_limit`,
+`STATE.rejected`). Its change is a patch set in `eco/` that `make eco1-sources` applies
 to a copy of `rtl/`, `tb/` and `model/` in the build folder, and `make eco1-layout`
-applies it to a copy of the routed top (`doc/eco1.rst`, `runs/eco1_rtl.rst`,
-`runs/eco1_layout.rst`). `make signoff` and `make release` now sign off the partition
-and this changed top. On copies of the release 1.2.1 databases the ECO added 833
-cells, counted 432 as moved (392 of them renamed registers) and routed 3,797 nets
-again, and `signoff run signoff/bagual_cpe_eco1.toml` gave SIGNOFF PASS with setup
-+0.1 ps at SS (2.1 ps below the release, on the frozen `bist_mode` path into `u_sc2`)
-and hold +3.2 ps at FF. Release 1.3 waits for one clean `make signoff` and `make
-release` with the ECO. The trial's routed top is
-[doc/images/bagual_cpe_eco1_routed.png](doc/images/bagual_cpe_eco1_routed.png).
+applies it to a copy of the routed frozen top (`doc/eco1.rst`, `runs/eco1_rtl.rst`,
+`runs/eco1_layout.rst`); the frozen top's RTL and scripts are unchanged, and `make
+signoff SIGNOFF_TOP=bagual_cpe` still rebuilds and signs off release 1.2.1's top. In
+the release run the partition and the frozen top came out the same as in the run of
+release 1.2.1, and the ECO added 833 cells, counted 432 as moved (392 of them renamed
+registers) and routed 3,797 nets again; `signoff run signoff/bagual_cpe_eco1.toml`
+gave setup +0.1 ps at SS and hold +3.2 ps at FF. `signoff/pending` is empty.
+
+Release 1.2.1 (commit `bcc6fb4`) is the frozen top alone, signed off the same way
+(`runs/seventh_pass.rst`). Release 1.2 (commit `85ba775`) was the first signed-off
+release. Its `make signoff` exited 2 on one own check, the partition views reading
+`in_ready` hold at SS up to 2.1 ps better than flat timing (`runs/sixth_pass.rst`).
 
 Release 1.1 (commit `c2f6ef9`, databases of `make signoff` at `1906959`) was not
 signed off: its top failed hold in shift mode at 15 ring inputs (24.2 ps at SS).
@@ -181,4 +185,4 @@ checks and no stated margins; the partition views' margins rest on two top build
 one partition build; the views read input hold 10 to 25 ps worse than flat timing;
 only `capture_stall` checks the capture writer's turn and the load cycle; ECO 1 leaves
 the top's worst setup path at +0.1 ps, lost in its patch session, where the clock
-trunk's wires changed.
+trunk's wires changed; the ECO 1 configuration has no planted fault of its own.
