@@ -87,6 +87,7 @@ last column says otherwise; at the top they are those of the top with ECO 1. Sig
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,799 of 3,799 register next states proved equal to the RTL with ECO 1; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
 | cells | partition 48,000, top 30,000 (planned) | 35,726 and 30,046 synthesized, 37,881 and 31,776 placed, 160,463 logic cells in all | `signoff run` (size, placement, levels) |
+| ECO 1 at the top | goals: cells added <= 1,129, moved <= 602, nets rerouted <= 5,788; ports, pins, pin order and outline frozen | 833 cells added, 432 moved (392 renamed registers), 3,797 nets rerouted, 319 removed, 17 resized; nothing frozen changed; sign-off setup at SS +2.2 ps before, +0.1 ps after, hold at FF +5.1 ps before, +3.2 ps after, shift hold at FF +4.2 ps before, +5.2 ps after | `signoff run` (goals, frozen) on `signoff/bagual_cpe_eco1.toml` |
 
 ## Using the repository
 
