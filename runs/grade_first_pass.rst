@@ -218,18 +218,16 @@ the partition inputs that missed hold, and routed 4,026 nets again. It ran for
    after: func setup WNS 186.7 ps, hold WNS 0.9 ps at ff
 
 The ``in_valid`` paths have nothing left on the top's side to repair, as read after
-the tree. The shift sessions of the ECO stage were running when this record was
-written, so the top's final stage and sign-off of the first pass are not recorded
-here.
+the tree. The first shift session then changed 117 cells, delay cells in front of
+the ring station's inputs among them, and took shift hold from -72.7 / -52.7 / -41.3 ps
+to +7.1 / +6.1 / +4.6 ps at SS / TT / FF. The shift check session was interrupted, and
+the top's final stage and sign-off of the first pass were not run, since the second
+pass replaced its partition.
 
 Second pass
 -----------
 
-At ``92b3e9b``, in a checkout of its own, the partition with the two fixes above
-reached the route stage at +1.0 ps of setup at SS on the extraction and +2.7 ps of
-hold at FF (first pass -12.7 and +4.9 ps), with its ``in_valid`` path no longer among
-the worst. Its ECO stage, views and the top on them were running when this record was
-written.
+The second pass, with the two fixes above, is recorded in ``runs/grade_second_pass.rst``.
 
 Not run in this pass: the own checks at the grade (flat timing, scan shift, memory
 test on the netlists, IR maps, physical checks of the top), the top's sign-off, and

@@ -392,6 +392,27 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,743
      - ``grade_first_pass.rst``
+   * - 1.2 GHz grade, second pass at ``92b3e9b``, ``signoff run`` (SIGNOFF PASS, 30
+       checks); utilization 0.591 over the project's band
+     - ``subcarrier_cpe_1200``
+     - final
+     - +8.6
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 4,737
+     - ``grade_second_pass.rst``
+   * - 1.2 GHz grade, third pass (HB1xp67 free at the grade)
+     - ``subcarrier_cpe_1200``
+     - route
+     - +6.1
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 4,731
+     - ``grade_second_pass.rst``
 
 Releases
 --------

@@ -62,20 +62,21 @@ The grade's targets are those of the 1.125 GHz grade at 833.3 ps, with the symbo
 budgets at 45% and 40% of the period, and the grade's own IR targets of 0.90% at the
 partition and 1.26% at the top inside the specification's 1.0% and 1.4%. It is not
 signed off. The placement trial closed setup at SS on placement wires at both levels
-(`runs/grade_trial.rst`), and the first pass (`runs/grade_first_pass.rst`) gave:
+(`runs/grade_trial.rst`). The first pass (`runs/grade_first_pass.rst`) missed the
+partition's VSS drop and the top's `in_valid` pins. The second pass
+(`runs/grade_second_pass.rst`) mended both and gave:
 
-| target | specification | first pass | run |
+| target | specification | second pass | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps | 833.3 ps | setup +4.4 ps at the partition; at the top the four `in_valid` pins miss after the tree (-28.3 ps at the worst on estimates, -3.9 ps on the routed extraction), every other endpoint passes | `signoff run` at the partition, the top's flow reports |
-| hold at FF, both modes | >= 0 | +7.7 ps `func`, +7.4 ps `shift` at the partition | `signoff run` |
-| static IR drop at virus power | 1.0% (target 0.90%) at the partition | 0.766% VDD, 1.030% VSS, in the delay-line corridor | `signoff run` (ir) |
+| core clock at SS, 5% OCV, 27 ps | 833.3 ps | setup +8.6 ps at the partition; at the top +21.0 ps on the routed extraction before its ECO stage | `signoff run` at the partition, the top's flow reports |
+| hold at FF, both modes | >= 0 | +7.0 ps `func`, +5.9 ps `shift` at the partition | `signoff run` |
+| static IR drop at virus power | 1.0% (target 0.90%) at the partition | 0.628% VDD, 0.748% VSS | `signoff run` (ir) |
 | power on the power virus | | 34.1 mW a partition | `signoff run` (power) |
-| SLVT share | <= 32% | 1.8% of cell area at the partition | `scripts/check_physical.tcl` |
-| footprint | release 1.3's outline, pins and macro places | ports, pins, pin order and outline unchanged at the partition (`frozen`), die, core, pins and both macros in place (`scripts/compare_footprint.tcl` on the final partition) | `signoff run` (frozen) |
+| partition utilization | 56%, the project's band 0.53 to 0.59 | **0.591** after the ECO stage, over the band | flow report of the ECO stage |
+| footprint | release 1.3's outline, pins and macro places | ports, pins, pin order and outline unchanged at the partition | `signoff run` (frozen) |
 
-The second pass keeps the partition's clock cells clear of the corridor's rail ends
-and asks the partition's `in_valid` paths for 40 ps beyond their budget, for the
-top's clock derates.
+The partition signed off (SIGNOFF PASS, 30 checks). A third pass frees the HB1xp67
+delay cell at the grade's partition, for its utilization (0.585 after routing).
 
 ## Using the repository
 
