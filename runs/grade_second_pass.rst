@@ -221,8 +221,8 @@ Fix for the third pass: the grade's layout stages free HB1xp67
 (``flow/subcarrier_cpe_1200.tcl``), and synthesis keeps the kit's list. The level
 settings are the grade's alone, so no stage input of the 1.125 GHz grade changes.
 
-Third pass, partition through routing
--------------------------------------
+Third pass, partition
+---------------------
 
 With HB1xp67 free in every layout stage, the placer's own repair also takes it as its
 smallest buffer, 1,195 times in global placement. Its timing stays as before:
@@ -259,3 +259,93 @@ After routing, 1,590 HB1xp67 cells are hold buffers and 1,445 are the placer's a
 repairs' buffers. We note that a delay cell on a data path has a weak drive and a
 steep slew. Each such path is timed at SS, TT and FF like any other, and the grade's
 slew limit holds for it.
+
+The third pass ran from a checkout of ``107fd7b``'s flow files, ``make GRADE=1200
+views-subcarrier_cpe_1200 THREADS=5`` and then ``make GRADE=1200
+signoff-subcarrier_cpe_1200 SIGNOFF_JOBS=3``. The ECO stage changed eight cells in its
+functional session and none in the others, and ended at +6.0 ps of setup at SS and
++5.5 ps of hold at FF. Sign-off passed, 30 checks, and ``scripts/check_physical.tcl``
+on the final database passed the utilization band:
+
+::
+
+   SIGNOFF PASS subcarrier_cpe_1200: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS utilization 0.586
+   PASS slvt_area_share 0.017
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - second pass
+   * - setup at SS / TT / FF, ``func``
+     - +6.0 / +93.0 / +124.0 ps
+     - +8.6 / +92.4 / +121.0 ps
+   * - hold at SS / TT / FF, ``func``
+     - +24.6 / +14.0 / +5.5 ps
+     - +27.9 / +16.7 / +7.0 ps
+   * - hold at SS / TT / FF, ``shift``
+     - +21.9 / +13.7 / +5.5 ps
+     - +13.3 / +10.6 / +5.9 ps
+   * - port-register skew, clock slew at TT
+     - 19.1 ps, 44.5 ps
+     - 22.0 ps, 53.0 ps
+   * - power on the virus
+     - 33.6 mW
+     - 34.1 mW
+   * - static drop, VDD / VSS
+     - 0.688% / 0.516%, both at ``clock_macro_1`` (94.93, 18.6 to 18.9)
+     - 0.628% / 0.748%
+   * - cells, SLVT share of cell area
+     - 38,895, 1.7%
+     - 38,893, 1.6%
+   * - utilization (``scripts/check_physical.tcl``)
+     - 0.586
+     - 0.591
+
+Sign-off's ``electrical`` check passed, so the slew limit held on every path through a
+delay cell.
+
+Third pass, top
+~~~~~~~~~~~~~~~
+
+The top on this partition's views reached +0.8 ps of setup at SS on the routed
+extraction (second pass +21.0 ps) and -1.0 ps of hold at FF, at ``u_sc2/out_ready``.
+Its worst setup endpoints are the partition pins that the top drives from its own
+registers and ports:
+
+::
+
+   g_partition[0].u_distribution.partition_rst_n$_DFF_P_/QN  u_sc0/rst_n       0.76
+   sc3_out_ready (input)                                     u_sc3/out_ready   5.18
+
+The views' setup values at SS show why. Against the second pass, ``out_ready`` needs
+28 ps more inside the partition (-57.5 against -90.0 ps), ``rst_n`` 28 to 45 ps more
+and ``scan_in[5]`` 19 to 38 ps more, while ``in_valid`` needs 18 ps less. The
+partition meets its budgets on all of them, but the top's clock derates that the
+first pass found on ``in_valid`` fall on these pins too, and the second pass's
+partition had left them room by chance. The fanout tree of ``out_ready`` shows the
+cause: in the third pass it holds three HB1xp67 cells that the placer's repair took as
+buffers, where the second pass had ``BUFx2`` cells.
+
+The top's ECO stage then stopped in its functional session, inside setup repair on
+``u_sc0/scan_in[5]`` after slew buffers in front of it:
+
+::
+
+   [ERROR GRT-0013] Net net531 is not present in FastRouteCore structures when trying to merge with net net4334
+   Error: eco.tcl, 312 GRT-0013
+
+Fix for the next pass: HB1xp67 serves hold repair alone. The partition trial with it
+free only there gave 4,717.4 um2 after the tree (0.584), so the band should still
+hold. That needs the stage scripts to free the cell around their hold repair, which
+changes stage inputs of the 1.125 GHz grade, so release 1.3 must then be shown by a
+clean ``make signoff`` at the default grade. The top's ``GRT-0013`` stop is a tool
+error and is not yet understood; it is open.
+
+The second pass's top went on through its ECO stage on the second pass's partition.
+Its functional session changed 275 cells and ended at +6.9 ps of setup at SS and
++4.9 ps of hold at FF, and its shift sessions were running when this record was
+written. The own checks of the grade were not run on any pass.
+

@@ -403,15 +403,16 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,737
      - ``grade_second_pass.rst``
-   * - 1.2 GHz grade, third pass (HB1xp67 free at the grade)
+   * - 1.2 GHz grade, third pass (HB1xp67 free at the grade), ``signoff run``
+       (SIGNOFF PASS, 30 checks)
      - ``subcarrier_cpe_1200``
-     - route
-     - +6.1
+     - final
+     - +6.0
      - 0
-     - +0.7
+     - +5.5 (FF)
      - 0
      - 0
-     - 4,731
+     - 4,689
      - ``grade_second_pass.rst``
 
 Releases

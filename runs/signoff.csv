@@ -79,15 +79,15 @@ subcarrier_cpe_1200,bench_steady_start_ns,69
 subcarrier_cpe_1200,bench_symbols_per_cycle,8
 subcarrier_cpe_1200,bench_virus_end_ns,1715.1
 subcarrier_cpe_1200,bench_virus_start_ns,68.8
-subcarrier_cpe_1200,cell_area_um2,4736.82
+subcarrier_cpe_1200,cell_area_um2,4689.42
 subcarrier_cpe_1200,core_area_um2,8641.74
 subcarrier_cpe_1200,die_area_um2,8894.03
 subcarrier_cpe_1200,excepted_endpoints,0
 subcarrier_cpe_1200,exceptions,3
-subcarrier_cpe_1200,hold_slack_ns,0.005894
+subcarrier_cpe_1200,hold_slack_ns,0.005478
 subcarrier_cpe_1200,period_ns,0.8333
-subcarrier_cpe_1200,power_mw,34.0622
-subcarrier_cpe_1200,setup_slack_ns,0.008586
+subcarrier_cpe_1200,power_mw,33.6408
+subcarrier_cpe_1200,setup_slack_ns,0.005986
 subcarrier_cpe_1200,synth_cells,35726
 subcarrier_cpe_1200,timed_endpoints,8337
-subcarrier_cpe_1200,wire_length_um,174371
+subcarrier_cpe_1200,wire_length_um,175380

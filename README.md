@@ -75,8 +75,13 @@ partition's VSS drop and the top's `in_valid` pins. The second pass
 | partition utilization | 56%, the project's band 0.53 to 0.59 | **0.591** after the ECO stage, over the band | flow report of the ECO stage |
 | footprint | release 1.3's outline, pins and macro places | ports, pins, pin order and outline unchanged at the partition | `signoff run` (frozen) |
 
-The partition signed off (SIGNOFF PASS, 30 checks). A third pass frees the HB1xp67
-delay cell at the grade's partition, for its utilization (0.585 after routing).
+The partition signed off (SIGNOFF PASS, 30 checks). The third pass frees the HB1xp67
+delay cell at the grade's partition, for its utilization. Its partition signed off as
+well (30 checks) at +6.0 ps of setup, +5.5 ps of hold at FF in both modes, 0.688% of
+drop and a utilization of 0.586, inside the band, but the delay cells it added to the
+partition's port logic left its top at +0.8 ps of setup after routing, and the top's
+ECO stage stopped on a router error. The next pass keeps HB1xp67 to hold repair. The
+grade's own checks have not been run.
 
 ## Using the repository
 
