@@ -95,7 +95,8 @@
       "+test=bist_fault +sram_fault=u_sc2. +bist_expect=30",
       "+test=capture_stall",
       "+test=full_scale",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=state_into_track"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,7 +95,7 @@
       "+test=bist_fault +sram_fault=u_sc2. +bist_expect=30",
       "+test=capture_stall",
       "+test=full_scale",
-      "+test=threshold",
+      "+test=threshold,state_into_track",
       "+test=track_limit",
       "+test=track_limit_resets"
     ]

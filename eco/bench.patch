@@ -21,8 +21,8 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    endfunction
  
    function automatic logic [31:0] match_value(int threshold, int settle, int window);
-@@ -1702,6 +1702,349 @@
-       threshold_case(names[i]);
+@@ -1837,6 +1837,349 @@
+     state_after_hit("acq_minus_1g7");
    endtask
  
 +  // TRACK LIMIT
@@ -370,13 +370,13 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
 +
    // SEQUENCE
  
-   initial begin
-@@ -1750,6 +2093,8 @@
-       "capture_stall": test_capture_stall();
+   task automatic run_test(string test);
+@@ -1857,6 +2200,8 @@
        "full_scale": test_full_scale();
        "threshold": test_threshold();
+       "state_into_track": test_state_into_track();
 +      "track_limit": test_track_limit();
 +      "track_limit_resets": test_track_limit_resets();
        default: error($sformatf("unknown test %s", test));
      endcase
- 
+   endtask

@@ -1702,11 +1702,169 @@ module bagual_cpe_tb;
       threshold_case(names[i]);
   endtask
 
+  // STATE INTO TRACK
+  // Only an entry into MATCH and leaving IDLE clear STATE.m, STATE.k and
+  // STATE.matched, so all three must reach TRACK unchanged when ACQUIRE goes on to
+  // TRACK with CTRL.match_enable at 0. The first case misses at every m, the second
+  // hits and returns to ACQUIRE in continuous mode.
+  localparam int STATE_ROUND_LIMIT = 30000;     // cycles from entering ACQUIRE to its round applied
+  localparam int STATE_MATCH_LIMIT = 10000;     // cycles for four steps that miss
+
+  function automatic logic [31:0] state_value(int state, int m, int k, bit matched, int rounds);
+    return {8'h00, 8'(rounds), 7'h00, matched, 2'(k), 2'(m), 1'b0, 3'(state)};
+  endfunction
+
+  // The peak bin in bits 31:24 is that of the last round and is not compared.
+  function automatic void expect_state(string label, logic [31:0] value, logic [31:0] expected);
+    if (value[23:0] !== expected[23:0])
+      error($sformatf("%s: STATE %08x, expected state %0d m %0d k %0d matched %0d rounds %0d (%06x in bits 23:0)",
+                      label, value, expected[2:0], expected[5:4], expected[7:6], expected[8], expected[23:16],
+                      expected[23:0]));
+    $display("%s: cycle %0d STATE %08x", label, cycle, value);
+  endfunction
+
+  task automatic poll_state(int wanted, int limit, string label, output logic [31:0] value);
+    longint start;
+    start = cycle;
+    do
+      ring_read(STATE, value);
+    while (int'(value[2:0]) != wanted && cycle - start < limit);
+    if (int'(value[2:0]) != wanted)
+      error($sformatf("%s: STATE %08x, expected state %0d within %0d cycles", label, value, wanted, limit));
+  endtask
+
+  // The carrier and phases of the case with fresh random QPSK data, so that the
+  // stream holds no frame header.
+  function automatic void drop_header();
+    for (int i = 0; i < case_length; i++)
+      case_data[i] = {random_word(STREAM_TEST), random_word(STREAM_TEST)};
+    case_parameter[P_PERIOD] = '0;
+  endfunction
+
+  // CTRL.match_enable is cleared while the controller is in MATCH. Every m misses,
+  // and ACQUIRE goes on to TRACK after ACQ.rounds rounds, straight from the load of
+  // Fb with rounds 0.
+  task automatic state_after_miss(int rounds);
+    string       label;
+    logic [31:0] value;
+    longint      start;
+    label = $sformatf("miss at every m, ACQ.rounds %0d", rounds);
+    stop_controller();
+    core_reset(16);
+    wait_ready(3000, label);
+    use_case("steady");
+    drop_header();
+    checking(CHECK_NONE);
+    clear_runs();
+    restart_streams();
+    traffic(SOURCE_STREAM, 0, 100);
+    ring_write(ACQ, acq_value(rounds, 5, 8));
+    ring_write(MATCH, match_value(28, 0, 64));
+    ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
+    ring_write(HEADER_HI, case_parameter[P_HEADER][63:32]);
+    ring_write(FREQ_INIT, 32'h000400);          // a quarter bin from the carrier
+    core_cycles(200);
+    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH);
+
+    poll_state(MATCHING, STATE_ROUND_LIMIT, label, value);
+    ring_write(CTRL, CTRL_ENABLE);
+    ring_read(STATE, value);
+    if (int'(value[2:0]) != MATCHING)
+      error($sformatf("%s: STATE %08x after the write of CTRL, expected MATCH", label, value));
+    $display("%s: CTRL.match_enable cleared in MATCH at cycle %0d, STATE %08x", label, cycle, value);
+
+    // With rounds 0 the controller may reach TRACK before a poll sees ACQUIRE.
+    start = cycle;
+    do
+      ring_read(STATE, value);
+    while (int'(value[2:0]) == MATCHING && cycle - start < STATE_MATCH_LIMIT);
+    if (int'(value[2:0]) == ACQUIRE) begin
+      expect_state({label, ", ACQUIRE"}, value, state_value(ACQUIRE, 3, 0, 1'b0, rounds));
+      poll_state(TRACK, STATE_ROUND_LIMIT, label, value);
+    end
+    expect_state({label, ", TRACK"}, value, state_value(TRACK, 3, 0, 1'b0, 2 * rounds));
+  endtask
+
+  // The search hits, QUAD returns to ACQUIRE in continuous mode, and
+  // CTRL.match_enable is cleared there before the round of that ACQUIRE applies.
+  task automatic state_after_hit(string name);
+    string       label;
+    logic [31:0] value;
+    logic [31:0] freq;
+    logic [31:0] truth;
+    int          m;
+    int          k;
+    bit          searched;
+    longint      start;
+    label = {name, ", hit and continuous mode"};
+    stop_controller();
+    core_reset(16);
+    wait_ready(3000, label);
+    use_case(name);
+    checking(CHECK_NONE);
+    clear_runs();
+    restart_streams();
+    traffic(SOURCE_STREAM, 0, 100);
+    m = int'(case_parameter[P_M]);
+    k = int'(case_parameter[P_K]);
+    truth = case_parameter[P_TRUE_WORD][31:0];
+    write_case_configuration(1, 4, case_parameter[P_FREQ_INIT][31:0]);
+    core_cycles(200);
+    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH | CTRL_TRACK | CTRL_CONTINUOUS);
+
+    // until the controller is back in ACQUIRE after a search
+    start = cycle;
+    searched = 1'b0;
+    do begin
+      ring_read(STATE, value);
+      searched |= int'(value[2:0]) == MATCHING || int'(value[2:0]) == QUADRANT || value[8];
+    end while (!(searched && int'(value[2:0]) == ACQUIRE) && cycle - start < 2 * STATE_ROUND_LIMIT);
+    expect_state({label, ", ACQUIRE"}, value, state_value(ACQUIRE, m, k, 1'b1, 1));
+    ring_write(CTRL, CTRL_ENABLE | CTRL_TRACK);
+    ring_read(STATE, value);
+    expect_state({label, ", ACQUIRE after the write of CTRL"}, value, state_value(ACQUIRE, m, k, 1'b1, 1));
+
+    poll_state(TRACK, STATE_ROUND_LIMIT, label, value);
+    ring_read(FREQ, freq);
+    expect_state({label, ", TRACK"}, value, state_value(TRACK, m, k, 1'b1, 2));
+    if (word_distance(freq, truth) > int'(case_parameter[P_TOLERANCE]))
+      error($sformatf("%s: FREQ %06x in TRACK, true word %06x", label, freq[23:0], truth[23:0]));
+  endtask
+
+  task automatic test_state_into_track();
+    state_after_miss(1);
+    state_after_miss(0);
+    state_after_hit("acq_minus_1g7");
+  endtask
+
   // SEQUENCE
+
+  task automatic run_test(string test);
+    case (test)
+      "power_virus": test_power_virus();
+      "acquire": test_acquire();
+      "late_round": test_late_round();
+      "resets": begin
+        test_core_reset();
+        test_ring_reset();
+      end
+      "registers": test_registers();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "bist_retest": test_bist_retest();
+      "bist_retest_reset": test_bist_retest_reset();
+      "capture_stall": test_capture_stall();
+      "full_scale": test_full_scale();
+      "threshold": test_threshold();
+      "state_into_track": test_state_into_track();
+      default: error($sformatf("unknown test %s", test));
+    endcase
+  endtask
 
   initial begin
     string  test;
     longint limit;
+    int     first;
     if (!$value$plusargs("test=%s", test))
       test = "power_virus";
     limit = 1000000;
@@ -1734,24 +1892,13 @@ module bagual_cpe_tb;
     core_reset_check = 1'b1;
     u_ring.wait_cycles(4);
 
-    case (test)
-      "power_virus": test_power_virus();
-      "acquire": test_acquire();
-      "late_round": test_late_round();
-      "resets": begin
-        test_core_reset();
-        test_ring_reset();
+    // A run may name several tests, separated by commas, to run one after another.
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
       end
-      "registers": test_registers();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "bist_retest": test_bist_retest();
-      "bist_retest_reset": test_bist_retest_reset();
-      "capture_stall": test_capture_stall();
-      "full_scale": test_full_scale();
-      "threshold": test_threshold();
-      default: error($sformatf("unknown test %s", test));
-    endcase
 
     core_cycles(200);
     exact_check::report();

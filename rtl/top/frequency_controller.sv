@@ -189,14 +189,14 @@ module frequency_controller (
                     if (acquire_done) begin
                         if (cfg_match_enable) begin
                             state <= MATCH;
+                            m <= 2'd0;
+                            k <= 2'd0;
+                            matched <= 1'b0;
                         end else begin
                             state <= TRACK;
                         end
                         step <= LOAD;
                         base_word <= freq_word;
-                        m <= 2'd0;
-                        k <= 2'd0;
-                        matched <= 1'b0;
                         restore <= 1'b0;
                     end else if (send) begin
                         acquire_count <= acquire_count + 4'd1;
