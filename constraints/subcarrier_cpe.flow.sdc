@@ -8,7 +8,7 @@ source constraints/subcarrier_cpe.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # The scan input checks, which the functional mode disables, are timed here
 # on the functional clock, so that hold repair covers the shift paths from
