@@ -239,17 +239,20 @@ check-physical: $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	  status=$$?; grep -E "^(PASS|FAIL|INFO)" build/$$level/check_physical.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
-# The physical check must fail on a top with a wide channel, SLVT cells and
-# a stretched die, and at each level on an output port wire with ten times
-# its resistance (sts_phase_x[7] at the partition, scan_out[4] at the top).
+# The physical check must fail on a top with a wide channel, a stretched die
+# and 40% of its cells SLVT (under 32% of the area), and at each level on an
+# output port wire with ten times its resistance (sts_phase_x[7] at the
+# partition, scan_out[4] at the top).
 # The top's faults edit the frozen top's placement, and the port wire is
 # stretched in the extraction of SIGNOFF_TOP.
 check-physical-fails: build/$(TOP)/place.odb $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	! LEVEL=$(TOP) ODB=build/$(TOP)/place.odb EDIT=tests/cases/physical/top_faults.tcl \
 	  $(OPENROAD) scripts/check_physical.tcl > build/$(TOP)/check_physical_faults.log 2>&1
-	for check in slvt_area_share channel_um/ aspect_ratio; do \
+	for check in slvt_count_share channel_um/ aspect_ratio; do \
 	  grep -q "^FAIL $$check" build/$(TOP)/check_physical_faults.log || { echo "check_physical passed $$check on a faulty database"; exit 1; }; \
 	done
+	grep -qE "^INFO slvt_area_share 0\.([0-2][0-9]|3[01])" build/$(TOP)/check_physical_faults.log || \
+	  { echo "the SLVT fault does not keep the area share under the limit"; exit 1; }
 	for fault in '$(PARTITION) sts_phase_x[7]' '$(SIGNOFF_TOP) scan_out[4]'; do \
 	  set -- $$fault; \
 	  $(PYTHON) tests/cases/physical/stretch_port_wire.py build/$$1/final.spef build/$$1/port_wire_fault.spef "$$2" || exit 1; \

@@ -131,13 +131,14 @@ if { $cell_area <= 0.0 || $free_area <= 0.0 } {
 }
 
 # SLVT SHARE
+# The limit counts cells. The area share is information only.
 if { $logic_cells == 0 } {
-  unmeasured slvt_area_share "no logic cells"
+  unmeasured slvt_count_share "no logic cells"
 } else {
   info_line slvt_cells "$slvt_cells of $logic_cells"
-  info_line slvt_count_share [format %.3f [expr { double($slvt_cells) / $logic_cells }]]
-  set share [expr { $slvt_area / $logic_area }]
-  verdict slvt_area_share [format %.3f $share] [expr { $share <= $slvt_limit }] $slvt_limit
+  info_line slvt_area_share [format %.3f [expr { $slvt_area / $logic_area }]]
+  set share [expr { double($slvt_cells) / $logic_cells }]
+  verdict slvt_count_share [format %.3f $share] [expr { $share <= $slvt_limit }] $slvt_limit
 }
 
 # CHANNELS
