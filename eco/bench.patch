@@ -21,7 +21,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    endfunction
  
    function automatic logic [31:0] match_value(int threshold, int settle, int window);
-@@ -1837,6 +1837,349 @@
+@@ -1839,6 +1839,349 @@
      state_after_hit("acq_minus_1g7");
    endtask
  
@@ -371,7 +371,7 @@ diff -ru a/tb/bagual_cpe_tb.sv b/tb/bagual_cpe_tb.sv
    // SEQUENCE
  
    task automatic run_test(string test);
-@@ -1857,6 +2200,8 @@
+@@ -1859,6 +2202,8 @@
        "full_scale": test_full_scale();
        "threshold": test_threshold();
        "state_into_track": test_state_into_track();

@@ -1708,7 +1708,7 @@ module bagual_cpe_tb;
   // TRACK with CTRL.match_enable at 0. The first case misses at every m, the second
   // hits and returns to ACQUIRE in continuous mode.
   localparam int STATE_ROUND_LIMIT = 30000;     // cycles from entering ACQUIRE to its round applied
-  localparam int STATE_MATCH_LIMIT = 10000;     // cycles for four steps that miss
+  localparam int STATE_MATCH_LIMIT = 40000;     // cycles for four steps that miss
 
   function automatic logic [31:0] state_value(int state, int m, int k, bit matched, int rounds);
     return {8'h00, 8'(rounds), 7'h00, matched, 2'(k), 2'(m), 1'b0, 3'(state)};
@@ -1759,7 +1759,9 @@ module bagual_cpe_tb;
     restart_streams();
     traffic(SOURCE_STREAM, 0, 100);
     ring_write(ACQ, acq_value(rounds, 5, 8));
-    ring_write(MATCH, match_value(28, 0, 64));
+    // The longest settle keeps each step over 4,000 cycles, so that MATCH
+    // outlasts a ring read and write at either grade's clock.
+    ring_write(MATCH, match_value(28, 255, 64));
     ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
     ring_write(HEADER_HI, case_parameter[P_HEADER][63:32]);
     ring_write(FREQ_INIT, 32'h000400);          // a quarter bin from the carrier
