@@ -104,9 +104,15 @@ least 15 ps for pin vias and placement spread, rounded up to 10 ps.
 
 The estimates were timed in OpenSTA at the slow corner with LVT cells and the 5% late
 derate. Wires use the platform's average signal layer, 32 ohm and 0.17 fF per um, with
-a repeater about every 60 um. The paths follow the floorplan: the 5 um west strip
-between the die edge and the partitions, the east column of about 60 um, and top
+a repeater about every 60 um. The paths follow the plan's floorplan, with a 5 um west
+strip between the die edge and the partitions, an east column of about 60 um, and top
 registers anywhere in the column, up to about 190 um from a partition pin.
+
+The built top places the partitions 21.168 um from the west edge of the die and has an
+east column of 75.92 um, so the west wires and the column paths are each about 16 um
+longer than the estimates assume. We have not timed the estimates again on it. Flat
+timing across both levels is the check at the partition pins, and it passes on the
+built floorplan (below).
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +177,12 @@ the falling edge. In ``func`` that is 444 ps after the mean arrival, and the bud
 opens at 5000 ps, and the two scan budgets split the period at 5300 ps, so the top's
 link between two partitions keeps about 100 ps for its wire.
 
-``out_ready`` enables the output stage's clock gate, whose clock arrives about 130 ps
-ahead of the registers' mean. Flat timing of the first routed top (``make flat-sta``,
-functional SS) found that enable 15.9 ps short at a budget of 480 ps, while both levels
-passed on their own. A budget of 520 ps moved the miss into the partition, whose
-sign-off then missed the same enable by 22.8 ps, so the budget stays at 480 ps and the
-flat miss stands as a known weakness (``runs/second_pass.rst``).
+``out_ready`` reaches only register D inputs, those of the output queue's control and
+of ``rp_valid``, and no clock-gate enable (specification, Output stage), so its budget
+is the 480 ps of the table. Flat timing across both levels (``make flat-sta``) passes
+in the release 1.3 run (``make signoff`` at ``ac7a43a``, run record *Eighth pass:
+release 1.3, ECO 1 in one clean make signoff*), with a worst functional setup slack
+of +5.4 ps at SS, the ``out_ready`` paths included.
 
 Every symbol input is registered at the pins and every output leaves a register, so
 the partition keeps at least 380 ps of its cycle on those paths. The exceptions are

@@ -243,7 +243,9 @@ and ``out_data`` is a 2:1 select of the queue's two registers by a registered po
   is undefined after a reset until the first word.
 * ``sc{s}_in_ready`` and ``sc{s}_out_valid`` are 0 while the core is in reset and
   during a memory test. ``sc{s}_in_ready`` also stays 0 after either until the core
-  has loaded its configuration.
+  has loaded its configuration. With the ring out of reset that takes at most three
+  ring cycles and eight core cycles after a reset (see Resets), and three ring cycles
+  and five core cycles after a memory test.
 
 A word is delivered 73 advances after it is accepted into an empty input queue, and 74
 behind a queued word, where an advance is a cycle in which the output is not stalled.
@@ -330,8 +332,11 @@ two-flop synchronizer in its own domain. Every register reset is synchronous, so
   values, and the core keeps its copy until the ring writes again.
 * Counting the first ``clk`` edge that samples ``rst_n`` low as edge 1,
   ``sc{s}_in_ready`` and ``sc{s}_out_valid`` are 0 from edge 3 on. They stay 0 at least
-  until the third edge that samples ``rst_n`` high. Each partition takes its reset one
-  core cycle after the top's own logic.
+  until the third edge that samples ``rst_n`` high. With the ring out of reset for
+  three ring cycles or more, ``sc{s}_in_ready`` rises at most three ring cycles and
+  eight core cycles after the first edge that samples ``rst_n`` high (41 core cycles at
+  the rated clocks), also with a ring write in flight. Each partition takes its reset
+  one core cycle after the top's own logic.
 * The ring drops the bytes of the first two ``ring_clk`` cycles with ``ring_rst_n``
   high, and forwards nothing while its synchronized reset is active.
 
@@ -456,8 +461,10 @@ five through their wrappers and each partition's two delay-line macros through i
 ``bist_*`` port, as the specification's Memory BIST section gives it.
 
 1. Write 1 to ``BIST_CTRL`` (0x1C). The start crosses to the core and is taken only
-   when the controller is idle, so a start during a test is ignored and a start while
-   the core is in reset is lost.
+   when the controller is idle, so a start during a test is ignored. A start is lost
+   when its toggle flips, two ring edges after the edge that takes byte 6, while the
+   core is in reset or before the fourth ``clk`` edge that samples ``rst_n`` high.
+   ``BIST_STATUS`` then reads 0, and software writes the start again.
 2. The test holds ``bist_mode`` at 1 for 2,573 core cycles (2.29 us at 1.125 GHz). The
    symbols in flight are discarded, every partition datapath and the estimator are held
    as in reset with the clock gates in front of the macros forced on, and

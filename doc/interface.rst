@@ -164,12 +164,13 @@ has no reset and is read only with the registered ``in_valid``.
      - 2, 2
      - in
      - east
-     - quadrant correction, quarter turns
+     - quadrant correction, quarter turns, acts from the cycle after it is on the pins
    * - ``cfg_min_valid``, ``cfg_rp_shift``
      - 6, 4
      - in
      - east
-     - block hold threshold, raised-power shift
+     - block hold threshold, raised-power shift, each acts from the cycle after it is
+       on the pins
    * - ``sts_phase_x``, ``sts_phase_y``
      - 8, 8
      - out
@@ -383,7 +384,7 @@ address returns 0.
      - header symbols 16 to 31
    * - 0x1C
      - ``BIST_CTRL``
-     - WO
+     - WO, reads 0
      - 0
      - 0 start (a write of 1 starts one memory test)
    * - 0x20
@@ -496,12 +497,21 @@ snapshots of the core, copied to the ring domain the same way, continuously.
 
 * After a core reset (``rst_n`` or the end of a memory test that is not part of it) the core
   requests a full reload of its shadows and acknowledges it. ``sc{s}_in_ready`` stays
-  0 until the reload is done.
+  0 until the reload is done. With the ring out of reset for three ring cycles or more,
+  it rises at most three ring cycles and eight core cycles after the first ``clk`` edge
+  that samples ``rst_n`` high, or three ring cycles and five core cycles after the
+  top's ``bist_mode`` falls (at most 41 and 38 core cycles at the rated clocks). A ring
+  write in flight adds nothing, because the first copy that the core takes after the
+  reset ends the wait, whether it carries the reload or the write.
 * ``ring_rst_n`` resets the ring station and its registers to their reset values.
   Toggle changes seen while the synchronized ring reset is active are ignored, and the
   core keeps its shadows until the ring writes again. The core's copy of the toggle
   is realigned when the ring reset ends. The status registers read 0 until the first
-  snapshot after the reset reaches them. Note that the next write of any
+  snapshot after the reset reaches them. A configuration write or memory test start
+  whose byte 6 the station takes at or after the first ``ring_clk`` edge that samples
+  ``ring_rst_n`` low is lost. One taken one edge before it is either lost or reaches
+  the core whole, and one taken two or more edges before it reaches the core, a write
+  only when no copy is in flight. Note that the next write of any
   configuration register copies the whole set, so the reset values of the other
   registers reach the core with it (``CTRL.enable`` 0 and ``ACQ.track_limit`` 0
   among them). Software rewrites every configuration register after a ring reset to

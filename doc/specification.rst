@@ -121,7 +121,8 @@ Raised-power lanes
 Lane i (0 to ``COV_LANES``-1) owns one slot. Its polarization is p = i%2 and its time
 instant is t = (floor(i/2)·step + p) mod 4 with step = floor(4/ceil(COV_LANES/2)).
 With four lanes, X is taken at instants 0 and 2 (slots 0 and 4) and Y at instants 1
-and 3 (slots 3 and 7).
+and 3 (slots 3 and 7). The partition is built with ``COV_LANES`` = 2. Lane 0 takes X at
+instant 0 (slot 0) and lane 1 takes Y at instant 1 (slot 3).
 
 The input NCO holds the ramp θ (24 bits). The symbols of an advance use the ramp
 before it is incremented, and θ increases by 4F (modulo 2^24) after every advance that
@@ -150,9 +151,9 @@ Covariance accumulators
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 For each polarization the partition sums xq² - yq² and xq·yq over the lanes of that
-polarization and the 32 advances of a block. These are Sxx - Syy and Sxy, the only
-combinations the angle unit needs. It also counts the advances of the block that
-carried a word (0 to 32).
+polarization and the 32 advances of a block. Bubbles add nothing to the sums. These are
+Sxx - Syy and Sxy, the only combinations the angle unit needs. It also counts the
+advances of the block that carried a word (0 to 32).
 
 Angle unit and unwrap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +199,16 @@ valid bit is 1. Symbol t of polarization p in block b is rotated back by
 phase of block b. Steps 2 to 4 of the lane arithmetic give the output, with 8-bit
 saturation in place of 9: out = sat(rshift_round(I·C + Q·S, 8), 8) and likewise for Q.
 Bubbles leave the partition as cycles with ``out_valid`` low.
+
+The partition registers ``quad_x``, ``quad_y``, ``cfg_min_valid`` and ``cfg_rp_shift``
+at its pins in every cycle, so a value on the pins in cycle x acts from cycle x+1. The
+quadrant then enters every output table index registered in an advance from x+1 on
+(advance n+68 for the word that entered in advance n), ``cfg_rp_shift`` every
+raised-power sample registered in an advance from x+1 on (n+6), and ``cfg_min_valid``
+the hold decision of every block b whose decision, made in advance 32b+37, falls from
+x+1 on. At the top, ``quad_x`` and ``quad_y`` come straight from the controller's
+registers and ``cfg_*`` from the core shadows, so each value is on the partition pins
+from the edge that writes it.
 
 Output stage
 ~~~~~~~~~~~~
@@ -321,7 +332,9 @@ restart is written *load(F, restart)*. The controller runs these states:
 
 A search pass covers one polarization. A pass that has found nothing
 16·``MATCH.window`` cycles after it started ends as a miss, so a subcarrier that
-delivers nothing delays the controller but cannot stop it.
+delivers nothing delays the controller but cannot stop it. A subcarrier whose output is
+refused while its ``freq_busy`` is 1 keeps it at 1, and the controller sends no further
+load until that output moves again.
 
 Every load abandons the estimation rounds in flight, and so does ``IDLE``. Such a
 round reports nothing, so every result that reaches the controller was measured at
@@ -541,6 +554,13 @@ after the ring reset ends, because the ring side's synchronizers restart from 0.
 arguments need a ring clock period of at least about four core periods, which the
 100 MHz ring clock meets by a wide margin.
 
+A configuration write or memory test start whose byte 6 the station takes at or after
+the ring edge that first samples ``ring_rst_n`` low is lost. One taken one edge before
+that edge flips its toggle at the edge at which the synchronized ring reset falls. The
+two reach the core through separate synchronizers, so either can be seen first, and
+the write or start is lost or reaches the core whole. One taken two or more edges
+before reaches the core, a write only when no copy is in flight.
+
 With no copy in flight, a write to a configuration register reaches the core shadows
 20 ns plus two to four core cycles after the ring edge that takes byte 6. The ring
 side starts the copy two ring edges after that edge, and the request synchronizer and
@@ -557,12 +577,15 @@ The status (``BIST_STATUS``, ``FREQ``, ``STATE`` with the peak bin, ``QUAD`` and
 crosses the other way with the same handshake. The core loads
 a held snapshot and flips its toggle whenever the previous snapshot has been
 acknowledged, and the ring side copies the held snapshot into its status registers
-when the synchronized toggle differs from its acknowledge. A snapshot is taken about
-every three ring cycles, so a status read returns a value at most about 60 ns old,
-and all fields of one register come from the same core cycle. After a core reset the
-first snapshot waits three cycles, until the acknowledge synchronizer shows the ring
-side's toggle. A core reset that lands while the ring copies a snapshot can leave
-that one copy with fields of two snapshots. The next copy replaces it.
+when the synchronized toggle differs from its acknowledge. A snapshot reaches the ring
+registers every three ring cycles, and all fields of one register come from the same
+core cycle. Except during a reset and until the first snapshot after it, a status read
+returns the values of a core cycle that ended less than six ring periods minus two core
+periods before the ring edge that takes the read value (58.2 ns at the rated clocks).
+After a core reset the first snapshot waits three cycles, until the acknowledge
+synchronizer shows the ring side's toggle. A core reset that lands while the ring
+copies a snapshot can leave that one copy with fields of two snapshots. The next copy
+replaces it.
 
 Memory test start
 ~~~~~~~~~~~~~~~~~
@@ -570,9 +593,12 @@ Memory test start
 A ``BIST_CTRL`` start flips a ring-side toggle, which the core synchronizes. A change
 of the synchronized toggle outside the ring reset window gives one start pulse. The
 BIST controller takes it only while no test runs, whatever the frequency controller
-does, so a start while a test runs is ignored. A
-start that reaches the core while the core is in reset is lost. Results return in
-``BIST_STATUS`` through the status snapshots.
+does, so a start while a test runs is ignored. A start is lost when the ring edge that
+flips its toggle (two ring edges after the one that takes byte 6) falls while the core
+is in reset or before the fourth ``clk`` edge that samples ``rst_n`` high, because the
+core copies the synchronized toggles while its copy of the synchronized ring reset
+settles. ``BIST_STATUS`` then reads 0, and software starts the test again. Results
+return in ``BIST_STATUS`` through the status snapshots.
 
 Crossing list
 ~~~~~~~~~~~~~
@@ -726,8 +752,11 @@ The test takes 2560 operation cycles. The controller then waits 13 cycles, takes
      - 2
 
 ``bist_mode`` is 1 for 2573 cycles, 2.29 us at 1.125 GHz, and the same at the
-partition pins one cycle later. From the ring write of ``BIST_CTRL`` to the first
-operation takes about two ring cycles and five core cycles.
+partition pins one cycle later. The start toggle flips at the second ring edge after
+the one that takes byte 6 of the ``BIST_CTRL`` write, the edge at which a configuration
+write starts its copy. ``bist_mode`` and the first operation are 1 at the top from the
+fifth ``clk`` edge after that ring edge, or from the sixth where a ``clk`` edge nearly
+coincides with it, and at the partition pins one cycle later.
 
 While ``bist_mode`` is 1 every partition holds its datapath as in reset and forces on
 the clock gates of its delay lines, the estimator is held by ``hold`` with the gates
@@ -819,7 +848,10 @@ ignored.
 Two ``fakeram_256x64`` buffers work as a ping-pong pair. The writer fills one while the
 transform reads the other, so the next round can be captured while a round is
 processed. Rounds end in the order in which they started. A buffer is free again when
-its round has ended.
+its round has ended. It is free from the cycle of that round's ``round_done``, and a
+capture ends in the second cycle after its last write W. The estimator decides a start
+one cycle behind the ports, so at the ports a round can start from the cycle before
+that ``round_done``, and from W+2 after a capture.
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +876,13 @@ advances by one at every edge of the capture clock (see Clock gating and reset).
 first round after a reset or ``hold``, which starts in cycle S at the ports, the writer
 serves subcarrier j mod 4 in cycle S+1+j. The samples of cycle c at the ports reach the
 writer in cycle c+1, and a word completed by them is written in the first cycle from
-c+2 on in which its subcarrier has the turn. A round that starts while an earlier one
-is transformed begins with whatever turn the capture clock's edges since the last
-``hold`` have left. The order of the writes never changes what a buffer holds, but the
-turn sets the cycle of the last write, and with it the cycle of the round's load.
+c+2 on in which its subcarrier has the turn. The capture clock is gated, and no pin
+shows when it runs, so the turn of any later round, such as one that starts while an
+earlier one is transformed, is free. For such a round only the buffer contents are
+promised, and its last write falls within the cycles c+2 to c+5, where c is the cycle
+at the ports of the last of the four subcarriers' 256th samples. The order of the
+writes never changes what a buffer holds, but the turn sets the cycle of the last
+write, and with it the cycle of the round's load.
 
 Transform
 ~~~~~~~~~
@@ -1433,6 +1468,10 @@ adds about 250 cells and 15 flip-flops to the top.
      - c+9
    * - ``round_done`` with a result that applies
      - t, load in t+1
+   * - ``round_done`` of the last ``ACQUIRE`` round, applied
+     - t, load in t+1, ``MATCH`` or ``TRACK`` from t+2
+   * - entry into ``ACQUIRE`` with ``ACQ.rounds`` 0
+     - a, ``MATCH`` or ``TRACK`` from a+1, so ``ACQUIRE`` lasts one cycle
    * - ``round_done`` with a result that the track limit stops (ECO 1)
      - t, no load, ``rejected`` 1 from t+1
    * - guard run out and every ``freq_busy`` 0, in ``MATCH`` or ``QUAD``
@@ -1441,6 +1480,8 @@ adds about 250 cells and 15 flip-flops to the top.
      - x+16·settle+2
    * - ``search_done`` from the matcher
      - d, next load in d+2
+   * - ``search_done`` of ``QUAD``'s last pass
+     - d, ``TRACK`` or ``ACQUIRE`` from d+1
    * - ``quad_found`` from the matcher
      - f, ``quad_x`` or ``quad_y`` written in f+1
    * - rounds in flight abandoned
@@ -1494,12 +1535,14 @@ pass starts at once.
 Symbols of a pass are numbered from 0, starting with the first word delivered in the
 cycle after the pass starts. The first pass starts in the first cycle in which the
 matcher sees ``search_request``. A pass takes the words that hold symbols 0 to
-``MATCH.window``-1 and counts the windows that lie wholly within them, so a window
-budget below 32 symbols never hits. A pass that has not ended 16·``MATCH.window``
-cycles after it started times out and ends as a miss in that cycle. At full rate the
-words of a pass take ``MATCH.window``/4 cycles, a 64th of the limit, so only a
-subcarrier that stalls for most of the pass, or delivers nothing, reaches it. A down counter of 20 bits,
-loaded with 16·``MATCH.window`` when the pass starts, gives the limit.
+``MATCH.window``-1 and counts the windows that lie wholly within symbols 0 to
+``MATCH.window``-1, so a window budget below 32 symbols never hits. A pass that has not
+ended 16·``MATCH.window`` cycles after it started times out and ends as a miss in that
+cycle. With ``MATCH.window`` 0 a pass takes no word and ends as a miss in the cycle
+after it starts. At full rate the words of a pass take ``MATCH.window``/4 cycles, a
+64th of the limit, so only a subcarrier that stalls for most of the pass, or delivers
+nothing, reaches it. A down counter of 20 bits, loaded with 16·``MATCH.window`` when
+the pass starts, gives the limit.
 
 Each cycle the correlator looks at the four windows that end in the symbols of the
 newest word. Window j (0 to 3) of the word w starts at symbol 4w+j-31 and ends at
