@@ -484,7 +484,7 @@ test-grade: macro-views eco1-sources
 # ECO 1
 # The frozen rtl/, tb/ and model/ are copied to $(ECO1_DIR)/src and the patches
 # of eco/ are applied to the copy with patch -p1, so the frozen files still
-# rebuild the released database. A patch must apply without fuzz. The bench
+# build the frozen top. A patch must apply without fuzz. The bench
 # patch is applied after the others when it exists. The stamp holds the
 # checksums of the frozen files and the patches, and the copy is made again
 # only when one of them changes. eco/design.json names the patched copy.

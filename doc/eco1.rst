@@ -2,8 +2,8 @@ ECO 1 layout
 ============
 
 ECO 1 (``ACQ.track_limit`` and ``STATE.rejected``, specification, Frequency controller)
-is put into the released top as a change to its routed database. The frozen RTL and
-scripts still build the release, and ``make eco1-layout`` builds the changed top from
+is put into the frozen top as a change to its routed database. The frozen RTL and
+scripts build the frozen top, and ``make eco1-layout`` builds the changed top from
 them:
 
 #. ``make eco1-sources`` copies ``rtl/``, ``tb/`` and ``model/`` and applies the
@@ -176,7 +176,7 @@ Sign-off and release
 
 The make variable ``SIGNOFF_TOP`` names the top that ``make signoff``, ``make views``,
 ``make own-checks`` and ``make release`` take. It is ``bagual_cpe_eco1`` by default,
-and ``bagual_cpe`` gives the frozen top alone, as released in 1.2.1. ``make signoff``
+and ``bagual_cpe`` gives the frozen top alone, without ECO 1. ``make signoff``
 builds the partition and the frozen top, applies the ECO, and runs ``signoff run
 --record`` at the partition and with ``signoff/bagual_cpe_eco1.toml`` at the changed
 top, whose figures go into ``runs/signoff.csv`` under ``bagual_cpe_eco1``.

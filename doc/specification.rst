@@ -43,7 +43,7 @@ ECO 1 adds a limit on the step that a tracking round may apply to F, set in
 ``ACQ.track_limit`` and reported in ``STATE.rejected``. It is a functional change to
 the frozen top, and the partitions are unchanged. The change is kept as a patch set
 in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in the
-build folder, so the frozen files still rebuild the released database. The sections
+build folder, so the frozen files still build the frozen top. The sections
 Frequency controller, Estimation round, Round timing, Configuration copy, Status
 snapshots and Controller mark what ECO 1 adds. Round timing, Configuration copy,
 Memory test start, Memory BIST and Controller also state the frozen RTL's behaviour
