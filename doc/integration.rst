@@ -849,11 +849,17 @@ hold +3.2 ps at FF in ``func``, hold +18.2 / +10.3 / +5.2 ps at SS / TT / FF in
 Static IR drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition and
 154.7 mW for the whole block on the power virus.
 
-The 1.2 GHz grade is not signed off and has no hand-off views yet. Its first pass
-missed the partition's VSS drop (1.030% against 1.0%) and the top's setup at the
-partitions' ``in_valid`` pins, and its second pass, with a fix for each, is in
-progress (``runs/grade_first_pass.rst``). Views of the grade must not be taken from
-a build until its release.
+The tree after release 1.3 keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` when
+``ACQUIRE`` goes on to ``TRACK``, and the partition's flow checks no hold on the
+``scan_en`` paths. Both change the layouts. In the ``make signoff`` of that tree, from
+a clean clone of ``961ceeb``, the partition signed off, and the top with ECO 1 had not
+finished (``runs/ninth_pass.rst``). Until one such run passes at both levels, hand-off
+views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
+after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
+
+The 1.2 GHz grade is not signed off and has no hand-off views. Its partition signed
+off in its second and third passes, and no top of the grade has
+(``runs/grade_second_pass.rst``). Views of the grade must not be taken from a build.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -414,6 +414,29 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,689
      - ``grade_second_pass.rst``
+   * - release 1.3's partition built again from a clean clone of ``ac7a43a``, through
+       the ECO stage, to compare hold buffers
+     - ``subcarrier_cpe``
+     - eco
+     - +15.4
+     - 0
+     - +5.2 (func, FF)
+     - 0
+     - 0
+     - 4,693
+     - ``ninth_pass.rst``
+   * - partition, ninth pass (no hold check from ``scan_en`` in the flow), in ``make
+       signoff`` at ``961ceeb`` from a clean clone, ``signoff run --record`` (SIGNOFF
+       PASS, 29 checks)
+     - ``subcarrier_cpe``
+     - final
+     - +12.5
+     - 0
+     - +5.4 (shift), +5.8 (func)
+     - 0
+     - 0
+     - 4,692
+     - ``ninth_pass.rst``
 
 Releases
 --------
@@ -444,11 +467,13 @@ Release 1.0 (commit ``f48ab66`` with the configuration of ``dc31e82``) was not s
 off either. Its partition passed ``--release``, and its top failed hold in shift at
 35 partition input pins and the slew at two ``u_sc3`` pins.
 
-The RTL was frozen at commit ``0e876a0``. Since then it changed three times, each for
-a failing run: the partition's port stages register ``in_valid`` and ``in_data`` at
-the west edge and keep ``out_ready`` away from clock-gate enables, the output queue's
-select is held in eight copies of 16 bits each, and the estimator's clock gates stay
-on for one cycle after a memory test, so that the next test clears its fail flags.
+The RTL was frozen at commit ``0e876a0``. Since then it changed four times, each for
+a failing run or test: the partition's port stages register ``in_valid`` and
+``in_data`` at the west edge and keep ``out_ready`` away from clock-gate enables, the
+output queue's select is held in eight copies of 16 bits each, the estimator's clock
+gates stay on for one cycle after a memory test, so that the next test clears its fail
+flags, and the controller keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` when
+``ACQUIRE`` goes on to ``TRACK`` (``ninth_pass.rst``).
 Pin timing, handshake and latency are unchanged. ECO 1 does not change ``rtl/``: it
 is a patch set in ``eco/``, applied to a copy of the RTL and to a copy of the routed
 top.

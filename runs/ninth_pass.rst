@@ -1,0 +1,183 @@
+Ninth pass: the controller's STATE fields into TRACK, and no hold check from scan_en in the partition
+======================================================================================================
+
+Two faults of release 1.3 change its layouts, so they are mended together and laid out
+once.
+
+* The controller cleared ``STATE.m``, ``STATE.k`` and ``STATE.matched`` whenever its
+  ``ACQUIRE`` rounds were done, before it chose between ``MATCH`` and ``TRACK``. With
+  ``CTRL.match_enable`` at 0 the controller went on to ``TRACK``, and a user read there
+  that no step had run and none had hit. The clears now stand in the branch that enters
+  ``MATCH`` (``rtl/top/frequency_controller.sv``, SEQUENCE), as the specification's
+  Controller section and the reference model have it. ECO 1's patches do not touch these
+  lines, so the top with ECO 1 takes the mend from the frozen RTL.
+* The partition's flow constraints bounded the ``scan_en`` paths with a setup multicycle
+  of 8 and a hold multicycle of 7, which moves the hold check back to the launch edge, so
+  hold repair had to give some ``SE`` paths the clock's insertion delay. The flow now
+  sets ``set_false_path -hold -from [get_ports scan_en]``, as the top's flow file does.
+  Both sign-off modes hold ``scan_en`` constant, so sign-off does not change.
+
+The bench
+---------
+
+The top bench's new run ``state_into_track`` reads ``STATE`` through the ring in
+``TRACK`` after a search that misses at every m (``ACQ.rounds`` 1 and 0, the write of
+``CTRL`` that clears ``match_enable`` made while the controller is in ``MATCH``), and
+after a hit in the case ``acq_minus_1g7`` that continuous mode takes back to
+``ACQUIRE``, where the write is made. The benches of ECO 1 and of the 1.2 GHz grade
+already hold sign-off's twelve runs, so there the test shares one run with
+``threshold`` (``+test=threshold,state_into_track``).
+
+.. list-table:: ``signoff run --only lock,design,bench``
+   :header-rows: 1
+
+   * - bench
+     - RTL before the mend
+     - RTL with the mend
+   * - frozen top
+     - FAIL bench, 15 of 16 runs
+     - PASS bench, 16 of 16
+   * - top with ECO 1
+     - FAIL bench, 16 of 17 runs
+     - PASS bench, 17 of 17
+   * - 1.2 GHz grade, at 0.8333 ns
+     - not run
+     - PASS bench, 17 of 17
+
+Before the mend the run reads, at both tops:
+
+.. code-block:: text
+
+   ERROR cycle 57155: miss at every m, ACQ.rounds 1, TRACK: STATE 00020004, expected state 4 m 3 k 0 matched 0 rounds 2 (020034 in bits 23:0)
+
+and the same for ``ACQ.rounds`` 0 (``00000004`` for ``000034``) and for the hit
+(``00020004`` for ``0201a4``). The first version of the test cleared ``match_enable``
+with the steps' settle at 0, and at the 1.2 GHz grade's clock the four steps ended
+before the ring's read and write did, so the bench read ``ACQUIRE`` after the write.
+The run now sets ``MATCH.settle`` to 255, over 4,000 cycles a step.
+
+The run
+-------
+
+``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` started from a clean clone of
+``961ceeb`` with an empty build folder at 00:56 UTC. The partition reached its views
+at 03:22 and ``signoff run --record`` passed it at 03:54. The frozen top, synthesized
+from the mended RTL, had its clock tree at 03:44 and was routing when this record was
+written, so the top with ECO 1, its sign-off, the views and the own checks are still
+to come (see the last section).
+
+The partition's hold buffers
+----------------------------
+
+We built release 1.3's partition again from a clean clone of ``ac7a43a`` with the same
+thread count, through the ECO stage, and compared it stage by stage with this run's.
+Every stage report up to placement is the same file in both builds, since no stage
+before the clock tree repairs hold. Hold repair at the clock tree's stage inserted 27
+buffers fewer, and those 27 are exactly the hold buffers that stood on the paths from
+``scan_en`` to ``SE`` pins: walking back from every scan flop's and clock gate's ``SE``
+pin through buffers finds 27 of them in release 1.3's database and none in this one.
+After the ECO stage this run has 22 hold buffers fewer, the routes having parted.
+
+.. list-table:: Flow figures of the partition at each stage (hold buffers: all, and those on ``scan_en`` paths)
+   :header-rows: 1
+
+   * - stage
+     - release 1.3: hold buffers
+     - this run: hold buffers
+     - release 1.3: cell area, utilization
+     - this run: cell area, utilization
+     - release 1.3: setup / hold (ps)
+     - this run: setup / hold (ps)
+   * - clock tree
+     - 1,684 (27)
+     - 1,657 (0)
+     - 4,672.3 um2, 0.578
+     - 4,670.1 um2, 0.578
+     - +5.2 / +5.8
+     - +5.2 / +5.8
+   * - route
+     - 1,901 (27)
+     - 1,875 (0)
+     - 4,692.2 um2, 0.581
+     - 4,690.8 um2, 0.581
+     - -19.2 / -0.6
+     - +1.8 / +2.6
+   * - ECO stage
+     - 1,906 (27)
+     - 1,884 (0)
+     - 4,692.7 um2, 0.581
+     - 4,691.5 um2, 0.581
+     - +15.4 / +5.2
+     - +12.5 / +5.4
+
+Cell area counts standard cells and taps; utilization is that area over the core less
+the macros. Setup is at SS and hold at FF, on each stage's own estimate or extraction.
+
+The cost was small. ``scan_en`` reaches the ``SE`` pins through a repair tree of 70
+drivers, built for its slew and fanout, whose delay counts as data delay on the hold
+check; we did not time the pins one by one to show how much of the clock's insertion
+it covers. The walk was a probe in an OpenROAD session on the ``cts``, ``route`` and
+``eco`` databases of both builds, and is not part of the flow. The change gives back
+2.2 um2 at the tree's stage and 1.2 um2 after the ECO stage, where utilization goes
+from 0.5808 to 0.5806. The partition stays above its 56% target
+by the same 2.1 points as in release 1.3, and inside the project's band (0.53 to 0.59).
+
+The partition's sign-off
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (``ac7a43a``)
+     - this run
+   * - sign-off (``signoff run --record``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup at SS / TT / FF, ``func``
+     - +15.4 / +80.4 / +113.1 ps
+     - +12.5 / +82.1 / +113.2 ps
+   * - hold at SS / TT / FF, ``func``
+     - +19.8 / +14.4 / +5.2 ps
+     - +27.8 / +20.0 / +5.8 ps
+   * - hold at SS / TT / FF, ``shift``
+     - +19.8 / +12.6 / +5.2 ps
+     - +21.0 / +11.8 / +5.4 ps
+   * - static IR drop
+     - 0.653%
+     - 0.653%
+   * - power on the power virus
+     - 31.5 mW
+     - 31.5 mW
+   * - cell area (sign-off), cells placed
+     - 4,651.1 um2, 37,881
+     - 4,649.9 um2, 37,865
+   * - port skew, clock slew at TT
+     - 22.9 ps, 35.8 ps
+     - 21.1 ps, 36.1 ps
+
+``equiv`` passed with 95 of 8,156 compare points resting on 20,000 random cycles, the
+first named in lane 0's ``moment_xx``, not on a proof (release 1.3: 53 points, on 64
+random runs of 20,000 cycles). ``scripts/check_physical.tcl``, which now judges the
+SLVT share by cell count, reads on this run's final database a utilization of 0.581
+and 137 of 37,865 cells SLVT (``slvt_count_share`` 0.004, area share 0.003), and on
+the ECO stage's database of release 1.3's partition built again 141 of 37,881 (0.004).
+Both pass.
+
+The setup slack at SS is 2.9 ps below release 1.3's. The two layouts part at the clock
+tree's hold repair, and the routes then differ; the routed database read +1.8 ps at SS
+before the ECO stage against release 1.3's -19.2 ps, and the ECO stage's functional
+session ended at +12.5 ps.
+
+Not run, and what stays open
+----------------------------
+
+- The frozen top on this partition, ECO 1 on it, the top's sign-off, the views, the
+  own checks and ``make release`` had not run when this record was written. Release
+  1.3 at ``ac7a43a`` remains the signed-off release until they pass.
+- The partition's ``runs/signoff.csv`` rows of this run are not in the tree, which holds
+  those of release 1.3, since the README's figures are that release's.
+- ``state_into_track`` was not run before the mend at the 1.2 GHz grade's period. The
+  bench's total time rose by about 6 s at each top, to 46 s at the frozen top and 70 s
+  at the top with ECO 1, which sign-off notes as slow for its gate-level runs and
+  mutants.

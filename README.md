@@ -18,7 +18,7 @@ spectrum stack. The routed partition is in
 
 The block comes in two speed grades of the same RTL, outlines, pins and macro places:
 1.125 GHz, signed off as release 1.3, and 1.2 GHz for subcarriers of 4.8 GBd, which
-is in closure (`runs/grade_trial.rst`).
+is not signed off (`runs/grade_second_pass.rst`).
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ delay cell at the grade's partition, for its utilization. Its partition signed o
 well (30 checks) at +6.0 ps of setup, +5.5 ps of hold at FF in both modes, 0.688% of
 drop and a utilization of 0.586, inside the band, but the delay cells it added to the
 partition's port logic left its top at +0.8 ps of setup after routing, and the top's
-ECO stage stopped on a router error. The next pass keeps HB1xp67 to hold repair. The
+ECO stage stopped on a router error. No top of the grade has signed off, and the
 grade's own checks have not been run.
 
 ## Using the repository
@@ -134,7 +134,7 @@ results are in `build/LEVEL/`.
 | `make eco1-layout` | ECO 1 applied to a copy of the routed top, in `build/bagual_cpe_eco1/`, about 65 minutes on seven threads |
 | `make signoff` | every level to GDS, ECO 1 on the top, `signoff run` at the partition and then the changed top, the views and the own checks |
 | `make own-checks` | four-state reset simulation, scan shift, flat timing with its comparison against the partition views, BIST on the netlists, physical targets, IR maps |
-| `make signoff SIGNOFF_TOP=bagual_cpe` | the same with the frozen top alone, as released in 1.2.1 |
+| `make signoff SIGNOFF_TOP=bagual_cpe` | the same with the frozen top alone, without ECO 1 |
 | `make bench-retest` | the top bench's runs `bist_retest` and `bist_retest_reset` on the RTL, in which one macro fails a memory test and must pass the next |
 | `make ir-hot-spots` | the worst bins of power and static drop at both levels, with the cells in them |
 | `make signoff GRADE=1200` | both levels of the 1.2 GHz grade to GDS, the top from the ECO 1 sources, `signoff run` at each, the views in `build/views_1200/` and the own checks, among them the footprint comparison with the 1.125 GHz levels |
@@ -164,9 +164,16 @@ netlists, SPEF and SDC for hand-off are those that `make views` writes to
 `build/views/` in that run. ECO 1, the step limit of a tracking round
 (`ACQ.track_limit`, `STATE.rejected`), is a patch set in `eco/` that `make
 eco1-sources` applies to a copy of `rtl/`, `tb/` and `model/`, and `make eco1-layout`
-to a copy of the routed frozen top (`doc/eco1.rst`). `make signoff
-SIGNOFF_TOP=bagual_cpe` still rebuilds release 1.2.1's top. The earlier releases are
-listed in `runs/runs.rst`.
+to a copy of the routed frozen top (`doc/eco1.rst`). The earlier releases are listed
+in `runs/runs.rst`, and each rebuilds at its own commit.
+
+Since release 1.3 the controller keeps `STATE.m`, `STATE.k` and `STATE.matched` when
+`ACQUIRE` goes on to `TRACK` (the top bench's run `state_into_track`), and the
+partition's flow checks no hold on the `scan_en` paths. Both change the layouts, so the
+tree is not the release until one `make signoff` of it passes. In that run, started
+from a clean clone of `961ceeb`, the partition signed off (SIGNOFF PASS, 29 checks,
+setup +12.5 ps at SS, hold +5.4 ps at FF, utilization 0.581); the top had not finished
+(`runs/ninth_pass.rst`).
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
