@@ -169,6 +169,56 @@ tree's hold repair, and the routes then differ; the routed database read +1.8 ps
 before the ECO stage against release 1.3's -19.2 ps, and the ECO stage's functional
 session ended at +12.5 ps.
 
+The top so far
+--------------
+
+The frozen top was synthesized from the mended RTL and built on this run's partition
+views. Synthesis maps the whole top again, so the three moved clears change the cell
+count by more than their own logic. We synthesized release 1.3's sources (``ac7a43a``)
+as well:
+
+.. list-table:: Synthesis (``synth_stat.txt``)
+   :header-rows: 1
+
+   * - netlist
+     - release 1.3
+     - this run
+   * - frozen top
+     - 29,350 cells, 3,630.5 um2
+     - 29,676 cells, 3,672.2 um2
+   * - top with ECO 1 (patched RTL)
+     - 30,055 cells, 3,712.9 um2
+     - 29,571 cells, 3,649.4 um2
+
+ECO 1's layout stage copies the patched netlist's cones of the changed registers into
+the routed frozen top, so its cell counts depend on both netlists, and its goals
+(cells added at most 1,129, moved 602, nets rerouted 5,788) were derived on release
+1.3's pair. They have not been measured on this pair.
+
+The frozen top's flow figures, on each stage's estimate or extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um2)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - clock tree
+     - 31,459
+     - 4,316.1
+     - +6.2
+     - +9.0
+   * - route (global route: -6.6 / +10.1)
+     - 31,524
+     - 4,321.0
+     - +16.0
+     - +1.5
+
+The router left no markers and no antenna violations. The ECO stage was running when
+this record was written.
+
 Not run, and what stays open
 ----------------------------
 
