@@ -852,8 +852,8 @@ Static IR drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition 
 The tree after release 1.3 keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` when
 ``ACQUIRE`` goes on to ``TRACK``, and the partition's flow checks no hold on the
 ``scan_en`` paths. Both change the layouts. In the ``make signoff`` of that tree, from
-a clean clone of ``961ceeb``, the partition signed off, and the top with ECO 1 had not
-finished (``runs/ninth_pass.rst``). Until one such run passes at both levels, hand-off
+a clean clone of ``961ceeb``, the partition signed off, and the run did not reach the
+top's sign-off (``runs/ninth_pass.rst``). Until one such run passes at both levels, hand-off
 views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
 after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
 

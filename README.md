@@ -172,8 +172,8 @@ Since release 1.3 the controller keeps `STATE.m`, `STATE.k` and `STATE.matched` 
 partition's flow checks no hold on the `scan_en` paths. Both change the layouts, so the
 tree is not the release until one `make signoff` of it passes. In that run, started
 from a clean clone of `961ceeb`, the partition signed off (SIGNOFF PASS, 29 checks,
-setup +12.5 ps at SS, hold +5.4 ps at FF, utilization 0.581); the top had not finished
-(`runs/ninth_pass.rst`).
+setup +12.5 ps at SS, hold +5.4 ps at FF, utilization 0.581), and the run did not reach
+the top's sign-off (`runs/ninth_pass.rst`).
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
