@@ -171,6 +171,11 @@ ECO 1 layout trial:
      - The nets on the at most four signal pins of each added cell (1,129) and removed
        cell (294 swept gates and the 24 old register names).
 
+The bounds were derived on release 1.3's pair of netlists. On the pair of the frozen
+top with the controller's mend (ninth pass), the patch session matched 76 changed
+registers, rewired 91 register inputs and added 709 cells; the bounds were not
+derived again on that pair, and its final figures have not been counted yet.
+
 Sign-off and release
 --------------------
 

@@ -851,10 +851,12 @@ Static IR drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition 
 
 The tree after release 1.3 keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` when
 ``ACQUIRE`` goes on to ``TRACK``, and the partition's flow checks no hold on the
-``scan_en`` paths. Both change the layouts. In the ``make signoff`` of that tree, from
-a clean clone of ``961ceeb``, the partition signed off, and the run did not reach the
-top's sign-off (``runs/ninth_pass.rst``). Until one such run passes at both levels, hand-off
-views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
+``scan_en`` paths. Both change the layouts. In two ``make signoff`` runs of that tree,
+from clean clones of ``961ceeb`` and ``e9299d2`` (the same sources), the partition
+signed off with the same figures, and neither run reached the top's sign-off; the
+second left ECO 1's ECO stage at -7.7 ps of setup after its functional pass, with its
+later passes still to run (``runs/ninth_pass.rst``). Until one such run passes at both
+levels, hand-off views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
 after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
 
 The 1.2 GHz grade is not signed off and has no hand-off views. Its partition signed

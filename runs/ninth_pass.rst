@@ -56,15 +56,31 @@ with the steps' settle at 0, and at the 1.2 GHz grade's clock the four steps end
 before the ring's read and write did, so the bench read ``ACQUIRE`` after the write.
 The run now sets ``MATCH.settle`` to 255, over 4,000 cycles a step.
 
-The run
--------
+The runs
+--------
 
 ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` started from a clean clone of
-``961ceeb`` with an empty build folder at 00:56 UTC. The partition reached its views
-at 03:22 and ``signoff run --record`` passed it at 03:54. The frozen top, synthesized
-from the mended RTL, had its clock tree at 03:44 and was routing when this record was
-written, so the top with ECO 1, its sign-off, the views and the own checks are still
-to come (see the last section).
+``961ceeb`` with an empty build folder at 00:56 UTC on 2026-12-25. The partition
+reached its views at 03:22 and ``signoff run --record`` passed it at 03:54. The frozen
+top, synthesized from the mended RTL, had its clock tree at 03:44 and was in its ECO
+stage when the machine's session ended, and the run died with it.
+
+The same command ran again from a clean clone of ``e9299d2``, with an empty build
+folder on a new machine, from 05:56 UTC the same day. The commits between ``961ceeb``
+and ``e9299d2`` change documents and one Makefile comment only. Every figure that this
+record took from the first run's reports, the partition's stages and sign-off and the
+top's synthesis, clock tree and route, came out the same in the second, so the tables
+below hold for both runs; the one exception, the compare points of the netlist's
+check against the RTL, is given for each. The hold-buffer counts were read on the
+first run's databases only.
+
+The second run's times: the partition's final stage at 07:03, its sign-off passed at
+07:17, and ``make release-subcarrier_cpe`` beside the run passed
+``--release`` (30 checks) by 07:37; the frozen top's clock tree at 07:10, its route at
+07:41 and its final stage at 09:42; ECO 1's patch session at 10:09, its repair
+session at 10:34 and the functional pass of its ECO stage at 10:59. The shift passes
+of that ECO stage were running when this record was written, so the second run has
+not reached the top's sign-off either (see the last section).
 
 The partition's hold buffers
 ----------------------------
@@ -156,9 +172,12 @@ The partition's sign-off
      - 22.9 ps, 35.8 ps
      - 21.1 ps, 36.1 ps
 
-``equiv`` passed with 95 of 8,156 compare points resting on 20,000 random cycles, the
-first named in lane 0's ``moment_xx``, not on a proof (release 1.3: 53 points, on 64
-random runs of 20,000 cycles). ``scripts/check_physical.tcl``, which now judges the
+The check of the netlist against the RTL passed with 95 of 8,156 compare points
+resting on 20,000 random cycles in the first run, the first named in lane 0's
+``moment_xx``, and with 53 in the second, the first named in lane 0's ``moment_xy``,
+not on a proof (release 1.3: 53 points, on 64 random runs of 20,000 cycles). The two
+runs signed off the same netlist, so the count of points left to random cycles is not
+a figure of the design; we did not look into what sets it. ``scripts/check_physical.tcl``, which now judges the
 SLVT share by cell count, reads on this run's final database a utilization of 0.581
 and 137 of 37,865 cells SLVT (``slvt_count_share`` 0.004, area share 0.003), and on
 the ECO stage's database of release 1.3's partition built again 141 of 37,881 (0.004).
@@ -169,7 +188,7 @@ tree's hold repair, and the routes then differ; the routed database read +1.8 ps
 before the ECO stage against release 1.3's -19.2 ps, and the ECO stage's functional
 session ended at +12.5 ps.
 
-The top so far
+The frozen top
 --------------
 
 The frozen top was synthesized from the mended RTL and built on this run's partition
@@ -193,7 +212,7 @@ as well:
 ECO 1's layout stage copies the patched netlist's cones of the changed registers into
 the routed frozen top, so its cell counts depend on both netlists, and its goals
 (cells added at most 1,129, moved 602, nets rerouted 5,788) were derived on release
-1.3's pair. They have not been measured on this pair.
+1.3's pair. Their measured figures on this pair are in the section on ECO 1 below.
 
 The frozen top's flow figures, on each stage's estimate or extraction:
 
@@ -215,16 +234,99 @@ The frozen top's flow figures, on each stage's estimate or extraction:
      - 4,321.0
      - +16.0
      - +1.5
+   * - ECO stage, functional pass (201 cells new or changed)
+     - 31,620
+     - 4,330.3
+     - +13.4
+     - +5.3
+   * - ECO stage, shift passes (86 and 22 cells new or changed)
+     - 31,670
+     - 4,333.7
+     - +731.8 (shift)
+     - +5.7 (shift)
+   * - ECO stage, last functional pass (no change)
+     - 31,670
+     - 4,333.7
+     - +15.0
+     - +5.2
 
-The router left no markers and no antenna violations. The ECO stage was running when
-this record was written.
+The router left no markers and no antenna violations at the route stage. The ECO
+stage's functional pass ended its detailed route with 191 markers after a retry for a
+pin without an access point; the markers session (``flow/eco_markers.tcl``) routed the
+111 nets named in them again and left none (495, 40, 17, 3, 3, 0 markers in its
+iterations). The shift pass read hold at -0.9 / -2.1 / -1.6 ps at SS / TT / FF with
+the three corners in one session after its round, and the checking pass's round of 22
+cells brought it to +11.5 / +9.8 / +5.7 ps. The final stage adds fill only (109,998
+cells with 78,328 fill).
+
+ECO 1 on the new pair
+---------------------
+
+The patch session (``flow/eco1.tcl``) on the frozen top of the second run, against
+release 1.3's (``eighth_pass.rst``):
+
+.. code-block:: text
+
+   eco1: registers 3750 matched, 393 renamed, 76 changed, 15 new, 0 without a partner
+   eco1: 91 register inputs connected, 709 cells added
+   eco1: 280 cells without loads removed
+   eco1: 709 new cells legalized, largest move 10.00 um, 0 start cells moved
+   eco1: 3380 nets routed again
+   eco1_repair: 30 cells added, 43 resized, 17 moved, 86 with a new net on a pin, 1838 nets routed again
+
+.. list-table:: Flow figures on each stage's extraction (ps)
+   :header-rows: 1
+
+   * - figure
+     - start
+     - patched
+     - new paths repaired
+     - ECO stage, functional pass
+   * - setup WNS at SS, func, release 1.3
+     - +2.2
+     - -230.9
+     - -17.7
+     - not recorded
+   * - setup WNS at SS, func, this run
+     - +15.0
+     - -179.1
+     - -36.6
+     - -7.7
+   * - hold WNS at FF, func, this run
+     - +5.2
+     - +4.2
+     - +5.1
+     - +5.5
+
+Against release 1.3's pair the session matched 16 more changed registers and
+rewired 91 register inputs where the derivation of the goals counted 75, and it added
+709 cells where release 1.3's added 676. The goals' figures (cells added, moved and
+nets rerouted against ``start.odb``) are counted by sign-off at the end, so they are
+not known yet; the two sessions added 739 cells (goal at most 1,129), and the ECO
+stage's rounds add their own.
+
+After the repair session the worst paths run from
+``u_spectral_estimator.u_control.round_result[3]`` into the controller's
+``freq_word`` and ``rounds`` registers (43 endpoints, -22 to -36.6 ps). The
+controller is the module that both the mend and ECO 1 change; we did not trace why
+these paths end lower than release 1.3's. The functional pass's one round
+(63 cells new or changed) left -7.7 ps. Its slew repair (``repair_design``) stopped
+again on a new gate whose pin lies on the edge of a global-route cell (RSZ-0074), as
+in the ECO 1 layout trials, and its setup repair went on. The ECO stage's last
+functional pass edits for any real miss; release 1.3's stage ended at +0.1 ps.
 
 Not run, and what stays open
 ----------------------------
 
-- The frozen top on this partition, ECO 1 on it, the top's sign-off, the views, the
-  own checks and ``make release`` had not run when this record was written. Release
-  1.3 at ``ac7a43a`` remains the signed-off release until they pass.
+- The shift and last functional passes of ECO 1's ECO stage, its final stage, the
+  top's sign-off, the views, the own checks and ``make release`` at the top had not
+  run when this record was written. Release 1.3 at ``ac7a43a`` remains the signed-off
+  release until they pass.
+- A clean ``make signoff`` does not fit a working session on this machine. At the
+  pace of the passes so far, ECO 1's final stage would end near 12:45, about
+  6 h 50 min after the start, before the top's sign-off, views and own checks. The
+  next run resumes the second run's build folder where it is still on the machine,
+  since each stage runs again only when the content of its inputs changes.
 - The partition's ``runs/signoff.csv`` rows of this run are not in the tree, which holds
   those of release 1.3, since the README's figures are that release's.
 - ``state_into_track`` was not run before the mend at the 1.2 GHz grade's period. The

@@ -437,6 +437,29 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,692
      - ``ninth_pass.rst``
+   * - frozen top, ninth pass, in ``make signoff`` at ``e9299d2`` from a clean clone,
+       flow report of the final stage (not signed off: ``make signoff`` signs off the
+       top with ECO 1)
+     - ``bagual_cpe``
+     - final
+     - +15.0
+     - 0
+     - +5.2 (func, FF)
+     - 0
+     - 0
+     - 4,334
+     - ``ninth_pass.rst``
+   * - top with ECO 1, ninth pass, same run, functional pass of the ECO stage (its
+       shift and last passes still running)
+     - ``bagual_cpe`` with ECO 1
+     - eco
+     - -7.7
+     - -19.9
+     - +5.5 (func, FF)
+     - not run (incremental)
+     - 0
+     - 4,389
+     - ``ninth_pass.rst``
 
 Releases
 --------
