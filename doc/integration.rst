@@ -853,9 +853,10 @@ The tree after release 1.3 keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` 
 ``ACQUIRE`` goes on to ``TRACK``, and the partition's flow checks no hold on the
 ``scan_en`` paths. Both change the layouts. In two ``make signoff`` runs of that tree,
 from clean clones of ``961ceeb`` and ``e9299d2`` (the same sources), the partition
-signed off with the same figures, and neither run reached the top's sign-off; the
-second left ECO 1's ECO stage at -7.7 ps of setup after its functional pass, with its
-later passes still to run (``runs/ninth_pass.rst``). Until one such run passes at both
+signed off with the same figures, and neither run passed the top's sign-off: in the
+second, the top with ECO 1 missed setup by 4.4 ps at one endpoint, from the
+estimator's ``round_result[9]`` into the controller's ``freq_word[9]``, which the
+flow's ECO stage left (``runs/ninth_pass.rst``). Until one such run passes at both
 levels, hand-off views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
 after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
 

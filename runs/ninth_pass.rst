@@ -78,9 +78,11 @@ The second run's times: the partition's final stage at 07:03, its sign-off passe
 07:17, and ``make release-subcarrier_cpe`` beside the run passed
 ``--release`` (30 checks) by 07:37; the frozen top's clock tree at 07:10, its route at
 07:41 and its final stage at 09:42; ECO 1's patch session at 10:09, its repair
-session at 10:34 and the functional pass of its ECO stage at 10:59. The shift passes
-of that ECO stage were running when this record was written, so the second run has
-not reached the top's sign-off either (see the last section).
+session at 10:34, the functional pass of its ECO stage at 10:59 and the two shift
+passes at 11:02 and 11:06, its last functional pass at 11:27 and its final stage at
+11:31. ``signoff run --record`` on the top with ECO 1 started at 11:32 and failed its
+slack check at setup in ``func`` at SS (below); the rest of that run, the views, the
+own checks and ``--release`` at the top had not ended when this record was written.
 
 The partition's hold buffers
 ----------------------------
@@ -312,19 +314,38 @@ controller is the module that both the mend and ECO 1 change; we did not trace w
 these paths end lower than release 1.3's. The functional pass's one round
 (63 cells new or changed) left -7.7 ps. Its slew repair (``repair_design``) stopped
 again on a new gate whose pin lies on the edge of a global-route cell (RSZ-0074), as
-in the ECO 1 layout trials, and its setup repair went on. The ECO stage's last
-functional pass edits for any real miss; release 1.3's stage ended at +0.1 ps.
+in the ECO 1 layout trials, and its setup repair went on. The shift passes found hold
+at +17.1 / +12.4 / +5.5 ps at SS / TT / FF in ``shift`` and edited nothing. The last
+functional pass edits for any real miss: it found 9 endpoints under 0 on the
+extraction, the worst in the controller's ``freq_word``, and two cells sized up brought its
+estimate to +5.5 ps. After its detailed route the extraction read -4.4 ps at one
+endpoint (TNS -4.4 ps), and the pass, which runs one round, ended there. Release 1.3's
+stage ended at +0.1 ps.
+
+Sign-off agrees with the flow:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 95 s
+           fail setup/func/SS: -0.004428 ns (at least 0), u_spectral_estimator.u_control.round_result[9]$_SDFFE_PN0P_/QN to u_frequency_controller.freq_word[9]$_SDFFE_PP0P_/D; 1 of 4846 endpoints miss, by 0.004428 ns in all
+
+The checks that had ended by then (lock, placement, size, structure, parasitics,
+electrical, corners, design, crossings, frozen, grid) passed. So the mended top with
+ECO 1, laid out by the committed flow, misses sign-off by 4.4 ps at one endpoint.
+The flow's ECO stage has no further round to take it: a scripted ECO round on the
+routed database of ECO 1, or a look at why the controller's paths end lower than in
+release 1.3, is the next step.
 
 Not run, and what stays open
 ----------------------------
 
-- The shift and last functional passes of ECO 1's ECO stage, its final stage, the
-  top's sign-off, the views, the own checks and ``make release`` at the top had not
-  run when this record was written. Release 1.3 at ``ac7a43a`` remains the signed-off
-  release until they pass.
-- A clean ``make signoff`` does not fit a working session on this machine. At the
-  pace of the passes so far, ECO 1's final stage would end near 12:45, about
-  6 h 50 min after the start, before the top's sign-off, views and own checks. The
+- The top with ECO 1 fails sign-off at setup by 4.4 ps at one endpoint, from
+  ``round_result[9]`` into the controller's ``freq_word[9]``; the rest of its sign-off
+  run, the views, the own checks and ``make release`` at the top had not ended when
+  this record was written. Release 1.3 at ``ac7a43a`` remains the signed-off release.
+- A clean ``make signoff`` does not fit a working session on this machine: ECO 1's
+  final stage ended 5 h 35 min after the start, and the top's sign-off, views, own
+  checks and ``--release`` follow it. The
   next run resumes the second run's build folder where it is still on the machine,
   since each stage runs again only when the content of its inputs changes.
 - The partition's ``runs/signoff.csv`` rows of this run are not in the tree, which holds

@@ -449,13 +449,13 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,334
      - ``ninth_pass.rst``
-   * - top with ECO 1, ninth pass, same run, functional pass of the ECO stage (its
-       shift and last passes still running)
+   * - top with ECO 1, ninth pass, same run: ``signoff run --record`` fails setup in
+       ``func`` at SS at one endpoint (``round_result[9]`` to ``freq_word[9]``)
      - ``bagual_cpe`` with ECO 1
-     - eco
-     - -7.7
-     - -19.9
-     - +5.5 (func, FF)
+     - final
+     - -4.4
+     - -4.4
+     - +5.7 (func, FF, flow)
      - not run (incremental)
      - 0
      - 4,389

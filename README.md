@@ -173,11 +173,13 @@ partition's flow checks no hold on the `scan_en` paths. Both change the layouts,
 tree is not the release until one `make signoff` of it passes. Two such runs, from
 clean clones of `961ceeb` and of `e9299d2` (the same sources), signed off the partition
 with the same figures (SIGNOFF PASS, 29 checks, setup +12.5 ps at SS, hold +5.4 ps at
-FF, utilization 0.581; `--release` passed too in the second). Neither reached the top's
-sign-off: the second built the frozen top to its final stage (+15.0 ps setup, +5.2 ps
-hold on the flow's extraction) and ECO 1 to the functional pass of its ECO stage, which
-left -7.7 ps of setup for the passes after it (`runs/ninth_pass.rst`). At the second
-run's pace a clean `make signoff` takes about seven hours on the build machine.
+FF, utilization 0.581; `--release` passed too in the second). Neither passed the top's
+sign-off: in the second, the frozen top reached its final stage (+15.0 ps setup,
++5.2 ps hold on the flow's extraction), and the top with ECO 1 built on it failed
+sign-off at setup by 4.4 ps at one endpoint, from the estimator's `round_result[9]`
+into the controller's `freq_word[9]`, which the flow's ECO stage left
+(`runs/ninth_pass.rst`). At the second
+run's pace a clean `make signoff` takes more than six hours on the build machine.
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
