@@ -101,7 +101,13 @@ proc touch_nets { inst } {
 # an hour at the partition. One with 29 hold buffers for an 8 ps margin
 # stopped on a pin that lost its access point (DRT-1231), which the retry
 # below answers.
+# The top with ECO 1 repairs setup to 15 ps (ECO_SETUP_MARGIN): on its
+# patched controller paths a pass that had repaired setup to +5.5 ps on
+# its estimates read -4.4 ps on the extraction after its route.
 set eco_setup_margin 5.0
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set eco_hold_margin 5.0
 
 # The last pass edits only for a real miss (ECO_TRIGGER 0). Every edit
