@@ -1596,11 +1596,13 @@ A hit therefore appears 5 cycles after the word that completes its window was
 delivered. Among the flags of one cycle the earliest window wins, then the lowest k,
 then the lowest q. Windows enter in symbol order, so the first cycle with a flag holds
 the first window that hits. A hit in window j of word w places the header at symbols
-4w+j-31 to 4w+j of the pass. A pass without a hit ends 5 cycles after the delivery of
-its last word (3 cycles when the budget is below 32 symbols), or at its time-out if
-that comes first. Windows still in the pipeline at a time-out are dropped. In
-``QUAD`` the next pass takes words from the cycle in which the result of the previous
-one appears.
+4w+j-31 to 4w+j of the pass. A pass without a hit ends 4 cycles after the delivery of
+its last word (2 cycles when the budget is below 32 symbols), or at its time-out if
+that comes first. The result of every pass (``search_done``, ``match_hit``,
+``match_k``, ``quad_found``, ``quad_index``, ``quad_value``) appears in the cycle after
+the pass ends, and in ``QUAD`` the next pass starts in the cycle in which the previous
+one ends. Windows still in the pipeline at a time-out are dropped. In ``QUAD`` the
+next pass takes words from the cycle in which the result of the previous one appears.
 
 The history, the class counts and the threshold flags each sit behind a clock gate.
 They are clocked only when a word is taken, when a complete window is in the history,
