@@ -546,12 +546,14 @@ $(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl flow/eco1
 	$(eco1_env) ECO_OUTPUT=eco1_repair SDC_FILE=$(ECO1_SDC) $(OPENROAD) flow/eco_markers.tcl > $(ECO1_OUT)/eco1_repair_markers.log 2>&1 || { tail -20 $(ECO1_OUT)/eco1_repair_markers.log; exit 1; }
 	cat $(ECO1_OUT)/eco1_repair.rpt
 
-# The top's eco stage, with setup repaired to 15 ps (see flow/eco.tcl) and
-# one more functional pass that edits only for a real miss, since each pass
-# runs one round and a round's edits move the extraction by a few ps.
+# The top's eco stage, then two functional passes that edit only for a real
+# miss and repair setup to 15 ps (see flow/eco.tcl), since each pass runs one
+# round and a round's edits moved a patched path by 9.9 ps. The first
+# functional pass keeps 5 ps: at 15 ps its setup repair reached a patched net
+# whose stored global routes miss a pin (RSZ-0074), which stops the session.
 ECO1_SETUP_MARGIN := 15.0
 $(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1_repair.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
-	$(call eco_pass,bagual_cpe_eco1,func,eco1_repair,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN))
+	$(call eco_pass,bagual_cpe_eco1,func,eco1_repair,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)
 	$(call eco_pass,bagual_cpe_eco1,shift,eco_func,eco_shift,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff")
 	$(call eco_pass,bagual_cpe_eco1,shift,eco_shift,eco_shift_check,constraints/bagual_cpe.shift.sdc,BLOCK_VIEWS=views CORNERS="ss tt ff" ECO_TRIGGER=0)
 	$(call eco_pass,bagual_cpe_eco1,func,eco_shift_check,eco_func_check,$(ECO1_SDC),BLOCK_VIEWS=views ECO_TRIGGER=0 ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN))

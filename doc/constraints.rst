@@ -442,8 +442,9 @@ paths by up to 5 ps. The margins follow from that:
 * Setup repair after placement, after the tree and on global routes aims at 5 ps, so
   that the ECO stage starts with room for its reroute.
 * The ECO stage repairs every endpoint within 5 ps of missing, setup and hold, on the
-  extraction. On the top with ECO 1 its setup repair aims at 15 ps, since there a round
-  that met +5.5 ps on its estimates read -4.4 ps on the extraction after its route.
+  extraction. On the top with ECO 1 the two last functional passes aim setup repair at
+  15 ps, since there a round that met +5.5 ps on its estimates read -4.4 ps on the
+  extraction after its route.
 * Hold repair on estimated wires keeps 10 ps, because global-route estimates read one
   SRAM address path 7 ps better than its extraction.
 

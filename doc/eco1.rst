@@ -118,11 +118,12 @@ over those estimates, so only the nets that repair makes or splits are estimated
 repairs slew, setup and hold at SS and FF in the functional mode with 5 ps of margin,
 legalizes with unchanged cells locked, and routes again the nets of changed cells and
 their neighbours, as ``flow/eco.tcl`` does. The top's passes then repair what is left,
-hold in shift mode at SS, TT and FF included. Their functional passes repair setup to
-15 ps instead of the top's 5 ps, since on the controller's patched paths a pass that had
-met +5.5 ps on its estimates read -4.4 ps on the extraction after its route. After the
-shift passes come two functional passes that edit only for a real miss, where the top
-has one.
+hold in shift mode at SS, TT and FF included. After the shift passes come two
+functional passes that edit only for a real miss, where the top has one, and they
+repair setup to 15 ps instead of the top's 5 ps, since on the controller's patched paths
+a pass that had met +5.5 ps on its estimates read -4.4 ps on the extraction after its
+route. The first functional pass keeps 5 ps: at 15 ps its setup repair reached a
+patched net whose stored global routes miss a pin (RSZ-0074), and the session stopped.
 
 A repair session of its own is needed because the top's passes estimate from the
 global routes stored with the database. On the patched database their setup repair
