@@ -856,7 +856,9 @@ from clean clones of ``961ceeb`` and ``e9299d2`` (the same sources), the partiti
 signed off with the same figures, and neither run passed the top's sign-off: in the
 second, the top with ECO 1 missed setup by 4.4 ps at one endpoint, from the
 estimator's ``round_result[9]`` into the controller's ``freq_word[9]``, which the
-flow's ECO stage left (``runs/ninth_pass.rst``). Until one such run passes at both
+flow's ECO stage left (``runs/ninth_pass.rst``). ECO 1's last functional passes now
+repair setup to 15 ps, and no run of that flow has reached the top's sign-off yet
+(``runs/tenth_pass.rst``). Until one such run passes at both
 levels, hand-off views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
 after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
 

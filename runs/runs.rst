@@ -460,6 +460,40 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,389
      - ``ninth_pass.rst``
+   * - partition, tenth pass, in ``make signoff`` at ``a0ce0a0`` from a clean clone,
+       ``signoff run --record`` (SIGNOFF PASS, 29 checks) and ``--release`` (30 checks),
+       the ninth pass's figures
+     - ``subcarrier_cpe``
+     - final
+     - +12.5
+     - 0
+     - +5.4 (shift), +5.8 (func)
+     - 0
+     - 0
+     - 4,692
+     - ``tenth_pass.rst``
+   * - frozen top, tenth pass, same run, flow report of the final stage, the ninth
+       pass's figures
+     - ``bagual_cpe``
+     - final
+     - +15.0
+     - 0
+     - +5.2 (func, FF)
+     - 0
+     - 0
+     - 4,334
+     - ``tenth_pass.rst``
+   * - top with ECO 1, tenth pass, same run: the ECO stage's functional pass at a 15 ps
+       setup margin stops at RSZ-0074 on a patched net; repair session's extraction
+     - ``bagual_cpe`` with ECO 1
+     - eco1_repair
+     - -36.6
+     - -695.3
+     - +5.1 (func, FF, flow)
+     - not run (incremental)
+     - 0
+     - 4,388
+     - ``tenth_pass.rst``
 
 Releases
 --------

@@ -178,8 +178,10 @@ sign-off: in the second, the frozen top reached its final stage (+15.0 ps setup,
 +5.2 ps hold on the flow's extraction), and the top with ECO 1 built on it failed
 sign-off at setup by 4.4 ps at one endpoint, from the estimator's `round_result[9]`
 into the controller's `freq_word[9]`, which the flow's ECO stage left
-(`runs/ninth_pass.rst`). At the second
-run's pace a clean `make signoff` takes more than six hours on the build machine.
+(`runs/ninth_pass.rst`). ECO 1's two last functional passes now repair setup to 15 ps
+(`runs/tenth_pass.rst`); a third run reproduced the partition's sign-off and the
+frozen top, and no run of the current flow has yet reached the top's sign-off. At
+these runs' pace a clean `make signoff` takes more than six hours on the build machine.
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
