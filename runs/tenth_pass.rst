@@ -113,7 +113,7 @@ it:
    make[1]: *** [Makefile:554: build/bagual_cpe_eco1/eco.odb] Error 1
 
 This is the fault for which ECO 1 has a repair session of its own
-(``doc/eco1.rst``, Timing repair): the stored global routes of some patched nets do not
+(*ECO 1 layout*, Timing repair): the stored global routes of some patched nets do not
 reach every pin, and the top's passes build their trees from those routes. At 5 ps, in the
 ninth pass's run, the setup repair did not stop there. ``3446702`` puts the first pass back to 5 ps, keeps
 15 ps in the two last functional passes, and ``make signoff`` started again at 18:23
