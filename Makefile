@@ -550,7 +550,8 @@ $(ECO1_OUT)/eco1_repair.odb: $(ECO1_OUT)/eco1.odb flow/eco1_repair.tcl flow/eco1
 # miss and repair setup to 15 ps (see flow/eco.tcl), since each pass runs one
 # round and a round's edits moved a patched path by 9.9 ps. The first
 # functional pass keeps 5 ps: at 15 ps its setup repair reached a patched net
-# whose stored global routes miss a pin (RSZ-0074), which stops the session.
+# with a load pin across a global-route cell's edge (RSZ-0074), which stops the
+# session.
 ECO1_SETUP_MARGIN := 15.0
 $(ECO1_OUT)/eco.odb: $(ECO1_OUT)/eco1_repair.odb flow/eco.tcl constraints/bagual_cpe.shift.sdc
 	$(call eco_pass,bagual_cpe_eco1,func,eco1_repair,eco_func,$(ECO1_SDC),BLOCK_VIEWS=views)

@@ -180,9 +180,9 @@ link between two partitions keeps about 100 ps for its wire.
 ``out_ready`` reaches only register D inputs, those of the output queue's control and
 of ``rp_valid``, and no clock-gate enable (specification, Output stage), so its budget
 is the 480 ps of the table. Flat timing across both levels (``make flat-sta``) passes
-in the release 1.3 run (``make signoff`` at ``ac7a43a``, run record *Eighth pass:
-release 1.3, ECO 1 in one clean make signoff*), with a worst functional setup slack
-of +5.4 ps at SS, the ``out_ready`` paths included.
+in the release 1.3.1 run (``make signoff`` of the sources of ``3446702``, run record
+*Tenth pass: ECO 1's setup margin, and a third make signoff of the mended tree*), with
+a worst functional setup slack of +12.5 ps at SS, the ``out_ready`` paths included.
 
 Every symbol input is registered at the pins and every output leaves a register, so
 the partition keeps at least 380 ps of its cycle on those paths. The exceptions are

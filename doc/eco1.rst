@@ -123,7 +123,11 @@ functional passes that edit only for a real miss, where the top has one, and the
 repair setup to 15 ps instead of the top's 5 ps, since on the controller's patched paths
 a pass that had met +5.5 ps on its estimates read -4.4 ps on the extraction after its
 route. The first functional pass keeps 5 ps: at 15 ps its setup repair reached a
-patched net whose stored global routes miss a pin (RSZ-0074), and the session stopped.
+patched net with a load pin across a global-route cell's edge (RSZ-0074), and the
+session stopped. The repair session's placement estimates read the patched nets' wires
+about a quarter short of their extraction, so its paths end below its estimates
+(43 ps in the run of release 1.3.1), and the top's passes close them on the
+extraction.
 
 A repair session of its own is needed because the top's passes estimate from the
 global routes stored with the database. On the patched database their setup repair

@@ -836,31 +836,23 @@ read no pin better (constraints document, Stated margins).
 Open items
 ----------
 
-Release 1.3 is signed off at commit ``ac7a43a``: release 1.2.1 with ECO 1 (ECO 1
-layout notes). ``make signoff`` from a clean clone of that commit gave SIGNOFF PASS at
-the partition and at the top with ECO 1, wrote the views and passed every own check in
-one command that exited 0, and ``signoff run --release`` then passed at both levels on
-its databases (``make release``). The pending list is empty. The views' comparison
-with flat timing passes at every pin (Timing models at the partition pins).
+Release 1.3.1 is signed off: release 1.3 with two mends, the controller's ``STATE``
+fields kept into ``TRACK`` and no hold check on the partition's ``scan_en`` paths in
+the flow. ``make signoff`` of the sources of ``3446702`` gave SIGNOFF PASS at the
+partition and at the top with ECO 1, wrote the views and passed every own check, and
+``signoff run --release`` then passed at both levels on its databases (``make
+release``). The run started from a clean clone with an empty build folder and ran in
+three starts of that folder, each stage once (run record *Tenth pass: ECO 1's setup
+margin, and a third make signoff of the mended tree*). The pending list is empty. The
+views' comparison with flat timing passes at every pin (Timing models at the partition
+pins).
 
-Worst slacks of that run, from sign-off: at the top with ECO 1, setup +0.1 ps at SS and
-hold +3.2 ps at FF in ``func``, hold +18.2 / +10.3 / +5.2 ps at SS / TT / FF in
-``shift``; at the partition, setup +15.4 ps at SS and hold +5.2 ps at FF in both modes.
-Static IR drop 0.65% at the partition and 1.07% at the top, 31.5 mW a partition and
-154.7 mW for the whole block on the power virus.
-
-The tree after release 1.3 keeps ``STATE.m``, ``STATE.k`` and ``STATE.matched`` when
-``ACQUIRE`` goes on to ``TRACK``, and the partition's flow checks no hold on the
-``scan_en`` paths. Both change the layouts. In two ``make signoff`` runs of that tree,
-from clean clones of ``961ceeb`` and ``e9299d2`` (the same sources), the partition
-signed off with the same figures, and neither run passed the top's sign-off: in the
-second, the top with ECO 1 missed setup by 4.4 ps at one endpoint, from the
-estimator's ``round_result[9]`` into the controller's ``freq_word[9]``, which the
-flow's ECO stage left (``runs/ninth_pass.rst``). ECO 1's last functional passes now
-repair setup to 15 ps, and no run of that flow has reached the top's sign-off yet
-(``runs/tenth_pass.rst``). Until one such run passes at both
-levels, hand-off views come from release 1.3, whose ``STATE`` reads m, k and matched as 0 in ``TRACK``
-after an ``ACQUIRE`` that ``CTRL.match_enable`` at 0 ends.
+Worst slacks of that run, from sign-off: at the top with ECO 1, setup +12.0 ps at SS
+and hold +5.7 ps at FF in ``func``, hold +16.9 / +12.2 / +5.2 ps at SS / TT / FF in
+``shift``; at the partition, setup +12.5 ps at SS, hold +5.8 ps at FF in ``func`` and
++5.4 ps in ``shift``. Static IR drop 0.65% at the partition and 1.03% at the top,
+31.5 mW a partition and 155.0 mW for the whole block on the power virus. Hand-off views
+come from that run.
 
 The 1.2 GHz grade is not signed off and has no hand-off views. Its partition signed
 off in its second and third passes, and no top of the grade has
@@ -888,10 +880,18 @@ These are not rows of the pending list.
   hold about 10 to 25 ps worse than flat timing, so the top repairs hold at those pins
   harder than it needs to.
 * The planted memory faults are stuck columns only, one in each of the 13 macros.
-* ECO 1 on the release 1.2.1 top (ECO 1 layout trials, and the same in the run of
-  release 1.3) left the top's worst setup path,
-  ``partition_bist_mode`` into ``u_sc2/bist_mode`` at SS, at +0.1 ps, 2.1 ps below the
-  release, which the patch session lost, with the clock trunk's wires changed (ECO 1
-  layout trials). Flat timing reads the changed top at +5.4 ps or more, and the ECO's own
-  paths end at +5.4 ps. The ECO's configuration has no planted fault of its own, since the top's
-  fault patches apply to the frozen RTL.
+* ECO 1's repair session repairs on placement estimates for the nets that it changes,
+  and reads its paths 43 ps better there than on the extraction after its route (run
+  record *Tenth pass: ECO 1's setup margin, and a third make signoff of the mended
+  tree*, Estimates against the extraction). The top's functional passes then close
+  them on the extraction, at 15 ps in the last two. The top's worst setup path is
+  ``partition_bist_mode`` into ``u_sc2/bist_mode`` at SS, +12.0 ps.
+* The top's ECO passes stop their slew repair at nets whose load pin straddles a
+  global-route cell's edge (RSZ-0074), and then put a buffer in front of each load pin
+  over its limit instead of mending the driver. In release 1.3.1 that left each of the
+  five loads of ``freq_word[21]`` (an INVx1) behind two BUFx4 in series at the top
+  with ECO 1; no pin is over its slew limit in the flow's final extraction or in
+  sign-off. ``flow/eco.tcl`` does not catch that error in its setup repair, which no
+  pass of this release reached.
+* The ECO's configuration has no planted fault of its own, since the top's fault
+  patches apply to the frozen RTL.

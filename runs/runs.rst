@@ -494,9 +494,43 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,388
      - ``tenth_pass.rst``
+   * - release 1.3.1: the same ``make signoff``, resumed at ``3bb4659`` (records only
+       since ``3446702``): ECO 1's last functional passes at 15 ps, sign-off of the top
+       (SIGNOFF PASS, 30 checks), views, every own check; ``make release``
+       (``--release`` PASS at both levels)
+     - ``bagual_cpe`` with ECO 1
+     - final
+     - +12.0
+     - 0
+     - +5.7 (func, FF), +5.2 (shift, FF)
+     - not run (incremental)
+     - 0
+     - 4,230
+     - ``tenth_pass.rst``
+   * - trial in a second clone of ``3bb4659``, not committed: ECO 1's repair session
+       with its placement wires scaled to the extraction (by 1.176) and a 15 ps setup
+       margin; 1,092 cells added, of them 1,059 hold buffers
+     - ``bagual_cpe`` with ECO 1
+     - eco1_repair
+     - +16.6
+     - 0
+     - +6.9 (func, FF, flow)
+     - not run (incremental)
+     - 0
+     - 4,466
+     - ``tenth_pass.rst``
 
 Releases
 --------
+
+Release 1.3.1 is release 1.3 with two mends: the controller keeps ``STATE.m``,
+``STATE.k`` and ``STATE.matched`` when ``ACQUIRE`` goes on to ``TRACK``, and the
+partition's flow checks no hold on the ``scan_en`` paths. ``make signoff`` of the
+sources of ``3446702``, from a clean clone with an empty build folder in three starts
+of that folder, gave SIGNOFF PASS at the partition (29 checks) and at the top with
+ECO 1 (30 checks) and passed every own check, and ``make release`` passed
+``--release`` at both levels (``tenth_pass.rst``). The runs of the ninth pass and the
+first start of this one failed at the top with ECO 1 (``ninth_pass.rst``).
 
 Release 1.3 (commit ``ac7a43a``) is release 1.2.1 with ECO 1, the step limit of a
 tracking round, applied to the routed top as a patch and a layout stage. One

@@ -42,37 +42,37 @@ bagual_cpe_eco1,bench_sc3_lane_operand_fraction,1
 bagual_cpe_eco1,bench_symbols_per_cycle,32
 bagual_cpe_eco1,bench_virus_end_ns,81750.2
 bagual_cpe_eco1,bench_virus_start_ns,1580.6
-bagual_cpe_eco1,cell_area_um2,4183.37
+bagual_cpe_eco1,cell_area_um2,4229.86
 bagual_cpe_eco1,core_area_um2,60932.7
 bagual_cpe_eco1,die_area_um2,63103.2
 bagual_cpe_eco1,excepted_endpoints,881
 bagual_cpe_eco1,exceptions,22
-bagual_cpe_eco1,hold_slack_ns,0.003248
+bagual_cpe_eco1,hold_slack_ns,0.005152
 bagual_cpe_eco1,max_delays_ns,0.888888
 bagual_cpe_eco1,period_ns,0.888888
-bagual_cpe_eco1,power_mw,154.748
-bagual_cpe_eco1,setup_slack_ns,9.9e-05
-bagual_cpe_eco1,synth_cells,30046
+bagual_cpe_eco1,power_mw,154.981
+bagual_cpe_eco1,setup_slack_ns,0.011999
+bagual_cpe_eco1,synth_cells,29562
 bagual_cpe_eco1,timed_endpoints,14563
-bagual_cpe_eco1,wire_length_um,236148
+bagual_cpe_eco1,wire_length_um,242718
 subcarrier_cpe,bench_latency_cycles,73
 subcarrier_cpe,bench_steady_end_ns,1890
 subcarrier_cpe,bench_steady_start_ns,74
 subcarrier_cpe,bench_symbols_per_cycle,8
 subcarrier_cpe,bench_virus_end_ns,1826.2
 subcarrier_cpe,bench_virus_start_ns,73.3
-subcarrier_cpe,cell_area_um2,4651.14
+subcarrier_cpe,cell_area_um2,4649.85
 subcarrier_cpe,core_area_um2,8641.74
 subcarrier_cpe,die_area_um2,8894.03
 subcarrier_cpe,excepted_endpoints,0
 subcarrier_cpe,exceptions,3
-subcarrier_cpe,hold_slack_ns,0.005181
+subcarrier_cpe,hold_slack_ns,0.005445
 subcarrier_cpe,period_ns,0.888888
-subcarrier_cpe,power_mw,31.4779
-subcarrier_cpe,setup_slack_ns,0.015365
+subcarrier_cpe,power_mw,31.4821
+subcarrier_cpe,setup_slack_ns,0.012487
 subcarrier_cpe,synth_cells,35726
 subcarrier_cpe,timed_endpoints,8337
-subcarrier_cpe,wire_length_um,173047
+subcarrier_cpe,wire_length_um,172895
 subcarrier_cpe_1200,bench_latency_cycles,73
 subcarrier_cpe_1200,bench_steady_end_ns,1775
 subcarrier_cpe_1200,bench_steady_start_ns,69

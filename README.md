@@ -11,50 +11,50 @@ memory BIST controller over all 13 SRAM macros. The kit is ASAP7.
 
 <img src="doc/images/bagual_cpe_eco1_routed.png" alt="Routed top bagual_cpe with ECO 1" width="420">
 
-The routed top of release 1.3 (286.4 x 220.3 um): the four partitions stacked on the
+The routed top of release 1.3.1 (286.4 x 220.3 um): the four partitions stacked on the
 west, and the east column with the top's logic, the capture stack and the FFT and
 spectrum stack. The routed partition is in
 [doc/images/subcarrier_cpe_routed.png](doc/images/subcarrier_cpe_routed.png).
 
 The block comes in two speed grades of the same RTL, outlines, pins and macro places:
-1.125 GHz, signed off as release 1.3, and 1.2 GHz for subcarriers of 4.8 GBd, which
+1.125 GHz, signed off as release 1.3.1, and 1.2 GHz for subcarriers of 4.8 GBd, which
 is not signed off (`runs/grade_second_pass.rst`).
 
 ## Targets and results
 
-### 1.125 GHz grade, release 1.3
+### 1.125 GHz grade, release 1.3.1
 
-Figures come from `make signoff` at `ac7a43a`, sign-off and own checks alike, unless the
-last column says otherwise; at the top they are those of the top with ECO 1. Sign-off
-figures are recorded in `runs/signoff.csv`.
+Figures come from `make signoff` of the sources of `3446702` (`runs/tenth_pass.rst`),
+sign-off and own checks alike, unless the last column says otherwise; at the top they
+are those of the top with ECO 1. Sign-off figures are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +15.4 ps at the partition, +0.1 ps at the top | `signoff run` at each level |
-| hold at FF, functional | >= 0 | +5.2 ps at the partition, +3.2 ps at the top | same |
-| hold in shift mode | >= 0 | +19.8 / +12.6 / +5.2 ps at SS / TT / FF at the partition, +18.2 / +10.3 / +5.2 ps at the top | same |
-| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/eighth_pass.rst`) | same |
-| flat timing across both levels | >= 0 | func setup +5.4 ps at SS, hold +5.2 ps at FF; shift hold +18.2 ps at SS and +5.2 ps at FF | own checks (flat-sta) |
-| partition views against flat timing | no view better than flat at any pin | none better, in `func` and `shift` at SS and FF (`in_ready` hold at SS at least 5.7 ps worse) | same |
-| output port wires of both levels | at most 400 ohm from driver to pin | worst 286.4 ohm at the partition (`rp_data[15]`), 233.0 ohm at the top (`sc1_out_data[57]`) | `scripts/check_physical.tcl` |
-| port-register skew | sign-off's limit at each level | 22.9 ps at the partition, 22.5 ps (functional) and 101.3 ps (shift, limit 500 ps) at the top, all within it | `signoff run` (clocks) |
-| clock slew | <= 60 ps at TT | at most 35.8 ps at the partition, 36.2 ps at the top | `signoff run` |
-| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 39.5 ps) | top `signoff run` (electrical) |
+| core clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.888 ps | setup +12.5 ps at the partition, +12.0 ps at the top | `signoff run` at each level |
+| hold at FF, functional | >= 0 | +5.8 ps at the partition, +5.7 ps at the top | same |
+| hold in shift mode | >= 0 | +21.0 / +11.8 / +5.4 ps at SS / TT / FF at the partition, +16.9 / +12.2 / +5.2 ps at the top | same |
+| setup and hold at every corner and mode | >= 0 | all positive at SS, TT and FF in `func` and `shift` at both levels (`runs/tenth_pass.rst`) | same |
+| flat timing across both levels | >= 0 | func setup +12.5 ps at SS, hold +5.7 ps at FF; shift hold +16.9 ps at SS and +5.2 ps at FF | own checks (flat-sta) |
+| partition views against flat timing | no view better than flat at any pin | none better, in `func` and `shift` at SS and FF (`in_ready` hold at SS at least 5.9 ps worse) | same |
+| output port wires of both levels | at most 400 ohm from driver to pin | worst 271.3 ohm at the partition (`rp_valid`), 226.0 ohm at the top (`sc2_out_data[8]`) | `scripts/check_physical.tcl` |
+| port-register skew | sign-off's limit at each level | 21.1 ps at the partition, 23.2 ps (functional) and 77.7 ps (shift, limit 500 ps) at the top, all within it | `signoff run` (clocks) |
+| clock slew | <= 60 ps at TT | at most 36.1 ps at the partition, 33.4 ps at the top | `signoff run` |
+| slew at partition pins | views' 40 ps | every pin within it at every corner and mode (worst 39.3 ps) | top `signoff run` (electrical) |
 | throughput | 8 symbols a cycle a partition, 32 at the top | 8 and 32 | `+test=power_virus` at both levels |
 | latency | <= 96 cycles | 73 advances (74 behind a waiting word) | partition bench, every run |
 | partition utilization | 56% | 58.1% routed, without fill | flow report of the ECO stage |
 | die outlines | frozen | partition 187.164 x 47.52 um (8,894.0 um2), top 286.416 x 220.32 um (63,103.2 um2) | `signoff run` (goals) |
 | top aspect ratio and channels | about 1.3, channels <= 10 um | aspect ratio 1.300, 8.64 um between partitions | `scripts/check_physical.tcl` |
-| SLVT share | <= 32% | 0.4% of cells (0.3% of cell area) at the partition, 0.4% (0.3%) at the top | `scripts/check_physical.tcl` |
-| static IR drop at virus power | partition 1.0%, top 1.4% | 0.65% and 1.07% | `signoff run` (ir) |
-| power on the power virus | the plan estimates 150 to 250 mW | 31.5 mW a partition, 154.7 mW for the whole | `signoff run` (power) |
+| SLVT share | <= 32% | 0.4% of cells (0.3% of cell area) at the partition, 0.5% (0.4%) at the top | `scripts/check_physical.tcl` |
+| static IR drop at virus power | partition 1.0%, top 1.4% | 0.65% and 1.03% | `signoff run` (ir) |
+| power on the power virus | the plan estimates 150 to 250 mW | 31.5 mW a partition, 155.0 mW for the whole | `signoff run` (power) |
 | scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,921 through the whole block | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
 | memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,799 of 3,799 register next states proved equal to the RTL with ECO 1; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
-| cells | partition 48,000, top 30,000 (planned) | 35,726 and 30,046 synthesized, 37,881 and 31,776 placed, 160,463 logic cells in all | `signoff run` (size, placement, levels) |
-| ECO 1 at the top | goals: cells added <= 1,129, moved <= 602, nets rerouted <= 5,788; ports, pins, pin order and outline frozen | 833 cells added, 432 moved (392 renamed registers), 3,797 nets rerouted, 319 removed, 17 resized; nothing frozen changed; sign-off setup at SS +2.2 ps before, +0.1 ps after, hold at FF +5.1 ps before, +3.2 ps after, shift hold at FF +4.2 ps before, +5.2 ps after | `signoff run` (goals, frozen) on `signoff/bagual_cpe_eco1.toml` |
+| cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,562 synthesized, 37,865 and 32,145 placed; 33,339 and 26,608 by sign-off's count (buffers and ties aside), 159,964 in all | `signoff run` (size, levels), flow reports |
+| ECO 1 at the top | goals: cells added <= 1,129, moved <= 602, nets rerouted <= 5,788; ports, pins, pin order and outline frozen | 779 cells added, 373 moved, 3,856 nets rerouted; the patch session removed 280 cells and renamed 392 registers; nothing frozen changed; setup at SS +15.0 ps and hold at FF +5.2 ps on the frozen top's flow extraction before, sign-off +12.0 ps and +5.7 ps after, shift hold at FF +5.2 ps after | `signoff run` (goals, frozen) on `signoff/bagual_cpe_eco1.toml`, flow reports |
 
 ### 1.2 GHz grade
 
@@ -116,7 +116,7 @@ early constraint checks on the grade's synthesized netlists. CI (`.ci/run`) inst
 what it needs and calls it.
 
 The make variable `GRADE` selects the speed grade: `GRADE=1125`, the default, builds
-the 1.125 GHz levels of release 1.3, and `GRADE=1200` the 1.2 GHz grade, whose levels
+the 1.125 GHz levels of release 1.3.1, and `GRADE=1200` the 1.2 GHz grade, whose levels
 are named `subcarrier_cpe_1200` and `bagual_cpe_1200` and build in folders of those
 names. Both grades read the same SDC files with their own core period
 (`doc/constraints.rst`, Speed grades). The grade's top is built from the RTL with the
@@ -149,46 +149,40 @@ results are in `build/LEVEL/`.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/integration.rst`: what chip integration needs, views, and the open items.
 - `runs/runs.rst`: the table of runs, with a record for each decisive one. The latest
-  full run, that of release 1.3, is in `runs/eighth_pass.rst`, the power virus in `runs/power_virus.rst` and
+  full run, that of release 1.3.1, is in `runs/tenth_pass.rst`, the power virus in `runs/power_virus.rst` and
   the IR hot spots in `runs/ir_hot_spots.rst`.
 
 ## Release
 
-Release 1.3 is the current signed-off release, at commit `ac7a43a`. One
-`make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` from a clean clone of that commit, with an
-empty build folder, built both levels to GDS, applied ECO 1 to the routed top, gave
-SIGNOFF PASS at the partition (29 checks) and at the changed top (30 checks), wrote
-the views and ran every own check, and exited 0 (`runs/eighth_pass.rst`). `make
-release` then passed `signoff run --release` at both levels. The GDS, LEF, Liberty,
-netlists, SPEF and SDC for hand-off are those that `make views` writes to
-`build/views/` in that run. ECO 1, the step limit of a tracking round
-(`ACQ.track_limit`, `STATE.rejected`), is a patch set in `eco/` that `make
-eco1-sources` applies to a copy of `rtl/`, `tb/` and `model/`, and `make eco1-layout`
-to a copy of the routed frozen top (`doc/eco1.rst`). The earlier releases are listed
-in `runs/runs.rst`, and each rebuilds at its own commit.
-
-Since release 1.3 the controller keeps `STATE.m`, `STATE.k` and `STATE.matched` when
-`ACQUIRE` goes on to `TRACK` (the top bench's run `state_into_track`), and the
-partition's flow checks no hold on the `scan_en` paths. Both change the layouts, so the
-tree is not the release until one `make signoff` of it passes. Two such runs, from
-clean clones of `961ceeb` and of `e9299d2` (the same sources), signed off the partition
-with the same figures (SIGNOFF PASS, 29 checks, setup +12.5 ps at SS, hold +5.4 ps at
-FF, utilization 0.581; `--release` passed too in the second). Neither passed the top's
-sign-off: in the second, the frozen top reached its final stage (+15.0 ps setup,
-+5.2 ps hold on the flow's extraction), and the top with ECO 1 built on it failed
-sign-off at setup by 4.4 ps at one endpoint, from the estimator's `round_result[9]`
-into the controller's `freq_word[9]`, which the flow's ECO stage left
-(`runs/ninth_pass.rst`). ECO 1's two last functional passes now repair setup to 15 ps
-(`runs/tenth_pass.rst`); a third run reproduced the partition's sign-off and the
-frozen top, and no run of the current flow has yet reached the top's sign-off. At
-these runs' pace a clean `make signoff` takes more than six hours on the build machine.
+Release 1.3.1 is the current signed-off release. It is release 1.3 with two mends:
+the controller keeps `STATE.m`, `STATE.k` and `STATE.matched` when `ACQUIRE` goes on to
+`TRACK` (the top bench's run `state_into_track`), and the partition's flow checks no
+hold on the `scan_en` paths. `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` of the
+sources of `3446702` built both levels to GDS, applied ECO 1 to the routed top, gave
+SIGNOFF PASS at the partition (29 checks) and at the top with ECO 1 (30 checks),
+wrote the views and ran every own check (`runs/tenth_pass.rst`). `signoff run
+--release` passed at both levels on those databases (`make release`). The run
+started from a clean clone with an empty build folder, but in three starts of that
+build folder: each stage ran once, from the content of the committed sources, the
+first start stopped at ECO 1's first functional pass, which `3446702` then changed,
+and the second was cut off with the working session. The GDS, LEF, Liberty, netlists,
+SPEF and SDC for hand-off are those that `make views` wrote to `build/views/` in that
+run. ECO 1, the step limit of a tracking round (`ACQ.track_limit`, `STATE.rejected`),
+is a patch set in `eco/` that `make eco1-sources` applies to a copy of `rtl/`, `tb/`
+and `model/`, and `make eco1-layout` to a copy of the routed frozen top
+(`doc/eco1.rst`). The earlier releases are listed in `runs/runs.rst`, and each
+rebuilds at its own commit. At this run's pace a clean `make signoff` takes about
+7 h 20 min on the build machine, more than a working session.
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
 checks and no stated margins; the partition views' margins rest on two top builds on
 one partition build; the views read input hold 10 to 25 ps worse than flat timing;
-only `capture_stall` checks the capture writer's turn and the load cycle; ECO 1 leaves
-the top's worst setup path at +0.1 ps, lost in its patch session, where the clock
-trunk's wires changed; the ECO 1 configuration has no planted fault of its own.
+only `capture_stall` checks the capture writer's turn and the load cycle; ECO 1's
+repair session reads its paths 43 ps better on its estimates than on the extraction,
+and the top's passes close them on the extraction; the top's ECO passes mend slew by
+buffers at the loads where their slew repair stops (RSZ-0074), which left two buffers
+in series at each load of `freq_word[21]`; the ECO 1 configuration has no planted
+fault of its own.
 Everything still open, with its figure and cause, is in `signoff/pending` and in the
 open items of `doc/integration.rst`.
