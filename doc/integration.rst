@@ -843,7 +843,8 @@ partition and at the top with ECO 1, wrote the views and passed every own check,
 ``signoff run --release`` then passed at both levels on its databases (``make
 release``). The run started from a clean clone with an empty build folder and ran in
 three starts of that folder, each stage once (run record *Tenth pass: ECO 1's setup
-margin, and a third make signoff of the mended tree*). The pending list is empty. The
+margin, and a third make signoff of the mended tree*). The frozen top of the same run
+passed sign-off too. The pending list is empty. The
 views' comparison with flat timing passes at every pin (Timing models at the partition
 pins).
 

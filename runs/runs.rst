@@ -507,6 +507,17 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
      - 0
      - 4,230
      - ``tenth_pass.rst``
+   * - frozen top of the same run, ``signoff run --record`` after ``make signoff``
+       (SIGNOFF PASS, 30 checks)
+     - ``bagual_cpe``
+     - final
+     - +15.0
+     - 0
+     - +5.2 (func, FF), +5.7 (shift, FF)
+     - not run (incremental)
+     - 0
+     - 4,174
+     - ``tenth_pass.rst``
    * - trial in a second clone of ``3bb4659``, not committed: ECO 1's repair session
        with its placement wires scaled to the extraction (by 1.176) and a 15 ps setup
        margin; 1,092 cells added, of them 1,059 hold buffers
@@ -523,7 +534,7 @@ clocks are ideal. Areas are standard cells with taps, macros excluded.
 Releases
 --------
 
-Release 1.3.1 is release 1.3 with two mends: the controller keeps ``STATE.m``,
+Release 1.3.1 (the sources of ``3446702``) is release 1.3 with two mends: the controller keeps ``STATE.m``,
 ``STATE.k`` and ``STATE.matched`` when ``ACQUIRE`` goes on to ``TRACK``, and the
 partition's flow checks no hold on the ``scan_en`` paths. ``make signoff`` of the
 sources of ``3446702``, from a clean clone with an empty build folder in three starts

@@ -14,19 +14,19 @@ bagual_cpe,bench_sc3_lane_operand_fraction,1
 bagual_cpe,bench_symbols_per_cycle,32
 bagual_cpe,bench_virus_end_ns,81750.2
 bagual_cpe,bench_virus_start_ns,1580.6
-bagual_cpe,cell_area_um2,4126.31
+bagual_cpe,cell_area_um2,4173.58
 bagual_cpe,core_area_um2,60932.7
 bagual_cpe,die_area_um2,63103.2
 bagual_cpe,excepted_endpoints,866
 bagual_cpe,exceptions,22
-bagual_cpe,hold_slack_ns,0.004223
+bagual_cpe,hold_slack_ns,0.005246
 bagual_cpe,max_delays_ns,0.888888
 bagual_cpe,period_ns,0.888888
-bagual_cpe,power_mw,154.693
-bagual_cpe,setup_slack_ns,0.002188
-bagual_cpe,synth_cells,29341
+bagual_cpe,power_mw,154.953
+bagual_cpe,setup_slack_ns,0.015038
+bagual_cpe,synth_cells,29667
 bagual_cpe,timed_endpoints,14518
-bagual_cpe,wire_length_um,230585
+bagual_cpe,wire_length_um,236499
 bagual_cpe_eco1,bench_estimator_and_matcher_busy_fraction,0.756
 bagual_cpe_eco1,bench_fft_busy_fraction,0.6191
 bagual_cpe_eco1,bench_latency_cycles,73

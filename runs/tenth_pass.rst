@@ -213,9 +213,14 @@ From ``build/signoff/NAME/report.json`` of this run:
      - 30 of 30; 18 of 20
      - 28 of 30; 18 of 20
 
-159,964 cells in all by ``size`` (four partitions and the top). The top's
-``runs/signoff.csv`` rows and the partition's are this run's; the frozen top's rows are
-release 1.3's, since ``make signoff`` signs off the top with ECO 1.
+159,964 cells in all by ``size`` (four partitions and the top).
+
+``make signoff`` signs off the top with ECO 1, not the frozen top. After it,
+``signoff run signoff/bagual_cpe.toml --record`` ran on the frozen top's final
+database of the same build folder (21:11 to 21:48) and gave SIGNOFF PASS, 30 checks:
+setup +15.0 / +157.3 / +226.9 ps at SS / TT / FF and hold +5.2 ps at FF in ``func``,
+hold +10.6 / +9.1 / +5.7 ps at SS / TT / FF in ``shift``, static IR drop 1.03%, 155.0 mW.
+The ``runs/signoff.csv`` rows of all three are this run's.
 
 Own checks
 ----------

@@ -54,7 +54,7 @@ are those of the top with ECO 1. Sign-off figures are recorded in `runs/signoff.
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,799 of 3,799 register next states proved equal to the RTL with ECO 1; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
 | cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,562 synthesized, 37,865 and 32,145 placed; 33,339 and 26,608 by sign-off's count (buffers and ties aside), 159,964 in all | `signoff run` (size, levels), flow reports |
-| ECO 1 at the top | goals: cells added <= 1,129, moved <= 602, nets rerouted <= 5,788; ports, pins, pin order and outline frozen | 779 cells added, 373 moved, 3,856 nets rerouted; the patch session removed 280 cells and renamed 392 registers; nothing frozen changed; setup at SS +15.0 ps and hold at FF +5.2 ps on the frozen top's flow extraction before, sign-off +12.0 ps and +5.7 ps after, shift hold at FF +5.2 ps after | `signoff run` (goals, frozen) on `signoff/bagual_cpe_eco1.toml`, flow reports |
+| ECO 1 at the top | goals: cells added <= 1,129, moved <= 602, nets rerouted <= 5,788; ports, pins, pin order and outline frozen | 779 cells added, 373 moved, 3,856 nets rerouted; the patch session removed 280 cells and renamed 392 registers; nothing frozen changed; sign-off setup at SS +15.0 ps before, +12.0 ps after, hold at FF +5.2 ps before, +5.7 ps after, shift hold at FF +5.7 ps before, +5.2 ps after | `signoff run` (goals, frozen) on `signoff/bagual_cpe_eco1.toml` and on the frozen top |
 
 ### 1.2 GHz grade
 
@@ -154,25 +154,24 @@ results are in `build/LEVEL/`.
 
 ## Release
 
-Release 1.3.1 is the current signed-off release. It is release 1.3 with two mends:
-the controller keeps `STATE.m`, `STATE.k` and `STATE.matched` when `ACQUIRE` goes on to
-`TRACK` (the top bench's run `state_into_track`), and the partition's flow checks no
-hold on the `scan_en` paths. `make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` of the
-sources of `3446702` built both levels to GDS, applied ECO 1 to the routed top, gave
-SIGNOFF PASS at the partition (29 checks) and at the top with ECO 1 (30 checks),
-wrote the views and ran every own check (`runs/tenth_pass.rst`). `signoff run
---release` passed at both levels on those databases (`make release`). The run
-started from a clean clone with an empty build folder, but in three starts of that
-build folder: each stage ran once, from the content of the committed sources, the
-first start stopped at ECO 1's first functional pass, which `3446702` then changed,
-and the second was cut off with the working session. The GDS, LEF, Liberty, netlists,
-SPEF and SDC for hand-off are those that `make views` wrote to `build/views/` in that
-run. ECO 1, the step limit of a tracking round (`ACQ.track_limit`, `STATE.rejected`),
-is a patch set in `eco/` that `make eco1-sources` applies to a copy of `rtl/`, `tb/`
-and `model/`, and `make eco1-layout` to a copy of the routed frozen top
-(`doc/eco1.rst`). The earlier releases are listed in `runs/runs.rst`, and each
-rebuilds at its own commit. At this run's pace a clean `make signoff` takes about
-7 h 20 min on the build machine, more than a working session.
+Release 1.3.1, the sources of `3446702`, is the current signed-off release. It is
+release 1.3 with two mends: the controller keeps `STATE.m`, `STATE.k` and
+`STATE.matched` when `ACQUIRE` goes on to `TRACK` (the top bench's run
+`state_into_track`), and the partition's flow checks no hold on the `scan_en` paths.
+`make -j2 signoff THREADS=7 SIGNOFF_JOBS=7` of the sources of `3446702` built both
+levels to GDS, applied ECO 1 to the routed top, gave SIGNOFF PASS at the partition (29
+checks) and at the top with ECO 1 (30 checks), wrote the views and ran every own check
+(`runs/tenth_pass.rst`). `signoff run --release` passed at both levels on those
+databases (`make release`). The run started from a clean clone with an empty build
+folder and ran in three starts of that folder, each stage once from the committed
+sources. The GDS, LEF, Liberty, netlists, SPEF and SDC for hand-off are those that
+`make views` wrote to `build/views/` in that run. ECO 1, the step limit of a tracking
+round (`ACQ.track_limit`, `STATE.rejected`), is a patch set in `eco/` that `make
+eco1-sources` applies to a copy of `rtl/`, `tb/` and `model/`, and `make eco1-layout`
+to a copy of the routed frozen top (`doc/eco1.rst`). The earlier releases are listed
+in `runs/runs.rst`, and each rebuilds at its own commit. At this run's pace a clean
+`make signoff` takes about 7 h 20 min on the build machine, more than a working
+session.
 
 Known weaknesses, listed in `doc/integration.rst`: the planted memory faults are stuck
 columns only, one in each of the 13 macros; the top's own timing views carry no scan
