@@ -564,10 +564,13 @@ before reaches the core, a write only when no copy is in flight.
 With no copy in flight, a write to a configuration register reaches the core shadows
 20 ns plus two to four core cycles after the ring edge that takes byte 6. The ring
 side starts the copy two ring edges after that edge, and the request synchronizer and
-the shadow load add the core cycles. A write that lands while a copy is in flight
-waits for that copy's acknowledge, which adds up to three ring cycles. A memory test
-leaves the shadows as they are, and a copy that reaches the core during the test is
-taken.
+the shadow load add the core cycles. A copy whose request toggle flips while the core
+is in reset or before the fourth ``clk`` edge that samples ``rst_n`` high is
+acknowledged without a load, as a memory test start is lost then. The reload request
+stays, so the reload copy that follows carries the write. A write that lands while a
+copy is in flight waits for that copy's acknowledge, which adds up to three ring
+cycles. A memory test leaves the shadows as they are, and a copy that reaches the core
+during the test is taken.
 
 Status snapshots
 ~~~~~~~~~~~~~~~~
