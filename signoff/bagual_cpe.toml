@@ -134,3 +134,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/top/fault_quadrant_flip.patch"
 fails = "bench"
+
+# The controller must drop the matcher's request when CTRL.enable falls during a search.
+[[fault]]
+patch = "tests/cases/top/fault_search_request_kept.patch"
+fails = "bench:run/test=state_into_track"
