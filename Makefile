@@ -377,38 +377,63 @@ footprint-fails: $(PARTITION_BUILD)/final.odb release-floorplans
 # The bump feed points come from the top's grid, and the IR maps from the
 # sign-off runs' node voltages.
 .PHONY: bumps ir-maps ir-hot-spots
-bumps: build/bagual_cpe/pdn.odb
-	openroad -python -exit scripts/bump_sources.py build/bagual_cpe/pdn.odb signoff/bagual_cpe.bumps.toml \
+bumps: build/bagual_cpe/pdn.odb | python-packages
+	$(OPENROAD_PYTHON) -exit scripts/bump_sources.py build/bagual_cpe/pdn.odb signoff/bagual_cpe.bumps.toml \
 	  --picture doc/images/bagual_cpe_bumps.png
 
-ir-maps:
-	openroad -python -exit scripts/ir_map.py build/signoff/$(PARTITION) $(PARTITION_BUILD)/final.odb \
+ir-maps: python-packages
+	$(OPENROAD_PYTHON) -exit scripts/ir_map.py build/signoff/$(PARTITION) $(PARTITION_BUILD)/final.odb \
 	  doc/images/$(PARTITION)_ir --bin 0.54 --limit 1.0
-	openroad -python -exit scripts/ir_map.py build/signoff/$(SIGNOFF_TOP) $(TOP_BUILD)/final.odb \
+	$(OPENROAD_PYTHON) -exit scripts/ir_map.py build/signoff/$(SIGNOFF_TOP) $(TOP_BUILD)/final.odb \
 	  doc/images/$(TOP)_ir --sources signoff/bagual_cpe.bumps.toml --bin 2 --limit 1.4
 
 # The worst bins of power and drop, with the cells in them
-ir-hot-spots:
-	openroad -python -exit scripts/ir_hot_spots.py build/signoff/subcarrier_cpe build/subcarrier_cpe/final.odb \
+ir-hot-spots: python-packages
+	$(OPENROAD_PYTHON) -exit scripts/ir_hot_spots.py build/signoff/subcarrier_cpe build/subcarrier_cpe/final.odb \
 	  signoff/subcarrier_cpe.limits.toml --bin 5 --picture doc/images/subcarrier_cpe_ir_bins.png
-	openroad -python -exit scripts/ir_hot_spots.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
+	$(OPENROAD_PYTHON) -exit scripts/ir_hot_spots.py build/signoff/bagual_cpe build/bagual_cpe/final.odb \
 	  signoff/bagual_cpe.limits.toml --bin 10 --picture doc/images/bagual_cpe_ir_bins.png \
 	  --block-run subcarrier_cpe=build/signoff/subcarrier_cpe=signoff/subcarrier_cpe.limits.toml
 
 # PYTHON PACKAGES
 # The own checks' scripts under $(PYTHON) need only the standard library. The
-# IR and bump pictures run under openroad -python, which reads the system
-# Python's site packages (python3-numpy and python3-matplotlib).
-OPENROAD_PYTHON_PACKAGES := odb numpy matplotlib
+# IR and bump pictures run under openroad -python, whose interpreter is the
+# system's (sys.base_prefix). make python-packages installs the pinned wheels
+# of scripts/requirements.txt for that interpreter with pip from PyPI into
+# build/python/site, again whenever the file's content changes, and
+# OPENROAD_PYTHON puts that folder first on the path. The check then imports,
+# under OPENROAD_PYTHON, every module that those scripts import.
+PYTHON_SITE := build/python
+OPENROAD_PYTHON = PYTHONPATH=$(CURDIR)/$(PYTHON_SITE)/site$${PYTHONPATH:+:$$PYTHONPATH} MPLBACKEND=Agg openroad -python
+OPENROAD_PYTHON_PACKAGES := odb numpy matplotlib matplotlib.pyplot matplotlib.patches
 python_check = for package in $(2); do \
   $(1) -c "import $$package" > /dev/null 2>&1 || { echo "missing Python package $$package for $(1)"; status=1; }; \
   done
 
-.PHONY: python-packages
+.PHONY: python-packages python-packages-fails
 python-packages:
+	@if ! cmp -s scripts/requirements.txt $(PYTHON_SITE)/requirements.txt; then \
+	  base=$$(openroad -no_splash -python -c "import sys; print('BASE_PYTHON=%s/bin/python%d.%d' % ((sys.base_prefix,) + sys.version_info[:2]))" 2>&1 | sed -n 's/^BASE_PYTHON=//p'); \
+	  [ -x "$$base" ] || { echo "openroad -python names no interpreter of its own (read: '$$base')"; exit 1; }; \
+	  $$base -m pip --version > /dev/null 2>&1 || { echo "pip is missing for $$base, which installs scripts/requirements.txt (Debian: python3-pip)"; exit 1; }; \
+	  echo "installing scripts/requirements.txt for $$base into $(PYTHON_SITE)/site"; \
+	  rm -rf $(PYTHON_SITE) && mkdir -p $(PYTHON_SITE) && \
+	  $$base -m pip install --quiet --disable-pip-version-check --root-user-action=ignore --no-cache-dir \
+	    --only-binary=:all: --no-deps --target $(PYTHON_SITE)/site -r scripts/requirements.txt && \
+	  cp scripts/requirements.txt $(PYTHON_SITE)/requirements.txt || exit 1; \
+	fi
 	@status=0; \
-	$(call python_check,openroad -python,$(OPENROAD_PYTHON_PACKAGES)); \
+	$(call python_check,$(OPENROAD_PYTHON),$(OPENROAD_PYTHON_PACKAGES)); \
 	exit $$status
+
+# The check must fail on a module that no package gives.
+python-packages-fails: python-packages
+	@status=0; \
+	$(call python_check,$(OPENROAD_PYTHON),numpy no_such_package) > $(PYTHON_SITE)/fails.log; \
+	cat $(PYTHON_SITE)/fails.log; \
+	[ $$status = 1 ] && grep -q "^missing Python package no_such_package " $(PYTHON_SITE)/fails.log \
+	  && ! grep -q "package numpy " $(PYTHON_SITE)/fails.log \
+	  || { echo "the package check passed a missing module or failed a present one"; exit 1; }
 
 # SIGN-OFF
 # Every level rebuilt to GDS, ECO 1 applied to the frozen top, signoff at the
@@ -452,17 +477,20 @@ $(addprefix release-,$(LEVELS) bagual_cpe_eco1): release-%:
 
 # TESTS
 # The checks CI runs on every landing: models, the sign-off function checks at
-# both levels, the early constraint checks, the partition flow through global
-# placement with its floorplan check, and the own checks with their bad inputs.
+# both levels with the planted faults of the top, the early constraint checks,
+# the partition flow through global placement with its floorplan check, the own
+# checks with their bad inputs, and the install of the pictures' packages with
+# their check.
 .PHONY: test test-model test-function test-early test-eco1 test-grade
-test: test-model test-function test-early test-eco1 test-grade ci-flow check-floorplan-fails xcheck xcheck-fails
+test: test-model test-function test-early test-eco1 test-grade ci-flow check-floorplan-fails xcheck xcheck-fails \
+  python-packages-fails
 
 test-model:
 	python3 -m pytest -q model
 
 test-function: macro-views
 	signoff run signoff/subcarrier_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/subcarrier_cpe
-	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
+	signoff run signoff/bagual_cpe.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out build/ci/bagual_cpe
 
 # The ECO's configuration on the patched sources: the lock, its design and its bench
 test-eco1: macro-views eco1-sources

@@ -89,27 +89,28 @@ Required tools, all installed on the build machine: `signoff` (the project's sig
 command), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
 
-Python packages outside the standard library are installed with
-
-```
-apt-get install python3-numpy python3-matplotlib python3-pytest
-```
+Python packages outside the standard library:
 
 - numpy and matplotlib serve the IR maps of the own checks and the bump and hot-spot
-  pictures. These run under `openroad -python`, which reads the system Python's site
-  packages. `odb` comes with OpenROAD.
-- pytest serves the model tests in `python3`. Where `python3` is not the system
-  Python, `python3 -m pip install pytest` serves it instead.
+  pictures, which run under `openroad -python`, the system's Python 3.13. `make
+  python-packages` installs the pinned wheels of `scripts/requirements.txt` for that
+  interpreter with its pip (Debian: `python3-pip`) from PyPI into `build/python/site`,
+  again whenever the file changes, and puts that folder first on the pictures' path.
+  It then imports every module those scripts import, and fails with `missing Python
+  package NAME for INTERPRETER` where one is missing. `make signoff` and `make
+  own-checks` run it first, before any stage or check starts. `odb` comes with
+  OpenROAD.
+- pytest serves the model tests in `python3`: `apt-get install python3-pytest`, or
+  `python3 -m pip install pytest` where `python3` is not the system Python.
 - `scripts/gds_picture.py` imports `klayout` from the installed tools' Python at
   `$PYTHON_EXE`. The scripts that make runs under `$PYTHON_EXE` need only the standard
   library.
 
-`make signoff` and `make own-checks` run `make python-packages` first. It fails with
-`missing Python package NAME for INTERPRETER` before any stage or check starts.
-
 The test command is `make test`. It runs the model tests, the sign-off function
 checks (`signoff run --only lock,design,bench,coverage,mutants`, coverage included) at
-both levels, the early constraint checks (`signoff run --early`), the partition flow
+both levels with the top's planted faults (`faults`), the install and check of the
+pictures' Python packages (`make python-packages`, and the check on a missing module),
+the early constraint checks (`signoff run --early`), the partition flow
 through placement with the floorplan check, and the project's own checks with their
 bad inputs. At the 1.2 GHz grade it runs the lock, design and bench checks and the
 early constraint checks on the grade's synthesized netlists. CI (`.ci/run`) installs
