@@ -313,31 +313,49 @@ scan-shift-fails: build/subcarrier_cpe/place.odb build/bagual_cpe/place.odb
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/lockup_polarity.tcl --expect-fail
 	$(PYTHON) scripts/scan_shift.py bagual_cpe --edit tests/cases/scan/synchronizer_end.tcl --expect-fail
 
-# Memory tests on the RTL in which one macro fails the first test and passes the
-# next. The stuck bit is forced from a module bound into the macro model, which
-# sign-off's bench may not do, so these runs are built here with the kit cells of
-# tb/kit_cells.sv. Both runs are always run, and any failure fails the target.
-RETEST_RUNS := bist_retest bist_retest_reset
-RETEST_DIR ?= build/bench_retest$(CHECKS_SUFFIX)
 top_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 bench_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_DESIGN))
-.PHONY: bench-retest
-bench-retest: $(TOP_SOURCES)
-	mkdir -p $(RETEST_DIR)
+
+# $(call own_bench,FOLDER,TOP MODULE,FILES,RUNS): builds a bench of the top's RTL
+# with Verilator and runs it once for each +test= name of RUNS. Every run is run,
+# and a run whose log has no line BENCH PASS, or has BENCH FAIL, fails the target.
+define own_bench
+	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir $(RETEST_DIR)/obj \
-	  --top-module bagual_cpe_tb -o bench tb/kit_cells.sv $(top_files) $(bench_files) tb/sram_fault.sv \
-	  > $(RETEST_DIR)/build.log 2>&1 || { tail -20 $(RETEST_DIR)/build.log; exit 1; }
+	  --x-initial unique --x-assign unique --build-jobs $(THREADS) --Mdir $(1)/obj \
+	  --top-module $(2) -o bench $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 	status=0; \
-	for run in $(RETEST_RUNS); do \
-	  $(RETEST_DIR)/obj/bench +test=$$run +period_ns=$(PERIOD_NS) > $(RETEST_DIR)/$$run.log 2>&1; \
-	  if grep -qx "BENCH PASS" $(RETEST_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(RETEST_DIR)/$$run.log; then \
+	for run in $(4); do \
+	  $(1)/obj/bench +test=$$run +period_ns=$(PERIOD_NS) > $(1)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(1)/$$run.log && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
 	    echo "$$run: BENCH PASS"; \
 	  else \
-	    status=1; echo "$$run: failed"; grep -E "ERROR|BENCH" $(RETEST_DIR)/$$run.log; \
+	    status=1; echo "$$run: failed"; grep -E "ERROR|BENCH" $(1)/$$run.log; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+# Memory tests on the RTL in which one macro fails the first test and passes the
+# next. The stuck bit is forced from a module bound into the macro model, which
+# sign-off's bench may not do, so these runs are built here with the kit cells of
+# tb/kit_cells.sv.
+RETEST_RUNS := bist_retest bist_retest_reset
+RETEST_DIR ?= build/bench_retest$(CHECKS_SUFFIX)
+.PHONY: bench-retest
+bench-retest: $(TOP_SOURCES)
+	$(call own_bench,$(RETEST_DIR),bagual_cpe_tb,tb/kit_cells.sv $(top_files) $(bench_files) tb/sram_fault.sv,$(RETEST_RUNS))
+
+# Cases of the frequency controller at the ports of bagual_cpe that the top bench
+# does not run, in the controller bench tests/controller_tb.sv. Sign-off's
+# coverage and mutants of the top count them too, as its extra bench; this target
+# runs them on their own, and the top's faults check plants a fault that must
+# fail it.
+CONTROLLER_RUNS := search_dropped
+CONTROLLER_DIR ?= build/bench_controller$(CHECKS_SUFFIX)
+.PHONY: controller-bench
+controller-bench: $(TOP_SOURCES)
+	$(call own_bench,$(CONTROLLER_DIR),controller_tb,tb/kit_cells.sv $(top_files) $(filter-out %bagual_cpe_tb.sv,$(bench_files)) tests/controller_tb.sv,$(CONTROLLER_RUNS))
 
 # Memory test on the final netlists, with the stuck bits of tests/cases/bist/
 bist-netlist: $(PARTITION_BUILD)/final.odb $(TOP_BUILD)/final.odb
@@ -443,7 +461,7 @@ python-packages-fails: python-packages
 # before any stage starts, with -j too.
 .PHONY: signoff own-checks signoff-$(PARTITION) signoff-bagual_cpe signoff-bagual_cpe_eco1 signoff-bagual_cpe_1200
 own-checks: python-packages
-	$(MAKE) xcheck bench-retest scan-shift-final flat-sta bist-netlist check-physical check-physical-fails ir-maps $(if $(grade_suffix),footprint footprint-fails)
+	$(MAKE) xcheck bench-retest controller-bench scan-shift-final flat-sta bist-netlist check-physical check-physical-fails ir-maps $(if $(grade_suffix),footprint footprint-fails)
 
 signoff-$(PARTITION): $(PARTITION_BUILD)/final.odb $(PARTITION_BUILD)/views/subcarrier_cpe.lef macro-views $(if $(grade_suffix),release-floorplans)
 	signoff run signoff/$(PARTITION).toml --record -j $(SIGNOFF_JOBS) > $(PARTITION_BUILD)/signoff.log 2>&1; \
@@ -483,7 +501,7 @@ $(addprefix release-,$(LEVELS) bagual_cpe_eco1): release-%:
 # their check.
 .PHONY: test test-model test-function test-early test-eco1 test-grade
 test: test-model test-function test-early test-eco1 test-grade ci-flow check-floorplan-fails xcheck xcheck-fails \
-  python-packages-fails
+  python-packages-fails controller-bench
 
 test-model:
 	python3 -m pytest -q model

@@ -135,7 +135,17 @@ fails = "bench"
 patch = "tests/cases/top/fault_quadrant_flip.patch"
 fails = "bench"
 
-# The controller must drop the matcher's request when CTRL.enable falls during a search.
+# The controller bench: cases of the frequency controller at the ports that the
+# top bench does not run. Coverage and mutants count its runs; make
+# controller-bench runs them alone.
+[[extra_bench]]
+top = "controller_tb"
+files = ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/top_bench_pkg.sv", "tb/ring_agent.sv", "tb/symbol_agent.sv", "tests/controller_tb.sv"]
+plusargs = ["+test=search_dropped"]
+
+# The controller must drop the matcher's request when CTRL.enable falls during a
+# search (run search_dropped of the controller bench).
 [[fault]]
 patch = "tests/cases/top/fault_search_request_kept.patch"
-fails = "bench:run/test=state_into_track"
+command = "make controller-bench SIGNOFF_TOP=bagual_cpe"
+says = "search_dropped: failed"

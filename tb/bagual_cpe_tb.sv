@@ -1741,8 +1741,14 @@ module bagual_cpe_tb;
     case_parameter[P_PERIOD] = '0;
   endfunction
 
-  // After a core reset, the steady case's stream without a header at full rate
-  task automatic headerless_stream(string label);
+  // CTRL.match_enable is cleared while the controller is in MATCH. Every m misses,
+  // and ACQUIRE goes on to TRACK after ACQ.rounds rounds, straight from the load of
+  // Fb with rounds 0.
+  task automatic state_after_miss(int rounds);
+    string       label;
+    logic [31:0] value;
+    longint      start;
+    label = $sformatf("miss at every m, ACQ.rounds %0d", rounds);
     stop_controller();
     core_reset(16);
     wait_ready(3000, label);
@@ -1752,17 +1758,6 @@ module bagual_cpe_tb;
     clear_runs();
     restart_streams();
     traffic(SOURCE_STREAM, 0, 100);
-  endtask
-
-  // CTRL.match_enable is cleared while the controller is in MATCH. Every m misses,
-  // and ACQUIRE goes on to TRACK after ACQ.rounds rounds, straight from the load of
-  // Fb with rounds 0.
-  task automatic state_after_miss(int rounds);
-    string       label;
-    logic [31:0] value;
-    longint      start;
-    label = $sformatf("miss at every m, ACQ.rounds %0d", rounds);
-    headerless_stream(label);
     ring_write(ACQ, acq_value(rounds, 5, 8));
     // The longest settle keeps each step over 4,000 cycles, so that MATCH
     // outlasts a ring read and write at either grade's clock.
@@ -1838,53 +1833,9 @@ module bagual_cpe_tb;
       error($sformatf("%s: FREQ %06x in TRACK, true word %06x", label, freq[23:0], truth[23:0]));
   endtask
 
-  // CTRL.enable is cleared while the matcher searches for m 0, and the search in
-  // progress must be dropped (specification, Frequency controller and header matcher
-  // implementation). The stream holds no header, so the pass runs its whole window.
-  // After the next enable the first search of MATCH must end and step m, which it
-  // cannot if the matcher still holds the dropped request and with it its result.
-  localparam int DROP_WINDOW = 8192;       // symbols of a pass: 2048 cycles at full rate
-  localparam int DROP_PASS = DROP_WINDOW / 4;
-
-  task automatic search_dropped();
-    string       label;
-    logic [31:0] value;
-    longint      start;
-    label = "enable cleared during a search";
-    headerless_stream(label);
-    ring_write(ACQ, acq_value(0, 5, 8));
-    ring_write(MATCH, match_value(28, 0, DROP_WINDOW));
-    ring_write(HEADER_LO, case_parameter[P_HEADER][31:0]);
-    ring_write(HEADER_HI, case_parameter[P_HEADER][63:32]);
-    ring_write(FREQ_INIT, 32'h000400);
-    core_cycles(200);
-    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH);
-
-    // With ACQ.rounds 0 the controller is in MATCH one cycle after ACQUIRE. Half a
-    // pass later the search of m 0 runs, and STATE.m 0 in IDLE shows that it had
-    // not ended when enable fell.
-    poll_state(MATCHING, STATE_ROUND_LIMIT, label, value);
-    expect_state({label, ", MATCH"}, value, state_value(MATCHING, 0, 0, 1'b0, 0));
-    core_cycles(DROP_PASS / 2);
-    stop_controller();
-    ring_read(STATE, value);
-    expect_state({label, ", IDLE"}, value, state_value(IDLE, 0, 0, 1'b0, 0));
-
-    // A wait longer than the rest of the dropped pass, then the first search of the
-    // next MATCH must miss and step m within four pass lengths of the enable.
-    core_cycles(2 * DROP_PASS);
-    ring_write(CTRL, CTRL_ENABLE | CTRL_MATCH);
-    start = cycle;
-    do
-      ring_read(STATE, value);
-    while (!(int'(value[2:0]) == MATCHING && value[5:4] != 2'd0) && cycle - start < 4 * DROP_PASS);
-    expect_state({label, ", MATCH after the first search"}, value, state_value(MATCHING, 1, 0, 1'b0, 0));
-  endtask
-
   task automatic test_state_into_track();
     state_after_miss(1);
     state_after_miss(0);
-    search_dropped();
     state_after_hit("acq_minus_1g7");
   endtask
 

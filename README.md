@@ -51,6 +51,7 @@ are those of the top with ECO 1. Sign-off figures are recorded in `runs/signoff.
 | scan | 8 chains a level, lockups between trees | 8 chains, the shift passes through every chain of the final netlists: 2,539 scan flops in the partition and 13,921 through the whole block | `make scan-shift-final` |
 | memory BIST on the final netlists | every macro passes, once with `out_ready` low | 21 of 21 runs pass; each of the 13 planted stuck columns, one in each macro, fails exactly its macro | `make bist-netlist` |
 | memory test after a failing one | the second test reports only its own result | `bist_retest` and `bist_retest_reset` pass | `make bench-retest` |
+| search dropped when `CTRL.enable` falls | a search in progress is dropped, and the next `MATCH` steps `m` after its first search | `search_dropped` of the controller bench passes (cycle 9,001 of 9,201 at `m` 1), on the frozen top and with ECO 1; with the planted fault that keeps the request, it fails | `make controller-bench` on the sources after release 1.3.1, whose run did not have it |
 | four-state reset | no control output unknown after reset | none unknown at either level | `make xcheck` |
 | equivalence and RTL | every register and output as in the RTL | pass: at the top 529 of 529 outputs and 3,799 of 3,799 register next states proved equal to the RTL with ECO 1; at the partition 167 of 167 outputs and 2,524 of 2,577 register next states proved; 53 compare points (the first named are bits of a covariance lane's `moment_xy`) rest on 64 random runs of 20,000 cycles with no difference, not on a proof | `signoff run` (equiv, rtl) |
 | cells | partition 48,000, top 30,000 (planned) | 35,726 and 29,562 synthesized, 37,865 and 32,145 placed; 33,339 and 26,608 by sign-off's count (buffers and ties aside), 159,964 in all | `signoff run` (size, levels), flow reports |
@@ -108,7 +109,8 @@ Python packages outside the standard library:
 
 The test command is `make test`. It runs the model tests, the sign-off function
 checks (`signoff run --only lock,design,bench,coverage,mutants`, coverage included) at
-both levels with the top's planted faults (`faults`), the install and check of the
+both levels with the top's planted faults (`faults`), the controller bench (`make
+controller-bench`), the install and check of the
 pictures' Python packages (`make python-packages`, and the check on a missing module),
 the early constraint checks (`signoff run --early`), the partition flow
 through placement with the floorplan check, and the project's own checks with their
@@ -137,6 +139,7 @@ results are in `build/LEVEL/`.
 | `make own-checks` | four-state reset simulation, scan shift, flat timing with its comparison against the partition views, BIST on the netlists, physical targets, IR maps |
 | `make signoff SIGNOFF_TOP=bagual_cpe` | the same with the frozen top alone, without ECO 1 |
 | `make bench-retest` | the top bench's runs `bist_retest` and `bist_retest_reset` on the RTL, in which one macro fails a memory test and must pass the next |
+| `make controller-bench` | the controller bench `tests/controller_tb.sv`: cases of the frequency controller at the ports of `bagual_cpe` that the top bench does not run (`search_dropped`); sign-off's coverage and mutants of the top count its runs as the top's extra bench, and the top's planted fault `fault_search_request_kept` must fail it |
 | `make ir-hot-spots` | the worst bins of power and static drop at both levels, with the cells in them |
 | `make signoff GRADE=1200` | both levels of the 1.2 GHz grade to GDS, the top from the ECO 1 sources, `signoff run` at each, the views in `build/views_1200/` and the own checks, among them the footprint comparison with the 1.125 GHz levels |
 | `make footprint GRADE=1200` | the grade's die, core, pins and macro places against the 1.125 GHz grid databases (`scripts/compare_footprint.tcl`) |
